@@ -1,0 +1,587 @@
+Bombazine-RTM specification
+===========================
+
+Bombazine-RTM carries 512-bit flits between the mesh router of one reticle
+field and a mirrored copy of itself across the stitch line. Each core_clk
+cycle one flit leaves on four channels of 136 wires and one flit arrives on
+four other channels. The block spares failed wires, checks every flit with a
+CRC-16 and replays what arrives damaged. It is built in ASAP7 for 1.0625 GHz
+(941.2 ps) at the SS corner, as four copies of one hardened channel partition
+(rtm_channel) under a top (rtm_top) that holds the flit paths, 16 SRAMs,
+training, clock control and the AHB-Lite registers.
+
+Ports, registers, reset timing and the outcome of requests that meet are
+given in the interface page. This page gives the protocol, the units and
+their pipelines, clocking, the floorplan and the derived sizes.
+
+Flit format
+-----------
+
+A flit has 512 bits. Slice c holds bits [128c+127:128c].
+
+============ ===========================================================
+Bits         Field
+============ ===========================================================
+[479:0]      payload
+[487:480]    seq: bit 7 set for a data flit, bits 6:0 a sequence number
+[495:488]    ack: bit 7 selects the report, bits 6:0 a sequence number
+[511:496]    CRC-16 over bits [495:0]
+============ ===========================================================
+
+The CRC uses polynomial 0x1021 and initial value 0xFFFF, without reflection
+or final inversion. Bits are taken from bit 495 down to bit 0. Because the
+CRC is linear, it is the XOR of a constant, a term of the payload and a term
+of the 16 header bits. The TX side computes the payload term at entry from
+four slice partials and stores it with the flit. At send it folds in the
+header term.
+
+Control flits
+~~~~~~~~~~~~~
+
+A flit with seq[7] clear is a control flit. Its seq[6:0] carries the sender's
+next new sequence number. Every slice of a control flit carries the same
+32-bit marker in its low bits, so that each channel can recognize it alone.
+
+============== ===============================================================
+Slice bits     Field (every slice; slice 3 has payload bits [95:0] only)
+============== ===============================================================
+[15:0]         0xA5C3
+[23:16]        message code
+[31:24]        ALIGN count (zero in other messages)
+[63:32]        fields, in slice 0 only; zero in slices 1 to 3
+rest           zero
+============== ===============================================================
+
+============ ====== ==============================================================
+Message      Code   Fields in slice 0
+============ ====== ==============================================================
+IDLE         0x01   none
+ALIGN        0x02   [32] aligned, [33] fresh, [46:40] expected number E,
+                    [54:48] oldest undelivered number O, [62:56] next new number N
+SLEEP_REQ    0x03   none
+SLEEP_ACK    0x04   none
+SLEEP_DONE   0x05   none
+============ ====== ==============================================================
+
+Payload of a data flit can contain the marker. Two decoders therefore look
+at slices without a CRC only while the protocol has ended data traffic: the
+channel aligner during ALIGN, and the FIFO write side's SLEEP_DONE detector
+while it is armed. Every other decision is taken on a flit with a good CRC.
+
+Link protocol
+-------------
+
+The link is go-back-N with piggybacked acknowledgment, so each direction
+moves one flit per cycle and no flit is spent on acknowledgment.
+
+Sequence state
+~~~~~~~~~~~~~~
+
+Each side holds, modulo 128:
+
+====== ===================================================================
+Name   Meaning
+====== ===================================================================
+W      next number given to a flit that enters the queue
+S      next number to send
+A      oldest undelivered number (the queue holds A to W - 1)
+E      next number expected from the partner
+D      last number delivered to this side's router
+====== ===================================================================
+
+A flit takes its sequence number when it enters the queue, so a queue entry's
+address is its sequence number. Internally the pointers carry an eighth bit
+so that a full queue (128 entries) differs from an empty one.
+
+Acknowledgment
+~~~~~~~~~~~~~~
+
+Every flit, data or control, carries an acknowledgment. A two-bit counter in
+the flit register selects it: in one flit of four (counter at 0) ack is
+{1, E - 1}, the receive report R, and in the others ack is {0, D}, the
+delivery report. Both are cumulative.
+
+* A delivery report frees queue entries up to and including D, and each
+  freed entry returns one flit_in credit. A report outside [A - 1, S - 1]
+  is ignored.
+* A receive report outside [A - 1, S - 1] is ignored. A report that moves R
+  forward is progress.
+
+Only flits with a good CRC count, and only in the states align, active and
+sleep entry.
+
+Window and send order
+~~~~~~~~~~~~~~~~~~~~~
+
+A new data flit (number S) is sent only while S - A < 64, so the partner's
+64-entry receive buffer never overflows. Each cycle the flit register takes,
+in this order of priority:
+
+#. a data flit, when the link is active, S differs from W and the window is
+   open;
+#. otherwise the control message requested by clock control or training,
+   or IDLE.
+
+Rewind
+~~~~~~
+
+The receiver accepts a data flit only when its CRC is good and its number is
+E, and drops every other flit. It keeps no other state about errors. The
+sender rewinds (S := R + 1) when all of these hold:
+
+* R + 1 differs from S, so a sent flit has not been received;
+* R has not moved for 64 cycles, which is longer than the round trip of
+  about 50 cycles;
+* no rewind happened in the last 64 cycles.
+
+Under router back-pressure the partner still receives every flit, R reaches
+S - 1 and the sender waits for delivery reports with a closed window; no
+rewind happens. A damaged flit stops R and causes one rewind after 64
+cycles. Four rewinds without progress mean that a wire has failed since
+training: the link retrains and keeps its sequence state.
+
+Retraining
+~~~~~~~~~~
+
+The link leaves the active state for training when:
+
+* four rewinds happen without progress;
+* 32 flits in a row arrive with a bad CRC;
+* a FIFO overflows or underflows;
+* the ALIGN phase does not end within 4096 cycles;
+* CTRL.retrain is written.
+
+Training keeps W, S, A, E and D, and at link-up S := A, since flits in flight
+were lost.
+
+Link-up and the fresh flag
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A side is fresh from its core reset until its first link-up. ALIGN flits
+carry the fresh flag and E, O = A and N = W. At link-up each side takes the
+last ALIGN fields it received with a good CRC, and if either side is fresh:
+
+* E := the partner's O, since the partner replays from its oldest
+  undelivered flit;
+* D := E - 1 - (entries in the RX buffer), so that deliveries of flits still
+  buffered from before the reset move D back into line.
+
+The fresh side's own queue is empty after the reset. Its first flit takes
+number W = 0, which the partner now expects. Flits in the reset side's
+router were reset with it. No stale flit is delivered and neither side
+waits for a number that will not come.
+
+Training
+--------
+
+Training finds each channel's wire skew and bad wires in both directions,
+exchanges the lane maps and ends in the ALIGN phase. The training unit at the
+top drives each TX channel's training source and reads each RX channel's
+training results. Patterns are sent on whole channels, so each of the 136
+wires carries the same kind of pattern.
+
+Training round
+~~~~~~~~~~~~~~
+
+A side in training sends rounds on every TX channel until the exchange has
+ended. A round lasts 968 cycles:
+
+========== ======== ==================================================================
+Step       Cycles   Wires
+========== ======== ==================================================================
+markers    256      16 frames of 16 cycles: 1 in the first cycle of each frame, else 0
+start      17       16 cycles of 1, then 1 cycle of 0
+PRBS       512      parallel PRBS-31 (x^31 + x^28 + 1), 136 bits a cycle, from all ones
+gap        16       0
+lane map   167      12 cycles of 1, one of 0, valid, have_yours, 136 mask bits
+                    (wire 0 first), then 16 cycles of 0
+========== ======== ==================================================================
+
+In the markers, start, gap and lane map steps every wire carries one bit
+(broadcast). The PRBS generator advances 136 steps a cycle: wire w carries
+bit 136n + w of the sequence in cycle n of the step.
+
+TX channel c carries in its lane map step the mask of RX channel 3 - c, with
+valid set once all four RX channels have a mask, and have_yours set once a
+valid lane map has been decoded on all four RX channels.
+
+Receive side
+~~~~~~~~~~~~
+
+Each partition's RX training engine works in rx_fwd_clk from the wires
+alone, so it does not depend on when the partner started its round. It is
+restarted by the channel reset.
+
+#. Search. The engine waits for 8 quiet cycles (at most 8 wires high at the
+   capture register) followed by a cycle with at least 9 rising edges. At
+   most 8 wires are bad, so at least one good wire is seen. The frame phase
+   Q is set DESKEW_DEPTH - 1 cycles after that edge.
+#. Lock. In the next frame each wire's first rising edge sets its deskew
+   offset to the distance to Q, clamped to DESKEW_DEPTH - 1.
+#. Start. After at least 8 cycles with a majority of the deskewed wires at 1,
+   the first cycle with a majority at 0 ends the start step. The reference
+   PRBS starts from all ones in the next cycle.
+#. Check. For 512 cycles each wire is compared with the reference. An 8-bit
+   saturating count per wire records the errors.
+#. Mask. A wire is bad when its count is 2 or more, or when the forced mask
+   from the registers marks it. The engine walks the mask from wire 0 to 135,
+   loads the unshift selects, counts the bad wires and reports the mask, its
+   count and done to the core domain. More than 8 bad wires mark the channel
+   failed.
+
+A good wire that arrives earlier than the first 9 rising edges lands outside
+the deskew range and is found bad by the PRBS check, which the spares then
+cover.
+
+Lane map exchange
+~~~~~~~~~~~~~~~~~
+
+The training unit decodes the lane map step of each RX channel from the FIFO
+output. Each cycle's bit is the majority of 32 of the 128 unshifted bits
+(bits 0, 4, 8 and so on). At most 8 wires are bad, so at least 24 of the 32
+are right. A frame starts after 12 ones and a zero; the mask itself has at
+most 8 ones, so no frame starts inside a mask. A valid frame received on RX
+channel j loads TX channel 3 - j's lane map: the partition shifts in the 136
+bits and computes each wire's select as the number of bad wires below it.
+
+The exchange ends when this side has sent a whole lane map step with valid
+and have_yours set and has received valid frames with have_yours set on all
+four RX channels. The side then enters the ALIGN phase. The partner ends
+within one round, since it has received the same flags.
+
+A channel with more than 8 bad wires on either side keeps the link in
+training, raises STATUS channel failed and the interrupt.
+
+ALIGN phase
+~~~~~~~~~~~
+
+The side sends ALIGN flits through the normal flit path, with the lane maps
+applied, each with an 8-bit count that rises by one per flit. The channel
+aligner pops each FIFO until it has popped an ALIGN slice, then pops the
+channels that are behind until all four have popped the same count K, then
+waits until every FIFO holds at least 3 entries and starts lockstep reads.
+The side sets the aligned flag in its ALIGN flits from then on.
+
+The side goes active once it is aligned, has received an ALIGN flit with a
+good CRC and the partner's aligned flag, and has sent at least 16 ALIGN flits
+with its own aligned flag. The partner cannot miss the flag, because the side
+keeps sending ALIGN until then.
+
+Sleep and wake
+--------------
+
+Idle entry
+~~~~~~~~~~
+
+A side is quiescent when its queue is empty (A = W), no flit is in the TX
+pipeline, the landing register is empty, the RX buffer is empty, no
+flit_in_credit pulse is pending, and CTRL.sleep_enable is set. After
+IDLE_CYCLES quiescent cycles in the active state a side sends SLEEP_REQ.
+
+========================== =================================================================
+Step                       Rule
+========================== =================================================================
+Request                    A sends SLEEP_REQ in every control flit until it receives
+                           SLEEP_ACK, or gives up on a flit from its router.
+Agree                      B, if quiescent, arms its FIFO SLEEP_DONE detectors and
+                           answers SLEEP_ACK in every control flit. Otherwise it ignores
+                           the request.
+Arm                        A arms its detectors on SLEEP_ACK, waits 8 cycles for the
+                           arm to cross into rx_fwd_clk, then sends SLEEP_DONE once.
+Answer                     B sends SLEEP_DONE once after it has read A's SLEEP_DONE on
+                           all four channels, which shows that A is armed.
+Flush                      After its SLEEP_DONE each side sends 16 IDLE flits, which
+                           carry SLEEP_DONE through the partner's capture and deskew.
+Gate                       A side gates channel c once it has read SLEEP_DONE on RX
+                           channel c and its own flush has left; then both flit paths.
+========================== =================================================================
+
+Once armed, a FIFO's write side stops after writing a slice with the
+SLEEP_DONE marker, so both pointers are equal when the partner's forwarded
+clock stops. FIFO flags are masked from SLEEP_ACK until the next alignment.
+Any other message, a CRC error or 1024 cycles without progress during idle
+entry take the link through training.
+
+Wake
+~~~~
+
+A side wakes on a flit at flit_in, a write of CTRL.wake, or a wake request
+from a channel's activity detector. The detector in each partition is a
+toggle register on rx_fwd_clk whose ungated core_clk synchronizer reports
+activity. Clock control treats activity as a wake request once the side has
+been asleep for 64 cycles, longer than the partner's longest flush. So a
+partner that restarts soon after it slept is not missed, whether or not its
+clock was seen to stop.
+
+The TX flit path wakes first, straight from the flit_in_valid register, so a
+flit on the next edge is already taken into the queue. The other regions
+follow one per cycle: channel 0, 1, 2, 3, then the RX flit path. All six are
+on within 6 cycles. Each FIFO's write side stays off until its channel's core
+side is awake (fifo_run), so only ALIGN flits are dropped. The link then
+passes the ALIGN phase and goes active at the sequence numbers it held,
+without training.
+
+Units and pipeline
+------------------
+
+Partition units (rtm_channel)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+================ ============= ===========================================================
+Unit             Domain        Work
+================ ============= ===========================================================
+TX lane map      core_clk      136 four-bit selects, shifted in serially while training
+TX shift         core_clk      input register (T5), 9:1 shift mux per wire, launch register
+                               (T6); source selects data, broadcast bit or PRBS
+PRBS generator   core_clk      parallel PRBS-31, 136 bits a cycle, restarts on entry to PRBS
+forwarded clock  core_clk      tx_fwd_clk as the inverted gated core_clk
+capture          rx_fwd_clk    136 capture registers at the pins
+deskew           rx_fwd_clk    DESKEW_DEPTH taps per wire, read at the wire's offset
+PRBS checker     rx_fwd_clk    reference PRBS, per-wire 8-bit saturating error counts
+RX training      rx_fwd_clk    search, lock, start, check and mask steps
+RX unshift       rx_fwd_clk    9:1 mux per data bit from registered selects
+CDC FIFO         rx_fwd_clk to 8 entries of 128 bits, Gray pointers, overflow and
+                 core_clk      underflow flags, SLEEP_DONE stop while armed
+activity         rx_fwd_clk    toggle register and ungated synchronizer
+detector
+================ ============= ===========================================================
+
+The TX shift puts data bit w - sel[w] on good wire w. A bad wire carries the
+bit of the good wire above it. A wire past the last data bit carries 0.
+RX unshift takes data bit d from wire d + sel[d], where sel[d] is the number
+of bad wires at or below that wire.
+
+Partition ports
+~~~~~~~~~~~~~~~
+
+=========================== ====== ============ =========================================================
+Port                        Dir    Clock        Meaning
+=========================== ====== ============ =========================================================
+stitch_tx_data[135:0]       out    tx_fwd_clk   Stitch wires
+tx_fwd_clk                  out    \-           Forwarded clock
+stitch_rx_data[135:0]       in     rx_fwd_clk   Stitch wires
+rx_fwd_clk                  in     \-           Partner's forwarded clock
+core_clk                    in     \-           Core clock (scan_clk in shift mode)
+core_rst_n                  in     core_clk     Synchronous reset, active low (core or channel reset)
+gate_enable                 in     core_clk     Regional gate enable, retimed in the partition
+tx_slice_data[127:0]        in     core_clk     Slice from the flit register (T4)
+cfg_tx_mode[1:0]            in     core_clk     0 data, 1 broadcast, 2 PRBS
+cfg_tx_broadcast            in     core_clk     Bit sent on every wire in broadcast mode
+cfg_map_shift, cfg_map_bit  in     core_clk     Shift one mask bit into the TX lane map, wire 0 first
+cfg_map_start               in     core_clk     Clear the lane map's bad-wire count before a load
+cfg_force_bad[135:0]        in     core_clk     Forced-bad wires, quasi-static
+cfg_count_index[7:0]        in     core_clk     Wire whose error count is reported, quasi-static
+fifo_run                    in     core_clk     Let the write side write (level)
+fifo_stop_arm               in     core_clk     Arm the SLEEP_DONE stop (level)
+fifo_rd_en                  in     core_clk     Pop one entry
+rx_slice_data[127:0]        out    core_clk     Entry popped in the previous cycle
+fifo_level[3:0]             out    core_clk     Entries seen by the read side
+fifo_overflow               out    core_clk     Write side wrote into a full FIFO (sticky to reset)
+fifo_underflow              out    core_clk     Read side popped an empty FIFO (sticky to reset)
+sts_rx_ready                out    core_clk     rx_fwd_clk domain has left reset
+sts_train_done              out    core_clk     RX training engine has its mask
+sts_bad_mask[135:0]         out    core_clk     Bad-wire mask, stable while sts_train_done
+sts_bad_count[7:0]          out    core_clk     Number of bad wires
+sts_error_count[7:0]        out    core_clk     Error count of wire cfg_count_index
+wake_request                out    core_clk     Partner's forwarded clock is running (ungated)
+scan_en, scan_mode          in     scan_clk     Scan controls
+scan_in[3:0], scan_out[3:0] in/out scan_clk     Chains 4c to 4c + 3
+=========================== ====== ============ =========================================================
+
+Quasi-static signals change only while the receiving side does not use them,
+so they cross with a bounded delay and no synchronizer; sts_train_done,
+sts_rx_ready and fifo_run cross through rtm_sync.
+
+Top units (rtm_top)
+~~~~~~~~~~~~~~~~~~~
+
+================ ==================== ==================================================================
+Unit             Domain               Work
+================ ==================== ==================================================================
+reset pipeline   core_clk, ungated    3 registers on core_rst_n
+landing register core_clk, ungated    flit_in_data and flit_in_valid registers (T1)
+TX CRC           TX flit path         slice partials (T2), combine (T3)
+TX queue         TX flit path         W, S, A, window, rewind, SRAM write and read (T3), flit_in
+                                      credits
+TX framer        TX flit path         bypass or SRAM word or control flit, header, final CRC, flit
+                                      register (T4)
+channel align    RX flit path         ALIGN search, lockstep FIFO reads, flit assembly
+RX check         RX flit path         slice partials, combine, CRC and sequence check, E, control
+                                      message decode (2 stages)
+RX buffer        RX flit path         64 entries, bypass when empty, flit_out register, D
+training         core_clk, ungated    link state, training rounds, lane map decode, ALIGN phase,
+                                      channel resets, fresh renumbering
+clock control    core_clk, ungated    idle detection, sleep handshake, six gate enables, staggered
+                                      wake, flit_out credit count
+AHB registers    fabric_clk           registers, settings and status handshakes, interrupt
+================ ==================== ==================================================================
+
+Top-level signals between units
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+=========================== ================ ================ ==============================================
+Signal                      From             To               Meaning
+=========================== ================ ================ ==============================================
+land_valid, land_data       landing          TX CRC, clock    T1 flit; land_valid also opens the TX flit
+                                             control          path gate for the next edge
+link_active                 training         TX queue, RX     link state active: data flits may be sent
+                                             check            and accepted
+link_up                     training         TX queue         pulse on entry to active: S := A
+tx_ctrl_code[7:0]           training, clock  TX framer        message to send when no data flit goes
+                            control                           (IDLE when nothing is requested)
+tx_ctrl_count[7:0]          training         TX framer        ALIGN count
+tx_ctrl_fields[31:0]        training         TX framer        slice 0 bits [63:32]
+tx_ctrl_sent                TX framer        training, clock  a control flit was loaded this cycle
+                                             control
+tx_seq_state                TX queue         training         A and W for the ALIGN fields
+tx_idle                     TX queue         clock control    A = W and the TX pipeline is empty
+tx_retrain                  TX queue         training         four rewinds without progress
+rx_ack_valid, rx_ack_recv,  RX check         TX queue         a good flit's ack field: receive report
+rx_ack_num[6:0]                                               (recv = 1) or delivery report
+rx_recv_num[6:0]            RX check         TX framer        E - 1
+rx_deliv_num[6:0]           RX buffer        TX framer        D
+rx_ctrl_valid, rx_ctrl_code RX check         training, clock  a good control flit and its message,
+rx_ctrl_count, rx_ctrl_                      control          count and fields
+fields[31:0]
+rx_crc_error                RX check         training, regs   a flit with a bad CRC
+rx_bad_run                  RX check         training         32 bad CRCs in a row
+rx_expect_load, value       training         RX check         fresh renumbering of E
+rx_deliv_load, value        training         RX buffer        fresh renumbering of D
+rx_buffer_count[6:0]        RX buffer        training, clock  entries held
+                                             control
+out_credit_count[7:0]       clock control    RX buffer        flit_out credits held
+flit_out_take               RX buffer        clock control    flit_out register loads a flit this cycle
+align_mode, train_mode      training         channel align    search ALIGN markers / pop each channel
+                                                              whenever it holds 2 entries
+aligned                     channel align    training         lockstep reads started
+sleep_done_seen[3:0]        channel align    clock control    SLEEP_DONE popped on RX channel c; that
+                                                              channel is no longer read
+rx_flit[511:0],             channel align    RX check         lockstep flit, RX channel j in slice 3 - j
+rx_flit_valid
+=========================== ================ ================ ==============================================
+
+Control signals between training, clock control and the registers
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+=============================== ================ ================ ==============================================
+Signal                          From             To               Meaning
+=============================== ================ ================ ==============================================
+link_state[2:0]                 training         clock control,   DOWN, TRAIN, ALIGN or ACTIVE
+                                                 registers
+sleep_busy                      clock control    training         idle entry, asleep or waking: no retrain on
+                                                                  silence, link_state stays ACTIVE
+wake_align                      clock control    training         pulse: all regions awake after a wake; run
+                                                                  the ALIGN phase
+sleep_fail                      clock control    training         pulse: idle entry failed; retrain
+cc_ctrl_valid, cc_ctrl_code     clock control    TX framer        SLEEP_* message; wins over training's code
+tx_hold                         clock control    TX queue         send no data flit (from SLEEP_ACK on)
+sleep_armed                     clock control    channel align    stop reading a channel after its SLEEP_DONE
+cc_fifo_run[3:0]                clock control    top (AND)        channel awake; fifo_run = cc AND training's
+train_fifo_run[3:0]             training         top (AND)        channel out of reset (sts_rx_ready seen)
+fifo_stop_arm[3:0]              clock control    partitions       arm the SLEEP_DONE stop
+gate_enable[3:0]                clock control    partitions       channel region enables
+tx_path_enable, rx_path_enable  clock control    top gates        flit-path region enables; the TX gate also
+                                                                  opens on land_valid
+credit_pending                  TX queue         clock control    flit_in credits not yet returned
+tx_rewind                       TX queue         registers        pulse per rewind
+retrain_event, link_up_event,   training         registers        pulses for counters and interrupts
+link_down_event
+channel_failed[3:0],            training         registers        status
+fifo_error[3:0]
+settings_valid                  registers        training         settings replayed after core reset
+link_enable, sleep_enable,      registers        training, clock  applied settings (core domain)
+idle_cycles[15:0],                               control
+force_mask[3:0][135:0]
+retrain_request, wake_request_  registers        training, clock  pulses from CTRL writes
+sw                                               control
+wake_log[17:0]                  clock control    registers        region enable cycles of the last wake
+=============================== ================ ================ ==============================================
+
+TX pipeline
+~~~~~~~~~~~
+
+===== ======================================================== =========
+Stage Work                                                     Region
+===== ======================================================== =========
+T1    landing register                                         ungated
+T2    slice CRC partials                                       TX flit
+T3    CRC combine, queue write, bypass register, SRAM read     TX flit
+T4    header and final CRC, flit register                      TX flit
+T5    partition input register                                 channel
+T6    shift mux and launch register                            channel
+===== ======================================================== =========
+
+A flit that arrives with no unsent entry ahead of it, with the window open,
+goes from T3 to T4 through the bypass register and is written to the queue
+in the same cycle. Otherwise T3 reads the SRAM at S and T4 takes the word. A
+flit presented in cycle k is on the wires in cycle k + 6.
+
+RX pipeline
+~~~~~~~~~~~
+
+====================================================== ===================
+Stage                                                  Cycles at depth 4
+====================================================== ===================
+capture, deskew                                        1 + 4
+unshift, FIFO write                                    1
+FIFO synchronizer, start margin and read, worst phase  5
+slice CRC partials, combine and check                  2
+write decision to the buffer or bypass, flit_out       2
+total                                                  15
+====================================================== ===================
+
+The FIFO read takes the Gray write pointer through two synchronizer stages
+(up to 3 cycles with the phase), and lockstep reads start with 3 entries in
+the last channel, which adds up to 2. Each UI of DESKEW_DEPTH adds one cycle,
+so depth 5 reaches the limit of 16 and depth 6 exceeds it.
+
+Clocks, modes and resets
+------------------------
+
+========================== ============================== ========== =========
+Clock (SDC name)           Source                         Period     Modes
+========================== ============================== ========== =========
+core_clk                   port core_clk                  941.2 ps   func
+rx_fwd_clk0 to 3           ports rx_fwd_clk[3:0]          941.2 ps   func
+tx_fwd_clk0 to 3           generated, inverted core_clk,  941.2 ps   func
+                           on ports tx_fwd_clk[3:0]
+fabric_clk                 port fabric_clk                2.0 ns     func
+scan_clk                   port scan_clk                  10 ns      shift
+========================== ============================== ========== =========
+
+A partition names its clocks core_clk, rx_fwd_clk and tx_fwd_clk, and in
+shift mode the clock on its core_clk port is scan_clk. In shift mode a clock
+mux at each root selects scan_clk: core_clk at the inner edge, fabric_clk at
+the west edge, and rx_fwd_clk inside each partition, which takes the
+partition's core_clk pin. Every clock gate is forced on by scan_mode.
+
+All registers use synchronous reset, so every flip-flop has a scan twin.
+Crossings use rtm_sync (two flip-flops) for single bits and Gray pointers for
+the FIFO. Quasi-static buses are bounded with set_max_delay.
+
+Memories
+--------
+
+=================== ================== ===== ====================================== ===================
+Use                 Macro              Count Clocks                                 Word
+=================== ================== ===== ====================================== ===================
+TX queue and replay fakeregfile_128x64 8     wclk and rclk from the TX flit-path    macro k holds bits
+                                             gate                                   [64k+63:64k]
+RX buffer           fakeregfile_64x64  8     wclk and rclk from the RX flit-path    as above
+                                             gate
+=================== ================== ===== ====================================== ===================
+
+The TX queue stores the payload in bits [479:0] and the CRC payload term in
+[495:480]; bits [511:496] are written as zero. The RX buffer stores the
+payload. Reads take one cycle. wmask_in is tied high. Each macro sits behind a
+wrapper (rtm_sram_128x64, rtm_sram_64x64). The project's model of each macro
+reads the old word when a read and a write meet on one address.
+
+The Liberty of the macros is typical only, so every figure that rests on it
+is an estimate.
+
+Open points
+-----------
+
+The frequency offset case is outside the design: the clocks are
+mesochronous, and a FIFO that runs out of range retrains the link.
