@@ -1,0 +1,34 @@
+# rtm_channel scan shift mode
+
+source /opt/signoff/sdc.tcl
+
+set period 10000.0
+
+# Clocks
+# The tester drives scan_clk on the core_clk pin, and the rx_fwd_clk mux
+# passes the same pin, so one clock runs every tree.
+create_clock -name scan_clk -period $period [get_ports core_clk]
+set_clock_uncertainty -setup 30 [get_clocks scan_clk]
+set_clock_uncertainty -hold 8 [get_clocks scan_clk]
+
+# Mode
+# Hold only scan_mode. scan_en stays free, so capture paths between the trees
+# are timed as well as shift paths.
+set_case_analysis 1 [get_ports scan_mode]
+
+# Variation
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+
+# Drivers and loads
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 4 [all_outputs]
+
+# Every port against scan_clk
+# rx_fwd_clk carries no clock in this mode and only feeds the mux.
+set scan_outside [at_mean_arrival scan_clk]
+set data_inputs [get_ports {stitch_rx_data[*] core_rst_n gate_enable tx_slice_data[*] cfg_* fifo_run fifo_stop_arm fifo_rd_en scan_en scan_in[*]}]
+set_input_delay {*}$scan_outside -max 4000 $data_inputs
+set_input_delay {*}$scan_outside -min 0 $data_inputs
+set_output_delay {*}$scan_outside -max 4000 [all_outputs]
+set_output_delay {*}$scan_outside -min 0 [all_outputs]

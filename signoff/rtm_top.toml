@@ -1,0 +1,38 @@
+# rtm_top sign-off configuration
+include = "signoff/rtm_top.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/rtm_top/results/asap7/rtm_top/base/1_synth.v"
+odb = "build/rtm_top/results/asap7/rtm_top/base/6_final.odb"
+gds = "build/rtm_top/results/asap7/rtm_top/base/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["sdc/rtm_top/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["sdc/rtm_top/shift.sdc"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["rtl/models/fakeregfile_128x64.sv"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["rtl/models/fakeregfile_64x64.sv"]
+
+[[macro]]
+name = "rtm_channel"
+lef = "build/rtm_channel/views/rtm_channel.lef"
+gds = "build/rtm_channel/results/asap7/rtm_channel/base/6_final.gds"
+lib = { slow = "build/rtm_channel/views/rtm_channel_slow.lib", fast = "build/rtm_channel/views/rtm_channel_fast.lib" }
+
+# Core reset, with the router ports' budget
+[[timing.port]]
+name = ["core_rst_n"]
+modes = ["func"]
+input_ns = [0.0, 0.425]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
