@@ -1,0 +1,166 @@
+// Settings handshake, fabric_clk to core_clk
+
+module rtm_settings_cdc
+  import rtm_pkg::*;
+  import rtm_ahb_pkg::*;
+(
+  // fabric side
+  input  logic                           fabric_clk,
+  input  logic                           ahb_hresetn,
+  input  logic                           launch,
+  input  logic [2:0]                     launch_id,
+  input  logic [4:0]                     launch_index,
+  input  logic [31:0]                    launch_data,
+  output logic                           busy,
+
+  // core side
+  input  logic                           core_clk,
+  input  logic                           core_rst_n,
+  output logic                           settings_valid,
+  output logic                           link_enable,
+  output logic                           sleep_enable,
+  output logic [15:0]                    idle_cycles,
+  output logic [CHANNELS-1:0][WIRES-1:0] force_mask,
+  output logic                           retrain_request,
+  output logic                           wake_request_sw
+);
+
+  logic request;
+  logic [2:0] message_id;
+  logic [4:0] message_index;
+  logic [31:0] message_data;
+  logic ack_fabric;
+  logic core_in_reset;
+
+  logic request_core;
+  logic ack;
+  logic take;
+  logic replay_started;
+  logic [1:0] map_channel;
+  logic [2:0] map_word;
+  logic [WIRES-1:0] mask_copy [CHANNELS];
+
+  // The acknowledge and core reset synchronizers have no reset. They must
+  // keep tracking the core side through an AHB reset, so that a request in
+  // flight is still seen as busy.
+  rtm_sync u_ack_sync (
+    .clk   (fabric_clk),
+    .rst_n (1'b1),
+    .d     (ack),
+    .q     (ack_fabric)
+  );
+
+  rtm_sync u_core_reset_sync (
+    .clk   (fabric_clk),
+    .rst_n (1'b1),
+    .d     (!core_rst_n),
+    .q     (core_in_reset)
+  );
+
+  assign busy = request != ack_fabric;
+
+  // Clear the request toggle only while both domains are in reset. An AHB
+  // reset alone keeps it, because a request in flight must stay until the
+  // core side takes it, and an idle toggle already equals the acknowledge.
+  always_ff @(posedge fabric_clk) begin
+    if (!ahb_hresetn && core_in_reset) begin
+      request <= 1'b0;
+    end else if (ahb_hresetn && launch && !busy) begin
+      request <= !request;
+    end
+  end
+
+  // Keep the message while a request is in flight through an AHB reset,
+  // because the core side samples it only after the toggle has crossed.
+  always_ff @(posedge fabric_clk) begin
+    if (!ahb_hresetn && (core_in_reset || !busy)) begin
+      message_id <= SET_NONE;
+      message_index <= '0;
+      message_data <= '0;
+    end else if (ahb_hresetn && launch && !busy) begin
+      message_id <= launch_id;
+      message_index <= launch_index;
+      message_data <= launch_data;
+    end
+  end
+
+  // core side: take one message per toggle
+  rtm_sync u_request_sync (
+    .clk   (core_clk),
+    .rst_n (core_rst_n),
+    .d     (request),
+    .q     (request_core)
+  );
+
+  assign take = request_core != ack;
+  assign map_channel = message_index[1:0];
+  assign map_word = message_index[4:2];
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      ack <= 1'b0;
+    end else if (take) begin
+      ack <= request_core;
+    end
+  end
+
+  // applied copy, back to the register defaults on core reset
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      link_enable <= 1'b1;
+      sleep_enable <= 1'b1;
+      idle_cycles <= IDLE_CYCLES_DEFAULT;
+    end else if (take && message_id == SET_CTRL) begin
+      link_enable <= message_data[0];
+      sleep_enable <= message_data[1];
+    end else if (take && message_id == SET_IDLE_CYCLES) begin
+      idle_cycles <= message_data[15:0];
+    end
+  end
+
+  for (genvar c = 0; c < CHANNELS; c++) begin : g_mask
+    always_ff @(posedge core_clk) begin
+      if (!core_rst_n) begin
+        mask_copy[c] <= '0;
+      end else if (take && message_id == SET_MAP && map_channel == 2'(c)) begin
+        case (map_word)
+          3'd0: mask_copy[c][31:0] <= message_data;
+          3'd1: mask_copy[c][63:32] <= message_data;
+          3'd2: mask_copy[c][95:64] <= message_data;
+          3'd3: mask_copy[c][127:96] <= message_data;
+          3'd4: mask_copy[c][135:128] <= message_data[7:0];
+          default: begin
+          end
+        endcase
+      end
+    end
+
+    assign force_mask[c] = mask_copy[c];
+  end
+
+  // After a core reset the message in flight may be taken a second time.
+  // Pulses therefore wait for settings_valid, and a replay end counts only
+  // after a replay start taken since the reset.
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      replay_started <= 1'b0;
+      settings_valid <= 1'b0;
+    end else if (take && message_id == SET_REPLAY_START) begin
+      replay_started <= 1'b1;
+    end else if (take && message_id == SET_REPLAY_END && replay_started) begin
+      settings_valid <= 1'b1;
+    end
+  end
+
+  // CTRL write pulses
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      retrain_request <= 1'b0;
+      wake_request_sw <= 1'b0;
+    end else begin
+      retrain_request <= take && message_id == SET_CTRL && message_data[2] && settings_valid;
+      wake_request_sw <= take && message_id == SET_CTRL && message_data[3] && settings_valid;
+    end
+  end
+
+endmodule
