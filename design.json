@@ -73,12 +73,44 @@
       "sync": true
     }
   ],
-  "bench": null,
+  "bench": {
+    "top": "rtm_tb",
+    "files": [
+      "tb/rtm_tb_pkg.sv",
+      "tb/rtm_tb_wire_faults.sv",
+      "tb/rtm_tb_round_check.sv",
+      "tb/rtm_tb_router.sv",
+      "tb/rtm_tb_scoreboard.sv",
+      "tb/rtm_tb_partner.sv",
+      "tb/rtm_tb_latency.sv",
+      "tb/rtm_tb_wake_check.sv",
+      "tb/rtm_tb_reset_check.sv",
+      "tb/rtm_tb_ahb_master.sv",
+      "tb/rtm_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 3,
+    "plusargs": [
+      "+test=workload",
+      "+test=crc_errors",
+      "+test=sparing",
+      "+test=stuck_after_training",
+      "+test=deskew",
+      "+test=sleep_wake",
+      "+test=wander",
+      "+test=core_reset",
+      "+test=ahb_reset",
+      "+test=backpressure",
+      "+test=partner_reset"
+    ]
+  },
   "spec": "doc/specification.rst",
   "model": "model/rtm_ref.py",
   "macros": [
     "fakeregfile_128x64",
-    "fakeregfile_64x64"
+    "fakeregfile_64x64",
+    "rtm_channel"
   ],
   "platform": "asap7",
   "flow": {

@@ -2,7 +2,6 @@
   "top": "rtm_channel",
   "files": [
     "rtl/common/rtm_pkg.sv",
-    "rtl/top/rtm_ahb_pkg.sv",
     "rtl/common/rtm_sync.sv",
     "rtl/common/rtm_clock_gate.sv",
     "rtl/common/rtm_clock_mux.sv",
@@ -41,7 +40,61 @@
     "sync": true
   },
   "more_resets": [],
-  "bench": null,
+  "bench": {
+    "top": "rtm_tb",
+    "files": [
+      "rtl/top/rtm_ahb_pkg.sv",
+      "rtl/common/rtm_sram_128x64.sv",
+      "rtl/common/rtm_sram_64x64.sv",
+      "rtl/top/rtm_reset_pipe.sv",
+      "rtl/top/rtm_region_gate.sv",
+      "rtl/top/rtm_landing.sv",
+      "rtl/top/rtm_tx_crc_term.sv",
+      "rtl/top/rtm_tx_crc.sv",
+      "rtl/top/rtm_tx_queue.sv",
+      "rtl/top/rtm_tx_framer.sv",
+      "rtl/top/rtm_chan_align.sv",
+      "rtl/top/rtm_rx_check.sv",
+      "rtl/top/rtm_rx_buffer.sv",
+      "rtl/top/rtm_train_round.sv",
+      "rtl/top/rtm_train_decoder.sv",
+      "rtl/top/rtm_training.sv",
+      "rtl/top/rtm_credit_counter.sv",
+      "rtl/top/rtm_clock_ctrl.sv",
+      "rtl/top/rtm_settings_cdc.sv",
+      "rtl/top/rtm_status_cdc.sv",
+      "rtl/top/rtm_ahb_regs.sv",
+      "rtl/top/rtm_top.sv",
+      "tb/rtm_tb_pkg.sv",
+      "tb/rtm_tb_wire_faults.sv",
+      "tb/rtm_tb_round_check.sv",
+      "tb/rtm_tb_router.sv",
+      "tb/rtm_tb_scoreboard.sv",
+      "tb/rtm_tb_partner.sv",
+      "tb/rtm_tb_latency.sv",
+      "tb/rtm_tb_wake_check.sv",
+      "tb/rtm_tb_reset_check.sv",
+      "tb/rtm_tb_ahb_master.sv",
+      "tb/rtm_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 3,
+    "plusargs": [
+      "+test=workload",
+      "+test=crc_errors",
+      "+test=sparing",
+      "+test=stuck_after_training",
+      "+test=deskew",
+      "+test=sleep_wake",
+      "+test=wander",
+      "+test=core_reset",
+      "+test=ahb_reset",
+      "+test=backpressure",
+      "+test=partner_reset"
+    ],
+    "instance": "dut.g_channel[0].u_channel"
+  },
   "spec": "doc/specification.rst",
   "model": "model/rtm_ref.py",
   "macros": [],

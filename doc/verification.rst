@@ -1,0 +1,310 @@
+Bombazine-RTM verification
+==========================
+
+The top-level testbench (``rtm_tb``) runs one rtm_top, instance ``dut``, against
+a behavioural model of its mirrored partner. It drives and watches only the
+ports of the block. The partner faces the DUT across the stitch wires, a router
+model stands at each pair of flit ports, and a fault injector sits on the wires
+in both directions. Scoreboards follow every flit from one router to the other.
+The bench is written from the Bombazine-RTM specification and the Bombazine-RTM
+interface page, and not from the RTL.
+
+Running the bench
+-----------------
+
+You normally run the bench through sign-off::
+
+    signoff run signoff/rtm_top.toml --only design,bench
+
+The design entry names the bench with its files in this order, and one run per
+plusargs entry (see `Runs`_)::
+
+    "bench": {"top": "rtm_tb",
+              "files": ["tb/rtm_tb_pkg.sv", "tb/rtm_tb_wire_faults.sv", "tb/rtm_tb_round_check.sv",
+                        "tb/rtm_tb_router.sv", "tb/rtm_tb_scoreboard.sv", "tb/rtm_tb_partner.sv",
+                        "tb/rtm_tb_latency.sv", "tb/rtm_tb_wake_check.sv", "tb/rtm_tb_reset_check.sv",
+                        "tb/rtm_tb_ahb_master.sv", "tb/rtm_tb.sv"],
+              "seconds": 3,
+              "plusargs": ["+test=workload", "+test=crc_errors", "+test=sparing",
+                           "+test=stuck_after_training", "+test=deskew", "+test=sleep_wake",
+                           "+test=wander", "+test=core_reset", "+test=ahb_reset",
+                           "+test=backpressure", "+test=partner_reset"]}
+
+To repeat one run by hand, build with Verilator from the project's root, with
+the RTL files first (rtl/common/rtm_pkg.sv, then rtl/common, rtl/models,
+rtl/channel and rtl/top). The ASAP7 cells that the RTL instantiates (clock gates,
+inverters and the clock mux gates) then need simple behavioural models, which
+sign-off writes by itself from the Liberty files::
+
+    verilator --binary --timing -j 2 --timescale 1ns/1ps --top-module rtm_tb \
+        --Mdir /tmp/rtm_tb -o bench KIT_CELL_MODELS RTL_FILES BENCH_FILES
+    /tmp/rtm_tb/bench +test=sleep_wake +period_ns=0.9412
+
+A run prints its progress, ``FIGURE`` lines and, as its last line, ``BENCH
+PASS``. The first failed check prints ``ERROR`` with the time and the reason,
+then ``BENCH FAIL``, and ends the run. A watchdog ends a run that is still
+going after 60 us of simulated time. Every run takes about 1 to 3 s.
+
+Testbench
+---------
+
+========================== =================== ==================================================
+File                       Module              Contents
+========================== =================== ==================================================
+tb/rtm_tb_pkg.sv           rtm_tb_pkg          Flit and payload builders, PRBS-31, lane map
+                                               shift, register map, failure reporting
+tb/rtm_tb.sv               rtm_tb              Clocks, resets, wiring, the runs
+tb/rtm_tb_partner.sv       rtm_tb_partner      The turned copy, with training rounds, lane map
+                                               exchange, ALIGN phase, go-back-N link, sleep
+                                               and wake, fresh renumbering
+tb/rtm_tb_wire_faults.sv   rtm_tb_wire_faults  Stuck, inverted and delayed wires, single bit
+                                               flips, one instance per direction
+tb/rtm_tb_router.sv        rtm_tb_router       Router at a pair of flit ports, with credit
+                                               rules and back-pressure
+tb/rtm_tb_scoreboard.sv    rtm_tb_scoreboard   Order and content of flits in one direction
+tb/rtm_tb_round_check.sv   rtm_tb_round_check  The DUT's training rounds, cycle by cycle
+tb/rtm_tb_latency.sv       rtm_tb_latency      TX and RX latency, decoder of the DUT's TX wires
+tb/rtm_tb_wake_check.sv    rtm_tb_wake_check   Restart order of the forwarded clocks
+tb/rtm_tb_reset_check.sv   rtm_tb_reset_check  Output values after each reset
+tb/rtm_tb_ahb_master.sv    rtm_tb_ahb_master   AHB-Lite master and ahb_hresetn
+========================== =================== ==================================================
+
+Clocks and resets
+~~~~~~~~~~~~~~~~~
+
+Every run applies each clock at its period. The core period comes from
+``+period_ns`` and is rounded to whole picoseconds, and the partner's clock has
+exactly the same period, so the two never drift apart.
+
+=============== ================ ================================================================
+Signal          Period           Source
+=============== ================ ================================================================
+core_clk        0.941 ns         bench
+rx_fwd_clk[3:0] 0.941 ns         partner, each channel with its own phase (120, 330, 560 and
+                                 790 ps after the partner's edge), in the wander run with a
+                                 slow wander of up to 420 ps
+fabric_clk      2.0 ns           bench
+scan_clk        10 ns            bench, toggled in every run with scan_mode and scan_en at 0
+core_rst_n      low at start     released on a core_clk edge and asserted between edges
+ahb_hresetn     low at start     released on a fabric_clk edge and asserted between edges
+=============== ================ ================================================================
+
+Partner model
+~~~~~~~~~~~~~
+
+The partner implements the protocol of the specification from the other side.
+Its TX channel c faces the DUT's RX channel 3 - c, and it captures the DUT's TX
+channel c on the DUT's tx_fwd_clk[c] as its own RX channel 3 - c. It sends exact
+training rounds, decodes the DUT's lane map frames, applies them to its own TX
+shift, runs the ALIGN phase, the go-back-N sender and receiver with the ack
+alternation, the window of 64 and the rewind rule, both roles of the sleep
+handshake, and the fresh renumbering at link-up. Its forwarded clocks stop while
+it sleeps, and start again one channel per cycle when it wakes.
+
+Where the partner needs the result of its own RX training, it takes the bench's
+knowledge of the wires. Its bad-wire mask is the set of stuck, inverted and late
+wires that the injector holds, and its deskew taps cancel the injected delays.
+It takes both at the start of each of its trainings, as a real partner would
+find them, and reports its RX training done only after the round checker has
+seen a whole, correct PRBS step from the facing DUT channel. A lane map frame is
+accepted only when it has 16 zeros before its 12 ones and 16 zeros after it, so
+that the start step and PRBS never start a frame.
+
+Router model
+~~~~~~~~~~~~
+
+Each router follows the rules of the interface page, section Reset and section
+Router interface. It holds no flit_in credit after reset and fails the run
+unless flit_in_credit pulses in every cycle from 4 to 131 and never before.
+It presents flits from cycle 5 on, only with a credit. It owns 16 flit_out
+credits, returns them from cycle 3 on, and gives back one credit per flit after a
+random delay of 1 to 8 cycles. It can stall at random or hold every credit for
+thousands of cycles. A flit at flit_out without a credit fails the run.
+
+Payloads
+~~~~~~~~
+
+Each payload carries its index and direction in bits [111:64] and a fill that
+follows from the index, so the scoreboard regenerates and compares all 480
+bits. One flit in eight copies a control marker (SLEEP_DONE, ALIGN or IDLE) into
+the low 32 bits of all four slices, and two in sixteen are all zeros or all
+ones.
+
+Checks
+------
+
+=========================== ========================================================================
+Check                       Rule
+=========================== ========================================================================
+Scoreboard                  Every flit delivered at either end arrives once, in order and intact.
+                            After the sender's core reset, the flits still in its queue may be
+                            missing, and delivery must go on with the first flit presented after
+                            the reset. After the receiver's core reset, flits may be delivered again,
+                            from no earlier than the sender's oldest undelivered flit.
+Drain                       At the end of each step every flit presented has been delivered.
+Training rounds             Each of the DUT's rounds matches the specification cycle by cycle:
+                            markers, start, the exact PRBS-31 (wire w in cycle n carries bit
+                            136n + w), gap and a broadcast lane map frame. A round may only be cut
+                            by a channel reset or after a frame with valid and have_yours was sent.
+Lane maps                   MASK_DATA and the frame that the partner decodes equal the wires broken
+                            by the injector plus the forced mask. COUNT_DATA is 255 for an inverted
+                            wire, at least 2 for a stuck one and 0 for a good one.
+TX latency                  A flit presented in cycle k is on stitch_tx by cycle k + 6.
+RX latency                  A flit captured in cycle k is at flit_out by cycle k + 16.
+Wake order                  The DUT's tx_fwd_clk restarts one channel per cycle in channel order,
+                            channel 3 at most 8 cycles after the flit that woke the block.
+                            WAKE_LOG is valid and reads 0 for the TX flit path, c + 1 for channel
+                            c and 5 for the RX flit path.
+Idle entry                  The DUT sends SLEEP_DONE once per idle entry, followed by 16 IDLE flits
+                            on every channel before any forwarded clock stops, and no data flit
+                            from its SLEEP_ACK or SLEEP_DONE until its clocks stop.
+Window                      The partner's RX buffer never holds more than 64 flits.
+ALIGN                       The DUT's ALIGN counts rise by one per flit.
+Reset values                No control output is unknown after reset. flit_in_credit and
+                            flit_out_valid are low in cycles 0 to 3, ahb_hreadyout is high during
+                            the AHB reset, ahb_hresp is OKAY and ahb_irq is low after the AHB reset.
+Counters                    CRC_ERRORS, REWINDS and the partner's own counts match the faults that
+                            the run injected.
+=========================== ========================================================================
+
+The latency checks use only flits for which the interface page, section
+Latency, sets the limit. A probe flit counts only when the link is up and
+awake, the router holds credits, the earlier flit has gone and, on the TX side,
+fewer than 32 flits are unacknowledged. The RX capture cycle is the first core
+edge at or after the rx_fwd_clk edge that captures the last of the four slices.
+
+Runs
+----
+
+Each run starts from reset, trains the link, and ends with a drain. Sleep is
+disabled on both sides except in sleep_wake. The figure of every run is
+``cycles``, the core cycles it simulated.
+
+==================== ================================================================== ============ ======================
+Run                  What it checks                                                     Review items Figure
+==================== ================================================================== ============ ======================
+workload             100 probe flits each way for latency, then 4000 cycles of full     none         payload_gbps (about
+                     traffic both ways, then random back-pressure. No rewind, retrain,               510), cycles (about
+                     CRC error or FIFO error on a clean link.                                        11700)
+crc_errors           24 single bit flips on random wires in both directions. A damaged  R2           cycles (about 11000)
+                     IDLE into the DUT while the DUT's router stalls the partner's
+                     window, and into the partner while the partner's router stalls the
+                     DUT's. CRC_ERRORS equals the flips into the DUT, no retrain, no
+                     deadlock.
+sparing              Up to 8 stuck or inverted wires on every channel in both           R11          cycles (about 7200)
+                     directions. Masks, error counts and traffic. A ninth wire on RX
+                     channel 0 must show STATUS channel failed and raise ahb_irq.
+stuck_after_training A wire sticks in mid-traffic on an RX channel, then on a TX        R11          cycles (about 13300)
+                     channel. The sender rewinds exactly four times, the link retrains,
+                     the wire is spared and traffic resumes without loss.
+deskew               Every fifth wire of every channel delayed by 1 to 3 cycles in both none         cycles (about 6800)
+                     directions, with a few stuck wires. No delayed wire is marked bad.
+sleep_wake           Sleep from the DUT, then 100 back-to-back flits at flit_in while   R1, R3, R4   cycles (about 12000)
+                     asleep. flit_out credits returned while the DUT sleeps, and used
+                     after the wake. Sleep from the partner and a wake started by the
+                     partner. Four more sleeps with wakes by CTRL.wake, partner,
+                     flit_in and partner router, with traffic right after each wake.
+                     Two sleeps after which the partner restarts at once. No retrain
+                     and no FIFO flag. Then a request given up after the DUT agreed,
+                     with a SLEEP_DONE look-alike.
+wander               The partner's forwarded clocks wander by up to 420 ps, each        R5, R13      cycles (about 11000)
+                     channel at its own rate. 300 probe flits into the DUT with the RX
+                     latency checked, full traffic out, then full traffic both ways. No
+                     retrain or FIFO error.
+core_reset           Core reset alone in mid-traffic. First flit_out credit in cycle 3, R9           cycles (about 9800)
+                     first flit in cycle 5, ID readable, a second settings write held
+                     during the reset. Registers kept, settings and forced mask
+                     replayed, fresh flag and O = 0 in the DUT's ALIGN fields, no sleep
+                     with sleep_enable clear.
+ahb_reset            Register map. AHB reset alone with the link running, a write in    R10, R12     cycles (about 9700)
+                     the first cycle after it and a write during it. The core keeps its
+                     settings. An AHB reset right after a MAP_DATA write, then a
+                     retrain that must use the forced wire. Link interrupts and their
+                     clearing.
+backpressure         Each router withholds flit_out credits for 4000 cycles with full   R2           cycles (about 13300)
+                     traffic. No rewind, no retrain, link active throughout.
+partner_reset        The partner alone resets in mid-traffic. The DUT retrains once,    R9           cycles (about 9000)
+                     keeps its sequence state, and delivers no stale or duplicated
+                     flit.
+==================== ================================================================== ============ ======================
+
+Review items
+~~~~~~~~~~~~
+
+===== ===================================== ==================================================
+Item  Covering runs                         Notes
+===== ===================================== ==================================================
+R1    sleep_wake                            back-to-back flits from sleep, and flit_out
+                                            credits returned while the DUT sleeps
+R2    crc_errors, backpressure              damaged IDLE under a stalled router, both ways
+R3    sleep_wake                            six sleeps, no FIFO flag, no retrain
+R4    sleep_wake                            partner-started wakes at the held numbers
+R5    wander                                RX latency under phase wander
+R6    none                                  timing item, signed off by static timing
+R7    none                                  floorplan item
+R8    none                                  floorplan item
+R9    core_reset, partner_reset             router end reset with the block
+R10   ahb_reset                             write in the first cycle after the reset
+R11   stuck_after_training, sparing         stuck wire spared; ninth wire fails the channel
+R12   ahb_reset                             AHB reset during a MAP_DATA handshake
+R13   wander                                wander without frequency offset
+===== ===================================== ==================================================
+
+Cases to be tested
+~~~~~~~~~~~~~~~~~~
+
+==================================================================== =========================
+Case                                                                 Runs
+==================================================================== =========================
+Long router back-pressure does not make a healthy link retrain       backpressure
+Both sides resume with consistent numbers after one side's reset     core_reset, partner_reset
+A gated side wakes when the partner restarts soon after sleeping     sleep_wake (early restart)
+Payload that looks like SLEEP_DONE does not stop a channel's FIFO    workload, sleep_wake
+Channels start on the same ALIGN flit after a wake                   sleep_wake (traffic right
+                                                                     after each wake)
+Scan capture timing                                                  not covered by this bench
+==================================================================== =========================
+
+Assumptions
+-----------
+
+Where the specification leaves room, the bench takes the reading below.
+
+* "Cycle k" of the RX latency is the first core edge at or after the
+  rx_fwd_clk edge that captures the last slice of the flit.
+* The wires before the first marker of a training are not specified, so the
+  round checker finds a round by its start step.
+* A side may leave training in the middle of a round once it has sent a whole
+  lane map step with valid and have_yours set.
+* flit_in_credit pulses in every one of cycles 4 to 131 after reset.
+* A write whose address phase is sampled at the first fabric edge with
+  ahb_hresetn high is taken.
+* Of two settings writes made during a core reset, the second completes only
+  after the reset has ended, since the core side cannot take the first before.
+* MAP_INDEX and MASK_DATA count channels as RX channels, and STATUS bit 4 + c
+  marks RX channel c as failed.
+* WAKE_LOG records the regions in the wake order of the specification, one
+  cycle apart, for every kind of wake.
+* The partner's R timer only runs while a sent flit is unacknowledged, and its
+  1024-cycle idle-entry timeout starts once it is armed.
+* A bad TX wire carries the bit of the good wire above it, as the
+  specification's partition units say.
+* DESKEW_DEPTH is 4, the planned depth, since it is not visible at the ports.
+* The specification does not say when tx_hold ends after a wake, so a data
+  flit sent before the ALIGN phase is allowed. The sleeping partner drops it,
+  and it goes again after link-up.
+
+Not covered
+-----------
+
+* Scan shift and capture. scan_clk toggles, but scan_mode and scan_en stay at 0.
+* Unknown values. Verilator is a two-state simulator, so the checks for unknown
+  outputs cannot fail in it. With random initial values, the reset value checks
+  catch a register that the reset misses.
+* Frequency offset between the two PLLs, which the specification places outside
+  the design.
+* A ninth bad wire in the TX direction, and two sides that ask for sleep in the
+  same cycle.
+* Saturation of CRC_ERRORS and REWINDS.
+
+A run that fails is listed in tb/pending, one row per run, until it passes.

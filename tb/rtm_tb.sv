@@ -1,0 +1,1282 @@
+// Bombazine-RTM top-level testbench
+
+`timescale 1ns/1ps
+
+module rtm_tb;
+
+  import rtm_pkg::*;
+  import rtm_tb_pkg::*;
+
+  // clocks and resets
+  logic core_clk = 1'b0;
+  logic fabric_clk = 1'b0;
+  logic scan_clk = 1'b0;
+  logic core_rst_n = 1'b0;
+  logic partner_rst_n = 1'b0;
+  real period_ns;
+  int period_ps;
+  string test_name;
+  longint cycle = 0;
+  real watchdog_ns = 60000.0;
+  int partner_phase_ps = 300;
+  logic [11:0] unmapped_addresses [5] = '{12'h024, 12'h02C, 12'h03C, 12'h048, 12'hFFC};
+
+  // DUT ports
+  logic [479:0] flit_in_data;
+  logic         flit_in_valid;
+  logic         flit_in_credit;
+  logic [479:0] flit_out_data;
+  logic         flit_out_valid;
+  logic         flit_out_credit;
+  logic [135:0] stitch_tx0_data, stitch_tx1_data, stitch_tx2_data, stitch_tx3_data;
+  logic [135:0] stitch_rx0_data, stitch_rx1_data, stitch_rx2_data, stitch_rx3_data;
+  logic [3:0]   tx_fwd_clk;
+  logic [3:0]   rx_fwd_clk;
+  logic         ahb_hresetn;
+  logic         ahb_hsel;
+  logic [11:0]  ahb_haddr;
+  logic [1:0]   ahb_htrans;
+  logic         ahb_hwrite;
+  logic [2:0]   ahb_hsize;
+  logic         ahb_hready;
+  logic [31:0]  ahb_hwdata;
+  logic         ahb_hreadyout;
+  logic         ahb_hresp;
+  logic [31:0]  ahb_hrdata;
+  logic         ahb_irq;
+  logic         scan_en = 1'b0;
+  logic         scan_mode = 1'b0;
+  logic [19:0]  scan_in = '0;
+  logic [19:0]  scan_out;
+
+  rtm_top dut (
+    .core_clk        (core_clk),
+    .core_rst_n      (core_rst_n),
+    .flit_in_data    (flit_in_data),
+    .flit_in_valid   (flit_in_valid),
+    .flit_in_credit  (flit_in_credit),
+    .flit_out_data   (flit_out_data),
+    .flit_out_valid  (flit_out_valid),
+    .flit_out_credit (flit_out_credit),
+    .stitch_tx0_data (stitch_tx0_data),
+    .stitch_tx1_data (stitch_tx1_data),
+    .stitch_tx2_data (stitch_tx2_data),
+    .stitch_tx3_data (stitch_tx3_data),
+    .tx_fwd_clk      (tx_fwd_clk),
+    .stitch_rx0_data (stitch_rx0_data),
+    .stitch_rx1_data (stitch_rx1_data),
+    .stitch_rx2_data (stitch_rx2_data),
+    .stitch_rx3_data (stitch_rx3_data),
+    .rx_fwd_clk      (rx_fwd_clk),
+    .fabric_clk      (fabric_clk),
+    .ahb_hresetn     (ahb_hresetn),
+    .ahb_hsel        (ahb_hsel),
+    .ahb_haddr       (ahb_haddr),
+    .ahb_htrans      (ahb_htrans),
+    .ahb_hwrite      (ahb_hwrite),
+    .ahb_hsize       (ahb_hsize),
+    .ahb_hready      (ahb_hready),
+    .ahb_hwdata      (ahb_hwdata),
+    .ahb_hreadyout   (ahb_hreadyout),
+    .ahb_hresp       (ahb_hresp),
+    .ahb_hrdata      (ahb_hrdata),
+    .ahb_irq         (ahb_irq),
+    .scan_clk        (scan_clk),
+    .scan_en         (scan_en),
+    .scan_mode       (scan_mode),
+    .scan_in         (scan_in),
+    .scan_out        (scan_out)
+  );
+
+  // stitch wires by channel, with DUT TX channel c facing partner RX channel 3 - c
+  logic [135:0] dut_tx [4];
+  logic [135:0] dut_rx [4];
+  logic [135:0] partner_tx [4];
+  logic [135:0] partner_rx [4];
+  logic [135:0] partner_tx_by_dut [4];
+  logic [3:0]   partner_tx_fwd_clk;
+  logic [3:0]   partner_rx_fwd_clk;
+  int           partner_tx_tag [4];
+  int           rx_tag [4];
+  logic [135:0] tx_known_bad [4];
+  logic [135:0] rx_known_bad [4];
+  logic [135:0] tx_delay_mask [4][8];
+  logic [135:0] rx_delay_mask [4][8];
+  logic [135:0] partner_known_bad [4];
+  logic [135:0] tx_lane_map [4];
+  logic [135:0] partner_delay_mask [4][8];
+  logic [135:0] tx_faulty [4];
+  logic [135:0] sent_mask [4];
+  int           prbs_started [4];
+  int           prbs_done [4];
+  int           partner_prbs_started [4];
+  int           partner_prbs_done [4];
+
+  assign dut_tx[0] = stitch_tx0_data;
+  assign dut_tx[1] = stitch_tx1_data;
+  assign dut_tx[2] = stitch_tx2_data;
+  assign dut_tx[3] = stitch_tx3_data;
+  assign stitch_rx0_data = dut_rx[0];
+  assign stitch_rx1_data = dut_rx[1];
+  assign stitch_rx2_data = dut_rx[2];
+  assign stitch_rx3_data = dut_rx[3];
+  assign ahb_hready = ahb_hreadyout;
+
+  for (genvar channel = 0; channel < 4; channel++) begin : turn
+    assign rx_fwd_clk[channel] = partner_tx_fwd_clk[3-channel];
+    assign partner_tx_by_dut[channel] = partner_tx[3-channel];
+    assign rx_tag[channel] = partner_tx_tag[3-channel];
+    assign partner_rx_fwd_clk[channel] = tx_fwd_clk[3-channel];
+    assign partner_rx[channel] = tx_faulty[3-channel];
+    assign partner_known_bad[channel] = tx_known_bad[3-channel];
+    assign tx_lane_map[channel] = u_partner.rx_mask[3-channel];
+    assign partner_prbs_started[channel] = prbs_started[3-channel];
+    assign partner_prbs_done[channel] = prbs_done[3-channel];
+    for (genvar delay = 0; delay < 8; delay++) begin : taps
+      assign partner_delay_mask[channel][delay] = tx_delay_mask[3-channel][delay];
+    end
+  end
+
+  // fault injectors, indexed by DUT channel
+  rtm_tb_wire_faults u_tx_faults (
+    .capture_clock (tx_fwd_clk),
+    .clean         (dut_tx),
+    .faulty        (tx_faulty),
+    .known_bad     (tx_known_bad),
+    .delay_mask    (tx_delay_mask)
+  );
+
+  rtm_tb_wire_faults u_rx_faults (
+    .capture_clock (rx_fwd_clk),
+    .clean         (partner_tx_by_dut),
+    .faulty        (dut_rx),
+    .known_bad     (rx_known_bad),
+    .delay_mask    (rx_delay_mask)
+  );
+
+  // partner and the routers on both sides
+  logic         partner_clk = 1'b0;
+  logic [479:0] partner_in_data;
+  logic         partner_in_valid;
+  logic         partner_in_credit;
+  logic [479:0] partner_out_data;
+  logic         partner_out_valid;
+  logic         partner_out_credit;
+
+  rtm_tb_partner u_partner (
+    .clock           (partner_clk),
+    .reset_n         (partner_rst_n),
+    .flit_in_data    (partner_in_data),
+    .flit_in_valid   (partner_in_valid),
+    .flit_in_credit  (partner_in_credit),
+    .flit_out_data   (partner_out_data),
+    .flit_out_valid  (partner_out_valid),
+    .flit_out_credit (partner_out_credit),
+    .tx_data         (partner_tx),
+    .tx_fwd_clk      (partner_tx_fwd_clk),
+    .tx_tag          (partner_tx_tag),
+    .rx_data         (partner_rx),
+    .rx_fwd_clk      (partner_rx_fwd_clk),
+    .rx_known_bad    (partner_known_bad),
+    .rx_delay_mask   (partner_delay_mask),
+    .rx_prbs_started (partner_prbs_started),
+    .rx_prbs_done    (partner_prbs_done)
+  );
+
+  rtm_tb_router #(.DIRECTION(0), .NAME("DUT router")) u_router (
+    .clock           (core_clk),
+    .reset_n         (core_rst_n),
+    .flit_in_data    (flit_in_data),
+    .flit_in_valid   (flit_in_valid),
+    .flit_in_credit  (flit_in_credit),
+    .flit_out_data   (flit_out_data),
+    .flit_out_valid  (flit_out_valid),
+    .flit_out_credit (flit_out_credit)
+  );
+
+  rtm_tb_router #(.DIRECTION(1), .NAME("partner router")) u_partner_router (
+    .clock           (partner_clk),
+    .reset_n         (partner_rst_n),
+    .flit_in_data    (partner_in_data),
+    .flit_in_valid   (partner_in_valid),
+    .flit_in_credit  (partner_in_credit),
+    .flit_out_data   (partner_out_data),
+    .flit_out_valid  (partner_out_valid),
+    .flit_out_credit (partner_out_credit)
+  );
+
+  // scoreboards, one per direction
+  rtm_tb_scoreboard #(.DIRECTION(0), .NAME("DUT to partner")) u_outbound (
+    .send_clock       (core_clk),
+    .sender_reset_n   (core_rst_n),
+    .send_valid       (flit_in_valid),
+    .send_data        (flit_in_data),
+    .send_credit      (flit_in_credit),
+    .receive_clock    (partner_clk),
+    .receiver_reset_n (partner_rst_n),
+    .receive_valid    (partner_out_valid),
+    .receive_data     (partner_out_data)
+  );
+
+  rtm_tb_scoreboard #(.DIRECTION(1), .NAME("partner to DUT")) u_inbound (
+    .send_clock       (partner_clk),
+    .sender_reset_n   (partner_rst_n),
+    .send_valid       (partner_in_valid),
+    .send_data        (partner_in_data),
+    .send_credit      (partner_in_credit),
+    .receive_clock    (core_clk),
+    .receiver_reset_n (core_rst_n),
+    .receive_valid    (flit_out_valid),
+    .receive_data     (flit_out_data)
+  );
+
+  // checkers
+  for (genvar channel = 0; channel < 4; channel++) begin : rounds
+    rtm_tb_round_check #(.CHANNEL(channel)) u_round (
+      .clock (tx_fwd_clk[channel]),
+      .wires (dut_tx[channel])
+    );
+    assign prbs_started[channel] = u_round.prbs_started;
+    assign prbs_done[channel] = u_round.prbs_done;
+    assign sent_mask[channel] = u_round.last_mask;
+  end
+
+  rtm_tb_latency u_latency (
+    .core_clk          (core_clk),
+    .core_rst_n        (core_rst_n),
+    .flit_in_valid     (flit_in_valid),
+    .flit_in_data      (flit_in_data),
+    .flit_out_valid    (flit_out_valid),
+    .flit_out_data     (flit_out_data),
+    .tx_wires          (dut_tx),
+    .tx_fwd_clk        (tx_fwd_clk),
+    .tx_bad            (tx_lane_map),
+    .rx_fwd_clk        (rx_fwd_clk),
+    .rx_tag            (rx_tag),
+    .partner_delivered (u_partner_router.received)
+  );
+
+  rtm_tb_wake_check u_wake (
+    .core_clk   (core_clk),
+    .tx_fwd_clk (tx_fwd_clk)
+  );
+
+  rtm_tb_reset_check u_reset_check (
+    .core_clk       (core_clk),
+    .core_rst_n     (core_rst_n),
+    .fabric_clk     (fabric_clk),
+    .ahb_hresetn    (ahb_hresetn),
+    .flit_in_credit (flit_in_credit),
+    .flit_out_valid (flit_out_valid),
+    .tx_fwd_clk     (tx_fwd_clk),
+    .ahb_hreadyout  (ahb_hreadyout),
+    .ahb_hresp      (ahb_hresp),
+    .ahb_irq        (ahb_irq)
+  );
+
+  rtm_tb_ahb_master u_ahb (
+    .clock   (fabric_clk),
+    .hresetn (ahb_hresetn),
+    .hsel    (ahb_hsel),
+    .haddr   (ahb_haddr),
+    .htrans  (ahb_htrans),
+    .hwrite  (ahb_hwrite),
+    .hsize   (ahb_hsize),
+    .hwdata  (ahb_hwdata),
+    .hready  (ahb_hready),
+    .hrdata  (ahb_hrdata),
+    .hresp   (ahb_hresp)
+  );
+
+  // clocks
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns)) begin
+      period_ns = 0.9412;
+    end
+    period_ps = int'(period_ns * 1000.0);
+    forever begin
+      #((period_ps / 2) / 1000.0);
+      core_clk = 1'b1;
+      #((period_ps - period_ps / 2) / 1000.0);
+      core_clk = 1'b0;
+    end
+  end
+
+  // partner clock at the same period and its own phase
+  initial begin
+    #0.05;
+    #(partner_phase_ps / 1000.0);
+    forever begin
+      partner_clk = 1'b1;
+      #((period_ps - period_ps / 2) / 1000.0);
+      partner_clk = 1'b0;
+      #((period_ps / 2) / 1000.0);
+    end
+  end
+
+  initial forever #1.0 fabric_clk = ~fabric_clk;
+  initial forever #5.0 scan_clk = ~scan_clk;
+
+  always @(posedge core_clk) begin
+    cycle++;
+  end
+
+  // watchdog
+  initial begin
+    forever begin
+      #1000;
+      if ($realtime > watchdog_ns) begin
+        fail($sformatf("watchdog: test %s still running after %0.0f ns", test_name, watchdog_ns));
+      end
+    end
+  end
+
+  // register access
+  task automatic reg_write(logic [11:0] address, logic [31:0] data);
+    u_ahb.write(address, data);
+  endtask
+
+  task automatic reg_read(logic [11:0] address, output logic [31:0] data);
+    u_ahb.read(address, data);
+  endtask
+
+  task automatic expect_reg(logic [11:0] address, logic [31:0] mask, logic [31:0] value, string what);
+    logic [31:0] data;
+    reg_read(address, data);
+    if ((data & mask) != (value & mask)) begin
+      fail($sformatf("%s: register 0x%03h reads 0x%08h, expected 0x%08h under mask 0x%08h", what, address, data, value, mask));
+    end
+  endtask
+
+  task automatic wait_cycles(int cycles);
+    repeat (cycles) @(posedge core_clk);
+  endtask
+
+  // Status shadows trail the core domain by about 10 fabric cycles.
+  task automatic settle_status();
+    repeat (24) @(posedge fabric_clk);
+  endtask
+
+  task automatic wait_link_up(int limit, string what);
+    logic [31:0] status;
+    logic [31:0] control;
+    longint start;
+    start = cycle;
+    forever begin
+      reg_read(REG_STATUS, status);
+      if (status[2:0] == LINK_ACTIVE && u_partner.link == LINK_UP && u_partner.sleep_state == SLEEP_NONE) begin
+        break;
+      end
+      if (cycle - start > limit) begin
+        reg_read(REG_CTRL, control);
+        fail($sformatf("%s: link not active after %0d cycles (STATUS 0x%08h with CTRL 0x%08h, partner link state %0d)", what,
+                       limit, status, control, u_partner.link));
+      end
+      wait_cycles(40);
+    end
+    note($sformatf("%s: link active after %0d cycles", what, cycle - start));
+  endtask
+
+  task automatic wait_asleep(int limit, string what);
+    logic [31:0] status;
+    longint start;
+    start = cycle;
+    forever begin
+      reg_read(REG_STATUS, status);
+      if (status[2:0] == LINK_ASLEEP && status[3] && u_partner.sleep_state == SLEEP_ASLEEP) begin
+        break;
+      end
+      if (cycle - start > limit) begin
+        fail($sformatf("%s: not asleep after %0d cycles (STATUS 0x%08h, partner sleep state %0d)", what, limit, status,
+                       u_partner.sleep_state));
+      end
+      wait_cycles(20);
+    end
+    note($sformatf("%s: both sides asleep", what));
+  endtask
+
+  // traffic
+  task automatic set_traffic(int dut_percent, int partner_percent);
+    u_router.send_percent = dut_percent;
+    u_partner_router.send_percent = partner_percent;
+  endtask
+
+  task automatic drain(int limit, string what);
+    longint start;
+    set_traffic(0, 0);
+    u_router.hold_credits = 0;
+    u_partner_router.hold_credits = 0;
+    u_router.stall_percent = 0;
+    u_partner_router.stall_percent = 0;
+    start = cycle;
+    while (!(u_outbound.drained() && u_inbound.drained() && u_router.idle() && u_partner_router.idle())) begin
+      if (cycle - start > limit) begin
+        fail($sformatf("%s: flits missing after %0d cycles: DUT to partner %0d of %0d, partner to DUT %0d of %0d", what,
+                       limit, u_outbound.next_expected, u_outbound.sent, u_inbound.next_expected, u_inbound.sent));
+      end
+      wait_cycles(10);
+    end
+    note($sformatf("%s: drained, %0d flits out and %0d flits in delivered", what, u_outbound.received, u_inbound.received));
+  endtask
+
+  // lane maps
+  task automatic read_mask(int channel, output logic [135:0] mask);
+    logic [31:0] data;
+    mask = '0;
+    for (int word = 0; word < 5; word++) begin
+      reg_write(REG_MAP_INDEX, (word << 2) | channel);
+      settle_status();
+      reg_read(REG_MASK_DATA, data);
+      if (word < 4) begin
+        mask[32*word+:32] = data;
+      end else begin
+        mask[135:128] = data[7:0];
+      end
+    end
+  endtask
+
+  task automatic read_error_count(int channel, int wire_index, output int count);
+    logic [31:0] data;
+    reg_write(REG_COUNT_INDEX, (wire_index << 8) | channel);
+    settle_status();
+    reg_read(REG_COUNT_DATA, data);
+    count = int'(data[7:0]);
+  endtask
+
+  // Check the DUT's RX masks, as read over AHB and as sent to the partner in its lane maps.
+  task automatic check_masks(logic [135:0] forced [4], string what);
+    logic [135:0] mask;
+    logic [135:0] expected;
+    for (int channel = 0; channel < 4; channel++) begin
+      expected = rx_known_bad[channel] | forced[channel];
+      read_mask(channel, mask);
+      if (mask != expected) begin
+        fail($sformatf("%s: MASK_DATA of RX channel %0d is %h, expected %h", what, channel, mask, expected));
+      end
+      if (u_partner.decoded_mask[channel] != expected) begin
+        fail($sformatf("%s: lane map for RX channel %0d decoded by the partner is %h, expected %h", what, channel,
+                       u_partner.decoded_mask[channel], expected));
+      end
+      if (sent_mask[3-channel] != expected) begin
+        fail($sformatf("%s: lane map frame for RX channel %0d on TX channel %0d is %h, expected %h", what, channel,
+                       3 - channel, sent_mask[3-channel], expected));
+      end
+    end
+    note($sformatf("%s: RX masks match the wires broken on every channel", what));
+  endtask
+
+  task automatic expect_counters(int rewinds, int retrains, string what);
+    logic [31:0] data;
+    reg_read(REG_REWINDS, data);
+    if (data[15:0] != rewinds[15:0] || data[31:16] != retrains[15:0]) begin
+      fail($sformatf("%s: REWINDS reads %0d rewinds and %0d retrains, expected %0d and %0d", what, data[15:0], data[31:16],
+                     rewinds, retrains));
+    end
+  endtask
+
+  task automatic expect_no_fifo_error(string what);
+    logic [31:0] data;
+    reg_read(REG_STATUS, data);
+    if (data[11:8] != 4'd0) begin
+      fail($sformatf("%s: STATUS shows FIFO errors 0x%0h", what, data[11:8]));
+    end
+    reg_read(REG_IRQ_STATUS, data);
+    if (data[IRQ_FIFO_ERROR]) begin
+      fail($sformatf("%s: IRQ_STATUS shows a FIFO error", what));
+    end
+  endtask
+
+  // reset and training
+  // Reset both sides and wait for the link. Without sleep, both sides have sleep_enable
+  // clear before the link comes up, so that no idle entry starts between steps.
+  task automatic start_up(bit sleep);
+    logic [31:0] data;
+    note($sformatf("core_clk period %0d ps, partner phase %0d ps", period_ps, partner_phase_ps));
+    wait_cycles(12);
+
+    // release the AHB reset, then both core resets
+    u_ahb.reset_release(2);
+    @(posedge core_clk);
+    core_rst_n <= 1'b1;
+    @(posedge partner_clk);
+    partner_rst_n <= 1'b1;
+
+    reg_read(REG_ID, data);
+    if (data != ID_VALUE) begin
+      fail($sformatf("ID reads 0x%08h", data));
+    end
+    expect_reg(REG_CTRL, 32'hF, 32'h3, "CTRL after reset");
+    expect_reg(REG_IDLE_CYCLES, 32'hFFFF, 32'h40, "IDLE_CYCLES after reset");
+    if (!sleep) begin
+      reg_write(REG_CTRL, CTRL_LINK_ENABLE);
+      u_partner.sleep_enable = 0;
+    end
+    wait_link_up(12000, "start-up");
+  endtask
+
+  task automatic finish_run();
+    logic [31:0] data;
+    if (u_partner.align_count_errors != 0) begin
+      fail($sformatf("%0d ALIGN flits from the DUT broke the count sequence", u_partner.align_count_errors));
+    end
+    if (u_reset_check.checks == 0) begin
+      fail("reset checks never ran");
+    end
+    note($sformatf("latency: TX %0d flits measured, worst %0d; RX %0d flits measured, worst %0d", u_latency.tx_measured,
+                   u_latency.tx_worst, u_latency.rx_measured, u_latency.rx_worst));
+    note($sformatf("delivered %0d flits out and %0d in; %0d lost and %0d delivered again with resets",
+                   u_outbound.received, u_inbound.received, u_outbound.lost + u_inbound.lost,
+                   u_outbound.redelivered + u_inbound.redelivered));
+    $display("FIGURE cycles %0d", cycle);
+    $display("BENCH PASS");
+    $finish;
+  endtask
+
+  // tests
+  task automatic run_latency_probes(int flits);
+    note("latency probes, one flit at a time in each direction");
+    u_latency.probe_tx = 1;
+    u_latency.probe_rx = 1;
+    for (int flit = 0; flit < flits; flit++) begin
+      u_router.send_burst(1);
+      u_partner_router.send_burst(1);
+      wait_cycles(24);
+    end
+    u_latency.probe_tx = 0;
+    u_latency.probe_rx = 0;
+    if (u_latency.tx_measured < flits * 9 / 10 || u_latency.rx_measured < flits * 9 / 10) begin
+      fail($sformatf("latency probes: only %0d TX and %0d RX flits measured of %0d", u_latency.tx_measured,
+                     u_latency.rx_measured, flits));
+    end
+  endtask
+
+  task automatic test_workload();
+    int dut_before, partner_before;
+    longint partner_cycles_before;
+    real dut_rate, partner_rate, gbps;
+    longint window_start;
+    logic [31:0] data;
+
+    start_up(0);
+    run_latency_probes(100);
+    drain(2000, "probes");
+
+    note("sustained traffic in both directions");
+    u_router.credit_delay_max = 8;
+    u_partner_router.credit_delay_max = 8;
+    set_traffic(100, 100);
+    wait_cycles(600);
+    dut_before = u_router.received;
+    partner_before = u_partner_router.received;
+    partner_cycles_before = u_partner_router.now;
+    window_start = cycle;
+    $display("FIGURE steady_start_ns %0.1f", $realtime);
+    wait_cycles(4000);
+    $display("FIGURE steady_end_ns %0.1f", $realtime);
+    dut_rate = real'(u_router.received - dut_before) / real'(cycle - window_start);
+    partner_rate = real'(u_partner_router.received - partner_before) / real'(u_partner_router.now - partner_cycles_before);
+    gbps = ((dut_rate < partner_rate) ? dut_rate : partner_rate) * 480.0 * 1.0625;
+    note($sformatf("steady window: %0.4f flits a cycle in, %0.4f out", dut_rate, partner_rate));
+    $display("FIGURE payload_gbps %0.2f", gbps);
+
+    note("traffic with random back-pressure");
+    set_traffic(70, 70);
+    u_router.stall_percent = 40;
+    u_partner_router.stall_percent = 40;
+    wait_cycles(1500);
+    drain(3000, "workload");
+
+    expect_counters(0, 0, "workload");
+    expect_reg(REG_CRC_ERRORS, 32'hFFFF, 0, "CRC_ERRORS after clean traffic");
+    expect_no_fifo_error("workload");
+    if (u_partner.rewinds != 0 || u_partner.retrains != 0 || u_partner.crc_errors != 0) begin
+      fail($sformatf("partner saw %0d rewinds, %0d retrains and %0d CRC errors on a clean link", u_partner.rewinds,
+                     u_partner.retrains, u_partner.crc_errors));
+    end
+    finish_run();
+  endtask
+
+  // Wait until the DUT has sent only IDLE flits for a while, so that its window is closed.
+  task automatic wait_dut_idles(int run, int limit);
+    int idles;
+    longint start;
+    idles = 0;
+    start = cycle;
+    while (idles < run) begin
+      @(posedge core_clk);
+      if (u_latency.tx_flit_good && !is_data(u_latency.tx_flit) && control_code(u_latency.tx_flit) == MSG_IDLE) begin
+        idles++;
+      end else begin
+        idles = 0;
+      end
+      if (cycle - start > limit) begin
+        fail("the DUT never settled to IDLE flits");
+      end
+    end
+  endtask
+
+  task automatic test_crc_errors();
+    logic [31:0] data;
+    int base_crc;
+    int into_dut, into_partner, partner_crc_before, idles_before;
+    int channel, wire_index;
+
+    start_up(0);
+    reg_read(REG_CRC_ERRORS, data);
+    base_crc = int'(data[15:0]);
+    partner_crc_before = u_partner.crc_errors;
+    into_dut = 0;
+    into_partner = 0;
+
+    note("single bit flips in both directions under traffic");
+    set_traffic(80, 80);
+    for (int flip = 0; flip < 24; flip++) begin
+      wait_cycles($urandom_range(300, 150));
+      channel = $urandom_range(3);
+      wire_index = $urandom_range(127);
+      if (flip % 2 == 0) begin
+        u_rx_faults.flip_wire(channel, wire_index);
+        into_dut++;
+      end else begin
+        u_tx_faults.flip_wire(channel, wire_index);
+        into_partner++;
+      end
+    end
+    wait_cycles(400);
+
+    note("damaged IDLE into the DUT while the DUT's router stalls");
+    u_router.hold_credits = 1;
+    set_traffic(0, 100);
+    while (u_partner.send_number - u_partner.oldest < WINDOW) begin
+      wait_cycles(10);
+    end
+    wait_cycles(100);
+    idles_before = u_partner.damaged_idles;
+    u_partner.damage_wire = $urandom_range(127);
+    u_partner.damage_channel = $urandom_range(3);
+    while (u_partner.damaged_idles == idles_before) begin
+      wait_cycles(1);
+    end
+    into_dut++;
+    wait_cycles(300);
+    u_router.hold_credits = 0;
+    set_traffic(80, 80);
+    wait_cycles(500);
+
+    note("damaged IDLE into the partner while the partner's router stalls");
+    u_partner_router.hold_credits = 1;
+    set_traffic(100, 0);
+    wait_dut_idles(100, 3000);
+    u_tx_faults.flip_wire($urandom_range(3), $urandom_range(127));
+    into_partner++;
+    wait_cycles(300);
+    u_partner_router.hold_credits = 0;
+    set_traffic(80, 80);
+    wait_cycles(500);
+    drain(4000, "bit flips");
+
+    settle_status();
+    reg_read(REG_CRC_ERRORS, data);
+    if (int'(data[15:0]) - base_crc != into_dut) begin
+      fail($sformatf("CRC_ERRORS counted %0d flits, %0d were damaged", int'(data[15:0]) - base_crc, into_dut));
+    end
+    if (u_partner.crc_errors - partner_crc_before != into_partner) begin
+      fail($sformatf("partner counted %0d bad CRCs, %0d flits were damaged", u_partner.crc_errors - partner_crc_before,
+                     into_partner));
+    end
+    reg_read(REG_REWINDS, data);
+    if (data[31:16] != 0 || data[15:0] == 0 || data[15:0] > into_partner) begin
+      fail($sformatf("REWINDS reads %0d rewinds and %0d retrains after %0d damaged flits from the DUT", data[15:0],
+                     data[31:16], into_partner));
+    end
+    if (u_partner.retrains != 0) begin
+      fail("the partner retrained on single bit errors");
+    end
+    note($sformatf("%0d flits damaged into the DUT and %0d into the partner, %0d DUT rewinds", into_dut, into_partner,
+                   data[15:0]));
+    finish_run();
+  endtask
+
+  task automatic test_sparing();
+    logic [135:0] forced [4];
+    logic [31:0] data;
+    int count;
+    logic [31:0] status;
+    longint start;
+
+    // eight bad wires at most per channel, in both directions
+    foreach (forced[channel]) forced[channel] = '0;
+    u_rx_faults.stick(0, 0, 1'b0);
+    u_rx_faults.stick(0, 1, 1'b0);
+    u_rx_faults.stick(0, 17, 1'b0);
+    u_rx_faults.stick(0, 64, 1'b0);
+    u_rx_faults.stick(0, 90, 1'b1);
+    u_rx_faults.stick(0, 127, 1'b1);
+    u_rx_faults.invert(0, 133);
+    u_rx_faults.invert(0, 135);
+    for (int wire_index = 40; wire_index < 48; wire_index++) begin
+      u_rx_faults.invert(1, wire_index);
+    end
+    u_rx_faults.stick(2, 5, 1'b1);
+    u_rx_faults.stick(2, 70, 1'b1);
+    u_rx_faults.stick(2, 100, 1'b1);
+    u_tx_faults.stick(0, 3, 1'b1);
+    u_tx_faults.stick(0, 4, 1'b1);
+    u_tx_faults.stick(0, 5, 1'b1);
+    for (int wire_index = 60; wire_index < 68; wire_index++) begin
+      u_tx_faults.stick(1, wire_index, 1'b0);
+    end
+    u_tx_faults.invert(2, 0);
+    u_tx_faults.invert(2, 135);
+    u_tx_faults.stick(2, 20, 1'b0);
+    u_tx_faults.stick(3, 127, 1'b1);
+
+    start_up(0);
+    check_masks(forced, "sparing");
+
+    // PRBS error counts of a stuck, an inverted and a good wire
+    read_error_count(0, 0, count);
+    if (count < 2) fail($sformatf("COUNT_DATA of stuck RX wire 0.0 is %0d", count));
+    read_error_count(1, 44, count);
+    if (count != 255) fail($sformatf("COUNT_DATA of inverted RX wire 1.44 is %0d, expected 255", count));
+    read_error_count(3, 10, count);
+    if (count != 0) fail($sformatf("COUNT_DATA of good RX wire 3.10 is %0d", count));
+
+    note("traffic over the spared wires");
+    set_traffic(90, 90);
+    u_router.stall_percent = 20;
+    u_partner_router.stall_percent = 20;
+    wait_cycles(2500);
+    drain(3000, "sparing");
+    expect_counters(0, 0, "sparing");
+
+    note("a ninth bad wire on RX channel 0");
+    u_rx_faults.stick(0, 50, 1'b1);
+    reg_write(REG_IRQ_STATUS, 32'hF);
+    reg_write(REG_IRQ_ENABLE, 32'h1 << IRQ_CHANNEL_FAILED);
+    reg_write(REG_CTRL, CTRL_LINK_ENABLE | CTRL_RETRAIN);
+    start = cycle;
+    forever begin
+      reg_read(REG_STATUS, status);
+      if (status[4]) break;
+      if (cycle - start > 6000) begin
+        fail($sformatf("STATUS 0x%08h shows no failed channel 0 with nine bad wires", status));
+      end
+      wait_cycles(50);
+    end
+    if (status[7:5] != 3'b000 || status[2:0] == LINK_ACTIVE) begin
+      fail($sformatf("STATUS 0x%08h with nine bad wires on channel 0 only", status));
+    end
+    settle_status();
+    expect_reg(REG_IRQ_STATUS, 32'h1 << IRQ_CHANNEL_FAILED, 32'h1 << IRQ_CHANNEL_FAILED, "channel failed interrupt");
+    repeat (4) @(posedge fabric_clk);
+    if (ahb_irq !== 1'b1) fail("ahb_irq is low with channel failed pending and enabled");
+    note("channel 0 marked failed and the interrupt raised");
+    finish_run();
+  endtask
+
+  task automatic test_stuck_after_training();
+    logic [31:0] data;
+    logic [135:0] mask;
+    int partner_rewinds, partner_ups, rewinds_before, retrains_before;
+
+    start_up(0);
+    set_traffic(90, 90);
+    wait_cycles(1000);
+
+    note("RX wire 1.77 sticks at 0 in mid-traffic");
+    partner_rewinds = u_partner.rewinds;
+    partner_ups = u_partner.link_ups;
+    u_rx_faults.stick(1, 77, 1'b0);
+    while (u_partner.link_ups == partner_ups) begin
+      wait_cycles(50);
+      if (u_partner.trainings > 4) fail("link keeps retraining after a wire stuck");
+    end
+    if (u_partner.rewinds - partner_rewinds != REWIND_LIMIT) begin
+      fail($sformatf("partner rewound %0d times before retraining", u_partner.rewinds - partner_rewinds));
+    end
+    wait_link_up(8000, "after RX wire stuck");
+    read_mask(1, mask);
+    if (!mask[77] || !u_partner.decoded_mask[1][77]) begin
+      fail("stuck RX wire 1.77 is not spared after retraining");
+    end
+    reg_read(REG_REWINDS, data);
+    if (data[31:16] != 1) begin
+      fail($sformatf("REWINDS shows %0d retrains after the partner retrained", data[31:16]));
+    end
+    wait_cycles(1500);
+
+    note("TX wire 2.13 sticks at 1 in mid-traffic");
+    rewinds_before = int'(data[15:0]);
+    retrains_before = int'(data[31:16]);
+    partner_ups = u_partner.link_ups;
+    u_tx_faults.stick(2, 13, 1'b1);
+    while (u_partner.link_ups == partner_ups) begin
+      wait_cycles(50);
+      if (u_partner.trainings > 6) fail("link keeps retraining after a wire stuck");
+    end
+    wait_link_up(8000, "after TX wire stuck");
+    settle_status();
+    expect_counters(rewinds_before + REWIND_LIMIT, retrains_before + 1, "after TX wire stuck");
+    wait_cycles(1500);
+    drain(4000, "stuck_after_training");
+    finish_run();
+  endtask
+
+  task automatic test_deskew();
+    logic [135:0] forced [4];
+    foreach (forced[channel]) forced[channel] = '0;
+    for (int channel = 0; channel < 4; channel++) begin
+      for (int wire_index = channel; wire_index < WIRES; wire_index += 5) begin
+        u_rx_faults.delay_wire(channel, wire_index, 1 + (wire_index / 5 + channel) % (DESKEW_DEPTH - 1));
+        u_tx_faults.delay_wire(channel, (wire_index + 2) % WIRES, 1 + (wire_index / 5 + channel + 1) % (DESKEW_DEPTH - 1));
+      end
+    end
+    u_rx_faults.stick(1, 9, 1'b0);
+    u_rx_faults.stick(3, 130, 1'b1);
+    u_tx_faults.stick(0, 11, 1'b1);
+
+    start_up(0);
+    check_masks(forced, "deskew");
+    note("traffic over deskewed wires");
+    set_traffic(90, 90);
+    wait_cycles(2500);
+    drain(3000, "deskew");
+    expect_counters(0, 0, "deskew");
+    finish_run();
+  endtask
+
+  task automatic check_wake_log(string what);
+    logic [31:0] data;
+    settle_status();
+    reg_read(REG_WAKE_LOG, data);
+    if (!data[31] || data[2:0] != 3'd0 || data[5:3] != 3'd1 || data[8:6] != 3'd2 || data[11:9] != 3'd3
+        || data[14:12] != 3'd4 || data[17:15] != 3'd5) begin
+      fail($sformatf("%s: WAKE_LOG reads 0x%08h, expected regions on in cycles 0 to 5 in wake order", what, data));
+    end
+  endtask
+
+  // Let one side reach its idle count first, since the other waits far longer.
+  task automatic sleep_from(bit dut_first);
+    if (dut_first) begin
+      reg_write(REG_IDLE_CYCLES, 24);
+      u_partner.idle_cycles = 4000;
+    end else begin
+      reg_write(REG_IDLE_CYCLES, 4000);
+      u_partner.idle_cycles = 20;
+    end
+  endtask
+
+  task automatic traffic_then_sleep(bit dut_first, string what);
+    int requests;
+    sleep_from(dut_first);
+    set_traffic(90, 90);
+    wait_cycles(300);
+    drain(2000, what);
+    requests = u_partner.sleep_requests_seen;
+    wait_asleep(3000, what);
+    if (dut_first && u_partner.sleep_requests_seen == requests) begin
+      fail($sformatf("%s: the DUT did not send SLEEP_REQ", what));
+    end
+    if (!u_wake.all_stopped()) begin
+      fail($sformatf("%s: tx_fwd_clk still runs while asleep", what));
+    end
+  endtask
+
+  // Keep both sides awake once they wake, so that the checks that follow see the link up.
+  task automatic hold_awake();
+    reg_write(REG_IDLE_CYCLES, 4000);
+    u_partner.idle_cycles = 4000;
+  endtask
+
+  // Both sides have started to wake when the DUT's forwarded clocks run again and the partner
+  // has left its sleep.
+  task automatic wait_both_waking(int restarts, int wakes, string what);
+    longint start;
+    start = cycle;
+    while (u_wake.restart_total() < restarts + 4 || u_partner.wakes == wakes) begin
+      if (cycle - start > 2000) begin
+        fail($sformatf("%s: no wake (%0d forwarded clocks restarted, partner wakes %0d)", what,
+                       u_wake.restart_total() - restarts, u_partner.wakes - wakes));
+      end
+      @(posedge core_clk);
+    end
+  endtask
+
+  task automatic test_sleep_wake();
+    logic [31:0] data;
+    int restarts, trainings, retrains, skip, wakes, received;
+    longint cause;
+
+    start_up(1);
+    reg_read(REG_REWINDS, data);
+    retrains = int'(data[31:16]);
+    trainings = u_partner.trainings;
+
+    note("sleep from the DUT, then back-to-back flits at flit_in while asleep");
+    traffic_then_sleep(1, "DUT sleep");
+    restarts = u_wake.restart_total();
+    u_router.send_burst(100);
+    do begin
+      @(posedge core_clk);
+    end while (!flit_in_valid);
+    cause = cycle;
+    wait_cycles(12);
+    u_wake.check_wake(restarts, cause);
+    wait_link_up(3000, "wake on flit_in");
+    check_wake_log("wake on flit_in");
+    drain(2000, "wake on flit_in");
+
+    // The DUT spends all its flit_out credits, sleeps, and gets them back while asleep.
+    note("flit_out credits returned while the DUT sleeps");
+    received = u_router.received;
+    u_router.hold_credits = 1;
+    u_partner_router.send_burst(u_router.owned_credits);
+    while (u_router.received < received + u_router.owned_credits) begin
+      wait_cycles(10);
+    end
+    sleep_from(1);
+    wait_asleep(3000, "credits held");
+    u_router.hold_credits = 0;
+    wait_cycles(100);
+    expect_reg(REG_STATUS, 32'hF, 32'h8 | LINK_ASLEEP, "STATUS while credits come back");
+    hold_awake();
+    u_partner_router.send_burst(u_router.owned_credits);
+    wait_link_up(3000, "credits held");
+    drain(2000, "credits held");
+
+    note("sleep from the partner, then a wake started by the partner");
+    traffic_then_sleep(0, "partner sleep");
+    restarts = u_wake.restart_total();
+    u_partner_router.send_burst(40);
+    wait_link_up(3000, "wake by the partner");
+    u_wake.check_wake(restarts, -1);
+    check_wake_log("wake by the partner");
+    drain(2000, "wake by the partner");
+
+    note("repeated sleep and wake, with traffic right after each wake");
+    for (int round = 0; round < 4; round++) begin
+      traffic_then_sleep(round % 2 == 0, $sformatf("sleep %0d", round));
+      hold_awake();
+      restarts = u_wake.restart_total();
+      wakes = u_partner.wakes;
+      case (round)
+        0: reg_write(REG_CTRL, CTRL_LINK_ENABLE | CTRL_SLEEP_ENABLE | CTRL_WAKE);
+        1: u_partner.wake_request = 1;
+        2: u_router.send_burst(1);
+        default: u_partner_router.send_burst(1);
+      endcase
+      wait_both_waking(restarts, wakes, $sformatf("wake %0d", round));
+      u_router.send_burst(60);
+      u_partner_router.send_burst(60);
+      wait_link_up(3000, $sformatf("wake %0d", round));
+      u_wake.check_wake(restarts, -1);
+      check_wake_log($sformatf("wake %0d", round));
+      drain(2000, $sformatf("wake %0d", round));
+    end
+
+    // The partner wakes by itself right after it has gated, so its clock may never be
+    // seen to stop by the DUT.
+    note("partner restarts soon after it slept");
+    for (int delay = 0; delay < 2; delay++) begin
+      restarts = u_wake.restart_total();
+      wakes = u_partner.wakes;
+      u_partner.wake_after_sleep = delay * 30;
+      sleep_from(1);
+      set_traffic(90, 90);
+      wait_cycles(300);
+      drain(2000, $sformatf("early restart %0d", delay));
+      wait_both_waking(restarts, wakes, $sformatf("early restart %0d", delay));
+      hold_awake();
+      set_traffic(60, 60);
+      wait_link_up(3000, $sformatf("early restart %0d", delay));
+      drain(2000, $sformatf("early restart %0d", delay));
+    end
+
+    reg_read(REG_REWINDS, data);
+    if (int'(data[31:16]) != retrains || u_partner.trainings != trainings) begin
+      fail("sleep and wake made the link retrain");
+    end
+    expect_no_fifo_error("sleep and wake");
+
+    // The partner asks for sleep, the DUT agrees, then a flit reaches the partner's router
+    // before the agreement arrives, carrying a SLEEP_DONE look-alike payload.
+    note("sleep request given up after the DUT agreed");
+    skip = (19 - u_partner_router.next_index % 16) % 16;
+    if (skip > 0) begin
+      u_partner_router.send_burst(skip);
+      drain(2000, "look-alike set-up");
+    end
+    sleep_from(0);
+    while (!(u_latency.tx_flit_good && !is_data(u_latency.tx_flit) && control_code(u_latency.tx_flit) == MSG_SLEEP_ACK)) begin
+      @(posedge core_clk);
+    end
+    u_partner_router.send_burst(1);
+    u_partner.idle_cycles = 4000;
+    wait_cycles(200);
+    wait_link_up(12000, "after the given-up request");
+    set_traffic(60, 60);
+    wait_cycles(400);
+    drain(3000, "after the given-up request");
+    if (u_latency.sleep_done_flits < 9) begin
+      fail($sformatf("the DUT sent SLEEP_DONE in only %0d of 9 idle entries", u_latency.sleep_done_flits));
+    end
+    finish_run();
+  endtask
+
+  task automatic test_wander();
+    logic [31:0] data;
+    start_up(0);
+
+    note("sparse flits into the DUT and full traffic out while rx_fwd_clk wanders");
+    u_router.credit_delay_max = 2;
+    u_latency.probe_rx = 1;
+    set_traffic(100, 0);
+    for (int flit = 0; flit < 300; flit++) begin
+      u_partner_router.send_burst(1);
+      wait_cycles(20);
+    end
+    u_latency.probe_rx = 0;
+    if (u_latency.rx_measured < 250) begin
+      fail($sformatf("only %0d RX latencies measured under wander", u_latency.rx_measured));
+    end
+    note("full traffic both ways under wander");
+    set_traffic(100, 100);
+    wait_cycles(2000);
+    drain(3000, "wander");
+    expect_counters(0, 0, "wander");
+    expect_no_fifo_error("wander");
+    if (u_partner.retrains != 0) fail("partner retrained under wander");
+    finish_run();
+  endtask
+
+  task automatic test_core_reset();
+    logic [31:0] data;
+    logic [135:0] mask;
+    int waits, transfers;
+
+    start_up(0);
+    reg_write(REG_MAP_INDEX, (3 << 2) | 0);
+    reg_write(REG_MAP_DATA, 32'h1 << 4);
+    set_traffic(80, 80);
+    wait_cycles(1500);
+
+    // The first flit and credit after the reset go in the first cycles allowed. Of two
+    // settings writes made during the reset, the second must wait, since the core side
+    // cannot take the first before the reset ends.
+    note("core reset alone in mid-traffic");
+    @(posedge core_clk);
+    #0.2;
+    core_rst_n = 1'b0;
+    u_router.send_burst(1);
+    reg_read(REG_ID, data);
+    if (data != ID_VALUE) fail($sformatf("ID read during the core reset returned 0x%08h", data));
+    waits = u_ahb.wait_states;
+    transfers = u_ahb.transfers;
+    fork
+      begin
+        reg_write(REG_IDLE_CYCLES, 40);
+        reg_write(REG_IDLE_CYCLES, 40);
+      end
+    join_none
+    wait_cycles(30);
+    if (u_ahb.transfers - transfers >= 2) fail("two settings writes completed while the core domain was in reset");
+    core_rst_n <= 1'b1;
+    wait_cycles(8);
+    if (u_router.first_credit_cycle != 3 || u_router.first_flit_cycle != 5) begin
+      fail($sformatf("after the core reset the first flit_out credit went in cycle %0d and the first flit in cycle %0d",
+                     u_router.first_credit_cycle, u_router.first_flit_cycle));
+    end
+    while (u_ahb.transfers < transfers + 2) begin
+      wait_cycles(4);
+    end
+    if (u_ahb.wait_states == waits) fail("the settings writes during the core reset saw no wait state");
+    wait_link_up(12000, "after core reset");
+    if (!u_partner.partner_fresh_seen || u_partner.partner_fields[22:16] != 7'd0) begin
+      fail($sformatf("the DUT's ALIGN fields after its reset are 0x%08h, expected fresh and O = 0", u_partner.partner_fields));
+    end
+
+    // registers kept, settings replayed into the core domain
+    expect_reg(REG_CTRL, 32'hF, CTRL_LINK_ENABLE, "CTRL after core reset");
+    expect_reg(REG_IDLE_CYCLES, 32'hFFFF, 40, "IDLE_CYCLES after core reset");
+    expect_reg(REG_MAP_DATA, 32'hFFFFFFFF, 32'h1 << 4, "MAP_DATA after core reset");
+    read_mask(0, mask);
+    if (!mask[100] || !u_partner.decoded_mask[0][100]) begin
+      fail("forced wire 0.100 is not in the lane map after the core reset");
+    end
+
+    wait_cycles(1500);
+    drain(4000, "core_reset");
+    data = u_partner.sleep_requests_seen;
+    wait_cycles(400);
+    if (u_partner.sleep_requests_seen != int'(data)) fail("the DUT asked for sleep with sleep_enable clear");
+    expect_reg(REG_STATUS, 32'h7, LINK_ACTIVE, "STATUS when idle with sleep disabled");
+    finish_run();
+  endtask
+
+  // Reset values, read-only registers and unmapped addresses.
+  task automatic check_register_map();
+    logic [31:0] data;
+    expect_reg(REG_IRQ_STATUS, 32'hE, 32'h8, "IRQ_STATUS after the first link-up");
+    expect_reg(REG_IRQ_ENABLE, 32'hFFFFFFFF, 0, "IRQ_ENABLE after reset");
+    expect_reg(REG_MAP_INDEX, 32'hFFFFFFFF, 0, "MAP_INDEX after reset");
+    expect_reg(REG_MAP_DATA, 32'hFFFFFFFF, 0, "MAP_DATA after reset");
+    expect_reg(REG_COUNT_INDEX, 32'hFFFFFFFF, 0, "COUNT_INDEX after reset");
+    expect_reg(REG_WAKE_LOG, 32'hFFFFFFFF, 0, "WAKE_LOG before any wake");
+    reg_write(REG_ID, 32'h0);
+    reg_write(REG_STATUS, 32'hFFFFFFFF);
+    expect_reg(REG_ID, 32'hFFFFFFFF, ID_VALUE, "ID after a write");
+    expect_reg(REG_STATUS, 32'hFFFFFFFF, LINK_ACTIVE, "STATUS after a write");
+    foreach (unmapped_addresses[index]) begin
+      reg_write(unmapped_addresses[index], 32'hFFFFFFFF);
+      expect_reg(unmapped_addresses[index], 32'hFFFFFFFF, 0, "unmapped address");
+    end
+    reg_write(REG_COUNT_INDEX, 32'h0000_8703);
+    expect_reg(REG_COUNT_INDEX, 32'h0000_FF03, 32'h0000_8703, "COUNT_INDEX");
+    reg_write(REG_COUNT_INDEX, 32'h0);
+  endtask
+
+  task automatic test_ahb_reset();
+    logic [31:0] data;
+    logic [135:0] mask;
+    int ups, requests;
+
+    start_up(0);
+    check_register_map();
+    reg_write(REG_IDLE_CYCLES, 24);
+    set_traffic(80, 80);
+    wait_cycles(800);
+
+    note("AHB reset alone with the link running, a write in the first cycle after it");
+    ups = u_partner.link_ups;
+    u_ahb.reset_assert();
+    u_ahb.write_in_reset(REG_IDLE_CYCLES, 32'h99);
+    u_ahb.reset_release_with_write(2, REG_IRQ_ENABLE, 32'h9);
+    expect_reg(REG_IRQ_ENABLE, 32'hF, 32'h9, "write in the first cycle after the AHB reset");
+    expect_reg(REG_IDLE_CYCLES, 32'hFFFF, 32'h40, "write during the AHB reset");
+    expect_reg(REG_CTRL, 32'hF, 32'h3, "CTRL after the AHB reset");
+    wait_cycles(500);
+    expect_reg(REG_STATUS, 32'h7, LINK_ACTIVE, "STATUS after the AHB reset");
+    drain(3000, "AHB reset");
+    requests = u_partner.sleep_requests_seen;
+    wait_cycles(400);
+    if (u_partner.sleep_requests_seen != requests) begin
+      fail("the DUT asked for sleep after the AHB reset: the core domain lost its settings");
+    end
+    if (u_partner.link_ups != ups) fail("the link went down with the AHB reset");
+
+    note("AHB reset while a MAP_DATA write crosses to the core domain");
+    reg_write(REG_MAP_INDEX, (2 << 2) | 1);
+    u_ahb.write_then_reset(REG_MAP_DATA, 32'h1 << 10);
+    u_ahb.reset_release(4);
+    reg_write(REG_IRQ_STATUS, 32'hF);
+    reg_write(REG_IRQ_ENABLE, (32'h1 << IRQ_LINK_DOWN) | (32'h1 << IRQ_LINK_UP));
+    reg_write(REG_CTRL, CTRL_LINK_ENABLE | CTRL_RETRAIN);
+    while (u_partner.link_ups == ups) begin
+      wait_cycles(50);
+    end
+    wait_link_up(12000, "retrain after the MAP_DATA write");
+    read_mask(1, mask);
+    if (!mask[74] || !u_partner.decoded_mask[1][74]) begin
+      fail("forced wire 1.74, written just before the AHB reset, is not in the lane map");
+    end
+    expect_reg(REG_IRQ_STATUS, 32'h9, 32'h9, "link down and link up interrupts");
+    if (ahb_irq !== 1'b1) fail("ahb_irq is low with link interrupts pending");
+    reg_write(REG_IRQ_STATUS, 32'h9);
+    repeat (4) @(posedge fabric_clk);
+    if (ahb_irq !== 1'b0) fail("ahb_irq stays high after IRQ_STATUS was cleared");
+    set_traffic(80, 80);
+    wait_cycles(600);
+    drain(3000, "ahb_reset");
+    finish_run();
+  endtask
+
+  task automatic test_backpressure();
+    logic [31:0] data;
+    int ups;
+
+    start_up(0);
+    ups = u_partner.link_ups;
+    set_traffic(100, 100);
+    wait_cycles(500);
+
+    note("DUT router withholds flit_out credits for 4000 cycles");
+    u_router.hold_credits = 1;
+    for (int step = 0; step < 8; step++) begin
+      wait_cycles(500);
+      expect_reg(REG_STATUS, 32'h7, LINK_ACTIVE, "STATUS under back-pressure");
+    end
+    u_router.hold_credits = 0;
+    wait_cycles(800);
+
+    note("partner router withholds flit_out credits for 4000 cycles");
+    u_partner_router.hold_credits = 1;
+    for (int step = 0; step < 8; step++) begin
+      wait_cycles(500);
+      expect_reg(REG_STATUS, 32'h7, LINK_ACTIVE, "STATUS under back-pressure");
+    end
+    u_partner_router.hold_credits = 0;
+    wait_cycles(800);
+    drain(3000, "backpressure");
+
+    expect_counters(0, 0, "backpressure");
+    if (u_partner.rewinds != 0 || u_partner.link_ups != ups) begin
+      fail($sformatf("partner saw %0d rewinds and %0d link-ups under back-pressure", u_partner.rewinds,
+                     u_partner.link_ups - ups));
+    end
+    finish_run();
+  endtask
+
+  task automatic test_partner_reset();
+    logic [31:0] data;
+    start_up(0);
+    set_traffic(80, 80);
+    wait_cycles(1500);
+
+    note("partner core reset alone in mid-traffic");
+    @(posedge partner_clk);
+    #0.2;
+    partner_rst_n = 1'b0;
+    repeat (30) @(posedge partner_clk);
+    partner_rst_n <= 1'b1;
+    wait_link_up(12000, "after partner reset");
+    if (u_partner.partner_fresh_seen) fail("the DUT claims to be fresh after the partner's reset");
+    settle_status();
+    reg_read(REG_REWINDS, data);
+    if (data[31:16] != 1) fail($sformatf("REWINDS shows %0d retrains after the partner's reset", data[31:16]));
+    wait_cycles(1500);
+    drain(4000, "partner_reset");
+    finish_run();
+  endtask
+
+  initial begin
+    if (!$value$plusargs("test=%s", test_name)) begin
+      test_name = "workload";
+    end
+    case (test_name)
+      "wander": begin
+        for (int channel = 0; channel < 4; channel++) begin
+          u_partner.launch_offset_ps[channel] = 470;
+          u_partner.wander_ps[channel] = 420;
+        end
+      end
+      default: begin
+      end
+    endcase
+    case (test_name)
+      "workload": test_workload();
+      "crc_errors": test_crc_errors();
+      "sparing": test_sparing();
+      "stuck_after_training": test_stuck_after_training();
+      "deskew": test_deskew();
+      "sleep_wake": test_sleep_wake();
+      "wander": test_wander();
+      "core_reset": test_core_reset();
+      "ahb_reset": test_ahb_reset();
+      "backpressure": test_backpressure();
+      "partner_reset": test_partner_reset();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+  end
+
+endmodule

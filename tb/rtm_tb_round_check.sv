@@ -1,0 +1,113 @@
+// Training round checker for one DUT TX channel
+
+module rtm_tb_round_check #(
+  parameter int CHANNEL = 0
+) (
+  input logic         clock,
+  input logic [135:0] wires
+);
+
+  import rtm_pkg::*;
+  import rtm_tb_pkg::*;
+
+  bit synced = 0;
+  int position = 0;
+  int ones_run = 0;
+  logic [30:0] prbs_previous;
+  int prbs_started = 0;
+  int prbs_done = 0;
+  bit prbs_clean;
+
+  // frame being received and the last complete one
+  logic frame_valid, frame_have;
+  logic [135:0] frame_mask;
+  logic last_valid = 0;
+  logic last_have = 0;
+  logic [135:0] last_mask = '0;
+
+  function automatic string where_text();
+    return $sformatf("DUT TX channel %0d round position %0d", CHANNEL, position);
+  endfunction
+
+  // A round is cut by a channel reset, which puts zeros on every wire, or by the end of
+  // the exchange, once a whole lane map step with valid and have_yours has been sent.
+  function automatic void mismatch(string what);
+    if (wires == '0 || (last_valid && last_have)) begin
+      synced = 0;
+    end else begin
+      fail($sformatf("round check: %s: %s", where_text(), what));
+    end
+  endfunction
+
+  // check one broadcast cycle and return its bit
+  function automatic logic broadcast_bit();
+    if (wires != '0 && wires != '1) begin
+      mismatch($sformatf("broadcast wires differ (%0d ones)", count_ones(wires)));
+      return 1'b0;
+    end
+    return wires[0];
+  endfunction
+
+  always @(posedge clock) begin
+    logic [135:0] expected;
+    logic value;
+    int map_cycle;
+
+    // Follow the round, or find it by its start step, the only run of 16 ones. The wires
+    // before the first marker of a training are not specified.
+    if (synced) begin
+      position++;
+      if (position == ROUND_CYCLES) begin
+        last_valid = frame_valid;
+        last_have = frame_have;
+        last_mask = frame_mask;
+        position = 0;
+        if (wires != '1) begin
+          synced = 0;
+        end
+      end
+    end else if (ones_run == 16 && wires == '0) begin
+      synced = 1;
+      position = PRBS_STEP - 1;
+      last_valid = 0;
+      last_have = 0;
+    end
+
+    if (synced) begin
+      map_cycle = position - MAP_STEP;
+      if (position >= PRBS_STEP && position < GAP_STEP) begin
+        if (position == PRBS_STEP) begin
+          prbs_previous = PRBS_SEED;
+          prbs_started++;
+          prbs_clean = 1;
+        end
+        expected = prbs_word(prbs_previous);
+        prbs_previous = expected[135:105];
+        if (wires != expected) begin
+          mismatch($sformatf("PRBS cycle %0d differs on %0d wires", position - PRBS_STEP, count_ones(wires ^ expected)));
+          prbs_clean = 0;
+        end
+        if (position == GAP_STEP - 1 && prbs_clean && synced) begin
+          prbs_done++;
+        end
+      end else if (map_cycle >= 13 && map_cycle < 15 + WIRES) begin
+        value = broadcast_bit();
+        if (map_cycle == 13) begin
+          frame_valid = value;
+        end else if (map_cycle == 14) begin
+          frame_have = value;
+        end else begin
+          frame_mask[map_cycle-15] = value;
+        end
+      end else begin
+        value = round_bit(position, 1'b0, 1'b0, '0);
+        if (wires != {WIRES{value}}) begin
+          mismatch($sformatf("expected all wires at %0d, %0d ones", value, count_ones(wires)));
+        end
+      end
+    end
+
+    ones_run = (wires == '1) ? ones_run + 1 : 0;
+  end
+
+endmodule
