@@ -215,5 +215,9 @@ and data to the core domain by a request and acknowledge handshake, one at a
 time. The core domain holds the applied copy. Status registers are shadows,
 refreshed from the core domain by a second handshake that runs whenever the
 fabric clock runs, so a read returns a value at most about 10 fabric cycles
-old. COUNT_DATA and MASK_DATA follow their index registers with the same
-delay.
+old. MAP_INDEX and COUNT_INDEX travel with each status request rather than as
+settings, so writing them never waits, and COUNT_DATA and MASK_DATA follow
+them with the same delay. The channel in MAP_INDEX, COUNT_INDEX and STATUS
+channel failed (bit 4 + c) is the RX channel. CRC_ERRORS and REWINDS are
+counted on the fabric side from counts that cross with each snapshot, so an
+AHB reset clears them and a core reset does not.

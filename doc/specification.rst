@@ -107,8 +107,9 @@ delivery report. Both are cumulative.
 * A receive report outside [A - 1, S - 1] is ignored. A report that moves R
   forward is progress.
 
-Only flits with a good CRC count, and only in the states align, active and
-sleep entry.
+Only flits with a good CRC count, and only in the states active and sleep
+entry. Acknowledgments carried by ALIGN flits are ignored, because a fresh
+side's reset values would otherwise free the partner's queue.
 
 Window and send order
 ~~~~~~~~~~~~~~~~~~~~~
@@ -217,9 +218,13 @@ restarted by the channel reset.
    most 8 wires are bad, so at least one good wire is seen. The frame phase
    Q is set DESKEW_DEPTH - 1 cycles after that edge.
 #. Lock. In the next frame each wire's first rising edge sets its deskew
-   offset to the distance to Q, clamped to DESKEW_DEPTH - 1.
-#. Start. After at least 8 cycles with a majority of the deskewed wires at 1,
-   the first cycle with a majority at 0 ends the start step. The reference
+   offset to the distance to Q, clamped to DESKEW_DEPTH - 1. Unless at least 9
+   wires rise at the same phase in that frame, the engine clears the offsets
+   and searches again, because the first ones of the start and lane map steps
+   also look like a marker after a quiet gap.
+#. Start. After at least 8 cycles with a majority of the deskewed wires at 1
+   (69 or more), the first cycle with a majority at 0 (67 or fewer) ends the
+   start step. Exactly 68 ones breaks the run. The reference
    PRBS starts from all ones in the next cycle.
 #. Check. For 512 cycles each wire is compared with the reference. An 8-bit
    saturating count per wire records the errors.
@@ -239,8 +244,10 @@ Lane map exchange
 The training unit decodes the lane map step of each RX channel from the FIFO
 output. Each cycle's bit is the majority of 32 of the 128 unshifted bits
 (bits 0, 4, 8 and so on). At most 8 wires are bad, so at least 24 of the 32
-are right. A frame starts after 12 ones and a zero; the mask itself has at
-most 8 ones, so no frame starts inside a mask. A valid frame received on RX
+are right. A frame starts after 16 zeros, 12 ones and a zero, and is taken
+only if 16 zeros follow it. The mask itself has at most 8 ones, so no frame
+starts inside a mask, and the zeros around it keep the start step and the
+PRBS step from passing for a frame. A valid frame received on RX
 channel j loads TX channel 3 - j's lane map: the partition shifts in the 136
 bits and computes each wire's select as the number of bad wires below it.
 
@@ -257,9 +264,10 @@ ALIGN phase
 
 The side sends ALIGN flits through the normal flit path, with the lane maps
 applied, each with an 8-bit count that rises by one per flit. The channel
-aligner pops each FIFO until it has popped an ALIGN slice, then pops the
-channels that are behind until all four have popped the same count K, then
-waits until every FIFO holds at least 3 entries and starts lockstep reads.
+aligner pops each FIFO until it has popped an ALIGN slice, takes the first
+count seen plus 8 as the target K, pops every channel until it has popped the
+ALIGN slice with count K, then waits until every FIFO holds at least 3 entries
+and starts lockstep reads. Only equality is compared, so the count may wrap.
 The side sets the aligned flag in its ALIGN flits from then on.
 
 The side goes active once it is aligned, has received an ALIGN flit with a
@@ -296,9 +304,16 @@ Gate                       A side gates channel c once it has read SLEEP_DONE on
                            channel c and its own flush has left; then both flit paths.
 ========================== =================================================================
 
+When both sides ask at once, each answers the other's SLEEP_REQ with
+SLEEP_ACK, and both then continue as requesters. A channel is gated 18 control
+flits after its own SLEEP_DONE (16 IDLE flits and the two partition stages),
+and both flit paths one cycle after the last channel.
+
 Once armed, a FIFO's write side stops after writing a slice with the
 SLEEP_DONE marker, so both pointers are equal when the partner's forwarded
-clock stops. FIFO flags are masked from SLEEP_ACK until the next alignment.
+clock stops. The stop clears when the synchronized fifo_run or the
+synchronized arm is low, so a partner whose clock stopped before this side's
+fifo_run fell still restarts the write side once the arm drops at wake. FIFO flags are masked from SLEEP_ACK until the next alignment.
 Any other message, a CRC error or 1024 cycles without progress during idle
 entry take the link through training.
 

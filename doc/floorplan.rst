@@ -1,0 +1,297 @@
+Bombazine-RTM floorplan
+=======================
+
+The block is a strip along the stitch line. Four copies of the channel
+partition (rtm_channel) sit in a row on the outer (south) edge, and the top
+band above them holds the 16 SRAMs and the top logic, with the router ports
+on the inner (north) edge. The partner is this block turned by 180 degrees,
+so every size that sets a pin position is chosen to keep the pins on M5
+tracks after the turn.
+
+The floorplan scripts find every object by query: partitions by their
+master, SRAMs by master and word index, pins by name. You can read the
+numbers below back from the placed database with ``make check-rtm_channel``
+and ``make check-rtm_top``.
+
+Track grid
+----------
+
+M5 runs vertically with a 0.048 um pitch and its first track at 0.012 um.
+A pin at x lands at W - x on the turned copy, which is a track only when
+the width W is an odd multiple of 0.024 um. The partition width, the channel
+width and the die width are therefore odd multiples of 0.024 um, and the
+partition origins lie on the 0.048 um grid. Stitch pins are on M5 at both
+levels. West-edge pins of the top are on M4, which runs horizontally with a
+0.048 um pitch.
+
+Channel partition
+-----------------
+
+Size
+~~~~
+
+The width follows from the strip: four partitions and three channels in
+about 550 um. The height follows from the cell area at 52% utilization
+after the clock tree and timing repair. Scan replaces every DFFHQNx1
+(0.2916 um\ :sup:`2`) by an SDFHx1 (0.3645 um\ :sup:`2`). The tree and
+repair have added 8% to 24% on this kit, and 12% is used here.
+
+======================================== ================
+Item                                     Value
+======================================== ================
+Synthesized cells (DESKEW_DEPTH 4)       32,250
+Synthesized cell area                    4,005 um\ :sup:`2`
+Flip-flops                               5,264
+Scan growth, 0.0729 um\ :sup:`2` a flop  384 um\ :sup:`2`
+Tree and repair growth, 12%              527 um\ :sup:`2`
+Expected cell area after routing         4,916 um\ :sup:`2`
+Core area at 52%                         9,453 um\ :sup:`2`
+Core width, 2,293 sites of 0.054 um      123.822 um
+Core height, 286 rows of 0.27 um         77.22 um
+Core margin on every side                1.08 um
+Die                                      126.024 x 79.38 um
+Expected utilization after routing       51.4%
+======================================== ================
+
+The 286 rows leave room for about 1% of RTL growth over the 283 rows that
+the figures strictly need.
+
+Pins
+~~~~
+
+Each stitch group holds 137 slots at 0.384 um (8 M5 tracks): wires 0 to 67,
+the forwarded clock in slot 68, then wires 68 to 135. The TX group is
+centred under the west half. RX wire k sits at 126.024 - x of TX wire k, so
+TX and RX mate wire by wire on the turned copy.
+
+On the inner edge every wire owns a column at the x of its stitch pin. Data
+then runs straight across the partition.
+
+=========================== ======= ======= ===============================================
+Pins                        Edge    Layer   Position (x in um)
+=========================== ======= ======= ===============================================
+stitch_tx_data[k]           south   M5      5.388 + 0.384 s, s = k below 68, else k + 1
+tx_fwd_clk                  south   M5      31.500 (slot 68)
+stitch_rx_data[k]           south   M5      126.024 - x of stitch_tx_data[k]
+rx_fwd_clk                  south   M5      94.524
+tx_slice_data[b]            north   M5      x of stitch_tx_data[b]
+rx_slice_data[b]            north   M5      x of stitch_rx_data[b]
+cfg_force_bad[w]            north   M5      x of stitch_rx_data[w] - 0.144
+sts_bad_mask[w]             north   M5      x of stitch_rx_data[w] + 0.144
+core_clk                    north   M5      63.036, the track nearest the centre line
+west of core_clk            north   M5      0.144 apart: gate_enable, core_rst_n, scan_mode,
+                                            scan_en, scan_in, cfg_tx_broadcast, cfg_tx_mode
+east of core_clk            north   M5      0.144 apart: wake_request, scan_out, fifo_rd_en,
+                                            fifo_run, fifo_stop_arm, fifo_level,
+                                            fifo_overflow, fifo_underflow, sts_rx_ready,
+                                            sts_train_done
+cfg_map_*                   north   M5      west of TX wire 0, where the lane map loads
+cfg_count_index, sts_*count north   M5      east of RX wire 0, 0.144 apart
+VDD, VSS                    \-      M5      straps, 0.12 um wide, 5.4 um pitch
+=========================== ======= ======= ===============================================
+
+Placement
+~~~~~~~~~
+
+The pins pull the TX lane map, shift and launch registers under the west
+half and the RX capture, deskew and unshift under the east half, both along
+the outer edge. The receive side holds about three quarters of the flops,
+so a partial placement blockage over the east half above its lower third
+caps the density there at 45%. The FIFO storage and the PRBS error counters
+then spread west along the inner edge.
+
+============================ ============ ============ =============
+Measure, after global place  Whole core   West half    East half
+============================ ============ ============ =============
+Utilization                  44.7%        44.8%        44.6%
+============================ ============ ============ =============
+
+Routing uses M2 to M5. The power grid has M1 and M2 rails and M5 straps,
+which are also the supply pins.
+
+Block top
+---------
+
+Size
+~~~~
+
+============================================ ================
+Item                                         Value
+============================================ ================
+Partition width                              126.024 um
+Channel between partitions                   11.976 um
+Partition row, 4 x 126.024 + 3 x 11.976      540.024 um
+Row margin on each side, 104 x 0.048         4.992 um
+Die width                                    550.008 um
+Partition offset from the outer edge         2.016 um
+Partition height                             79.38 um
+Top band                                     40.104 um
+Die height                                   121.5 um
+Aspect ratio                                 4.5 : 1
+============================================ ================
+
+The channels are wide enough for the trunk taps, the enable retiming and
+repeaters, and stay under the 12 um limit. The top band holds the tallest
+SRAM (33.6 um), a 3 um gap above the partitions and about 3.5 um of rows
+along the inner edge for the landing and flit_out registers. The die is
+taller than the 92 um first estimate because the partition RTL synthesizes
+to about 45% more cells than the 22,000 planned, so the aspect ratio is
+4.5 : 1 rather than 6 : 1.
+
+The row is centred, so partition c and partition 3 - c mirror each other
+and each TX pin of the block faces the RX pin of the same wire on the
+turned copy.
+
+================ ============== ======== =============
+Partition        Origin (um)    Orient   Channel
+================ ============== ======== =============
+g_channel[0]     4.992, 2.016   R0       0
+g_channel[1]     142.992, 2.016 R0       1
+g_channel[2]     280.992, 2.016 R0       2
+g_channel[3]     418.992, 2.016 R0       3
+================ ============== ======== =============
+
+SRAMs
+~~~~~
+
+Above partition c sit the two TX queue macros of slice c over its west half
+and the two RX buffer macros of slice 3 - c over its east half. Macro k
+holds flit bits [64k+63:64k], so each macro is centred over the quarter of
+the partition whose 64 wires carry its bits. All pins of a fakeregfile are
+on its left edge on M4, and each macro is turned (R0 or MY) so that the pins
+face the middle of its half, where the slice logic runs down to the
+partition. The macros sit 3 um above the partitions (y = 84.384 um) with a
+2 um halo.
+
+=============================== =========== ======== ===================
+Macro                           x (um)      Orient   Over partition
+=============================== =========== ======== ===================
+u_tx_queue.g_macro[2c]          16.560      MY       c, quarter 0
+u_tx_queue.g_macro[2c+1]        48.048      R0       c, quarter 1
+u_rx_buffer.g_sram[2(3-c)+1]    79.584      MY       c, quarter 2
+u_rx_buffer.g_sram[2(3-c)]      111.072     R0       c, quarter 3
+=============================== =========== ======== ===================
+
+The x values are those of partition 0. Add 138.0 um for each partition to
+the east.
+
+Pins
+~~~~
+
+======================== ======= ======= ==========================================
+Pins                     Edge    Layer   Position
+======================== ======= ======= ==========================================
+stitch_tx<c>_data[k]     south   M5      below stitch_tx_data[k] of partition c
+stitch_rx<c>_data[k]     south   M5      below stitch_rx_data[k] of partition c
+tx_fwd_clk[c]            south   M5      below tx_fwd_clk of partition c
+rx_fwd_clk[c]            south   M5      below rx_fwd_clk of partition c
+flit_in_data slice c     north   M5      above tx_slice_data of partition c
+flit_out_data slice 3-c  north   M5      above rx_slice_data of partition c
+core_clk                 north   M5      275.004, mid inner edge
+core_rst_n, flit valid   north   M5      0.192 um either side of core_clk
+and credit
+fabric_clk, ahb_*        west    M4      0.384 um apart from 83.4 um up
+scan_*                   west    M4      0.768 um apart from 6.0 um up
+VDD, VSS                 \-      M7      straps
+======================== ======= ======= ==========================================
+
+Reserved sites
+~~~~~~~~~~~~~~
+
+The core_clk trunk runs from the pin down the middle channel and branches in
+the channels between partitions 0 and 1 and between partitions 2 and 3.
+Soft placement blockages mark these sites, and once the well taps are in,
+every free site in them is filled with a fixed decap cell named
+rtm_reserved_*. The clock step removes those cells and places the trunk
+buffers and the two flit-path gates there. A hard blockage is not used
+because it would leave the taps in these rows off the legal sites, and a
+soft blockage alone lets the legalizer move logic in.
+
+====================================== =========================================
+Site                                   Region (um)
+====================================== =========================================
+Trunk and the two flit-path gates      x 272.004 to 278.004, y 73.4 to 120.4
+Branch between partitions 0 and 1      x 135.004 to 139.004, y 73.4 to 85.4
+Branch between partitions 2 and 3      x 411.004 to 415.004, y 73.4 to 85.4
+====================================== =========================================
+
+Power grid
+~~~~~~~~~~
+
+The top band has M1 and M2 rails, M5 straps at 5.4 um, M6 straps at 5.4 um
+and M7 straps at 10.8 um, which are the supply pins. Each partition is
+reached by a macro grid of M6 straps on its M5 supply pins. Each SRAM is
+reached by M5 straps at 2.16 um across its M4 supply pins. The M6 to M7
+vias use a 0.078 um cut pitch, because the default array breaks the V6
+spacing rule. Routing uses M2 to M7.
+
+Scan
+----
+
+Before placement every DFFHQNx<n> becomes an SDFHx<n> of the same
+threshold. Both cells have QN = !D, so the functional path is unchanged. In
+shift the SDFH gives QN = !SI, so each chain stage inverts, which the chain
+stitching must take into account. SE of every scan flop is driven from the
+scan_en port. Until the chains are stitched, SI of each flop is tied to its
+own QN, which keeps every SI pin driven without tie cells or a net that
+spans the block.
+
+Checks
+------
+
+``scripts/check_floorplan.tcl`` holds a placed database or DEF to the
+targets above and exits non-zero on any miss.
+
+==================================== ==============================================
+Check                                Limit
+==================================== ==============================================
+Partition utilization, placed        42% to 54%
+Partition density of each half       at most 58%
+Die width                            odd multiple of 0.024 um
+Pins                                 on their edge and layer, M5 pins on tracks
+RX stitch pins                       at the mirror of their TX pins
+Forwarded clocks                     between wires 67 and 68 of their group
+core_clk                             within one M5 track of the centre line
+Partitions (top)                     R0, origin on the 0.048 um grid, 2.0 to
+                                     2.1 um from the outer edge, 11.976 um
+                                     channels, mirrored about the centre
+SRAMs (top)                          over their half, R0 or MY facing the slice
+Keep-outs                            no logic cell on a blockage or macro
+Reserved sites (top)                 a marked site at mid-strip, filled with
+                                     fixed placeholder cells
+Scan                                 no DFF or latch without scan, SE from
+                                     scan_en, SI driven
+Routing layers                       M2 to M5 (partition), M2 to M7 (top), no
+                                     pin or supply shape above
+Flow settings                        DFFHQx4 barred, RVT first, corners slow
+                                     and fast
+==================================== ==============================================
+
+Running the flow
+----------------
+
+You run each level from the repository root. Every run has its own folder
+under ``build/<level>/<run>``, and the top takes the partition views from
+the run that you name with ``CHANNEL_RUN``.
+
+.. code-block:: sh
+
+   make place-rtm_channel RUN=main NUM_CORES=4
+   make cts-rtm_channel RUN=main
+   make views-rtm_channel RUN=main
+   make place-rtm_top RUN=main CHANNEL_RUN=main NUM_CORES=4
+   make report-rtm_channel RUN=main
+   make check-rtm_channel RUN=main
+
+``make ci-place`` runs the partition from an empty folder through global
+placement on 8 cores and then the placement gate
+(``scripts/check_place.tcl``) and the floorplan check. The gate fails on a
+constraint that matches nothing in any flow log, an unconstrained endpoint,
+a macro that is unplaced, outside the core, off the grid or overlapping,
+and a supply pin or grid that is not connected.
+
+The partition views for the top are written from the partition's clock
+tree stage until the partition is routed, so the top's timing at a
+partition pin is an estimate. A view from the placed partition is of no
+use, because its receive clock net is still unbuffered and the view then
+states several nanoseconds of clock insertion.
