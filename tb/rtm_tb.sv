@@ -49,15 +49,38 @@ module rtm_tb;
   logic [19:0]  scan_in = '0;
   logic [19:0]  scan_out;
 
+  // The DUT's flip-flops sit behind the core clock mux and gates, so a port
+  // that changes on the rising edge of core_clk would race with them in a
+  // zero-delay simulation. The router side drives 100 ps after the edge and
+  // samples the DUT's outputs at the falling edge.
+  logic         dut_core_rst_n;
+  logic [479:0] dut_flit_in_data;
+  logic         dut_flit_in_valid;
+  logic         dut_flit_in_credit;
+  logic [479:0] dut_flit_out_data;
+  logic         dut_flit_out_valid;
+  logic         dut_flit_out_credit;
+
+  assign #0.1 dut_core_rst_n = core_rst_n;
+  assign #0.1 dut_flit_in_data = flit_in_data;
+  assign #0.1 dut_flit_in_valid = flit_in_valid;
+  assign #0.1 dut_flit_out_credit = flit_out_credit;
+
+  always @(negedge core_clk) begin
+    flit_in_credit <= dut_flit_in_credit;
+    flit_out_data <= dut_flit_out_data;
+    flit_out_valid <= dut_flit_out_valid;
+  end
+
   rtm_top dut (
     .core_clk        (core_clk),
-    .core_rst_n      (core_rst_n),
-    .flit_in_data    (flit_in_data),
-    .flit_in_valid   (flit_in_valid),
-    .flit_in_credit  (flit_in_credit),
-    .flit_out_data   (flit_out_data),
-    .flit_out_valid  (flit_out_valid),
-    .flit_out_credit (flit_out_credit),
+    .core_rst_n      (dut_core_rst_n),
+    .flit_in_data    (dut_flit_in_data),
+    .flit_in_valid   (dut_flit_in_valid),
+    .flit_in_credit  (dut_flit_in_credit),
+    .flit_out_data   (dut_flit_out_data),
+    .flit_out_valid  (dut_flit_out_valid),
+    .flit_out_credit (dut_flit_out_credit),
     .stitch_tx0_data (stitch_tx0_data),
     .stitch_tx1_data (stitch_tx1_data),
     .stitch_tx2_data (stitch_tx2_data),
@@ -496,8 +519,8 @@ module rtm_tb;
 
     // release the AHB reset, then both core resets
     u_ahb.reset_release(2);
-    @(posedge core_clk);
-    core_rst_n <= 1'b1;
+    @(negedge core_clk);
+    core_rst_n = 1'b1;
     @(posedge partner_clk);
     partner_rst_n <= 1'b1;
 
@@ -1081,7 +1104,8 @@ module rtm_tb;
     join_none
     wait_cycles(30);
     if (u_ahb.transfers - transfers >= 2) fail("two settings writes completed while the core domain was in reset");
-    core_rst_n <= 1'b1;
+    @(negedge core_clk);
+    core_rst_n = 1'b1;
     wait_cycles(8);
     if (u_router.first_credit_cycle != 3 || u_router.first_flit_cycle != 5) begin
       fail($sformatf("after the core reset the first flit_out credit went in cycle %0d and the first flit in cycle %0d",
