@@ -142,6 +142,10 @@ The row is centred, so partition c and partition 3 - c mirror each other
 and each TX pin of the block faces the RX pin of the same wire on the
 turned copy.
 
+The top logic is small against the band. After placement it holds 37,013
+cells of 5,316 um\ :sup:`2`, which is 25% of the 21,245 um\ :sup:`2` of
+core that the partitions and SRAMs leave free.
+
 ================ ============== ======== =============
 Partition        Origin (um)    Orient   Channel
 ================ ============== ======== =============

@@ -2,10 +2,13 @@
 include = "signoff/rtm_channel.limits.toml"
 design = "designs/rtm_channel.json"
 
+[vars]
+run = "main"
+
 [files]
-synth = "build/rtm_channel/results/asap7/rtm_channel/base/1_synth.v"
-odb = "build/rtm_channel/results/asap7/rtm_channel/base/6_final.odb"
-gds = "build/rtm_channel/results/asap7/rtm_channel/base/6_final.gds"
+synth = "build/rtm_channel/$run/results/asap7/rtm_channel/base/1_2_yosys.v"
+odb = "build/rtm_channel/$run/results/asap7/rtm_channel/base/6_final.odb"
+gds = "build/rtm_channel/$run/results/asap7/rtm_channel/base/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -44,6 +47,16 @@ name = ["rx_slice_data*", "fifo_level*", "fifo_overflow", "fifo_underflow", "sts
 modes = ["func"]
 output_ns = [0.0, 0.4706]
 driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = ["core_clk", "rx_fwd_clk"]
+modes = ["func"]
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = ["tx_fwd_clk"]
+modes = ["func"]
 load_ff = 4
 
 [[timing.port]]

@@ -2,10 +2,14 @@
 include = "signoff/rtm_top.limits.toml"
 design = "design.json"
 
+[vars]
+run = "main"
+channel_run = "main"
+
 [files]
-synth = "build/rtm_top/results/asap7/rtm_top/base/1_synth.v"
-odb = "build/rtm_top/results/asap7/rtm_top/base/6_final.odb"
-gds = "build/rtm_top/results/asap7/rtm_top/base/6_final.gds"
+synth = "build/rtm_top/$run/results/asap7/rtm_top/base/1_2_yosys.v"
+odb = "build/rtm_top/$run/results/asap7/rtm_top/base/6_final.odb"
+gds = "build/rtm_top/$run/results/asap7/rtm_top/base/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -25,9 +29,9 @@ model = ["rtl/models/fakeregfile_64x64.sv"]
 
 [[macro]]
 name = "rtm_channel"
-lef = "build/rtm_channel/views/rtm_channel.lef"
-gds = "build/rtm_channel/results/asap7/rtm_channel/base/6_final.gds"
-lib = { slow = "build/rtm_channel/views/rtm_channel_slow.lib", fast = "build/rtm_channel/views/rtm_channel_fast.lib" }
+lef = "build/rtm_channel/$channel_run/results/asap7/rtm_channel/base/rtm_channel.lef"
+gds = "build/rtm_channel/$channel_run/results/asap7/rtm_channel/base/6_final.gds"
+lib = { slow = "build/rtm_channel/$channel_run/results/asap7/rtm_channel/base/rtm_channel_slow.lib", typical = "build/rtm_channel/$channel_run/results/asap7/rtm_channel/base/rtm_channel_typical.lib", fast = "build/rtm_channel/$channel_run/results/asap7/rtm_channel/base/rtm_channel_fast.lib" }
 
 # Core reset, with the router ports' budget
 [[timing.port]]

@@ -43,7 +43,11 @@ set stitch_tx [get_ports {stitch_tx_data[*]}]
 set_output_delay -clock tx_fwd_clk -clock_fall -max -20 $stitch_tx
 set_output_delay -clock tx_fwd_clk -clock_fall -min 20 $stitch_tx
 
-# Compare data with the forwarded clock edge of the same core_clk cycle.
+# Compare data with the forwarded clock edge of the same core_clk cycle. The
+# launch register and the forwarded clock's falling edge both come from one
+# rising edge of the gated core clock, so that edge pair is the real one; the
+# partner captures on the rising edge half a period later, which the bench's
+# scoreboard checks on every flit.
 set_multicycle_path -setup 0 -to $stitch_tx
 set_multicycle_path -hold -1 -to $stitch_tx
 
@@ -71,3 +75,10 @@ set_max_delay $period -ignore_clock_latency -from [get_clocks core_clk] -to [get
 set_max_delay $period -ignore_clock_latency -from [get_clocks rx_fwd_clk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks rx_fwd_clk]
 set_false_path -hold -from [get_clocks rx_fwd_clk] -to [get_clocks core_clk]
+
+# Quasi-static training controls
+# COUNT_INDEX and the forced-bad mask change only by a register write. The
+# mask is sampled once per training, and the selected count is read back
+# through the status snapshot about ten fabric cycles after the write, so two
+# periods bound them.
+set_max_delay [expr {2 * $period}] -ignore_clock_latency -from [get_ports {cfg_count_index[*] cfg_force_bad[*]}] -to [get_clocks rx_fwd_clk]

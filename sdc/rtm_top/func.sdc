@@ -37,7 +37,8 @@ set_timing_derate -early 0.95
 set_timing_derate -late 1.05
 
 # The SRAM macros have a typical view only.
-set_timing_derate -cell_delay -early 0.90 -late 1.10 [get_lib_cells {*/fakeregfile_128x64 */fakeregfile_64x64}]
+set_timing_derate -cell_delay -early 0.90 [get_lib_cells {*/fakeregfile_128x64 */fakeregfile_64x64}]
+set_timing_derate -cell_delay -late 1.10 [get_lib_cells {*/fakeregfile_128x64 */fakeregfile_64x64}]
 
 # Drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
@@ -57,6 +58,9 @@ foreach channel {0 1 2 3} {
     set_output_delay -clock tx_fwd_clk$channel -clock_fall -min 25 $stitch_tx
 
     # Compare data with the forwarded clock edge of the same core_clk cycle.
+    # The launch register and the forwarded clock's falling edge both come from
+    # one rising edge of the gated core clock, so that edge pair is the real
+    # one; the bench's scoreboard checks the capture half a period later.
     set_multicycle_path -setup 0 -to $stitch_tx
     set_multicycle_path -hold -1 -to $stitch_tx
 }

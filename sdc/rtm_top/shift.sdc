@@ -20,7 +20,8 @@ set_timing_derate -early 0.95
 set_timing_derate -late 1.05
 
 # The SRAM macros have a typical view only.
-set_timing_derate -cell_delay -early 0.90 -late 1.10 [get_lib_cells {*/fakeregfile_128x64 */fakeregfile_64x64}]
+set_timing_derate -cell_delay -early 0.90 [get_lib_cells {*/fakeregfile_128x64 */fakeregfile_64x64}]
+set_timing_derate -cell_delay -late 1.10 [get_lib_cells {*/fakeregfile_128x64 */fakeregfile_64x64}]
 
 # Drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]

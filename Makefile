@@ -1,0 +1,123 @@
+# Bombazine-RTM build
+
+FLOW_HOME ?= /opt/orfs/flow
+NUM_CORES ?= 4
+RUN ?= main
+CHANNEL_RUN ?= $(RUN)
+BUILD := $(CURDIR)/build
+
+export TMPDIR ?= /tmp
+
+SHELL := /usr/bin/env bash
+.SHELLFLAGS := -o pipefail -c
+
+# The platform sets its own list, so the full list is given on the command
+# line. DFFHQx4 has no scan twin and would otherwise take every flop.
+DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+
+# ORFS call for one level and run folder
+orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
+  FLOW_HOME=$(FLOW_HOME) \
+  WORK_HOME=$(BUILD)/$(1)/$(2) \
+  NUM_CORES=$(NUM_CORES) \
+  RTM_CHANNEL_VIEWS=$(BUILD)/rtm_channel/$(CHANNEL_RUN)/results/asap7/rtm_channel/base \
+  DONT_USE_CELLS='$(DONT_USE_CELLS)'
+
+results = $(BUILD)/$(1)/$(2)/results/asap7/$(1)/base
+
+LEVELS := rtm_channel rtm_top
+
+.PHONY: help
+help:
+	@echo "make synth-LEVEL | floorplan-LEVEL | place-LEVEL | cts-LEVEL [RUN=name] [NUM_CORES=4]"
+	@echo "make views-rtm_channel        LEF and Liberty views of the partition for the top"
+	@echo "make report-LEVEL             timing at the slow corner [REPORT_STAGE=3_place]"
+	@echo "make check-LEVEL              floorplan and scan check [CHECK_DESIGN=odb or def]"
+	@echo "make ci-place                 partition through global placement, with checks"
+	@echo "LEVEL is one of: $(LEVELS)"
+
+# flow stages
+synth-%:
+	$(call orfs,$*,$(RUN)) synth
+
+floorplan-%:
+	$(call orfs,$*,$(RUN)) floorplan
+
+place-%:
+	$(call orfs,$*,$(RUN)) place
+
+cts-%:
+	$(call orfs,$*,$(RUN)) cts
+
+# Write the views one corner at a time, because a session with both corners
+# gives the fast view the slow clock-to-output. Views come from the tree
+# stage at the earliest: before it, the receive clock net is unbuffered and
+# the view states several nanoseconds of clock insertion.
+ABSTRACT_SOURCE ?= 4_cts
+.PHONY: views-rtm_channel
+views-rtm_channel:
+	$(call orfs,rtm_channel,$(RUN)) ABSTRACT_SOURCE=$(ABSTRACT_SOURCE) CORNERS=slow do-generate_abstract
+	$(call orfs,rtm_channel,$(RUN)) ABSTRACT_SOURCE=$(ABSTRACT_SOURCE) CORNERS=fast do-generate_abstract
+	$(call orfs,rtm_channel,$(RUN)) ABSTRACT_SOURCE=$(ABSTRACT_SOURCE) CORNERS=typical do-generate_abstract
+
+# reports and checks
+REPORT_STAGE ?= 3_place
+report-%:
+	$(call orfs,$*,$(RUN)) RUN_SCRIPT=$(CURDIR)/flow/common/report_timing.tcl \
+	  RUN_LOG_NAME_STEM=report_$(REPORT_STAGE) RTM_STAGE=$(REPORT_STAGE) run
+
+CHECK_STAGE ?= 3_place
+CHECK_DESIGN ?= $(call results,$*,$(RUN))/$(CHECK_STAGE).odb
+check-%:
+	$(call orfs,$*,$(RUN)) RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl \
+	  RUN_LOG_NAME_STEM=check_floorplan RTM_CHECK_DESIGN=$(CHECK_DESIGN) run
+
+# CI: partition from a clean run folder through global placement
+CI_RUN := ci
+CI_PLACED = $(call results,rtm_channel,$(CI_RUN))/3_3_place_gp.odb
+.PHONY: ci-place
+ci-place: NUM_CORES = 8
+ci-place:
+	rm -rf $(BUILD)/rtm_channel/$(CI_RUN)
+	$(call orfs,rtm_channel,$(CI_RUN)) $(CI_PLACED)
+	status=0; \
+	$(call orfs,rtm_channel,$(CI_RUN)) RUN_SCRIPT=$(CURDIR)/scripts/check_place.tcl \
+	  RUN_LOG_NAME_STEM=check_place RTM_CHECK_DESIGN=$(CI_PLACED) run || status=1; \
+	$(call orfs,rtm_channel,$(CI_RUN)) RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl \
+	  RUN_LOG_NAME_STEM=check_floorplan RTM_CHECK_DESIGN=$(CI_PLACED) run || status=1; \
+	exit $$status
+
+clean-%:
+	rm -rf $(BUILD)/$*/$(RUN)
+
+# continuous integration
+# Each step is a make target of its own, so that .ci/run can count them.
+SIGNOFF_CORES ?= 8
+CI_TOP_NETLIST = $(call results,rtm_top,$(CI_RUN))/1_2_yosys.v
+
+.PHONY: ci-function-rtm_channel ci-function-rtm_top ci-views ci-synth-top
+.PHONY: ci-early-rtm_channel ci-early-rtm_top ci-model
+
+ci-function-%:
+	signoff run signoff/$*.toml --only lock,design,bench,mutants -j $(SIGNOFF_CORES) \
+	  --out $(BUILD)/signoff/$*.function
+
+ci-early-rtm_channel:
+	signoff run signoff/rtm_channel.toml -D run=$(CI_RUN) --early $(CI_PLACED) -j $(SIGNOFF_CORES) \
+	  --out $(BUILD)/signoff/rtm_channel.early
+
+# The top is synthesized against views of the partition placed in CI.
+ci-views:
+	$(MAKE) --no-print-directory views-rtm_channel RUN=$(CI_RUN) ABSTRACT_SOURCE=3_3_place_gp NUM_CORES=$(SIGNOFF_CORES)
+
+ci-synth-top:
+	rm -rf $(BUILD)/rtm_top/$(CI_RUN)
+	$(MAKE) --no-print-directory synth-rtm_top RUN=$(CI_RUN) CHANNEL_RUN=$(CI_RUN) NUM_CORES=$(SIGNOFF_CORES)
+
+ci-early-rtm_top:
+	signoff run signoff/rtm_top.toml -D run=$(CI_RUN) -D channel_run=$(CI_RUN) --early $(CI_TOP_NETLIST) \
+	  -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/rtm_top.early
+
+ci-model:
+	$(PYTHON_EXE) model/rtm_ref.py --self-test

@@ -1,0 +1,61 @@
+# Channel partition flow settings
+
+export PLATFORM = asap7
+export DESIGN_NAME = rtm_channel
+export DESIGN_NICKNAME = rtm_channel
+
+export RTM_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+export RTM_FLOW = $(RTM_ROOT)/flow
+export RTM_LEVEL_DIR = $(RTM_FLOW)/rtm_channel
+
+# synthesis
+# The package must be read first, and the macro models under rtl/models are
+# left out because they are simulation views only.
+RTL_DIR = $(RTM_ROOT)/rtl
+export VERILOG_FILES ?= $(RTL_DIR)/common/rtm_pkg.sv \
+  $(filter-out %/rtm_pkg.sv,$(sort $(wildcard $(RTL_DIR)/common/*.sv))) \
+  $(sort $(wildcard $(RTL_DIR)/channel/*.sv))
+export SDC_FILE ?= $(RTM_ROOT)/sdc/rtm_channel/func.sdc
+export RTM_SDC_FILE = $(SDC_FILE)
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_HIERARCHICAL = 0
+export CORNER = WC
+export ASAP7_USE_VT = RVT LVT SLVT
+export ADDER_MAP_FILE =
+# SAT resource sharing stalls on the 136 indexed wire selects and has
+# nothing to share in a pipelined datapath, so it is turned off.
+export SYNTH_ARGS = -noabc -noshare
+
+# timing corners
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES)
+
+# The typical corner serves only the views written for the top's power.
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES)
+
+# floorplan
+# Sizes are derived in the floorplan document. The width is an odd multiple
+# of 0.024 um so that the M5 pin tracks map onto themselves after a turn.
+export DIE_AREA = 0 0 126.024 79.380
+export CORE_AREA = 1.080 1.080 124.944 78.300
+export FOOTPRINT_TCL = $(RTM_LEVEL_DIR)/floorplan.tcl
+export POST_FLOORPLAN_TCL = $(RTM_ROOT)/scripts/scan_swap.tcl
+export PDN_TCL = $(RTM_LEVEL_DIR)/pdn.tcl
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M5
+
+# placement
+export PLACE_DENSITY = 0.62
+export GPL_ROUTABILITY_DRIVEN = 1
+export GPL_TIMING_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL = $(RTM_LEVEL_DIR)/place.tcl
+export POST_RESIZE_TCL = $(RTM_FLOW)/common/connect_supply.tcl
+export POST_DETAIL_PLACE_TCL = $(RTM_FLOW)/common/connect_supply.tcl
+export SKIP_REPORT_METRICS = 1
+export LAYER_PARASITICS_FILE = $(RTM_FLOW)/common/setup.tcl
+
+# clock tree
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(RTM_FLOW)/common/clock.tcl
+export HOLD_SLACK_MARGIN = 10

@@ -1,0 +1,14 @@
+# Partition placement hooks
+
+# Remove the density guide once global placement has spread the cells.
+# With the partial blockage still in place the detailed placer ran for over
+# 12 minutes without finishing, against a second without it.
+set block [ord::get_db_block]
+foreach blockage [$block getBlockages] {
+  if { ![$blockage isSoft] && [$blockage getMaxDensity] > 0 } {
+    odb::dbBlockage_destroy $blockage
+  }
+}
+
+# connect supplies of the placement buffers
+global_connect
