@@ -129,10 +129,12 @@ Bombazine-RTM specification now has it. Model runs are those of ``make -C model`
      - After a core reset on one side, the two sides resume with different
        sequence numbers.
      - high
-     - ALIGN flits carry a fresh flag, and a side renumbers E and D from the
-       partner's ALIGN fields at link-up.
-     - link_reset; core_reset, partner_reset. The rule as written fails in
-       link_fresh_flag, link_align_acks and link_old_buffer.
+     - ALIGN flits carry a fresh flag, a side renumbers E and D from the
+       partner's ALIGN fields at link-up, and acknowledgments in ALIGN flits
+       are ignored.
+     - link_reset, link_align_acks (fails); core_reset, partner_reset. The
+       fresh rule as written still fails in link_fresh_flag and
+       link_old_buffer.
    * - L3
      - A side falls asleep after its partner has already restarted, sees no
        clock stop and never wakes.

@@ -23,7 +23,7 @@ Makefile            Every run below
 Running the models
 ------------------
 
-You run everything with ``make -C model``. It takes about 8 minutes on 3
+You run everything with ``make -C model``. It takes about 10 minutes on 3
 threads and is not part of CI. It needs the Debian package rumur, a C compiler,
 Python 3 and Icarus Verilog. Each verifier is compiled with ``-O2 -mcx16``, and
 the build goes to ``build/model`` unless you set ``BUILD``. The targets
@@ -135,18 +135,18 @@ choice, which covers every phase of the counter.
      - Verdict
    * - link
      - none
-     - 1,067,636
-     - 37
+     - 975,008
+     - 33
      - pass
    * - link_reset
      - reset run
-     - 3,460,226
-     - 115
+     - 3,140,118
+     - 106
      - pass
    * - link_old_r2
      - NAK episode, control flits damaged only, no sleep, one flit in flight
-     - 795,228
-     - 57
+     - 704,620
+     - 51
      - drain violated
    * - link_old_r3
      - gate after the own flush, no SLEEP_DONE stop
@@ -154,7 +154,8 @@ choice, which covers every phase of the counter.
      - 1
      - lockstep reads violated
    * - link_old_r4
-     - FIFO write side runs whenever the clock runs
+     - FIFO write side runs whenever the clock runs, no damage, and no local
+       wake until both sides sleep, so that the trace is a partner-started wake
      - 71,013
      - 2
      - FIFO overrun
@@ -174,19 +175,20 @@ choice, which covers every phase of the counter.
      - 2
      - asleep with a flit queued
    * - link_align_acks
-     - reset run, ALIGN acknowledgments counted
+     - reset run, acknowledgments counted in the ALIGN phase, as the
+       specification had it before
      - 1,023,539
-     - 41
+     - 38
      - flit lost
    * - link_fresh_flag
      - reset run, fresh only until the own link-up
-     - 1,527,993
-     - 54
+     - 1,524,154
+     - 58
      - wrong first flit after the reset
    * - link_old_buffer
      - reset run, no wait for the old flits
      - 801,166
-     - 28
+     - 27
      - RX buffer overflow
 
 Times cover the exploration alone, with 3 threads for the two runs that pass and
@@ -213,7 +215,10 @@ Decisions the link model forced
 
 The model needed the rules below, which the specification leaves out or states
 otherwise. Each literal reading is kept as a constant in link.m and fails in the
-run named.
+run named. The model also confirms two rules that the specification already
+has: acknowledgments count only in the active state and in idle entry, never
+from an ALIGN flit (link_align_acks shows the loss otherwise), and colliding
+sleep requests are answered on both sides.
 
 .. list-table::
    :header-rows: 1
@@ -228,9 +233,6 @@ run named.
        as soon as it has gated.
      - Otherwise the side sleeps with the flit and wakes only on the next one
        (link_held_flit).
-   * - The ack field of an ALIGN flit is ignored.
-     - A fresh side's ALIGN flits report its reset values, which can free flits
-       that its reset lost (link_align_acks).
    * - A side that receives ALIGN with the fresh flag renumbers at once and sets
        a renumbered flag in its own ALIGN flits. A fresh side goes active only
        after it has seen that flag.
@@ -242,9 +244,10 @@ run named.
        (link_old_buffer).
    * - Idle entry starts at SLEEP_ACK.
      - A requester still takes data, and CRC errors, as in the active state.
-   * - A requester that receives SLEEP_REQ while quiescent answers as B. A side
-       sends SLEEP_DONE once, on SLEEP_ACK or after the partner's SLEEP_DONE.
-     - Both sides request at the same time when traffic stops on both.
+   * - A side sends SLEEP_DONE once, on SLEEP_ACK or after the partner's
+       SLEEP_DONE, whichever comes first.
+     - When both sides request at once, both answer SLEEP_ACK and both are
+       requesters, and each must still send SLEEP_DONE only once.
    * - SLEEP_REQ in the ALIGN phase and SLEEP_ACK after a request was given up
        are ignored.
      - The partner went active first, or the request was given up. A given-up
@@ -301,20 +304,17 @@ training round, the lane-map frame and its majority decoding, the receiver's
 accept rule and the report window. ``python3 model/rtm_ref.py --crc HEX`` prints
 the CRC of flit bits [495:0].
 
-``python3 model/rtm_ref.py --self-test`` runs 20 checks and ends with
-``20 passed, 0 failed``. It computes the CRC of "123456789" (0x29B1), and the CRC
+``python3 model/rtm_ref.py --self-test`` runs 21 checks and ends with
+``21 passed, 0 failed``. It computes the CRC of "123456789" (0x29B1), and the CRC
 of one known data flit (0xA029) by a byte table, by a shift register and by
 binascii.crc_hqx. It checks linearity and the partials against the whole, the
 refusal of a flit with one bit flipped, round trips of shift and unshift for 400
 random masks of up to 8 bad wires with noise on the bad wires, the PRBS against a
 31-bit register and its first 63 bits worked out by hand, and a lane-map frame
-decoded by majority through 8 bad wires. With ``--inject-fault`` the CRC init
+decoded by majority through 8 bad wires from a whole round, in which the start
+and PRBS steps must not pass for a frame. With ``--inject-fault`` the CRC init
 term is corrupted and the self-test must fail, which make checks. make also
 compares the known CRC with crc16_flit of rtm_pkg under Icarus.
-
-Note that the start step of a training round (16 ones, then a zero) matches the
-lane-map preamble, so you must pass decode_lane_map the bits of the lane-map step
-only.
 
 Counterexamples as testbench runs
 ---------------------------------
@@ -330,12 +330,12 @@ in the run named.
      - Trace
      - Testbench run
    * - link_old_r2
-     - Side 0 sends flits 0 and 1, which fill the window. Side 1 delivers 0 and
-       holds 1 while its router stalls. An IDLE from side 0 arrives damaged and
-       starts a NAK episode, so every flit of side 1 carries the receive report 1
-       and the delivery of flit 0 is never reported. Flit 2, which would end the
-       episode, can never be sent, and rewinds and a retrain only replay flits
-       that side 1 drops.
+     - Side 0 sends flits 0 and 1, which fill the window before any delivery
+       report comes back, and side 1 delivers both. An IDLE from side 0 arrives
+       damaged and starts a NAK episode, so from then on every flit of side 1
+       carries the receive report 1 and no delivery report goes out. Side 0's
+       window stays closed, flit 2, which would end the episode, is never sent,
+       and rewinds and a retrain only replay flits that side 1 drops.
      - backpressure
    * - link_old_r3
      - Side 0 sends SLEEP_REQ. Side 1 answers SLEEP_ACK, sends SLEEP_DONE and its
