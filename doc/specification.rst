@@ -106,6 +106,10 @@ delivery report. Both are cumulative.
   is ignored.
 * A receive report outside [A - 1, S - 1] is ignored. A report that moves R
   forward is progress.
+* R is set to A - 1 at link-up and whenever a delivery report moves A past
+  R + 1, so R stays in [A - 1, S - 1].
+* A report that arrives in the cycle of a rewind or a link-up is dropped. The
+  next one restores it, since reports are cumulative, and S never falls below A.
 
 Only flits with a good CRC count, and only in the states active and sleep
 entry. Acknowledgments carried by ALIGN flits are ignored, because a fresh
@@ -131,8 +135,8 @@ E, and drops every other flit. It keeps no other state about errors. The
 sender rewinds (S := R + 1) when all of these hold:
 
 * R + 1 differs from S, so a sent flit has not been received;
-* R has not moved for 64 cycles, which is longer than the round trip of
-  about 50 cycles;
+* R + 1 has differed from S for 64 cycles with R unchanged, which is longer
+  than the round trip of about 50 cycles;
 * no rewind happened in the last 64 cycles.
 
 Under router back-pressure the partner still receives every flit, R reaches
@@ -321,7 +325,9 @@ Wake
 ~~~~
 
 A side wakes on a flit at flit_in, a write of CTRL.wake, or a wake request
-from a channel's activity detector. The detector in each partition is a
+from a channel's activity detector. A flit or a CTRL.wake write that arrives
+after the side has armed is held (tx_hold), and the side wakes in the cycle
+after it has gated. The detector in each partition is a
 toggle register on rx_fwd_clk whose ungated core_clk synchronizer reports
 activity. Clock control treats activity as a wake request once the side has
 been asleep for 64 cycles, longer than the partner's longest flush. So a
@@ -600,3 +606,12 @@ Open points
 
 The frequency offset case is outside the design: the clocks are
 mesochronous, and a FIFO that runs out of range retrains the link.
+
+The fresh-flag rule covers a core reset of one side while the other side's
+RX buffer is empty and both sides see each other's ALIGN fields. The message
+model finds two cases it does not cover: a side that aligns on the partner's
+last ALIGN flit before the fresh side goes active never takes its fields, and
+a side that still holds flits of the old numbering behind a stalled router can
+receive new flits beyond its buffer. A renumbered flag in the ALIGN fields,
+sent once the old flits have left the buffer and awaited by the fresh side
+before it goes active, closes both. It is not built yet.
