@@ -270,8 +270,12 @@ The side sends ALIGN flits through the normal flit path, with the lane maps
 applied, each with an 8-bit count that rises by one per flit. The channel
 aligner pops each FIFO until it has popped an ALIGN slice, takes the first
 count seen plus 8 as the target K, pops every channel until it has popped the
-ALIGN slice with count K, then waits until every FIFO holds at least 3 entries
-and starts lockstep reads. Only equality is compared, so the count may wrap.
+ALIGN slice with count K, and stops after the slice that follows it. Each pop
+is decided a cycle ahead from a fifo_level that is a cycle old, and a channel
+is popped only while its fifo_level exceeds the pops issued to it in the last
+two cycles. Lockstep reads start in the next cycle in which every channel can
+be popped, which leaves 3 entries in the last channel while its write side
+writes every cycle. Only equality is compared, so the count may wrap.
 The side sets the aligned flag in its ALIGN flits from then on.
 
 The side goes active once it is aligned, has received an ALIGN flit with a
@@ -317,7 +321,11 @@ Once armed, a FIFO's write side stops after writing a slice with the
 SLEEP_DONE marker, so both pointers are equal when the partner's forwarded
 clock stops. The stop clears when the synchronized fifo_run or the
 synchronized arm is low, so a partner whose clock stopped before this side's
-fifo_run fell still restarts the write side once the arm drops at wake. FIFO flags are masked from SLEEP_ACK until the next alignment.
+fifo_run fell still restarts the write side once the arm drops at wake. Once
+armed, the read side also stops after popping a slice with the SLEEP_DONE
+marker, and it ignores further pops, without moving its pointer or flagging
+underflow, until the arm falls. The aligner's pops are registered a cycle
+ahead, so this keeps the pop already in flight from emptying the FIFO. FIFO flags are masked from SLEEP_ACK until the next alignment.
 Any other message, a CRC error or 1024 cycles without progress during idle
 entry take the link through training.
 
@@ -396,7 +404,7 @@ fifo_run                    in     core_clk     Let the write side write (level)
 fifo_stop_arm               in     core_clk     Arm the SLEEP_DONE stop (level)
 fifo_rd_en                  in     core_clk     Pop one entry
 rx_slice_data[127:0]        out    core_clk     Entry popped in the previous cycle
-fifo_level[3:0]             out    core_clk     Entries seen by the read side
+fifo_level[3:0]             out    core_clk     Entries seen by the read side, registered
 fifo_overflow               out    core_clk     Write side wrote into a full FIFO (sticky to reset)
 fifo_underflow              out    core_clk     Read side popped an empty FIFO (sticky to reset)
 sts_rx_ready                out    core_clk     rx_fwd_clk domain has left reset
@@ -541,20 +549,26 @@ RX pipeline
 ~~~~~~~~~~~
 
 ====================================================== ===================
-Stage                                                  Cycles at depth 4
+Stage                                                  Cycles at depth 2
 ====================================================== ===================
-capture, deskew                                        1 + 4
+capture, deskew                                        1 + 2
 unshift, FIFO write                                    1
 FIFO synchronizer, start margin and read, worst phase  5
 slice CRC partials, combine and check                  2
 write decision to the buffer or bypass, flit_out       2
-total                                                  15
+total                                                  13
 ====================================================== ===================
 
 The FIFO read takes the Gray write pointer through two synchronizer stages
 (up to 3 cycles with the phase), and lockstep reads start with 3 entries in
 the last channel, which adds up to 2. Each UI of DESKEW_DEPTH adds one cycle,
 so depth 5 reaches the limit of 16 and depth 6 exceeds it.
+
+DESKEW_DEPTH is 2. At the first synthesis the partition came to 30,600 to
+34,400 cells over depths 2 to 6, so depth moves the size by 12% and depth 2
+comes nearest the planned 22,000 cells. Depth 2 takes a skew of one whole
+cycle between the wires of a channel. A wire skewed further is found bad by
+the PRBS check and spared.
 
 Clocks, modes and resets
 ------------------------

@@ -53,7 +53,10 @@ module rtm_cdc_fifo
   logic [SLICE_BITS-1:0] rd_word;
   logic [3:0] wr_gray_synced;
   logic [3:0] wr_bin_seen;
+  logic [3:0] occupancy;
   logic empty;
+  logic read_stopped;
+  logic pop;
 
   // write side controls
   rtm_sync u_run_sync (
@@ -127,8 +130,9 @@ module rtm_cdc_fifo
 
   // read side
   assign wr_bin_seen = from_gray(wr_gray_synced);
-  assign level = wr_bin_seen - rd_bin;
-  assign empty = level == 4'd0;
+  assign occupancy = wr_bin_seen - rd_bin;
+  assign empty = occupancy == 4'd0;
+  assign pop = rd_en && !read_stopped;
 
   // The read pointer is also kept one-hot, so that each of its bits
   // selects one entry of the read mux without a decoder in the path.
@@ -138,7 +142,7 @@ module rtm_cdc_fifo
       rd_gray <= 4'd0;
       rd_select <= ENTRIES'(1);
       underflow <= 1'b0;
-    end else if (rd_en) begin
+    end else if (pop) begin
       if (empty) begin
         underflow <= 1'b1;
       end else begin
@@ -146,6 +150,27 @@ module rtm_cdc_fifo
         rd_gray <= to_gray(rd_bin + 4'd1);
         rd_select <= {rd_select[ENTRIES-2:0], rd_select[ENTRIES-1]};
       end
+    end
+  end
+
+  // Ignore pops after SLEEP_DONE while armed, like the write side. The
+  // aligner decides its pops a cycle ahead, so one more pop is already on
+  // its way when it sees the marker.
+  always_ff @(posedge rd_clk) begin
+    if (!rd_rst_n || !stop_arm) begin
+      read_stopped <= 1'b0;
+    end else if (pop && !empty && rd_word[23:0] == SLEEP_DONE_MARK) begin
+      read_stopped <= 1'b1;
+    end
+  end
+
+  // Register the level at the partition edge. It lags the pointers by a
+  // cycle and can only under-count, which the aligner allows for.
+  always_ff @(posedge rd_clk) begin
+    if (!rd_rst_n) begin
+      level <= 4'd0;
+    end else begin
+      level <= occupancy;
     end
   end
 
@@ -159,7 +184,7 @@ module rtm_cdc_fifo
   // The slice register is loaded on every pop, which the reader times
   // from the level, so it carries no reset.
   always_ff @(posedge rd_clk) begin
-    if (rd_en) begin
+    if (pop) begin
       rd_data <= rd_word;
     end
   end

@@ -3,7 +3,7 @@
 module rtm_channel
   import rtm_pkg::*;
 #(
-  parameter int DESKEW_DEPTH = 4
+  parameter int DESKEW_DEPTH = 2
 ) (
   output logic [WIRES-1:0] stitch_tx_data,
   output logic tx_fwd_clk,

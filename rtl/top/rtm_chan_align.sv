@@ -37,33 +37,49 @@ module rtm_chan_align
   state_t state;
   logic align_mode_q;
   logic [CHANNELS-1:0] popped;
+  logic [CHANNELS-1:0] rd_en_q;
   logic target_valid;
   logic [7:0] target_count;
   logic [CHANNELS-1:0] at_target;
+  logic [CHANNELS-1:0] done;
   logic [CHANNELS-1:0] stopped;
 
   logic align_start;
-  logic [CHANNELS-1:0] two_entries;
-  logic [CHANNELS-1:0] three_entries;
+  logic [CHANNELS-1:0] can_pop;
   logic [CHANNELS-1:0] align_slice;
   logic [CHANNELS-1:0] target_hit;
   logic [CHANNELS-1:0] sleep_done_hit;
+  logic [CHANNELS-1:0] halted;
+  logic [CHANNELS-1:0] rd_en_next;
+  logic [CHANNELS-1:0] final_issued;
+  logic [CHANNELS-1:0] done_next;
+  logic [CHANNELS-1:0] at_target_next;
   logic first_seen;
   logic [7:0] first_count;
 
   assign align_start = align_mode && !align_mode_q;
 
+  // The level input is a cycle old and two pops may be in flight, this
+  // cycle's and the last. Pop only when the level still covers one more
+  // entry after them, which keeps every FIFO from being popped empty.
+  for (genvar c = 0; c < CHANNELS; c++) begin : g_level
+    logic [1:0] in_flight;
+
+    assign in_flight = {1'b0, fifo_rd_en[c]} + {1'b0, rd_en_q[c]};
+    assign can_pop[c] = fifo_level[c] > {2'b00, in_flight};
+  end
+
   // decode the slices popped last cycle
   logic [CHANNELS-1:0][7:0] slice_count;
 
   for (genvar c = 0; c < CHANNELS; c++) begin : g_decode
-    assign two_entries[c] = fifo_level[c] >= 4'd2;
-    assign three_entries[c] = fifo_level[c] >= 4'd3;
     assign slice_count[c] = rx_slice_data[c][31:24];
     assign align_slice[c] = popped[c] && rx_slice_data[c][23:0] == ALIGN_MARKER;
     assign target_hit[c] = popped[c] && target_valid && rx_slice_data[c][31:0] == {target_count, ALIGN_MARKER};
     assign sleep_done_hit[c] = popped[c] && sleep_armed && rx_slice_data[c][23:0] == SLEEP_DONE_MARKER;
   end
+
+  assign halted = stopped | sleep_done_hit;
 
   // pick the lowest channel with an ALIGN slice
   always_comb begin
@@ -76,18 +92,37 @@ module rtm_chan_align
     end
   end
 
-  // Stop a channel in the cycle its target or SLEEP_DONE slice shows up.
-  // A registered stop would pop one entry more, which underflows a FIFO whose
-  // write side has already stopped.
+  // Decide next cycle's pops. The pop issued now cannot be taken back, so
+  // a channel is done once it has issued the pop of the slice after its
+  // target, and one that sees its target with no pop in flight pops once
+  // more. Lockstep reads follow the last channel's final pop without a gap,
+  // which keeps its FIFO at the 3 entries it held while searching.
+  assign final_issued = done | (target_hit & fifo_rd_en);
+
   always_comb begin
-    if (train_mode) begin
-      fifo_rd_en = two_entries;
-    end else begin
+    rd_en_next = can_pop;
+    done_next = final_issued;
+    at_target_next = at_target;
+    if (!train_mode) begin
       case (state)
-        STATE_SEARCH: fifo_rd_en = ~at_target & ~target_hit & two_entries;
-        STATE_WAIT: fifo_rd_en = {CHANNELS{&three_entries}};
-        STATE_LOCK: fifo_rd_en = (~stopped & ~sleep_done_hit) | (stopped & two_entries);
-        default: fifo_rd_en = two_entries;
+        STATE_SEARCH: begin
+          if (&final_issued) begin
+            rd_en_next = {CHANNELS{&can_pop}};
+          end else begin
+            for (int c = 0; c < CHANNELS; c++) begin
+              if (final_issued[c]) begin
+                rd_en_next[c] = 1'b0;
+              end else if (target_hit[c] || at_target[c]) begin
+                done_next[c] = can_pop[c];
+                at_target_next[c] = !can_pop[c];
+              end
+            end
+          end
+        end
+        STATE_WAIT: rd_en_next = {CHANNELS{&can_pop}};
+        STATE_LOCK: rd_en_next = ~halted | can_pop;
+        default: begin
+        end
       endcase
     end
   end
@@ -105,14 +140,14 @@ module rtm_chan_align
         STATE_SEARCH: begin
           if (!align_mode) begin
             state <= STATE_IDLE;
-          end else if (&(at_target | target_hit)) begin
-            state <= STATE_WAIT;
+          end else if (&final_issued) begin
+            state <= &can_pop ? STATE_LOCK : STATE_WAIT;
           end
         end
         STATE_WAIT: begin
           if (!align_mode) begin
             state <= STATE_IDLE;
-          end else if (&three_entries) begin
+          end else if (&can_pop) begin
             state <= STATE_LOCK;
           end
         end
@@ -135,25 +170,32 @@ module rtm_chan_align
     end
   end
 
-  // per-channel progress
+  // pops and per-channel progress
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       align_mode_q <= 1'b0;
+      fifo_rd_en <= '0;
+      rd_en_q <= '0;
       popped <= '0;
       at_target <= '0;
+      done <= '0;
       stopped <= '0;
     end else begin
       align_mode_q <= align_mode;
-      popped <= fifo_rd_en;
+      fifo_rd_en <= rd_en_next;
+      rd_en_q <= fifo_rd_en;
+      popped <= fifo_rd_en & ~halted;
       if (train_mode || align_start) begin
         at_target <= '0;
+        done <= '0;
         stopped <= '0;
       end else begin
         if (state == STATE_SEARCH) begin
-          at_target <= at_target | target_hit;
+          at_target <= at_target_next;
+          done <= done_next;
         end
         if (state == STATE_LOCK) begin
-          stopped <= stopped | sleep_done_hit;
+          stopped <= halted;
         end
       end
     end
@@ -166,7 +208,7 @@ module rtm_chan_align
       rx_flit_valid <= 1'b0;
     end else begin
       train_slice_valid <= train_mode ? fifo_rd_en : '0;
-      rx_flit_valid <= !train_mode && (state == STATE_WAIT || state == STATE_LOCK) && &fifo_rd_en;
+      rx_flit_valid <= !train_mode && (state == STATE_WAIT || state == STATE_LOCK) && &(fifo_rd_en & ~halted);
     end
   end
 
