@@ -57,9 +57,11 @@ cts-%:
 ABSTRACT_SOURCE ?= 4_cts
 .PHONY: views-rtm_channel
 views-rtm_channel:
-	$(call orfs,rtm_channel,$(RUN)) ABSTRACT_SOURCE=$(ABSTRACT_SOURCE) CORNERS=slow do-generate_abstract
-	$(call orfs,rtm_channel,$(RUN)) ABSTRACT_SOURCE=$(ABSTRACT_SOURCE) CORNERS=fast do-generate_abstract
-	$(call orfs,rtm_channel,$(RUN)) ABSTRACT_SOURCE=$(ABSTRACT_SOURCE) CORNERS=typical do-generate_abstract
+	cp sdc/rtm_channel/views.sdc $(call results,rtm_channel,$(RUN))/views.sdc
+	for corner in slow fast typical; do \
+	  $(call orfs,rtm_channel,$(RUN)) ABSTRACT_SOURCE=$(ABSTRACT_SOURCE) CORNERS=$$corner \
+	    RUN_SCRIPT=$(CURDIR)/flow/rtm_channel/views.tcl RUN_LOG_NAME_STEM=views_$$corner run || exit 1; \
+	done
 
 # reports and checks
 REPORT_STAGE ?= 3_place

@@ -33,10 +33,22 @@ lef = "build/rtm_channel/$channel_run/results/asap7/rtm_channel/base/rtm_channel
 gds = "build/rtm_channel/$channel_run/results/asap7/rtm_channel/base/6_final.gds"
 lib = { slow = "build/rtm_channel/$channel_run/results/asap7/rtm_channel/base/rtm_channel_slow.lib", typical = "build/rtm_channel/$channel_run/results/asap7/rtm_channel/base/rtm_channel_typical.lib", fast = "build/rtm_channel/$channel_run/results/asap7/rtm_channel/base/rtm_channel_fast.lib" }
 
+# Drivers and loads of every port
+[[timing.port]]
+name = ["*"]
+modes = ["func", "shift"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
+# Scan ports carry no functional data; half a period keeps them timed.
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 0.4706]
+output_ns = [0.0, 0.4706]
+
 # Core reset, with the router ports' budget
 [[timing.port]]
 name = ["core_rst_n"]
 modes = ["func"]
 input_ns = [0.0, 0.425]
-driver = "BUFx4_ASAP7_75t_R"
-load_ff = 4

@@ -28,9 +28,10 @@ set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 4 [all_outputs]
 
 # Every port against scan_clk
-# The functional clock ports only feed the root muxes in this mode.
+# The functional clock ports only feed the root muxes in this mode, and the
+# rx_fwd_clk ports feed the partitions' muxes, which select scan_clk.
 set scan_outside [at_mean_arrival scan_clk]
-set data_inputs [get_ports {stitch_rx*_data[*] flit_in_data[*] flit_in_valid flit_out_credit core_rst_n ahb_h* ahb_haddr[*] ahb_htrans[*] ahb_hsize[*] ahb_hwdata[*] scan_en scan_in[*]}]
+set data_inputs [get_ports {stitch_rx*_data[*] rx_fwd_clk[*] flit_in_data[*] flit_in_valid flit_out_credit core_rst_n ahb_hresetn ahb_hsel ahb_haddr[*] ahb_htrans[*] ahb_hwrite ahb_hsize[*] ahb_hwdata[*] ahb_hready scan_en scan_in[*]}]
 set_input_delay {*}$scan_outside -max 4000 $data_inputs
 set_input_delay {*}$scan_outside -min 0 $data_inputs
 set_output_delay {*}$scan_outside -max 4000 [all_outputs]
