@@ -2,6 +2,7 @@
 
 FLOW_HOME ?= /opt/orfs/flow
 NUM_CORES ?= 4
+PYTHON_EXE ?= python3
 RUN ?= main
 CHANNEL_RUN ?= $(RUN)
 BUILD := $(CURDIR)/build
@@ -123,3 +124,16 @@ ci-early-rtm_top:
 
 ci-model:
 	$(PYTHON_EXE) model/rtm_ref.py --self-test
+
+# layout picture of a stage, for the documents
+PICTURE_STAGE ?= 3_place
+picture-%:
+	RTM_DB=$(call results,$*,$(RUN))/$(PICTURE_STAGE).odb RTM_DEF=$(BUILD)/$*/$(RUN)/$(PICTURE_STAGE).def \
+	  openroad -no_splash -exit scripts/write_def.tcl
+	$(PYTHON_EXE) scripts/layout_picture.py $(BUILD)/$*/$(RUN)/$(PICTURE_STAGE).def doc/images/$*_$(PICTURE_STAGE).png \
+	  $(if $(filter rtm_top,$*),--lef $(call results,rtm_channel,$(CHANNEL_RUN))/rtm_channel.lef)
+
+# protocol models, outside CI
+.PHONY: model
+model:
+	$(MAKE) -C model

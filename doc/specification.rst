@@ -470,8 +470,8 @@ rx_ack_num[6:0]                                               (recv = 1) or deli
 rx_recv_num[6:0]            RX check         TX framer        E - 1
 rx_deliv_num[6:0]           RX buffer        TX framer        D
 rx_ctrl_valid, rx_ctrl_code RX check         training, clock  a good control flit and its message,
-rx_ctrl_count, rx_ctrl_                      control          count and fields
-fields[31:0]
+rx_ctrl_count,                               control          count and fields
+rx_ctrl_fields[31:0]
 rx_crc_error                RX check         training, regs   a flit with a bad CRC
 rx_bad_run                  RX check         training         32 bad CRCs in a row
 rx_expect_load, value       training         RX check         fresh renumbering of E
@@ -521,8 +521,8 @@ settings_valid                  registers        training         settings repla
 link_enable, sleep_enable,      registers        training, clock  applied settings (core domain)
 idle_cycles[15:0],                               control
 force_mask[3:0][135:0]
-retrain_request, wake_request_  registers        training, clock  pulses from CTRL writes
-sw                                               control
+retrain_request,                registers        training, clock  pulses from CTRL writes
+wake_request_sw                                  control
 wake_log[17:0]                  clock control    registers        region enable cycles of the last wake
 =============================== ================ ================ ==============================================
 
