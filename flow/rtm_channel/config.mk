@@ -37,8 +37,8 @@ export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES)
 # floorplan
 # Sizes are derived in the floorplan document. The width is an odd multiple
 # of 0.024 um so that the M5 pin tracks map onto themselves after a turn.
-export DIE_AREA = 0 0 126.024 79.380
-export CORE_AREA = 1.080 1.080 124.944 78.300
+export DIE_AREA = 0 0 126.024 73.980
+export CORE_AREA = 1.080 1.080 124.944 72.900
 export FOOTPRINT_TCL = $(RTM_LEVEL_DIR)/floorplan.tcl
 export POST_FLOORPLAN_TCL = $(RTM_ROOT)/scripts/scan_swap.tcl
 export PDN_TCL = $(RTM_LEVEL_DIR)/pdn.tcl

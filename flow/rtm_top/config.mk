@@ -43,8 +43,8 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(RTM_CHANNEL_VIEWS)/rtm_channel_fa
 # floorplan
 # Sizes are derived in the floorplan document. The width is an odd multiple
 # of 0.024 um, like the partition's, so the turned block mates on M5 tracks.
-export DIE_AREA = 0 0 550.008 121.500
-export CORE_AREA = 1.080 1.080 548.928 120.420
+export DIE_AREA = 0 0 550.008 116.100
+export CORE_AREA = 1.080 1.080 548.928 115.020
 export FOOTPRINT_TCL = $(RTM_LEVEL_DIR)/floorplan.tcl
 export POST_FLOORPLAN_TCL = $(RTM_ROOT)/scripts/scan_swap.tcl
 export POST_TAPCELL_TCL = $(RTM_LEVEL_DIR)/reserve.tcl
