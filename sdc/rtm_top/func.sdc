@@ -104,3 +104,19 @@ foreach from $async_clocks {
         set_false_path -hold -from [get_clocks $from] -to [get_clocks $to]
     }
 }
+
+# Quasi-static training controls
+# COUNT_INDEX and the forced-bad mask change only by a register write. The
+# partitions sample the mask once per training, and the selected count is
+# read back through the status snapshot about ten fabric cycles after the
+# write, so two periods bound their paths into the partitions' rx_fwd_clk
+# registers, as in the partition's own constraints.
+set quasi_static {}
+foreach partition [get_cells -filter "ref_name == rtm_channel"] {
+    foreach pattern {cfg_count_index* cfg_force_bad*} {
+        foreach pin [get_pins -of_objects $partition -filter "name =~ $pattern"] {
+            lappend quasi_static $pin
+        }
+    }
+}
+set_max_delay [expr {2 * $period}] -ignore_clock_latency -to $quasi_static
