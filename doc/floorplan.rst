@@ -39,22 +39,25 @@ repair have added 8% to 24% on this kit, and 12% is used here.
 ======================================== ================
 Item                                     Value
 ======================================== ================
-Synthesized cells (DESKEW_DEPTH 4)       32,250
-Synthesized cell area                    4,005 um\ :sup:`2`
-Flip-flops                               5,264
-Scan growth, 0.0729 um\ :sup:`2` a flop  384 um\ :sup:`2`
-Tree and repair growth, 12%              527 um\ :sup:`2`
-Expected cell area after routing         4,916 um\ :sup:`2`
-Core area at 52%                         9,453 um\ :sup:`2`
+Synthesized cells (DESKEW_DEPTH 2)       30,554
+Synthesized cell area                    3,770 um\ :sup:`2`
+Flip-flops                               4,861
+Scan growth, 0.0729 um\ :sup:`2` a flop  354 um\ :sup:`2`
+Tree and repair growth, 12%              495 um\ :sup:`2`
+Expected cell area after routing         4,619 um\ :sup:`2`
+Core area at 52%                         8,883 um\ :sup:`2`
 Core width, 2,293 sites of 0.054 um      123.822 um
-Core height, 286 rows of 0.27 um         77.22 um
+Core height, 266 rows of 0.27 um         71.82 um
 Core margin on every side                1.08 um
-Die                                      126.024 x 79.38 um
-Expected utilization after routing       51.4%
+Die                                      126.024 x 73.98 um
+Expected utilization after routing       51.9%
 ======================================== ================
 
-The 286 rows leave room for about 1% of RTL growth over the 283 rows that
-the figures strictly need.
+The figures are those of run p3 (commit 38d70ee). The first floorplan was
+sized from the synthesis at DESKEW_DEPTH 4 (32,250 cells, 4,005
+um\ :sup:`2`) with 286 rows. At depth 2 it filled only 42.1% of its core
+after placement, so the core was cut to 266 rows. After placement the
+partition now fills 45.3% of its core (west half 46.1%, east half 44.4%).
 
 Pins
 ~~~~
@@ -101,9 +104,9 @@ caps the density there at 45%. The FIFO storage and the PRBS error counters
 then spread west along the inner edge.
 
 ============================ ============ ============ =============
-Measure, after global place  Whole core   West half    East half
+Measure, after placement     Whole core   West half    East half
 ============================ ============ ============ =============
-Utilization                  44.7%        44.8%        44.6%
+Utilization, run p3          45.3%        46.1%        44.4%
 ============================ ============ ============ =============
 
 Routing uses M2 to M5. The power grid has M1 and M2 rails and M5 straps,
@@ -124,10 +127,10 @@ Partition row, 4 x 126.024 + 3 x 11.976      540.024 um
 Row margin on each side, 104 x 0.048         4.992 um
 Die width                                    550.008 um
 Partition offset from the outer edge         2.016 um
-Partition height                             79.38 um
+Partition height                             73.98 um
 Top band                                     40.104 um
-Die height                                   121.5 um
-Aspect ratio                                 4.5 : 1
+Die height                                   116.1 um
+Aspect ratio                                 4.7 : 1
 ============================================ ================
 
 The channels are wide enough for the trunk taps, the enable retiming and
@@ -135,15 +138,15 @@ repeaters, and stay under the 12 um limit. The top band holds the tallest
 SRAM (33.6 um), a 3 um gap above the partitions and about 3.5 um of rows
 along the inner edge for the landing and flit_out registers. The die is
 taller than the 92 um first estimate because the partition RTL synthesizes
-to about 45% more cells than the 22,000 planned, so the aspect ratio is
-4.5 : 1 rather than 6 : 1.
+to about 39% more cells than the 22,000 planned, so the aspect ratio is
+4.7 : 1 rather than 6 : 1.
 
 The row is centred, so partition c and partition 3 - c mirror each other
 and each TX pin of the block faces the RX pin of the same wire on the
 turned copy.
 
-The top logic is small against the band. After placement it holds 37,013
-cells of 5,316 um\ :sup:`2`, which is 25% of the 21,245 um\ :sup:`2` of
+The top logic is small against the band. After the first placement (run
+main) it held 37,013 cells of 5,316 um\ :sup:`2`, which is 25% of the 21,245 um\ :sup:`2` of
 core that the partitions and SRAMs leave free.
 
 ================ ============== ======== =============

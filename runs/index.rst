@@ -1,0 +1,112 @@
+Runs
+====
+
+Each row is one flow run of a level, in build/LEVEL/RUN. Slack is at the slow
+corner with 5% derate and the locked uncertainty. Placement runs have ideal
+clocks, so the stitch TX window is listed apart: it compares each data wire with
+its forwarded clock, which has no latency before the tree (see First placement
+of both levels). Overflow is global placement's; no run has been routed, so
+there is no DRC count yet.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage
+     - WNS (ps)
+     - TNS (ps)
+     - WNS without stitch TX (ps)
+     - Hold (ps)
+     - Overflow
+     - Cells
+     - Area (um2)
+     - Record
+   * - rtm_channel/main
+     - 26dc97b
+     - placed
+     - -159.6
+     - -10,781
+     - -159.6
+     - n/a
+     - 0.099
+     - 30,057
+     - 4,239
+     - First placement of both levels
+   * - rtm_channel/main
+     - 26dc97b
+     - clock tree
+     - -383.5
+     - -49,660
+     - n/a
+     - n/a
+     - n/a
+     - 30,762
+     - 4,455
+     - First placement of both levels
+   * - rtm_top/main
+     - 26dc97b
+     - placed
+     - -375.2
+     - -72,138
+     - -375.2
+     - -51.5
+     - 0.099
+     - 37,013
+     - 5,316
+     - First placement of both levels
+   * - rtm_channel/p2
+     - 5478dae
+     - placed
+     - -72.7
+     - -9,590
+     - +179.1
+     - +11.5
+     - 0.0997
+     - 29,732
+     - 4,027
+     - Placement after the loop and constraint fixes
+   * - rtm_top/p2
+     - 5478dae
+     - placed
+     - -116.4
+     - -48,505
+     - +46.6 (with the constraints of 38d70ee)
+     - -34.7
+     - 0.0993
+     - 45,975
+     - n/a
+     - Placement after the loop and constraint fixes
+   * - rtm_channel/p3
+     - 38d70ee
+     - placed
+     - -72.2
+     - -9,557
+     - +67.3
+     - +10.1
+     - 0.0989
+     - 29,687
+     - 4,030
+     - Placement after the loop and constraint fixes
+   * - rtm_channel/p3
+     - 38d70ee
+     - clock tree
+     - -224.5
+     - -29,202
+     - +21.5
+     - -165.7
+     - n/a
+     - n/a
+     - n/a
+     - Placement after the loop and constraint fixes
+   * - rtm_top/p3
+     - 38d70ee
+     - placed
+     - -148.7
+     - -65,444
+     - +21.7
+     - -31.1
+     - 0.0992
+     - 45,803
+     - n/a
+     - Placement after the loop and constraint fixes
