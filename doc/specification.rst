@@ -594,6 +594,25 @@ All registers use synchronous reset, so every flip-flop has a scan twin.
 Crossings use rtm_sync (two flip-flops) for single bits and Gray pointers for
 the FIFO. Quasi-static buses are bounded with set_max_delay.
 
+Port budgets
+------------
+
+The top's budgets are the specification's: 425 ps outside on the router ports
+and core_rst_n, 800 ps on the AHB-Lite ports, 4 ns on every port in shift mode,
+the 320 ps window on stitch RX and 25 ps on stitch TX. They count from the mean
+clock arrival at the registers, except the stitch windows, which count at the
+pins.
+
+A partition's own budgets follow from the strip. Its inner-edge ports meet top
+registers across at most about 250 um of M6 and M7 wire, so the top gets half
+the period outside each inner port (470.6 ps, inputs at least 40 ps for the
+top's clock-to-output). The stitch RX window is the block's, because the
+partition's pins are a few microns from the die edge. The stitch TX window is
+20 ps, so that 5 ps of the block's 25 ps are left for the top's short routes
+from the partition's pins to the die edge. cfg_count_index and cfg_force_bad
+are quasi-static and cross into rx_fwd_clk with a bound of two periods at both
+levels; every other crossing has a bound of one period.
+
 Memories
 --------
 
