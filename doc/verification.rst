@@ -43,7 +43,9 @@ sign-off writes by itself from the Liberty files::
 A run prints its progress, ``FIGURE`` lines and, as its last line, ``BENCH
 PASS``. The first failed check prints ``ERROR`` with the time and the reason,
 then ``BENCH FAIL``, and ends the run. A watchdog ends a run that is still
-going after 60 us of simulated time. Every run takes about 1 to 3 s.
+going after 60 us of simulated time. Most runs take about 2 s and sparing about
+5 s, about 25 s together. Keep all runs together under 40 s, since sign-off
+repeats them for every mutant.
 
 Testbench
 ---------
@@ -57,8 +59,9 @@ tb/rtm_tb.sv               rtm_tb              Clocks, resets, wiring, the runs
 tb/rtm_tb_partner.sv       rtm_tb_partner      The turned copy, with training rounds, lane map
                                                exchange, ALIGN phase, go-back-N link, sleep
                                                and wake, fresh renumbering
-tb/rtm_tb_wire_faults.sv   rtm_tb_wire_faults  Stuck, inverted and delayed wires, single bit
-                                               flips, one instance per direction
+tb/rtm_tb_wire_faults.sv   rtm_tb_wire_faults  Stuck, inverted, delayed and echo wires, single
+                                               bit flips, expected masks and PRBS error counts,
+                                               one instance per direction
 tb/rtm_tb_router.sv        rtm_tb_router       Router at a pair of flit ports, with credit
                                                rules and back-pressure
 tb/rtm_tb_scoreboard.sv    rtm_tb_scoreboard   Order and content of flits in one direction
@@ -102,8 +105,9 @@ handshake, and the fresh renumbering at link-up. Its forwarded clocks stop while
 it sleeps, and start again one channel per cycle when it wakes.
 
 Where the partner needs the result of its own RX training, it takes the bench's
-knowledge of the wires. Its bad-wire mask is the set of stuck, inverted and late
-wires that the injector holds, and its deskew taps cancel the injected delays.
+knowledge of the wires. Its bad-wire mask is the set of wires that the injector
+expects training to find bad (see `Wire faults`_), and its deskew taps cancel the
+injected delays.
 It takes both at the start of each of its trainings, as a real partner would
 find them, and reports its RX training done only after the round checker has
 seen a whole, correct PRBS step from the facing DUT channel. A lane map frame is
@@ -120,6 +124,41 @@ It presents flits from cycle 5 on, only with a credit. It owns 16 flit_out
 credits, returns them from cycle 3 on, and gives back one credit per flit after a
 random delay of 1 to 8 cycles. It can stall at random or hold every credit for
 thousands of cycles. A flit at flit_out without a credit fails the run.
+
+Wire faults
+~~~~~~~~~~~
+
+The injector sits between the sender's launch and the receiver's capture. A delay
+counts in whole cycles of the capturing forwarded clock. An echo wire carries an
+extra one in cycle 8 of every frame of the markers step, as crosstalk from a
+neighbour would. A burst drives every wire of a channel to 1 in one cycle of each
+training round. The partner tells the injector where its round is, so echoes and
+bursts never touch the PRBS or the flits.
+
+The bench keeps the partition's deskew depth as one constant, ``DESKEW_DEPTH`` in
+tb/rtm_tb_pkg.sv, set to 2. From the depth and the faults the injector derives the
+wires that training must mark bad, as the RX training steps of the specification
+imply. The lock delay L is the smallest delay that at least 9 wires share, counting
+only wires that are neither stuck nor inverted. Then these wires are bad:
+
+* every stuck or inverted wire;
+* a wire delayed by less than L, or by more than L + DESKEW_DEPTH - 1;
+* an echo wire delayed by more than L, because its echo is its first edge in the
+  lock frame and sets the offset of an undelayed wire.
+
+The same derivation gives the PRBS error count that COUNT_DATA must show, saturated
+at 255, where the bench can predict it:
+
+==================== ==============================================================
+Wire                 Errors over the 512 words of the PRBS step
+==================== ==============================================================
+stuck                words in which the wire's PRBS bit differs from the level
+inverted, delayed    words in which the wire's bit equals its bit in the next word,
+by L                 the gap word counting as 0 (the wire first rises one cycle after
+                     its marker, so it is read one cycle late)
+good                 0
+other bad wires      not predicted, and not read
+==================== ==============================================================
 
 Payloads
 ~~~~~~~~
@@ -145,10 +184,14 @@ Drain                       At the end of each step every flit presented has bee
 Training rounds             Each of the DUT's rounds matches the specification cycle by cycle:
                             markers, start, the exact PRBS-31 (wire w in cycle n carries bit
                             136n + w), gap and a broadcast lane map frame. A round may only be cut
-                            by a channel reset or after a frame with valid and have_yours was sent.
-Lane maps                   MASK_DATA and the frame that the partner decodes equal the wires broken
-                            by the injector plus the forced mask. COUNT_DATA is 255 for an inverted
-                            wire, at least 2 for a stuck one and 0 for a good one.
+                            by a channel reset, by a core reset, or after a frame with valid and
+                            have_yours was sent.
+Lane maps                   MASK_DATA and the frame that the partner decodes equal the bad wires of
+                            `Wire faults`_ plus the forced mask. After a training that fails
+                            channels, only MASK_DATA is compared.
+Error counts                COUNT_DATA of a wire equals the count of `Wire faults`_ exactly. It is
+                            read for every bad wire that the bench predicts, and after a retrain
+                            also for the wires that were bad in the training before.
 TX latency                  A flit presented in cycle k is on stitch_tx by cycle k + 6.
 RX latency                  A flit captured in cycle k is at flit_out by cycle k + 16.
 Wake order                  The DUT's tx_fwd_clk restarts one channel per cycle in channel order,
@@ -186,19 +229,31 @@ Run                  What it checks                                             
 workload             100 probe flits each way for latency, then 4000 cycles of full     none         payload_gbps (about
                      traffic both ways, then random back-pressure. No rewind, retrain,               510), cycles (about
                      CRC error or FIFO error on a clean link.                                        11700)
-crc_errors           24 single bit flips on random wires in both directions. A damaged  R2           cycles (about 11000)
-                     IDLE into the DUT while the DUT's router stalls the partner's
-                     window, and into the partner while the partner's router stalls the
-                     DUT's. CRC_ERRORS equals the flips into the DUT, no retrain, no
-                     deadlock.
-sparing              Up to 8 stuck or inverted wires on every channel in both           R11          cycles (about 7200)
-                     directions. Masks, error counts and traffic. A ninth wire on RX
-                     channel 0 must show STATUS channel failed and raise ahb_irq.
-stuck_after_training A wire sticks in mid-traffic on an RX channel, then on a TX        R11          cycles (about 13300)
+crc_errors           A burst in the trailer of every lane map frame on RX channel 0     R2           cycles (about 12300)
+                     keeps the link in training until it stops. Then 24 single bit
+                     flips on random wires in both directions. A damaged IDLE into the
+                     DUT while the DUT's router stalls the partner's window, and into
+                     the partner while the partner's router stalls the DUT's.
+                     CRC_ERRORS equals the flips into the DUT, no retrain, no deadlock.
+sparing              Up to 8 stuck or inverted wires on every channel in both           R11          cycles (about 29900)
+                     directions. Masks, error counts and traffic. A retrain with other
+                     bad wires and every even RX wire late. Two bad wires per channel
+                     are late with an echo, and an undelayed echo wire stays good.
+                     Masks, error counts (the wires of the first training now read 0)
+                     and traffic. A ninth wire on RX channel 0 must show STATUS channel
+                     failed and raise ahb_irq. Then two core resets, each followed by a
+                     training with every even, then every odd, wire of every RX channel
+                     stuck. Every channel fails. MASK_DATA, the lane map frames and the
+                     count of each stuck wire of RX channel 0 are checked.
+stuck_after_training A wire sticks in mid-traffic on an RX channel, then on a TX        R11          cycles (about 14900)
                      channel. The sender rewinds exactly four times, the link retrains,
                      the wire is spared and traffic resumes without loss.
-deskew               Every fifth wire of every channel delayed by 1 to 3 cycles in both none         cycles (about 6800)
-                     directions, with a few stuck wires. No delayed wire is marked bad.
+deskew               Every RX wire delayed by DESKEW_DEPTH - 1 cycles except 8          none         cycles (about 11500)
+                     neighbours (7 on channels 1 and 3, which have a stuck wire), so
+                     that the search sees exactly 8 edges a cycle before the rest.
+                     Those wires are bad and no late wire is. Every fifth TX wire
+                     delayed. Then a retrain with only 9 RX wires undelayed, which the
+                     search must take.
 sleep_wake           Sleep from the DUT, then 100 back-to-back flits at flit_in while   R1, R3, R4   cycles (about 12000)
                      asleep. flit_out credits returned while the DUT sleeps, and used
                      after the wake. Sleep from the partner and a wake started by the
@@ -216,17 +271,40 @@ core_reset           Core reset alone in mid-traffic. First flit_out credit in c
                      during the reset. Registers kept, settings and forced mask
                      replayed, fresh flag and O = 0 in the DUT's ALIGN fields, no sleep
                      with sleep_enable clear.
-ahb_reset            Register map. AHB reset alone with the link running, a write in    R10, R12     cycles (about 9700)
-                     the first cycle after it and a write during it. The core keeps its
+ahb_reset            Register map, with a distinct value in every MAP_DATA word of one  R10, R12     cycles (about 9000)
+                     channel. AHB reset alone with the link running, a write in the
+                     first cycle after it and a write during it. The core keeps its
                      settings. An AHB reset right after a MAP_DATA write, then a
                      retrain that must use the forced wire. Link interrupts and their
                      clearing.
 backpressure         Each router withholds flit_out credits for 4000 cycles with full   R2           cycles (about 13300)
                      traffic. No rewind, no retrain, link active throughout.
-partner_reset        The partner alone resets in mid-traffic. The DUT retrains once,    R9           cycles (about 9000)
-                     keeps its sequence state, and delivers no stale or duplicated
-                     flit.
+partner_reset        The partner's router stalls until the DUT's window holds sequence  R9           cycles (about 10400)
+                     number 127, then the partner alone resets. Its ALIGN flits carry
+                     the reset value 127 as delivery report, which the DUT must ignore.
+                     The DUT retrains once, keeps its sequence state, and delivers no
+                     stale or duplicated flit.
 ==================== ================================================================== ============ ======================
+
+Bad wires below each wire
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The TX shift and the RX unshift choose each wire's bit by the number of bad wires
+below it. Several runs therefore stick the lowest wires of every channel, so that
+over all runs each wire sees every count from 0 to 8:
+
+==================== ================= ==============================================
+Run                  Training          Lowest wires stuck
+==================== ================= ==============================================
+stuck_after_training first             1, TX and RX
+backpressure         first             2, TX and RX
+wander               first             3, TX and RX
+partner_reset        first             4, TX and RX
+sparing              first             5 of the lowest 6 on TX channel 0
+sparing              second            6, TX
+deskew               first             7, TX
+deskew               second            8, TX
+==================== ================= ==============================================
 
 Review items
 ~~~~~~~~~~~~
@@ -289,7 +367,16 @@ Where the specification leaves room, the bench takes the reading below.
   1024-cycle idle-entry timeout starts once it is armed.
 * A bad TX wire carries the bit of the good wire above it, as the
   specification's partition units say.
-* DESKEW_DEPTH is 4, the planned depth, since it is not visible at the ports.
+* DESKEW_DEPTH is 2, the planned depth, since it is not visible at the ports. No
+  run delays a wire by more than DESKEW_DEPTH - 1 cycles after the lock delay, so
+  the runs also pass with a deeper deskew.
+* A wire's deskew offset is the distance from its first rising edge in the lock
+  frame to the frame phase Q, clamped to DESKEW_DEPTH - 1, and only that offset
+  reads the wire without error.
+* The wires of a TX channel during and after a core reset are not specified, so a
+  core reset ends the round check until the next start step.
+* A failed channel keeps the link in training, so a run starts the next training
+  with a core reset.
 * The specification does not say when tx_hold ends after a wake, so a data
   flit sent before the ALIGN phase is allowed. The sleeping partner drops it,
   and it goes again after link-up.
@@ -306,5 +393,9 @@ Not covered
 * A ninth bad wire in the TX direction, and two sides that ask for sleep in the
   same cycle.
 * Saturation of CRC_ERRORS and REWINDS.
+* The first-edge rule of the lock step on most wires. An echo wire shows it, but
+  the quiet cycles of the search allow only a few echo wires per channel.
+* Exact error counts of RX channels 1 to 3 when half their wires are stuck. Only
+  their masks are read, to keep the runs short.
 
 A run that fails is listed in tb/pending, one row per run, until it passes.

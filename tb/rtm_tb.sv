@@ -121,6 +121,9 @@ module rtm_tb;
   logic [3:0]   partner_rx_fwd_clk;
   int           partner_tx_tag [4];
   int           rx_tag [4];
+  int           partner_tx_position [4];
+  int           rx_position [4];
+  int           no_position [4];
   logic [135:0] tx_known_bad [4];
   logic [135:0] rx_known_bad [4];
   logic [135:0] tx_delay_mask [4][8];
@@ -149,6 +152,8 @@ module rtm_tb;
     assign rx_fwd_clk[channel] = partner_tx_fwd_clk[3-channel];
     assign partner_tx_by_dut[channel] = partner_tx[3-channel];
     assign rx_tag[channel] = partner_tx_tag[3-channel];
+    assign rx_position[channel] = partner_tx_position[3-channel];
+    assign no_position[channel] = -1;
     assign partner_rx_fwd_clk[channel] = tx_fwd_clk[3-channel];
     assign partner_rx[channel] = tx_faulty[3-channel];
     assign partner_known_bad[channel] = tx_known_bad[3-channel];
@@ -162,19 +167,21 @@ module rtm_tb;
 
   // fault injectors, indexed by DUT channel
   rtm_tb_wire_faults u_tx_faults (
-    .capture_clock (tx_fwd_clk),
-    .clean         (dut_tx),
-    .faulty        (tx_faulty),
-    .known_bad     (tx_known_bad),
-    .delay_mask    (tx_delay_mask)
+    .capture_clock  (tx_fwd_clk),
+    .clean          (dut_tx),
+    .round_position (no_position),
+    .faulty         (tx_faulty),
+    .known_bad      (tx_known_bad),
+    .delay_mask     (tx_delay_mask)
   );
 
   rtm_tb_wire_faults u_rx_faults (
-    .capture_clock (rx_fwd_clk),
-    .clean         (partner_tx_by_dut),
-    .faulty        (dut_rx),
-    .known_bad     (rx_known_bad),
-    .delay_mask    (rx_delay_mask)
+    .capture_clock  (rx_fwd_clk),
+    .clean          (partner_tx_by_dut),
+    .round_position (rx_position),
+    .faulty         (dut_rx),
+    .known_bad      (rx_known_bad),
+    .delay_mask     (rx_delay_mask)
   );
 
   // partner and the routers on both sides
@@ -198,6 +205,7 @@ module rtm_tb;
     .tx_data         (partner_tx),
     .tx_fwd_clk      (partner_tx_fwd_clk),
     .tx_tag          (partner_tx_tag),
+    .tx_position     (partner_tx_position),
     .rx_data         (partner_rx),
     .rx_fwd_clk      (partner_rx_fwd_clk),
     .rx_known_bad    (partner_known_bad),
@@ -256,8 +264,9 @@ module rtm_tb;
   // checkers
   for (genvar channel = 0; channel < 4; channel++) begin : rounds
     rtm_tb_round_check #(.CHANNEL(channel)) u_round (
-      .clock (tx_fwd_clk[channel]),
-      .wires (dut_tx[channel])
+      .clock      (tx_fwd_clk[channel]),
+      .core_rst_n (core_rst_n),
+      .wires      (dut_tx[channel])
     );
     assign prbs_started[channel] = u_round.prbs_started;
     assign prbs_done[channel] = u_round.prbs_done;
@@ -466,6 +475,36 @@ module rtm_tb;
     count = int'(data[7:0]);
   endtask
 
+  // Compare COUNT_DATA of the listed wires with the PRBS errors that their faults imply.
+  task automatic check_counts(int channel, logic [135:0] wires, string what);
+    int count, expected, checked;
+    checked = 0;
+    for (int wire_index = 0; wire_index < WIRES; wire_index++) begin
+      expected = u_rx_faults.expected_count(channel, wire_index);
+      if (wires[wire_index] && expected >= 0) begin
+        read_error_count(channel, wire_index, count);
+        if (count != expected) begin
+          fail($sformatf("%s: COUNT_DATA of RX wire %0d.%0d is %0d, expected %0d", what, channel, wire_index, count,
+                         expected));
+        end
+        checked++;
+      end
+    end
+    note($sformatf("%s: %0d PRBS error counts of RX channel %0d as expected", what, checked, channel));
+  endtask
+
+  // MASK_DATA alone, for trainings that end with a failed channel
+  task automatic check_mask_data(string what);
+    logic [135:0] mask;
+    for (int channel = 0; channel < 4; channel++) begin
+      read_mask(channel, mask);
+      if (mask != rx_known_bad[channel]) begin
+        fail($sformatf("%s: MASK_DATA of RX channel %0d is %h, expected %h", what, channel, mask, rx_known_bad[channel]));
+      end
+    end
+    note($sformatf("%s: MASK_DATA matches the wires broken on every channel", what));
+  endtask
+
   // Check the DUT's RX masks, as read over AHB and as sent to the partner in its lane maps.
   task automatic check_masks(logic [135:0] forced [4], string what);
     logic [135:0] mask;
@@ -513,6 +552,11 @@ module rtm_tb;
   // Reset both sides and wait for the link. Without sleep, both sides have sleep_enable
   // clear before the link comes up, so that no idle entry starts between steps.
   task automatic start_up(bit sleep);
+    release_resets(sleep);
+    wait_link_up(12000, "start-up");
+  endtask
+
+  task automatic release_resets(bit sleep);
     logic [31:0] data;
     note($sformatf("core_clk period %0d ps, partner phase %0d ps", period_ps, partner_phase_ps));
     wait_cycles(12);
@@ -534,7 +578,6 @@ module rtm_tb;
       reg_write(REG_CTRL, CTRL_LINK_ENABLE);
       u_partner.sleep_enable = 0;
     end
-    wait_link_up(12000, "start-up");
   endtask
 
   task automatic finish_run();
@@ -644,7 +687,16 @@ module rtm_tb;
     int into_dut, into_partner, partner_crc_before, idles_before;
     int channel, wire_index;
 
-    start_up(0);
+    // A burst in the trailer of every lane map frame on RX channel 0 makes the DUT reject
+    // them all, so the link must stay in training until the bursts stop.
+    note("damaged lane map frames on RX channel 0");
+    u_rx_faults.burst_at(0, MAP_STEP + 15 + WIRES + 8);
+    release_resets(0);
+    wait_cycles(3500);
+    expect_reg(REG_STATUS, 32'h7, 32'h1, "STATUS while every lane map frame on RX channel 0 is damaged");
+    if (u_partner.link != LINK_TRAINING) fail("the partner left training while the DUT took no lane map on RX channel 0");
+    u_rx_faults.burst_at(0, -1);
+    wait_link_up(12000, "start-up");
     reg_read(REG_CRC_ERRORS, data);
     base_crc = int'(data[15:0]);
     partner_crc_before = u_partner.crc_errors;
@@ -720,12 +772,82 @@ module rtm_tb;
     finish_run();
   endtask
 
-  task automatic test_sparing();
-    logic [135:0] forced [4];
-    logic [31:0] data;
-    int count;
+  // Stick the lowest wires of every channel in one or both directions, so that every
+  // wire above them has that many bad wires below it.
+  task automatic break_bottom(int count, bit rx_too);
+    for (int channel = 0; channel < 4; channel++) begin
+      for (int wire_index = 0; wire_index < count; wire_index++) begin
+        u_tx_faults.stick(channel, wire_index, wire_index % 2);
+        if (rx_too) begin
+          u_rx_faults.stick(channel, wire_index, wire_index % 2);
+        end
+      end
+    end
+  endtask
+
+  // Eight bad RX wires per channel, 16 apart, and six bad TX wires at the bottom. Every even RX wire
+  // is late. Two bad RX wires are late and carry an echo, which makes them bad, and an
+  // undelayed echo wire must stay good.
+  task automatic break_second_set();
+    int wire_index;
+    u_rx_faults.clear_all();
+    u_tx_faults.clear_all();
+    for (int channel = 0; channel < 4; channel++) begin
+      for (int late = 0; late < WIRES; late += 2) begin
+        u_rx_faults.delay_wire(channel, late, DESKEW_DEPTH - 1);
+      end
+      for (int bad = 0; bad < MAX_BAD_WIRES; bad++) begin
+        wire_index = (13 + 7 * channel + 16 * bad) % WIRES;
+        case (bad)
+          1: u_rx_faults.stick(channel, wire_index, 1'b1);
+          2, 6: u_rx_faults.invert(channel, wire_index);
+          3, 7: begin
+            u_rx_faults.delay_wire(channel, wire_index, DESKEW_DEPTH - 1);
+            u_rx_faults.add_echo(channel, wire_index);
+          end
+          default: u_rx_faults.stick(channel, wire_index, 1'b0);
+        endcase
+      end
+      u_rx_faults.add_echo(channel, 21 + 8 * channel);
+    end
+    break_bottom(6, 0);
+  endtask
+
+  // Stick half the wires of every RX channel. Two stick at 1, so that the start step
+  // still sees a majority of ones.
+  task automatic break_half(int parity);
+    u_rx_faults.clear_all();
+    for (int channel = 0; channel < 4; channel++) begin
+      for (int wire_index = parity; wire_index < WIRES; wire_index += 2) begin
+        u_rx_faults.stick(channel, wire_index, wire_index == parity + 2 || wire_index == parity + 66);
+      end
+    end
+  endtask
+
+  task automatic wait_channels_failed(int limit, string what);
     logic [31:0] status;
     longint start;
+    start = cycle;
+    forever begin
+      reg_read(REG_STATUS, status);
+      if (status[7:4] == 4'hF) break;
+      if (cycle - start > limit) begin
+        fail($sformatf("%s: STATUS 0x%08h shows channels failed 0x%0h, expected 0xF", what, status, status[7:4]));
+      end
+      wait_cycles(50);
+    end
+    if (status[2:0] == LINK_ACTIVE) fail($sformatf("%s: link active with every RX channel failed", what));
+    note($sformatf("%s: every RX channel marked failed", what));
+  endtask
+
+  task automatic test_sparing();
+    logic [135:0] forced [4];
+    logic [135:0] first_bad [4];
+    logic [31:0] data;
+    int count, ups;
+    logic [31:0] status;
+    longint start;
+    string half;
 
     // eight bad wires at most per channel, in both directions
     foreach (forced[channel]) forced[channel] = '0;
@@ -746,6 +868,8 @@ module rtm_tb;
     u_tx_faults.stick(0, 3, 1'b1);
     u_tx_faults.stick(0, 4, 1'b1);
     u_tx_faults.stick(0, 5, 1'b1);
+    u_tx_faults.stick(0, 0, 1'b0);
+    u_tx_faults.stick(0, 1, 1'b1);
     for (int wire_index = 60; wire_index < 68; wire_index++) begin
       u_tx_faults.stick(1, wire_index, 1'b0);
     end
@@ -764,6 +888,9 @@ module rtm_tb;
     if (count != 255) fail($sformatf("COUNT_DATA of inverted RX wire 1.44 is %0d, expected 255", count));
     read_error_count(3, 10, count);
     if (count != 0) fail($sformatf("COUNT_DATA of good RX wire 3.10 is %0d", count));
+    for (int channel = 0; channel < 4; channel++) begin
+      check_counts(channel, rx_known_bad[channel], "sparing");
+    end
 
     note("traffic over the spared wires");
     set_traffic(90, 90);
@@ -772,6 +899,26 @@ module rtm_tb;
     wait_cycles(2500);
     drain(3000, "sparing");
     expect_counters(0, 0, "sparing");
+
+    // The wires of the first training are good now, so their counts must read 0.
+    note("retrain with other bad wires");
+    for (int channel = 0; channel < 4; channel++) begin
+      first_bad[channel] = rx_known_bad[channel];
+    end
+    ups = u_partner.link_ups;
+    break_second_set();
+    reg_write(REG_CTRL, CTRL_LINK_ENABLE | CTRL_RETRAIN);
+    while (u_partner.link_ups == ups) begin
+      wait_cycles(50);
+    end
+    wait_link_up(12000, "second training");
+    check_masks(forced, "second training");
+    for (int channel = 0; channel < 4; channel++) begin
+      check_counts(channel, first_bad[channel] | rx_known_bad[channel], "second training");
+    end
+    set_traffic(90, 90);
+    wait_cycles(600);
+    drain(3000, "second training");
 
     note("a ninth bad wire on RX channel 0");
     u_rx_faults.stick(0, 50, 1'b1);
@@ -795,6 +942,39 @@ module rtm_tb;
     repeat (4) @(posedge fabric_clk);
     if (ahb_irq !== 1'b1) fail("ahb_irq is low with channel failed pending and enabled");
     note("channel 0 marked failed and the interrupt raised");
+
+    // A failed channel keeps the link in training, so a core reset starts each of the
+    // next two trainings. STATUS clears with the reset before the new result shows.
+    for (int parity = 0; parity < 2; parity++) begin
+      half = (parity == 0) ? "even wires stuck" : "odd wires stuck";
+      note($sformatf("core reset, then every RX channel with its %s", half));
+      break_half(parity);
+      @(posedge core_clk);
+      #0.2;
+      core_rst_n = 1'b0;
+      wait_cycles(20);
+      @(negedge core_clk);
+      core_rst_n = 1'b1;
+      start = cycle;
+      do begin
+        wait_cycles(50);
+        reg_read(REG_STATUS, status);
+        if (cycle - start > 2000) begin
+          fail($sformatf("%s: STATUS 0x%08h keeps the failed channels of the last training", half, status));
+        end
+      end while (status[7:4] != 4'h0);
+      wait_channels_failed(6000, half);
+      check_mask_data(half);
+      check_counts(0, rx_known_bad[0], half);
+
+      // check the lane map frames, which have gone out in the meantime
+      for (int channel = 0; channel < 4; channel++) begin
+        if (sent_mask[3-channel] != rx_known_bad[channel]) begin
+          fail($sformatf("%s: lane map frame for RX channel %0d on TX channel %0d is %h, expected %h", half, channel,
+                         3 - channel, sent_mask[3-channel], rx_known_bad[channel]));
+        end
+      end
+    end
     finish_run();
   endtask
 
@@ -803,6 +983,7 @@ module rtm_tb;
     logic [135:0] mask;
     int partner_rewinds, partner_ups, rewinds_before, retrains_before;
 
+    break_bottom(1, 1);
     start_up(0);
     set_traffic(90, 90);
     wait_cycles(1000);
@@ -846,26 +1027,61 @@ module rtm_tb;
     finish_run();
   endtask
 
+  // Delay every RX wire. Then take some wires back to no delay, a run of wires from
+  // first or, with a spacing, wires spread over the channel.
+  task automatic delay_all_but(int channel, int first, int spacing, int count);
+    for (int wire_index = 0; wire_index < WIRES; wire_index++) begin
+      u_rx_faults.delay_wire(channel, wire_index, DESKEW_DEPTH - 1);
+    end
+    for (int undelayed = 0; undelayed < count; undelayed++) begin
+      u_rx_faults.delay_wire(channel, (first + spacing * undelayed) % WIRES, 0);
+    end
+  endtask
+
   task automatic test_deskew();
     logic [135:0] forced [4];
+    int ups;
     foreach (forced[channel]) forced[channel] = '0;
+
+    // Eight neighbouring wires of RX channels 0 and 2 (seven of channels 1 and 3, beside a
+    // stuck wire) arrive a cycle before the rest, so the search must pass over their edges.
     for (int channel = 0; channel < 4; channel++) begin
+      delay_all_but(channel, 8 + 16 * channel, 1, (channel % 2 == 0) ? 8 : 7);
       for (int wire_index = channel; wire_index < WIRES; wire_index += 5) begin
-        u_rx_faults.delay_wire(channel, wire_index, 1 + (wire_index / 5 + channel) % (DESKEW_DEPTH - 1));
-        u_tx_faults.delay_wire(channel, (wire_index + 2) % WIRES, 1 + (wire_index / 5 + channel + 1) % (DESKEW_DEPTH - 1));
+        u_tx_faults.delay_wire(channel, (wire_index + 2) % WIRES, DESKEW_DEPTH - 1);
       end
     end
+    break_bottom(7, 0);
     u_rx_faults.stick(1, 9, 1'b0);
     u_rx_faults.stick(3, 130, 1'b1);
-    u_tx_faults.stick(0, 11, 1'b1);
 
     start_up(0);
     check_masks(forced, "deskew");
+    for (int channel = 0; channel < 4; channel++) begin
+      check_counts(channel, rx_known_bad[channel], "deskew");
+    end
     note("traffic over deskewed wires");
     set_traffic(90, 90);
     wait_cycles(2500);
     drain(3000, "deskew");
     expect_counters(0, 0, "deskew");
+
+    // Exactly 9 wires of each RX channel give the first edges, so the search must take them.
+    note("retrain with only 9 RX wires undelayed and an eighth bad TX wire");
+    for (int channel = 0; channel < 4; channel++) begin
+      delay_all_but(channel, 5 + channel, 16, 9);
+    end
+    break_bottom(8, 0);
+    ups = u_partner.link_ups;
+    reg_write(REG_CTRL, CTRL_LINK_ENABLE | CTRL_RETRAIN);
+    while (u_partner.link_ups == ups) begin
+      wait_cycles(50);
+    end
+    wait_link_up(12000, "nine undelayed wires");
+    check_masks(forced, "nine undelayed wires");
+    set_traffic(90, 90);
+    wait_cycles(500);
+    drain(3000, "nine undelayed wires");
     finish_run();
   endtask
 
@@ -1049,6 +1265,7 @@ module rtm_tb;
 
   task automatic test_wander();
     logic [31:0] data;
+    break_bottom(3, 1);
     start_up(0);
 
     note("sparse flits into the DUT and full traffic out while rx_fwd_clk wanders");
@@ -1158,6 +1375,24 @@ module rtm_tb;
     reg_write(REG_COUNT_INDEX, 32'h0000_8703);
     expect_reg(REG_COUNT_INDEX, 32'h0000_FF03, 32'h0000_8703, "COUNT_INDEX");
     reg_write(REG_COUNT_INDEX, 32'h0);
+
+    // Give every MAP_DATA word of channel 3 its own value, read them back, then clear them
+    // before any training can use them.
+    for (int word = 0; word < 5; word++) begin
+      reg_write(REG_MAP_INDEX, (word << 2) | 3);
+      reg_write(REG_MAP_DATA, 32'h1 << (word + 1));
+    end
+    for (int word = 0; word < 5; word++) begin
+      reg_write(REG_MAP_INDEX, (word << 2) | 3);
+      expect_reg(REG_MAP_DATA, 32'hFFFFFFFF, 32'h1 << (word + 1), $sformatf("MAP_DATA word %0d of channel 3", word));
+      reg_write(REG_MAP_INDEX, word << 2);
+      expect_reg(REG_MAP_DATA, 32'hFFFFFFFF, 0, $sformatf("MAP_DATA word %0d of channel 0", word));
+    end
+    for (int word = 0; word < 5; word++) begin
+      reg_write(REG_MAP_INDEX, (word << 2) | 3);
+      reg_write(REG_MAP_DATA, 0);
+    end
+    reg_write(REG_MAP_INDEX, 0);
   endtask
 
   task automatic test_ahb_reset();
@@ -1219,6 +1454,7 @@ module rtm_tb;
     logic [31:0] data;
     int ups;
 
+    break_bottom(2, 1);
     start_up(0);
     ups = u_partner.link_ups;
     set_traffic(100, 100);
@@ -1253,9 +1489,19 @@ module rtm_tb;
 
   task automatic test_partner_reset();
     logic [31:0] data;
+    break_bottom(4, 1);
     start_up(0);
     set_traffic(80, 80);
     wait_cycles(1500);
+
+    // Stall the partner's router so that the DUT's window fills past sequence number 127.
+    // The partner's ALIGN flits after its reset carry D = 127, which the DUT must not take
+    // as a delivery report.
+    while (u_outbound.next_expected % 128 < 70 || u_outbound.next_expected % 128 > 100) begin
+      wait_cycles(1);
+    end
+    u_partner_router.hold_credits = 1;
+    wait_cycles(300);
 
     note("partner core reset alone in mid-traffic");
     @(posedge partner_clk);
@@ -1263,6 +1509,7 @@ module rtm_tb;
     partner_rst_n = 1'b0;
     repeat (30) @(posedge partner_clk);
     partner_rst_n <= 1'b1;
+    u_partner_router.hold_credits = 0;
     wait_link_up(12000, "after partner reset");
     if (u_partner.partner_fresh_seen) fail("the DUT claims to be fresh after the partner's reset");
     settle_status();

@@ -16,6 +16,7 @@ module rtm_tb_partner (
   output logic [135:0] tx_data [4],
   output logic [3:0]   tx_fwd_clk,
   output int           tx_tag [4],
+  output int           tx_position [4],
   input  logic [135:0] rx_data [4],
   input  logic [3:0]   rx_fwd_clk,
 
@@ -128,6 +129,7 @@ module rtm_tb_partner (
   // TX pipeline towards the launch registers
   logic [135:0] stage4_wires [4], stage5_wires [4], launch_wires [4];
   int stage4_tag, stage5_tag, launch_tag;
+  int stage4_position, stage5_position, launch_position;
   bit stage4_data, stage5_data;
   bit launch_on [4];
 
@@ -172,6 +174,7 @@ module rtm_tb_partner (
       tx_fwd_clk[channel] = 1'b1;
       tx_data[channel] = '0;
       tx_tag[channel] = -1;
+      tx_position[channel] = -1;
       @(posedge clock);
       t0_ps = now_ps();
       k = 0;
@@ -182,6 +185,7 @@ module rtm_tb_partner (
         if (enabled) begin
           tx_data[channel] = launch_wires[channel];
           tx_tag[channel] = launch_tag;
+          tx_position[channel] = launch_position;
           tx_fwd_clk[channel] = 1'b0;
         end
         #((period_ps / 2) / 1000.0);
@@ -653,6 +657,7 @@ module rtm_tb_partner (
     ack = (ack_phase == 2'd0) ? {1'b1, expected_number - 7'd1} : {1'b0, delivered_number};
     ack_phase++;
     stage4_tag = -1;
+    stage4_position = -1;
     stage4_data = 0;
 
     if (link == LINK_UP && sleep_state == SLEEP_NONE && !tx_hold && send_number != write_number
@@ -735,6 +740,7 @@ module rtm_tb_partner (
       end
     end
     stage4_tag = -1;
+    stage4_position = round_position;
     stage4_data = 0;
 
     round_position++;
@@ -944,6 +950,9 @@ module rtm_tb_partner (
     stage4_tag = -1;
     stage5_tag = -1;
     launch_tag = -1;
+    stage4_position = -1;
+    stage5_position = -1;
+    launch_position = -1;
     for (int channel = 0; channel < 4; channel++) begin
       stage4_wires[channel] = '0;
       stage5_wires[channel] = '0;
@@ -1020,8 +1029,10 @@ module rtm_tb_partner (
       end
       launch_wires = stage5_wires;
       launch_tag = stage5_tag;
+      launch_position = stage5_position;
       stage5_wires = stage4_wires;
       stage5_tag = stage4_tag;
+      stage5_position = stage4_position;
       stage5_data = stage4_data;
       if (link == LINK_TRAINING) begin
         load_round();
@@ -1032,6 +1043,7 @@ module rtm_tb_partner (
           stage4_wires[channel] = '0;
         end
         stage4_tag = -1;
+        stage4_position = -1;
         stage4_data = 0;
       end
 

@@ -4,8 +4,12 @@ package rtm_tb_pkg;
 
   import rtm_pkg::*;
 
+  // The partition's deskew depth is not visible at the ports, so the bench assumes it.
+  // Delays of up to DESKEW_DEPTH - 1 cycles after the first edges are within range.
+  localparam int DESKEW_DEPTH = 2;
+
   // bench sizes
-  localparam int DESKEW_DEPTH = 4;
+  localparam int PRBS_WORDS = 512;
   localparam int ROUND_CYCLES = 968;
   localparam int START_STEP = 256;
   localparam int PRBS_STEP = 273;

@@ -4,6 +4,7 @@ module rtm_tb_round_check #(
   parameter int CHANNEL = 0
 ) (
   input logic         clock,
+  input logic         core_rst_n,
   input logic [135:0] wires
 );
 
@@ -29,8 +30,9 @@ module rtm_tb_round_check #(
     return $sformatf("DUT TX channel %0d round position %0d", CHANNEL, position);
   endfunction
 
-  // A round is cut by a channel reset, which puts zeros on every wire, or by the end of
-  // the exchange, once a whole lane map step with valid and have_yours has been sent.
+  // A round is cut by a channel reset, which puts zeros on every wire, by a core reset,
+  // or by the end of the exchange, once a whole lane map step with valid and have_yours
+  // has been sent.
   function automatic void mismatch(string what);
     if (wires == '0 || (last_valid && last_have)) begin
       synced = 0;
@@ -55,6 +57,9 @@ module rtm_tb_round_check #(
 
     // Follow the round, or find it by its start step, the only run of 16 ones. The wires
     // before the first marker of a training are not specified.
+    if (!core_rst_n) begin
+      synced = 0;
+    end
     if (synced) begin
       position++;
       if (position == ROUND_CYCLES) begin
