@@ -102,9 +102,14 @@ CI_TOP_NETLIST = $(call results,rtm_top,$(CI_RUN))/1_2_yosys.v
 .PHONY: ci-function-rtm_channel ci-function-rtm_top ci-views ci-synth-top
 .PHONY: ci-early-rtm_channel ci-early-rtm_top ci-model
 
-ci-function-%:
-	signoff run signoff/$*.toml --only lock,design,bench,mutants -j $(SIGNOFF_CORES) \
-	  --out $(BUILD)/signoff/$*.function
+# Phony targets get no pattern rule, so each level has its own.
+ci-function-rtm_channel:
+	signoff run signoff/rtm_channel.toml --only lock,design,bench,mutants -j $(SIGNOFF_CORES) \
+	  --out $(BUILD)/signoff/rtm_channel.function
+
+ci-function-rtm_top:
+	signoff run signoff/rtm_top.toml --only lock,design,bench,mutants -j $(SIGNOFF_CORES) \
+	  --out $(BUILD)/signoff/rtm_top.function
 
 ci-early-rtm_channel:
 	signoff run signoff/rtm_channel.toml -D run=$(CI_RUN) --early $(CI_PLACED) -j $(SIGNOFF_CORES) \
