@@ -214,7 +214,7 @@ CTRL, IDLE_CYCLES and MAP_DATA are settings. Each write sends its register
 and data to the core domain by a request and acknowledge handshake, one at a
 time. The core domain holds the applied copy. Status registers are shadows,
 refreshed from the core domain by a second handshake that runs whenever the
-fabric clock runs, so a read returns a value at most about 10 fabric cycles
+fabric clock runs, so a read returns a value at most about 15 fabric cycles
 old. MAP_INDEX and COUNT_INDEX travel with each status request rather than as
 settings, so writing them never waits, and COUNT_DATA and MASK_DATA follow
 them with the same delay. The channel in MAP_INDEX, COUNT_INDEX and STATUS
