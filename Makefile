@@ -51,6 +51,12 @@ place-%:
 cts-%:
 	$(call orfs,$*,$(RUN)) cts
 
+route-%:
+	$(call orfs,$*,$(RUN)) route
+
+finish-%:
+	$(call orfs,$*,$(RUN)) finish
+
 # Write the views one corner at a time, because a session with both corners
 # gives the fast view the slow clock-to-output. Views come from the tree
 # stage at the earliest: before it, the receive clock net is unbuffered and
@@ -137,6 +143,9 @@ picture-%:
 	  openroad -no_splash -exit scripts/write_def.tcl
 	$(PYTHON_EXE) scripts/layout_picture.py $(BUILD)/$*/$(RUN)/$(PICTURE_STAGE).def doc/images/$*_$(PICTURE_STAGE).png \
 	  $(if $(filter rtm_top,$*),--lef $(call results,rtm_channel,$(CHANNEL_RUN))/rtm_channel.lef)
+
+# project checks and simulations, one file per group
+include $(sort $(wildcard mk/*.mk))
 
 # protocol models, outside CI
 .PHONY: model

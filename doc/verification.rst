@@ -188,7 +188,7 @@ Training rounds             Each of the DUT's rounds matches the specification c
                             have_yours was sent.
 Lane maps                   MASK_DATA and the frame that the partner decodes equal the bad wires of
                             `Wire faults`_ plus the forced mask. After a training that fails
-                            channels, only MASK_DATA is compared.
+                            channels, MASK_DATA and the frames that the DUT sends are compared.
 Error counts                COUNT_DATA of a wire equals the count of `Wire faults`_ exactly. It is
                             read for every bad wire that the bench predicts, and after a retrain
                             also for the wires that were bad in the training before.
@@ -340,6 +340,9 @@ A gated side wakes when the partner restarts soon after sleeping     sleep_wake 
 Payload that looks like SLEEP_DONE does not stop a channel's FIFO    workload, sleep_wake
 Channels start on the same ALIGN flit after a wake                   sleep_wake (traffic right
                                                                      after each wake)
+A lane map frame with a damaged trailer is not taken                 crc_errors
+The reset values in a fresh partner's ALIGN flits free no queue      partner_reset
+entry
 Scan capture timing                                                  not covered by this bench
 ==================================================================== =========================
 
@@ -368,15 +371,15 @@ Where the specification leaves room, the bench takes the reading below.
 * A bad TX wire carries the bit of the good wire above it, as the
   specification's partition units say.
 * DESKEW_DEPTH is 2, the planned depth, since it is not visible at the ports. No
-  run delays a wire by more than DESKEW_DEPTH - 1 cycles after the lock delay, so
-  the runs also pass with a deeper deskew.
+  run delays a wire by more than DESKEW_DEPTH - 1 cycles after the lock delay.
 * A wire's deskew offset is the distance from its first rising edge in the lock
   frame to the frame phase Q, clamped to DESKEW_DEPTH - 1, and only that offset
   reads the wire without error.
 * The wires of a TX channel during and after a core reset are not specified, so a
   core reset ends the round check until the next start step.
 * A failed channel keeps the link in training, so a run starts the next training
-  with a core reset.
+  with a core reset. STATUS shows no failed channel from that reset until the new
+  training has its masks.
 * The specification does not say when tx_hold ends after a wake, so a data
   flit sent before the ALIGN phase is allowed. The sleeping partner drops it,
   and it goes again after link-up.

@@ -409,6 +409,20 @@ module rtm_tb;
     note($sformatf("%s: link active after %0d cycles", what, cycle - start));
   endtask
 
+  // Ask for a retrain over CTRL and wait until both sides are up again.
+  task automatic retrain_and_wait(string what);
+    int ups;
+    longint start;
+    ups = u_partner.link_ups;
+    start = cycle;
+    reg_write(REG_CTRL, CTRL_LINK_ENABLE | CTRL_RETRAIN);
+    while (u_partner.link_ups == ups) begin
+      if (cycle - start > 12000) fail($sformatf("%s: the partner saw no link-up within 12000 cycles", what));
+      wait_cycles(50);
+    end
+    wait_link_up(12000, what);
+  endtask
+
   task automatic wait_asleep(int limit, string what);
     logic [31:0] status;
     longint start;
@@ -844,7 +858,7 @@ module rtm_tb;
     logic [135:0] forced [4];
     logic [135:0] first_bad [4];
     logic [31:0] data;
-    int count, ups;
+    int count;
     logic [31:0] status;
     longint start;
     string half;
@@ -905,13 +919,8 @@ module rtm_tb;
     for (int channel = 0; channel < 4; channel++) begin
       first_bad[channel] = rx_known_bad[channel];
     end
-    ups = u_partner.link_ups;
     break_second_set();
-    reg_write(REG_CTRL, CTRL_LINK_ENABLE | CTRL_RETRAIN);
-    while (u_partner.link_ups == ups) begin
-      wait_cycles(50);
-    end
-    wait_link_up(12000, "second training");
+    retrain_and_wait("second training");
     check_masks(forced, "second training");
     for (int channel = 0; channel < 4; channel++) begin
       check_counts(channel, first_bad[channel] | rx_known_bad[channel], "second training");
@@ -1040,7 +1049,6 @@ module rtm_tb;
 
   task automatic test_deskew();
     logic [135:0] forced [4];
-    int ups;
     foreach (forced[channel]) forced[channel] = '0;
 
     // Eight neighbouring wires of RX channels 0 and 2 (seven of channels 1 and 3, beside a
@@ -1072,12 +1080,7 @@ module rtm_tb;
       delay_all_but(channel, 5 + channel, 16, 9);
     end
     break_bottom(8, 0);
-    ups = u_partner.link_ups;
-    reg_write(REG_CTRL, CTRL_LINK_ENABLE | CTRL_RETRAIN);
-    while (u_partner.link_ups == ups) begin
-      wait_cycles(50);
-    end
-    wait_link_up(12000, "nine undelayed wires");
+    retrain_and_wait("nine undelayed wires");
     check_masks(forced, "nine undelayed wires");
     set_traffic(90, 90);
     wait_cycles(500);
