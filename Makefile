@@ -57,6 +57,19 @@ route-%:
 finish-%:
 	$(call orfs,$*,$(RUN)) finish
 
+# ECO on the routed partition: time the stitch TX window one corner a
+# session for each pair of forwarded-clock branch cells, then swap in the
+# best pair and route its nets again.
+ECO_SOURCE ?= 5_route
+.PHONY: eco-rtm_channel
+eco-rtm_channel:
+	for corner in slow fast; do \
+	  $(call orfs,rtm_channel,$(RUN)) CORNERS=$$corner RTM_ECO_SOURCE=$(ECO_SOURCE) \
+	    RUN_SCRIPT=$(CURDIR)/flow/rtm_channel/window_scan.tcl RUN_LOG_NAME_STEM=window_scan_$$corner run || exit 1; \
+	done
+	$(call orfs,rtm_channel,$(RUN)) RTM_ECO_SOURCE=$(ECO_SOURCE) \
+	  RUN_SCRIPT=$(CURDIR)/flow/rtm_channel/eco_window.tcl RUN_LOG_NAME_STEM=eco_window run
+
 # Write the views one corner at a time, because a session with both corners
 # gives the fast view the slow clock-to-output. Views come from the tree
 # stage at the earliest: before it, the receive clock net is unbuffered and

@@ -309,7 +309,6 @@ if { $blocked > 0 } {
 }
 
 # check the scan flops
-set plain 0
 set scan_flops 0
 set enable_errors 0
 proc traces_to_port { net port } {
@@ -340,14 +339,7 @@ proc traces_to_port { net port } {
   return 0
 }
 foreach inst $std_cells {
-  set master_name [[$inst getMaster] getName]
-  if { [regexp {^(DFF|DHL|DLL)} $master_name] } {
-    incr plain
-    if { $plain <= 5 } {
-      puts "  [$inst getName] is a plain $master_name"
-    }
-  }
-  if { [string match SDFH* $master_name] } {
+  if { [string match SDFH* [[$inst getMaster] getName]] } {
     incr scan_flops
     set enable [[$inst findITerm SE] getNet]
     set scan_input [[$inst findITerm SI] getNet]
@@ -359,17 +351,229 @@ foreach inst $std_cells {
     }
   }
 }
+if { $enable_errors > 0 } {
+  fail "$enable_errors scan flops not enabled from scan_en"
+} else {
+  pass "every scan flop has SI driven and SE from scan_en"
+}
+
+# Return the chain elements that a net reaches through buffers and
+# inverters: SI of a scan flop, D of a lock-up latch, a partition's scan_in
+# pin or a scan_out port.
+proc scan_sinks { net } {
+  set sinks {}
+  set nets [list $net]
+  set seen [dict create]
+  while { [llength $nets] > 0 && [dict size $seen] < 256 } {
+    set nets [lassign $nets net]
+    if { $net == "NULL" || [dict exists $seen [$net getId]] } {
+      continue
+    }
+    dict set seen [$net getId] 1
+    foreach bterm [$net getBTerms] {
+      if { [$bterm getIoType] == "OUTPUT" && [regexp {^scan_out\[([0-9]+)\]$} [$bterm getName] -> index] } {
+        lappend sinks [list port $bterm $index]
+      }
+    }
+    foreach iterm [$net getITerms] {
+      if { [$iterm isOutputSignal] } {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      set master_name [$master getName]
+      set pin [[$iterm getMTerm] getName]
+      if { [string match SDFH* $master_name] && $pin == "SI" } {
+        lappend sinks [list flop $inst]
+      } elseif { [string match DLL* $master_name] && $pin == "D" } {
+        lappend sinks [list latch $inst]
+      } elseif { [$master isBlock] && [regexp {^scan_in\[([0-9]+)\]$} $pin -> index] } {
+        lappend sinks [list partition $inst $index]
+      } elseif { [regexp {^(BUF|HB|INV|CKINV)} $master_name] } {
+        lappend nets [[$inst findITerm Y] getNet]
+      }
+    }
+  }
+  return $sinks
+}
+
+proc sync_stage { inst } {
+  if { [regexp {^(.*_sync)\.stage\\?\[([0-9]+)\\?\]} [$inst getName] -> group stage] } {
+    return [list $group $stage]
+  }
+  return {}
+}
+
+set chain_errors 0
+proc chain_error { message } {
+  incr ::chain_errors
+  if { $::chain_errors <= 10 } {
+    puts "  $message"
+  }
+}
+
+# trace each chain from scan_in to scan_out
+set scan_inputs {}
+foreach bterm [$block getBTerms] {
+  if { [regexp {^scan_in\[([0-9]+)\]$} [$bterm getName] -> index] } {
+    lappend scan_inputs [list $index $bterm]
+  }
+}
+set chain_of [dict create]
+set lockups [dict create]
+set own_lengths [dict create]
+set through_chains 0
+foreach entry [lsort -integer -index 0 $scan_inputs] {
+  lassign $entry index port
+  set net [$port getNet]
+  set last_name "scan_in\[$index\]"
+  set last_stage {}
+  set length 0
+  set partitions {}
+  set ended 0
+  while { !$ended } {
+    set sinks {}
+    if { $net != "NULL" } {
+      set sinks [scan_sinks $net]
+    }
+    if { [llength $sinks] != 1 } {
+      chain_error "chain $index: $last_name reaches [llength $sinks] chain elements, expected one"
+      break
+    }
+    lassign [lindex $sinks 0] kind object pin_index
+    set name [$object getName]
+    if { [llength $last_stage] == 2 && [lindex $last_stage 1] == 0 } {
+      if { $kind == "port" } {
+        chain_error "chain $index ends on the synchronizer first stage $last_name"
+      } elseif { $kind != "flop" || [sync_stage $object] != [list [lindex $last_stage 0] 1] } {
+        chain_error "chain $index: first stage $last_name is followed by $name, not its second stage"
+      }
+    }
+    switch $kind {
+      port {
+        if { $pin_index != $index } {
+          chain_error "chain $index ends on scan_out\[$pin_index\]"
+        }
+        set ended 1
+      }
+      flop {
+        if { [dict exists $chain_of $name] } {
+          chain_error "chain $index reaches $name again, already on chain [dict get $chain_of $name]"
+          break
+        }
+        dict set chain_of $name $index
+        incr length
+        set last_stage [sync_stage $object]
+        set net [[$object findITerm QN] getNet]
+      }
+      latch {
+        if { [dict exists $lockups $name] } {
+          chain_error "chain $index reaches latch $name again"
+          break
+        }
+        dict set lockups $name $index
+        set last_stage {}
+        set net [[$object findITerm Q] getNet]
+      }
+      partition {
+        if { ![regexp {g_channel\\?\[([0-9]+)\\?\]} $name -> channel]
+             || 4 * $channel + $pin_index != $index } {
+          chain_error "chain $index enters $name at scan_in\[$pin_index\]"
+        }
+        lappend partitions $name
+        set last_stage {}
+        set net NULL
+        set output [$object findITerm "scan_out\[$pin_index\]"]
+        if { $output != "NULL" } {
+          set net [$output getNet]
+        }
+      }
+    }
+    set last_name $name
+  }
+  if { !$ended } {
+    continue
+  }
+  if { [llength $partitions] > 0 } {
+    if { $length > 0 || [llength $partitions] != 1 } {
+      chain_error "chain $index mixes $length flops with partitions $partitions"
+    }
+    incr through_chains
+  } else {
+    dict set own_lengths $index $length
+  }
+}
+
+# check counts, balance and coverage
+if { $level == "rtm_top" } {
+  set through_target 16
+} else {
+  set through_target 0
+}
+set lengths [dict values $own_lengths]
+if { $chain_errors > 0 } {
+  fail "scan chains: $chain_errors tracing errors"
+} elseif { [dict size $own_lengths] != 4 || $through_chains != $through_target } {
+  fail "scan chains: [dict size $own_lengths] chains of flops and $through_chains through partitions,\
+    expected 4 and $through_target"
+} else {
+  pass "scan chains: 4 chains of flops and $through_chains through partitions, scan_in to scan_out"
+}
+# A partition gives each of its two clock roots a pair of chains, so the
+# pairs are balanced apart.
+if { [llength $lengths] != 4 } {
+  puts "  balance not judged on [llength $lengths] complete chains"
+} else {
+  set indices [lsort -integer [dict keys $own_lengths]]
+  if { $level == "rtm_channel" } {
+    set sets [list [lrange $indices 0 1] [lrange $indices 2 3]]
+  } else {
+    set sets [list $indices]
+  }
+  foreach chain_set $sets {
+    set set_lengths [lmap index $chain_set { dict get $own_lengths $index }]
+    set mean [expr {double([tcl::mathop::+ {*}$set_lengths]) / [llength $set_lengths]}]
+    set spread [expr {$mean > 0 ? max([tcl::mathfunc::max {*}$set_lengths] - $mean, $mean - [tcl::mathfunc::min {*}$set_lengths]) / $mean : 1}]
+    if { $spread > 0.10 } {
+      fail [format "scan chains %s: lengths %s are %.0f%% off balance, limit 10%%" $chain_set $set_lengths [expr {100 * $spread}]]
+    } else {
+      pass [format "scan chains %s: lengths %s, within %.1f%% of balance" $chain_set $set_lengths [expr {100 * $spread}]]
+    }
+  }
+}
+set unchained 0
+foreach inst $std_cells {
+  if { [string match SDFH* [[$inst getMaster] getName]] && ![dict exists $chain_of [$inst getName]] } {
+    incr unchained
+    if { $unchained <= 5 } {
+      puts "  [$inst getName] is on no chain"
+    }
+  }
+}
+if { $unchained > 0 } {
+  fail "$unchained of $scan_flops scan flops on no chain"
+} else {
+  pass "every one of $scan_flops scan flops on exactly one chain, [dict size $lockups] lock-up latches"
+}
+
+# Flops and latches without scan fail, except the lock-up latches found on
+# the chains.
+set plain 0
+foreach inst $std_cells {
+  set master_name [[$inst getMaster] getName]
+  if { [regexp {^(DFF|DHL|DLL)} $master_name] && ![dict exists $lockups [$inst getName]] } {
+    incr plain
+    if { $plain <= 5 } {
+      puts "  [$inst getName] is a plain $master_name"
+    }
+  }
+}
 if { $plain > 0 } {
   fail "$plain flops or latches without scan"
 } elseif { $scan_flops == 0 } {
   fail "no scan flops"
 } else {
   pass "$scan_flops scan flops, no plain flop left"
-}
-if { $enable_errors > 0 } {
-  fail "$enable_errors scan flops not enabled from scan_en"
-} else {
-  pass "every scan flop has SI driven and SE from scan_en"
 }
 
 # check the supply layers

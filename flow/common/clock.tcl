@@ -11,4 +11,4 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 repair_timing_helper -max_iterations 1000
 detailed_placement
-global_connect
+source $::env(RTM_FLOW)/common/connect_supply.tcl

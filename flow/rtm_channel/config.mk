@@ -15,7 +15,7 @@ RTL_DIR = $(RTM_ROOT)/rtl
 export VERILOG_FILES ?= $(RTL_DIR)/common/rtm_pkg.sv \
   $(filter-out %/rtm_pkg.sv,$(sort $(wildcard $(RTL_DIR)/common/*.sv))) \
   $(sort $(wildcard $(RTL_DIR)/channel/*.sv))
-export SDC_FILE ?= $(RTM_ROOT)/sdc/rtm_channel/func.sdc
+export SDC_FILE ?= $(RTM_ROOT)/sdc/rtm_channel/flow.sdc
 export RTM_SDC_FILE = $(SDC_FILE)
 export SYNTH_HDL_FRONTEND = slang
 export SYNTH_HIERARCHICAL = 0
@@ -56,6 +56,16 @@ export SKIP_REPORT_METRICS = 1
 export LAYER_PARASITICS_FILE = $(RTM_FLOW)/common/setup.tcl
 
 # clock tree
+export PRE_CTS_TCL = $(RTM_LEVEL_DIR)/spine.tcl
+export RTM_SPINE_LEAF_CELL = BUFx16f_ASAP7_75t_SL
+export RTM_FWD_DELAY_CELLS = BUFx24_ASAP7_75t_SL HB2xp67_ASAP7_75t_SL
 export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL = $(RTM_FLOW)/common/clock.tcl
+export POST_CTS_TCL = $(RTM_LEVEL_DIR)/clock.tcl
+
+# ECO candidates for the forwarded-clock branch
+export RTM_ECO_LEAF_CELLS = BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL
+export RTM_ECO_DELAY_CELLS = HB1xp67_ASAP7_75t_SL HB2xp67_ASAP7_75t_SL HB3xp67_ASAP7_75t_SL HB4xp67_ASAP7_75t_SL
+
+# routing
+export PRE_GLOBAL_ROUTE_TCL = $(RTM_FLOW)/common/connect_supply.tcl
 export HOLD_SLACK_MARGIN = 10

@@ -10,5 +10,7 @@ foreach blockage [$block getBlockages] {
   }
 }
 
+source $::env(RTM_ROOT)/scripts/scan_stitch.tcl
+
 # connect supplies of the placement buffers
 global_connect

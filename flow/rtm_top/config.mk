@@ -25,8 +25,12 @@ RTL_DIR = $(RTM_ROOT)/rtl
 export VERILOG_FILES ?= $(RTL_DIR)/common/rtm_pkg.sv $(RTL_DIR)/top/rtm_ahb_pkg.sv \
   $(filter-out %/rtm_pkg.sv,$(sort $(wildcard $(RTL_DIR)/common/*.sv))) \
   $(filter-out %/rtm_ahb_pkg.sv,$(sort $(wildcard $(RTL_DIR)/top/*.sv)))
+# Placement runs on the functional constraints. With the flow's own
+# constraints, timing-driven global placement stopped with RSZ-2008 on the
+# unread scan_in port buffers, before the chains are stitched. The clock
+# step reads the flow's constraints, and every later step keeps them.
 export SDC_FILE ?= $(RTM_ROOT)/sdc/rtm_top/func.sdc
-export RTM_SDC_FILE = $(SDC_FILE)
+export RTM_SDC_FILE = $(RTM_ROOT)/sdc/rtm_top/flow.sdc
 export SYNTH_HDL_FRONTEND = slang
 export SYNTH_BLACKBOXES = rtm_channel
 export SYNTH_HIERARCHICAL = 0
@@ -59,13 +63,22 @@ export MAX_ROUTING_LAYER = M7
 export PLACE_DENSITY = 0.50
 export GPL_ROUTABILITY_DRIVEN = 1
 export GPL_TIMING_DRIVEN = 1
-export POST_GLOBAL_PLACE_TCL = $(RTM_FLOW)/common/connect_supply.tcl
+export POST_GLOBAL_PLACE_TCL = $(RTM_LEVEL_DIR)/place.tcl
 export POST_RESIZE_TCL = $(RTM_FLOW)/common/connect_supply.tcl
 export POST_DETAIL_PLACE_TCL = $(RTM_FLOW)/common/connect_supply.tcl
 export SKIP_REPORT_METRICS = 1
 export LAYER_PARASITICS_FILE = $(RTM_FLOW)/common/setup.tcl
 
 # clock tree
+# The trunk and the flit-path gates are placed by trunk.tcl. Delay cells
+# ahead of each gate can hold the flit paths back to the partitions' own
+# insertion; the flit-path trees are the later ones, so none are used.
+export PRE_CTS_TCL = $(RTM_LEVEL_DIR)/trunk.tcl
+export RTM_TRUNK_CELL = BUFx24_ASAP7_75t_SL
+export RTM_FLIT_GATE_DELAY_CELLS ?=
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(RTM_FLOW)/common/clock.tcl
+
+# routing
+export PRE_GLOBAL_ROUTE_TCL = $(RTM_FLOW)/common/connect_supply.tcl
 export HOLD_SLACK_MARGIN = 10

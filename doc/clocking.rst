@@ -1,0 +1,101 @@
+Bombazine-RTM clock trees
+=========================
+
+The block has one core clock, built in three parts: a planned trunk at the
+top that carries core_clk from its pin to the four partitions and the two
+flit-path gates, a regional gate in each partition with a tree below it,
+and a launch spine in each partition that clocks the stitch TX registers
+and the forwarded clock. The receive clock of each partition has its own
+tree from its pin. The tree builder makes only the trees below the gates,
+the ungated tap, the receive clocks and the fabric clock. The trunk and the
+spines are placed by the flow's own scripts (flow/rtm_top/trunk.tcl and
+flow/rtm_channel/spine.tcl), which pass the builder the list of nets that
+it may buffer.
+
+Top trunk
+---------
+
+The trunk runs from the core_clk pin at the middle of the inner edge down
+the middle channel to the foot of the strip, where it branches west, east
+and to mid-strip. Every stage uses one cell, BUFx24 in SLVT, so that each
+partition pin and each flit-path gate sees the same number of stages.
+
+=========================== =============================== ===================================
+Stage                       Place                           Loads
+=========================== =============================== ===================================
+Root clock mux              under the core_clk pin          clk_trunk_root
+clk_trunk_root              3 rows below the mux            clk_trunk_foot
+clk_trunk_foot              middle channel, 2 um above the  clk_trunk_west, clk_trunk_east,
+                            partitions                      clk_trunk_mid
+clk_trunk_west              channel between partitions      core_clk of partitions 0 and 1
+                            0 and 1
+clk_trunk_east              channel between partitions      core_clk of partitions 2 and 3
+                            2 and 3
+clk_trunk_mid               middle channel, 4 rows higher   TX and RX flit-path gates, the
+                                                            ungated tap clk_ungated
+=========================== =============================== ===================================
+
+The west and east branch buffers sit midway between their two partition
+pins, so the four pins see equal wire. The trunk nets carry a non-default
+rule of double width and spacing. The sites of the trunk and the gates are
+held free through placement by fixed decap cells, which the trunk script
+removes.
+
+The two flit-path gates sit at mid-strip in the middle channel, and the
+ungated tap beside them drives the landing register, clock control, the
+synchronizers and the register shadows. The configuration variable
+RTM_FLIT_GATE_DELAY_CELLS can put delay cells ahead of each gate to hold
+the flit-path trees back to the partitions' own insertion. It is empty,
+because the flit-path trees span the strip and are the later ones.
+
+Partition gate and tree
+-----------------------
+
+The regional gate (u_gate, an ICGx8DC in SLVT after the flow's swap) is
+the first cell after the partition's core_clk pin. It is placed in the
+middle of the TX pins at the outer edge, because it drives the launch
+spine there directly. The few ungated registers (the gate enable, the
+receive reset and status synchronizers, the activity detector) hang on a
+buffer beside the core_clk pin, so the pin drives only the gate and that
+buffer. The tree builder makes the gated tree from the gate and the
+ungated tree from that buffer.
+
+Launch spine and forwarded clock
+--------------------------------
+
+The stitch TX window compares every wire with the forwarded clock at the
+pins within 20 ps, and the 5% derates fall on all of both paths after the
+last cell that they share. The launch registers therefore hang one buffer
+below the gate:
+
+* four leaf buffers (BUFx16f) in the row above the registers, each serving
+  34 wires from the middle of its group,
+* 136 launch registers (SDFHx4 in SLVT) in five rows under their pins, and
+  a port buffer (BUFx6f) for each wire in the two rows at the edge,
+* the forwarded-clock branch: a copy of the leaf stage (BUFx24), a delay
+  stage for the registers' clock-to-output (HB2xp67), the clock inverter
+  and the same port buffer as the data.
+
+The inverter that synthesis puts after each register's QN is moved ahead
+of its D input, which takes one gate off every launch arc. Where a launch
+register also drives the next register of its scan chain, that load is
+moved behind a small tap buffer, so that every QN sees the same load. The
+spine's cells and nets are marked do-not-touch, and the flow's own
+constraints leave the window to the spine, since the flow's session holds
+both corners and gives the forwarded clock the fast corner's latency at
+the slow one. The window is timed one corner at a time with the
+functional constraints, and the cells of the forwarded-clock branch were
+chosen that way (runs/clock-trees.rst).
+
+The launch registers are clocked about 180 ps ahead of the rest of the
+partition's core_clk registers. This is the price of launch arcs near
+200 ps, and it falls only on the paths into the launch registers, which
+come from the lane map and shift muxes. The partition's skew figure is
+therefore given for the tree's registers and for the spine apart.
+
+Receive tree
+------------
+
+The receive clock mux (u_rx_clock_mux) is placed beside the rx_fwd_clk
+pin, and the tree builder makes the receive tree from its output over the
+capture, deskew and FIFO write registers.

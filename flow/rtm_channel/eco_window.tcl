@@ -1,0 +1,91 @@
+# Stitch TX window ECO
+
+# Takes the pair of forwarded-clock branch cells that leaves the most slack
+# at both corners (window_scan.tcl), swaps them in on the routed database,
+# legalizes the neighbours and routes the changed nets again.
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design $::env(RTM_ECO_SOURCE).odb 5_route.sdc
+set block [ord::get_db_block]
+
+# pick the pair
+set best ""
+set best_slack -1e9
+set scores {}
+foreach corner {slow fast} {
+  set stream [open $::env(RESULTS_DIR)/window_$corner.txt]
+  foreach line [split [string trim [read $stream]] "\n"] {
+    if { [llength $line] != 4 } {
+      utl::error FLW 9403 "eco window: unreadable line '$line' in window_$corner.txt"
+    }
+    lassign $line leaf_copy delay setup hold
+    set key "$leaf_copy $delay"
+    set worst [expr {min($setup, $hold)}]
+    if { [dict exists $scores $key] } {
+      set worst [expr {min($worst, [dict get $scores $key])}]
+    }
+    dict set scores $key $worst
+  }
+  close $stream
+}
+dict for {key worst} $scores {
+  if { $worst > $best_slack } {
+    set best $key
+    set best_slack $worst
+  }
+}
+lassign $best leaf_copy delay
+puts [format "eco window: %s and %s, worst window slack %.1f ps at either corner" $leaf_copy $delay $best_slack]
+
+# swap the cells and note every cell the legalizer moves
+set origins {}
+foreach inst [$block getInsts] {
+  dict set origins [$inst getName] [$inst getOrigin]
+}
+set changed {}
+foreach {name master} [list tx_fwd_delay_0 $leaf_copy tx_fwd_delay_1 $delay] {
+  set inst [$block findInst $name]
+  if { [[$inst getMaster] getName] != $master } {
+    $inst setDoNotTouch 0
+    $inst swapMaster [[ord::get_db] findMaster $master]
+    $inst setDoNotTouch 1
+    lappend changed $inst
+  }
+}
+if { [llength $changed] == 0 } {
+  puts "eco window: the routed cells are already the best pair"
+  orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+  exit
+}
+remove_fillers
+detailed_placement
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if { [dict exists $origins $name] && [dict get $origins $name] != [$inst getOrigin] } {
+    lappend changed $inst
+  }
+}
+
+# route the nets of the changed cells again
+global_route -start_incremental
+set nets {}
+foreach inst [lsort -unique $changed] {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if { $net != "NULL" && ![$net isSpecial] } {
+      dict set nets [$net getName] $net
+    }
+  }
+}
+dict for {name net} $nets {
+  set wire [$net getWire]
+  if { $wire != "NULL" } {
+    odb::dbWire_destroy $wire
+  }
+}
+global_route -end_incremental
+puts "eco window: [llength [lsort -unique $changed]] cells changed or moved, [dict size $nets] nets rerouted"
+detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt \
+  -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1
+filler_placement $::env(FILL_CELLS)
+source $::env(RTM_FLOW)/common/connect_supply.tcl
+orfs_write_db $::env(RESULTS_DIR)/5_route.odb
