@@ -243,6 +243,33 @@ scan_en port. Until the chains are stitched, SI of each flop is tied to its
 own QN, which keeps every SI pin driven without tie cells or a net that
 spans the block.
 
+After global placement ``scripts/scan_stitch.tcl`` stitches the chains by
+location. Each flop's clock is traced back to its root and gate, and the
+flops of one tree are swept in bands across the tree's longer side. A
+synchronizer's stages stay together in stage order, so a first stage feeds
+only its second stage and no chain ends on it. Where a chain passes from
+one tree to another, a lock-up latch (DLLx1, open while its clock is low)
+is placed between the two flops on the clock of the one before it. Each
+scan port gets a BUFx2, because the flow buffers ports before the chains
+exist. The stitcher writes the chain order to
+``reports/.../scan_chains.rpt``.
+
+=========== ============================================== ==============
+Level       Chains                                         Flops a chain
+=========== ============================================== ==============
+rtm_channel 0 and 1 on the core_clk trees (ungated and     563, 562
+            behind u_gate), one lock-up latch between them
+rtm_channel 2 and 3 on the receive tree                    1,868, 1,868
+rtm_top     16 to 19 across the ungated, TX path, RX path  1,669 to 1,670
+            and fabric trees, with lock-up latches
+rtm_top     0 to 15 through partition c for chains 4c to   as above
+            4c+3
+=========== ============================================== ==============
+
+The partition's chain lengths follow its trees, so the receive chains are
+about three times as long as the core chains. The figures are those of
+the stitcher on the placements of runs r2 and t2.
+
 Checks
 ------
 
@@ -268,6 +295,13 @@ Reserved sites (top)                 a marked site at mid-strip, filled with
                                      fixed placeholder cells
 Scan                                 no DFF or latch without scan, SE from
                                      scan_en, SI driven
+Scan chains                          each scan_in traced to its scan_out, 4
+                                     chains of flops a level and 16 through
+                                     partitions at the top, each flop on one
+                                     chain, no chain ending on a
+                                     synchronizer's first stage, chains of a
+                                     partition tree (or of the top) within
+                                     10% of each other
 Routing layers                       M2 to M5 (partition), M2 to M7 (top), no
                                      pin or supply shape above
 Flow settings                        DFFHQx4 barred, RVT first, corners slow

@@ -49,10 +49,14 @@ if { ![file exists $design] } {
 read_db $design
 set block [ord::get_db_block]
 puts "check_place: [$block getName] from $design"
-with_output_to_variable sdc_log { read_sdc $::env(RTM_SDC_FILE) }
+# The gate reads the functional constraints, as sign-off does. The flow's
+# own constraints free scan_en and leave the stitch TX window out, so they
+# would show the scan enables and the stitch pins as unconstrained.
+set ::mode_sdc $::env(RTM_ROOT)/sdc/[$block getName]/func.sdc
+with_output_to_variable sdc_log { read_sdc $::mode_sdc }
 puts -nonewline $sdc_log
 if { [regexp {not found|no valid objects} $sdc_log] } {
-  fail "SDC $::env(RTM_SDC_FILE) names objects that the placed design lacks"
+  fail "SDC $::mode_sdc names objects that the placed design lacks"
 }
 
 # look for unconstrained endpoints

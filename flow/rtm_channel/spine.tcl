@@ -110,20 +110,13 @@ for { set leaf_index 0 } { $leaf_index < 4 } { incr leaf_index } {
   lappend leaves $leaf_net
 }
 
-# hang the launch registers on the leaves and place them under their pins
-# Port buffers take rows 0 and 1, registers rows 2 to 6, each by slot.
+# move the scan chains' loads behind tap buffers
+# The next register's SI can lie anywhere in the partition, and its wire
+# on QN would change this wire's clock-to-output. The tap's output net is
+# left free, so hold repair can pad the chain step out of the early spine.
+set taps {}
 foreach entry $launch {
   lassign $entry wire flop inverter port_buffer
-  set slot [expr {$wire < 68 ? $wire : $wire + 1}]
-  set x [rtm_pin_x "stitch_tx_data\[$wire\]"]
-  [$flop findITerm CLK] disconnect
-  [$flop findITerm CLK] connect [lindex $leaves [expr {$wire / 34}]]
-  rtm_put $port_buffer [expr {$slot % 2}] $x
-  rtm_put $flop [expr {2 + $slot % 5}] $x
-
-  # move the scan chain's load behind a tap buffer
-  # The next register's SI can lie anywhere in the partition, and its wire
-  # on QN would change this wire's clock-to-output.
   set q_net [[$flop findITerm QN] getNet]
   set chain_loads {}
   foreach iterm [$q_net getITerms] {
@@ -138,11 +131,30 @@ foreach entry $launch {
       $iterm disconnect
       $iterm connect $tap_net
     }
-    rtm_put $tap 7 $x 0
-    $tap setPlacementStatus PLACED
+    lappend taps [list $wire $tap]
   }
-  $q_net setDoNotTouch 1
+}
+
+# hang the launch registers on the leaves and place them under their pins
+# Port buffers take rows 0 and 1, registers rows 2 to 6, each by slot.
+foreach entry $launch {
+  lassign $entry wire flop inverter port_buffer
+  set slot [expr {$wire < 68 ? $wire : $wire + 1}]
+  set x [rtm_pin_x "stitch_tx_data\[$wire\]"]
+  [$flop findITerm CLK] disconnect
+  [$flop findITerm CLK] connect [lindex $leaves [expr {$wire / 34}]]
+  rtm_put $port_buffer [expr {$slot % 2}] $x
+  rtm_put $flop [expr {2 + $slot % 5}] $x
+
+  [[$flop findITerm QN] getNet] setDoNotTouch 1
   [[$port_buffer findITerm Y] getNet] setDoNotTouch 1
+}
+
+# place the taps above the registers, free to move
+foreach entry $taps {
+  lassign $entry wire tap
+  rtm_put $tap 11 [rtm_pin_x "stitch_tx_data\[$wire\]"] 0
+  $tap setPlacementStatus PLACED
 }
 
 # build the forwarded-clock branch
@@ -188,6 +200,10 @@ foreach iterm [$core_net getITerms] {
 rtm_put $ungated_buffer [expr {[dict size $::rtm_rows] - 3}] [rtm_pin_x core_clk] 0
 
 # pass only the builder's own trees
+# The tree builder would otherwise pick RVT buffers, the first threshold
+# that the platform names. SLVT buffers keep the tree short, nearer the
+# spine's early clock.
 set ::env(CTS_ARGS) [list -sink_clustering_enable -repair_clock_nets \
+  -buf_list $::env(RTM_TREE_BUFFERS) -root_buf [lindex $::env(RTM_TREE_BUFFERS) end] \
   -clk_nets [list [$ungated_net getName] [$gated_net getName] [$rx_net getName]]]
 puts "spine: 136 launch registers on 4 leaves, tree nets [lindex $::env(CTS_ARGS) end]"
