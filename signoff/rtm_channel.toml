@@ -49,6 +49,21 @@ output_ns = [0.0, 0.4706]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4
 
+# Scan ports carry no functional data; half a period keeps them timed.
+[[timing.port]]
+name = ["scan_in*"]
+modes = ["func"]
+input_ns = [0.040, 0.4706]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["func"]
+output_ns = [0.0, 0.4706]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
 [[timing.port]]
 name = ["core_clk", "rx_fwd_clk"]
 modes = ["func"]

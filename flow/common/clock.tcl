@@ -9,6 +9,11 @@ set ::clock_tree_built 1
 read_sdc $::env(RTM_SDC_FILE)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+
+# buffer the scan enable
+# The top is placed with scan_en held by case analysis, which leaves its
+# net of some 6,700 pins unbuffered.
+repair_design_helper
 repair_timing_helper -max_iterations 1000
 detailed_placement
 source $::env(RTM_FLOW)/common/connect_supply.tcl
