@@ -102,7 +102,8 @@
       "+test=core_reset",
       "+test=ahb_reset",
       "+test=backpressure",
-      "+test=partner_reset"
+      "+test=partner_reset",
+      "+test=fifo_range"
     ]
   },
   "spec": "doc/specification.rst",

@@ -91,7 +91,8 @@
       "+test=core_reset",
       "+test=ahb_reset",
       "+test=backpressure",
-      "+test=partner_reset"
+      "+test=partner_reset",
+      "+test=fifo_range"
     ],
     "instance": "dut.g_channel[0].u_channel"
   },

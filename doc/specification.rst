@@ -648,3 +648,24 @@ a side that still holds flits of the old numbering behind a stalled router can
 receive new flits beyond its buffer. A renumbered flag in the ALIGN fields,
 sent once the old flits have left the buffer and awaited by the fresh side
 before it goes active, closes both. It is not built yet.
+
+On a wake by a flit, the RTL opens the TX flit-path gate at once but the
+channel gates only from the third cycle, so all six regions are open after
+8 cycles rather than the 6 stated under Wake, and on a single flit the TX
+gate closes again for one cycle before clock control opens it for good.
+The simulation of sleep_wake on the netlist shows this (make sim-wake), and
+the same holds on the RTL. The testbench passes, since the flit waits in
+the landing register, and every wake stays within the 8 cycles that the
+requirements allow. Holding the wake input until the retimed enable is up,
+and starting the stagger in the cycle after the flit, would meet the 6
+cycles. It is not changed yet.
+
+At the top, 2,081 of the block's 10,382 core_clk flip-flops are ungated:
+the AHB register copy of the lane masks (764), the lane-map decoders of
+training (674), the landing register (481), clock control (109) and the
+partitions' synchronizers and gate enables (48). The gated share is
+therefore 80.0% (run measurements on the placed top of rtm_top/p3),
+against the 90% that the plan expects. Moving training's decoders and the
+mask copy behind the RX flit-path gate would give about 93%, but both would
+then stop while that region sleeps, so a register read or a training step
+would first have to wake it. It is not changed yet.

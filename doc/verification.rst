@@ -28,7 +28,7 @@ plusargs entry (see `Runs`_)::
               "plusargs": ["+test=workload", "+test=crc_errors", "+test=sparing",
                            "+test=stuck_after_training", "+test=deskew", "+test=sleep_wake",
                            "+test=wander", "+test=core_reset", "+test=ahb_reset",
-                           "+test=backpressure", "+test=partner_reset"]}
+                           "+test=backpressure", "+test=partner_reset", "+test=fifo_range"]}
 
 To repeat one run by hand, build with Verilator from the project's root, with
 the RTL files first (rtl/common/rtm_pkg.sv, then rtl/common, rtl/models,
@@ -43,9 +43,9 @@ sign-off writes by itself from the Liberty files::
 A run prints its progress, ``FIGURE`` lines and, as its last line, ``BENCH
 PASS``. The first failed check prints ``ERROR`` with the time and the reason,
 then ``BENCH FAIL``, and ends the run. A watchdog ends a run that is still
-going after 60 us of simulated time. Most runs take about 2 s and sparing about
-5 s, about 25 s together. Keep all runs together under 40 s, since sign-off
-repeats them for every mutant.
+going after 60 us of simulated time. Most runs take about 2 s, sleep_wake and
+partner_reset about 3 s and sparing about 5 s, about 28 s together. Keep all
+runs together under 40 s, since sign-off repeats them for every mutant.
 
 Testbench
 ---------
@@ -103,6 +103,17 @@ shift, runs the ALIGN phase, the go-back-N sender and receiver with the ack
 alternation, the window of 64 and the rewind rule, both roles of the sleep
 handshake, and the fresh renumbering at link-up. Its forwarded clocks stop while
 it sleeps, and start again one channel per cycle when it wakes.
+
+A run can also make the partner misbehave in these ways:
+
+* skip edges of one forwarded clock, or give it extra edges, as a phase step of
+  whole cycles would;
+* leave the aligned flag out of its ALIGN flits;
+* ask for sleep as soon as the DUT's SLEEP_REQ arrives, so that both sides ask
+  at once;
+* take no notice of the DUT's SLEEP_ACK;
+* damage one wire of a chosen control flit, such as the fourth SLEEP_ACK of an
+  idle entry.
 
 Where the partner needs the result of its own RX training, it takes the bench's
 knowledge of the wires. Its bad-wire mask is the set of wires that the injector
@@ -208,6 +219,11 @@ Reset values                No control output is unknown after reset. flit_in_cr
                             the AHB reset, ahb_hresp is OKAY and ahb_irq is low after the AHB reset.
 Counters                    CRC_ERRORS, REWINDS and the partner's own counts match the faults that
                             the run injected.
+Time limits                 The DUT ends an ALIGN phase without the partner's aligned flag after
+                            4096 ALIGN flits (within 6) and an idle entry without progress after
+                            1024 SLEEP_ACK flits (within 16). A training follows within 8 cycles.
+FIFO range                  A FIFO overflow or underflow retrains the link once and raises the FIFO
+                            error interrupt. STATUS shows no FIFO error after the new training.
 =========================== ========================================================================
 
 The latency checks use only flits for which the interface page, section
@@ -254,14 +270,19 @@ deskew               Every RX wire delayed by DESKEW_DEPTH - 1 cycles except 8  
                      Those wires are bad and no late wire is. Every fifth TX wire
                      delayed. Then a retrain with only 9 RX wires undelayed, which the
                      search must take.
-sleep_wake           Sleep from the DUT, then 100 back-to-back flits at flit_in while   R1, R3, R4   cycles (about 12000)
+sleep_wake           Sleep from the DUT, then 100 back-to-back flits at flit_in while   R1, R3, R4   cycles (about 24400)
                      asleep. flit_out credits returned while the DUT sleeps, and used
                      after the wake. Sleep from the partner and a wake started by the
                      partner. Four more sleeps with wakes by CTRL.wake, partner,
                      flit_in and partner router, with traffic right after each wake.
                      Two sleeps after which the partner restarts at once. No retrain
                      and no FIFO flag. Then a request given up after the DUT agreed,
-                     with a SLEEP_DONE look-alike.
+                     with a SLEEP_DONE look-alike. Both sides ask at once, and the DUT
+                     answers. The DUT asks a partner with sleep disabled for 1224
+                     cycles without a retrain. A flit from its router ends the request,
+                     and a bad CRC during the next one retrains the link. A partner
+                     that ignores SLEEP_ACK, and a bad CRC while the DUT arms, each
+                     retrain the link once.
 wander               The partner's forwarded clocks wander by up to 420 ps, each        R5, R13      cycles (about 11000)
                      channel at its own rate. 300 probe flits into the DUT with the RX
                      latency checked, full traffic out, then full traffic both ways. No
@@ -271,19 +292,28 @@ core_reset           Core reset alone in mid-traffic. First flit_out credit in c
                      during the reset. Registers kept, settings and forced mask
                      replayed, fresh flag and O = 0 in the DUT's ALIGN fields, no sleep
                      with sleep_enable clear.
-ahb_reset            Register map, with a distinct value in every MAP_DATA word of one  R10, R12     cycles (about 9000)
-                     channel. AHB reset alone with the link running, a write in the
-                     first cycle after it and a write during it. The core keeps its
-                     settings. An AHB reset right after a MAP_DATA write, then a
+ahb_reset            Register map, with a distinct value in every MAP_DATA word of one  R10, R12     cycles (about 13300)
+                     channel, and words 5 to 7 and wire 200 of COUNT_INDEX, which
+                     hold nothing. AHB reset alone with the link running, a write in
+                     the first cycle after it and a write during it. The core keeps
+                     its settings. An AHB reset right after a MAP_DATA write, then a
                      retrain that must use the forced wire. Link interrupts and their
-                     clearing.
+                     clearing. CTRL.link_enable cleared under traffic takes the link
+                     down, and set again it trains, with a retrain written during the
+                     training. No flit is lost.
 backpressure         Each router withholds flit_out credits for 4000 cycles with full   R2           cycles (about 13300)
                      traffic. No rewind, no retrain, link active throughout.
-partner_reset        The partner's router stalls until the DUT's window holds sequence  R9           cycles (about 10400)
-                     number 127, then the partner alone resets. Its ALIGN flits carry
+partner_reset        The first training ends in an ALIGN phase without the partner's    R9           cycles (about 16800)
+                     aligned flag, which the DUT must give up after 4096 cycles. Then
+                     the partner's router stalls until the DUT's window holds sequence
+                     number 127, and the partner alone resets. Its ALIGN flits carry
                      the reset value 127 as delivery report, which the DUT must ignore.
                      The DUT retrains once, keeps its sequence state, and delivers no
                      stale or duplicated flit.
+fifo_range           Under traffic, the forwarded clock of RX channel 2 skips eight     none         cycles (about 10100)
+                     edges, and later the one of RX channel 1 gives eight extra edges.
+                     Each FIFO error retrains the link once and raises the FIFO error
+                     interrupt. No flit is lost.
 ==================== ================================================================== ============ ======================
 
 Bad wires below each wire
@@ -343,8 +373,64 @@ Channels start on the same ALIGN flit after a wake                   sleep_wake 
 A lane map frame with a damaged trailer is not taken                 crc_errors
 The reset values in a fresh partner's ALIGN flits free no queue      partner_reset
 entry
+Both sides ask for sleep at once                                     sleep_wake
+A FIFO out of range retrains the link and raises its interrupt       fifo_range
 Scan capture timing                                                  not covered by this bench
 ==================================================================== =========================
+
+Coverage
+--------
+
+Sign-off counts the lines and branches of the RTL that the runs reach, with each
+module's instances counted as one, and asks for 90% of each at both levels. The
+partition is counted through the top, as the bench instantiates it. You measure
+it with::
+
+    signoff run signoff/rtm_channel.toml --only design,bench,coverage
+    signoff run signoff/rtm_top.toml --only design,bench,coverage
+
+============ ====================== ======================
+Level        Lines                  Branches
+============ ====================== ======================
+rtm_channel  95.2% (276 of 290)     96.6% (114 of 118)
+rtm_top      97.7% (1375 of 1407)   96.6% (620 of 642)
+============ ====================== ======================
+
+Sign-off counts coverage only when every run passes. While fifo_range fails,
+the coverage check ends in an error, so the figures above were measured with
+fifo_range taken out of the run list. fifo_range reaches the overflow and
+underflow branches of rtm_cdc_fifo, which no other run reaches.
+
+The points below stay unreached. Each is either unreachable in simulation or
+left out to keep the runs short.
+
+================================== ===============================================================
+Point                              Reason
+================================== ===============================================================
+rtm_pkg, crc16_init_term           A constant function. It runs when CRC_INIT_TERM is elaborated,
+                                   never in a run.
+rtm_cdc_fifo, overflow and         Reached by fifo_range only.
+underflow
+rtm_ahb_regs, saturating add;      The counters saturate after 65,535 events or quiescent cycles,
+rtm_clock_ctrl, idle count at      far beyond the time of a run.
+0xFFFF
+rtm_tx_queue, stall count held     A report that stalls for 64 cycles always causes a rewind,
+at 64                              which starts the count again.
+rtm_clock_ctrl, default phase;     The phase register never holds a code outside the named
+rtm_settings_cdc, default word     phases, and the fabric side sends no MAP_DATA setting for
+                                   words 5 to 7.
+rtm_clock_ctrl, wait for a         Once a side is armed no data flit goes, so SLEEP_DONE and each
+control slot                       flush flit leave in the cycle they are asked for.
+rtm_clock_ctrl, faults in the      Reachable, but not run. Once the DUT has sent SLEEP_DONE the
+flush and gate phases              partner goes to sleep, and the link comes back only through a
+                                   wake, an ALIGN time-out of 4096 cycles and a training.
+rtm_chan_align, wait state and a   Needs a channel whose FIFO holds too few entries when the
+channel held at its target         search ends. The fixed channel phases of the bench never give
+                                   that.
+rtm_train_decoder, a frame with    Reached only when the DUT decodes a lane map frame sent before
+valid clear                        the partner has its masks, which no training of the bench
+                                   gives.
+================================== ===============================================================
 
 Assumptions
 -----------
@@ -383,6 +469,14 @@ Where the specification leaves room, the bench takes the reading below.
 * The specification does not say when tx_hold ends after a wake, so a data
   flit sent before the ALIGN phase is allowed. The sleeping partner drops it,
   and it goes again after link-up.
+* A requester keeps sending SLEEP_REQ until it gets SLEEP_ACK or a flit from its
+  router, so the 1024-cycle limit of idle entry starts once a side is armed.
+  A CRC error counts as a fault from the request on.
+* MAP_DATA words 5 to 7 and MASK_DATA words 5 to 7 read as zero, and a write
+  there changes no forced wire. COUNT_DATA of a wire past 135 reads zero.
+* Whether a training after an ALIGN time-out or after CTRL.link_enable is set
+  again counts in REWINDS as a retrain is not specified, so runs count retrains
+  from a value read after such a training.
 
 Not covered
 -----------
@@ -393,12 +487,12 @@ Not covered
   catch a register that the reset misses.
 * Frequency offset between the two PLLs, which the specification places outside
   the design.
-* A ninth bad wire in the TX direction, and two sides that ask for sleep in the
-  same cycle.
+* A ninth bad wire in the TX direction. The two sides that ask at once in
+  sleep_wake ask within one round trip, not in the same cycle.
 * Saturation of CRC_ERRORS and REWINDS.
 * The first-edge rule of the lock step on most wires. An echo wire shows it, but
   the quiet cycles of the search allow only a few echo wires per channel.
 * Exact error counts of RX channels 1 to 3 when half their wires are stuck. Only
   their masks are read, to keep the runs short.
 
-A run that fails is listed in tb/pending, one row per run, until it passes.
+A run that fails is listed in signoff/pending, one row per level, until it passes.

@@ -64,6 +64,68 @@ training, the ALIGN timeout an alignment that fails for 4,096 cycles, and the
 reset constants and the read stop a reset or a pop in exactly the cycle they
 guard. A better test for each is the next verification work.
 
+Coverage and the fault runs
+---------------------------
+
+Coverage was first measured with ``signoff run signoff/LEVEL.toml --only
+design,bench,coverage`` on commit 154fbf7 with the longer retrain wait. Both
+levels already met the bar of 90% of lines and branches. The runs then got the
+cases that the specification sets and that no run reached: the ALIGN time-out,
+a FIFO out of range, CTRL.link_enable, a retrain written during training, both
+sides asking for sleep at once, a request ended by a router flit, faults during
+idle entry and the time limit of an idle entry without progress, and the
+register words that hold no wire. The mutants were run again at both levels
+with ``--only design,bench,coverage,mutants``.
+
+============ ============ ==================== =================== ========== ==========
+Level        Bench        Lines                Branches            All        Control
+                                                                   mutants    mutants
+============ ============ ==================== =================== ========== ==========
+rtm_channel  154fbf7      94.5% (274 of 290)   95.8% (113 of 118)  not run    not run
+rtm_channel  11 runs now  95.2% (276 of 290)   96.6% (114 of 118)  30 of 30   18 of 20
+rtm_top      154fbf7      96.2% (1353 of 1407) 94.7% (608 of 642)  not run    not run
+rtm_top      11 runs now  97.7% (1375 of 1407) 96.6% (620 of 642)  28 of 30   14 of 20
+============ ============ ==================== =================== ========== ==========
+
+The mutant figures equal those of commit 9520c20 at both levels, so the bars are
+still met, at the top with no margin in control logic (14 of 20). The same
+survivors stand, and one more mutant of the top's draw was proved equivalent.
+
+The new run fifo_range fails on the RTL of commit 154fbf7::
+
+  [6109.0 ns] eight skipped edges on RX channel 2: IRQ_STATUS 0x00000009 and ahb_irq 0, expected the FIFO error interrupt
+  [9377.0 ns] eight extra edges on RX channel 1: IRQ_STATUS 0x00000009 and ahb_irq 0, expected the FIFO error interrupt
+  ERROR at 9480.104 ns: no FIFO error interrupt after eight skipped edges on RX channel 2 and eight extra edges on RX channel 1
+
+Both FIFO flags are raised and each retrains the link once, with no flit lost,
+but the FIFO error interrupt and STATUS[11:8] never show them. The training unit
+clears its FIFO error status when a training starts, and an unmasked FIFO flag
+starts that training in the same cycle, so the flag is cleared as it is
+recorded. While one run fails, sign-off measures neither coverage nor mutants, at
+either level::
+
+  ERROR coverage     1 of 2 items passed, 170 s
+          error run: run test=fifo_range of rtm_tb does not pass: BENCH FAIL, ...
+  OPEN  bench        16 of 17 items passed, 172 s
+  ERROR mutants      0 of 1 items passed, 455 s
+          error run: with no mutant on, run test=fifo_range of rtm_tb does not pass on the RTL as Yosys reads it: ...
+
+The figures in the table above were therefore measured with fifo_range taken out
+of the run list. In the coverage data of fifo_range itself both the overflow and
+the underflow branch of rtm_cdc_fifo are reached.
+
+The training unit now keeps an unmasked FIFO flag that starts a training as
+that training's cause, and clears it once the link is up again, so the
+interrupt is raised and STATUS[11:8] reads clear after the new training. With
+that change all twelve runs pass at both levels (``signoff run
+signoff/LEVEL.toml --only design,bench``, 17 of 17 items).
+
+The survivor rtm_training.sv:426 (bit 3 of the ALIGN time-out counter) is now
+reached by partner_reset, which counts 4,093 ALIGN flits before the DUT trains
+again, with and without the mutant. With the bit inverted the counter visits
+each group of 16 values in another order and reaches 0xFFF in the same cycle,
+so the mutant changes no output, although the proof did not finish.
+
 Bench figures
 -------------
 
@@ -78,4 +140,7 @@ Bench time, 11 runs              40 s         about 20 to 33 s
 ================================ ============ ==================
 
 The bench time depends on the machine's load; 33 s was measured with other
-runs going.
+runs going. With the runs above, sign-off measured 24.2 to 29.6 s for the eleven
+runs and 23.9 to 31.9 s for all twelve, against 22.4 and 24.3 s for the eleven
+runs of commit 154fbf7. fifo_range takes about 1.6 s, and the spread comes from
+the machine's load.

@@ -423,6 +423,30 @@ module rtm_tb;
     wait_link_up(12000, what);
   endtask
 
+  task automatic wait_status_state(logic [2:0] state, int limit, string what);
+    logic [31:0] status;
+    longint start;
+    start = cycle;
+    do begin
+      wait_cycles(20);
+      reg_read(REG_STATUS, status);
+      if (cycle - start > limit) begin
+        fail($sformatf("%s: STATUS 0x%08h shows no link state %0d after %0d cycles", what, status, state, limit));
+      end
+    end while (status[2:0] != state);
+  endtask
+
+  // Wait for the partner's next link-up after a failed idle entry, then for both sides.
+  task automatic wait_retrain(int ups, string what);
+    longint start;
+    start = cycle;
+    while (u_partner.link_ups == ups) begin
+      if (cycle - start > 12000) fail($sformatf("%s: no retrain and link-up within 12000 cycles", what));
+      wait_cycles(20);
+    end
+    wait_link_up(12000, what);
+  endtask
+
   task automatic wait_asleep(int limit, string what);
     logic [31:0] status;
     longint start;
@@ -596,6 +620,7 @@ module rtm_tb;
 
   task automatic finish_run();
     logic [31:0] data;
+    if (run_failed) return;
     if (u_partner.align_count_errors != 0) begin
       fail($sformatf("%0d ALIGN flits from the DUT broke the count sequence", u_partner.align_count_errors));
     end
@@ -695,6 +720,61 @@ module rtm_tb;
     end
   endtask
 
+  function automatic bit dut_sends(logic [7:0] code);
+    return u_latency.tx_flit_good && !is_data(u_latency.tx_flit) && control_code(u_latency.tx_flit) == code;
+  endfunction
+
+  task automatic wait_dut_sends(logic [7:0] code, int limit, string what);
+    longint start;
+    start = cycle;
+    while (!dut_sends(code)) begin
+      if (cycle - start > limit) begin
+        fail($sformatf("%s: the DUT sent no control flit 0x%02h within %0d cycles", what, code, limit));
+      end
+      @(posedge core_clk);
+    end
+  endtask
+
+  // Count the flits of one message that the DUT sends in a row. A training must follow
+  // within a few cycles, with no good flit on the DUT's TX wires.
+  task automatic count_dut_run(logic [7:0] code, int limit, string what, output int count);
+    int gap;
+    wait_dut_sends(code, limit, what);
+    count = 0;
+    while (dut_sends(code)) begin
+      count++;
+      if (count > limit) begin
+        fail($sformatf("%s: the DUT still sends control flit 0x%02h after %0d cycles", what, code, limit));
+      end
+      @(posedge core_clk);
+    end
+    gap = 0;
+    while (u_latency.tx_flit_good) begin
+      gap++;
+      if (gap > 8) begin
+        fail($sformatf("%s: after %0d flits 0x%02h the DUT goes on sending good flits, not a training", what, count,
+                       code));
+      end
+      @(posedge core_clk);
+    end
+    note($sformatf("%s: %0d flits 0x%02h in a row, then a training", what, count, code));
+  endtask
+
+  task automatic read_retrains(output int retrains);
+    logic [31:0] data;
+    settle_status();
+    reg_read(REG_REWINDS, data);
+    retrains = int'(data[31:16]);
+  endtask
+
+  task automatic expect_retrains(int expected, string what);
+    int retrains;
+    read_retrains(retrains);
+    if (retrains != expected) begin
+      fail($sformatf("%s: REWINDS shows %0d retrains, expected %0d", what, retrains, expected));
+    end
+  endtask
+
   task automatic test_crc_errors();
     logic [31:0] data;
     int base_crc;
@@ -740,10 +820,10 @@ module rtm_tb;
       wait_cycles(10);
     end
     wait_cycles(100);
-    idles_before = u_partner.damaged_idles;
+    idles_before = u_partner.damaged_flits;
     u_partner.damage_wire = $urandom_range(127);
     u_partner.damage_channel = $urandom_range(3);
-    while (u_partner.damaged_idles == idles_before) begin
+    while (u_partner.damaged_flits == idles_before) begin
       wait_cycles(1);
     end
     into_dut++;
@@ -1148,7 +1228,8 @@ module rtm_tb;
   task automatic test_sleep_wake();
     logic [31:0] data;
     int restarts, trainings, retrains, skip, wakes, received;
-    longint cause;
+    int acks, ups, damaged, count, requests;
+    longint cause, start;
 
     start_up(1);
     reg_read(REG_REWINDS, data);
@@ -1263,6 +1344,96 @@ module rtm_tb;
     if (u_latency.sleep_done_flits < 9) begin
       fail($sformatf("the DUT sent SLEEP_DONE in only %0d of 9 idle entries", u_latency.sleep_done_flits));
     end
+
+    // The partner's idle count expires as the DUT's SLEEP_REQ arrives. Each side must answer
+    // the other's request and go on as a requester.
+    note("both sides ask for sleep at once");
+    read_retrains(retrains);
+    trainings = u_partner.trainings;
+    acks = u_latency.sleep_ack_flits;
+    u_partner.request_on_request = 1;
+    sleep_from(1);
+    wait_asleep(3000, "both asked");
+    if (u_partner.request_on_request) fail("both asked: the partner saw no SLEEP_REQ from the DUT");
+    if (u_latency.sleep_ack_flits == acks) fail("both asked: the DUT did not answer the partner's SLEEP_REQ");
+    hold_awake();
+    reg_write(REG_CTRL, CTRL_LINK_ENABLE | CTRL_SLEEP_ENABLE | CTRL_WAKE);
+    wait_link_up(3000, "wake after both asked");
+    drain(2000, "wake after both asked");
+    expect_retrains(retrains, "both asked");
+    if (u_partner.trainings != trainings) fail("both asked: the partner retrained");
+
+    // A requester keeps asking while the partner ignores it. A flit from its router ends the
+    // request, and a bad CRC during the next one retrains the link.
+    note("bad CRC while the DUT asks a partner with sleep disabled");
+    read_retrains(retrains);
+    ups = u_partner.link_ups;
+    u_partner.sleep_enable = 0;
+    sleep_from(1);
+    wait_dut_sends(MSG_SLEEP_REQ, 2000, "unanswered request");
+    wait_cycles(SLEEP_TIMEOUT + 200);
+    expect_reg(REG_STATUS, 32'h7, LINK_SLEEP_ENTRY, "STATUS while the DUT asks");
+    wait_dut_sends(MSG_SLEEP_REQ, 20, "unanswered request after 1224 cycles");
+    if (u_partner.link_ups != ups) fail("unanswered request: the link went down");
+    reg_write(REG_IDLE_CYCLES, 4000);
+    u_router.send_burst(1);
+    wait_cycles(100);
+    expect_reg(REG_STATUS, 32'h7, LINK_ACTIVE, "STATUS after a router flit during the DUT's request");
+    requests = u_partner.sleep_requests_seen;
+    wait_cycles(100);
+    if (u_partner.sleep_requests_seen != requests) begin
+      fail("the DUT kept asking for sleep after a flit from its router");
+    end
+    drain(1000, "router flit during the DUT's request");
+    reg_write(REG_IDLE_CYCLES, 24);
+    wait_dut_sends(MSG_SLEEP_REQ, 2000, "second unanswered request");
+    damaged = u_partner.damaged_flits;
+    u_partner.damage_channel = 2;
+    u_partner.damage_wire = 40;
+    while (u_partner.damaged_flits == damaged) wait_cycles(1);
+    hold_awake();
+    wait_retrain(ups, "bad CRC while asking");
+    u_partner.sleep_enable = 1;
+    expect_retrains(retrains + 1, "bad CRC while asking");
+
+    // The partner asks, takes no notice of the DUT's SLEEP_ACK and stops there. The DUT must
+    // give up after 1024 cycles without progress.
+    note("the partner stops after the DUT's SLEEP_ACK");
+    read_retrains(retrains);
+    ups = u_partner.link_ups;
+    u_partner.ignore_sleep_ack = 1;
+    sleep_from(0);
+    count_dut_run(MSG_SLEEP_ACK, 3000, "SLEEP_ACK without progress", count);
+    if (count < SLEEP_TIMEOUT - 16 || count > SLEEP_TIMEOUT + 16) begin
+      fail($sformatf("the DUT gave up an idle entry without progress after %0d SLEEP_ACK flits, expected %0d", count,
+                     SLEEP_TIMEOUT));
+    end
+    hold_awake();
+    wait_retrain(ups, "idle entry without progress");
+    u_partner.ignore_sleep_ack = 0;
+    expect_retrains(retrains + 1, "idle entry without progress");
+
+    // The fourth SLEEP_ACK reaches the DUT while it waits for its arm to cross.
+    note("bad CRC while the DUT arms");
+    read_retrains(retrains);
+    ups = u_partner.link_ups;
+    u_partner.damage_code = MSG_SLEEP_ACK;
+    u_partner.damage_skip = 3;
+    u_partner.damage_wire = 60;
+    u_partner.damage_channel = 1;
+    damaged = u_partner.damaged_flits;
+    sleep_from(1);
+    start = cycle;
+    while (u_partner.damaged_flits == damaged) begin
+      if (cycle - start > 3000) fail("bad CRC while arming: the partner sent fewer than four SLEEP_ACK flits");
+      wait_cycles(1);
+    end
+    hold_awake();
+    wait_retrain(ups, "bad CRC while arming");
+    expect_retrains(retrains + 1, "bad CRC while arming");
+    set_traffic(60, 60);
+    wait_cycles(400);
+    drain(3000, "sleep_wake");
     finish_run();
   endtask
 
@@ -1290,6 +1461,54 @@ module rtm_tb;
     expect_counters(0, 0, "wander");
     expect_no_fifo_error("wander");
     if (u_partner.retrains != 0) fail("partner retrained under wander");
+    finish_run();
+  endtask
+
+  // A phase step of eight cycles is beyond the range of a FIFO. Skipped edges empty the
+  // FIFO of RX channel 2, extra edges fill the one of RX channel 1. Both steps run before
+  // the interrupts are judged, so that each flag is raised whatever the first one shows.
+  task automatic test_fifo_range();
+    logic [31:0] data;
+    int channel, retrains, ups;
+    longint start;
+    string what, missing;
+
+    break_bottom(1, 1);
+    start_up(0);
+    reg_write(REG_IRQ_ENABLE, 32'h1 << IRQ_FIFO_ERROR);
+    missing = "";
+    for (int step = 0; step < 2; step++) begin
+      channel = (step == 0) ? 2 : 1;
+      what = (step == 0) ? "eight skipped edges on RX channel 2" : "eight extra edges on RX channel 1";
+      note(what);
+      read_retrains(retrains);
+      reg_write(REG_IRQ_STATUS, 32'hF);
+      ups = u_partner.link_ups;
+      set_traffic(80, 80);
+      wait_cycles(300);
+      if (step == 0) begin
+        u_partner.skip_edges[3-channel] = 8;
+      end else begin
+        u_partner.extra_edges[3-channel] = 8;
+      end
+      start = cycle;
+      while (u_partner.link_ups == ups) begin
+        if (cycle - start > 12000) fail($sformatf("%s: the partner saw no new link-up", what));
+        wait_cycles(50);
+      end
+      wait_link_up(12000, what);
+      expect_retrains(retrains + 1, what);
+      expect_reg(REG_STATUS, 32'hF00, 32'h0, $sformatf("%s: STATUS FIFO errors after the new training", what));
+      reg_read(REG_IRQ_STATUS, data);
+      repeat (4) @(posedge fabric_clk);
+      if (!data[IRQ_FIFO_ERROR] || ahb_irq !== 1'b1) begin
+        note($sformatf("%s: IRQ_STATUS 0x%08h and ahb_irq %b, expected the FIFO error interrupt", what, data,
+                       ahb_irq));
+        missing = {missing, (missing == "") ? "" : " and ", what};
+      end
+    end
+    drain(3000, "fifo_range");
+    if (missing != "") fail($sformatf("no FIFO error interrupt after %s", missing));
     finish_run();
   endtask
 
@@ -1377,6 +1596,9 @@ module rtm_tb;
     end
     reg_write(REG_COUNT_INDEX, 32'h0000_8703);
     expect_reg(REG_COUNT_INDEX, 32'h0000_FF03, 32'h0000_8703, "COUNT_INDEX");
+    reg_write(REG_COUNT_INDEX, 32'h0000_C801);
+    settle_status();
+    expect_reg(REG_COUNT_DATA, 32'hFFFFFFFF, 0, "COUNT_DATA of wire 200, past the last wire");
     reg_write(REG_COUNT_INDEX, 32'h0);
 
     // Give every MAP_DATA word of channel 3 its own value, read them back, then clear them
@@ -1384,6 +1606,15 @@ module rtm_tb;
     for (int word = 0; word < 5; word++) begin
       reg_write(REG_MAP_INDEX, (word << 2) | 3);
       reg_write(REG_MAP_DATA, 32'h1 << (word + 1));
+    end
+
+    // Words 5 to 7 hold no wire.
+    for (int word = 5; word < 8; word++) begin
+      reg_write(REG_MAP_INDEX, (word << 2) | 3);
+      reg_write(REG_MAP_DATA, 32'hFFFFFFFF);
+      expect_reg(REG_MAP_DATA, 32'hFFFFFFFF, 0, $sformatf("MAP_DATA word %0d of channel 3", word));
+      settle_status();
+      expect_reg(REG_MASK_DATA, 32'hFFFFFFFF, 0, $sformatf("MASK_DATA word %0d of channel 3", word));
     end
     for (int word = 0; word < 5; word++) begin
       reg_write(REG_MAP_INDEX, (word << 2) | 3);
@@ -1447,6 +1678,24 @@ module rtm_tb;
     reg_write(REG_IRQ_STATUS, 32'h9);
     repeat (4) @(posedge fabric_clk);
     if (ahb_irq !== 1'b0) fail("ahb_irq stays high after IRQ_STATUS was cleared");
+
+    // Flits presented while the link is off wait in the queue and go after the link-up.
+    note("link disabled over CTRL, then enabled with a retrain written during the training");
+    set_traffic(50, 50);
+    reg_write(REG_CTRL, 32'h0);
+    wait_status_state(LINK_DOWN, 2000, "CTRL.link_enable cleared");
+    wait_cycles(300);
+    expect_reg(REG_STATUS, 32'h7, LINK_DOWN, "STATUS 300 cycles after CTRL.link_enable was cleared");
+    expect_reg(REG_IRQ_STATUS, 32'h1 << IRQ_LINK_DOWN, 32'h1 << IRQ_LINK_DOWN,
+               "link down interrupt after the link was disabled");
+    reg_write(REG_CTRL, CTRL_LINK_ENABLE);
+    wait_status_state(LINK_TRAIN, 2000, "CTRL.link_enable set again");
+    wait_cycles(300);
+    reg_write(REG_CTRL, CTRL_LINK_ENABLE | CTRL_RETRAIN);
+    wait_link_up(12000, "link enabled again");
+    expect_reg(REG_IRQ_STATUS, 32'h1 << IRQ_LINK_UP, 32'h1 << IRQ_LINK_UP,
+               "link up interrupt after the link was enabled");
+
     set_traffic(80, 80);
     wait_cycles(600);
     drain(3000, "ahb_reset");
@@ -1491,9 +1740,22 @@ module rtm_tb;
   endtask
 
   task automatic test_partner_reset();
-    logic [31:0] data;
+    int aligns, retrains;
     break_bottom(4, 1);
-    start_up(0);
+
+    // Without the partner's aligned flag the DUT must end its first ALIGN phase after 4096
+    // cycles and train again.
+    note("the partner's ALIGN flits carry no aligned flag in the first training");
+    u_partner.withhold_aligned = 1;
+    release_resets(0);
+    count_dut_run(MSG_ALIGN, 12000, "ALIGN phase without the partner's aligned flag", aligns);
+    u_partner.withhold_aligned = 0;
+    if (aligns < ALIGN_TIMEOUT - 6 || aligns > ALIGN_TIMEOUT + 6) begin
+      fail($sformatf("the DUT ended an ALIGN phase without the partner's aligned flag after %0d flits, expected %0d",
+                     aligns, ALIGN_TIMEOUT));
+    end
+    wait_link_up(12000, "start-up after the ALIGN time-out");
+    read_retrains(retrains);
     set_traffic(80, 80);
     wait_cycles(1500);
 
@@ -1515,9 +1777,7 @@ module rtm_tb;
     u_partner_router.hold_credits = 0;
     wait_link_up(12000, "after partner reset");
     if (u_partner.partner_fresh_seen) fail("the DUT claims to be fresh after the partner's reset");
-    settle_status();
-    reg_read(REG_REWINDS, data);
-    if (data[31:16] != 1) fail($sformatf("REWINDS shows %0d retrains after the partner's reset", data[31:16]));
+    expect_retrains(retrains + 1, "after the partner's reset");
     wait_cycles(1500);
     drain(4000, "partner_reset");
     finish_run();
@@ -1549,6 +1809,7 @@ module rtm_tb;
       "ahb_reset": test_ahb_reset();
       "backpressure": test_backpressure();
       "partner_reset": test_partner_reset();
+      "fifo_range": test_fifo_range();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
   end

@@ -49,6 +49,7 @@ module rtm_tb_latency (
   bit done_sent = 0;
   int flush_left = 0;
   int sleep_done_flits = 0;
+  int sleep_ack_flits = 0;
 
   // capture cycle of each new flit on the DUT's RX wires
   longint arrival [int];
@@ -109,6 +110,7 @@ module rtm_tb_latency (
         sleep_done_flits++;
       end else if (code == MSG_SLEEP_ACK) begin
         tx_hold = 1;
+        sleep_ack_flits++;
       end else if (code == MSG_ALIGN) begin
         tx_hold = 0;
         done_sent = 0;

@@ -41,6 +41,13 @@ module rtm_tb_partner (
   bit wake_request = 0;
   int damage_channel = -1;
   int damage_wire = 0;
+  logic [7:0] damage_code = MSG_IDLE;
+  int damage_skip = 0;
+  int skip_edges [4] = '{0, 0, 0, 0};
+  int extra_edges [4] = '{0, 0, 0, 0};
+  bit request_on_request = 0;
+  bit ignore_sleep_ack = 0;
+  bit withhold_aligned = 0;
 
   // counters read by the bench
   int trainings = 0;
@@ -50,7 +57,7 @@ module rtm_tb_partner (
   int crc_errors = 0;
   int wakes = 0;
   int sleep_requests_seen = 0;
-  int damaged_idles = 0;
+  int damaged_flits = 0;
   bit partner_fresh_seen = 0;
   logic [31:0] partner_fields;
   int align_count_errors = 0;
@@ -165,12 +172,14 @@ module rtm_tb_partner (
 
   // Each channel launches on its own falling forwarded-clock edge, a channel delay after
   // the partner's core edge, and rises half a period later. A gated channel holds its
-  // clock high and its wires still.
+  // clock high and its wires still. A skipped edge drops one cycle's word, and an extra
+  // edge captures one word twice, as a phase step of whole cycles would.
   for (genvar channel = 0; channel < 4; channel++) begin : launch
     initial begin
       longint k;
       longint target;
       bit enabled;
+      bit extra;
       tx_fwd_clk[channel] = 1'b1;
       tx_data[channel] = '0;
       tx_tag[channel] = -1;
@@ -182,13 +191,29 @@ module rtm_tb_partner (
         target = t0_ps + k * period_ps + launch_delay_ps(channel, k);
         #((target - now_ps()) / 1000.0);
         enabled = launch_on[channel];
+        extra = 0;
+        if (enabled && skip_edges[channel] > 0) begin
+          skip_edges[channel]--;
+          enabled = 0;
+        end else if (enabled && extra_edges[channel] > 0) begin
+          extra_edges[channel]--;
+          extra = 1;
+        end
         if (enabled) begin
           tx_data[channel] = launch_wires[channel];
           tx_tag[channel] = launch_tag;
           tx_position[channel] = launch_position;
           tx_fwd_clk[channel] = 1'b0;
         end
-        #((period_ps / 2) / 1000.0);
+        if (extra) begin
+          #((period_ps / 4) / 1000.0);
+          tx_fwd_clk[channel] = 1'b1;
+          #((period_ps / 4) / 1000.0);
+          tx_fwd_clk[channel] = 1'b0;
+          #((period_ps / 4) / 1000.0);
+        end else begin
+          #((period_ps / 2) / 1000.0);
+        end
         if (enabled) begin
           tx_fwd_clk[channel] = 1'b1;
         end
@@ -264,6 +289,11 @@ module rtm_tb_partner (
   function automatic bit in_sleep_entry();
     return sleep_state == SLEEP_RESPOND || sleep_state == SLEEP_ARM_WAIT || sleep_state == SLEEP_FLUSH
            || sleep_state == SLEEP_GATING;
+  endfunction
+
+  // Faults end an idle entry from the request on, though its time limit starts once armed.
+  function automatic bit in_idle_entry();
+    return in_sleep_entry() || sleep_state == SLEEP_REQUEST;
   endfunction
 
   // Start a training. Sequence state is kept.
@@ -380,7 +410,7 @@ module rtm_tb_partner (
       bad_run++;
       last_align_valid = 0;
       if (link == LINK_UP) begin
-        if (in_sleep_entry()) begin
+        if (in_idle_entry()) begin
           retrain("bad CRC during idle entry");
         end else if (bad_run >= BAD_CRC_LIMIT && sleep_state != SLEEP_ASLEEP) begin
           retrain("32 flits in a row with a bad CRC");
@@ -420,13 +450,20 @@ module rtm_tb_partner (
         if (flit[32] && link == LINK_ALIGNING) begin
           partner_aligned = 1;
         end
-        if (link == LINK_UP && in_sleep_entry()) begin
+        if (link == LINK_UP && in_idle_entry()) begin
           retrain("ALIGN during idle entry");
         end
       end
       MSG_SLEEP_REQ: begin
         sleep_requests_seen++;
-        if (link == LINK_UP && sleep_state == SLEEP_NONE && quiescent()) begin
+        if (link == LINK_UP && sleep_state == SLEEP_NONE && quiescent() && request_on_request) begin
+          note("partner: SLEEP_REQ seen as the partner's own idle count expires, asking as well");
+          request_on_request = 0;
+          sleep_state = SLEEP_REQUEST;
+          sleep_timer = 0;
+          idle_count = 0;
+        end else if (link == LINK_UP && (sleep_state == SLEEP_NONE || sleep_state == SLEEP_REQUEST)
+                     && quiescent()) begin
           note("partner: SLEEP_REQ taken, arming and answering SLEEP_ACK");
           sleep_state = SLEEP_RESPOND;
           armed = 1;
@@ -436,7 +473,8 @@ module rtm_tb_partner (
         end
       end
       MSG_SLEEP_ACK: begin
-        if (sleep_state == SLEEP_REQUEST) begin
+        // After both sides asked, each answered the other and goes on as a requester.
+        if ((sleep_state == SLEEP_REQUEST || sleep_state == SLEEP_RESPOND) && !ignore_sleep_ack) begin
           note("partner: SLEEP_ACK received, arming");
           sleep_state = SLEEP_ARM_WAIT;
           armed = 1;
@@ -448,7 +486,7 @@ module rtm_tb_partner (
       MSG_IDLE, MSG_SLEEP_DONE: begin
       end
       default: begin
-        if (link == LINK_UP && in_sleep_entry()) begin
+        if (link == LINK_UP && in_idle_entry()) begin
           retrain("unknown message during idle entry");
         end
       end
@@ -676,7 +714,8 @@ module rtm_tb_partner (
       if (link == LINK_ALIGNING) begin
         code = MSG_ALIGN;
         count = align_count;
-        fields = align_fields(aligned, fresh, expected_number, seq7(oldest), seq7(write_number));
+        fields = align_fields(aligned && !withhold_aligned, fresh, expected_number, seq7(oldest),
+                              seq7(write_number));
         align_count++;
         if (aligned) begin
           sent_aligned++;
@@ -703,11 +742,16 @@ module rtm_tb_partner (
       stage4_wires[channel] = lane_shift(flit[128*channel+:128], tx_map[channel]);
     end
 
-    // damage the next IDLE on one wire when the bench asks
-    if (damage_channel >= 0 && !is_data(flit) && control_code(flit) == MSG_IDLE) begin
-      stage4_wires[damage_channel][damage_wire] ^= 1'b1;
-      damage_channel = -1;
-      damaged_idles++;
+    // damage one control flit of the code that the bench names, after skipping some
+    if (damage_channel >= 0 && !is_data(flit) && control_code(flit) == damage_code) begin
+      if (damage_skip > 0) begin
+        damage_skip--;
+      end else begin
+        stage4_wires[damage_channel][damage_wire] ^= 1'b1;
+        damage_channel = -1;
+        damage_code = MSG_IDLE;
+        damaged_flits++;
+      end
     end
   endfunction
 

@@ -74,9 +74,14 @@ package rtm_tb_pkg;
   localparam logic [14:0] TAG_MARK = 15'h5A3C;
 
   // shared failure and progress reporting
+  // $finish lets the calling process run on until it waits, so a run that has failed must
+  // not go on to print its pass line.
+  bit run_failed = 0;
+
   function automatic void fail(string message);
     real now_ns;
     now_ns = $realtime;
+    run_failed = 1;
     $display("ERROR at %0.3f ns: %s", now_ns, message);
     $display("BENCH FAIL");
     $finish;

@@ -345,7 +345,12 @@ module rtm_training
       fifo_error <= '0;
     end else begin
       fifo_flag_seen <= fifo_flag;
+
+      // An unmasked FIFO flag starts a training in the cycle that it rises,
+      // so it is kept as the training's cause until the link is up again.
       if (start_training) begin
+        fifo_error <= fifo_masked ? '0 : fifo_rise;
+      end else if (link_up_event) begin
         fifo_error <= '0;
       end else if (!fifo_masked) begin
         fifo_error <= fifo_error | fifo_rise;
