@@ -123,11 +123,11 @@ CI_TOP_NETLIST = $(call results,rtm_top,$(CI_RUN))/1_2_yosys.v
 
 # Phony targets get no pattern rule, so each level has its own.
 ci-function-rtm_channel:
-	signoff run signoff/rtm_channel.toml --only lock,design,bench,mutants -j $(SIGNOFF_CORES) \
+	signoff run signoff/rtm_channel.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) \
 	  --out $(BUILD)/signoff/rtm_channel.function
 
 ci-function-rtm_top:
-	signoff run signoff/rtm_top.toml --only lock,design,bench,mutants -j $(SIGNOFF_CORES) \
+	signoff run signoff/rtm_top.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) \
 	  --out $(BUILD)/signoff/rtm_top.function
 
 ci-early-rtm_channel:

@@ -118,7 +118,18 @@ The training unit now keeps an unmasked FIFO flag that starts a training as
 that training's cause, and clears it once the link is up again, so the
 interrupt is raised and STATUS[11:8] reads clear after the new training. With
 that change all twelve runs pass at both levels (``signoff run
-signoff/LEVEL.toml --only design,bench``, 17 of 17 items).
+signoff/LEVEL.toml --only design,bench``, 17 of 17 items). Coverage and
+mutants were then measured on commit 8544526 with all twelve runs
+(``--only design,bench,coverage`` and the CI steps' ``--only
+lock,design,bench,mutants``):
+
+============ ==================== =================== ========== ==========
+Level        Lines                Branches            All        Control
+                                                      mutants    mutants
+============ ==================== =================== ========== ==========
+rtm_channel  96.6% (280 of 290)   98.3% (116 of 118)  30 of 30   18 of 20
+rtm_top      98.0% (1381 of 1409) 96.9% (625 of 645)  28 of 30   14 of 20
+============ ==================== =================== ========== ==========
 
 The survivor rtm_training.sv:426 (bit 3 of the ALIGN time-out counter) is now
 reached by partner_reset, which counts 4,093 ALIGN flits before the DUT trains

@@ -78,8 +78,10 @@ proc rtm_put { inst row_index x_centre { keep 1 } } {
   $inst setDoNotTouch $keep
 }
 
+# A net takes its driver's name with _net, since Verilog keeps nets and
+# instances in one name space.
 proc rtm_new_net { name } {
-  set net [odb::dbNet_create [ord::get_db_block] $name]
+  set net [odb::dbNet_create [ord::get_db_block] ${name}_net]
   $net setSigType CLOCK
   return $net
 }

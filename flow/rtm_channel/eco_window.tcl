@@ -84,8 +84,7 @@ dict for {name net} $nets {
 }
 global_route -end_incremental
 puts "eco window: [llength [lsort -unique $changed]] cells changed or moved, [dict size $nets] nets rerouted"
-detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt \
-  -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1
+detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1
 filler_placement $::env(FILL_CELLS)
 source $::env(RTM_FLOW)/common/connect_supply.tcl
 orfs_write_db $::env(RESULTS_DIR)/5_route.odb

@@ -125,7 +125,7 @@ foreach entry $launch {
     }
   }
   if { [llength $chain_loads] > 0 } {
-    set tap_net [odb::dbNet_create $block tx_scan_tap_$wire]
+    set tap_net [odb::dbNet_create $block tx_scan_tap_${wire}_net]
     set tap [rtm_new_buffer tx_scan_tap_$wire BUFx2_ASAP7_75t_SL $q_net $tap_net]
     foreach iterm $chain_loads {
       $iterm disconnect

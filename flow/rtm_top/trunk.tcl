@@ -150,7 +150,7 @@ foreach net [$block getNets] {
 assign_ndr -ndr clock_trunk -net [$root_net getName]
 
 # pass only the builder's own trees
-set tree_nets [list clk_ungated [[[$tx_gate findITerm GCLK] getNet] getName] \
+set tree_nets [list [$ungated_net getName] [[[$tx_gate findITerm GCLK] getNet] getName] \
   [[[$rx_gate findITerm GCLK] getNet] getName] [[[$fabric_mux findITerm Y] getNet] getName]]
 set ::env(CTS_ARGS) [list -sink_clustering_enable -repair_clock_nets -clk_nets $tree_nets \
   -buf_list $::env(RTM_TREE_BUFFERS) -root_buf [lindex $::env(RTM_TREE_BUFFERS) end]]

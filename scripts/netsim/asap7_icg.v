@@ -1,0 +1,49 @@
+// ASAP7 clock gate models
+
+// The Liberty describes these cells with a statetable, which read_liberty
+// cannot turn into a model. The enable latch is open while CLK is low, so an
+// enable that changes on the rising edge reaches GCLK one cycle later.
+`define RTM_ICG_MODEL(name) \
+module name (CLK, ENA, SE, GCLK); \
+  input CLK; \
+  input ENA; \
+  input SE; \
+  output GCLK; \
+  reg enable_latched; \
+  always @* if (!CLK) enable_latched = ENA | SE; \
+  assign GCLK = CLK & enable_latched; \
+endmodule
+
+`RTM_ICG_MODEL(ICGx1_ASAP7_75t_R)
+`RTM_ICG_MODEL(ICGx2_ASAP7_75t_R)
+`RTM_ICG_MODEL(ICGx2p67DC_ASAP7_75t_R)
+`RTM_ICG_MODEL(ICGx3_ASAP7_75t_R)
+`RTM_ICG_MODEL(ICGx4_ASAP7_75t_R)
+`RTM_ICG_MODEL(ICGx4DC_ASAP7_75t_R)
+`RTM_ICG_MODEL(ICGx5_ASAP7_75t_R)
+`RTM_ICG_MODEL(ICGx5p33DC_ASAP7_75t_R)
+`RTM_ICG_MODEL(ICGx6p67DC_ASAP7_75t_R)
+`RTM_ICG_MODEL(ICGx8DC_ASAP7_75t_R)
+
+`RTM_ICG_MODEL(ICGx1_ASAP7_75t_L)
+`RTM_ICG_MODEL(ICGx2_ASAP7_75t_L)
+`RTM_ICG_MODEL(ICGx2p67DC_ASAP7_75t_L)
+`RTM_ICG_MODEL(ICGx3_ASAP7_75t_L)
+`RTM_ICG_MODEL(ICGx4_ASAP7_75t_L)
+`RTM_ICG_MODEL(ICGx4DC_ASAP7_75t_L)
+`RTM_ICG_MODEL(ICGx5_ASAP7_75t_L)
+`RTM_ICG_MODEL(ICGx5p33DC_ASAP7_75t_L)
+`RTM_ICG_MODEL(ICGx6p67DC_ASAP7_75t_L)
+`RTM_ICG_MODEL(ICGx8DC_ASAP7_75t_L)
+
+`RTM_ICG_MODEL(ICGx1_ASAP7_75t_SL)
+`RTM_ICG_MODEL(ICGx2_ASAP7_75t_SL)
+`RTM_ICG_MODEL(ICGx2p67DC_ASAP7_75t_SL)
+`RTM_ICG_MODEL(ICGx3_ASAP7_75t_SL)
+`RTM_ICG_MODEL(ICGx4_ASAP7_75t_SL)
+`RTM_ICG_MODEL(ICGx4DC_ASAP7_75t_SL)
+`RTM_ICG_MODEL(ICGx5_ASAP7_75t_SL)
+`RTM_ICG_MODEL(ICGx5p33DC_ASAP7_75t_SL)
+`RTM_ICG_MODEL(ICGx6p67DC_ASAP7_75t_SL)
+`RTM_ICG_MODEL(ICGx8DC_ASAP7_75t_SL)
+`undef RTM_ICG_MODEL
