@@ -260,8 +260,16 @@ module rtm_tx_queue (
   end
 
   // check that a write and a read never meet on one entry
-  always_ff @(posedge clk) begin
-    if (rst_n && entry_valid && slot_sram) begin
+  // Registers may start in any state, and the reset reaches this unit only
+  // after its pipeline, so the check waits until a reset has been seen.
+  logic reset_seen;
+
+  initial reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end else if (reset_seen && entry_valid && slot_sram) begin
       assert (entry_number != slot_number);
     end
   end
