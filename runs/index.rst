@@ -110,3 +110,47 @@ there is no DRC count yet.
      - 45,803
      - n/a
      - Placement after the loop and constraint fixes
+   * - rtm_channel/sp1
+     - cdfe3ec
+     - clock tree (spine trials)
+     - see record
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - Launch spine and trunk
+   * - rtm_top/tx1
+     - cdfe3ec
+     - clock tree (trunk trial)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - Launch spine and trunk
+   * - rtm_channel/r1
+     - cdfe3ec
+     - global route (stopped)
+     - -25.5
+     - -25.5
+     - -25.5
+     - -209.2
+     - 0 (global route)
+     - n/a
+     - n/a
+     - Launch spine and trunk
+   * - rtm_channel/r2
+     - 8392e25
+     - routed, ECO, GDS
+     - -9.3 (sign-off, stitch TX)
+     - see record
+     - met (sign-off, SS)
+     - met func, -66.7 shift
+     - 0 (global route), 0 DRC
+     - 29,802
+     - 4,253
+     - First routed partition

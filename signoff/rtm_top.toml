@@ -52,3 +52,106 @@ output_ns = [0.0, 0.4706]
 name = ["core_rst_n"]
 modes = ["func"]
 input_ns = [0.0, 0.425]
+
+# Netlist findings
+[[allow]]
+what = "constant_output"
+names = ["ahb_hresp"]
+reason = "the AHB-Lite slave always answers OKAY"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_haddr[0]", "ahb_haddr[1]", "ahb_hsize*", "ahb_htrans[0]"]
+reason = "transfers are 32 bits, so the slave decodes only ahb_haddr[11:2] and ahb_htrans[1]"
+
+# Scan
+# Every flop becomes its scan twin after synthesis, with SE on scan_en, so the
+# netlists are compared with scan_en low.
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and their chains are added after synthesis"
+
+# Crossings between fabric_clk and core_clk
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb_regs.u_settings.request", "u_ahb_regs.u_settings.ack", "u_ahb_regs.u_status.request", "u_ahb_regs.u_status.ack"]
+reason = "request and acknowledge toggles of the settings and status handshakes, each through rtm_sync"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_reset_pipe.stages[2]"]
+to = ["u_ahb_regs.u_settings.u_core_reset_sync.stage"]
+modes = ["func"]
+reason = "the settings handshake follows the piped core reset through rtm_sync on fabric_clk"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb_regs.u_settings.message_id", "u_ahb_regs.u_settings.message_index", "u_ahb_regs.u_settings.message_data"]
+reason = "settings message, held until the core side takes it on the synchronized request toggle"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb_regs.u_status.request_map_index", "u_ahb_regs.u_status.request_count_channel", "u_ahb_regs.u_status.request_count_wire"]
+reason = "status request fields, held until the core side captures on the synchronized request toggle"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb_regs.u_status.snapshot_*"]
+reason = "status snapshot, held until the fabric side loads its shadows on the synchronized acknowledge"
+
+# Crossings into and out of the partitions
+# Each of these partition pins enters rx_fwd_clk through rtm_sync inside the
+# partition, which its own run verifies. The top drives fifo_run and
+# core_rst_n from an AND of two core_clk registers.
+[[crossing]]
+scheme = "other"
+from = ["u_reset_pipe.stages[2]", "u_training.channel_reset", "u_clock_ctrl.region_on", "u_training.train_fifo_run", "u_clock_ctrl.sleep_armed"]
+to = ["g_channel[*].u_channel.core_rst_n", "g_channel[*].u_channel.fifo_run", "g_channel[*].u_channel.fifo_stop_arm"]
+reason = "reset and write-side levels, synchronized inside each partition"
+
+[[crossing]]
+scheme = "static"
+from = ["u_ahb_regs.u_settings.mask_copy", "u_ahb_regs.u_status.cfg_count_index"]
+reason = "quasi-static training controls, written only while the receive side does not use them, bounded by two periods"
+
+[[crossing]]
+scheme = "static"
+from = ["g_channel[*].u_channel.sts_bad_mask", "g_channel[*].u_channel.sts_bad_count", "g_channel[*].u_channel.sts_error_count"]
+reason = "training results, stable while sts_train_done is high, read after it by training and the status snapshot"
+
+# A partition's chains end on receive-tree registers, so in functional mode
+# its scan_out pins take rx_fwd_clk, and in shift mode every tree runs on
+# scan_clk.
+[[crossing]]
+scheme = "other"
+from = ["g_channel[*].u_channel.scan_out"]
+to = ["scan_out"]
+modes = ["func"]
+reason = "scan_out shows the last register of a receive chain, read only in shift mode, where every tree runs on scan_clk"
+
+# Power
+# Power is taken over the steady traffic window of the workload run. The feed
+# points stand for the die's supply bumps, placed as a checkerboard 50 um
+# apart for each rail in two rows along the strip, each on the M7 strap of
+# its net nearest the bump. The bump map belongs to chip integration, so move
+# the points once it is known.
+[power]
+workload = "test=workload"
+from_ns = "steady_start_ns"
+to_ns = "steady_end_ns"
+sources.VDD = [
+  ["M7", 25.352, 33.05], ["M7", 79.352, 33.05], ["M7", 122.552, 33.05], ["M7", 176.552, 33.05], ["M7", 219.752, 33.05], ["M7", 273.752, 33.05], ["M7", 327.752, 33.05], ["M7", 370.952, 33.05], ["M7", 424.952, 33.05], ["M7", 478.952, 33.05], ["M7", 522.152, 33.05],
+  ["M7", 46.952, 83.05], ["M7", 100.952, 83.05], ["M7", 154.952, 83.05], ["M7", 198.152, 83.05], ["M7", 252.152, 83.05], ["M7", 295.352, 83.05], ["M7", 349.352, 83.05], ["M7", 403.352, 83.05], ["M7", 446.552, 83.05], ["M7", 500.552, 83.05],
+]
+sources.VSS = [
+  ["M7", 46.28, 33.05], ["M7", 100.28, 33.05], ["M7", 154.28, 33.05], ["M7", 197.48, 33.05], ["M7", 251.48, 33.05], ["M7", 294.68, 33.05], ["M7", 348.68, 33.05], ["M7", 402.68, 33.05], ["M7", 445.88, 33.05], ["M7", 499.88, 33.05],
+  ["M7", 24.68, 83.05], ["M7", 78.68, 83.05], ["M7", 121.88, 83.05], ["M7", 175.88, 83.05], ["M7", 229.88, 83.05], ["M7", 273.08, 83.05], ["M7", 327.08, 83.05], ["M7", 370.28, 83.05], ["M7", 424.28, 83.05], ["M7", 478.28, 83.05], ["M7", 521.48, 83.05],
+]
+
+# Lock-up latches of the scan chains
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lock-up latches hold a scan bit for half a cycle where a chain passes from one clock tree to another"

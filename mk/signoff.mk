@@ -1,0 +1,63 @@
+# Sign-off from a clean checkout
+
+SIGNOFF_RUN ?= signoff
+SIGNOFF_FLOW_CORES ?= 8
+
+# Own checks
+# The project's checks of what signoff does not measure, run after both
+# sign-off runs. Add each new check target of mk/*.mk to this list.
+SIGNOFF_SCRIPTS ?= check-rtm_channel check-rtm_top measure sim-scan-rtm_channel \
+  sim-scan-rtm_top sim-reset sim-wake \
+  measure-slvt measure-pins measure-clocks measure-timing \
+  sim-scan-rtm_channel sim-scan-rtm_top sim-reset sim-wake
+
+# Each level's folder SIGNOFF_RUN is deleted first. The partition is built to
+# GDS, and its views for the top are written from the routed database, so
+# that the top sees the partition's real clock latency.
+SIGNOFF_STAGES := synth floorplan place cts route
+SIGNOFF_STEPS := clean-rtm_channel clean-rtm_top \
+  $(addsuffix -rtm_channel,$(SIGNOFF_STAGES)) eco-rtm_channel finish-rtm_channel views-rtm_channel \
+  $(addsuffix -rtm_top,$(SIGNOFF_STAGES)) finish-rtm_top \
+  signoff-rtm_channel signoff-rtm_top
+
+signoff_make = $(MAKE) --no-print-directory RUN=$(SIGNOFF_RUN) CHANNEL_RUN=$(SIGNOFF_RUN) \
+  NUM_CORES=$(SIGNOFF_FLOW_CORES) ABSTRACT_SOURCE=6_final
+
+# Stop at the first step that fails. The own checks all run, and the last
+# line gives both verdicts and the own checks that failed. SIGNOFF OPEN
+# exits 0, so the verdicts are read back from the reports.
+signoff_verdict = $(PYTHON_EXE) -c 'import json, sys; print(json.load(open(sys.argv[1]))["verdict"])' \
+  $(BUILD)/signoff/$(1)/report.json 2>/dev/null || echo MISSING
+
+.PHONY: signoff
+signoff:
+	$(if $(SIGNOFF_RUN),,$(error SIGNOFF_RUN must name a run folder))
+	+@for step in $(SIGNOFF_STEPS); do \
+	  echo "signoff: step $$step"; \
+	  $(signoff_make) $$step || { echo "make signoff: FAIL at step $$step"; exit 1; }; \
+	done; \
+	failed=""; \
+	for script in $(SIGNOFF_SCRIPTS); do \
+	  echo "signoff: own check $$script"; \
+	  $(signoff_make) $$script || failed="$$failed $$script"; \
+	done; \
+	channel=$$($(call signoff_verdict,rtm_channel)); \
+	top=$$($(call signoff_verdict,rtm_top)); \
+	verdicts="rtm_channel $$channel, rtm_top $$top"; \
+	if [ -n "$$failed" ]; then \
+	  echo "make signoff: FAIL ($$verdicts; own checks failed:$$failed)"; \
+	  exit 1; \
+	elif [ "$$channel $$top" = "PASS PASS" ]; then \
+	  echo "make signoff: PASS ($$verdicts; $(words $(SIGNOFF_SCRIPTS)) own checks passed)"; \
+	else \
+	  echo "make signoff: OPEN ($$verdicts; $(words $(SIGNOFF_SCRIPTS)) own checks passed)"; \
+	fi
+
+# sign-off runs, each into build/signoff/LEVEL, where the top's levels check
+# finds the partition's report
+.PHONY: signoff-rtm_channel signoff-rtm_top
+signoff-rtm_channel:
+	signoff run signoff/rtm_channel.toml -D run=$(RUN) -j $(SIGNOFF_CORES)
+
+signoff-rtm_top:
+	signoff run signoff/rtm_top.toml -D run=$(RUN) -D channel_run=$(CHANNEL_RUN) -j $(SIGNOFF_CORES)

@@ -16,29 +16,43 @@ The picture is the placed top of run `build/rtm_top/p3` at commit 38d70ee, drawn
 
 ## Targets and results
 
-The block is **not signed off**. The design has been taken through placement
-at both levels. Clock trees, routing, GDS and a whole `signoff run` are not
-done yet. Figures below name the run and the commit of the sources they came
-from; a dash means not measured yet.
+The block is **not signed off**. The partition has been routed to GDS and
+run whole through `signoff`; the top has been placed and given its clock
+trunk, and its first global route is recorded, but it has no GDS yet.
+Figures below name the run and the commit of the sources they came from; a
+dash means not measured yet.
 
 | Target | Limit | Measured | Run | Commit |
 |---|---|---|---|---|
-| Delivered payload, lower direction | at least 510.0 Gb/s | 510.0 Gb/s | bench, `+test=workload` | 9520c20 |
-| Flit port to stitch wires | at most 6 cycles | 6, asserted in every run | bench | 9520c20 |
-| Stitch wires to flit port | at most 16 cycles | 12 (13 under phase wander), asserted | bench, `+test=workload`, `+test=wander` | 9520c20 |
-| Wake, one region per cycle | all six within 8 cycles | 6 cycles, asserted | bench, `+test=sleep_wake` | 9520c20 |
-| Mutants caught, all / control | 26 of 30 / 14 of 20 | partition 30 of 30 / 18 of 20, top 28 of 30 / 14 of 20 | `signoff --only mutants` | 9520c20 |
-| Partition size | plan 22,000 cells | 30,554 cells (39% over) | rtm_channel/p3, synthesis | 38d70ee |
+| Delivered payload, lower direction | at least 510.0 Gb/s | 510.0 Gb/s | bench, `+test=workload` | 8544526 |
+| Flit port to stitch wires | at most 6 cycles | 6, asserted in every run | bench | 8544526 |
+| Stitch wires to flit port | at most 16 cycles | 12 (13 under phase wander), asserted | bench, `+test=workload`, `+test=wander` | 8544526 |
+| Wake, one region per cycle | all six within 8 cycles | 8 cycles on a flit wake, asserted (the specification's 6 is not met, see its open points) | bench, `+test=sleep_wake` | 8544526 |
+| Coverage, lines / branches | 90% / 90% | partition 96.6% / 98.3%, top 98.0% / 96.9% | `signoff --only coverage`, 12 runs | 8544526 |
+| Mutants caught, all / control | 26 of 30 / 14 of 20 | partition 30 of 30 / 18 of 20, top 28 of 30 / 14 of 20 | `signoff --only mutants` | 8544526 |
+| Partition size | plan 22,000 cells | 30,554 synthesized, 29,802 routed (39% over) | rtm_channel/p3, r2 | 38d70ee, 8392e25 |
 | Top size | plan 16,000 cells | 33,614 cells with 20 macros | rtm_top/p3, synthesis | 38d70ee |
-| Partition utilization | 52% | 45.3% placed, 51.9% expected after routing | rtm_channel/p3 | 38d70ee |
+| Partition utilization | 52% | 48% after routing | rtm_channel/r2 | 8392e25 |
 | Channels between partitions | at most 12 um | 11.976 um | rtm_top/p3, floorplan check | 38d70ee |
-| Placed worst slack, SS, partition | no worse than -47 ps | +67.3 ps, but -72.2 ps on the stitch TX window | rtm_channel/p3 | 38d70ee |
-| Placed worst slack, SS, top | no worse than -47 ps | +21.7 ps, but -148.7 ps on the stitch TX window | rtm_top/p3 | 38d70ee |
-| SLVT share | at most 25% of cells | 8.2% partition, 7.4% top, placed (counted from the DEF, no project script yet) | p3 | 38d70ee |
-| core_clk insertion, skew, gate arrival, gated share | 595 ps, 80 / 100 ps, 250 ps, 90% | - | | |
-| rx_fwd_clk insertion and capture skew | 350 ps, 80 ps | - | | |
-| Static IR drop | 1.5% a level | - | | |
-| Sign-off | SIGNOFF PASS at both levels | not run whole | | |
+| Partition routing | no overflow, no DRC | overflow 0, 0 violations, `routing` and `lvs` pass | rtm_channel/r2, sign-off | 8392e25 |
+| Stitch TX window, partition (SS) | within 20 ps | setup -9.3 ps at sign-off (121 endpoints); +5.2 / +3.5 ps by the project's own window check | rtm_channel/r2 | 8392e25 |
+| Partition register slack, func | no negative slack | setup and hold met at SS, TT and FF | rtm_channel/r2, sign-off | 8392e25 |
+| Partition hold, shift | no negative slack | -66.7 ps at SS (153 endpoints, crossings timed on scan_clk) | rtm_channel/r2, sign-off | 8392e25 |
+| core_clk insertion, partition | at most 595 ps | 258.0 ps SS, 142 ps FF | rtm_channel/r2, `make measure-clocks-rtm_channel` | 8392e25 |
+| core_clk skew in a partition | at most 80 ps | 108.9 ps SS, 97.3 ps FF (tree registers; launch spine apart, 9.4 ps) | as above | 8392e25 |
+| Gate arrival, partition | within 250 ps | 44.0 ps SS | as above | 8392e25 |
+| Gated share | at least 90% | 98.9% in a partition, 80.0% for the block (placed top) | rtm_channel/r2, rtm_top/p3 | 8392e25 |
+| rx_fwd_clk insertion and capture skew | 350 ps, 80 ps | 219.5 ps, 5.6 ps SS | rtm_channel/r2 | 8392e25 |
+| Scan shift through the partition's 4 chains | pass | pass | rtm_channel/r2, `make sim-scan-rtm_channel` | 8392e25 |
+| SLVT share | at most 25% of cells | 8.8% partition, 7.4% top, 8.4% block (tree and placed databases) | p3, `make measure-slvt` rehearsal | 38d70ee |
+| Block insertion and skew across the block, top figures | 595 ps, 100 ps | - (top not routed) | | |
+| Static IR drop | 1.5% a level | see runs/partition-route.rst | rtm_channel/r2, sign-off | 8392e25 |
+| Sign-off | SIGNOFF PASS at both levels | partition: whole run recorded, not passed; top: not run | | |
+
+![Routed rtm_channel: launch registers and port buffers in rows along the south-west edge, registers green, logic grey, clock cells red](doc/images/rtm_channel_6_final.png)
+
+The picture is the routed partition of run `build/rtm_channel/r2`, drawn by
+`make picture-rtm_channel RUN=r2 PICTURE_STAGE=6_final`.
 
 ## What is closed and what is open
 
@@ -48,21 +62,28 @@ Closed:
   (`doc/`, `model/`). Both Murphi models pass with the specified rules and
   find the expected counterexample with each earlier rule (`make model`,
   outside CI).
-- The RTL of every unit of both levels, and the top-level testbench with 11
-  runs. `signoff run --only lock,design,bench` passes at both levels.
-- Constraints for both levels and both modes, and the flow through placement
-  of both levels on a floorplan designed from the data flow. CI holds the
-  placed partition to the floorplan and scan targets.
+- The RTL of every unit of both levels, and the top-level testbench with 12
+  runs. `signoff run --only lock,design,bench,coverage,mutants` passes at
+  both levels in CI.
+- Constraints for both levels and both modes, the flow to GDS with the
+  launch spine, the clock trunk, scan chains stitched by location and a
+  scripted ECO stage, and the partition routed to GDS (`doc/clocking.rst`,
+  `runs/partition-route.rst`).
+- The project's own measurements and netlist simulations (`make measure`,
+  `make sim-*`, `doc/measurements.rst`).
 
-Open (each stands in `signoff/pending`, `tb/pending` or the run records):
+Open (each stands in `signoff/pending` or the run records):
 
-- The stitch TX window: each TX wire must leave within 25 ps of its
-  forwarded clock. Placement has no clock latency, and the stock clock tree
-  leaves the partition 224.5 ps short (setup) and 165.7 ps (hold) on these
-  ports (run rtm_channel/p3). The planned launch spine, a short branch from
-  the regional gate with matched forwarded-clock cells, is not built yet.
-- The planned clock trunk, the regional gate placement, scan chain stitching,
-  routing, GDS, the hand-off views and a whole `signoff run` at either level.
+- The top: its first global route, with the trunk and the flit-path
+  gates, is recorded in `runs/clock-trees.rst`; detailed routing, GDS and a
+  whole sign-off run are still to do.
+- The stitch TX window at sign-off (-9.3 ps at SS in the partition), the
+  partition's shift-mode hold between its trees, the core_clk tree skew in
+  the partition (108.9 ps against 80), and the block's gated share (80.0%
+  against 90%).
+- The wake stagger on a flit wake takes 8 cycles, not the specification's 6,
+  and the TX gate closes for a cycle after a single flit (specification,
+  Open points).
 - The partition is 39% over its planned 22,000 cells and the top band holds
   twice its planned 16,000, so the die is 550.008 x 116.1 um (4.7 : 1) rather
   than the planned 6 : 1 strip. `runs/first-synthesis.rst` says where the cells
@@ -73,6 +94,10 @@ Open (each stands in `signoff/pending`, `tb/pending` or the run records):
   side are not covered by the design (specification, Open points).
 - Ten mutants survive (two at the partition, eight at the top), within the
   bars; each is listed in `runs/bench-and-mutants.rst`.
+- RTL freeze is not declared: the gated share and the wake stagger call for
+  RTL changes, and the top's placed netlist predates the FIFO error fix in
+  its training unit.
+
 ## Using it
 
 The project needs these installed tools: the `signoff` command (the project's
@@ -83,14 +108,18 @@ the layout picture, and `rumur` (Debian package) for `make model`.
 
 | Command | What it does |
 |---|---|
-| `bash .ci/run` | The CI test: reference model self-test, `signoff run --only lock,design,bench,mutants` at both levels, the partition through global placement with its placement and floorplan checks, views of that partition, synthesis of the top, and `signoff run --early` at both levels |
-| `make place-rtm_channel RUN=p3` | Synthesis, floorplan and placement of the partition into `build/rtm_channel/p3` |
-| `make cts-rtm_channel views-rtm_channel RUN=p3` | Clock tree and the partition's timing views, one corner a session |
-| `make place-rtm_top RUN=p3 CHANNEL_RUN=p3` | The top through placement, with that partition's views |
+| `bash .ci/run` | The CI test: reference model self-test, `signoff run --only lock,design,bench,coverage,mutants` at both levels, the partition through global placement with its placement and floorplan checks, views of that partition, synthesis of the top, and `signoff run --early` at both levels |
+| `make place-rtm_channel cts-rtm_channel route-rtm_channel RUN=r2` | Synthesis through routing of the partition into `build/rtm_channel/r2` |
+| `make eco-rtm_channel finish-rtm_channel RUN=r2` | The stitch TX window ECO on the routed partition, then fill, final reports and GDS |
+| `make views-rtm_channel RUN=r2 ABSTRACT_SOURCE=6_final` | The partition's LEF and Liberty views, one corner a session |
+| `make place-rtm_top cts-rtm_top route-rtm_top RUN=t2 CHANNEL_RUN=r2` | The top with that partition's views |
 | `make report-LEVEL`, `make check-LEVEL` | Placed timing at SS, and the floorplan and scan check |
-| `make picture-rtm_top RUN=p3 CHANNEL_RUN=p3` | The layout picture above |
+| `make measure RUN=.. CHANNEL_RUN=..` | Clock trees, flat timing, SLVT share and pin mating from the final databases |
+| `make sim-scan-LEVEL`, `make sim-reset`, `make sim-wake` | Scan shift, four-state reset and wake stagger on the final netlists |
+| `make signoff SIGNOFF_RUN=name` | Every level from a clean checkout to GDS, both sign-off runs and the own checks |
+| `make picture-LEVEL RUN=.. PICTURE_STAGE=..` | The layout pictures |
 | `make model` | The Murphi models and the reference model's self-test |
-| `signoff run signoff/rtm_top.toml --only bench` | The testbench's 11 runs |
+| `signoff run signoff/rtm_top.toml --only bench` | The testbench's 12 runs |
 
 `build/` is a working folder that the flow fills; make it a link to a cache
 folder if you like. The documents are in `doc/`: the specification, the
