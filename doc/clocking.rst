@@ -76,6 +76,9 @@ below the gate:
   stage for the registers' clock-to-output (HB2xp67), the clock inverter
   and the same port buffer as the data.
 
+The ECO stage picks the leaf copy and the delay stage again on the routed
+database (make eco-rtm_channel). On run r2 it chose BUFx16f and HB2xp67.
+
 The inverter that synthesis puts after each register's QN is moved ahead
 of its D input, which takes one gate off every launch arc. Where a launch
 register also drives the next register of its scan chain, that load is
@@ -87,11 +90,17 @@ the slow one. The window is timed one corner at a time with the
 functional constraints, and the cells of the forwarded-clock branch were
 chosen that way (runs/clock-trees.rst).
 
-The launch registers are clocked about 180 ps ahead of the rest of the
-partition's core_clk registers. This is the price of launch arcs near
-200 ps, and it falls only on the paths into the launch registers, which
-come from the lane map and shift muxes. The partition's skew figure is
-therefore given for the tree's registers and for the spine apart.
+The launch registers are clocked ahead of the rest of the partition's
+core_clk registers, by about 140 ps at SS in run r2 (spine 107 to 116 ps,
+tree mean about 250 ps). This is the price of launch arcs near 200 ps, and
+it falls on the paths into the launch registers, which come from the lane
+map and shift muxes, and on the scan steps out of them, which take hold
+buffers behind the tap buffers. The project's skew figure is therefore
+given for the tree's registers and for the spine apart. Sign-off holds
+every register on a port path within 5% of the period (47.1 ps) of the
+mean register arrival, and the launch registers miss that by about 50 ps,
+so either the tree must come down towards the spine or the spine must
+move later with a matching forwarded-clock branch.
 
 Receive tree
 ------------
