@@ -6,8 +6,7 @@ SIGNOFF_FLOW_CORES ?= 8
 # Own checks
 # The project's checks of what signoff does not measure, run after both
 # sign-off runs. Add each new check target of mk/*.mk to this list.
-SIGNOFF_SCRIPTS ?= check-rtm_channel check-rtm_top measure sim-scan-rtm_channel \
-  sim-scan-rtm_top sim-reset sim-wake \
+SIGNOFF_SCRIPTS ?= check-rtm_channel check-rtm_top \
   measure-slvt measure-pins measure-clocks measure-timing \
   sim-scan-rtm_channel sim-scan-rtm_top sim-reset sim-wake
 

@@ -89,7 +89,8 @@ bench, coverage,
 mutants, power, ir
 gatesim               fail    every run stopped in its first cycle from all ones on the
                               TX queue's collision assertion, before the reset had
-                              acted; the assertion now waits for a reset (commit 8bd2ec9)
+                              acted; the assertion now waits for a reset (commit 8bd2ec9),
+                              and ``--only gatesim`` then passed 24 of 24
 structure             fail    the lock-up latch of chain 0 was not listed, and two
                               pending rows of the unstitched netlist had nothing left to
                               match; both mended in the configuration
