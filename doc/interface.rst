@@ -114,9 +114,9 @@ stitch_rx to flit_out 16      on stitch_rx<c>_data at the rx_fwd_clk edge in cor
                               flit_out_valid in cycle k + 16 at the latest
 ===================== ======= =================================================================
 
-Wake from sleep adds up to 8 cycles on the TX side before the first flit
-leaves and the partner's wake and alignment on the RX side. A flit that
-arrives during sleep is never lost. Router back-pressure on flit_out adds
+A wake from sleep opens all six clock regions within 6 cycles of its cause,
+and data flits then wait for the ALIGN phase, which needs the partner awake
+as well. A flit that arrives during sleep is never lost. Router back-pressure on flit_out adds
 the time the flit waits in the RX buffer. A full window adds the round trip
 of the delivery acknowledgment.
 
@@ -157,6 +157,11 @@ cycle                                        round trip behind the reader. The m
 Lane-map (MAP_DATA) write during training    Taken at once into the core-domain forced mask. It acts from
                                              the next mask that training computes. A training already past
                                              its mask step keeps the old mask.
+MAP_DATA write while the side sleeps         The write completes with no wait state. The core side holds
+                                             the message until the RX flit path runs, wakes the side as a
+                                             CTRL.wake write does, and takes it once the RX flit path is
+                                             awake. A settings write that follows waits (HREADYOUT low)
+                                             until then.
 flit_out_credit pulse while the RX flit path The count is in ungated logic, so the credit is kept.
 sleeps
 flit_in_valid while the block sleeps         Caught by the ungated landing register. The TX flit path
@@ -190,8 +195,8 @@ Offset    Name             Access Reset        Fields
 0x014     IRQ_ENABLE       RW     0            Same bits as IRQ_STATUS
 0x018     CRC_ERRORS       RO     0            [15:0] flits received with a bad CRC, saturating
 0x01C     REWINDS          RO     0            [15:0] rewinds, [31:16] retrains, saturating
-0x020     WAKE_LOG         RO     0            Region enable cycles of the last wake, relative to the
-                                               TX flit path: [2:0] TX flit path, [5:3] channel 0,
+0x020     WAKE_LOG         RO     0            Cycle in which each region's gate opened in the last wake,
+                                               relative to the TX flit path: [2:0] TX flit path, [5:3] channel 0,
                                                [8:6] channel 1, [11:9] channel 2, [14:12] channel 3,
                                                [17:15] RX flit path, [31] valid
 0x030     MAP_INDEX        RW     0            [1:0] channel, [4:2] word (0 to 4)
@@ -212,7 +217,10 @@ Settings
 
 CTRL, IDLE_CYCLES and MAP_DATA are settings. Each write sends its register
 and data to the core domain by a request and acknowledge handshake, one at a
-time. The core domain holds the applied copy. Status registers are shadows,
+time. The core domain holds the applied copy. The copy of the MAP_DATA words
+is clocked with the RX flit path, so a MAP_DATA message is taken only while
+that path runs. If the side sleeps, the message waits and wakes the side, and
+the next settings write waits until it has been taken. Status registers are shadows,
 refreshed from the core domain by a second handshake that runs whenever the
 fabric clock runs, so a read returns a value at most about 15 fabric cycles
 old. MAP_INDEX and COUNT_INDEX travel with each status request rather than as

@@ -332,7 +332,8 @@ entry take the link through training.
 Wake
 ~~~~
 
-A side wakes on a flit at flit_in, a write of CTRL.wake, or a wake request
+A side wakes on a flit at flit_in, a write of CTRL.wake, a MAP_DATA write
+that reaches the core side while the RX flit path is gated, or a wake request
 from a channel's activity detector. A flit or a CTRL.wake write that arrives
 after the side has armed is held (tx_hold), and the side wakes in the cycle
 after it has gated. The detector in each partition is a
@@ -342,13 +343,33 @@ been asleep for 64 cycles, longer than the partner's longest flush. So a
 partner that restarts soon after it slept is not missed, whether or not its
 clock was seen to stop.
 
-The TX flit path wakes first, straight from the flit_in_valid register, so a
-flit on the next edge is already taken into the queue. The other regions
-follow one per cycle: channel 0, 1, 2, 3, then the RX flit path. All six are
-on within 6 cycles. Each FIFO's write side stays off until its channel's core
-side is awake (fifo_run), so only ALIGN flits are dropped. The link then
-passes the ALIGN phase and goes active at the sequence numbers it held,
-without training.
+The TX flit path wakes first. The other regions follow one per cycle, in the
+order channel 0, 1, 2, 3, then the RX flit path, and no gate closes again
+during the wake. Clock control drives a region's enable in the cycle in which
+it turns the region on, and the register beside the gate retimes it, so the
+gate passes the next edge. On a flit, the landing register opens the TX gate
+by itself, and clock control turns on the TX path and channel 0 together in
+the cycle after the flit. On every other cause it turns on the TX path in the
+cycle in which it sees the cause, and channel 0 one cycle later. The first
+edge that each region receives is then:
+
+================ ============================== ==============================
+Region           Flit presented in cycle k      Other cause seen in cycle j
+================ ============================== ==============================
+TX flit path     k + 1                          j + 1
+channel 0        k + 2                          j + 2
+channel 1        k + 3                          j + 3
+channel 2        k + 4                          j + 4
+channel 3        k + 5                          j + 5
+RX flit path     k + 6                          j + 6
+================ ============================== ==============================
+
+A flit that wakes the side is therefore taken into the queue on edge k + 1,
+and all six regions are on within 6 cycles. WAKE_LOG gives the same order as
+offsets 0 to 5 from the TX flit path. Each FIFO's write side stays off until
+its channel's core side is awake (fifo_run), so only ALIGN flits are dropped.
+The link then passes the ALIGN phase and goes active at the sequence numbers
+it held, without training.
 
 Units and pipeline
 ------------------
@@ -424,26 +445,29 @@ sts_rx_ready and fifo_run cross through rtm_sync.
 Top units (rtm_top)
 ~~~~~~~~~~~~~~~~~~~
 
-================ ==================== ==================================================================
-Unit             Domain               Work
-================ ==================== ==================================================================
-reset pipeline   core_clk, ungated    3 registers on core_rst_n
-landing register core_clk, ungated    flit_in_data and flit_in_valid registers (T1)
-TX CRC           TX flit path         slice partials (T2), combine (T3)
-TX queue         TX flit path         W, S, A, window, rewind, SRAM write and read (T3), flit_in
-                                      credits
-TX framer        TX flit path         bypass or SRAM word or control flit, header, final CRC, flit
-                                      register (T4)
-channel align    RX flit path         ALIGN search, lockstep FIFO reads, flit assembly
-RX check         RX flit path         slice partials, combine, CRC and sequence check, E, control
-                                      message decode (2 stages)
-RX buffer        RX flit path         64 entries, bypass when empty, flit_out register, D
-training         core_clk, ungated    link state, training rounds, lane map decode, ALIGN phase,
-                                      channel resets, fresh renumbering
-clock control    core_clk, ungated    idle detection, sleep handshake, six gate enables, staggered
-                                      wake, flit_out credit count
-AHB registers    fabric_clk           registers, settings and status handshakes, interrupt
-================ ==================== ==================================================================
+================ ========================= ==================================================================
+Unit             Domain                    Work
+================ ========================= ==================================================================
+reset pipeline   core_clk, ungated         3 registers on core_rst_n
+landing register core_clk, ungated         flit_in_data and flit_in_valid registers (T1)
+TX CRC           TX flit path              slice partials (T2), combine (T3)
+TX queue         TX flit path              W, S, A, window, rewind, SRAM write and read (T3), flit_in
+                                           credits
+TX framer        TX flit path              bypass or SRAM word or control flit, header, final CRC, flit
+                                           register (T4)
+channel align    RX flit path              ALIGN search, lockstep FIFO reads, flit assembly
+RX check         RX flit path              slice partials, combine, CRC and sequence check, E, control
+                                           message decode (2 stages)
+RX buffer        RX flit path              64 entries, bypass when empty, flit_out register, D
+training         core_clk, ungated         link state, ALIGN phase, channel resets, fresh renumbering
+rounds, decoders RX flit path              training rounds and lane map decode, run only while training
+clock control    core_clk, ungated         idle detection, sleep handshake, six gate enables, staggered
+                                           wake, flit_out credit count
+AHB registers    fabric_clk                registers, settings and status handshakes, interrupt
+settings copy    core_clk, ungated         applied CTRL and IDLE_CYCLES settings, handshake
+                                           acknowledge
+forced mask copy RX flit path              applied MAP_DATA words (force_mask)
+================ ========================= ==================================================================
 
 Top-level signals between units
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -508,9 +532,12 @@ sleep_armed                     clock control    channel align    stop reading a
 cc_fifo_run[3:0]                clock control    top (AND)        channel awake; fifo_run = cc AND training's
 train_fifo_run[3:0]             training         top (AND)        channel out of reset (sts_rx_ready seen)
 fifo_stop_arm[3:0]              clock control    partitions       arm the SLEEP_DONE stop
-gate_enable[3:0]                clock control    partitions       channel region enables
+gate_enable[3:0]                clock control    partitions       channel region enables, high from the
+                                                                  cycle in which a region is turned on
 tx_path_enable, rx_path_enable  clock control    top gates        flit-path region enables; the TX gate also
                                                                   opens on land_valid
+rx_path_open                    RX flit-path     registers        the RX flit path takes the next edge; a
+                                gate                              SET_MAP message is taken only then
 credit_pending                  TX queue         clock control    flit_in credits not yet returned
 tx_rewind                       TX queue         registers        pulse per rewind
 retrain_event, link_up_event,   training         registers        pulses for counters and interrupts
@@ -521,9 +548,10 @@ settings_valid                  registers        training         settings repla
 link_enable, sleep_enable,      registers        training, clock  applied settings (core domain)
 idle_cycles[15:0],                               control
 force_mask[3:0][135:0]
-retrain_request,                registers        training, clock  pulses from CTRL writes
-wake_request_sw                                  control
-wake_log[17:0]                  clock control    registers        region enable cycles of the last wake
+retrain_request,                registers        training, clock  pulses from CTRL writes; wake_request_sw is
+wake_request_sw                                  control          also high while a SET_MAP message waits
+                                                                  for the RX flit path
+wake_log[17:0]                  clock control    registers        gate open cycles of the last wake
 =============================== ================ ================ ==============================================
 
 TX pipeline
@@ -594,6 +622,36 @@ All registers use synchronous reset, so every flip-flop has a scan twin.
 Crossings use rtm_sync (two flip-flops) for single bits and Gray pointers for
 the FIFO. Quasi-static buses are bounded with set_max_delay.
 
+Clock gating
+~~~~~~~~~~~~
+
+core_clk reaches six regions through a clock gate each: the four partitions
+and the TX and RX flit paths at the top. Every gate enable is retimed by a
+register beside the gate, which resets to on, so a core reset reaches the
+registers behind every gate. The landing register stays ungated to catch a
+flit that arrives during sleep, and so do clock control, the synchronizers
+that wake the block, the status snapshot and the gate enables. The reset
+pipeline, the core-side CTRL and IDLE_CYCLES settings and training's link
+state and ALIGN logic are ungated as well.
+
+Training's rounds and lane map decoders run only in training, when every
+region is awake, and take the RX flit-path clock. The forced-bad mask copy
+takes it as well. A SET_MAP message is therefore taken only in a cycle in
+which the RX flit-path gate is open, and while it waits it asks clock control
+for a wake like a CTRL.wake write.
+
+At least 90% of the block's core_clk flip-flops must be gated. Counted on the
+synthesized netlists (DFFHQNx1 cells by the net on their clock pin, top run
+rtm_top/h_rtl with partition run rtm_channel/pv), the share is 90.7%:
+
+=============== ========== ========== ==========
+Level           Gated      Ungated    Total
+=============== ========== ========== ==========
+top             4,970      913        5,883
+4 partitions    4,452      48         4,500
+block           9,422      961        10,383
+=============== ========== ========== ==========
+
 Port budgets
 ------------
 
@@ -648,24 +706,3 @@ a side that still holds flits of the old numbering behind a stalled router can
 receive new flits beyond its buffer. A renumbered flag in the ALIGN fields,
 sent once the old flits have left the buffer and awaited by the fresh side
 before it goes active, closes both. It is not built yet.
-
-On a wake by a flit, the RTL opens the TX flit-path gate at once but the
-channel gates only from the third cycle, so all six regions are open after
-8 cycles rather than the 6 stated under Wake, and on a single flit the TX
-gate closes again for one cycle before clock control opens it for good.
-The simulation of sleep_wake on the netlist shows this (make sim-wake), and
-the same holds on the RTL. The testbench passes, since the flit waits in
-the landing register, and every wake stays within the 8 cycles that the
-requirements allow. Holding the wake input until the retimed enable is up,
-and starting the stagger in the cycle after the flit, would meet the 6
-cycles. It is not changed yet.
-
-At the top, 2,081 of the block's 10,382 core_clk flip-flops are ungated:
-the AHB register copy of the lane masks (764), the lane-map decoders of
-training (674), the landing register (481), clock control (109) and the
-partitions' synchronizers and gate enables (48). The gated share is
-therefore 80.0% (run measurements on the placed top of rtm_top/p3),
-against the 90% that the plan expects. Moving training's decoders and the
-mask copy behind the RX flit-path gate would give about 93%, but both would
-then stop while that region sleeps, so a register read or a training step
-would first have to wake it. It is not changed yet.

@@ -25,6 +25,8 @@ module rtm_ahb_regs
   // core domain
   input  logic                           core_clk,
   input  logic                           core_rst_n,
+  input  logic                           rx_path_clk,
+  input  logic                           rx_path_open,
 
   // status
   input  logic [2:0]                     status_state,
@@ -369,6 +371,8 @@ module rtm_ahb_regs
     .busy            (settings_busy),
     .core_clk        (core_clk),
     .core_rst_n      (core_rst_n),
+    .rx_path_clk     (rx_path_clk),
+    .rx_path_open    (rx_path_open),
     .settings_valid  (settings_valid),
     .link_enable     (link_enable),
     .sleep_enable    (sleep_enable),

@@ -111,8 +111,10 @@ module rtm_clock_ctrl
   logic wake_done;
 
   logic [REGIONS-1:0] region_on;
+  logic [REGIONS-1:0] region_open;
   logic [REGIONS-1:0] region_off;
   logic [REGIONS-1:0] region_turn_on;
+  logic [REGIONS-1:0] region_enable;
   logic regions_want_on;
   logic [2:0] wake_offset;
 
@@ -170,8 +172,17 @@ module rtm_clock_ctrl
   // is a fault like any other message.
   assign late_fault = crc_error || msg_other || msg_request || stalled;
 
+  // Register the activity cause. wake_request comes from the partitions, and
+  // the wake decision goes straight back to their gate enables.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      activity <= 1'b0;
+    end else begin
+      activity <= asleep_cycles[6] && |wake_request;
+    end
+  end
+
   // wake causes
-  assign activity = asleep_cycles[6] && |wake_request;
   assign wake_go = phase == PHASE_ASLEEP && (wake_pending || land_valid || wake_request_sw || activity);
 
   // next phase
@@ -389,8 +400,11 @@ module rtm_clock_ctrl
     end
   end
 
+  // A flit opens the TX gate straight from the landing register, so on a
+  // flit wake the TX path and channel 0 are turned on in the same cycle.
+  assign region_open = region_on | (REGIONS'(land_valid) << REGION_TX);
   assign regions_want_on = !(phase == PHASE_GATE || (phase == PHASE_ASLEEP && !wake_go));
-  assign region_turn_on = regions_want_on ? (~region_on & (region_on + 6'd1)) : '0;
+  assign region_turn_on = regions_want_on ? ((~region_open & (region_open + 6'd1)) | (region_open & ~region_on)) : '0;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -400,17 +414,23 @@ module rtm_clock_ctrl
     end
   end
 
-  assign tx_path_enable = region_on[REGION_TX];
-  assign gate_enable = region_on[CHANNELS:1];
-  assign rx_path_enable = region_on[REGION_RX];
+  // Drive a turned-on region's enable in the same cycle, since every gate
+  // retimes its enable. Closing still waits for region_on, which keeps the
+  // flush timing of the channels.
+  assign region_enable = region_on | region_turn_on;
+  assign tx_path_enable = region_enable[REGION_TX];
+  assign gate_enable = region_enable[CHANNELS:1];
+  assign rx_path_enable = region_enable[REGION_RX];
   assign cc_fifo_run = region_on[CHANNELS:1];
 
-  // log the cycle of each region enable relative to the TX path
+  // Log the cycle in which each gate opens, counted from the TX path. A
+  // region turned on now opens in the next cycle, except the TX path on a
+  // flit, whose gate is already open.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       wake_offset <= '0;
     end else if (wake_go) begin
-      wake_offset <= 3'd1;
+      wake_offset <= land_valid ? 3'd2 : 3'd1;
     end else if (phase == PHASE_WAKE && wake_offset != 3'd7) begin
       wake_offset <= wake_offset + 3'd1;
     end
@@ -423,7 +443,7 @@ module rtm_clock_ctrl
     end else begin
       for (int r = 0; r < REGIONS; r++) begin
         if (region_turn_on[r] && wake_go) begin
-          wake_log[3*r +: 3] <= 3'd0;
+          wake_log[3*r +: 3] <= 3'(land_valid && r != REGION_TX);
         end else if (region_turn_on[r] && phase == PHASE_WAKE) begin
           wake_log[3*r +: 3] <= wake_offset;
         end

@@ -6,7 +6,8 @@ module rtm_region_gate (
   input  logic enable,
   input  logic wake,
   input  logic test_enable,
-  output logic gated_clk
+  output logic gated_clk,
+  output logic gate_open
 );
 
   logic enable_retimed;
@@ -21,10 +22,14 @@ module rtm_region_gate (
     end
   end
 
-  // open on the wake input too, which is already a register beside the gate
+  // Open on the wake input too, which is already a register beside the
+  // gate. gate_open is high in every cycle whose closing edge the region
+  // takes, so ungated logic can hold back a write into the region.
+  assign gate_open = enable_retimed | wake;
+
   rtm_clock_gate u_gate (
     .clk         (clk),
-    .enable      (enable_retimed | wake),
+    .enable      (gate_open),
     .test_enable (test_enable),
     .gated_clk   (gated_clk)
   );

@@ -16,6 +16,8 @@ module rtm_settings_cdc
   // core side
   input  logic                           core_clk,
   input  logic                           core_rst_n,
+  input  logic                           rx_path_clk,
+  input  logic                           rx_path_open,
   output logic                           settings_valid,
   output logic                           link_enable,
   output logic                           sleep_enable,
@@ -34,6 +36,8 @@ module rtm_settings_cdc
 
   logic request_core;
   logic ack;
+  logic pending;
+  logic map_message;
   logic take;
   logic replay_started;
   logic [1:0] map_channel;
@@ -92,7 +96,11 @@ module rtm_settings_cdc
     .q     (request_core)
   );
 
-  assign take = request_core != ack;
+  // Hold a SET_MAP message while the RX flit path is gated, because the mask
+  // copy is clocked there. The acknowledge stays low until it is taken.
+  assign pending = request_core != ack;
+  assign map_message = message_id == SET_MAP;
+  assign take = pending && (!map_message || rx_path_open);
   assign map_channel = message_index[1:0];
   assign map_word = message_index[4:2];
 
@@ -118,11 +126,13 @@ module rtm_settings_cdc
     end
   end
 
+  // The RX flit-path gate opens during a core reset, so the mask copy still
+  // sees the reset.
   for (genvar c = 0; c < CHANNELS; c++) begin : g_mask
-    always_ff @(posedge core_clk) begin
+    always_ff @(posedge rx_path_clk) begin
       if (!core_rst_n) begin
         mask_copy[c] <= '0;
-      end else if (take && message_id == SET_MAP && map_channel == 2'(c)) begin
+      end else if (take && map_message && map_channel == 2'(c)) begin
         case (map_word)
           3'd0: mask_copy[c][31:0] <= message_data;
           3'd1: mask_copy[c][63:32] <= message_data;
@@ -152,14 +162,16 @@ module rtm_settings_cdc
     end
   end
 
-  // CTRL write pulses
+  // CTRL write pulses. A SET_MAP message held back by the gated RX flit
+  // path also asks for a wake, so that the handshake always completes.
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
       retrain_request <= 1'b0;
       wake_request_sw <= 1'b0;
     end else begin
       retrain_request <= take && message_id == SET_CTRL && message_data[2] && settings_valid;
-      wake_request_sw <= take && message_id == SET_CTRL && message_data[3] && settings_valid;
+      wake_request_sw <= (take && message_id == SET_CTRL && message_data[3] && settings_valid)
+                         || (pending && map_message && !rx_path_open);
     end
   end
 

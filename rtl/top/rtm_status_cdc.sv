@@ -62,7 +62,7 @@ module rtm_status_cdc
   logic [15:0] crc_delta;
   logic [15:0] rewind_delta;
   logic [15:0] retrain_delta;
-  logic [WIRES-1:0] mask_channel;
+  logic [CHANNELS-1:0][31:0] channel_words;
   logic [31:0] mask_word;
 
   function automatic logic [15:0] count_event(input logic [15:0] count, input logic event_seen);
@@ -154,18 +154,22 @@ module rtm_status_cdc
   end
 
   // select the mask word and the error count
-  assign mask_channel = sts_bad_mask[request_map_index[1:0]];
-
-  always_comb begin
-    case (request_map_index[4:2])
-      3'd0: mask_word = mask_channel[31:0];
-      3'd1: mask_word = mask_channel[63:32];
-      3'd2: mask_word = mask_channel[95:64];
-      3'd3: mask_word = mask_channel[127:96];
-      3'd4: mask_word = {24'd0, mask_channel[135:128]};
-      default: mask_word = '0;
-    endcase
+  // Each channel's word is selected first, so that its mux can be placed
+  // beside the partition and only four words cross the strip.
+  for (genvar c = 0; c < CHANNELS; c++) begin : g_mask_word
+    always_comb begin
+      case (request_map_index[4:2])
+        3'd0: channel_words[c] = sts_bad_mask[c][31:0];
+        3'd1: channel_words[c] = sts_bad_mask[c][63:32];
+        3'd2: channel_words[c] = sts_bad_mask[c][95:64];
+        3'd3: channel_words[c] = sts_bad_mask[c][127:96];
+        3'd4: channel_words[c] = {24'd0, sts_bad_mask[c][135:128]};
+        default: channel_words[c] = '0;
+      endcase
+    end
   end
+
+  assign mask_word = channel_words[request_map_index[1:0]];
 
   // Take the snapshot. The reset value reads as link down with the settings
   // lost, which is what the fabric side should see after a core reset.

@@ -210,6 +210,7 @@ module rtm_top
   // flit-path regions
   logic tx_path_clk;
   logic rx_path_clk;
+  logic rx_path_open;
 
   rtm_region_gate u_tx_path_gate (
     .clk         (core_root),
@@ -217,7 +218,8 @@ module rtm_top
     .enable      (tx_path_enable),
     .wake        (land_valid),
     .test_enable (scan_mode),
-    .gated_clk   (tx_path_clk)
+    .gated_clk   (tx_path_clk),
+    .gate_open   ()
   );
 
   rtm_region_gate u_rx_path_gate (
@@ -226,7 +228,8 @@ module rtm_top
     .enable      (rx_path_enable),
     .wake        (1'b0),
     .test_enable (scan_mode),
-    .gated_clk   (rx_path_clk)
+    .gated_clk   (rx_path_clk),
+    .gate_open   (rx_path_open)
   );
 
   // TX flit path
@@ -350,6 +353,7 @@ module rtm_top
   // training
   rtm_training u_training (
     .clk               (core_root),
+    .rx_path_clk       (rx_path_clk),
     .rst_n             (rst_n),
     .settings_valid    (settings_valid),
     .link_enable       (link_enable),
@@ -464,6 +468,8 @@ module rtm_top
     .ahb_irq         (ahb_irq),
     .core_clk        (core_root),
     .core_rst_n      (rst_n),
+    .rx_path_clk     (rx_path_clk),
+    .rx_path_open    (rx_path_open),
     .settings_valid  (settings_valid),
     .link_enable     (link_enable),
     .sleep_enable    (sleep_enable),

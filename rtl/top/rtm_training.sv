@@ -4,6 +4,8 @@ module rtm_training
   import rtm_pkg::*;
 (
   input  logic                                 clk,
+  // Rounds and decoders run only in training, when every region is awake, and read the RX slices.
+  input  logic                                 rx_path_clk,
   input  logic                                 rst_n,
 
   // settings and status
@@ -285,7 +287,7 @@ module rtm_training
 
   // training rounds on every TX channel
   rtm_train_round u_round (
-    .clk          (clk),
+    .clk          (rx_path_clk),
     .rst_n        (rst_n),
     .run          (round_run),
     .mask_valid   (&sts_train_done),
@@ -307,7 +309,7 @@ module rtm_training
   // lane map frames, RX channel j loads TX channel 3 - j
   for (genvar j = 0; j < CHANNELS; j++) begin : g_rx
     rtm_train_decoder u_decoder (
-      .clk         (clk),
+      .clk         (rx_path_clk),
       .rst_n       (rst_n),
       .run         (round_run),
       .accept      (sts_train_done[j]),
