@@ -532,15 +532,25 @@ module rtm_tb;
   endtask
 
   // MASK_DATA alone, for trainings that end with a failed channel
-  task automatic check_mask_data(string what);
+  task automatic check_mask_data(logic [135:0] forced [4], string what);
     logic [135:0] mask;
+    logic [135:0] expected;
     for (int channel = 0; channel < 4; channel++) begin
+      expected = rx_known_bad[channel] | forced[channel];
       read_mask(channel, mask);
-      if (mask != rx_known_bad[channel]) begin
-        fail($sformatf("%s: MASK_DATA of RX channel %0d is %h, expected %h", what, channel, mask, rx_known_bad[channel]));
+      if (mask != expected) begin
+        fail($sformatf("%s: MASK_DATA of RX channel %0d is %h, expected %h", what, channel, mask, expected));
       end
     end
     note($sformatf("%s: MASK_DATA matches the wires broken on every channel", what));
+  endtask
+
+  task automatic write_forced(int channel, logic [135:0] forced);
+    for (int word = 0; word < 5; word++) begin
+      reg_write(REG_MAP_INDEX, (word << 2) | channel);
+      reg_write(REG_MAP_DATA, (word < 4) ? forced[32*word+:32] : {24'h0, forced[135:128]});
+    end
+    reg_write(REG_MAP_INDEX, 0);
   endtask
 
   // Check the DUT's RX masks, as read over AHB and as sent to the partner in its lane maps.
@@ -918,6 +928,49 @@ module rtm_tb;
     end
   endtask
 
+  // Stick at 1, on every RX channel, the eight lowest wires whose PRBS bit is 0 in more
+  // than 255 of the 512 words, so that their error counts must saturate.
+  task automatic break_saturating(output logic [135:0] stuck);
+    int found;
+    stuck = '0;
+    found = 0;
+    for (int wire_index = 0; wire_index < WIRES && found < MAX_BAD_WIRES; wire_index++) begin
+      if (u_rx_faults.stuck_errors(wire_index, 1'b1) > 255) begin
+        stuck[wire_index] = 1'b1;
+        found++;
+      end
+    end
+    u_rx_faults.clear_all();
+    for (int channel = 0; channel < 4; channel++) begin
+      for (int wire_index = 0; wire_index < WIRES; wire_index++) begin
+        if (stuck[wire_index]) u_rx_faults.stick(channel, wire_index, 1'b1);
+      end
+    end
+  endtask
+
+  // Lowest wires of a set, to keep the number of COUNT_DATA reads small
+  function automatic logic [135:0] lowest_wires(logic [135:0] wires, int count);
+    logic [135:0] picked;
+    picked = '0;
+    for (int wire_index = 0; wire_index < WIRES && count > 0; wire_index++) begin
+      if (wires[wire_index]) begin
+        picked[wire_index] = 1'b1;
+        count--;
+      end
+    end
+    return picked;
+  endfunction
+
+  // Assert the core reset between edges for 20 cycles.
+  task automatic core_reset_pulse();
+    @(posedge core_clk);
+    #0.2;
+    core_rst_n = 1'b0;
+    wait_cycles(20);
+    @(negedge core_clk);
+    core_rst_n = 1'b1;
+  endtask
+
   task automatic wait_channels_failed(int limit, string what);
     logic [31:0] status;
     longint start;
@@ -940,11 +993,14 @@ module rtm_tb;
     logic [31:0] data;
     int count;
     logic [31:0] status;
+    logic [135:0] none [4];
+    logic [135:0] saturating;
     longint start;
     string half;
 
     // eight bad wires at most per channel, in both directions
     foreach (forced[channel]) forced[channel] = '0;
+    foreach (none[channel]) none[channel] = '0;
     u_rx_faults.stick(0, 0, 1'b0);
     u_rx_faults.stick(0, 1, 1'b0);
     u_rx_faults.stick(0, 17, 1'b0);
@@ -1038,12 +1094,7 @@ module rtm_tb;
       half = (parity == 0) ? "even wires stuck" : "odd wires stuck";
       note($sformatf("core reset, then every RX channel with its %s", half));
       break_half(parity);
-      @(posedge core_clk);
-      #0.2;
-      core_rst_n = 1'b0;
-      wait_cycles(20);
-      @(negedge core_clk);
-      core_rst_n = 1'b1;
+      core_reset_pulse();
       start = cycle;
       do begin
         wait_cycles(50);
@@ -1053,7 +1104,7 @@ module rtm_tb;
         end
       end while (status[7:4] != 4'h0);
       wait_channels_failed(6000, half);
-      check_mask_data(half);
+      check_mask_data(none, half);
       check_counts(0, rx_known_bad[0], half);
 
       // check the lane map frames, which have gone out in the meantime
@@ -1062,6 +1113,48 @@ module rtm_tb;
           fail($sformatf("%s: lane map frame for RX channel %0d on TX channel %0d is %h, expected %h", half, channel,
                          3 - channel, sent_mask[3-channel], rx_known_bad[channel]));
         end
+      end
+    end
+
+    // RX channel 1 gets every wire bad, its eight saturating wires through their PRBS errors
+    // and the other 128 through MAP_DATA, which the core reset replays. The other channels
+    // keep eight bad wires each and must not fail.
+    note("core reset, then eight saturating wires on every RX channel and the rest of RX channel 1 forced");
+    break_saturating(saturating);
+    forced[1] = ~saturating;
+    write_forced(1, forced[1]);
+    core_reset_pulse();
+    start = cycle;
+    do begin
+      wait_cycles(50);
+      reg_read(REG_STATUS, status);
+      if (cycle - start > 2000) begin
+        fail($sformatf("all wires bad: STATUS 0x%08h keeps the failed channels of the last training", status));
+      end
+    end while (status[7:4] != 4'h0);
+    start = cycle;
+    do begin
+      wait_cycles(50);
+      reg_read(REG_STATUS, status);
+      if (cycle - start > 6000) begin
+        fail($sformatf("all wires bad: STATUS 0x%08h shows no failed RX channel 1 with all 136 wires bad", status));
+      end
+    end while (!status[5]);
+    settle_status();
+    reg_read(REG_STATUS, status);
+    if (status[7:4] != 4'h2 || status[2:0] == LINK_ACTIVE) begin
+      fail($sformatf("all wires bad: STATUS 0x%08h, expected only RX channel 1 failed and the link not active", status));
+    end
+    note("all wires bad: only RX channel 1 marked failed");
+    check_mask_data(forced, "all wires bad");
+    for (int channel = 0; channel < 4; channel++) begin
+      check_counts(channel, rx_known_bad[channel], "saturating wires");
+    end
+    check_counts(1, lowest_wires(forced[1], 4), "forced good wires");
+    for (int channel = 0; channel < 4; channel++) begin
+      if (sent_mask[3-channel] != (rx_known_bad[channel] | forced[channel])) begin
+        fail($sformatf("all wires bad: lane map frame for RX channel %0d on TX channel %0d is %h, expected %h", channel,
+                       3 - channel, sent_mask[3-channel], rx_known_bad[channel] | forced[channel]));
       end
     end
     finish_run();
@@ -1230,6 +1323,7 @@ module rtm_tb;
     int restarts, trainings, retrains, skip, wakes, received;
     int acks, ups, damaged, count, requests;
     longint cause, start;
+    string what;
 
     start_up(1);
     reg_read(REG_REWINDS, data);
@@ -1296,6 +1390,42 @@ module rtm_tb;
       u_wake.check_wake(restarts, -1);
       check_wake_log($sformatf("wake %0d", round));
       drain(2000, $sformatf("wake %0d", round));
+    end
+
+    // A wake cause that reaches the DUT once it has armed is held until the DUT has gated,
+    // and the DUT then wakes at once. The partner, asleep by then, wakes on the DUT's
+    // forwarded clocks.
+    for (int late = 0; late < 2; late++) begin
+      what = (late == 0) ? "flit at flit_in after the DUT armed" : "CTRL.wake after the DUT armed";
+      note(what);
+      wakes = u_partner.wakes;
+      sleep_from(1);
+      set_traffic(90, 90);
+      wait_cycles(300);
+      drain(2000, what);
+      received = u_partner_router.received;
+      wait_dut_sends(MSG_SLEEP_DONE, 2000, what);
+      if (late == 0) begin
+        u_router.send_burst(1);
+      end else begin
+        reg_write(REG_CTRL, CTRL_LINK_ENABLE | CTRL_SLEEP_ENABLE | CTRL_WAKE);
+      end
+      hold_awake();
+      start = cycle;
+      while (u_partner.wakes == wakes) begin
+        if (cycle - start > 1000) begin
+          fail($sformatf("%s: the DUT did not wake after it gated (partner sleep state %0d)", what,
+                         u_partner.sleep_state));
+        end
+        wait_cycles(10);
+      end
+      wait_link_up(3000, what);
+      check_wake_log(what);
+      drain(2000, what);
+      if (late == 0 && u_partner_router.received != received + 1) begin
+        fail($sformatf("%s: the partner's router received %0d flits, expected the held one",
+                       what, u_partner_router.received - received));
+      end
     end
 
     // The partner wakes by itself right after it has gated, so its clock may never be
@@ -1465,8 +1595,9 @@ module rtm_tb;
   endtask
 
   // A phase step of eight cycles is beyond the range of a FIFO. Skipped edges empty the
-  // FIFO of RX channel 2, extra edges fill the one of RX channel 1. Both steps run before
-  // the interrupts are judged, so that each flag is raised whatever the first one shows.
+  // FIFO of RX channel 2, extra edges fill the one of RX channel 1, and after a sleep and
+  // wake skipped edges empty the FIFO of RX channel 3. Every step runs before the
+  // interrupts are judged, so that each flag is raised whatever the first one shows.
   task automatic test_fifo_range();
     logic [31:0] data;
     int channel, retrains, ups;
@@ -1477,19 +1608,40 @@ module rtm_tb;
     start_up(0);
     reg_write(REG_IRQ_ENABLE, 32'h1 << IRQ_FIFO_ERROR);
     missing = "";
-    for (int step = 0; step < 2; step++) begin
-      channel = (step == 0) ? 2 : 1;
-      what = (step == 0) ? "eight skipped edges on RX channel 2" : "eight extra edges on RX channel 1";
+    for (int step = 0; step < 3; step++) begin
+      case (step)
+        0: channel = 2;
+        1: channel = 1;
+        default: channel = 3;
+      endcase
+      case (step)
+        0: what = "eight skipped edges on RX channel 2";
+        1: what = "eight extra edges on RX channel 1";
+        default: what = "eight skipped edges on RX channel 3 after a sleep";
+      endcase
       note(what);
+
+      // Each FIFO's read side stops at SLEEP_DONE while armed, so a sleep and wake must
+      // leave no FIFO flag behind that would hide the next error.
+      if (step == 2) begin
+        reg_write(REG_CTRL, CTRL_LINK_ENABLE | CTRL_SLEEP_ENABLE);
+        u_partner.sleep_enable = 1;
+        traffic_then_sleep(1, what);
+        hold_awake();
+        reg_write(REG_CTRL, CTRL_LINK_ENABLE | CTRL_SLEEP_ENABLE | CTRL_WAKE);
+        wait_link_up(3000, what);
+        reg_write(REG_CTRL, CTRL_LINK_ENABLE);
+        u_partner.sleep_enable = 0;
+      end
       read_retrains(retrains);
       reg_write(REG_IRQ_STATUS, 32'hF);
       ups = u_partner.link_ups;
       set_traffic(80, 80);
       wait_cycles(300);
-      if (step == 0) begin
-        u_partner.skip_edges[3-channel] = 8;
-      end else begin
+      if (step == 1) begin
         u_partner.extra_edges[3-channel] = 8;
+      end else begin
+        u_partner.skip_edges[3-channel] = 8;
       end
       start = cycle;
       while (u_partner.link_ups == ups) begin

@@ -148,6 +148,16 @@ module rtm_tb_wire_faults (
     end
   end
 
+  // PRBS errors of a wire stuck at one level, before the count saturates
+  function automatic int stuck_errors(int wire_index, logic level);
+    int errors;
+    errors = 0;
+    for (int word = 0; word < PRBS_WORDS; word++) begin
+      errors += int'(prbs_sent[word][wire_index] != level);
+    end
+    return errors;
+  endfunction
+
   // PRBS errors that training must count on one wire, or -1 where the bench does not
   // predict them. A stuck wire is wrong wherever the PRBS differs from its level. An
   // undelayed inverted wire first rises one cycle after its marker, so it is read one
@@ -158,9 +168,7 @@ module rtm_tb_wire_faults (
     errors = 0;
     lock = lock_delay(channel);
     if (stuck_low[channel][wire_index] || stuck_high[channel][wire_index]) begin
-      for (int word = 0; word < PRBS_WORDS; word++) begin
-        errors += int'(prbs_sent[word][wire_index] != stuck_high[channel][wire_index]);
-      end
+      errors = stuck_errors(wire_index, stuck_high[channel][wire_index]);
     end else if (inverted[channel][wire_index]) begin
       if (wire_delay(channel, wire_index) != lock) begin
         return -1;
