@@ -260,7 +260,11 @@ sparing              Up to 8 stuck or inverted wires on every channel in both   
                      failed and raise ahb_irq. Then two core resets, each followed by a
                      training with every even, then every odd, wire of every RX channel
                      stuck. Every channel fails. MASK_DATA, the lane map frames and the
-                     count of each stuck wire of RX channel 0 are checked.
+                     count of each stuck wire of RX channel 0 are checked. Last, a core
+                     reset and a training with eight wires of every RX channel stuck
+                     for more than 255 checked bits and 128 wires of RX channel 1
+                     forced by MAP_DATA: only RX channel 1 fails, COUNT_DATA reads 255
+                     on every stuck wire and 0 on good forced wires.
 stuck_after_training A wire sticks in mid-traffic on an RX channel, then on a TX        R11          cycles (about 14900)
                      channel. The sender rewinds exactly four times, the link retrains,
                      the wire is spared and traffic resumes without loss.
@@ -282,7 +286,9 @@ sleep_wake           Sleep from the DUT, then 100 back-to-back flits at flit_in 
                      cycles without a retrain. A flit from its router ends the request,
                      and a bad CRC during the next one retrains the link. A partner
                      that ignores SLEEP_ACK, and a bad CRC while the DUT arms, each
-                     retrain the link once.
+                     retrain the link once. A flit and a CTRL.wake write that arrive
+                     after the DUT has armed are held, and the DUT gates and then
+                     wakes by itself.
 wander               The partner's forwarded clocks wander by up to 420 ps, each        R5, R13      cycles (about 11000)
                      channel at its own rate. 300 probe flits into the DUT with the RX
                      latency checked, full traffic out, then full traffic both ways. No
@@ -312,6 +318,7 @@ partner_reset        The first training ends in an ALIGN phase without the partn
                      stale or duplicated flit.
 fifo_range           Under traffic, the forwarded clock of RX channel 2 skips eight     none         cycles (about 10100)
                      edges, and later the one of RX channel 1 gives eight extra edges.
+                     Then a sleep, a wake and eight skipped edges on RX channel 3.
                      Each FIFO error retrains the link once and raises the FIFO error
                      interrupt. No flit is lost.
 ==================== ================================================================== ============ ======================

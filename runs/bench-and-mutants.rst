@@ -33,6 +33,9 @@ rtm_channel  a59b567   25 of 30        15 of 20        fail
 rtm_top      e3d84f0   25 of 30        11 of 20        fail
 rtm_channel  9520c20   30 of 30        18 of 20        pass
 rtm_top      9520c20   28 of 30        14 of 20        pass
+rtm_top      7a9aa01   28 of 30        13 of 20        fail
+rtm_channel  7e79a95   30 of 30        18 of 20        pass
+rtm_top      7e79a95   29 of 30        17 of 20        pass
 ============ ========= =============== =============== =================
 
 The survivors of the first draw got better tests rather than design
@@ -155,3 +158,30 @@ runs going. With the runs above, sign-off measured 24.2 to 29.6 s for the eleven
 runs and 23.9 to 31.9 s for all twelve, against 22.4 and 24.3 s for the eleven
 runs of commit 154fbf7. fifo_range takes about 1.6 s, and the spread comes from
 the machine's load.
+
+The RTL changes of commit 7a9aa01 (the gated training and mask copy, the
+6-cycle wake and the per-channel mask word select) drew a new sample at
+the top, and 13 of 20 control mutants were caught. Commit 7e79a95 added
+checks from the specification to three runs: sparing ends with a core reset
+and a training with eight wires of every RX channel stuck at 1 for more
+than 255 checked bits and 128 forced wires on RX channel 1 (STATUS,
+MASK_DATA, COUNT_DATA reading 255, and the lane map frames), sleep_wake
+adds a flit and a CTRL.wake write that arrive after the DUT has armed, and
+fifo_range adds a sleep, a wake and eight skipped edges on RX channel 3.
+These catch mutants 91, 93, 108 and 109 of the new sample.
+
+Remaining control survivors at the top at commit 7e79a95, each of which
+changes nothing that a port or register shows:
+
+=========================================================== ===============================
+Mutant                                                      Why no bench sees it
+=========================================================== ===============================
+rtm_train_decoder.sv:154, reset constant of map_start       every load that shifts bits
+inverted                                                    starts with a map_start pulse
+rtm_training.sv:433, bit 3 of the ALIGN timeout counter     the count still reaches 0xFFF in
+inverted                                                    cycle 4095
+rtm_train_decoder.sv:114, reset constant of ones inverted   ones is cleared at every frame
+                                                            start before it is read
+=========================================================== ===============================
+
+The bench's 12 runs took 28.6 s together in that run.
