@@ -51,6 +51,9 @@ place-%:
 cts-%:
 	$(call orfs,$*,$(RUN)) cts
 
+grt-%:
+	$(call orfs,$*,$(RUN)) grt
+
 route-%:
 	$(call orfs,$*,$(RUN)) route
 
@@ -58,17 +61,26 @@ finish-%:
 	$(call orfs,$*,$(RUN)) finish
 
 # ECO on the routed partition: time the stitch TX window one corner a
-# session for each pair of forwarded-clock branch cells, then swap in the
-# best pair and route its nets again.
-ECO_SOURCE ?= 5_route
+# session for each pair of forwarded-clock branch cells, repair shift-mode
+# hold with the shift constraints, then swap in the best pair and route the
+# nets of both ECOs again. ORFS's do- targets then fill, report and write
+# the GDS again without rebuilding any earlier stage. The routed database is
+# kept as 5_route_pre_eco.odb, and the ECO always starts from it.
+ECO_SOURCE ?= 5_route_pre_eco
+RTM_SHIFT_HOLD_MARGIN ?= 15
 .PHONY: eco-rtm_channel
 eco-rtm_channel:
+	cd $(call results,rtm_channel,$(RUN)) && { test -f 5_route_pre_eco.odb || cp 5_route.odb 5_route_pre_eco.odb; }
 	for corner in slow fast; do \
 	  $(call orfs,rtm_channel,$(RUN)) CORNERS=$$corner RTM_ECO_SOURCE=$(ECO_SOURCE) \
 	    RUN_SCRIPT=$(CURDIR)/flow/rtm_channel/window_scan.tcl RUN_LOG_NAME_STEM=window_scan_$$corner run || exit 1; \
 	done
-	$(call orfs,rtm_channel,$(RUN)) RTM_ECO_SOURCE=$(ECO_SOURCE) \
+	cp sdc/rtm_channel/shift.sdc $(call results,rtm_channel,$(RUN))/shift.sdc
+	$(call orfs,rtm_channel,$(RUN)) RTM_ECO_SOURCE=$(ECO_SOURCE) RTM_SHIFT_HOLD_MARGIN=$(RTM_SHIFT_HOLD_MARGIN) \
+	  RUN_SCRIPT=$(CURDIR)/flow/rtm_channel/eco_shift_hold.tcl RUN_LOG_NAME_STEM=eco_shift_hold run
+	$(call orfs,rtm_channel,$(RUN)) \
 	  RUN_SCRIPT=$(CURDIR)/flow/rtm_channel/eco_window.tcl RUN_LOG_NAME_STEM=eco_window run
+	$(call orfs,rtm_channel,$(RUN)) do-finish do-gds
 
 # Write the views one corner at a time, because a session with both corners
 # gives the fast view the slow clock-to-output. Views come from the tree

@@ -128,18 +128,23 @@ Row margin on each side, 104 x 0.048         4.992 um
 Die width                                    550.008 um
 Partition offset from the outer edge         2.016 um
 Partition height                             73.98 um
-Top band                                     40.104 um
-Die height                                   116.1 um
-Aspect ratio                                 4.7 : 1
+Top band                                     50.904 um
+Die height                                   126.9 um
+Aspect ratio                                 4.3 : 1
 ============================================ ================
 
 The channels are wide enough for the trunk taps, the enable retiming and
 repeaters, and stay under the 12 um limit. The top band holds the tallest
-SRAM (33.6 um), a 3 um gap above the partitions and about 3.5 um of rows
-along the inner edge for the landing and flit_out registers. The die is
-taller than the 92 um first estimate because the partition RTL synthesizes
-to about 39% more cells than the 22,000 planned, so the aspect ratio is
-4.7 : 1 rather than 6 : 1.
+SRAM (33.6 um), a 13.8 um channel between the partitions and the SRAMs, and
+about 3.5 um of rows along the inner edge for the landing and flit_out
+registers. Each partition brings some 560 wires out on its inner edge, and
+they have to run sideways to the slice logic between the SRAMs. With a
+3 um channel, the first global route of the top overflowed M4 and M6 along
+that edge (9,621 overflows after one pass, run t3a), and with 13.8 um it had
+15 (run t3b). The die is taller than the 92 um first estimate because the
+partition RTL synthesizes to about 39% more cells than the 22,000 planned,
+and because of that channel, so the aspect ratio is 4.3 : 1 rather than
+6 : 1.
 
 The row is centred, so partition c and partition 3 - c mirror each other
 and each TX pin of the block faces the RX pin of the same wire on the
@@ -167,8 +172,8 @@ holds flit bits [64k+63:64k], so each macro is centred over the quarter of
 the partition whose 64 wires carry its bits. All pins of a fakeregfile are
 on its left edge on M4, and each macro is turned (R0 or MY) so that the pins
 face the middle of its half, where the slice logic runs down to the
-partition. The macros sit 3 um above the partitions (y = 84.384 um) with a
-2 um halo.
+partition. The macros sit 13.8 um above the partitions (y = 89.808 um)
+with a 2 um halo.
 
 =============================== =========== ======== ===================
 Macro                           x (um)      Orient   Over partition
@@ -201,6 +206,14 @@ fabric_clk, ahb_*        west    M4      0.384 um apart from 83.4 um up
 scan_*                   west    M4      0.768 um apart from 6.0 um up
 VDD, VSS                 \-      M7      straps
 ======================== ======= ======= ==========================================
+
+The flow buffers every port. The buffer of each stitch port is placed in
+one of the three rows between the die edge and its partition, straight below
+the pin, in row k mod 3 for wire k. Left to global placement, these 1,092
+buffers spread into the channels, and the wires from the pins to them
+overflowed M4 and M6 over the partitions in the first global route of the
+top. The rows under the partitions are kept by a row halo of 0.1 um in y
+around the macros, against 1 um at the sides.
 
 Reserved sites
 ~~~~~~~~~~~~~~

@@ -10,12 +10,13 @@ SIGNOFF_SCRIPTS ?= check-rtm_channel check-rtm_top \
   measure-slvt measure-pins measure-clocks measure-timing \
   sim-scan-rtm_channel sim-scan-rtm_top sim-reset sim-wake
 
-# Each level's folder SIGNOFF_RUN is deleted first. The partition is built to
-# GDS, and its views for the top are written from the routed database, so
-# that the top sees the partition's real clock latency.
+# Each level's folder SIGNOFF_RUN is deleted first. The partition is routed,
+# its ECO stage fills it and writes its GDS, and its views for the top are
+# written from the final database, so that the top sees the partition's real
+# clock latency.
 SIGNOFF_STAGES := synth floorplan place cts route
 SIGNOFF_STEPS := clean-rtm_channel clean-rtm_top \
-  $(addsuffix -rtm_channel,$(SIGNOFF_STAGES)) eco-rtm_channel finish-rtm_channel views-rtm_channel \
+  $(addsuffix -rtm_channel,$(SIGNOFF_STAGES)) eco-rtm_channel views-rtm_channel \
   $(addsuffix -rtm_top,$(SIGNOFF_STAGES)) finish-rtm_top \
   signoff-rtm_channel signoff-rtm_top
 

@@ -82,6 +82,16 @@ output_ns = [0.0, 4.0]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4
 
+# The 136 stitch TX launch registers hang one buffer below the regional gate
+# on the launch spine, beside the forwarded-clock branch, so that every wire
+# leaves within the window of its forwarded clock at the pins. They are
+# clocked ahead of the core tree by design, and their outputs are timed
+# against the forwarded clock at the pin, not against the mean register
+# arrival.
+[[timing.offset]]
+name = ["u_tx_shift.wires*"]
+reason = "launch registers of the stitch TX wires, clocked apart on the launch spine and timed against tx_fwd_clk at the pins"
+
 # The SRAMs sit in the top, which the bench simulates around the partition.
 [[macro]]
 name = "fakeregfile_128x64"

@@ -1,11 +1,27 @@
 # Stitch TX window ECO
 
 # Takes the pair of forwarded-clock branch cells that leaves the most slack
-# at both corners (window_scan.tcl), swaps them in on the routed database,
-# legalizes the neighbours and routes the changed nets again.
+# at both corners (window_scan.tcl), swaps them in on the routed database
+# after the shift-mode hold ECO (eco_shift_hold.tcl), legalizes the
+# neighbours and routes the nets of both ECOs' cells again.
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design $::env(RTM_ECO_SOURCE).odb 5_route.sdc
+load_design 5_route_hold.odb 5_route.sdc
 set block [ord::get_db_block]
+
+# cells that the shift-mode hold ECO added or moved
+set hold_cells {}
+set stream [open $::env(RESULTS_DIR)/eco_shift_hold_cells.txt]
+foreach name [split [string trim [read $stream]] "\n"] {
+  if { $name == "" } {
+    continue
+  }
+  set inst [$block findInst $name]
+  if { $inst == "NULL" } {
+    utl::error FLW 9404 "eco window: hold ECO cell $name is not in the database"
+  }
+  lappend hold_cells $inst
+}
+close $stream
 
 # pick the pair
 set best ""
@@ -51,11 +67,12 @@ foreach {name master} [list tx_fwd_delay_0 $leaf_copy tx_fwd_delay_1 $delay] {
     lappend changed $inst
   }
 }
-if { [llength $changed] == 0 } {
-  puts "eco window: the routed cells are already the best pair"
+if { [llength $changed] == 0 && [llength $hold_cells] == 0 } {
+  puts "eco window: the routed cells are already the best pair, and no hold cells were added"
   orfs_write_db $::env(RESULTS_DIR)/5_route.odb
   exit
 }
+lappend changed {*}$hold_cells
 remove_fillers
 detailed_placement
 foreach inst [$block getInsts] {
@@ -84,7 +101,38 @@ dict for {name net} $nets {
 }
 global_route -end_incremental
 puts "eco window: [llength [lsort -unique $changed]] cells changed or moved, [dict size $nets] nets rerouted"
-detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1
+# route, and retry around pins that lose their access points
+# The router can stop with DRT-1231 on a pin of a net that the ECO did not
+# touch, next to a moved cell. The wires of every net on that cell are then
+# destroyed and routed again with the rest.
+set route_log $::env(REPORTS_DIR)/eco_route_messages.log
+for { set attempt 1 } { 1 } { incr attempt } {
+  utl::teeFileBegin $route_log
+  set failed [catch { detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1 } message]
+  utl::teeFileEnd
+  if { !$failed } {
+    break
+  }
+  set stream [open $route_log]
+  set messages [read $stream]
+  close $stream
+  if { $attempt >= 4 || ![regexp {Pin (\S+)/\S+ does not have access point} $messages -> blocked] } {
+    error $message
+  }
+  set inst [$block findInst $blocked]
+  if { $inst == "NULL" } {
+    error "eco window: no cell $blocked after DRT-1231"
+  }
+  global_route -start_incremental
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if { $net != "NULL" && ![$net isSpecial] && [$net getWire] != "NULL" } {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental
+  puts "eco window: routing again around $blocked (attempt [expr {$attempt + 1}])"
+}
 filler_placement $::env(FILL_CELLS)
 source $::env(RTM_FLOW)/common/connect_supply.tcl
 orfs_write_db $::env(RESULTS_DIR)/5_route.odb

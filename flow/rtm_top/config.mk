@@ -47,15 +47,20 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(RTM_CHANNEL_VIEWS)/rtm_channel_fa
 # floorplan
 # Sizes are derived in the floorplan document. The width is an odd multiple
 # of 0.024 um, like the partition's, so the turned block mates on M5 tracks.
-export DIE_AREA = 0 0 550.008 116.100
-export CORE_AREA = 1.080 1.080 548.928 115.020
+export DIE_AREA = 0 0 550.008 126.900
+export CORE_AREA = 1.080 1.080 548.928 125.820
 export FOOTPRINT_TCL = $(RTM_LEVEL_DIR)/floorplan.tcl
+# The SRAMs stand 13.8 um above the partitions, so that the partitions'
+# inner-edge wires can run sideways below them. With 3 um, global routing
+# overflowed M4 and M6 along that edge.
+export RTM_SRAM_GAP ?= 13.8
 export POST_FLOORPLAN_TCL = $(RTM_ROOT)/scripts/scan_swap.tcl
 export POST_TAPCELL_TCL = $(RTM_LEVEL_DIR)/reserve.tcl
 export PDN_TCL = $(RTM_LEVEL_DIR)/pdn.tcl
 export MACRO_PLACE_HALO = 2 2
+# The three rows under the partitions stay, for the stitch port buffers.
 export MACRO_ROWS_HALO_X = 1
-export MACRO_ROWS_HALO_Y = 1
+export MACRO_ROWS_HALO_Y = 0.1
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 

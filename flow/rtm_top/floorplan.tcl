@@ -55,7 +55,7 @@ set partition_top [expr {$row_y + $partition_height}]
 # centred over the quarter whose 64 wires carry its bits, and turned so that
 # its pins face the middle of the half, where the slice logic runs down to
 # the partition.
-set sram_y [on_grid [expr {$partition_top + 3.0}]]
+set sram_y [on_grid [expr {$partition_top + $::env(RTM_SRAM_GAP)}]]
 foreach inst [$block getInsts] {
   set name [[$inst getMaster] getName]
   if { ![string match fakeregfile_* $name] } {

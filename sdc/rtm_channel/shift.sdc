@@ -11,6 +11,12 @@ create_clock -name scan_clk -period $period [get_ports core_clk]
 set_clock_uncertainty -setup 30 [get_clocks scan_clk]
 set_clock_uncertainty -hold 8 [get_clocks scan_clk]
 
+# The forwarded clock leaves the partition in this mode too, inverted from
+# the gated scan clock, so the pin is a clock output and not data.
+create_generated_clock -name tx_fwd_clk -source [get_ports core_clk] -divide_by 1 -invert [get_ports tx_fwd_clk]
+set_clock_uncertainty -setup 30 [get_clocks tx_fwd_clk]
+set_clock_uncertainty -hold 8 [get_clocks tx_fwd_clk]
+
 # Mode
 # Hold only scan_mode. scan_en stays free, so capture paths between the trees
 # are timed as well as shift paths.
@@ -30,5 +36,6 @@ set scan_outside [at_mean_arrival scan_clk]
 set data_inputs [get_ports {stitch_rx_data[*] core_rst_n gate_enable tx_slice_data[*] cfg_* fifo_run fifo_stop_arm fifo_rd_en scan_en scan_in[*]}]
 set_input_delay {*}$scan_outside -max 4000 $data_inputs
 set_input_delay {*}$scan_outside -min 0 $data_inputs
-set_output_delay {*}$scan_outside -max 4000 [all_outputs]
-set_output_delay {*}$scan_outside -min 0 [all_outputs]
+set data_outputs [get_ports {stitch_tx_data[*] rx_slice_data[*] fifo_level[*] fifo_overflow fifo_underflow sts_* wake_request scan_out[*]}]
+set_output_delay {*}$scan_outside -max 4000 $data_outputs
+set_output_delay {*}$scan_outside -min 0 $data_outputs
