@@ -230,9 +230,9 @@ soft blockage alone lets the legalizer move logic in.
 ====================================== =========================================
 Site                                   Region (um)
 ====================================== =========================================
-Trunk and the two flit-path gates      x 272.004 to 278.004, y 73.4 to 120.4
-Branch between partitions 0 and 1      x 135.004 to 139.004, y 73.4 to 85.4
-Branch between partitions 2 and 3      x 411.004 to 415.004, y 73.4 to 85.4
+Trunk and the two flit-path gates      x 272.004 to 278.004, y 67.996 to 125.82
+Branch between partitions 0 and 1      x 135.004 to 139.004, y 67.996 to 79.996
+Branch between partitions 2 and 3      x 411.004 to 415.004, y 67.996 to 79.996
 ====================================== =========================================
 
 Power grid

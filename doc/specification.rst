@@ -692,6 +692,15 @@ reads the old word when a read and a write meet on one address.
 The Liberty of the macros is typical only, so every figure that rests on it
 is an estimate.
 
+RTL freeze
+----------
+
+The RTL is frozen at commit 7a9aa01. That commit made the last changes that
+the first full pass called for: the gated share of core_clk flip-flops, the
+6-cycle wake and the mask word select beside each partition. A later change
+to rtl/ needs a reason from a report, a review or a failing test, and the
+commit that makes it names that reason.
+
 Open points
 -----------
 

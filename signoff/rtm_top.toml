@@ -40,12 +40,13 @@ modes = ["func", "shift"]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4
 
-# Scan ports carry no functional data; half a period keeps them timed.
+# Scan ports carry no functional data. A short outside budget keeps them
+# timed and leaves the wires to the far partitions' scan pins their time.
 [[timing.port]]
 name = ["scan_in*", "scan_out*"]
 modes = ["func"]
-input_ns = [0.0, 0.4706]
-output_ns = [0.0, 0.4706]
+input_ns = [0.0, 0.1]
+output_ns = [0.0, 0.1]
 
 # Core reset, with the router ports' budget
 [[timing.port]]

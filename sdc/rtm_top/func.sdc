@@ -83,10 +83,12 @@ set_input_delay {*}$fabric_outside -min 0 $ahb_inputs
 set_output_delay {*}$fabric_outside -max 800 $ahb_outputs
 set_output_delay {*}$fabric_outside -min 0 $ahb_outputs
 
-# Scan ports carry no functional data.
-set_input_delay {*}$core_outside -max 470.6 [get_ports {scan_in[*]}]
+# Scan ports carry no functional data. They keep a short outside budget, so
+# that the wires from the west edge to the far partitions' scan pins, which
+# take half a period inside the partitions, still fit the cycle.
+set_input_delay {*}$core_outside -max 100 [get_ports {scan_in[*]}]
 set_input_delay {*}$core_outside -min 0 [get_ports {scan_in[*]}]
-set_output_delay {*}$core_outside -max 470.6 [get_ports {scan_out[*]}]
+set_output_delay {*}$core_outside -max 100 [get_ports {scan_out[*]}]
 set_output_delay {*}$core_outside -min 0 [get_ports {scan_out[*]}]
 
 # Crossings
