@@ -1,0 +1,134 @@
+First full pass of both levels
+==============================
+
+Runs ``build/rtm_channel/r4`` (the partition, commit 75faa19 for the clock
+step and the first ECO, commit 337e89d for the ECO that stands) and
+``build/rtm_top/t3`` (the top, commit 75faa19 with the RTL of commit
+7a9aa01, on the partition views of r4). Runs ``build/rtm_top/pv``,
+``t3a`` and ``t3b`` decided the top's floorplan at global routing.
+
+Partition: ungated branch and skew
+----------------------------------
+
+In run r2 the partition's core_clk tree skew read 108.9 ps at SS against
+the 80 ps limit. The registers' clock arrivals at the clock step showed
+why: the 13 ungated registers (the gate enable retiming, the
+synchronizers that must wake the block) hang on one buffer at the core_clk
+pin and were clocked at 171 ps, while the 977 registers behind the gate
+sat between 245 and 289 ps. The clock step now puts delay cells (BUFx2)
+ahead of the ungated buffer until the two means agree within 10 ps, which
+took three cells::
+
+  clock: ungated registers at 171.1 ps, gated tree at 259.6 ps (ungated 13 gated 977)
+  clock: 3 delay cells, ungated registers at 258.3 ps
+
+=============================== ============== ==============
+Figure (make measure-clocks-    r2             r4
+rtm_channel)
+=============================== ============== ==============
+core_clk tree skew, SS / FF     108.9 / 97.3   47.0 / 55.5 ps
+core_clk insertion, SS / FF     258.0 / 142    255.7 / 185.5 ps
+Gate arrival, SS                44.0 ps        42.5 ps
+rx_fwd_clk insertion, skew, SS  219.5, 5.6 ps  220.3, 5.7 ps
+Launch spine skew, SS           9.4 ps         9.4 ps
+=============================== ============== ==============
+
+With the launch registers listed as clocked apart for pin timing
+(``[[timing.offset]]`` in signoff/rtm_channel.toml), sign-off's port skew
+rule passes at every corner, where r2 missed it by 96.3 ps at SS.
+
+Partition: ECO
+--------------
+
+The first ECO of r4 also repaired shift-mode hold on the routed database
+with the shift constraints (flow/rtm_channel/eco_shift_hold.tcl, 236 new
+or moved cells). Detailed routing then stopped with DRT-1231 on a pin of a
+neighbouring register, and after the script destroyed that cell's wires
+and routed again, 38 violations were left after 64 iterations, 7 of them
+shorts, beside the clock roots::
+
+  [INFO DRT-0199]   Number of violations = 38.
+  [INFO DRT-0198] Complete detail routing.
+
+That step is now off (``RTM_SHIFT_HOLD_ECO = 0`` in the Makefile), and
+the ECO that stands on r4 is the window swap alone, which routed to 0
+violations in four iterations.
+
+Partition: sign-off
+-------------------
+
+``signoff run signoff/rtm_channel.toml -D run=r4 --record``, whole, in
+both modes. The record is runs/signoff.csv.
+
+====================== ======= ==========================================================
+Check                  Verdict Detail
+====================== ======= ==========================================================
+lock, design, bench,   pass    bench 510.0 Gb/s, coverage 96.6% lines and 98.3% branches,
+coverage, mutants,             mutants 30 of 30 and 18 of 20
+gatesim, rtl, equiv
+size, structure,       pass    29,792 placed cells, 47.8% utilization, 1 listed lock-up
+placement, routing,            latch, 0 DRC violations, 0 router violations
+drc, lvs, grid
+power, ir, corners,    pass    19.1 mW (8.2 mW clock), IR drop 0.59% (4.2 mV)
+parasitics, electrical
+crossings, sdc,        pass
+constrained,
+exceptions
+clocks                 fail    only the three port skew rows of signoff/pending, which
+                               nothing fails any more; they are removed
+slack                  open    every miss under a pending row, below
+====================== ======= ==========================================================
+
+============================== ============ ============ ============
+Slack (ps)                     SS           TT           FF
+============================== ============ ============ ============
+Setup, functional registers    met          met          met
+Hold, functional registers     +5.6         +10.2        +6.8
+Stitch TX window, setup side   -9.5 (121)   -5.6 (78)    -4.0 (48)
+Hold, shift mode               -151.3 (166) -112.9 (163) -93.2 (164)
+Stitch TX output hold, shift   -216.1 (196) -161.4 (198) -130.4 (194)
+============================== ============ ============ ============
+
+The stitch TX window's worst wires at SS::
+
+  stitch_tx_data[106] setup: data 183.2 ps, forwarded clock 140.1 ps at the pins, slack -9.5 ps
+  stitch_tx_data[53]  hold:  data 144.3 ps, forwarded clock 172.3 ps at the pins, slack +5.6 ps
+
+The two sides add up to -3.9 ps, so no choice of the forwarded-clock
+branch cells meets both: the wires and the clock spread wider than the
+window at sign-off, with 5% derates on both sides of about 180 ps of path.
+The project's own single-corner measure (window_scan.tcl) reads +5.2 and
++3.5 ps for the same cells, so it is about 13 ps more generous than
+sign-off and cannot stand in for it.
+
+The shift-mode misses are between the core and receive trees (the FIFO's
+Gray pointers into their synchronizers' first stages), which run on one
+scan clock in that mode, and the stitch TX outputs, which shift mode times
+against the scan clock's mean arrival while the spine clocks them about
+140 ps earlier.
+
+Top: floorplan at global routing
+--------------------------------
+
+Each top run was taken through the clock step and globally routed once
+with ``-allow_congestion -congestion_iterations 1``, to compare overflow.
+
+=========== ===================================================== ========== ==========
+Run         Change                                                Overflow   Wirelength
+=========== ===================================================== ========== ==========
+pv          placement of run p3's flow, old RTL                   42,484     684,426 um
+pv (again)  stitch port buffers in the rows under their pins      16,686     574,688 um
+t3a         RTL of 7a9aa01 (mask word selected per channel)       9,621      527,751 um
+t3b         SRAMs 13.8 um above the partitions, die 126.9 um tall 15         478,116 um
+=========== ===================================================== ========== ==========
+
+In pv, 15,838 of the overflows lay within 20 um of the die's outer edge,
+on nets of the stitch ports: the flow's port buffers had spread into the
+channels, so each stitch wire ran sideways over the partitions on M6. A
+buffer under each pin in the three rows between the die edge and the
+partition removed them. Most of the rest traced back to the partitions'
+sts_bad_mask pins, whose 544 wires met in one channel mux at mid-strip for
+the status snapshot; the RTL now selects each channel's word first. What
+was left sat along the partitions' inner edge, where some 560 wires of
+each partition must run sideways under the SRAMs, so the SRAMs moved up.
+The full global route of t3 then ended with no overflow.
