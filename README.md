@@ -17,42 +17,44 @@ The picture is the placed top of run `build/rtm_top/p3` at commit 38d70ee, drawn
 ## Targets and results
 
 The block is **not signed off**. The partition has been routed to GDS and
-run whole through `signoff`; the top has been placed and given its clock
-trunk, and its first global route is recorded, but it has no GDS yet.
+run whole through `signoff`; the top has been placed, given its clock
+trunk and globally routed without overflow, and its detailed routing was
+still running when this was written, so it has no GDS or sign-off run yet.
 Figures below name the run and the commit of the sources they came from; a
 dash means not measured yet.
 
 | Target | Limit | Measured | Run | Commit |
 |---|---|---|---|---|
-| Delivered payload, lower direction | at least 510.0 Gb/s | 510.0 Gb/s | bench, `+test=workload` | 8544526 |
-| Flit port to stitch wires | at most 6 cycles | 6, asserted in every run | bench | 8544526 |
-| Stitch wires to flit port | at most 16 cycles | 12 (13 under phase wander), asserted | bench, `+test=workload`, `+test=wander` | 8544526 |
-| Wake, one region per cycle | all six within 8 cycles | 8 cycles on a flit wake, asserted (the specification's 6 is not met, see its open points) | bench, `+test=sleep_wake` | 8544526 |
-| Coverage, lines / branches | 90% / 90% | partition 96.6% / 98.3%, top 98.0% / 96.9% | `signoff --only coverage`, 12 runs | 8544526 |
-| Mutants caught, all / control | 26 of 30 / 14 of 20 | partition 30 of 30 / 18 of 20, top 28 of 30 / 14 of 20 | `signoff --only mutants` | 8544526 |
-| Partition size | plan 22,000 cells | 30,554 synthesized, 29,802 routed (39% over) | rtm_channel/p3, r2 | 38d70ee, 8392e25 |
-| Top size | plan 16,000 cells | 33,614 cells with 20 macros | rtm_top/p3, synthesis | 38d70ee |
-| Partition utilization | 52% | 48% after routing | rtm_channel/r2 | 8392e25 |
-| Channels between partitions | at most 12 um | 11.976 um | rtm_top/p3, floorplan check | 38d70ee |
-| Partition routing | no overflow, no DRC | overflow 0, 0 violations, `routing` and `lvs` pass | rtm_channel/r2, sign-off | 8392e25 |
-| Stitch TX window, partition (SS) | within 20 ps | setup -9.3 ps at sign-off (121 endpoints); +5.2 / +3.5 ps by the project's own window check | rtm_channel/r2 | 8392e25 |
-| Partition register slack, func | no negative slack | setup and hold met at SS, TT and FF | rtm_channel/r2, sign-off | 8392e25 |
-| Partition hold, shift | no negative slack | -66.7 ps at SS (153 endpoints, crossings timed on scan_clk) | rtm_channel/r2, sign-off | 8392e25 |
-| core_clk insertion, partition | at most 595 ps | 258.0 ps SS, 142 ps FF | rtm_channel/r2, `make measure-clocks-rtm_channel` | 8392e25 |
-| core_clk skew in a partition | at most 80 ps | 108.9 ps SS, 97.3 ps FF (tree registers; launch spine apart, 9.4 ps) | as above | 8392e25 |
-| Gate arrival, partition | within 250 ps | 44.0 ps SS | as above | 8392e25 |
-| Gated share | at least 90% | 98.9% in a partition, 80.0% for the block (placed top) | rtm_channel/r2, rtm_top/p3 | 8392e25 |
-| rx_fwd_clk insertion and capture skew | 350 ps, 80 ps | 219.5 ps, 5.6 ps SS | rtm_channel/r2 | 8392e25 |
-| Scan shift through the partition's 4 chains | pass | pass | rtm_channel/r2, `make sim-scan-rtm_channel` | 8392e25 |
-| SLVT share | at most 25% of cells | 8.8% partition, 7.4% top, 8.4% block (tree and placed databases) | p3, `make measure-slvt` rehearsal | 38d70ee |
-| Block insertion and skew across the block, top figures | 595 ps, 100 ps | - (top not routed) | | |
-| Static IR drop | 1.5% a level | see runs/partition-route.rst | rtm_channel/r2, sign-off | 8392e25 |
-| Sign-off | SIGNOFF PASS at both levels | partition: whole run recorded, not passed; top: not run | | |
+| Delivered payload, lower direction | at least 510.0 Gb/s | 510.0 Gb/s | bench, `+test=workload` | 7e79a95 |
+| Flit port to stitch wires | at most 6 cycles | 6, asserted in every run | bench | 7e79a95 |
+| Stitch wires to flit port | at most 16 cycles | 12 (13 under phase wander), asserted | bench, `+test=workload`, `+test=wander` | 7e79a95 |
+| Wake, one region per cycle | all six within 8 cycles | 6 cycles on every wake cause, asserted | bench, `+test=sleep_wake` | 7e79a95 |
+| Coverage, lines / branches | 90% / 90% | partition 96.6% / 98.3%, top 98.0% / 96.9% | `signoff --only coverage`, 12 runs | 7e79a95 |
+| Mutants caught, all / control | 26 of 30 / 14 of 20 | partition 30 of 30 / 18 of 20, top 29 of 30 / 17 of 20 | `signoff --only mutants` | 7e79a95 |
+| Partition size | plan 22,000 cells | 30,554 synthesized, 29,792 placed (35% over) | rtm_channel/r4, sign-off | 75faa19 |
+| Top size | plan 16,000 cells | 32,852 synthesized, with 4 partitions and 16 SRAMs | rtm_top/t3 | 75faa19 |
+| Partition utilization | 52% | 47.8% after routing | rtm_channel/r4, sign-off | 75faa19 |
+| Die | not locked | 550.008 x 126.9 um, partitions 126.024 x 73.98 um | rtm_top/t3 | 75faa19 |
+| Channels between partitions | at most 12 um | 11.976 um | rtm_top/t3, floorplan check | 75faa19 |
+| Partition routing | no overflow, no DRC | overflow 0, 0 violations, `routing`, `drc` and `lvs` pass | rtm_channel/r4, sign-off | 337e89d |
+| Top routing | no overflow, no DRC | global route overflow 0; detailed routing at 12 violations when this was written |  rtm_top/t3 | 75faa19 |
+| Stitch TX window, partition (SS) | within 20 ps | setup side -9.5 ps, hold side +5.6 ps at sign-off (121 endpoints miss) | rtm_channel/r4, sign-off | 337e89d |
+| Partition register slack, func | no negative slack | setup and hold met at SS, TT and FF (hold +5.6 ps at SS) | rtm_channel/r4, sign-off | 337e89d |
+| Partition hold, shift | no negative slack | -151.3 ps at SS (166 endpoints between the trees), stitch outputs -216.1 ps | rtm_channel/r4, sign-off | 337e89d |
+| core_clk insertion, partition | at most 595 ps | 255.7 ps SS, 185.5 ps FF | rtm_channel/r4, `make measure-clocks-rtm_channel` | 337e89d |
+| core_clk skew in a partition | at most 80 ps | 47.0 ps SS, 55.5 ps FF (tree registers; launch spine apart, 9.4 ps) | as above | 337e89d |
+| Gate arrival, partition | within 250 ps | 42.5 ps SS | as above | 337e89d |
+| Gated share | at least 90% | 98.9% in a partition; block 90.7% on the synthesized netlists (961 of 10,383 ungated) | rtm_channel/r4; rtm_top/h_rtl synthesis | 337e89d |
+| rx_fwd_clk insertion and capture skew | 350 ps, 80 ps | 220.3 ps, 5.7 ps SS | rtm_channel/r4 | 337e89d |
+| Scan shift through the partition's 4 chains | pass | pass | rtm_channel/r4, `make sim-scan-rtm_channel` | 337e89d |
+| Static IR drop, partition | 1.5% | 0.59% | rtm_channel/r4, sign-off | 337e89d |
+| Power, partition, workload window | none | 19.1 mW (8.2 mW clock) | rtm_channel/r4, sign-off | 337e89d |
+| Sign-off | SIGNOFF PASS at both levels | partition: FAIL (only pending rows that no longer match, since removed) with slack open; top: not run yet | rtm_channel/r4, rtm_top/t3 | 337e89d |
 
 ![Routed rtm_channel: launch registers and port buffers in rows along the south-west edge, registers green, logic grey, clock cells red](doc/images/rtm_channel_6_final.png)
 
-The picture is the routed partition of run `build/rtm_channel/r2`, drawn by
-`make picture-rtm_channel RUN=r2 PICTURE_STAGE=6_final`.
+The picture is the routed partition of run `build/rtm_channel/r4`, drawn by
+`make picture-rtm_channel RUN=r4 PICTURE_STAGE=6_final`.
 
 ## What is closed and what is open
 
@@ -62,41 +64,45 @@ Closed:
   (`doc/`, `model/`). Both Murphi models pass with the specified rules and
   find the expected counterexample with each earlier rule (`make model`,
   outside CI).
-- The RTL of every unit of both levels, and the top-level testbench with 12
+- The RTL of every unit of both levels, frozen at commit 7a9aa01 (the
+  specification's RTL freeze section), and the top-level testbench with 12
   runs. `signoff run --only lock,design,bench,coverage,mutants` passes at
   both levels in CI.
 - Constraints for both levels and both modes, the flow to GDS with the
   launch spine, the clock trunk, scan chains stitched by location and a
-  scripted ECO stage, and the partition routed to GDS (`doc/clocking.rst`,
-  `runs/partition-route.rst`).
-- The project's own measurements and netlist simulations (`make measure`,
-  `make sim-*`, `doc/measurements.rst`).
+  scripted ECO stage (`doc/clocking.rst`).
+- The partition routed to GDS with no DRC violation, and its whole sign-off
+  run recorded (`runs/full-pass.rst`, `runs/signoff.csv`). Its core_clk
+  tree skew, port skew, clock figures, IR drop and scan shift pass.
+- The block's gated share of core_clk flip-flops (90.7% on the synthesized
+  netlists) and the 6-cycle wake.
+- The top's floorplan at global routing: stitch port buffers under their
+  pins and a 13.8 um channel between the partitions and the SRAMs, which
+  took global routing from 42,484 overflows to none.
 
 Open (each stands in `signoff/pending` or the run records):
 
-- The top: its first global route, with the trunk and the flit-path
-  gates, is recorded in `runs/clock-trees.rst`; detailed routing, GDS and a
-  whole sign-off run are still to do.
-- The stitch TX window at sign-off (-9.3 ps at SS in the partition), the
-  partition's shift-mode hold between its trees, the core_clk tree skew in
-  the partition (108.9 ps against 80), and the block's gated share (80.0%
-  against 90%).
-- The wake stagger on a flit wake takes 8 cycles, not the specification's 6,
-  and the TX gate closes for a cycle after a single flit (specification,
-  Open points).
-- The partition is 39% over its planned 22,000 cells and the top band holds
-  twice its planned 16,000, so the die is 550.008 x 116.1 um (4.7 : 1) rather
-  than the planned 6 : 1 strip. `runs/first-synthesis.rst` says where the cells
-  go.
+- The top: detailed routing, GDS, the whole sign-off run and the block
+  figures of the project's measurements (flat timing, block skew, pin
+  mating, SLVT share, the four-state reset and wake simulations of the
+  final netlist).
+- The stitch TX window at the partition's sign-off: the setup side misses
+  by 9.5 ps at SS while the hold side has 5.6 ps, so the wires and their
+  forwarded clock spread 3.9 ps wider than the window. The project's own
+  window check reads about 13 ps more generously and cannot stand in.
+- Shift mode in the partition: hold between the core and receive trees
+  (-151.3 ps at SS) and the stitch outputs against the scan clock's mean
+  (-216.1 ps). A shift-mode hold ECO on the routed database left 38 routing
+  violations and is off.
 - The top's shift mode cannot be judged through the partition's timing view,
   which is written in functional mode (`signoff/pending`).
+- The partition is 35% over its planned 22,000 cells and the top holds
+  about twice its planned 16,000, so the die is 550.008 x 126.9 um
+  (4.3 : 1) rather than the planned 6 : 1 strip.
 - Two fresh-flag cases that the message model finds after a core reset of one
   side are not covered by the design (specification, Open points).
-- Ten mutants survive (two at the partition, eight at the top), within the
-  bars; each is listed in `runs/bench-and-mutants.rst`.
-- RTL freeze is not declared: the gated share and the wake stagger call for
-  RTL changes, and the top's placed netlist predates the FIFO error fix in
-  its training unit.
+- Three control mutants survive at the top and two at the partition, within
+  the bars; each is listed in `runs/bench-and-mutants.rst`.
 
 ## Using it
 
@@ -109,10 +115,10 @@ the layout picture, and `rumur` (Debian package) for `make model`.
 | Command | What it does |
 |---|---|
 | `bash .ci/run` | The CI test: reference model self-test, `signoff run --only lock,design,bench,coverage,mutants` at both levels, the partition through global placement with its placement and floorplan checks, views of that partition, synthesis of the top, and `signoff run --early` at both levels |
-| `make place-rtm_channel cts-rtm_channel route-rtm_channel RUN=r2` | Synthesis through routing of the partition into `build/rtm_channel/r2` |
-| `make eco-rtm_channel finish-rtm_channel RUN=r2` | The stitch TX window ECO on the routed partition, then fill, final reports and GDS |
-| `make views-rtm_channel RUN=r2 ABSTRACT_SOURCE=6_final` | The partition's LEF and Liberty views, one corner a session |
-| `make place-rtm_top cts-rtm_top route-rtm_top RUN=t2 CHANNEL_RUN=r2` | The top with that partition's views |
+| `make place-rtm_channel cts-rtm_channel route-rtm_channel RUN=r4` | Synthesis through routing of the partition into `build/rtm_channel/r4` |
+| `make eco-rtm_channel RUN=r4` | The stitch TX window ECO on the routed partition, then fill, final reports and GDS |
+| `make views-rtm_channel RUN=r4 ABSTRACT_SOURCE=6_final` | The partition's LEF and Liberty views, one corner a session |
+| `make place-rtm_top cts-rtm_top route-rtm_top RUN=t3 CHANNEL_RUN=r4` | The top with that partition's views |
 | `make report-LEVEL`, `make check-LEVEL` | Placed timing at SS, and the floorplan and scan check |
 | `make measure RUN=.. CHANNEL_RUN=..` | Clock trees, flat timing, SLVT share and pin mating from the final databases |
 | `make sim-scan-LEVEL`, `make sim-reset`, `make sim-wake` | Scan shift, four-state reset and wake stagger on the final netlists |
