@@ -154,3 +154,36 @@ there is no DRC count yet.
      - 29,802
      - 4,253
      - First routed partition
+   * - rtm_channel/r4
+     - 75faa19, 337e89d
+     - routed, ECO, GDS
+     - -9.5 (sign-off, stitch TX)
+     - see record
+     - met (sign-off, SS)
+     - +5.6 func, -151.3 shift
+     - 0 (global route), 0 DRC
+     - 29,792
+     - 4,220
+     - First full pass of both levels
+   * - rtm_top/pv, t3a, t3b
+     - 75faa19
+     - global route, one pass
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 42,484 to 15 (global route)
+     - n/a
+     - n/a
+     - First full pass of both levels
+   * - rtm_top/t3
+     - 75faa19
+     - global route, detailed route
+     - -254.5 at global route (scan inputs, since given a shorter budget)
+     - n/a
+     - n/a
+     - +10.0 after repair at global route
+     - 0 (global route)
+     - n/a
+     - n/a
+     - First full pass of both levels
