@@ -5,8 +5,8 @@ Each row is one flow run of a level, in build/LEVEL/RUN. Slack is at the slow
 corner with 5% derate and the locked uncertainty. Placement runs have ideal
 clocks, so the stitch TX window is listed apart: it compares each data wire with
 its forwarded clock, which has no latency before the tree (see First placement
-of both levels). Overflow is global placement's; no run has been routed, so
-there is no DRC count yet.
+of both levels). Overflow is global placement's unless a row says global
+route.
 
 .. list-table::
    :header-rows: 1
