@@ -101,6 +101,14 @@ The project's own single-corner measure (window_scan.tcl) reads +5.2 and
 +3.5 ps for the same cells, so it is about 13 ps more generous than
 sign-off and cannot stand in for it.
 
+The two reports show where the spread comes from. The latest wire hangs
+on spine leaf 3, which reached its register at 114.6 ps on the late side
+(25.4 fF on the leaf's net), and the earliest on leaf 1, at 85.4 ps on the
+early side (19.7 fF). About 10 ps of the 29 ps is the 5% derate on each
+side of the shared 100 ps; the rest is the leaves' own difference in load
+and wire. Leaves with equal loads and equal wire to their registers are
+the next step for the window, ahead of any change of the branch cells.
+
 The shift-mode misses are between the core and receive trees (the FIFO's
 Gray pointers into their synchronizers' first stages), which run on one
 scan clock in that mode, and the stitch TX outputs, which shift mode times
