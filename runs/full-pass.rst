@@ -140,3 +140,37 @@ the status snapshot; the RTL now selects each channel's word first. What
 was left sat along the partitions' inner edge, where some 560 wires of
 each partition must run sideways under the SRAMs, so the SRAMs moved up.
 The full global route of t3 then ended with no overflow.
+
+Top: timing at global routing
+-----------------------------
+
+The top was placed and repaired with the partition views of r4's clock
+step, and then timed at SS with the committed functional constraints, the
+views of r4's final database and placement parasitics, in a scratch
+session on ``5_1_grt.odb``. Every stitch TX wire first missed by 281.5 ps:
+the timing model had written tx_fwd_clk as a clock-to-output pin whose
+falling edge arc was -166 ps, and the top's generated clock followed it::
+
+  171.30 v g_channel[0].u_channel/core_clk (rtm_channel)
+   11.74 v g_channel[0].u_channel/tx_fwd_clk (rtm_channel)     -159.56
+
+flow/rtm_channel/views.tcl now writes that pin as one negative unate arc
+(commit 1957a72), with the delay of the rising edge arc to a falling
+output, 135.2 ps at the smallest load.
+
+=============================== ============================= ==============
+Endpoints (SS, global route)    Before the view fix           After
+=============================== ============================= ==============
+stitch_tx<c>_data               -281.5 ps, 544 endpoints      -3.5 ps, 133
+u_ahb_regs.u_status snapshot    -40.4 ps, 19                  -40.4 ps, 19
+u_training FIFO error flags     -31.8 ps, 11                  -31.8 ps, 11
+scan_out                        -22.0 ps, 1                   -22.0 ps, 1
+Hold, all                       +6.6 ps                       +6.6 ps
+=============================== ============================= ==============
+
+The repair at global routing had met setup except the scan inputs (whose
+budget was then shortened), on the earlier views; the snapshot, FIFO error
+and scan output paths run from partition pins whose arcs changed with the
+final views, and need a repair pass on the routed top. The top's stitch TX
+window carries the 5% derates of both sides over the partition's arcs of
+about 148 ps, which takes most of the 5 ps that the top keeps.
