@@ -38,6 +38,10 @@ dash means not measured yet.
 | Channels between partitions | at most 12 um | 11.976 um | rtm_top/t3, floorplan check | 75faa19 |
 | Partition routing | no overflow, no DRC | overflow 0, 0 violations, `routing`, `drc` and `lvs` pass | rtm_channel/r4, sign-off | 337e89d |
 | Top routing | no overflow, no DRC | global route overflow 0; detailed routing at 12 violations when this was written |  rtm_top/t3 | 75faa19 |
+| Stitch TX window, top (SS) | within 25 ps | -3.5 ps on 133 wires at global routing, placement parasitics, scratch session | rtm_top/t3, r4 views | 1957a72 |
+| Top register slack, func (SS) | no negative slack | -40.4 ps (status snapshot, 19 endpoints), -31.8 ps (FIFO error flags, 11), hold +6.6 ps, at global routing | rtm_top/t3, r4 views | 1957a72 |
+| Pin mating with the turned copy | every stitch pin | 4 x 137 of 137 mated on M5 tracks | rtm_top/t3 global route, `scripts/measure/pin_mating.tcl` | 75faa19 |
+| SLVT share | at most 25% of cells | partition 10.1%, top 8.5%, block 9.7% | rtm_channel/r4 final, rtm_top/t3 global route, `scripts/measure/slvt_share.tcl` | 75faa19 |
 | Stitch TX window, partition (SS) | within 20 ps | setup side -9.5 ps, hold side +5.6 ps at sign-off (121 endpoints miss) | rtm_channel/r4, sign-off | 337e89d |
 | Partition register slack, func | no negative slack | setup and hold met at SS, TT and FF (hold +5.6 ps at SS) | rtm_channel/r4, sign-off | 337e89d |
 | Partition hold, shift | no negative slack | -151.3 ps at SS (166 endpoints between the trees), stitch outputs -216.1 ps | rtm_channel/r4, sign-off | 337e89d |
