@@ -16,6 +16,7 @@ SRAM_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef $(PLATFORM_DIR)/lef/faker
 SRAM_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib
 export ADDITIONAL_LEFS = $(RTM_CHANNEL_VIEWS)/rtm_channel.lef $(SRAM_LEFS)
 export ADDITIONAL_LIBS = $(RTM_CHANNEL_VIEWS)/rtm_channel_slow.lib $(SRAM_LIBS)
+export ADDITIONAL_GDS = $(RTM_CHANNEL_VIEWS)/6_final.gds
 export GDS_ALLOW_EMPTY = fake.*
 
 # synthesis
