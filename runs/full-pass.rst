@@ -174,3 +174,63 @@ and scan output paths run from partition pins whose arcs changed with the
 final views, and need a repair pass on the routed top. The top's stitch TX
 window carries the 5% derates of both sides over the partition's arcs of
 about 148 ps, which takes most of the 5 ps that the top keeps.
+
+Top: routed
+-----------
+
+Run t3 was routed on 8 threads: global routing ended with no overflow
+(479,940 um of wire), and its repair inserted 1,860 hold buffers on the
+views of r4's clock step. Detailed routing took 61 iterations, from 12,669
+violations after the first to 6, and stopped there: six Rect Only
+violations on M5, where the double-width rule of the trunk nets
+clk_trunk_foot_net and clk_trunk_east_net turns at a via. The GDS merge
+then stopped on an empty rtm_channel cell until the top's configuration
+named the partition's GDS (commit after 1957a72). flow/rtm_top/eco_route.tcl
+routes the nets of the router's violations again without their rule; its
+run (t3e) was not finished when this was written.
+
+``signoff run signoff/rtm_top.toml -D run=t3 -D channel_run=r4 --only
+slack,clocks``, through the partition's final views:
+
+=================================== ============ ============ ============
+Slack (ps), endpoints               SS           TT           FF
+=================================== ============ ============ ============
+Setup, func                         -94.8 (48)   met          met
+Stitch TX window, func              -3.5 (132)   -0.3 (20)    met
+Hold, func                          met          met          -7.4 (39)
+Hold, shift                         -361.4 (890) -295.5       -264.6
+Output hold, shift                  -148.7 (171) -127.2       -119.8
+=================================== ============ ============ ============
+
+The functional setup misses run from the partitions' sts_bad_mask pins to
+the status snapshot; the functional hold misses from the TX framer into
+the partitions' tx_slice_data pins, where the repair saw the clock-step
+views. In shift mode, the settings message registers on the fabric tree
+feed the forced-mask copy, now on the RX flit-path tree, and no step
+repairs hold in that mode.
+
+The project's measurements on t3 and r4 (``make measure RUN=t3
+CHANNEL_RUN=r4``):
+
+==================================== ======================= ==========
+Figure                               SS (FF)                 Limit
+==================================== ======================= ==========
+core_clk insertion, top registers    497.6 ps                595 ps
+core_clk insertion, partition regs   440.2 to 476.9 ps       595 ps
+core_clk skew in each partition      47.0 ps (44.6 to 47.1)  80 ps
+core_clk skew across the block       148.2 ps (124.4)        100 ps
+Gate arrival, flit-path gates        152.6 ps (95.8)         250 ps
+Gate arrival, partitions             225.7 to 260.9 ps       250 ps
+Gated share                          90.7%, 9,422 of 10,383  90%
+rx_fwd_clk insertion, skew           223.1 to 226.2, 5.7 ps  350, 80 ps
+Flat timing, func                    setup -79.4, hold -12.9 (FF) 0
+Flat timing, shift                   hold -326.1             0
+Pin mating                           4 x 137 of 137          all
+SLVT share, block                    9.7%                    25%
+==================================== ======================= ==========
+
+The block skew comes from the top's own registers, which the trunk's
+mid-strip branch and the flit-path trees clock up to 497.6 ps after the
+port, against the partitions' registers between 440 and 477 ps and the
+ungated tap's registers well before them. The gates of partitions 0 and 2
+sit at the far ends of the west and east branches.

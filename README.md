@@ -17,9 +17,9 @@ The picture is the placed top of run `build/rtm_top/p3` at commit 38d70ee, drawn
 ## Targets and results
 
 The block is **not signed off**. The partition has been routed to GDS and
-run whole through `signoff`; the top has been placed, given its clock
-trunk and globally routed without overflow, and its detailed routing was
-still running when this was written, so it has no GDS or sign-off run yet.
+run whole through `signoff`. The top has been routed to GDS (run t3) and
+its slack and clocks were judged by `signoff --only slack,clocks`; its
+whole sign-off run has not been made.
 Figures below name the run and the commit of the sources they came from; a
 dash means not measured yet.
 
@@ -37,10 +37,15 @@ dash means not measured yet.
 | Die | not locked | 550.008 x 126.9 um, partitions 126.024 x 73.98 um | rtm_top/t3 | 75faa19 |
 | Channels between partitions | at most 12 um | 11.976 um | rtm_top/t3, floorplan check | 75faa19 |
 | Partition routing | no overflow, no DRC | overflow 0, 0 violations, `routing`, `drc` and `lvs` pass | rtm_channel/r4, sign-off | 337e89d |
-| Top routing | no overflow, no DRC | global route overflow 0; detailed routing at 12 violations when this was written |  rtm_top/t3 | 75faa19 |
-| Stitch TX window, top (SS) | within 25 ps | -3.5 ps on 133 wires at global routing, placement parasitics, scratch session | rtm_top/t3, r4 views | 1957a72 |
-| Top register slack, func (SS) | no negative slack | -40.4 ps (status snapshot, 19 endpoints), -31.8 ps (FIFO error flags, 11), hold +6.6 ps, at global routing | rtm_top/t3, r4 views | 1957a72 |
-| Pin mating with the turned copy | every stitch pin | 4 x 137 of 137 mated on M5 tracks | rtm_top/t3 global route, `scripts/measure/pin_mating.tcl` | 75faa19 |
+| Top routing | no overflow, no DRC | global route overflow 0; detailed routing ended with 6 Rect Only violations on M5 on two double-width trunk nets; GDS written | rtm_top/t3 | 75faa19 |
+| Stitch TX window, top | within 25 ps | -3.5 ps at SS (132 endpoints), -0.3 ps at TT, met at FF | rtm_top/t3, `signoff --only slack,clocks` | 1957a72 |
+| Top slack, func | no negative slack | setup -94.8 ps at SS (status snapshot, 48 endpoints), hold -7.4 ps at FF (framer into the partitions, 39) | as above | 1957a72 |
+| Top hold, shift | no negative slack | -361.4 ps at SS (settings into the forced-mask copy, 890 endpoints) | as above | 1957a72 |
+| Flat timing, both netlists | no negative slack | func setup -79.4 ps SS, hold -12.9 ps FF; shift hold -326.1 ps SS | rtm_top/t3 + rtm_channel/r4, `make measure-timing` | 1957a72 |
+| core_clk insertion, block | at most 595 ps | 497.6 ps top registers, 440.2 to 476.9 ps partition registers, SS | as below | 1957a72 |
+| core_clk skew across the block | at most 100 ps | 148.2 ps SS, 124.4 ps FF (9,839 flip-flops) | rtm_top/t3 + rtm_channel/r4, `make measure-clocks` | 1957a72 |
+| Gate arrival, block | within 250 ps | flit-path gates 152.6 ps; partitions 225.7 to 260.9 ps (channels 0 and 2 over) at SS | as above | 1957a72 |
+| Pin mating with the turned copy | every stitch pin | 4 x 137 of 137 mated on M5 tracks | rtm_top/t3, `make measure-pins` | 1957a72 |
 | SLVT share | at most 25% of cells | partition 10.1%, top 8.5%, block 9.7% | rtm_channel/r4 final, rtm_top/t3 global route, `scripts/measure/slvt_share.tcl` | 75faa19 |
 | Stitch TX window, partition (SS) | within 20 ps | setup side -9.5 ps, hold side +5.6 ps at sign-off (121 endpoints miss) | rtm_channel/r4, sign-off | 337e89d |
 | Partition register slack, func | no negative slack | setup and hold met at SS, TT and FF (hold +5.6 ps at SS) | rtm_channel/r4, sign-off | 337e89d |
@@ -48,12 +53,12 @@ dash means not measured yet.
 | core_clk insertion, partition | at most 595 ps | 255.7 ps SS, 185.5 ps FF | rtm_channel/r4, `make measure-clocks-rtm_channel` | 337e89d |
 | core_clk skew in a partition | at most 80 ps | 47.0 ps SS, 55.5 ps FF (tree registers; launch spine apart, 9.4 ps) | as above | 337e89d |
 | Gate arrival, partition | within 250 ps | 42.5 ps SS | as above | 337e89d |
-| Gated share | at least 90% | 98.9% in a partition; block 90.7% on the synthesized netlists (961 of 10,383 ungated) | rtm_channel/r4; rtm_top/h_rtl synthesis | 337e89d |
+| Gated share | at least 90% | 90.7% for the block (9,422 of 10,383), 98.9% in a partition | rtm_top/t3 + rtm_channel/r4, `make measure-clocks` | 1957a72 |
 | rx_fwd_clk insertion and capture skew | 350 ps, 80 ps | 220.3 ps, 5.7 ps SS | rtm_channel/r4 | 337e89d |
 | Scan shift through the partition's 4 chains | pass | pass | rtm_channel/r4, `make sim-scan-rtm_channel` | 337e89d |
 | Static IR drop, partition | 1.5% | 0.59% | rtm_channel/r4, sign-off | 337e89d |
 | Power, partition, workload window | none | 19.1 mW (8.2 mW clock) | rtm_channel/r4, sign-off | 337e89d |
-| Sign-off | SIGNOFF PASS at both levels | partition: FAIL (only pending rows that no longer match, since removed) with slack open; top: not run yet | rtm_channel/r4, rtm_top/t3 | 337e89d |
+| Sign-off | SIGNOFF PASS at both levels | partition: FAIL (only pending rows that no longer match, since removed) with slack open; top: whole run not made, slack and clocks fail | rtm_channel/r4, rtm_top/t3 | 1957a72 |
 
 ![Routed rtm_channel: launch registers and port buffers in rows along the south-west edge, registers green, logic grey, clock cells red](doc/images/rtm_channel_6_final.png)
 
@@ -78,18 +83,22 @@ Closed:
 - The partition routed to GDS with no DRC violation, and its whole sign-off
   run recorded (`runs/full-pass.rst`, `runs/signoff.csv`). Its core_clk
   tree skew, port skew, clock figures, IR drop and scan shift pass.
-- The block's gated share of core_clk flip-flops (90.7% on the synthesized
-  netlists) and the 6-cycle wake.
+- The block's gated share of core_clk flip-flops (90.7% on the routed
+  databases), the 6-cycle wake, pin mating with the turned copy, the SLVT
+  share and core_clk insertion.
 - The top's floorplan at global routing: stitch port buffers under their
   pins and a 13.8 um channel between the partitions and the SRAMs, which
   took global routing from 42,484 overflows to none.
 
 Open (each stands in `signoff/pending` or the run records):
 
-- The top: detailed routing, GDS, the whole sign-off run and the block
-  figures of the project's measurements (flat timing, block skew, pin
-  mating, SLVT share, the four-state reset and wake simulations of the
-  final netlist).
+- The top: its whole sign-off run, its 6 routing violations on two
+  double-width trunk nets (a routing ECO that drops their rule is
+  scripted, flow/rtm_top/eco_route.tcl), its slack through the partition
+  views (setup -94.8 ps, functional hold -7.4 ps, shift hold -361.4 ps),
+  core_clk skew across the block (148.2 ps against 100), the gate arrival
+  of partitions 0 and 2 (up to 260.9 ps against 250), flat timing, and the
+  scan, reset and wake simulations of its final netlist.
 - The stitch TX window at the partition's sign-off: the setup side misses
   by 9.5 ps at SS while the hold side has 5.6 ps, so the wires and their
   forwarded clock spread 3.9 ps wider than the window. The project's own
