@@ -229,8 +229,8 @@ Pin mating                           4 x 137 of 137          all
 SLVT share, block                    9.7%                    25%
 ==================================== ======================= ==========
 
-The block skew comes from the top's own registers, which the trunk's
-mid-strip branch and the flit-path trees clock up to 497.6 ps after the
-port, against the partitions' registers between 440 and 477 ps and the
-ungated tap's registers well before them. The gates of partitions 0 and 2
-sit at the far ends of the west and east branches.
+The measurement gives the latest insertion of each group (497.6 ps for
+the top's own registers, 440.2 to 476.9 ps for the partitions') and the
+block's spread of 148.2 ps, so some top registers are clocked well before
+the partitions' registers. Which branch holds them was not traced before
+this record was written.
