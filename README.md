@@ -10,9 +10,11 @@ eight 128x64 SRAMs, an RX buffer in eight 64x64 SRAMs), trains the link,
 gates six clock regions and holds the AHB-Lite registers. It is built in the
 ASAP7 kit, timed at SS (0.63 V, 100 C).
 
-![Placed rtm_top: four partitions (blue) on the outer edge, the 16 SRAMs (orange) above them, registers green, logic grey](doc/images/rtm_top_3_place.png)
+![Routed rtm_top: four partitions (blue) on the outer edge, the 16 SRAMs (orange) 13.8 um above them, registers green, logic grey, clock cells red](doc/images/rtm_top_6_final.png)
 
-The picture is the placed top of run `build/rtm_top/p3` at commit 38d70ee, drawn by `make picture-rtm_top RUN=p3 CHANNEL_RUN=p3`.
+The picture is the routed top of run `build/rtm_top/t3` (commit 75faa19, with
+the partition of run r4), drawn by `make picture-rtm_top RUN=t3 CHANNEL_RUN=r4
+PICTURE_STAGE=6_final`.
 
 ## Targets and results
 
@@ -56,6 +58,8 @@ dash means not measured yet.
 | Gated share | at least 90% | 90.7% for the block (9,422 of 10,383), 98.9% in a partition | rtm_top/t3 + rtm_channel/r4, `make measure-clocks` | 1957a72 |
 | rx_fwd_clk insertion and capture skew | 350 ps, 80 ps | 220.3 ps, 5.7 ps SS | rtm_channel/r4 | 337e89d |
 | Scan shift through the partition's 4 chains | pass | pass | rtm_channel/r4, `make sim-scan-rtm_channel` | 337e89d |
+| Scan shift through the top's 20 chains | pass | pass (partitions as their final netlists) | rtm_top/t3 + rtm_channel/r4, `make sim-scan-rtm_top` | 1957a72 |
+| No control output unknown after reset | four-state simulation | pass | rtm_top/t3 + rtm_channel/r4, `make sim-reset` | 1957a72 |
 | Static IR drop, partition | 1.5% | 0.59% | rtm_channel/r4, sign-off | 337e89d |
 | Power, partition, workload window | none | 19.1 mW (8.2 mW clock) | rtm_channel/r4, sign-off | 337e89d |
 | Sign-off | SIGNOFF PASS at both levels | partition: FAIL (only pending rows that no longer match, since removed) with slack open; top: whole run not made, slack and clocks fail | rtm_channel/r4, rtm_top/t3 | 1957a72 |
@@ -97,8 +101,8 @@ Open (each stands in `signoff/pending` or the run records):
   scripted, flow/rtm_top/eco_route.tcl), its slack through the partition
   views (setup -94.8 ps, functional hold -7.4 ps, shift hold -361.4 ps),
   core_clk skew across the block (148.2 ps against 100), the gate arrival
-  of partitions 0 and 2 (up to 260.9 ps against 250), flat timing, and the
-  scan, reset and wake simulations of its final netlist.
+  of partitions 0 and 2 (up to 260.9 ps against 250) and flat timing. The
+  scan shift and four-state reset simulations of the final netlists pass.
 - The stitch TX window at the partition's sign-off: the setup side misses
   by 9.5 ps at SS while the hold side has 5.6 ps, so the wires and their
   forwarded clock spread 3.9 ps wider than the window. The project's own
