@@ -234,3 +234,12 @@ the top's own registers, 440.2 to 476.9 ps for the partitions') and the
 block's spread of 148.2 ps, so some top registers are clocked well before
 the partitions' registers. Which branch holds them was not traced before
 this record was written.
+
+Simulations of the final netlists (t3 with the partitions of r4): scan
+shift through the 20 chains passes (``make sim-scan-rtm_top``), no control
+output is unknown after reset (``make sim-reset``), and in the sleep_wake
+run all ten wakes open the six regions in 6 cycles with no gate closing
+again (``make sim-wake``). The floorplan and scan check passes on the
+placed top (``make check-rtm_top CHECK_STAGE=3_place``); on the clock
+step's database it reports the trunk's use of the reserved sites and the
+buffered scan enable, which it is not written for.

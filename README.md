@@ -60,6 +60,8 @@ dash means not measured yet.
 | Scan shift through the partition's 4 chains | pass | pass | rtm_channel/r4, `make sim-scan-rtm_channel` | 337e89d |
 | Scan shift through the top's 20 chains | pass | pass (partitions as their final netlists) | rtm_top/t3 + rtm_channel/r4, `make sim-scan-rtm_top` | 1957a72 |
 | No control output unknown after reset | four-state simulation | pass | rtm_top/t3 + rtm_channel/r4, `make sim-reset` | 1957a72 |
+| Wake stagger on the final netlists | all six within 8 cycles | 10 wakes, each 6 cycles, no gate closed again | rtm_top/t3 + rtm_channel/r4, `make sim-wake` | 1957a72 |
+| Floorplan and scan check, placed top | pass | pass | rtm_top/t3 at placement, `make check-rtm_top CHECK_STAGE=3_place` | 75faa19 |
 | Static IR drop, partition | 1.5% | 0.59% | rtm_channel/r4, sign-off | 337e89d |
 | Power, partition, workload window | none | 19.1 mW (8.2 mW clock) | rtm_channel/r4, sign-off | 337e89d |
 | Sign-off | SIGNOFF PASS at both levels | partition: FAIL (only pending rows that no longer match, since removed) with slack open; top: whole run not made, slack and clocks fail | rtm_channel/r4, rtm_top/t3 | 1957a72 |
@@ -102,7 +104,8 @@ Open (each stands in `signoff/pending` or the run records):
   views (setup -94.8 ps, functional hold -7.4 ps, shift hold -361.4 ps),
   core_clk skew across the block (148.2 ps against 100), the gate arrival
   of partitions 0 and 2 (up to 260.9 ps against 250) and flat timing. The
-  scan shift and four-state reset simulations of the final netlists pass.
+  scan shift, four-state reset and wake simulations of the final netlists
+  pass.
 - The stitch TX window at the partition's sign-off: the setup side misses
   by 9.5 ps at SS while the hold side has 5.6 ps, so the wires and their
   forwarded clock spread 3.9 ps wider than the window. The project's own
