@@ -186,8 +186,9 @@ violations on M5, where the double-width rule of the trunk nets
 clk_trunk_foot_net and clk_trunk_east_net turns at a via. The GDS merge
 then stopped on an empty rtm_channel cell until the top's configuration
 named the partition's GDS (commit after 1957a72). flow/rtm_top/eco_route.tcl
-routes the nets of the router's violations again without their rule; its
-run (t3e) was not finished when this was written.
+routes the nets of the router's violations again without their rule
+(``make eco-rtm_top``). Its run, t3e, was stopped before it finished, at
+82 violations after its first pass.
 
 ``signoff run signoff/rtm_top.toml -D run=t3 -D channel_run=r4 --only
 slack,clocks``, through the partition's final views:
