@@ -36,3 +36,10 @@ modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.030]
 optional = true
+
+# The outline at RTL freeze: the core at 52% utilization of the routed cell
+# area, in a 6:1 strip of four partitions (about 152.2 x 56.2 um), with
+# about two rows for growth in closure
+[[goal]]
+figure = "die_area_um2"
+max = 8700.0

@@ -89,3 +89,9 @@ output_ns = [0.0, 4.0]
 [[goal]]
 figure = "bench_payload_gbps"
 min = 510.0
+
+# The outline at RTL freeze: a 6:1 strip of about 655 x 109 um, with the
+# partitions at 52% utilization and the SRAM band above them
+[[goal]]
+figure = "die_area_um2"
+max = 72500.0
