@@ -9,6 +9,14 @@ Bombazine-RTM specification now has it. Model runs are those of ``make -C model`
 (see Bombazine-RTM protocol models), and testbench runs are named by their
 ``+test`` argument.
 
+At RTL freeze the outline was set again, as a 6:1 strip of about 654.6 x
+109.1 um with partitions of about 152.2 x 56.2 um, and it was reviewed against
+the measured figures of the routed runs build/rtm_channel/r4e (commit 51aeb25)
+and build/rtm_top/t5 (commit 75fb89a), read with ``make measure-clocks RUN=t5
+CHANNEL_RUN=r4e`` and the sign-off of both. Rows F1 to F5 are the findings of
+that review. Their fixes belong to the new outline, which is still being
+built, so none of the checks named for them has been run on it yet.
+
 .. list-table::
    :header-rows: 1
    :widths: 5 33 8 32 22
@@ -160,3 +168,63 @@ Bombazine-RTM specification now has it. Model runs are those of ``make -C model`
      - medium
      - Open. It is to be handled in the shift-mode constraints.
      - none yet
+   * - F1
+     - The partitions' regional gates already get core_clk 249.7 to 261.4 ps
+       after the port on the 550 um strip (run t5). Every trunk stage is a BUFx24
+       in SLVT, and the long legs cost about 0.33 ps/um. The 6:1 outline
+       lengthens those legs by about 40 um, which adds 12 to 14 ps, and the
+       gates then miss the 250 ps limit by up to 25 ps.
+     - high
+     - Each regional gate is placed beside its partition's core_clk pin, which
+       takes the partition's internal leg of 16 to 48 ps out of the gate
+       budget. The trunk is budgeted stage by stage at SS and FF, and the wire
+       width and layer of the long legs are chosen for their RC.
+     - ``make measure-clocks``, gate arrival at SS and FF on the routed
+       databases; the trunk plan in Bombazine-RTM clock trees, Top trunk
+   * - F2
+     - The clock measure's skew leaves out the 544 launch registers (9,839 =
+       10,383 - 4 x 136). These are clocked 107 to 116 ps after the partition
+       pin while the partition's tree reaches 264 ps (run r4e), so the partition's real skew
+       is about 157 ps against 80 and the block's about 190 ps against 100.
+       Moving the spine later breaks the stitch TX window instead, because the
+       5% derates on two whole arcs of 275 ps take 27 ps of its 25 ps.
+     - high
+     - Skew counts every core_clk register. The launch arcs stay near 200 ps,
+       the partition's other registers end within 80 ps of the spine (about
+       190 ps at SS), and every top register lies within 100 ps of the spine
+       registers.
+     - ``make measure-clocks`` at SS and FF, once it counts every core_clk
+       register of both levels
+   * - F3
+     - The plan gives the flit-path gates the same trunk length as the
+       partitions. Run t5 meets insertion only because those gates get the
+       clock about 70 ps early. Balanced as the plan has it, the top's
+       registers would reach 567 to 579 ps against 595, and the block's skew
+       150 to 160 ps.
+     - medium
+     - The mid branch is short by design, and each top tree is budgeted to
+       land inside the block's skew window.
+     - ``make measure-clocks``, insertion and skew at SS and FF
+   * - F4
+     - The outline was sized from the area at DESKEW_DEPTH 2 while the plan
+       still named depth 4, which needs about 4,470 um\ :sup:`2` after routing,
+       55% of the outline's core. Utilization was computed over other cells than the
+       floorplan check counts, which put the core at 52.4%, one row under the
+       locked die area.
+     - medium
+     - Depth 2 is named as built and sizes the outline. The locked die area
+       leaves about two rows for growth (8,700 um\ :sup:`2` for the partition,
+       72,500 um\ :sup:`2` for the top). Utilization is computed over the cells
+       that the floorplan check counts. The receive latency limit, which the
+       plan states at depth 4, is also measured with the RTL at depth 4.
+     - CI floorplan check; a bench run at DESKEW_DEPTH 4, to be added as
+       ``make bench-depth4``
+   * - F5
+     - The top's static drop is 2.01% in t5, with M7 straps at a 10.8 um
+       pitch. On the 6:1 outline the band's current density falls by only
+       about a sixth, to a drop of about 1.7% against 1.5%, while the
+       partitions' own density rises by about 10%.
+     - medium
+     - The strap pitch of the top band is halved, and the drop is checked again
+       on the new outline.
+     - sign-off's ir check of rtm_top
