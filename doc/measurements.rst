@@ -17,7 +17,7 @@ Measurement                      Limit                                  Make tar
 ================================ ====================================== ======================
 core_clk insertion delay         at most 595 ps at every flip-flop      ``measure-clocks``
 core_clk skew                    80 ps in a partition, 100 ps in the
-                                 block
+                                 block, over every core_clk register
 Regional gate arrival            within 250 ps of the core_clk port
 Gated share                      at least 90% of core_clk flip-flops
 rx_fwd_clk insertion and skew    350 ps and 80 ps over the 136 capture
@@ -87,16 +87,19 @@ measured.
 Every figure is the late arrival of the rising clock edge, with the 5% late
 derate of the constraints, counted from the arrival at the clock's port:
 
-* A core_clk flip-flop is any edge-triggered register that core_clk reaches.
-  The SRAM macros are not flip-flops and are left out.
+* A core_clk register is any edge-triggered register that core_clk
+  reaches. The launch spines' registers count like any other.
 * Insertion is the latest arrival in each partition and among the top's own
-  flip-flops.
-* Skew is the latest minus the earliest arrival in each partition, and over
-  all core_clk flip-flops of the block.
+  registers.
+* Skew is the latest minus the earliest arrival over all core_clk registers
+  of a partition, and over all core_clk registers of the block.
+* The clock pins of the 16 SRAM macros (wclk and rclk) are core_clk sinks
+  but not registers. Their arrivals are printed on a line of their own and
+  have no limit.
 * The regional gates are found by their cell (ICGx), and there must be
   exactly six: one in each partition and the top's TX and RX flit-path
   gates. Gate arrival is taken at the gate's clock pin.
-* A flip-flop counts as gated when its clock path passes the output of one
+* A register counts as gated when its clock path passes the output of one
   of the six gates.
 * The capture registers are the 136 registers under ``u_capture`` in each
   partition, and their insertion and skew are counted from the top's
@@ -110,10 +113,102 @@ launch and capture pair. Early and late arrivals are not mixed either,
 because the 5% derates alone would then add about 10% of the insertion to
 every skew.
 
-Note that the 90% gated share is counted over every core_clk flip-flop of
+Note that the 90% gated share is counted over every core_clk register of
 the block, partitions included. The ungated rest is mostly the landing
 register, training, clock control and the core-side copies of the register
 settings and status.
+
+For each partition, the top's own registers, the block and the SRAM clock
+pins, the script prints the number of registers, how many of them are on a
+launch spine, the earliest and latest arrival, the spread and the names of
+the earliest and latest register.
+
+Register count
+~~~~~~~~~~~~~~
+
+The skew is only as good as the set of registers that it spans, so the
+script counts the core_clk registers twice and fails on any difference.
+The figures are taken over the registers with a core_clk arrival. The
+netlist's total comes from the timer's clock network, which marks every
+register clock pin that core_clk reaches under the functional case
+analysis, without timing a path. ``all_registers -clock core_clk`` is not
+used for the total, because it passes the scan input of each receive clock
+mux and would count every receive register as well. The two counts must
+agree for each partition, for the top and for the block, and so must the
+counts of SRAM clock pins. A register that no clock reaches fails the
+session too.
+
+Each group below must also be found, and a partition must have exactly 136
+launch registers. A group is found by the clock path of its registers, or
+by name where the path does not tell it apart.
+
+========================== ============================================= ===============
+Group                      Register                                      Count, t5 + r4e
+========================== ============================================= ===============
+Partition tree             clocked through the partition's gate, off     977 each
+                           the spine
+Launch spine               clocked through tx_spine_leaf_0 to 3          136 each
+Partition ungated          no gate on the clock path                     12 each
+Partition synchronizers    named ``*_sync.stage[n]``                     16 each
+TX flit path               clocked through the top's TX flit-path gate   1,709
+RX flit path               clocked through the top's RX flit-path gate   3,261
+Ungated tap                clocked through clk_ungated                   913
+Clock control              under u_clock_ctrl                            110
+Top synchronizers          named ``*_sync.stage[n]``                     4
+========================== ============================================= ===============
+
+The partition groups are counted in every partition. The synchronizer and
+clock control groups overlap the others. A miss prints a line such as
+``FAIL: slow: count: ...`` and ends the session with a nonzero exit after
+the table.
+
+To try the check on a bad input, set ``RTM_SKEW_EXCLUDE`` to a pattern of
+register clock pins. The matching registers are left out of the figures,
+so the count no longer agrees. With the launch registers left out, as the
+figures used to be taken, the partition of run r4e failed at both corners
+(``make measure-clocks-rtm_channel CHANNEL_RUN=r4e
+RTM_SKEW_EXCLUDE='u_tx_shift.wires*'``)::
+
+   clock_tree: RTM_SKEW_EXCLUDE (u_tx_shift.wires*) leaves out 136 core_clk registers
+   clock_tree: rtm_channel: 989 registers, tree 977, spine 0, ungated 12, synchronizer 16
+   FAIL: slow: count: rtm_channel: 989 core_clk registers measured, the netlist holds 1125
+   FAIL: slow: count: rtm_channel: no core_clk register in the spine group
+   FAIL: slow: count: rtm_channel: 0 launch spine registers, not 136
+   clock_tree: FAIL at the slow corner, 0 figures out of limit, 4 count errors
+
+Skew of runs t5 and r4e
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The figures below come from ``make measure-clocks RUN=t5 CHANNEL_RUN=r4e``
+on the routed netlists and SPEF of both runs. The first column is the same
+target's output before the launch registers were counted. It took the
+partition skew over the tree's registers and gave the spine apart, so the
+544 launch registers were missing from both skews. Both skews now fail at
+both corners.
+
+================================= ============= ============= ===========
+Figure                            Earlier, SS   SS            FF
+================================= ============= ============= ===========
+Registers in the block            9,839         10,383        10,383
+Skew in a partition (limit 80)    47.0 ps       152.3 to      121.6 to
+                                                152.4 ps      121.7 ps
+Skew in the block (limit 100)     113.0 ps      188.8 ps      133.7 ps
+Earliest partition register       \-            315.4 ps      234.7 ps
+Latest partition register         \-            479.7 ps      368.4 ps
+Top's own registers               \-            391.1 to      256.8 to
+                                                504.1 ps      357.8 ps
+SRAM clock pins (32, no limit)    \-            362.9 to      244.7 to
+                                                416.5 ps      297.2 ps
+================================= ============= ============= ===========
+
+In every partition the earliest register is a launch register
+(``u_tx_shift.wires[54]``) and the latest is ``u_fifo.underflow`` of the
+gated tree. The block's spread runs from the launch spine of partition 1
+to ``u_training.fifo_flag_seen[3]`` on the ungated tap at SS, and to the
+FIFO of partition 2 at FF. The partition of run r4e alone
+(``make measure-clocks-rtm_channel CHANNEL_RUN=r4e``) spreads over 152.2 ps
+at SS (112.0 to 264.1 ps from its core_clk pin) and 121.5 ps at FF, so the
+spread is set inside the partition.
 
 Flat timing
 -----------
@@ -188,6 +283,88 @@ on a count other than 544, or on a missing database. It was seen to fail
 on a missing database (``WINDOW_STAGE=3_place_missing``: ``FAIL: placed
 window: ... not found``, exit status 2).
 
+Floorplan check
+---------------
+
+``scripts/check_floorplan.tcl`` holds a placed database (or DEF) to the
+outline of its level and exits nonzero on any miss. CI runs it on the
+partition after global placement (``make ci-place``). You run it on either
+level with ``make check-rtm_channel`` or ``make check-rtm_top``, on
+3_place.odb of ``RUN`` by default, or on another stage with
+``CHECK_STAGE`` or another file with ``CHECK_DESIGN``. Every size is read
+from the database, and only the targets in the table below are written in
+the script.
+
+======================================= =========== ==========================
+Check                                   Level       Limit
+======================================= =========== ==========================
+Die aspect ratio, width over height     rtm_top     6 : 1 within 5% (5.7 to
+                                                    6.3)
+Utilization                             rtm_channel 52% within 2 points (50%
+                                                    to 54%)
+Density of each half of the core        rtm_channel at most 58%
+Channel between partitions              rtm_top     11.976 um
+Die width                               both        odd multiple of 0.024 um,
+                                                    origin at 0, 0
+Partition origins                       rtm_top     on the 0.048 um grid,
+                                                    mirrored about the centre
+======================================= =========== ==========================
+
+The check also prints the partition's aspect ratio, its core and cell
+areas, and at the top the size of the partition and the x of each
+partition's origin. The pins, SRAMs, keep-outs, scan chains and flow
+settings are checked as described in Bombazine-RTM floorplan, Checks.
+
+Utilization
+~~~~~~~~~~~
+
+Utilization is the area of the logic cells divided by the area of the
+core. A logic cell is any standard cell that is not physical-only. A cell
+is physical-only when its LEF class is CORE_WELLTAP, CORE_SPACER,
+CORE_ANTENNACELL or one of the ENDCAP classes, or when it has supply pins
+only. In ASAP7 these are the well taps (TAPCELL), the decaps (DECAP) and
+the fillers (FILLER). Tie cells, clock tree cells and repair buffers are
+logic cells. The cell area is the LEF size of each cell, and the core is
+the core rectangle of the database, which is snapped to whole sites and
+can be slightly narrower than ``CORE_AREA`` in the flow settings. The
+partition holds no macros, and the check fails if it finds one. The half
+densities use the same cells, and so does the SLVT share, so a floorplan
+can be sized on exactly these figures.
+
+Because the filler and decap cells are left out, the figure does not jump
+when the core is filled after routing. It still grows with the clock tree
+and timing repair, so a placed database reads lower than the routed one.
+
+Results on the old outline
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The check was run on the placed databases (3_place.odb) of runs r4e and
+t5, which have the 4.3 : 1 outline, and failed on both levels as it
+should::
+
+   check_floorplan: die 550.008 x 126.900 um
+   FAIL: die aspect ratio 4.33 : 1 outside 5.7 to 6.3
+   check_floorplan: partitions 126.024 x 73.980 um at x = 4.992, 142.992, 280.992, 418.992 um
+   ok: partition row: four R0 partitions, mirrored, 11.976 um channels
+
+   check_floorplan: utilization 44.9%, west half 45.2%, east half 44.6%
+   FAIL: utilization 44.9% outside 50% to 54%
+
+The partition of run r4e has a core of 123.822 x 71.820 um. Its
+utilization by the rule above is:
+
+=============== =========== ====================== ============== ===========
+Database        Logic cells Cell area              Physical-only  Utilization
+=============== =========== ====================== ============== ===========
+3_place.odb     28,582      3,993.1 um\ :sup:`2`   1,068 cells    44.9%
+6_final.odb     29,791      4,218.9 um\ :sup:`2`   42,612 cells   47.4%
+=============== =========== ====================== ============== ===========
+
+Over a core of 150.024 x 54.000 um (8,101.3 um\ :sup:`2`), the size
+planned for the new partition outline, these cell areas would give 49.3%
+placed and 52.1% routed. Those two figures are computed from the table,
+not measured on the new outline.
+
 Limits of the checks
 --------------------
 
@@ -197,6 +374,9 @@ Limits of the checks
 * The SRAM timing rests on a typical view, derated by 10% in the
   constraints.
 * The clock figures are taken in functional mode only.
+* The register count trusts the timer's clock network for the netlist's
+  total. A register that the case analysis gives to another clock is in
+  neither count, while one that no clock reaches fails the session.
 * The make targets take final data only. To try a script on an earlier
   stage, you can call it with a netlist and SPEF written from that stage's
   database (``estimate_parasitics -spef_file``), but its figures are then

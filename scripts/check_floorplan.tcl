@@ -49,6 +49,11 @@ puts "check_floorplan: die [microns [$die dx]] x [microns [$die dy]] um"
 
 # set the level targets
 # top_layer is the highest routing layer and the layer of the supply pins.
+set aspect_target 6.0
+set aspect_tolerance 0.05
+set utilization_target 52.0
+set utilization_tolerance 2.0
+set channel_width 11.976
 if { $level == "rtm_channel" } {
   set top_layer M5
 } elseif { $level == "rtm_top" } {
@@ -94,6 +99,18 @@ if { [$die xMin] != 0 || [$die yMin] != 0 } {
   fail "die width [microns $die_width] um is not an odd multiple of 0.024 um"
 } else {
   pass "die width [microns $die_width] um is an odd multiple of 0.024 um"
+}
+
+# check the strip's aspect ratio
+set aspect [expr {double([$die dx]) / [$die dy]}]
+set aspect_low [expr {$aspect_target * (1.0 - $aspect_tolerance)}]
+set aspect_high [expr {$aspect_target * (1.0 + $aspect_tolerance)}]
+if { $level != "rtm_top" } {
+  puts [format "check_floorplan: die aspect ratio %.2f : 1" $aspect]
+} elseif { $aspect < $aspect_low || $aspect > $aspect_high } {
+  fail [format "die aspect ratio %.2f : 1 outside %.1f to %.1f" $aspect $aspect_low $aspect_high]
+} else {
+  pass [format "die aspect ratio %.2f : 1 within %.1f to %.1f" $aspect $aspect_low $aspect_high]
 }
 
 # collect the M5 track positions
@@ -237,19 +254,37 @@ proc check_mirror { label tx_names rx_names centre2 } {
   }
 }
 
-# sum cell and macro areas by half
+# sum logic cell area by half
+# Utilization counts logic cells only. Well taps, fill, decap and the
+# other physical-only cells (the LEF classes below, or a cell with supply
+# pins only) are left out, as in the SLVT share, so the figure is the same
+# before and after filling.
+set physical_types {CORE_WELLTAP CORE_SPACER CORE_ANTENNACELL ENDCAP ENDCAP_PRE ENDCAP_POST \
+  ENDCAP_TOPLEFT ENDCAP_TOPRIGHT ENDCAP_BOTTOMLEFT ENDCAP_BOTTOMRIGHT}
+proc physical_only { master } {
+  if { [$master getType] in $::physical_types } {
+    return 1
+  }
+  foreach mterm [$master getMTerms] {
+    if { [$mterm getSigType] ni {POWER GROUND} } {
+      return 0
+    }
+  }
+  return 1
+}
+
 set cell_area 0
-set macro_area 0
+set physical_area 0
+set physical_count 0
 set west_area 0
 set east_area 0
 set core_centre2 [expr {[$core xMin] + [$core xMax]}]
 set std_cells {}
+set logic_count 0
 set macros {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  set area [expr {double([$master getWidth]) * [$master getHeight]}]
   if { [$master isBlock] } {
-    set macro_area [expr {$macro_area + $area}]
     lappend macros $inst
     continue
   }
@@ -257,6 +292,13 @@ foreach inst [$block getInsts] {
     continue
   }
   lappend std_cells $inst
+  set area [expr {double([$master getWidth]) * [$master getHeight]}]
+  if { [physical_only $master] } {
+    set physical_area [expr {$physical_area + $area}]
+    incr physical_count
+    continue
+  }
+  incr logic_count
   set cell_area [expr {$cell_area + $area}]
   set box [$inst getBBox]
   if { [$box xMin] + [$box xMax] < $core_centre2 } {
@@ -266,7 +308,14 @@ foreach inst [$block getInsts] {
   }
 }
 set core_area [expr {double([$core dx]) * [$core dy]}]
-puts "check_floorplan: [llength $std_cells] standard cells, [llength $macros] macros"
+proc square_microns { area } {
+  return [format %.1f [expr {$area / double([ord::microns_to_dbu 1.0]) ** 2}]]
+}
+puts "check_floorplan: core [microns [$core xMin]] [microns [$core yMin]] to [microns [$core xMax]]\
+  [microns [$core yMax]] um, [square_microns $core_area] um2"
+puts "check_floorplan: [llength $std_cells] standard cells, $logic_count logic cells of\
+  [square_microns $cell_area] um2, $physical_count physical-only cells of [square_microns $physical_area] um2,\
+  [llength $macros] macros"
 
 # check the keep-outs
 # Partial blockages only guide density. Well taps stay where the rows put
@@ -286,8 +335,7 @@ foreach inst $macros {
   lappend keepouts [$inst getBBox]
 }
 foreach inst $std_cells {
-  if { [[$inst getMaster] getType] in {CORE_WELLTAP CORE_SPACER ENDCAP}
-       || [string match DECAP* [[$inst getMaster] getName]] } {
+  if { [physical_only [$inst getMaster]] } {
     continue
   }
   set box [$inst getBBox]
@@ -607,15 +655,20 @@ foreach supply {VDD VSS} {
 
 # check the partition density, stitch pins and inner edge
 if { $level == "rtm_channel" } {
-  set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
+  set utilization [expr {100.0 * $cell_area / $core_area}]
   set west_density [expr {200.0 * $west_area / $core_area}]
   set east_density [expr {200.0 * $east_area / $core_area}]
   puts [format "check_floorplan: utilization %.1f%%, west half %.1f%%, east half %.1f%%" \
     $utilization $west_density $east_density]
-  if { $utilization < 42.0 || $utilization > 54.0 } {
-    fail [format "utilization %.1f%% outside 42%% to 54%%" $utilization]
+  if { [llength $macros] > 0 } {
+    fail "the partition holds [llength $macros] macros, which its utilization leaves out"
+  }
+  if { abs($utilization - $utilization_target) > $utilization_tolerance } {
+    fail [format "utilization %.1f%% outside %.0f%% to %.0f%%" $utilization \
+      [expr {$utilization_target - $utilization_tolerance}] [expr {$utilization_target + $utilization_tolerance}]]
   } else {
-    pass [format "utilization %.1f%% within 42%% to 54%%" $utilization]
+    pass [format "utilization %.1f%% within %.0f%% to %.0f%%" $utilization \
+      [expr {$utilization_target - $utilization_tolerance}] [expr {$utilization_target + $utilization_tolerance}]]
   }
   foreach half {west east} density [list $west_density $east_density] {
     if { $density > 58.0 } {
@@ -682,6 +735,9 @@ if { $level == "rtm_top" } {
     fail "found [dict size $partitions] partitions, expected 4"
   } else {
     set width [[[dict get $partitions 0] getMaster] getWidth]
+    set origins [lmap channel {0 1 2 3} { microns [lindex [[dict get $partitions $channel] getOrigin] 0] }]
+    puts "check_floorplan: partitions [microns $width] x [microns [[[dict get $partitions 0] getMaster] getHeight]] um\
+      at x = [join $origins {, }] um"
     set row_errors 0
     for { set channel 0 } { $channel < 4 } { incr channel } {
       set inst [dict get $partitions $channel]
@@ -705,8 +761,8 @@ if { $level == "rtm_top" } {
       }
       if { $channel > 0 } {
         set gap [expr {$x - [lindex [[dict get $partitions [expr {$channel - 1}]] getOrigin] 0] - $width}]
-        if { $gap != [ord::microns_to_dbu 11.976] } {
-          puts "  channel before partition $channel is [microns $gap] um, expected 11.976"
+        if { $gap != [ord::microns_to_dbu $channel_width] } {
+          puts "  channel before partition $channel is [microns $gap] um, expected $channel_width"
           incr row_errors
         }
       }
@@ -714,7 +770,7 @@ if { $level == "rtm_top" } {
     if { $row_errors > 0 } {
       fail "partition row: $row_errors errors"
     } else {
-      pass "partition row: four R0 partitions, mirrored, 11.976 um channels"
+      pass "partition row: four R0 partitions, mirrored, $channel_width um channels"
     }
 
     # check that each SRAM sits over its half with pins facing inward
