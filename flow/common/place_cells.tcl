@@ -103,3 +103,54 @@ proc rtm_pin_x { name } {
 proc rtm_row { y } {
   return [expr {int(round(double([ord::microns_to_dbu $y] - $::rtm_core_y0) / $::rtm_row_height))}]
 }
+
+# balanced clock spine along x
+# Build a spine of buffers from a driver net and hang every other load of
+# the net on the tap nearest in x. The spine has a root and legs of a
+# quarter, an eighth and a sixteenth of the span. Returns the tap nets,
+# whose trees the builder makes. The spine's cells are left PLACED for the
+# legalizer.
+proc rtm_strip_spine { prefix master driver_net row centre span } {
+  set sinks {}
+  foreach iterm [$driver_net getITerms] {
+    if { ![$iterm isOutputSignal] } {
+      lappend sinks $iterm
+    }
+  }
+  set root_net [rtm_new_net ${prefix}_root]
+  set root [rtm_new_buffer ${prefix}_root $master $driver_net $root_net]
+  rtm_put $root $row $centre 0
+  set level_nets [list $root_net]
+  set level_x [list $centre]
+  foreach level {1 2 3} {
+    set offset [expr {$span / pow(2, $level + 1)}]
+    set next_nets {}
+    set next_x {}
+    foreach net $level_nets x $level_x {
+      foreach side {-1 1} {
+        set child_x [expr {$x + $side * $offset}]
+        set name ${prefix}_${level}_[llength $next_nets]
+        set child_net [rtm_new_net $name]
+        rtm_put [rtm_new_buffer $name $master $net $child_net] [expr {$row + $level % 2}] $child_x 0
+        lappend next_nets $child_net
+        lappend next_x $child_x
+      }
+    }
+    set level_nets $next_nets
+    set level_x $next_x
+  }
+  foreach iterm $sinks {
+    set box [[$iterm getInst] getBBox]
+    set x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+    set nearest 0
+    for { set tap 1 } { $tap < [llength $level_x] } { incr tap } {
+      if { abs($x - [lindex $level_x $tap]) < abs($x - [lindex $level_x $nearest]) } {
+        set nearest $tap
+      }
+    }
+    $iterm disconnect
+    $iterm connect [lindex $level_nets $nearest]
+  }
+  puts "spine $prefix: [llength $sinks] sinks on [llength $level_nets] taps"
+  return $level_nets
+}

@@ -1,8 +1,8 @@
 # Partition clock tree hook
 
-# put the spine leaves and the forwarded-clock branch back on the gate
-# The tree builder takes their inputs for sinks and hangs them on its
-# leaves, which would put the whole tree ahead of the launch registers.
+# put the spine root back on the gate
+# The tree builder takes its input for a sink and hangs it on its leaves,
+# which would put the whole tree ahead of the launch registers.
 set block [ord::get_db_block]
 set gate_output NULL
 foreach inst [$block getInsts] {
@@ -10,13 +10,13 @@ foreach inst [$block getInsts] {
     set gate_output [[$inst findITerm GCLK] getNet]
   }
 }
-foreach name {tx_spine_leaf_0 tx_spine_leaf_1 tx_spine_leaf_2 tx_spine_leaf_3 tx_fwd_delay_0} {
+foreach name {tx_spine_root} {
   set inst [$block findInst $name]
   [$inst findITerm A] disconnect
   [$inst findITerm A] connect $gate_output
   $inst setDoNotTouch 1
 }
-puts "spine: leaves and forwarded-clock branch on [$gate_output getName]"
+puts "spine: root on [$gate_output getName]"
 
 # hold the ungated registers back to the gated tree
 # The dozen ungated registers hang on one buffer at the core_clk pin, about

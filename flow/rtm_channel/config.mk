@@ -37,8 +37,8 @@ export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES)
 # floorplan
 # Sizes are derived in the floorplan document. The width is an odd multiple
 # of 0.024 um so that the M5 pin tracks map onto themselves after a turn.
-export DIE_AREA = 0 0 126.024 73.980
-export CORE_AREA = 1.080 1.080 124.944 72.900
+export DIE_AREA = 0 0 152.184 53.460
+export CORE_AREA = 1.080 1.080 151.104 52.380
 export FOOTPRINT_TCL = $(RTM_LEVEL_DIR)/floorplan.tcl
 export POST_FLOORPLAN_TCL = $(RTM_ROOT)/scripts/scan_swap.tcl
 export PDN_TCL = $(RTM_LEVEL_DIR)/pdn.tcl
@@ -57,9 +57,14 @@ export LAYER_PARASITICS_FILE = $(RTM_FLOW)/common/setup.tcl
 
 # clock tree
 export PRE_CTS_TCL = $(RTM_LEVEL_DIR)/spine.tcl
+export RTM_SPINE_ROOT_CELL = BUFx24_ASAP7_75t_SL
 export RTM_SPINE_LEAF_CELL = BUFx16f_ASAP7_75t_SL
 export RTM_FWD_DELAY_CELLS = BUFx24_ASAP7_75t_SL HB2xp67_ASAP7_75t_SL
 export RTM_TREE_BUFFERS = BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL
+# Clusters of up to 40 registers within 40 um take one level off the gated
+# tree, which the launch spine's early clock needs (within 80 ps of it).
+export RTM_CLUSTER_SIZE = 40
+export RTM_CLUSTER_DIAMETER = 40
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(RTM_LEVEL_DIR)/clock.tcl
 export RTM_UNGATED_DELAY_CELL = BUFx2_ASAP7_75t_R

@@ -79,14 +79,15 @@ if { $rx_mux == "NULL" } {
 }
 set rx_net [[$rx_mux findITerm Y] getNet]
 
-# place the gate at the middle of the TX pins and the mux at rx_fwd_clk
-# The gate drives the four spine leaves and the forwarded-clock branch
-# directly, so every launch arc from the core_clk pin has one gate and one
-# buffer ahead of the register. Both stay free for the tree builder, which
+# place the gate under the core_clk pin and the mux at rx_fwd_clk
+# With the gate beside the pin, the wire across the partition lies below
+# the gate, where it is part of each tree, and the gate itself is clocked
+# at the top's trunk arrival. Both stay free for the tree builder, which
 # reconnects their clock pins.
 set clock_x [rtm_pin_x tx_fwd_clk]
+set top_row [expr {[dict size $::rtm_rows] - 1}]
 $gate swapMaster [rtm_master ICGx8DC_ASAP7_75t_SL]
-rtm_put $gate 10 $clock_x 0
+rtm_put $gate [expr {$top_row - 1}] [rtm_pin_x core_clk] 0
 rtm_put $rx_mux 12 [rtm_pin_x rx_fwd_clk] 0
 
 # swap the launch cells for fast, equal ones
@@ -99,11 +100,16 @@ $fwd_buffer swapMaster [rtm_master BUFx6f_ASAP7_75t_SL]
 $fwd_inverter swapMaster [rtm_master CKINVDCx5p33_ASAP7_75t_SL]
 
 # build the spine
-# Leaf k serves wires 34k to 34k+33 from the middle of its group.
+# A root buffer in the middle of the TX pins takes the wire from the gate,
+# so the four leaves and the forwarded-clock branch share one stage and
+# one wire. Leaf k serves wires 34k to 34k+33 from the middle of its group.
+set spine_net [rtm_new_net tx_spine_root]
+set spine_root [rtm_new_buffer tx_spine_root $::env(RTM_SPINE_ROOT_CELL) $gated_net $spine_net]
+rtm_put $spine_root 10 $clock_x 0
 set leaves {}
 for { set leaf_index 0 } { $leaf_index < 4 } { incr leaf_index } {
   set leaf_net [rtm_new_net tx_spine_leaf_$leaf_index]
-  set leaf [rtm_new_buffer tx_spine_leaf_$leaf_index $::env(RTM_SPINE_LEAF_CELL) $gated_net $leaf_net]
+  set leaf [rtm_new_buffer tx_spine_leaf_$leaf_index $::env(RTM_SPINE_LEAF_CELL) $spine_net $leaf_net]
   set first [expr {34 * $leaf_index}]
   set leaf_x [expr {([rtm_pin_x "stitch_tx_data\[$first\]"] + [rtm_pin_x "stitch_tx_data\[[expr {$first + 33}]\]"]) / 2.0}]
   rtm_put $leaf 8 $leaf_x 0
@@ -162,7 +168,7 @@ foreach entry $taps {
 # ahead of the clock inverter. The delay stage was sized by timing the
 # window at each corner alone.
 [$fwd_inverter findITerm A] disconnect
-set delay_input $gated_net
+set delay_input $spine_net
 set stage_masters $::env(RTM_FWD_DELAY_CELLS)
 set stage 0
 foreach master $stage_masters {
@@ -199,11 +205,19 @@ foreach iterm [$core_net getITerms] {
 [$ungated_buffer findITerm Y] connect $ungated_net
 rtm_put $ungated_buffer [expr {[dict size $::rtm_rows] - 3}] [rtm_pin_x core_clk] 0
 
+# take the spine root off the gate for the tree builder
+# On the gate's net the builder counts the root as a macro sink and puts
+# the registers behind a buffer of their own, 45 ps at SS, which spread the
+# partition's registers 85 ps from the launch spine at placement. The clock
+# step puts the root back on the gate.
+[$spine_root findITerm A] disconnect
+
 # pass only the builder's own trees
 # The tree builder would otherwise pick RVT buffers, the first threshold
 # that the platform names. SLVT buffers keep the tree short, nearer the
 # spine's early clock.
 set ::env(CTS_ARGS) [list -sink_clustering_enable -repair_clock_nets \
   -buf_list $::env(RTM_TREE_BUFFERS) -root_buf [lindex $::env(RTM_TREE_BUFFERS) end] \
+  -sink_clustering_size $::env(RTM_CLUSTER_SIZE) -sink_clustering_max_diameter $::env(RTM_CLUSTER_DIAMETER) \
   -clk_nets [list [$ungated_net getName] [$gated_net getName] [$rx_net getName]]]
 puts "spine: 136 launch registers on 4 leaves, tree nets [lindex $::env(CTS_ARGS) end]"

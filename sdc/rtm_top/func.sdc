@@ -31,6 +31,10 @@ set_clock_uncertainty -hold 1 [get_clocks tx_fwd_clk*]
 # Select the functional clocks at the root muxes and keep the scan muxes in functional position.
 set_case_analysis 0 [get_ports scan_mode]
 set_case_analysis 0 [get_ports scan_en]
+# Hold the scan data inputs low. In functional mode the chip's test controller
+# parks them, and with scan_en low no register takes its scan input, so the
+# paths from these pins to the chains' first scan inputs carry no data.
+set_case_analysis 0 [get_ports {scan_in[*]}]
 
 # Variation
 set_timing_derate -early 0.95
