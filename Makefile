@@ -51,6 +51,11 @@ place-%:
 cts-%:
 	$(call orfs,$*,$(RUN)) cts
 
+# The top's clock step is its own script (flow/rtm_top/cts.tcl).
+cts-rtm_top:
+	$(call orfs,rtm_top,$(RUN)) RUN_SCRIPT=$(CURDIR)/flow/rtm_top/cts.tcl RUN_LOG_NAME_STEM=4_1_cts run
+	$(call orfs,rtm_top,$(RUN)) do-4_cts
+
 grt-%:
 	$(call orfs,$*,$(RUN)) grt
 
@@ -113,6 +118,25 @@ eco-rtm_top:
 	$(call orfs,rtm_top,$(RUN)) RTM_WINDOW_CHOSEN=$(call results,rtm_top,$(RUN))/window_chosen.txt \
 	  RUN_SCRIPT=$(CURDIR)/flow/rtm_top/eco_window.tcl RUN_LOG_NAME_STEM=eco_window run
 	$(call orfs,rtm_top,$(RUN)) do-finish do-gds
+
+# Shift-mode hold repair of the top after the clock step: functional
+# figures, the repair with the shift constraints, and the functional
+# figures again, which must be no worse. The clock step's database is kept
+# as 4_cts_pre_shift.odb, and the step always starts from it. It is not
+# part of make signoff: on run t6 its 1,422 hold buffers took shift-mode
+# hold only from -123.1 to -97.4 ps, and functional setup fell from -49.8
+# to -101.7 ps, which the step's own check refused.
+.PHONY: shift-hold-rtm_top
+shift-hold-rtm_top:
+	cd $(call results,rtm_top,$(RUN)) && { test -f 4_cts_pre_shift.odb || cp 4_cts.odb 4_cts_pre_shift.odb; } && \
+	  cp 4_cts.sdc 4_cts_pre_shift.sdc
+	cp sdc/rtm_top/shift.sdc $(call results,rtm_top,$(RUN))/shift.sdc
+	$(call orfs,rtm_top,$(RUN)) RTM_SHIFT_SOURCE=4_cts_pre_shift RTM_SHIFT_STEP=measure RTM_SHIFT_COMPARE=0 \
+	  RUN_SCRIPT=$(CURDIR)/flow/rtm_top/shift_hold.tcl RUN_LOG_NAME_STEM=shift_hold_before run
+	$(call orfs,rtm_top,$(RUN)) RTM_SHIFT_SOURCE=4_cts_pre_shift RTM_SHIFT_STEP=repair \
+	  RUN_SCRIPT=$(CURDIR)/flow/rtm_top/shift_hold.tcl RUN_LOG_NAME_STEM=shift_hold_repair run
+	$(call orfs,rtm_top,$(RUN)) RTM_SHIFT_SOURCE=4_cts RTM_SHIFT_STEP=measure RTM_SHIFT_COMPARE=1 \
+	  RUN_SCRIPT=$(CURDIR)/flow/rtm_top/shift_hold.tcl RUN_LOG_NAME_STEM=shift_hold_after run
 
 # Write the views one corner at a time, because a session with both corners
 # gives the fast view the slow clock-to-output. Views come from the tree

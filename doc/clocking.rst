@@ -63,22 +63,54 @@ Partition gate and tree
 -----------------------
 
 The regional gate (u_gate, an ICGx8DC in SLVT after the flow's swap) is
-the first cell after the partition's core_clk pin. It is placed in the
-middle of the TX pins at the outer edge, because it drives the launch
-spine there directly. The few ungated registers (the gate enable, the
-receive reset and status synchronizers, the activity detector) hang on a
-buffer beside the core_clk pin, so the pin drives only the gate and that
-buffer. The tree builder makes the gated tree from the gate and the
-ungated tree from that buffer.
+the first cell after the partition's core_clk pin and is placed in the row
+under the pin, so that it is clocked at the top trunk's arrival. The wire
+across the partition then lies below the gate: a root buffer of the launch
+spine (tx_spine_root, BUFx24) in the middle of the TX pins takes the
+gate's output to the spine, and the tree builder makes the gated tree of
+the other 977 registers from the gate. The few ungated registers (the gate
+enable, the receive reset and status synchronizers, the activity detector)
+hang on a buffer beside the core_clk pin, so the pin drives only the gate
+and that buffer, and delay cells ahead of that buffer bring them to the
+gated tree's mean.
+
+Skew in the partition counts every core_clk register, the launch spine's
+included, so the gated tree must end within 80 ps of the spine, which is
+clocked about 120 ps after the pin. Two settings give the tree that reach:
+
+* The spine root is taken off the gate's net while the builder runs and
+  put back by the clock hook. On the gate's net the builder counted it as
+  a macro sink and put the registers behind a separating buffer of 45 ps
+  at SS.
+* Clusters hold up to 40 registers within 40 um, which takes one level off
+  the tree.
+
+================================ ============== ============== =============
+Figure at placement, SS          r4e            p1 (stock)     p2
+================================ ============== ============== =============
+Gate clock pin after the pin     48.1 ps        15.2 ps        15.2 ps
+Launch spine registers           112 to 122 ps  125 to 129 ps  119 to 123 ps
+Gated tree registers             217 to 264 ps  185 to 220 ps  161 to 184 ps
+Skew over all core_clk registers 152 ps         95 ps          65 ps
+================================ ============== ============== =============
+
+The r4e column is from its routed database (make measure-clocks-rtm_channel),
+the others from the clock step's database with the placement's wire
+estimate. A balanced spine of buffers across the partition, with the
+builder's trees below eight taps, was tried on run p1 and took the
+registers to 206 to 254 ps, since each stage costs some 20 ps at SS however
+light its load.
 
 Launch spine and forwarded clock
 --------------------------------
 
 The stitch TX window compares every wire with the forwarded clock at the
 pins within 20 ps, and the 5% derates fall on all of both paths after the
-last cell that they share. The launch registers therefore hang one buffer
-below the gate:
+last cell that they share. The launch registers therefore hang on a
+spine of their own below the gate:
 
+* a root buffer (BUFx24) in the middle of the TX pins, which carries the
+  clock from the gate at the inner edge,
 * four leaf buffers (BUFx16f) in the row above the registers, each serving
   34 wires from the middle of its group,
 * 136 launch registers (SDFHx4 in SLVT) in five rows under their pins, and
@@ -102,16 +134,10 @@ functional constraints, and the cells of the forwarded-clock branch were
 chosen that way (runs/clock-trees.rst).
 
 The launch registers are clocked ahead of the rest of the partition's
-core_clk registers, by about 140 ps at SS in run r2 (spine 107 to 116 ps,
-tree mean about 250 ps). This is the price of launch arcs near 200 ps, and
-it falls on the paths into the launch registers, which come from the lane
-map and shift muxes, and on the scan steps out of them, which take hold
-buffers behind the tap buffers. The project's skew figure is therefore
-given for the tree's registers and for the spine apart. Sign-off holds
-every register on a port path within 5% of the period (47.1 ps) of the
-mean register arrival, and the launch registers miss that by about 50 ps,
-so either the tree must come down towards the spine or the spine must
-move later with a matching forwarded-clock branch.
+core_clk registers, by 40 to 60 ps at SS in run p2. This is the price of
+launch arcs near 200 ps, and it falls on the paths into the launch
+registers, which come from the lane map and shift muxes, and on the scan
+steps out of them, which take hold buffers behind the tap buffers.
 
 Receive tree
 ------------

@@ -30,41 +30,39 @@ Channel partition
 Size
 ~~~~
 
-The width follows from the strip: four partitions and three channels in
-about 550 um. The height follows from the cell area at 52% utilization
-after the clock tree and timing repair. Scan replaces every DFFHQNx1
-(0.2916 um\ :sup:`2`) by an SDFHx1 (0.3645 um\ :sup:`2`). The tree and
-repair have added 8% to 24% on this kit, and 12% is used here.
+The outline is set from the partition's cell area at DESKEW_DEPTH 2, the
+depth that is built, so that the core is 52% full after placement. The
+area counts logic cells only: well taps, decaps, fillers and cells without
+signal pins stay out, as in the floorplan check (see Bombazine-RTM
+measurements, Floorplan check). The width follows from the 6:1 strip and
+the height from the core area.
 
-======================================== ================
-Item                                     Value
-======================================== ================
-Synthesized cells (DESKEW_DEPTH 2)       30,554
-Synthesized cell area                    3,770 um\ :sup:`2`
-Flip-flops                               4,861
-Scan growth, 0.0729 um\ :sup:`2` a flop  354 um\ :sup:`2`
-Tree and repair growth, 12%              495 um\ :sup:`2`
-Expected cell area after routing         4,619 um\ :sup:`2`
-Core area at 52%                         8,883 um\ :sup:`2`
-Core width, 2,293 sites of 0.054 um      123.822 um
-Core height, 266 rows of 0.27 um         71.82 um
-Core margin on every side                1.08 um
-Die                                      126.024 x 73.98 um
-Expected utilization after routing       51.9%
-======================================== ================
+========================================== ==========================
+Item                                       Value
+========================================== ==========================
+Logic cell area after placement, run r4e   3,993.1 um\ :sup:`2`
+Logic cell area after routing, run r4e     4,218.9 um\ :sup:`2`
+Core area at 52% after placement           7,679 um\ :sup:`2`
+Core width, 2,778 sites of 0.054 um        150.012 um
+Core height, 190 rows of 0.27 um           51.30 um
+Core area                                  7,695.6 um\ :sup:`2`
+Core margin on every side                  1.08 um
+Die                                        152.184 x 53.460 um
+Die area, against 8,700 um\ :sup:`2`        8,135.8 um\ :sup:`2`
+Utilization after placement, run p2        52.0%
+Utilization after routing, from run r4e    54.8% expected
+========================================== ==========================
 
-The figures are those of run p3 (commit 38d70ee). The first floorplan was
-sized from the synthesis at DESKEW_DEPTH 4 (32,250 cells, 4,005
-um\ :sup:`2`) with 286 rows. At depth 2 it filled only 42.1% of its core
-after placement, so the core was cut to 266 rows. After placement the
-partition now fills 45.3% of its core (west half 46.1%, east half 44.4%).
+The die width, 152.184 um, is 6,341 times 0.024 um. The first floorplan
+(126.024 x 73.98 um) kept the planned 550 um strip, so the block came out
+at 4.3:1, and its core was 47.8% full after routing.
 
 Pins
 ~~~~
 
 Each stitch group holds 137 slots at 0.384 um (8 M5 tracks): wires 0 to 67,
 the forwarded clock in slot 68, then wires 68 to 135. The TX group is
-centred under the west half. RX wire k sits at 126.024 - x of TX wire k, so
+centred under the west half. RX wire k sits at 152.184 - x of TX wire k, so
 TX and RX mate wire by wire on the turned copy.
 
 On the inner edge every wire owns a column at the x of its stitch pin. Data
@@ -73,15 +71,15 @@ then runs straight across the partition.
 =========================== ======= ======= ===============================================
 Pins                        Edge    Layer   Position (x in um)
 =========================== ======= ======= ===============================================
-stitch_tx_data[k]           south   M5      5.388 + 0.384 s, s = k below 68, else k + 1
-tx_fwd_clk                  south   M5      31.500 (slot 68)
-stitch_rx_data[k]           south   M5      126.024 - x of stitch_tx_data[k]
-rx_fwd_clk                  south   M5      94.524
+stitch_tx_data[k]           south   M5      11.916 + 0.384 s, s = k below 68, else k + 1
+tx_fwd_clk                  south   M5      38.028 (slot 68)
+stitch_rx_data[k]           south   M5      152.184 - x of stitch_tx_data[k]
+rx_fwd_clk                  south   M5      114.156
 tx_slice_data[b]            north   M5      x of stitch_tx_data[b]
 rx_slice_data[b]            north   M5      x of stitch_rx_data[b]
 cfg_force_bad[w]            north   M5      x of stitch_rx_data[w] - 0.144
 sts_bad_mask[w]             north   M5      x of stitch_rx_data[w] + 0.144
-core_clk                    north   M5      63.036, the track nearest the centre line
+core_clk                    north   M5      76.092, the track nearest the centre line
 west of core_clk            north   M5      0.144 apart: gate_enable, core_rst_n, scan_mode,
                                             scan_en, scan_in, cfg_tx_broadcast, cfg_tx_mode
 east of core_clk            north   M5      0.144 apart: wake_request, scan_out, fifo_rd_en,
@@ -106,7 +104,7 @@ then spread west along the inner edge.
 ============================ ============ ============ =============
 Measure, after placement     Whole core   West half    East half
 ============================ ============ ============ =============
-Utilization, run p3          45.3%        46.1%        44.4%
+Utilization, run p2          52.0%        56.8%        47.1%
 ============================ ============ ============ =============
 
 Routing uses M2 to M5. The power grid has M1 and M2 rails and M5 straps,
@@ -121,47 +119,42 @@ Size
 ============================================ ================
 Item                                         Value
 ============================================ ================
-Partition width                              126.024 um
+Partition width                              152.184 um
 Channel between partitions                   11.976 um
-Partition row, 4 x 126.024 + 3 x 11.976      540.024 um
+Partition row, 4 x 152.184 + 3 x 11.976      644.664 um
 Row margin on each side, 104 x 0.048         4.992 um
-Die width                                    550.008 um
+Die width                                    654.648 um
 Partition offset from the outer edge         2.016 um
-Partition height                             73.98 um
-Top band                                     50.904 um
-Die height                                   126.9 um
-Aspect ratio                                 4.3 : 1
+Partition height                             53.46 um
+Top band                                     53.604 um
+Die height                                   109.08 um
+Die area, against 72,500 um\ :sup:`2`         71,408.0 um\ :sup:`2`
+Aspect ratio                                 6.0 : 1
 ============================================ ================
 
-The channels are wide enough for the trunk taps, the enable retiming and
-repeaters, and stay under the 12 um limit. The top band holds the tallest
-SRAM (33.6 um), a 13.8 um channel between the partitions and the SRAMs, and
-about 3.5 um of rows along the inner edge for the landing and flit_out
-registers. Each partition brings some 560 wires out on its inner edge, and
-they have to run sideways to the slice logic between the SRAMs. With a
-3 um channel, the first global route of the top overflowed M4 and M6 along
-that edge (9,621 overflows after one pass, run t3a), and with 13.8 um it had
-15 (run t3b). The die is taller than the 92 um first estimate because the
-partition RTL synthesizes to about 39% more cells than the 22,000 planned,
-and because of that channel, so the aspect ratio is 4.3 : 1 rather than
-6 : 1.
+The die width, 654.648 um, is 27,277 times 0.024 um, and the height gives
+the 6:1 ratio of the strip. The channels are wide enough for the trunk
+branches, the enable retiming and repeaters, and stay under the 12 um
+limit. The top band holds the tallest SRAM (33.6 um), a 13.8 um channel
+between the partitions and the SRAMs, and about 5 um of rows above the
+SRAMs. Each partition brings some 560 wires out on its inner edge, and they
+have to run sideways to the slice logic between the SRAMs. With a 3 um
+channel, the first global route of the top overflowed M4 and M6 along that
+edge (9,621 overflows after one pass, run t3a), and with 13.8 um it had 15
+(run t3b).
 
 The row is centred, so partition c and partition 3 - c mirror each other
 and each TX pin of the block faces the RX pin of the same wire on the
 turned copy.
 
-The top logic is small against the band. After the first placement (run
-main) it held 37,013 cells of 5,316 um\ :sup:`2`, which is 25% of the 21,245 um\ :sup:`2` of
-core that the partitions and SRAMs leave free.
-
-================ ============== ======== =============
-Partition        Origin (um)    Orient   Channel
-================ ============== ======== =============
-g_channel[0]     4.992, 2.016   R0       0
-g_channel[1]     142.992, 2.016 R0       1
-g_channel[2]     280.992, 2.016 R0       2
-g_channel[3]     418.992, 2.016 R0       3
-================ ============== ======== =============
+================ =============== ======== =============
+Partition        Origin (um)     Orient   Channel
+================ =============== ======== =============
+g_channel[0]     4.992, 2.016    R0       0
+g_channel[1]     169.152, 2.016  R0       1
+g_channel[2]     333.312, 2.016  R0       2
+g_channel[3]     497.472, 2.016  R0       3
+================ =============== ======== =============
 
 SRAMs
 ~~~~~
@@ -172,19 +165,19 @@ holds flit bits [64k+63:64k], so each macro is centred over the quarter of
 the partition whose 64 wires carry its bits. All pins of a fakeregfile are
 on its left edge on M4, and each macro is turned (R0 or MY) so that the pins
 face the middle of its half, where the slice logic runs down to the
-partition. The macros sit 13.8 um above the partitions (y = 89.808 um)
+partition. The macros sit 13.8 um above the partitions (y = 69.264 um)
 with a 2 um halo.
 
 =============================== =========== ======== ===================
 Macro                           x (um)      Orient   Over partition
 =============================== =========== ======== ===================
-u_tx_queue.g_macro[2c]          16.560      MY       c, quarter 0
-u_tx_queue.g_macro[2c+1]        48.048      R0       c, quarter 1
-u_rx_buffer.g_sram[2(3-c)+1]    79.584      MY       c, quarter 2
-u_rx_buffer.g_sram[2(3-c)]      111.072     R0       c, quarter 3
+u_tx_queue.g_macro[2c]          19.824      MY       c, quarter 0
+u_tx_queue.g_macro[2c+1]        57.888      R0       c, quarter 1
+u_rx_buffer.g_sram[2(3-c)+1]    95.904      MY       c, quarter 2
+u_rx_buffer.g_sram[2(3-c)]      133.968     R0       c, quarter 3
 =============================== =========== ======== ===================
 
-The x values are those of partition 0. Add 138.0 um for each partition to
+The x values are those of partition 0. Add 164.16 um for each partition to
 the east.
 
 Pins
@@ -199,7 +192,7 @@ tx_fwd_clk[c]            south   M5      below tx_fwd_clk of partition c
 rx_fwd_clk[c]            south   M5      below rx_fwd_clk of partition c
 flit_in_data slice c     north   M5      above tx_slice_data of partition c
 flit_out_data slice 3-c  north   M5      above rx_slice_data of partition c
-core_clk                 north   M5      275.004, mid inner edge
+core_clk                 north   M5      327.324, mid inner edge
 core_rst_n, flit valid   north   M5      0.192 um either side of core_clk
 and credit
 fabric_clk, ahb_*        west    M4      0.384 um apart from 83.4 um up
@@ -218,10 +211,11 @@ around the macros, against 1 um at the sides.
 Reserved sites
 ~~~~~~~~~~~~~~
 
-The core_clk trunk runs from the pin down the middle channel and branches in
-the channels between partitions 0 and 1 and between partitions 2 and 3.
-Soft placement blockages mark these sites, and once the well taps are in,
-every free site in them is filled with a fixed decap cell named
+The core_clk trunk runs from the pin down the middle channel, along the
+row above the partitions with a repeater over partitions 1 and 2, and
+branches in the channels between partitions 0 and 1 and between partitions
+2 and 3. Soft placement blockages mark these sites, and once the well taps
+are in, every free site in them is filled with a fixed decap cell named
 rtm_reserved_*. The clock step removes those cells and places the trunk
 buffers and the two flit-path gates there. A hard blockage is not used
 because it would leave the taps in these rows off the legal sites, and a
@@ -230,16 +224,22 @@ soft blockage alone lets the legalizer move logic in.
 ====================================== =========================================
 Site                                   Region (um)
 ====================================== =========================================
-Trunk and the two flit-path gates      x 272.004 to 278.004, y 67.996 to 125.82
-Branch between partitions 0 and 1      x 135.004 to 139.004, y 67.996 to 79.996
-Branch between partitions 2 and 3      x 411.004 to 415.004, y 67.996 to 79.996
+Trunk and the two flit-path gates      x 324.324 to 330.324, y 47.476 to 108.0
+Branch between partitions 0 and 1      x 161.164 to 165.164, y 47.476 to 59.476
+Leg repeater above partition 1         x 243.244 to 247.244, y 55.476 to 59.476
+Leg repeater above partition 2         x 407.404 to 411.404, y 55.476 to 59.476
+Branch between partitions 2 and 3      x 489.484 to 493.484, y 47.476 to 59.476
 ====================================== =========================================
 
 Power grid
 ~~~~~~~~~~
 
 The top band has M1 and M2 rails, M5 straps at 5.4 um, M6 straps at 5.4 um
-and M7 straps at 10.8 um, which are the supply pins. Each partition is
+and M7 straps at 5.4 um, which are the supply pins. The M7 pitch is half
+that of the first floorplan, where the top read 2.01% of static drop on
+VDD fed over its M7 pins (run t5), in the band between the partitions and
+the SRAMs: the current there runs along M6 to the nearest M7 strap, and the
+wider strip lowers the band's current density by only about a sixth. Each partition is
 reached by a macro grid of M6 straps on its M5 supply pins. Each SRAM is
 reached by M5 straps at 2.16 um across its M4 supply pins. The M6 to M7
 vias use a 0.078 um cut pitch, because the default array breaks the V6
@@ -304,8 +304,9 @@ targets above and exits non-zero on any miss.
 ==================================== ==============================================
 Check                                Limit
 ==================================== ==============================================
-Partition utilization, placed        42% to 54%
+Partition utilization, placed        50% to 54% over logic cells
 Partition density of each half       at most 58%
+Die aspect ratio (top)               6:1 within 5% (5.7 to 6.3)
 Die width                            odd multiple of 0.024 um
 Pins                                 on their edge and layer, M5 pins on tracks
 RX stitch pins                       at the mirror of their TX pins

@@ -127,7 +127,6 @@ proc rtm_top_delay { iterm name } {
   # segments.
   $cell setPlacementStatus PLACED
   $delay_net setDoNotTouch 1
-  estimate_parasitics -placement
 }
 
 set tolerance $::env(RTM_CLOCK_TOLERANCE)
@@ -139,6 +138,7 @@ set added 0
 while { [rtm_top_mean $figures gated] - [rtm_top_mean $figures ungated] > $tolerance && $added < 12 } {
   rtm_top_delay [$ungated_tap findITerm A] clk_ungated_delay_$added
   incr added
+  estimate_parasitics -placement
   set figures [rtm_top_branches]
   puts [format "clock: %d delay cells, ungated registers at %.1f ps, gated at %.1f ps" $added \
     [rtm_top_mean $figures ungated] [rtm_top_mean $figures gated]]
@@ -166,8 +166,14 @@ set gap [rtm_shift_gap $figures]
 puts [format "clock: in shift mode the fabric registers lead the core registers' middle by %.1f ps" $gap]
 set added 0
 while { $gap > $tolerance && $added < 30 } {
-  rtm_top_delay [$::fabric_mux findITerm A1] clk_fabric_scan_delay_$added
-  incr added
+  # Each cell adds about 25 ps at SS, so a wide gap takes several cells
+  # between two timing updates.
+  set batch [expr {max(1, int($gap / 50.0))}]
+  for { set cell 0 } { $cell < $batch && $added < 30 } { incr cell } {
+    rtm_top_delay [$::fabric_mux findITerm A1] clk_fabric_scan_delay_$added
+    incr added
+  }
+  estimate_parasitics -placement
   set figures [rtm_top_branches]
   set gap [rtm_shift_gap $figures]
   puts [format "clock: %d scan-leg delay cells, fabric registers lead by %.1f ps" $added $gap]

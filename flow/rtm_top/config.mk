@@ -48,8 +48,8 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(RTM_CHANNEL_VIEWS)/rtm_channel_fa
 # floorplan
 # Sizes are derived in the floorplan document. The width is an odd multiple
 # of 0.024 um, like the partition's, so the turned block mates on M5 tracks.
-export DIE_AREA = 0 0 550.008 126.900
-export CORE_AREA = 1.080 1.080 548.928 125.820
+export DIE_AREA = 0 0 654.648 109.080
+export CORE_AREA = 1.080 1.080 653.568 108.000
 export FOOTPRINT_TCL = $(RTM_LEVEL_DIR)/floorplan.tcl
 # The SRAMs stand 13.8 um above the partitions, so that the partitions'
 # inner-edge wires can run sideways below them. With 3 um, global routing

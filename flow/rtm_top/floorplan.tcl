@@ -144,7 +144,8 @@ rtm_place_column $scan_pins [expr {$row_y + 4.0}] 0.768 west
 
 # reserve sites for the clock trunk and the flit-path gates
 # The trunk runs from core_clk down the middle channel and branches in the
-# channels between partitions 0 and 1 and between partitions 2 and 3. Soft
+# channels between partitions 0 and 1 and between partitions 2 and 3, with
+# a repeater on each long leg above partitions 1 and 2. Soft
 # blockages mark the mid-strip corridor, which takes the trunk buffers and
 # the two flit-path gates, and the two branch sites. Once the well taps are
 # in, reserve.tcl fills the free sites with fixed decap cells. Hard
@@ -159,6 +160,13 @@ foreach left {0 2} {
   set gap_centre [expr {[lindex $::rtm_partition_x $left] + $partition_width + $channel_width / 2.0}]
   create_blockage -soft -region [list [expr {$gap_centre - $branch_half}] $reserve_bottom \
     [expr {$gap_centre + $branch_half}] [expr {$partition_top + 4.0}]]
+}
+
+# reserve the leg repeater sites above partitions 1 and 2
+foreach channel {1 2} {
+  set pin_centre [expr {[lindex $::rtm_partition_x $channel] + $partition_width / 2.0}]
+  create_blockage -soft -region [list [expr {$pin_centre - $branch_half}] $partition_top \
+    [expr {$pin_centre + $branch_half}] [expr {$partition_top + 4.0}]]
 }
 
 # check that every signal port has a place

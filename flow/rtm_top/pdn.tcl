@@ -10,13 +10,16 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # M5 straps feed the rails, M6 and M7 carry the supply along and across the
 # strip, and the M7 straps are the block's supply pins. The vias between M6
 # and M7 take a wider cut pitch because the default array breaks the V6
-# spacing rule.
+# spacing rule. The M7 straps stand 5.4 um apart: at 10.8 um the top read
+# 2.01% of static drop fed over its M7 pins (run t5), against 1.5%, in the
+# band between the partitions and the SRAMs, where the current runs along
+# M6 to the nearest M7 strap.
 define_pdn_grid -name top -voltage_domains CORE -pins M7
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 1.2
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 1.5
-add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.128 -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.128 -pitch 5.4 -offset 2.0
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
 add_pdn_connect -grid top -layers {M5 M6}

@@ -1,12 +1,13 @@
 # Core clock trunk
 
 # The trunk is placed by this script rather than built by the tree builder,
-# so that the four partition pins and the two flit-path gates get the clock
-# through equal stages: a root buffer under the pin, a buffer at the foot
-# of the middle channel, and three branch buffers of the same cell, west
-# and east in the channels between partitions and one at mid-strip for the
-# gates and the ungated registers. The builder then makes only the trees
-# below the gates, the ungated tap and the fabric clock.
+# so that the four partition pins get the clock through equal stages: a
+# root buffer under the pin, a buffer at the foot of the middle channel, a
+# repeater half way along each long leg, and a branch buffer west and east
+# in the channels between partitions. The flit-path gates and the ungated
+# tap hang on the root buffer itself, because their trees span the strip
+# and need that time to reach its ends. The builder then makes only the
+# trees below the gates, the ungated tap and the fabric clock.
 
 source $::env(RTM_FLOW)/common/place_cells.tcl
 
@@ -71,6 +72,9 @@ set foot_row [rtm_row [expr {$partition_top + 2.0}]]
 set gate_row [rtm_row [expr {($partition_top + [ord::dbu_to_microns [[$block getCoreArea] yMax]]) / 2.0}]]
 
 # place the root mux under the core_clk pin
+# The mux takes SLVT like the trunk buffers: in RVT it took 48 ps of the
+# partitions' gate arrival at SS (run t5).
+$core_mux swapMaster [rtm_master AO22x2_ASAP7_75t_SL]
 rtm_put $core_mux [expr {$top_row - 1}] [rtm_pin_x core_clk] 0
 set select_inverter [$block findInst u_core_root.u_select_inv]
 if { $select_inverter != "NULL" } {
@@ -96,9 +100,10 @@ set trunk_root [rtm_clock_buffer clk_trunk_root $cell $root_net [expr {$top_row 
 set trunk_foot [rtm_clock_buffer clk_trunk_foot $cell $trunk_root $foot_row $centre]
 set west_x [expr {([lindex $pin_x 0] + [lindex $pin_x 1]) / 2.0}]
 set east_x [expr {([lindex $pin_x 2] + [lindex $pin_x 3]) / 2.0}]
-set trunk_west [rtm_clock_buffer clk_trunk_west $cell $trunk_foot $foot_row $west_x]
-set trunk_east [rtm_clock_buffer clk_trunk_east $cell $trunk_foot $foot_row $east_x]
-set trunk_mid [rtm_clock_buffer clk_trunk_mid $cell $trunk_foot [expr {$foot_row + 4}] $centre]
+set trunk_west_leg [rtm_clock_buffer clk_trunk_west_leg $cell $trunk_foot $foot_row [lindex $pin_x 1]]
+set trunk_east_leg [rtm_clock_buffer clk_trunk_east_leg $cell $trunk_foot $foot_row [lindex $pin_x 2]]
+set trunk_west [rtm_clock_buffer clk_trunk_west $cell $trunk_west_leg $foot_row $west_x]
+set trunk_east [rtm_clock_buffer clk_trunk_east $cell $trunk_east_leg $foot_row $east_x]
 
 # hang the partitions on the west and east branches
 for { set channel 0 } { $channel < 4 } { incr channel } {
@@ -107,12 +112,14 @@ for { set channel 0 } { $channel < 4 } { incr channel } {
   $iterm connect [expr {$channel < 2 ? $trunk_west : $trunk_east}]
 }
 
-# hang the gates and the ungated tap on the mid-strip branch
-# Delay cells ahead of each gate stand for the partitions' own gate and
-# tree, so that the flit paths' registers are clocked with the partitions'.
+# hang the gates and the ungated tap on the root buffer
+# On the foot's mid-strip branch the flit-path gates were clocked 124 ps
+# after the port at SS, and their registers up to 536 ps (run t6), 100 ps
+# after the partitions' registers. Delay cells ahead of each gate can hold
+# the flit paths back if they come out early.
 set gate_index 0
 foreach gate [list $tx_gate $rx_gate] {
-  set input $trunk_mid
+  set input $trunk_root
   set stage 0
   foreach master $::env(RTM_FLIT_GATE_DELAY_CELLS) {
     set input [rtm_clock_buffer clk_gate_delay_${gate_index}_$stage $master $input \
@@ -125,7 +132,7 @@ foreach gate [list $tx_gate $rx_gate] {
   incr gate_index
 }
 set ungated_net [rtm_new_net clk_ungated]
-set ungated_tap [rtm_new_buffer clk_ungated $::env(RTM_TRUNK_CELL) $trunk_mid $ungated_net]
+set ungated_tap [rtm_new_buffer clk_ungated $::env(RTM_TRUNK_CELL) $trunk_root $ungated_net]
 rtm_put $ungated_tap [expr {$gate_row + 3}] $centre 0
 foreach iterm $ungated_loads {
   $iterm disconnect

@@ -126,3 +126,23 @@ foreach partition [get_cells -filter "ref_name == rtm_channel"] {
     }
 }
 set_max_delay [expr {2 * $period}] -ignore_clock_latency -to $quasi_static
+
+# Status snapshot
+# The fabric side loads the word and count selects in the cycle that toggles
+# the snapshot request, and the core side takes the snapshot only once that
+# toggle has passed its two-stage synchronizer, so the selects are settled
+# two core periods before the snapshot registers sample. The partitions'
+# bad-wire masks and error counts change only while the link trains. Two
+# periods bound both groups of paths across the strip into the snapshot.
+set snapshot_registers [get_cells {u_ahb_regs.u_status.snapshot_mask* u_ahb_regs.u_status.snapshot_count*}]
+set snapshot_selects [get_cells {u_ahb_regs.u_status.request_map_index* u_ahb_regs.u_status.request_count_channel*}]
+set_max_delay [expr {2 * $period}] -ignore_clock_latency -from $snapshot_selects -to $snapshot_registers
+set partition_status {}
+foreach partition [get_cells -filter "ref_name == rtm_channel"] {
+    foreach pattern {sts_bad_mask* sts_error_count*} {
+        foreach pin [get_pins -of_objects $partition -filter "name =~ $pattern"] {
+            lappend partition_status $pin
+        }
+    }
+}
+set_max_delay [expr {2 * $period}] -ignore_clock_latency -through $partition_status -to $snapshot_registers

@@ -1,0 +1,31 @@
+# Top clock step
+
+# The stock step bars the flow's don't-use cells before it starts the tree
+# builder. The builder then found 12 of the fabric tree's 795 registers and
+# left the rest on the mux (run t6); without the bar it found all 795, and
+# the core trees came out alike. This step runs the stock sequence with the
+# bar set once the trees are built, ahead of every repair.
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 3_place.odb 3_place.sdc
+
+# place the trunk and name the builder's nets
+source $::env(RTM_LEVEL_DIR)/trunk.tcl
+repair_clock_inverters
+
+# build the trees
+clock_tree_synthesis {*}$::env(CTS_ARGS)
+set_dont_use $::env(DONT_USE_CELLS)
+
+# legalize
+estimate_parasitics -placement
+set_placement_padding -global \
+  -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+  -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+detailed_placement
+estimate_parasitics -placement
+
+# balance, buffer the test ports and repair
+source $::env(RTM_LEVEL_DIR)/clock.tcl
+
+orfs_write_db $::env(RESULTS_DIR)/4_1_cts.odb
+orfs_write_sdc $::env(RESULTS_DIR)/4_cts.sdc
