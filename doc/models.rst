@@ -181,12 +181,14 @@ choice, which covers every phase of the counter.
      - 38
      - flit lost
    * - link_fresh_flag
-     - reset run, fresh only until the own link-up
+     - reset run, no renumbered flag, so that a side renumbers at link-up when
+       either side is fresh, as the earlier rule had it
      - 1,524,154
      - 58
      - wrong first flit after the reset
    * - link_old_buffer
-     - reset run, no wait for the old flits
+     - reset run, renumbered flag sent and link-up taken while old flits are
+       still buffered, as the earlier rule had it
      - 801,166
      - 27
      - RX buffer overflow
@@ -253,6 +255,12 @@ sleep requests are answered on both sides.
      - The partner went active first, or the request was given up. A given-up
        request then reaches the partner as data during idle entry, and the link
        retrains.
+
+The specification and the RTL (rtm_training) follow both rules of the
+renumbered flag, which is bit [34] of the ALIGN fields. The earlier rule
+renumbered only at link-up, when either side was fresh, and did not wait for
+the old flits. link_fresh_flag and link_old_buffer each keep one half of that
+rule and show the fault it had.
 
 TX pipeline model
 -----------------

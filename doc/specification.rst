@@ -56,8 +56,9 @@ rest           zero
 Message      Code   Fields in slice 0
 ============ ====== ==============================================================
 IDLE         0x01   none
-ALIGN        0x02   [32] aligned, [33] fresh, [46:40] expected number E,
-                    [54:48] oldest undelivered number O, [62:56] next new number N
+ALIGN        0x02   [32] aligned, [33] fresh, [34] renumbered, [46:40] expected
+                    number E, [54:48] oldest undelivered number O, [62:56] next
+                    new number N
 SLEEP_REQ    0x03   none
 SLEEP_ACK    0x04   none
 SLEEP_DONE   0x05   none
@@ -163,18 +164,37 @@ Link-up and the fresh flag
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 A side is fresh from its core reset until its first link-up. ALIGN flits
-carry the fresh flag and E, O = A and N = W. At link-up each side takes the
-last ALIGN fields it received with a good CRC, and if either side is fresh:
+carry the fresh flag, the renumbered flag, E, O = A and N = W. A side that
+receives an ALIGN flit with a good CRC and the fresh flag renumbers at once:
 
 * E := the partner's O, since the partner replays from its oldest
   undelivered flit;
 * D := E - 1 - (entries in the RX buffer), so that deliveries of flits still
   buffered from before the reset move D back into line.
 
+It renumbers again on every later such flit, which gives the same values
+because O does not move in the ALIGN phase. From then on the side sets the
+renumbered flag in its ALIGN flits once its RX buffer holds no flit of the old
+numbering. No data flit is accepted in the ALIGN phase, so this is the case
+once the RX buffer is empty. The side does not go active before then. This
+keeps the fresh side's window from covering RX buffer entries that old flits
+still hold.
+
+A fresh side goes active only after it has received the renumbered flag. At
+its link-up it renumbers in the same way from the last ALIGN fields it
+received, and it is no longer fresh. Waiting for the flag makes sure that the
+partner has taken the fresh flag before it is cleared. The renumbered flag,
+and the record of the partner's, are cleared whenever the side is not in the
+ALIGN phase, so every ALIGN phase starts without them. After a power-on reset
+both sides are fresh, and each sends the renumbered flag as soon as it has
+seen the other's fresh flag.
+
 The fresh side's own queue is empty after the reset. Its first flit takes
 number W = 0, which the partner now expects. Flits in the reset side's
 router were reset with it. No stale flit is delivered and neither side
-waits for a number that will not come.
+waits for a number that will not come. If the partner goes active before the
+fresh side has received the renumbered flag, the fresh side stays fresh, its
+ALIGN phase times out and the next ALIGN phase repeats the exchange.
 
 Training
 --------
@@ -281,7 +301,8 @@ The side sets the aligned flag in its ALIGN flits from then on.
 The side goes active once it is aligned, has received an ALIGN flit with a
 good CRC and the partner's aligned flag, and has sent at least 16 ALIGN flits
 with its own aligned flag. The partner cannot miss the flag, because the side
-keeps sending ALIGN until then.
+keeps sending ALIGN until then. A side that has renumbered or is fresh also
+waits as Link-up and the fresh flag describes.
 
 Sleep and wake
 --------------
@@ -592,11 +613,18 @@ The FIFO read takes the Gray write pointer through two synchronizer stages
 the last channel, which adds up to 2. Each UI of DESKEW_DEPTH adds one cycle,
 so depth 5 reaches the limit of 16 and depth 6 exceeds it.
 
-DESKEW_DEPTH is 2. At the first synthesis the partition came to 30,600 to
-34,400 cells over depths 2 to 6, so depth moves the size by 12% and depth 2
-comes nearest the planned 22,000 cells. Depth 2 takes a skew of one whole
-cycle between the wires of a channel. A wire skewed further is found bad by
-the PRBS check and spared.
+DESKEW_DEPTH is 2. Depth 2 takes a skew of one whole cycle between the wires
+of a channel, and a wire skewed further is found bad by the PRBS check and
+spared. At the first synthesis (commit 26dc97b) depths 2 to 6 gave the
+partition 30,623 to 34,360 cells, so depth 2 is also the smallest.
+
+The partition synthesizes to 30,554 cells at depth 2 (build/rtm_channel/r4e,
+commit 51aeb25) and the top to 32,832 (build/rtm_top/t5, commit cc1c8ff).
+Placed, the top holds about 40,000 standard cells and the block about
+160,000. The first plan's estimate of about 22,000 cells for the partition,
+16,000 for the top and 104,000 for the block undercounted the per-wire PRBS
+error counters, the 9:1 shift and unshift muxes, the 136-input popcounts and
+the FIFO read mux. Those cells are logic the design needs, not padding.
 
 Clocks, modes and resets
 ------------------------
@@ -671,6 +699,37 @@ from the partition's pins to the die edge. cfg_count_index and cfg_force_bad
 are quasi-static and cross into rx_fwd_clk with a bound of two periods at both
 levels; every other crossing has a bound of one period.
 
+Stitch ports in shift mode
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In shift mode one scan_clk edge launches a stitch TX register of one copy
+and captures a stitch RX register of the turned copy, because both copies'
+receive trees run on scan_clk through their receive-clock muxes. The partner
+is this block turned, so its capture insertion is this partition's own
+receive-tree insertion in shift mode, R, and the launch insertion is this
+partition's launch spine, L. Both copies take scan_clk at their core_clk
+pins at one time, within the 8 ps hold uncertainty. Hold across the stitch
+then needs
+
+   L + t\ :sub:`cq` + t\ :sub:`out` + t\ :sub:`in` >= R + t\ :sub:`hold` + 8 ps
+
+where t\ :sub:`out` runs from the TX register's clock-to-output to the pin
+and t\ :sub:`in` from the RX pin to the capture register's input, both at
+their minimum. The partition's shift constraints time each port against the
+scan clock's mean register arrival M, with no outside delay, so the output
+check reads L + t\ :sub:`cq` + t\ :sub:`out` - M - 8 ps and the input check
+M + t\ :sub:`in` - R - t\ :sub:`hold` - 8 ps. The two add up to the real
+path's slack less 8 ps, so a miss on either side is not a miss of the path,
+and the path misses by the sum of both sides' slacks plus 8 ps.
+
+On run r4e the output side read -128.7 ps and the input side -62.7 ps at
+SS, so the path misses by about 183 ps: the launch spine is clocked about
+120 ps after the pin and the receive tree about 230 ps after it in shift
+mode. In functional mode the RX inputs have about 320 ps of hold margin
+against rx_fwd_clk, so the path is to be closed by delay on the RX input
+side, between the pin and the capture registers, where the functional
+window has room. That delay is not built yet.
+
 Memories
 --------
 
@@ -706,12 +765,3 @@ Open points
 
 The frequency offset case is outside the design: the clocks are
 mesochronous, and a FIFO that runs out of range retrains the link.
-
-The fresh-flag rule covers a core reset of one side while the other side's
-RX buffer is empty and both sides see each other's ALIGN fields. The message
-model finds two cases it does not cover: a side that aligns on the partner's
-last ALIGN flit before the fresh side goes active never takes its fields, and
-a side that still holds flits of the old numbering behind a stalled router can
-receive new flits beyond its buffer. A renumbered flag in the ALIGN fields,
-sent once the old flits have left the buffer and awaited by the fresh side
-before it goes active, closes both. It is not built yet.

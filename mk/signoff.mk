@@ -8,7 +8,7 @@ SIGNOFF_FLOW_CORES ?= 8
 # sign-off runs. Add each new check target of mk/*.mk to this list.
 SIGNOFF_SCRIPTS ?= check-rtm_channel check-rtm_top \
   measure-slvt measure-pins measure-clocks measure-timing \
-  sim-scan-rtm_channel sim-scan-rtm_top sim-reset sim-wake
+  sim-scan-rtm_channel sim-scan-rtm_top sim-reset sim-wake bench-depth4
 
 # Each level's folder SIGNOFF_RUN is deleted first. The partition is routed,
 # its ECO stage fills it and writes its GDS, and its views for the top are

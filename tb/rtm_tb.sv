@@ -353,6 +353,28 @@ module rtm_tb;
     cycle++;
   end
 
+  // tell the partner when the DUT's core reset ends
+  always @(posedge core_rst_n) begin
+    u_partner.dut_reset_released();
+  end
+
+  // No flit of the partner's old numbering may leave the DUT once its renumbered flag was out.
+  int old_deliveries = 0;
+
+  always @(posedge core_clk) begin
+    int index;
+    if (core_rst_n && flit_out_valid && payload_tagged(flit_out_data, 1)) begin
+      index = payload_index(flit_out_data);
+      if (u_inbound.epoch_of.exists(index) && u_inbound.epoch_of[index] < u_inbound.epoch) begin
+        old_deliveries++;
+        if (u_partner.renumbered_seen) begin
+          fail($sformatf("the DUT delivered flit %0d of the partner's old numbering after sending its renumbered flag",
+                         index));
+        end
+      end
+    end
+  end
+
   // watchdog
   initial begin
     forever begin
@@ -1664,16 +1686,46 @@ module rtm_tb;
     finish_run();
   endtask
 
+  // Keep a router stalled into the ALIGN phase after a reset, so that the side that renumbers
+  // still holds flits of the old numbering. The DUT must not go active meanwhile.
+  task automatic stall_into_align(int hold, string what);
+    logic [31:0] status;
+    longint start;
+    start = cycle;
+    while (u_partner.link != LINK_ALIGNING) begin
+      if (cycle - start > 12000) fail($sformatf("%s: the partner reached no ALIGN phase", what));
+      wait_cycles(10);
+    end
+    wait_cycles(hold);
+    reg_read(REG_STATUS, status);
+    if (status[2:0] == LINK_ACTIVE) fail($sformatf("%s: the DUT is active while old flits are held", what));
+    note($sformatf("%s: the DUT not active %0d cycles into the ALIGN phase, with old flits held", what, hold));
+  endtask
+
+  task automatic wait_align_timeout(int timeouts, string what);
+    longint start;
+    start = cycle;
+    while (u_partner.align_timeouts == timeouts) begin
+      if (cycle - start > 14000) fail($sformatf("%s: the partner's ALIGN phase did not time out", what));
+      wait_cycles(20);
+    end
+    note($sformatf("%s: the partner's ALIGN phase timed out after %0d cycles", what, cycle - start));
+  endtask
+
   task automatic test_core_reset();
     logic [31:0] data;
     logic [135:0] mask;
-    int waits, transfers;
+    int waits, transfers, timeouts, renumberings;
 
     start_up(0);
     reg_write(REG_MAP_INDEX, (3 << 2) | 0);
     reg_write(REG_MAP_DATA, 32'h1 << 4);
     set_traffic(80, 80);
     wait_cycles(1500);
+
+    note("partner router stalls, so the partner holds the DUT's flits");
+    u_partner_router.hold_credits = 1;
+    wait_cycles(300);
 
     // The first flit and credit after the reset go in the first cycles allowed. Of two
     // settings writes made during the reset, the second must wait, since the core side
@@ -1706,6 +1758,14 @@ module rtm_tb;
       wait_cycles(4);
     end
     if (u_ahb.wait_states == waits) fail("the settings writes during the core reset saw no wait state");
+
+    // The partner renumbers on the DUT's fresh flag with the old flits still buffered, and
+    // the fresh DUT must wait for the partner's renumbered flag.
+    stall_into_align(400, "after core reset");
+    if (u_partner.link != LINK_ALIGNING || !u_partner.renumbered || u_partner.rx_buffer.size() == 0) begin
+      fail("after core reset: the partner had not renumbered with old flits buffered");
+    end
+    u_partner_router.hold_credits = 0;
     wait_link_up(12000, "after core reset");
     if (!u_partner.partner_fresh_seen || u_partner.partner_fields[22:16] != 7'd0) begin
       fail($sformatf("the DUT's ALIGN fields after its reset are 0x%08h, expected fresh and O = 0", u_partner.partner_fields));
@@ -1726,6 +1786,24 @@ module rtm_tb;
     wait_cycles(400);
     if (u_partner.sleep_requests_seen != int'(data)) fail("the DUT asked for sleep with sleep_enable clear");
     expect_reg(REG_STATUS, 32'h7, LINK_ACTIVE, "STATUS when idle with sleep disabled");
+
+    // The partner takes every ALIGN flit of the DUT's first phase as damaged, so it times
+    // out. The DUT must stay fresh through the next training, and the partner renumbers then.
+    note("core reset in mid-traffic, the partner missing the DUT's ALIGN fields");
+    set_traffic(80, 80);
+    wait_cycles(500);
+    timeouts = u_partner.align_timeouts;
+    renumberings = u_partner.renumberings;
+    u_partner.damage_align_in = 1;
+    core_reset_pulse();
+    wait_align_timeout(timeouts, "second core reset");
+    wait_link_up(12000, "after the partner's ALIGN time-out");
+    if (!u_partner.partner_fresh_seen || u_partner.renumberings == renumberings) begin
+      fail($sformatf("after the ALIGN time-out the DUT's fields were 0x%08h and the partner renumbered %0d times",
+                     u_partner.partner_fields, u_partner.renumberings - renumberings));
+    end
+    wait_cycles(1000);
+    drain(4000, "core_reset");
     finish_run();
   endtask
 
@@ -1892,7 +1970,7 @@ module rtm_tb;
   endtask
 
   task automatic test_partner_reset();
-    int aligns, retrains;
+    int aligns, retrains, timeouts, old_before;
     break_bottom(4, 1);
 
     // Without the partner's aligned flag the DUT must end its first ALIGN phase after 4096
@@ -1918,18 +1996,58 @@ module rtm_tb;
       wait_cycles(1);
     end
     u_partner_router.hold_credits = 1;
+    set_traffic(80, 0);
     wait_cycles(300);
+
+    // The DUT's router stalls as well, and a burst from the partner is still arriving when
+    // the partner resets, so the DUT holds flits of the old numbering.
+    u_router.hold_credits = 1;
+    wait_cycles(20);
+    u_partner_router.send_burst(56);
+    wait_cycles(50);
 
     note("partner core reset alone in mid-traffic");
     @(posedge partner_clk);
     #0.2;
     partner_rst_n = 1'b0;
+    u_partner_router.send_burst(1);
     repeat (30) @(posedge partner_clk);
     partner_rst_n <= 1'b1;
     u_partner_router.hold_credits = 0;
+    set_traffic(80, 80);
+    repeat (8) @(posedge partner_clk);
+    if (u_partner_router.first_credit_cycle != 3 || u_partner_router.first_flit_cycle != 5) begin
+      fail($sformatf("after the partner's reset its router's first credit went in cycle %0d and its first flit in cycle %0d",
+                     u_partner_router.first_credit_cycle, u_partner_router.first_flit_cycle));
+    end
+
+    // The DUT renumbers on the partner's fresh flag, but its renumbered flag and its link-up
+    // must wait until the old flits have left its RX buffer.
+    stall_into_align(400, "after partner reset");
+    old_before = old_deliveries;
+    u_router.hold_credits = 0;
     wait_link_up(12000, "after partner reset");
+    if (old_deliveries == old_before) fail("after partner reset: the DUT held no flit of the old numbering");
+    note($sformatf("after partner reset: %0d old flits delivered before the DUT's renumbered flag",
+                   old_deliveries - old_before));
     if (u_partner.partner_fresh_seen) fail("the DUT claims to be fresh after the partner's reset");
     expect_retrains(retrains + 1, "after the partner's reset");
+    wait_cycles(1000);
+
+    // Every ALIGN flit of the partner's first phase arrives damaged, so the DUT aligns but
+    // takes no fields and leaves the phase. The partner is still fresh in the next phase.
+    note("partner core reset in mid-traffic, its ALIGN flits damaged");
+    read_retrains(retrains);
+    timeouts = u_partner.align_timeouts;
+    @(posedge partner_clk);
+    #0.2;
+    partner_rst_n = 1'b0;
+    u_partner.damage_align_out = 1;
+    repeat (30) @(posedge partner_clk);
+    partner_rst_n <= 1'b1;
+    wait_align_timeout(timeouts, "second partner reset");
+    wait_link_up(12000, "after the ALIGN time-out");
+    expect_retrains(retrains + 2, "after the partner's second reset");
     wait_cycles(1500);
     drain(4000, "partner_reset");
     finish_run();

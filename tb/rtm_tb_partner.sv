@@ -48,6 +48,8 @@ module rtm_tb_partner (
   bit request_on_request = 0;
   bit ignore_sleep_ack = 0;
   bit withhold_aligned = 0;
+  bit damage_align_out = 0;
+  bit damage_align_in = 0;
 
   // counters read by the bench
   int trainings = 0;
@@ -61,6 +63,17 @@ module rtm_tb_partner (
   bit partner_fresh_seen = 0;
   logic [31:0] partner_fields;
   int align_count_errors = 0;
+  int align_timeouts = 0;
+  int renumberings = 0;
+
+  // what the partner knows of the DUT's reset and renumbering
+  bit dut_fresh = 0;
+  bit dut_reset_pending = 0;
+  bit renumbered_sent = 0;
+  bit renumbered_seen = 0;
+  logic [6:0] dut_receive_report;
+  bit dut_receive_report_valid = 0;
+  int dut_other_run = 0;
 
   // clocking
   real period_ns;
@@ -108,6 +121,7 @@ module rtm_tb_partner (
   // ALIGN phase
   logic [7:0] align_count;
   bit aligned, lockstep, partner_aligned, align_fields_seen;
+  bit renumbered, partner_renumbered, damaged_in_phase;
   int sent_aligned, align_timer;
   bit found [4];
   logic [7:0] found_count [4];
@@ -314,6 +328,9 @@ module rtm_tb_partner (
     aligned = 0;
     rx_stage_valid = 0;
     bad_run = 0;
+    dut_receive_report_valid = 0;
+    renumbered = 0;
+    partner_renumbered = 0;
     for (int channel = 0; channel < 4; channel++) begin
       launch_on[channel] = 1;
       fifo_run[channel] = 0;
@@ -349,18 +366,44 @@ module rtm_tb_partner (
     sent_aligned = 0;
     last_align_valid = 0;
     rx_stage_valid = 0;
+    renumbered = 0;
+    partner_renumbered = 0;
+    damaged_in_phase = 0;
+
+    // Watch the DUT as fresh from the first ALIGN phase after its reset. The first launch
+    // after a core reset can carry a framed IDLE flit, which is no link-up.
+    if (dut_reset_pending) begin
+      dut_reset_pending = 0;
+      dut_fresh = 1;
+      renumbered_sent = 0;
+    end
     for (int channel = 0; channel < 4; channel++) begin
       found[channel] = 0;
     end
     link = LINK_ALIGNING;
   endfunction
 
+  // Flits of the old numbering still in the RX buffer hold back the renumbered flag and the link-up.
+  function automatic bit renumber_held();
+    return renumbered && rx_buffer.size() > 0;
+  endfunction
+
+  // E takes the partner's oldest undelivered number, and D steps back over the buffered flits.
+  function automatic void renumber(logic [6:0] partner_oldest);
+    expected_number = partner_oldest;
+    delivered_number = partner_oldest - 7'd1 - 7'(rx_buffer.size());
+  endfunction
+
+  // The bench calls this when the DUT's core reset ends.
+  function automatic void dut_reset_released();
+    dut_reset_pending = 1;
+  endfunction
+
   function automatic void link_up();
     note($sformatf("partner: link up (fresh %0d, partner fresh %0d, W %0d A %0d E %0d)",
                    fresh, last_fields[1], write_number, oldest, expected_number));
-    if (fresh || last_fields[1]) begin
-      expected_number = last_fields[22:16];
-      delivered_number = expected_number - 7'd1 - 7'(rx_buffer.size());
+    if (fresh) begin
+      renumber(last_fields[22:16]);
     end
     partner_fresh_seen = last_fields[1];
     partner_fields = last_fields;
@@ -372,6 +415,9 @@ module rtm_tb_partner (
     rewinds_without_progress = 0;
     flags_masked = 0;
     bad_run = 0;
+    dut_receive_report_valid = 0;
+    renumbered = 0;
+    partner_renumbered = 0;
     link_ups++;
     link = LINK_UP;
   endfunction
@@ -402,13 +448,44 @@ module rtm_tb_partner (
     end
   endfunction
 
+  // By the DUT's own reports its RX buffer never holds more than 64 flits. The delivery
+  // report in the flit right after a receive report can be one delivery ahead of it, so a
+  // difference of 127 stands for -1.
+  function automatic void check_dut_reports(logic [7:0] ack, bit follows);
+    int entries;
+    if (follows && !ack[7]) begin
+      entries = int'(7'(dut_receive_report - ack[6:0]));
+      if (entries > RX_BUFFER_ENTRIES && entries < 127) begin
+        fail($sformatf("partner: the DUT reports E - 1 = %0d and then D = %0d, so its RX buffer held %0d flits",
+                       dut_receive_report, ack[6:0], entries));
+      end
+    end
+    dut_receive_report = ack[6:0];
+    dut_receive_report_valid = ack[7];
+  endfunction
+
   // a flit that leaves the lockstep reader
   function automatic void check_flit(logic [511:0] flit);
     logic [7:0] code;
+    bit align;
+    bit follows;
+    int other_run;
+    align = !is_data(flit) && control_code(flit) == MSG_ALIGN;
+    follows = dut_receive_report_valid;
+    dut_receive_report_valid = 0;
+    other_run = dut_other_run;
+    dut_other_run = 0;
+
+    // count the DUT's ALIGN flits as damaged, as a flip in slice 0 past the marker would
+    if (damage_align_in && align) begin
+      flit[100] ^= 1'b1;
+    end
+
     if (!crc_good(flit)) begin
       crc_errors++;
       bad_run++;
       last_align_valid = 0;
+      damaged_in_phase |= link == LINK_ALIGNING;
       if (link == LINK_UP) begin
         if (in_idle_entry()) begin
           retrain("bad CRC during idle entry");
@@ -419,7 +496,29 @@ module rtm_tb_partner (
       return;
     end
     bad_run = 0;
-    take_ack(flit[495:488]);
+    dut_other_run = align ? 0 : other_run + 1;
+    if (!align && link == LINK_UP) begin
+      take_ack(flit[495:488]);
+      check_dut_reports(flit[495:488], follows);
+    end
+
+    // Only an active DUT sends good flits other than ALIGN in a row. A channel reset lets one
+    // framed flit out on its own, so a single one is no link-up. A fresh DUT must have seen
+    // the partner's renumbered flag. Towards a fresh partner the DUT must have sent its own,
+    // which shows unless a damaged flit of this ALIGN phase could have carried it.
+    if (dut_other_run == 2 && (link == LINK_ALIGNING || link == LINK_UP)) begin
+      if (dut_fresh) begin
+        if (!renumbered_sent) begin
+          fail($sformatf("partner: the fresh DUT went active before the partner's renumbered flag (flit seq 0x%02h)",
+                         flit[487:480]));
+        end
+        dut_fresh = 0;
+      end
+      if (fresh && !renumbered_seen && !damaged_in_phase) begin
+        fail($sformatf("partner: the DUT went active towards a fresh partner without its renumbered flag (flit seq 0x%02h)",
+                       flit[487:480]));
+      end
+    end
 
     if (is_data(flit)) begin
       if (link != LINK_UP) begin
@@ -447,8 +546,24 @@ module rtm_tb_partner (
         end
         last_fields = flit[63:32];
         last_align_valid = 1;
-        if (flit[32] && link == LINK_ALIGNING) begin
-          partner_aligned = 1;
+        if (dut_fresh && !flit[33]) begin
+          fail("partner: the DUT's ALIGN flits carry no fresh flag, though it has not gone active since its reset");
+        end
+        if (flit[34]) begin
+          renumbered_seen = 1;
+        end
+        if (link == LINK_ALIGNING) begin
+          partner_aligned |= flit[32];
+          partner_renumbered |= flit[34];
+          if (flit[33]) begin
+            if (!renumbered) begin
+              note($sformatf("partner: renumbered on the DUT's fresh flag (E %0d, %0d flits buffered)", flit[54:48],
+                             rx_buffer.size()));
+              renumberings++;
+            end
+            renumber(flit[54:48]);
+            renumbered = 1;
+          end
         end
         if (link == LINK_UP && in_idle_entry()) begin
           retrain("ALIGN during idle entry");
@@ -714,11 +829,14 @@ module rtm_tb_partner (
       if (link == LINK_ALIGNING) begin
         code = MSG_ALIGN;
         count = align_count;
-        fields = align_fields(aligned && !withhold_aligned, fresh, expected_number, seq7(oldest),
-                              seq7(write_number));
+        fields = align_fields(aligned && !withhold_aligned, fresh, renumbered && !renumber_held(), expected_number,
+                              seq7(oldest), seq7(write_number));
         align_count++;
         if (aligned) begin
           sent_aligned++;
+        end
+        if (renumbered && !renumber_held()) begin
+          renumbered_sent = 1;
         end
       end else if (sleep_state == SLEEP_REQUEST) begin
         code = MSG_SLEEP_REQ;
@@ -740,6 +858,11 @@ module rtm_tb_partner (
 
     for (int channel = 0; channel < 4; channel++) begin
       stage4_wires[channel] = lane_shift(flit[128*channel+:128], tx_map[channel]);
+    end
+
+    // damage every ALIGN flit past its marker and count, so that the DUT aligns on it but takes no fields
+    if (damage_align_out && !is_data(flit) && control_code(flit) == MSG_ALIGN) begin
+      stage4_wires[0][100] ^= 1'b1;
     end
 
     // damage one control flit of the code that the bench names, after skipping some
@@ -835,9 +958,12 @@ module rtm_tb_partner (
       end
       LINK_ALIGNING: begin
         align_timer++;
-        if (aligned && partner_aligned && sent_aligned >= 16) begin
+        if (aligned && partner_aligned && sent_aligned >= 16 && !renumber_held() && !(fresh && !partner_renumbered)) begin
           link_up();
         end else if (align_timer >= ALIGN_TIMEOUT) begin
+          align_timeouts++;
+          damage_align_out = 0;
+          damage_align_in = 0;
           retrain("ALIGN phase did not end");
         end
       end
@@ -978,6 +1104,10 @@ module rtm_tb_partner (
     align_count = 8'd0;
     last_fields = '0;
     last_align_valid = 0;
+    renumbered = 0;
+    partner_renumbered = 0;
+    renumbered_seen = 0;
+    dut_receive_report_valid = 0;
     sleep_state = SLEEP_NONE;
     armed = 0;
     tx_hold = 0;
@@ -1096,7 +1226,7 @@ module rtm_tb_partner (
 
       // deliveries to the router
       flit_out_valid <= 1'b0;
-      if (rx_buffer.size() > 0 && router_credits > 0 && link == LINK_UP) begin
+      if (rx_buffer.size() > 0 && router_credits > 0) begin
         flit_out_valid <= 1'b1;
         flit_out_data <= rx_buffer.pop_front();
         router_credits--;

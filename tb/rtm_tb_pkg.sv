@@ -191,12 +191,13 @@ package rtm_tb_pkg;
   endfunction
 
   // ALIGN fields in slice 0 bits [63:32]
-  function automatic logic [31:0] align_fields(bit aligned, bit fresh, logic [6:0] expected,
+  function automatic logic [31:0] align_fields(bit aligned, bit fresh, bit renumbered, logic [6:0] expected,
                                                logic [6:0] oldest, logic [6:0] next_new);
     logic [31:0] fields;
     fields = '0;
     fields[0] = aligned;
     fields[1] = fresh;
+    fields[2] = renumbered;
     fields[14:8] = expected;
     fields[22:16] = oldest;
     fields[30:24] = next_new;

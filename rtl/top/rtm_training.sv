@@ -107,8 +107,11 @@ module rtm_training
   logic [4:0] sent_aligned;
   logic sent_aligned_enough;
   logic partner_aligned;
-  logic partner_fresh;
   logic [6:0] partner_oldest;
+  logic renumber_now;
+  logic renumbered;
+  logic partner_renumbered;
+  logic buffer_clear;
   logic [11:0] align_cycles;
   logic rx_align;
 
@@ -148,7 +151,9 @@ module rtm_training
                          && &partner_have_yours
                          && !(|frame_busy)
                          && !(|channel_failed);
-  assign go_active = state == LINK_ALIGN && aligned && partner_aligned && sent_aligned_enough;
+  assign go_active = state == LINK_ALIGN && aligned && partner_aligned && sent_aligned_enough
+                     && (!renumbered || buffer_clear)
+                     && (!fresh || partner_renumbered);
   assign rx_align = rx_ctrl_valid && rx_ctrl_code == MSG_ALIGN;
 
   // retrain causes
@@ -368,17 +373,23 @@ module rtm_training
   logic send_align;
   logic [7:0] align_count;
   logic [31:0] align_fields;
+  logic [6:0] expect_field;
 
   assign send_align = state == LINK_ALIGN || link_up;
   assign tx_ctrl_code = send_align ? MSG_ALIGN : MSG_IDLE;
   assign tx_ctrl_count = send_align ? align_count : 8'h00;
   assign tx_ctrl_fields = send_align ? align_fields : 32'h0000_0000;
 
+  // Take E from a renumbering load in this cycle. The renumbered flag can go
+  // out in the flit after the first load, and that flit must carry the new E.
+  assign expect_field = rx_expect_load ? rx_expect_value : rx_recv_num + 7'd1;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       align_fields <= '0;
     end else begin
-      align_fields <= {tx_seq_state, 1'b0, rx_recv_num + 7'd1, 6'b0, fresh, aligned};
+      align_fields <= {tx_seq_state, 1'b0, expect_field, 5'b0,
+                       renumbered && buffer_clear, fresh, aligned};
     end
   end
 
@@ -406,17 +417,35 @@ module rtm_training
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      partner_fresh <= 1'b0;
       partner_oldest <= '0;
     end else if (state == LINK_ALIGN && rx_align) begin
-      partner_fresh <= rx_ctrl_fields[1];
       partner_oldest <= rx_ctrl_fields[22:16];
     end
   end
 
-  // Ignore the acknowledgment of every ALIGN flit. Until a side has renumbered
-  // at its own link-up, its reports may lie in the other numbering, and it
-  // sends only ALIGN flits until then.
+  // renumber events
+  assign renumber_now = state == LINK_ALIGN && rx_align && rx_ctrl_fields[1];
+  assign buffer_clear = rx_buffer_count == 7'd0;
+
+  // Clear the renumber flags outside ALIGN, so that the first ALIGN flit of
+  // the next phase cannot carry a stale renumbered flag.
+  always_ff @(posedge clk) begin
+    if (!rst_n || state != LINK_ALIGN) begin
+      renumbered <= 1'b0;
+      partner_renumbered <= 1'b0;
+    end else if (rx_align) begin
+      if (rx_ctrl_fields[1]) begin
+        renumbered <= 1'b1;
+      end
+      if (rx_ctrl_fields[2]) begin
+        partner_renumbered <= 1'b1;
+      end
+    end
+  end
+
+  // Ignore the acknowledgment of every ALIGN flit. Until a side has renumbered,
+  // its reports may lie in the other numbering, and it sends only ALIGN flits
+  // until then.
   logic align_in_check;
 
   always_ff @(posedge clk) begin
@@ -438,18 +467,20 @@ module rtm_training
     end
   end
 
-  // Renumber at link-up when either side is fresh. The expected number
-  // becomes the partner's oldest undelivered one, and D steps back over the
-  // flits still buffered.
+  // Renumber on every ALIGN flit with the partner's fresh flag, and at link-up
+  // when this side is fresh. The expected number becomes the partner's oldest
+  // undelivered one, and D steps back over the flits still buffered.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       rx_expect_load <= 1'b0;
       rx_deliv_load <= 1'b0;
       rx_expect_value <= '0;
     end else begin
-      rx_expect_load <= go_active && (fresh || partner_fresh);
-      rx_deliv_load <= go_active && (fresh || partner_fresh);
-      if (go_active) begin
+      rx_expect_load <= renumber_now || (go_active && fresh);
+      rx_deliv_load <= renumber_now || (go_active && fresh);
+      if (renumber_now) begin
+        rx_expect_value <= rx_ctrl_fields[22:16];
+      end else if (go_active) begin
         rx_expect_value <= partner_oldest;
       end
     end
