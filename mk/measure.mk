@@ -28,7 +28,7 @@ measure_openroad = command -v openroad > /dev/null || { echo "FAIL: openroad is 
   elif [ $$status != 0 ]; then echo "FAIL: $(1).tcl ended with status $$status"; fi; \
   exit $$status
 
-.PHONY: measure measure-clocks measure-clocks-rtm_channel measure-timing measure-slvt measure-pins
+.PHONY: measure measure-clocks measure-clocks-rtm_channel measure-timing measure-slvt measure-pins measure-trunk
 
 # clock tree figures of the block, flat, slow then fast
 measure-clocks:
@@ -76,3 +76,10 @@ measure:
 	  $(MAKE) --no-print-directory $$target || { echo "FAIL: $$target"; status=1; }; \
 	done; \
 	exit $$status
+
+# the trunk's stage arrivals on the routed top, one corner a session
+measure-trunk:
+	for corner in slow fast; do \
+	  $(call orfs,rtm_top,$(RUN)) CORNERS=$$corner RUN_SCRIPT=$(CURDIR)/scripts/measure/trunk_stages.tcl \
+	    RUN_LOG_NAME_STEM=trunk_stages_$$corner run || exit 1; \
+	done

@@ -171,42 +171,35 @@ reason = "training results, stable while sts_train_done is high, read through th
 # Power
 # Power is taken over the steady traffic window of the workload run. The feed
 # points are the vias of the top's M6 partition grid on the M5 straps, 5.4 um
-# apart each way, in the partition's own coordinates.
+# apart each way, in the partition's own coordinates. The two lists are
+# written by scripts/power_sources.py from the partition's outline.
 [power]
 workload = "test=workload"
 from_ns = "steady_start_ns"
 to_ns = "steady_end_ns"
 sources.VDD = [
-  ["M5", 2.472, 1.884], ["M5", 7.872, 1.884], ["M5", 13.272, 1.884], ["M5", 18.672, 1.884], ["M5", 24.072, 1.884], ["M5", 29.472, 1.884], ["M5", 34.872, 1.884], ["M5", 40.272, 1.884], ["M5", 45.672, 1.884], ["M5", 51.072, 1.884], ["M5", 56.472, 1.884], ["M5", 61.872, 1.884], ["M5", 67.272, 1.884], ["M5", 72.672, 1.884], ["M5", 78.072, 1.884], ["M5", 83.472, 1.884], ["M5", 88.872, 1.884], ["M5", 94.272, 1.884], ["M5", 99.672, 1.884], ["M5", 105.072, 1.884], ["M5", 110.472, 1.884], ["M5", 115.872, 1.884], ["M5", 121.272, 1.884],
-  ["M5", 2.472, 7.284], ["M5", 7.872, 7.284], ["M5", 13.272, 7.284], ["M5", 18.672, 7.284], ["M5", 24.072, 7.284], ["M5", 29.472, 7.284], ["M5", 34.872, 7.284], ["M5", 40.272, 7.284], ["M5", 45.672, 7.284], ["M5", 51.072, 7.284], ["M5", 56.472, 7.284], ["M5", 61.872, 7.284], ["M5", 67.272, 7.284], ["M5", 72.672, 7.284], ["M5", 78.072, 7.284], ["M5", 83.472, 7.284], ["M5", 88.872, 7.284], ["M5", 94.272, 7.284], ["M5", 99.672, 7.284], ["M5", 105.072, 7.284], ["M5", 110.472, 7.284], ["M5", 115.872, 7.284], ["M5", 121.272, 7.284],
-  ["M5", 2.472, 12.684], ["M5", 7.872, 12.684], ["M5", 13.272, 12.684], ["M5", 18.672, 12.684], ["M5", 24.072, 12.684], ["M5", 29.472, 12.684], ["M5", 34.872, 12.684], ["M5", 40.272, 12.684], ["M5", 45.672, 12.684], ["M5", 51.072, 12.684], ["M5", 56.472, 12.684], ["M5", 61.872, 12.684], ["M5", 67.272, 12.684], ["M5", 72.672, 12.684], ["M5", 78.072, 12.684], ["M5", 83.472, 12.684], ["M5", 88.872, 12.684], ["M5", 94.272, 12.684], ["M5", 99.672, 12.684], ["M5", 105.072, 12.684], ["M5", 110.472, 12.684], ["M5", 115.872, 12.684], ["M5", 121.272, 12.684],
-  ["M5", 2.472, 18.084], ["M5", 7.872, 18.084], ["M5", 13.272, 18.084], ["M5", 18.672, 18.084], ["M5", 24.072, 18.084], ["M5", 29.472, 18.084], ["M5", 34.872, 18.084], ["M5", 40.272, 18.084], ["M5", 45.672, 18.084], ["M5", 51.072, 18.084], ["M5", 56.472, 18.084], ["M5", 61.872, 18.084], ["M5", 67.272, 18.084], ["M5", 72.672, 18.084], ["M5", 78.072, 18.084], ["M5", 83.472, 18.084], ["M5", 88.872, 18.084], ["M5", 94.272, 18.084], ["M5", 99.672, 18.084], ["M5", 105.072, 18.084], ["M5", 110.472, 18.084], ["M5", 115.872, 18.084], ["M5", 121.272, 18.084],
-  ["M5", 2.472, 23.484], ["M5", 7.872, 23.484], ["M5", 13.272, 23.484], ["M5", 18.672, 23.484], ["M5", 24.072, 23.484], ["M5", 29.472, 23.484], ["M5", 34.872, 23.484], ["M5", 40.272, 23.484], ["M5", 45.672, 23.484], ["M5", 51.072, 23.484], ["M5", 56.472, 23.484], ["M5", 61.872, 23.484], ["M5", 67.272, 23.484], ["M5", 72.672, 23.484], ["M5", 78.072, 23.484], ["M5", 83.472, 23.484], ["M5", 88.872, 23.484], ["M5", 94.272, 23.484], ["M5", 99.672, 23.484], ["M5", 105.072, 23.484], ["M5", 110.472, 23.484], ["M5", 115.872, 23.484], ["M5", 121.272, 23.484],
-  ["M5", 2.472, 28.884], ["M5", 7.872, 28.884], ["M5", 13.272, 28.884], ["M5", 18.672, 28.884], ["M5", 24.072, 28.884], ["M5", 29.472, 28.884], ["M5", 34.872, 28.884], ["M5", 40.272, 28.884], ["M5", 45.672, 28.884], ["M5", 51.072, 28.884], ["M5", 56.472, 28.884], ["M5", 61.872, 28.884], ["M5", 67.272, 28.884], ["M5", 72.672, 28.884], ["M5", 78.072, 28.884], ["M5", 83.472, 28.884], ["M5", 88.872, 28.884], ["M5", 94.272, 28.884], ["M5", 99.672, 28.884], ["M5", 105.072, 28.884], ["M5", 110.472, 28.884], ["M5", 115.872, 28.884], ["M5", 121.272, 28.884],
-  ["M5", 2.472, 34.284], ["M5", 7.872, 34.284], ["M5", 13.272, 34.284], ["M5", 18.672, 34.284], ["M5", 24.072, 34.284], ["M5", 29.472, 34.284], ["M5", 34.872, 34.284], ["M5", 40.272, 34.284], ["M5", 45.672, 34.284], ["M5", 51.072, 34.284], ["M5", 56.472, 34.284], ["M5", 61.872, 34.284], ["M5", 67.272, 34.284], ["M5", 72.672, 34.284], ["M5", 78.072, 34.284], ["M5", 83.472, 34.284], ["M5", 88.872, 34.284], ["M5", 94.272, 34.284], ["M5", 99.672, 34.284], ["M5", 105.072, 34.284], ["M5", 110.472, 34.284], ["M5", 115.872, 34.284], ["M5", 121.272, 34.284],
-  ["M5", 2.472, 39.684], ["M5", 7.872, 39.684], ["M5", 13.272, 39.684], ["M5", 18.672, 39.684], ["M5", 24.072, 39.684], ["M5", 29.472, 39.684], ["M5", 34.872, 39.684], ["M5", 40.272, 39.684], ["M5", 45.672, 39.684], ["M5", 51.072, 39.684], ["M5", 56.472, 39.684], ["M5", 61.872, 39.684], ["M5", 67.272, 39.684], ["M5", 72.672, 39.684], ["M5", 78.072, 39.684], ["M5", 83.472, 39.684], ["M5", 88.872, 39.684], ["M5", 94.272, 39.684], ["M5", 99.672, 39.684], ["M5", 105.072, 39.684], ["M5", 110.472, 39.684], ["M5", 115.872, 39.684], ["M5", 121.272, 39.684],
-  ["M5", 2.472, 45.084], ["M5", 7.872, 45.084], ["M5", 13.272, 45.084], ["M5", 18.672, 45.084], ["M5", 24.072, 45.084], ["M5", 29.472, 45.084], ["M5", 34.872, 45.084], ["M5", 40.272, 45.084], ["M5", 45.672, 45.084], ["M5", 51.072, 45.084], ["M5", 56.472, 45.084], ["M5", 61.872, 45.084], ["M5", 67.272, 45.084], ["M5", 72.672, 45.084], ["M5", 78.072, 45.084], ["M5", 83.472, 45.084], ["M5", 88.872, 45.084], ["M5", 94.272, 45.084], ["M5", 99.672, 45.084], ["M5", 105.072, 45.084], ["M5", 110.472, 45.084], ["M5", 115.872, 45.084], ["M5", 121.272, 45.084],
-  ["M5", 2.472, 50.484], ["M5", 7.872, 50.484], ["M5", 13.272, 50.484], ["M5", 18.672, 50.484], ["M5", 24.072, 50.484], ["M5", 29.472, 50.484], ["M5", 34.872, 50.484], ["M5", 40.272, 50.484], ["M5", 45.672, 50.484], ["M5", 51.072, 50.484], ["M5", 56.472, 50.484], ["M5", 61.872, 50.484], ["M5", 67.272, 50.484], ["M5", 72.672, 50.484], ["M5", 78.072, 50.484], ["M5", 83.472, 50.484], ["M5", 88.872, 50.484], ["M5", 94.272, 50.484], ["M5", 99.672, 50.484], ["M5", 105.072, 50.484], ["M5", 110.472, 50.484], ["M5", 115.872, 50.484], ["M5", 121.272, 50.484],
-  ["M5", 2.472, 55.884], ["M5", 7.872, 55.884], ["M5", 13.272, 55.884], ["M5", 18.672, 55.884], ["M5", 24.072, 55.884], ["M5", 29.472, 55.884], ["M5", 34.872, 55.884], ["M5", 40.272, 55.884], ["M5", 45.672, 55.884], ["M5", 51.072, 55.884], ["M5", 56.472, 55.884], ["M5", 61.872, 55.884], ["M5", 67.272, 55.884], ["M5", 72.672, 55.884], ["M5", 78.072, 55.884], ["M5", 83.472, 55.884], ["M5", 88.872, 55.884], ["M5", 94.272, 55.884], ["M5", 99.672, 55.884], ["M5", 105.072, 55.884], ["M5", 110.472, 55.884], ["M5", 115.872, 55.884], ["M5", 121.272, 55.884],
-  ["M5", 2.472, 61.284], ["M5", 7.872, 61.284], ["M5", 13.272, 61.284], ["M5", 18.672, 61.284], ["M5", 24.072, 61.284], ["M5", 29.472, 61.284], ["M5", 34.872, 61.284], ["M5", 40.272, 61.284], ["M5", 45.672, 61.284], ["M5", 51.072, 61.284], ["M5", 56.472, 61.284], ["M5", 61.872, 61.284], ["M5", 67.272, 61.284], ["M5", 72.672, 61.284], ["M5", 78.072, 61.284], ["M5", 83.472, 61.284], ["M5", 88.872, 61.284], ["M5", 94.272, 61.284], ["M5", 99.672, 61.284], ["M5", 105.072, 61.284], ["M5", 110.472, 61.284], ["M5", 115.872, 61.284], ["M5", 121.272, 61.284],
-  ["M5", 2.472, 66.684], ["M5", 7.872, 66.684], ["M5", 13.272, 66.684], ["M5", 18.672, 66.684], ["M5", 24.072, 66.684], ["M5", 29.472, 66.684], ["M5", 34.872, 66.684], ["M5", 40.272, 66.684], ["M5", 45.672, 66.684], ["M5", 51.072, 66.684], ["M5", 56.472, 66.684], ["M5", 61.872, 66.684], ["M5", 67.272, 66.684], ["M5", 72.672, 66.684], ["M5", 78.072, 66.684], ["M5", 83.472, 66.684], ["M5", 88.872, 66.684], ["M5", 94.272, 66.684], ["M5", 99.672, 66.684], ["M5", 105.072, 66.684], ["M5", 110.472, 66.684], ["M5", 115.872, 66.684], ["M5", 121.272, 66.684],
-  ["M5", 2.472, 72.084], ["M5", 7.872, 72.084], ["M5", 13.272, 72.084], ["M5", 18.672, 72.084], ["M5", 24.072, 72.084], ["M5", 29.472, 72.084], ["M5", 34.872, 72.084], ["M5", 40.272, 72.084], ["M5", 45.672, 72.084], ["M5", 51.072, 72.084], ["M5", 56.472, 72.084], ["M5", 61.872, 72.084], ["M5", 67.272, 72.084], ["M5", 72.672, 72.084], ["M5", 78.072, 72.084], ["M5", 83.472, 72.084], ["M5", 88.872, 72.084], ["M5", 94.272, 72.084], ["M5", 99.672, 72.084], ["M5", 105.072, 72.084], ["M5", 110.472, 72.084], ["M5", 115.872, 72.084], ["M5", 121.272, 72.084],
+  ["M5", 2.472, 1.884], ["M5", 7.872, 1.884], ["M5", 13.272, 1.884], ["M5", 18.672, 1.884], ["M5", 24.072, 1.884], ["M5", 29.472, 1.884], ["M5", 34.872, 1.884], ["M5", 40.272, 1.884], ["M5", 45.672, 1.884], ["M5", 51.072, 1.884], ["M5", 56.472, 1.884], ["M5", 61.872, 1.884], ["M5", 67.272, 1.884], ["M5", 72.672, 1.884], ["M5", 78.072, 1.884], ["M5", 83.472, 1.884], ["M5", 88.872, 1.884], ["M5", 94.272, 1.884], ["M5", 99.672, 1.884], ["M5", 105.072, 1.884], ["M5", 110.472, 1.884], ["M5", 115.872, 1.884], ["M5", 121.272, 1.884], ["M5", 126.672, 1.884], ["M5", 132.072, 1.884], ["M5", 137.472, 1.884], ["M5", 142.872, 1.884], ["M5", 148.272, 1.884],
+  ["M5", 2.472, 7.284], ["M5", 7.872, 7.284], ["M5", 13.272, 7.284], ["M5", 18.672, 7.284], ["M5", 24.072, 7.284], ["M5", 29.472, 7.284], ["M5", 34.872, 7.284], ["M5", 40.272, 7.284], ["M5", 45.672, 7.284], ["M5", 51.072, 7.284], ["M5", 56.472, 7.284], ["M5", 61.872, 7.284], ["M5", 67.272, 7.284], ["M5", 72.672, 7.284], ["M5", 78.072, 7.284], ["M5", 83.472, 7.284], ["M5", 88.872, 7.284], ["M5", 94.272, 7.284], ["M5", 99.672, 7.284], ["M5", 105.072, 7.284], ["M5", 110.472, 7.284], ["M5", 115.872, 7.284], ["M5", 121.272, 7.284], ["M5", 126.672, 7.284], ["M5", 132.072, 7.284], ["M5", 137.472, 7.284], ["M5", 142.872, 7.284], ["M5", 148.272, 7.284],
+  ["M5", 2.472, 12.684], ["M5", 7.872, 12.684], ["M5", 13.272, 12.684], ["M5", 18.672, 12.684], ["M5", 24.072, 12.684], ["M5", 29.472, 12.684], ["M5", 34.872, 12.684], ["M5", 40.272, 12.684], ["M5", 45.672, 12.684], ["M5", 51.072, 12.684], ["M5", 56.472, 12.684], ["M5", 61.872, 12.684], ["M5", 67.272, 12.684], ["M5", 72.672, 12.684], ["M5", 78.072, 12.684], ["M5", 83.472, 12.684], ["M5", 88.872, 12.684], ["M5", 94.272, 12.684], ["M5", 99.672, 12.684], ["M5", 105.072, 12.684], ["M5", 110.472, 12.684], ["M5", 115.872, 12.684], ["M5", 121.272, 12.684], ["M5", 126.672, 12.684], ["M5", 132.072, 12.684], ["M5", 137.472, 12.684], ["M5", 142.872, 12.684], ["M5", 148.272, 12.684],
+  ["M5", 2.472, 18.084], ["M5", 7.872, 18.084], ["M5", 13.272, 18.084], ["M5", 18.672, 18.084], ["M5", 24.072, 18.084], ["M5", 29.472, 18.084], ["M5", 34.872, 18.084], ["M5", 40.272, 18.084], ["M5", 45.672, 18.084], ["M5", 51.072, 18.084], ["M5", 56.472, 18.084], ["M5", 61.872, 18.084], ["M5", 67.272, 18.084], ["M5", 72.672, 18.084], ["M5", 78.072, 18.084], ["M5", 83.472, 18.084], ["M5", 88.872, 18.084], ["M5", 94.272, 18.084], ["M5", 99.672, 18.084], ["M5", 105.072, 18.084], ["M5", 110.472, 18.084], ["M5", 115.872, 18.084], ["M5", 121.272, 18.084], ["M5", 126.672, 18.084], ["M5", 132.072, 18.084], ["M5", 137.472, 18.084], ["M5", 142.872, 18.084], ["M5", 148.272, 18.084],
+  ["M5", 2.472, 23.484], ["M5", 7.872, 23.484], ["M5", 13.272, 23.484], ["M5", 18.672, 23.484], ["M5", 24.072, 23.484], ["M5", 29.472, 23.484], ["M5", 34.872, 23.484], ["M5", 40.272, 23.484], ["M5", 45.672, 23.484], ["M5", 51.072, 23.484], ["M5", 56.472, 23.484], ["M5", 61.872, 23.484], ["M5", 67.272, 23.484], ["M5", 72.672, 23.484], ["M5", 78.072, 23.484], ["M5", 83.472, 23.484], ["M5", 88.872, 23.484], ["M5", 94.272, 23.484], ["M5", 99.672, 23.484], ["M5", 105.072, 23.484], ["M5", 110.472, 23.484], ["M5", 115.872, 23.484], ["M5", 121.272, 23.484], ["M5", 126.672, 23.484], ["M5", 132.072, 23.484], ["M5", 137.472, 23.484], ["M5", 142.872, 23.484], ["M5", 148.272, 23.484],
+  ["M5", 2.472, 28.884], ["M5", 7.872, 28.884], ["M5", 13.272, 28.884], ["M5", 18.672, 28.884], ["M5", 24.072, 28.884], ["M5", 29.472, 28.884], ["M5", 34.872, 28.884], ["M5", 40.272, 28.884], ["M5", 45.672, 28.884], ["M5", 51.072, 28.884], ["M5", 56.472, 28.884], ["M5", 61.872, 28.884], ["M5", 67.272, 28.884], ["M5", 72.672, 28.884], ["M5", 78.072, 28.884], ["M5", 83.472, 28.884], ["M5", 88.872, 28.884], ["M5", 94.272, 28.884], ["M5", 99.672, 28.884], ["M5", 105.072, 28.884], ["M5", 110.472, 28.884], ["M5", 115.872, 28.884], ["M5", 121.272, 28.884], ["M5", 126.672, 28.884], ["M5", 132.072, 28.884], ["M5", 137.472, 28.884], ["M5", 142.872, 28.884], ["M5", 148.272, 28.884],
+  ["M5", 2.472, 34.284], ["M5", 7.872, 34.284], ["M5", 13.272, 34.284], ["M5", 18.672, 34.284], ["M5", 24.072, 34.284], ["M5", 29.472, 34.284], ["M5", 34.872, 34.284], ["M5", 40.272, 34.284], ["M5", 45.672, 34.284], ["M5", 51.072, 34.284], ["M5", 56.472, 34.284], ["M5", 61.872, 34.284], ["M5", 67.272, 34.284], ["M5", 72.672, 34.284], ["M5", 78.072, 34.284], ["M5", 83.472, 34.284], ["M5", 88.872, 34.284], ["M5", 94.272, 34.284], ["M5", 99.672, 34.284], ["M5", 105.072, 34.284], ["M5", 110.472, 34.284], ["M5", 115.872, 34.284], ["M5", 121.272, 34.284], ["M5", 126.672, 34.284], ["M5", 132.072, 34.284], ["M5", 137.472, 34.284], ["M5", 142.872, 34.284], ["M5", 148.272, 34.284],
+  ["M5", 2.472, 39.684], ["M5", 7.872, 39.684], ["M5", 13.272, 39.684], ["M5", 18.672, 39.684], ["M5", 24.072, 39.684], ["M5", 29.472, 39.684], ["M5", 34.872, 39.684], ["M5", 40.272, 39.684], ["M5", 45.672, 39.684], ["M5", 51.072, 39.684], ["M5", 56.472, 39.684], ["M5", 61.872, 39.684], ["M5", 67.272, 39.684], ["M5", 72.672, 39.684], ["M5", 78.072, 39.684], ["M5", 83.472, 39.684], ["M5", 88.872, 39.684], ["M5", 94.272, 39.684], ["M5", 99.672, 39.684], ["M5", 105.072, 39.684], ["M5", 110.472, 39.684], ["M5", 115.872, 39.684], ["M5", 121.272, 39.684], ["M5", 126.672, 39.684], ["M5", 132.072, 39.684], ["M5", 137.472, 39.684], ["M5", 142.872, 39.684], ["M5", 148.272, 39.684],
+  ["M5", 2.472, 45.084], ["M5", 7.872, 45.084], ["M5", 13.272, 45.084], ["M5", 18.672, 45.084], ["M5", 24.072, 45.084], ["M5", 29.472, 45.084], ["M5", 34.872, 45.084], ["M5", 40.272, 45.084], ["M5", 45.672, 45.084], ["M5", 51.072, 45.084], ["M5", 56.472, 45.084], ["M5", 61.872, 45.084], ["M5", 67.272, 45.084], ["M5", 72.672, 45.084], ["M5", 78.072, 45.084], ["M5", 83.472, 45.084], ["M5", 88.872, 45.084], ["M5", 94.272, 45.084], ["M5", 99.672, 45.084], ["M5", 105.072, 45.084], ["M5", 110.472, 45.084], ["M5", 115.872, 45.084], ["M5", 121.272, 45.084], ["M5", 126.672, 45.084], ["M5", 132.072, 45.084], ["M5", 137.472, 45.084], ["M5", 142.872, 45.084], ["M5", 148.272, 45.084],
+  ["M5", 2.472, 50.484], ["M5", 7.872, 50.484], ["M5", 13.272, 50.484], ["M5", 18.672, 50.484], ["M5", 24.072, 50.484], ["M5", 29.472, 50.484], ["M5", 34.872, 50.484], ["M5", 40.272, 50.484], ["M5", 45.672, 50.484], ["M5", 51.072, 50.484], ["M5", 56.472, 50.484], ["M5", 61.872, 50.484], ["M5", 67.272, 50.484], ["M5", 72.672, 50.484], ["M5", 78.072, 50.484], ["M5", 83.472, 50.484], ["M5", 88.872, 50.484], ["M5", 94.272, 50.484], ["M5", 99.672, 50.484], ["M5", 105.072, 50.484], ["M5", 110.472, 50.484], ["M5", 115.872, 50.484], ["M5", 121.272, 50.484], ["M5", 126.672, 50.484], ["M5", 132.072, 50.484], ["M5", 137.472, 50.484], ["M5", 142.872, 50.484], ["M5", 148.272, 50.484]
 ]
 sources.VSS = [
-  ["M5", 2.28, 1.5], ["M5", 7.68, 1.5], ["M5", 13.08, 1.5], ["M5", 18.48, 1.5], ["M5", 23.88, 1.5], ["M5", 29.28, 1.5], ["M5", 34.68, 1.5], ["M5", 40.08, 1.5], ["M5", 45.48, 1.5], ["M5", 50.88, 1.5], ["M5", 56.28, 1.5], ["M5", 61.68, 1.5], ["M5", 67.08, 1.5], ["M5", 72.48, 1.5], ["M5", 77.88, 1.5], ["M5", 83.28, 1.5], ["M5", 88.68, 1.5], ["M5", 94.08, 1.5], ["M5", 99.48, 1.5], ["M5", 104.88, 1.5], ["M5", 110.28, 1.5], ["M5", 115.68, 1.5], ["M5", 121.08, 1.5],
-  ["M5", 2.28, 6.9], ["M5", 7.68, 6.9], ["M5", 13.08, 6.9], ["M5", 18.48, 6.9], ["M5", 23.88, 6.9], ["M5", 29.28, 6.9], ["M5", 34.68, 6.9], ["M5", 40.08, 6.9], ["M5", 45.48, 6.9], ["M5", 50.88, 6.9], ["M5", 56.28, 6.9], ["M5", 61.68, 6.9], ["M5", 67.08, 6.9], ["M5", 72.48, 6.9], ["M5", 77.88, 6.9], ["M5", 83.28, 6.9], ["M5", 88.68, 6.9], ["M5", 94.08, 6.9], ["M5", 99.48, 6.9], ["M5", 104.88, 6.9], ["M5", 110.28, 6.9], ["M5", 115.68, 6.9], ["M5", 121.08, 6.9],
-  ["M5", 2.28, 12.3], ["M5", 7.68, 12.3], ["M5", 13.08, 12.3], ["M5", 18.48, 12.3], ["M5", 23.88, 12.3], ["M5", 29.28, 12.3], ["M5", 34.68, 12.3], ["M5", 40.08, 12.3], ["M5", 45.48, 12.3], ["M5", 50.88, 12.3], ["M5", 56.28, 12.3], ["M5", 61.68, 12.3], ["M5", 67.08, 12.3], ["M5", 72.48, 12.3], ["M5", 77.88, 12.3], ["M5", 83.28, 12.3], ["M5", 88.68, 12.3], ["M5", 94.08, 12.3], ["M5", 99.48, 12.3], ["M5", 104.88, 12.3], ["M5", 110.28, 12.3], ["M5", 115.68, 12.3], ["M5", 121.08, 12.3],
-  ["M5", 2.28, 17.7], ["M5", 7.68, 17.7], ["M5", 13.08, 17.7], ["M5", 18.48, 17.7], ["M5", 23.88, 17.7], ["M5", 29.28, 17.7], ["M5", 34.68, 17.7], ["M5", 40.08, 17.7], ["M5", 45.48, 17.7], ["M5", 50.88, 17.7], ["M5", 56.28, 17.7], ["M5", 61.68, 17.7], ["M5", 67.08, 17.7], ["M5", 72.48, 17.7], ["M5", 77.88, 17.7], ["M5", 83.28, 17.7], ["M5", 88.68, 17.7], ["M5", 94.08, 17.7], ["M5", 99.48, 17.7], ["M5", 104.88, 17.7], ["M5", 110.28, 17.7], ["M5", 115.68, 17.7], ["M5", 121.08, 17.7],
-  ["M5", 2.28, 23.1], ["M5", 7.68, 23.1], ["M5", 13.08, 23.1], ["M5", 18.48, 23.1], ["M5", 23.88, 23.1], ["M5", 29.28, 23.1], ["M5", 34.68, 23.1], ["M5", 40.08, 23.1], ["M5", 45.48, 23.1], ["M5", 50.88, 23.1], ["M5", 56.28, 23.1], ["M5", 61.68, 23.1], ["M5", 67.08, 23.1], ["M5", 72.48, 23.1], ["M5", 77.88, 23.1], ["M5", 83.28, 23.1], ["M5", 88.68, 23.1], ["M5", 94.08, 23.1], ["M5", 99.48, 23.1], ["M5", 104.88, 23.1], ["M5", 110.28, 23.1], ["M5", 115.68, 23.1], ["M5", 121.08, 23.1],
-  ["M5", 2.28, 28.5], ["M5", 7.68, 28.5], ["M5", 13.08, 28.5], ["M5", 18.48, 28.5], ["M5", 23.88, 28.5], ["M5", 29.28, 28.5], ["M5", 34.68, 28.5], ["M5", 40.08, 28.5], ["M5", 45.48, 28.5], ["M5", 50.88, 28.5], ["M5", 56.28, 28.5], ["M5", 61.68, 28.5], ["M5", 67.08, 28.5], ["M5", 72.48, 28.5], ["M5", 77.88, 28.5], ["M5", 83.28, 28.5], ["M5", 88.68, 28.5], ["M5", 94.08, 28.5], ["M5", 99.48, 28.5], ["M5", 104.88, 28.5], ["M5", 110.28, 28.5], ["M5", 115.68, 28.5], ["M5", 121.08, 28.5],
-  ["M5", 2.28, 33.9], ["M5", 7.68, 33.9], ["M5", 13.08, 33.9], ["M5", 18.48, 33.9], ["M5", 23.88, 33.9], ["M5", 29.28, 33.9], ["M5", 34.68, 33.9], ["M5", 40.08, 33.9], ["M5", 45.48, 33.9], ["M5", 50.88, 33.9], ["M5", 56.28, 33.9], ["M5", 61.68, 33.9], ["M5", 67.08, 33.9], ["M5", 72.48, 33.9], ["M5", 77.88, 33.9], ["M5", 83.28, 33.9], ["M5", 88.68, 33.9], ["M5", 94.08, 33.9], ["M5", 99.48, 33.9], ["M5", 104.88, 33.9], ["M5", 110.28, 33.9], ["M5", 115.68, 33.9], ["M5", 121.08, 33.9],
-  ["M5", 2.28, 39.3], ["M5", 7.68, 39.3], ["M5", 13.08, 39.3], ["M5", 18.48, 39.3], ["M5", 23.88, 39.3], ["M5", 29.28, 39.3], ["M5", 34.68, 39.3], ["M5", 40.08, 39.3], ["M5", 45.48, 39.3], ["M5", 50.88, 39.3], ["M5", 56.28, 39.3], ["M5", 61.68, 39.3], ["M5", 67.08, 39.3], ["M5", 72.48, 39.3], ["M5", 77.88, 39.3], ["M5", 83.28, 39.3], ["M5", 88.68, 39.3], ["M5", 94.08, 39.3], ["M5", 99.48, 39.3], ["M5", 104.88, 39.3], ["M5", 110.28, 39.3], ["M5", 115.68, 39.3], ["M5", 121.08, 39.3],
-  ["M5", 2.28, 44.7], ["M5", 7.68, 44.7], ["M5", 13.08, 44.7], ["M5", 18.48, 44.7], ["M5", 23.88, 44.7], ["M5", 29.28, 44.7], ["M5", 34.68, 44.7], ["M5", 40.08, 44.7], ["M5", 45.48, 44.7], ["M5", 50.88, 44.7], ["M5", 56.28, 44.7], ["M5", 61.68, 44.7], ["M5", 67.08, 44.7], ["M5", 72.48, 44.7], ["M5", 77.88, 44.7], ["M5", 83.28, 44.7], ["M5", 88.68, 44.7], ["M5", 94.08, 44.7], ["M5", 99.48, 44.7], ["M5", 104.88, 44.7], ["M5", 110.28, 44.7], ["M5", 115.68, 44.7], ["M5", 121.08, 44.7],
-  ["M5", 2.28, 50.1], ["M5", 7.68, 50.1], ["M5", 13.08, 50.1], ["M5", 18.48, 50.1], ["M5", 23.88, 50.1], ["M5", 29.28, 50.1], ["M5", 34.68, 50.1], ["M5", 40.08, 50.1], ["M5", 45.48, 50.1], ["M5", 50.88, 50.1], ["M5", 56.28, 50.1], ["M5", 61.68, 50.1], ["M5", 67.08, 50.1], ["M5", 72.48, 50.1], ["M5", 77.88, 50.1], ["M5", 83.28, 50.1], ["M5", 88.68, 50.1], ["M5", 94.08, 50.1], ["M5", 99.48, 50.1], ["M5", 104.88, 50.1], ["M5", 110.28, 50.1], ["M5", 115.68, 50.1], ["M5", 121.08, 50.1],
-  ["M5", 2.28, 55.5], ["M5", 7.68, 55.5], ["M5", 13.08, 55.5], ["M5", 18.48, 55.5], ["M5", 23.88, 55.5], ["M5", 29.28, 55.5], ["M5", 34.68, 55.5], ["M5", 40.08, 55.5], ["M5", 45.48, 55.5], ["M5", 50.88, 55.5], ["M5", 56.28, 55.5], ["M5", 61.68, 55.5], ["M5", 67.08, 55.5], ["M5", 72.48, 55.5], ["M5", 77.88, 55.5], ["M5", 83.28, 55.5], ["M5", 88.68, 55.5], ["M5", 94.08, 55.5], ["M5", 99.48, 55.5], ["M5", 104.88, 55.5], ["M5", 110.28, 55.5], ["M5", 115.68, 55.5], ["M5", 121.08, 55.5],
-  ["M5", 2.28, 60.9], ["M5", 7.68, 60.9], ["M5", 13.08, 60.9], ["M5", 18.48, 60.9], ["M5", 23.88, 60.9], ["M5", 29.28, 60.9], ["M5", 34.68, 60.9], ["M5", 40.08, 60.9], ["M5", 45.48, 60.9], ["M5", 50.88, 60.9], ["M5", 56.28, 60.9], ["M5", 61.68, 60.9], ["M5", 67.08, 60.9], ["M5", 72.48, 60.9], ["M5", 77.88, 60.9], ["M5", 83.28, 60.9], ["M5", 88.68, 60.9], ["M5", 94.08, 60.9], ["M5", 99.48, 60.9], ["M5", 104.88, 60.9], ["M5", 110.28, 60.9], ["M5", 115.68, 60.9], ["M5", 121.08, 60.9],
-  ["M5", 2.28, 66.3], ["M5", 7.68, 66.3], ["M5", 13.08, 66.3], ["M5", 18.48, 66.3], ["M5", 23.88, 66.3], ["M5", 29.28, 66.3], ["M5", 34.68, 66.3], ["M5", 40.08, 66.3], ["M5", 45.48, 66.3], ["M5", 50.88, 66.3], ["M5", 56.28, 66.3], ["M5", 61.68, 66.3], ["M5", 67.08, 66.3], ["M5", 72.48, 66.3], ["M5", 77.88, 66.3], ["M5", 83.28, 66.3], ["M5", 88.68, 66.3], ["M5", 94.08, 66.3], ["M5", 99.48, 66.3], ["M5", 104.88, 66.3], ["M5", 110.28, 66.3], ["M5", 115.68, 66.3], ["M5", 121.08, 66.3],
-  ["M5", 2.28, 71.7], ["M5", 7.68, 71.7], ["M5", 13.08, 71.7], ["M5", 18.48, 71.7], ["M5", 23.88, 71.7], ["M5", 29.28, 71.7], ["M5", 34.68, 71.7], ["M5", 40.08, 71.7], ["M5", 45.48, 71.7], ["M5", 50.88, 71.7], ["M5", 56.28, 71.7], ["M5", 61.68, 71.7], ["M5", 67.08, 71.7], ["M5", 72.48, 71.7], ["M5", 77.88, 71.7], ["M5", 83.28, 71.7], ["M5", 88.68, 71.7], ["M5", 94.08, 71.7], ["M5", 99.48, 71.7], ["M5", 104.88, 71.7], ["M5", 110.28, 71.7], ["M5", 115.68, 71.7], ["M5", 121.08, 71.7],
+  ["M5", 2.28, 1.5], ["M5", 7.68, 1.5], ["M5", 13.08, 1.5], ["M5", 18.48, 1.5], ["M5", 23.88, 1.5], ["M5", 29.28, 1.5], ["M5", 34.68, 1.5], ["M5", 40.08, 1.5], ["M5", 45.48, 1.5], ["M5", 50.88, 1.5], ["M5", 56.28, 1.5], ["M5", 61.68, 1.5], ["M5", 67.08, 1.5], ["M5", 72.48, 1.5], ["M5", 77.88, 1.5], ["M5", 83.28, 1.5], ["M5", 88.68, 1.5], ["M5", 94.08, 1.5], ["M5", 99.48, 1.5], ["M5", 104.88, 1.5], ["M5", 110.28, 1.5], ["M5", 115.68, 1.5], ["M5", 121.08, 1.5], ["M5", 126.48, 1.5], ["M5", 131.88, 1.5], ["M5", 137.28, 1.5], ["M5", 142.68, 1.5], ["M5", 148.08, 1.5],
+  ["M5", 2.28, 6.9], ["M5", 7.68, 6.9], ["M5", 13.08, 6.9], ["M5", 18.48, 6.9], ["M5", 23.88, 6.9], ["M5", 29.28, 6.9], ["M5", 34.68, 6.9], ["M5", 40.08, 6.9], ["M5", 45.48, 6.9], ["M5", 50.88, 6.9], ["M5", 56.28, 6.9], ["M5", 61.68, 6.9], ["M5", 67.08, 6.9], ["M5", 72.48, 6.9], ["M5", 77.88, 6.9], ["M5", 83.28, 6.9], ["M5", 88.68, 6.9], ["M5", 94.08, 6.9], ["M5", 99.48, 6.9], ["M5", 104.88, 6.9], ["M5", 110.28, 6.9], ["M5", 115.68, 6.9], ["M5", 121.08, 6.9], ["M5", 126.48, 6.9], ["M5", 131.88, 6.9], ["M5", 137.28, 6.9], ["M5", 142.68, 6.9], ["M5", 148.08, 6.9],
+  ["M5", 2.28, 12.3], ["M5", 7.68, 12.3], ["M5", 13.08, 12.3], ["M5", 18.48, 12.3], ["M5", 23.88, 12.3], ["M5", 29.28, 12.3], ["M5", 34.68, 12.3], ["M5", 40.08, 12.3], ["M5", 45.48, 12.3], ["M5", 50.88, 12.3], ["M5", 56.28, 12.3], ["M5", 61.68, 12.3], ["M5", 67.08, 12.3], ["M5", 72.48, 12.3], ["M5", 77.88, 12.3], ["M5", 83.28, 12.3], ["M5", 88.68, 12.3], ["M5", 94.08, 12.3], ["M5", 99.48, 12.3], ["M5", 104.88, 12.3], ["M5", 110.28, 12.3], ["M5", 115.68, 12.3], ["M5", 121.08, 12.3], ["M5", 126.48, 12.3], ["M5", 131.88, 12.3], ["M5", 137.28, 12.3], ["M5", 142.68, 12.3], ["M5", 148.08, 12.3],
+  ["M5", 2.28, 17.7], ["M5", 7.68, 17.7], ["M5", 13.08, 17.7], ["M5", 18.48, 17.7], ["M5", 23.88, 17.7], ["M5", 29.28, 17.7], ["M5", 34.68, 17.7], ["M5", 40.08, 17.7], ["M5", 45.48, 17.7], ["M5", 50.88, 17.7], ["M5", 56.28, 17.7], ["M5", 61.68, 17.7], ["M5", 67.08, 17.7], ["M5", 72.48, 17.7], ["M5", 77.88, 17.7], ["M5", 83.28, 17.7], ["M5", 88.68, 17.7], ["M5", 94.08, 17.7], ["M5", 99.48, 17.7], ["M5", 104.88, 17.7], ["M5", 110.28, 17.7], ["M5", 115.68, 17.7], ["M5", 121.08, 17.7], ["M5", 126.48, 17.7], ["M5", 131.88, 17.7], ["M5", 137.28, 17.7], ["M5", 142.68, 17.7], ["M5", 148.08, 17.7],
+  ["M5", 2.28, 23.1], ["M5", 7.68, 23.1], ["M5", 13.08, 23.1], ["M5", 18.48, 23.1], ["M5", 23.88, 23.1], ["M5", 29.28, 23.1], ["M5", 34.68, 23.1], ["M5", 40.08, 23.1], ["M5", 45.48, 23.1], ["M5", 50.88, 23.1], ["M5", 56.28, 23.1], ["M5", 61.68, 23.1], ["M5", 67.08, 23.1], ["M5", 72.48, 23.1], ["M5", 77.88, 23.1], ["M5", 83.28, 23.1], ["M5", 88.68, 23.1], ["M5", 94.08, 23.1], ["M5", 99.48, 23.1], ["M5", 104.88, 23.1], ["M5", 110.28, 23.1], ["M5", 115.68, 23.1], ["M5", 121.08, 23.1], ["M5", 126.48, 23.1], ["M5", 131.88, 23.1], ["M5", 137.28, 23.1], ["M5", 142.68, 23.1], ["M5", 148.08, 23.1],
+  ["M5", 2.28, 28.5], ["M5", 7.68, 28.5], ["M5", 13.08, 28.5], ["M5", 18.48, 28.5], ["M5", 23.88, 28.5], ["M5", 29.28, 28.5], ["M5", 34.68, 28.5], ["M5", 40.08, 28.5], ["M5", 45.48, 28.5], ["M5", 50.88, 28.5], ["M5", 56.28, 28.5], ["M5", 61.68, 28.5], ["M5", 67.08, 28.5], ["M5", 72.48, 28.5], ["M5", 77.88, 28.5], ["M5", 83.28, 28.5], ["M5", 88.68, 28.5], ["M5", 94.08, 28.5], ["M5", 99.48, 28.5], ["M5", 104.88, 28.5], ["M5", 110.28, 28.5], ["M5", 115.68, 28.5], ["M5", 121.08, 28.5], ["M5", 126.48, 28.5], ["M5", 131.88, 28.5], ["M5", 137.28, 28.5], ["M5", 142.68, 28.5], ["M5", 148.08, 28.5],
+  ["M5", 2.28, 33.9], ["M5", 7.68, 33.9], ["M5", 13.08, 33.9], ["M5", 18.48, 33.9], ["M5", 23.88, 33.9], ["M5", 29.28, 33.9], ["M5", 34.68, 33.9], ["M5", 40.08, 33.9], ["M5", 45.48, 33.9], ["M5", 50.88, 33.9], ["M5", 56.28, 33.9], ["M5", 61.68, 33.9], ["M5", 67.08, 33.9], ["M5", 72.48, 33.9], ["M5", 77.88, 33.9], ["M5", 83.28, 33.9], ["M5", 88.68, 33.9], ["M5", 94.08, 33.9], ["M5", 99.48, 33.9], ["M5", 104.88, 33.9], ["M5", 110.28, 33.9], ["M5", 115.68, 33.9], ["M5", 121.08, 33.9], ["M5", 126.48, 33.9], ["M5", 131.88, 33.9], ["M5", 137.28, 33.9], ["M5", 142.68, 33.9], ["M5", 148.08, 33.9],
+  ["M5", 2.28, 39.3], ["M5", 7.68, 39.3], ["M5", 13.08, 39.3], ["M5", 18.48, 39.3], ["M5", 23.88, 39.3], ["M5", 29.28, 39.3], ["M5", 34.68, 39.3], ["M5", 40.08, 39.3], ["M5", 45.48, 39.3], ["M5", 50.88, 39.3], ["M5", 56.28, 39.3], ["M5", 61.68, 39.3], ["M5", 67.08, 39.3], ["M5", 72.48, 39.3], ["M5", 77.88, 39.3], ["M5", 83.28, 39.3], ["M5", 88.68, 39.3], ["M5", 94.08, 39.3], ["M5", 99.48, 39.3], ["M5", 104.88, 39.3], ["M5", 110.28, 39.3], ["M5", 115.68, 39.3], ["M5", 121.08, 39.3], ["M5", 126.48, 39.3], ["M5", 131.88, 39.3], ["M5", 137.28, 39.3], ["M5", 142.68, 39.3], ["M5", 148.08, 39.3],
+  ["M5", 2.28, 44.7], ["M5", 7.68, 44.7], ["M5", 13.08, 44.7], ["M5", 18.48, 44.7], ["M5", 23.88, 44.7], ["M5", 29.28, 44.7], ["M5", 34.68, 44.7], ["M5", 40.08, 44.7], ["M5", 45.48, 44.7], ["M5", 50.88, 44.7], ["M5", 56.28, 44.7], ["M5", 61.68, 44.7], ["M5", 67.08, 44.7], ["M5", 72.48, 44.7], ["M5", 77.88, 44.7], ["M5", 83.28, 44.7], ["M5", 88.68, 44.7], ["M5", 94.08, 44.7], ["M5", 99.48, 44.7], ["M5", 104.88, 44.7], ["M5", 110.28, 44.7], ["M5", 115.68, 44.7], ["M5", 121.08, 44.7], ["M5", 126.48, 44.7], ["M5", 131.88, 44.7], ["M5", 137.28, 44.7], ["M5", 142.68, 44.7], ["M5", 148.08, 44.7],
+  ["M5", 2.28, 50.1], ["M5", 7.68, 50.1], ["M5", 13.08, 50.1], ["M5", 18.48, 50.1], ["M5", 23.88, 50.1], ["M5", 29.28, 50.1], ["M5", 34.68, 50.1], ["M5", 40.08, 50.1], ["M5", 45.48, 50.1], ["M5", 50.88, 50.1], ["M5", 56.28, 50.1], ["M5", 61.68, 50.1], ["M5", 67.08, 50.1], ["M5", 72.48, 50.1], ["M5", 77.88, 50.1], ["M5", 83.28, 50.1], ["M5", 88.68, 50.1], ["M5", 94.08, 50.1], ["M5", 99.48, 50.1], ["M5", 104.88, 50.1], ["M5", 110.28, 50.1], ["M5", 115.68, 50.1], ["M5", 121.08, 50.1], ["M5", 126.48, 50.1], ["M5", 131.88, 50.1], ["M5", 137.28, 50.1], ["M5", 142.68, 50.1], ["M5", 148.08, 50.1]
 ]
 
 # Lock-up latches of the scan chains
