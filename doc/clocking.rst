@@ -15,33 +15,74 @@ it may buffer.
 Top trunk
 ---------
 
-The trunk runs from the core_clk pin at the middle of the inner edge down
-the middle channel to the foot of the strip, where it branches west, east
-and to mid-strip. Every stage uses one cell, BUFx24 in SLVT, so that each
-partition pin and each flit-path gate sees the same number of stages.
+This section is the trunk plan that goes with the block. The trunk runs
+from the core_clk pin at the middle of the inner edge down the middle
+channel to the row above the partitions, and along that row to the four
+partition pins. Every stage is a BUFx24 in SLVT, and the root clock mux
+(an AO22x2) is swapped to SLVT as well. The two flit-path gates and the
+ungated tap hang on the root buffer, because their trees span the strip
+and need that time to reach its ends.
 
 =========================== =============================== ===================================
 Stage                       Place                           Loads
 =========================== =============================== ===================================
 Root clock mux              under the core_clk pin          clk_trunk_root
-clk_trunk_root              3 rows below the mux            clk_trunk_foot
-clk_trunk_foot              middle channel, 2 um above the  clk_trunk_west, clk_trunk_east,
-                            partitions                      clk_trunk_mid
+clk_trunk_root              3 rows below the mux            clk_trunk_foot, the TX and RX
+                                                            flit-path gates, the ungated tap
+                                                            clk_ungated
+clk_trunk_foot              middle channel, 2 um above the  clk_trunk_west_leg,
+                            partitions                      clk_trunk_east_leg
+clk_trunk_west_leg          row above partition 1, at its   clk_trunk_west
+                            core_clk pin
 clk_trunk_west              channel between partitions      core_clk of partitions 0 and 1
                             0 and 1
+clk_trunk_east_leg          row above partition 2, at its   clk_trunk_east
+                            core_clk pin
 clk_trunk_east              channel between partitions      core_clk of partitions 2 and 3
                             2 and 3
-clk_trunk_mid               middle channel, 4 rows higher   TX and RX flit-path gates, the
-                                                            ungated tap clk_ungated
 =========================== =============================== ===================================
 
 The west and east branch buffers sit midway between their two partition
-pins, so the four pins see equal wire. The trunk nets carry a non-default
-rule on M6 and M7: double spacing and triple width, since the kit allows
-only odd multiples of a layer's minimum width (its W.3 rules). Below M6,
-where the trunk drops to its buffers, the default width and spacing
-apply. The sites of the trunk and the gates are held free through
-placement by fixed decap cells, which the trunk script removes.
+pins, so the four pins see equal wire, and each leg of 164 um from the
+foot has a repeater half way. The trunk nets carry a non-default rule on M6
+and M7: double spacing and triple width, since the kit allows only odd
+multiples of a layer's minimum width (its W.3 rules). Below M6, where the
+trunk drops to its buffers, the default width and spacing apply. The sites
+of the trunk and the gates are held free through placement by fixed decap
+cells, which the trunk script removes.
+
+Each partition's regional gate is its first cell after its core_clk pin,
+in the row under the pin, so the gate arrival is the pin arrival plus
+about 18 ps at SS. The six gates must get the clock within 250 ps of the
+port at both corners. ``make measure-trunk RUN=.. CHANNEL_RUN=..`` prints
+each stage's arrival and slew from the routed database, one corner a
+session. These are the figures of the routed top of run t6 (commit
+60a496d) with the partition of run p2, in ps from the core_clk port.
+
+=============================== ================ ========== ========== ==========
+Stage output                    Place (um)       SS         FF         Slew SS
+=============================== ================ ========== ========== ==========
+Root clock mux                  327.1, 107.5     24.6       14.6       20.8
+clk_trunk_root                  326.5, 106.9     50.2       30.9       15.7
+clk_trunk_foot                  326.5, 57.5      86.6       57.6       31.8
+clk_trunk_west_leg              244.5, 57.5      149.3      107.4      21.7
+clk_trunk_west                  162.4, 57.5      210.8      155.6      31.6
+clk_trunk_east_leg              408.6, 57.5      148.7      107.1      21.4
+clk_trunk_east                  490.7, 57.5      203.9      149.7      29.7
+Partition 0 to 3 pins           north edges      220.0 to   166.5 to   58.7 to
+                                                 231.1      177.0      75.1
+Flit-path gates                 326.8, 82.0      56.6       37.3       24.7
+Ungated tap input               326.5, 82.6      118.0      70.4       23.5
+=============================== ================ ========== ========== ==========
+
+The six regional gates get the clock 220.7 to 231.8 ps after the port at
+SS and 167.5 to 178.0 ps at FF (``make measure-clocks``), against 250 ps.
+Each leg of 82 um with its buffer costs about 61 ps at SS on the routed
+database, so the legs, not the cells, set the trunk's delay.
+
+The first floorplan's trunk (run t5) had an RVT root mux of 48 ps, no leg
+repeaters, and the gates inside the partitions 16 to 48 ps from their pins,
+and its partition gates got the clock 249.7 to 261.4 ps after the port.
 
 Two branches are balanced with delay cells (BUFx2) after the tree is
 built, from the arrivals of the placement's wire estimate
@@ -54,10 +95,21 @@ fabric clock does not pass them.
 
 The two flit-path gates sit at mid-strip in the middle channel, and the
 ungated tap beside them drives the landing register, clock control, the
-synchronizers and the register shadows. The configuration variable
-RTM_FLIT_GATE_DELAY_CELLS can put delay cells ahead of each gate to hold
-the flit-path trees back to the partitions' own insertion. It is empty,
-because the flit-path trees span the strip and are the later ones.
+synchronizers and the register shadows. The tree builder makes the trees
+below the gates. On the foot's mid-strip branch (run t6, first try) the
+gates were clocked 124 ps after the port and their registers up to 536 ps,
+and a balanced spine of buffers along the strip with the builder's trees
+below eight taps a gate took them to 395 to 536 ps: each leg of a quarter of
+the strip cost 90 ps at SS. On the root buffer the gates are clocked at
+61 ps and their registers lie between 377 and 478 ps (mean 427 ps). The configuration variable
+RTM_FLIT_GATE_DELAY_CELLS can put delay cells ahead of each gate; it is
+empty.
+
+The top's clock step is its own script (flow/rtm_top/cts.tcl), because
+with the flow's cell bar set before the tree builder ran, the builder
+found 12 of the fabric tree's 795 registers and left the rest on the mux
+(run t6). The script sets the bar once the trees are built, ahead of every
+repair.
 
 Partition gate and tree
 -----------------------

@@ -231,3 +231,58 @@ route.
      - 32,832 synthesized, 40,059 placed
      - see record
      - Second pass
+   * - rtm_channel/p1
+     - 9f8a138 (working tree)
+     - placed, 200 rows; clock step tried four ways
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 30,554 synthesized
+     - 49.3% of logic cells
+     - The 6:1 outline
+   * - rtm_channel/p2
+     - 9f8a138
+     - placed, 190 rows; clock step
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 30,554 synthesized
+     - 52.0% of logic cells
+     - The 6:1 outline
+   * - rtm_channel/p2
+     - 9f8a138, ECO of the same commit
+     - routed, ECO, GDS, whole sign-off
+     - -10.0 (sign-off, stitch TX)
+     - see record
+     - +16.1 (sign-off, SS)
+     - +7.1 func, -79.3 shift
+     - 0 DRC
+     - 29,319 placed
+     - 4,124
+     - The 6:1 outline
+   * - rtm_top/t6
+     - 60a496d (working tree before it)
+     - placed
+     - -74.8 (status snapshot, ideal clocks)
+     - -18,361
+     - n/a
+     - -4.0
+     - n/a
+     - n/a
+     - n/a
+     - The 6:1 outline
+   * - rtm_top/t6
+     - 60a496d
+     - clock step, four tries; global route
+     - -8.8 (scan_out[15], global route)
+     - -8.8 (register paths met)
+     - n/a
+     - +10.0 after 2,918 hold buffers
+     - 0 (global route)
+     - n/a
+     - n/a
+     - The 6:1 outline
