@@ -10,12 +10,13 @@ Bombazine-RTM specification now has it. Model runs are those of ``make -C model`
 ``+test`` argument.
 
 At RTL freeze the outline was set again, as a 6:1 strip of about 654.6 x
-109.1 um with partitions of about 152.2 x 56.2 um, and it was reviewed against
+109.1 um with partitions of about 152.2 x 56.2 um (built as 152.184 x 53.46
+um, so that the core is 52% full after placement), and it was reviewed against
 the measured figures of the routed runs build/rtm_channel/r4e (commit 51aeb25)
 and build/rtm_top/t5 (commit 75fb89a), read with ``make measure-clocks RUN=t5
 CHANNEL_RUN=r4e`` and the sign-off of both. Rows F1 to F5 are the findings of
-that review. Their fixes belong to the new outline, which is still being
-built, so none of the checks named for them has been run on it yet.
+that review. Their fixes were built in runs p2 (partition) and t6 (top),
+and the figures of those runs are in the run record of the 6:1 outline.
 
 .. list-table::
    :header-rows: 1
@@ -193,8 +194,9 @@ built, so none of the checks named for them has been run on it yet.
        the partition's other registers end within 80 ps of the spine (about
        190 ps at SS), and every top register lies within 100 ps of the spine
        registers.
-     - ``make measure-clocks`` at SS and FF, once it counts every core_clk
-       register of both levels
+     - ``make measure-clocks`` at SS and FF, which counts every core_clk
+       register of both levels; on runs t6 and p2 the partition meets it
+       (65.4 ps) and the block does not (171.4 ps)
    * - F3
      - The plan gives the flit-path gates the same trunk length as the
        partitions. Run t5 meets insertion only because those gates get the
@@ -217,8 +219,8 @@ built, so none of the checks named for them has been run on it yet.
        72,500 um\ :sup:`2` for the top). Utilization is computed over the cells
        that the floorplan check counts. The receive latency limit, which the
        plan states at depth 4, is also measured with the RTL at depth 4.
-     - CI floorplan check; a bench run at DESKEW_DEPTH 4, to be added as
-       ``make bench-depth4``
+     - CI floorplan check; ``make bench-depth4``, the bench at DESKEW_DEPTH 4
+       (14 cycles against 16)
    * - F5
      - The top's static drop is 2.01% in t5, with M7 straps at a 10.8 um
        pitch. On the 6:1 outline the band's current density falls by only

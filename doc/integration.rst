@@ -217,7 +217,7 @@ You make the views from a routed top and its partition run:
 
 .. code-block:: sh
 
-   make handoff RUN=t5 CHANNEL_RUN=r4e NUM_CORES=3
+   make handoff RUN=t6 CHANNEL_RUN=p2 NUM_CORES=3
 
 The views go to ``build/handoff/<run>`` (``HANDOFF_DIR``). The abstract
 checks and the OpenSTA sessions of the comparison are stopped after
@@ -345,9 +345,12 @@ outputs therefore cannot be judged through the view. Time it with the
 netlist and SPEF, or allow for the earliest figures of the comparison
 table (``reports/liberty_compare.txt``).
 
-The figures come from ``make handoff RUN=t5 CHANNEL_RUN=r4e`` at commit
-9f8a138, with other files of the checkout changed, as its manifest lists.
-An earlier run at commit eef8ef1 gave the same table.
+The comparison was first run with ``make handoff RUN=t5 CHANNEL_RUN=r4e``
+and run again on the release databases with ``make handoff RUN=t6
+CHANNEL_RUN=p2``, which passed; its table is
+``build/handoff/t6/reports/liberty_compare.txt``. On run p2 the partition's
+stitch TX arcs are 155.8 to 161.2 ps at SS, and the views match flat timing
+within 0.4 ps on them.
 
 What the block does not check
 -----------------------------
@@ -368,30 +371,34 @@ What the block does not check
 * The SRAM macros, which have a typical view only and are timed at every
   corner with a 10% derate.
 
-Figures of the prototype run
-----------------------------
+Figures of the release runs
+---------------------------
 
-These figures depend on the release run. They are taken from the routed
-top of run t5 with the partition of run r4e.
+These figures are those of the routed top of run t6 with the partition of
+run p2, on the 6:1 outline.
 
 =================================== ===================================== ==================================
 Figure                              Value                                 Run
 =================================== ===================================== ==================================
-Die                                 550.008 x 126.9 um                    rtm_top/t5
-Partition                           126.024 x 73.98 um, 2.016 um from     rtm_channel/r4e, rtm_top/t5
+Die                                 654.648 x 109.08 um                   rtm_top/t6
+Partition                           152.184 x 53.46 um, 2.016 um from     rtm_channel/p2, rtm_top/t6
                                     the outer edge, 11.976 um channels
-core_clk pin                        x = 275.004 um on the north edge, M5  rtm_top/t5
-Supply pins                         52 M7 shapes for each of VDD and VSS  rtm_top/t5, ``make handoff``
-core_clk insertion at SS            315.4 to 504.1 ps to the registers,   ``make measure-clocks``, t5 and
-                                    mean of port registers 414 ps         r4e, and sign-off of t5
-Static drop over the M7 pins        top 2.01% VDD and 1.54% VSS,          sign-off of rtm_top/t5 and
-                                    partition 0.59%                       rtm_channel/r4e
-Power in the workload window        250.5 mW a block, about 6.0 W for     sign-off of rtm_top/t5
-                                    24 copies
-Stitch TX window, top               met at SS, TT and FF                  sign-off of rtm_top/t5
-Top slack, functional               setup -51.4 ps at SS, hold -17.2 ps   sign-off of rtm_top/t5
+core_clk pin                        x = 327.324 um on the north edge, M5  rtm_top/t6
+Supply pins                         121 M7 shapes for each of VDD and VSS sign-off of rtm_top/t6
+core_clk insertion at SS            up to 489.6 ps to the top's           ``make measure-clocks``, t6 and
+                                    registers, 383.5 to 395.3 ps to the   p2, and sign-off of t6
+                                    partitions', mean of port registers
+                                    368 ps
+Regional gates at SS                partitions 220.7 to 231.8 ps, flit    ``make measure-clocks``
+                                    paths 56.6 ps
+Static drop over the M7 pins        top 1.09% VDD and 1.84% VSS,          sign-off of rtm_top/t6 and
+                                    partition 0.45% VDD and 0.51% VSS     rtm_channel/p2
+Power in the workload window        238.3 mW a block, about 5.7 W for 24 copies                                 sign-off of rtm_top/t6
+Stitch TX window, top               setup side met at SS, TT and FF, hold sign-off of rtm_top/t6
+                                    side -0.28 ps on 5 pins at SS
+Top slack, functional               setup -7.6 ps at SS, hold -11.8 ps    sign-off of rtm_top/t6
                                     at FF
-Top hold, shift                     -156.9 ps at SS, outputs -37.5 ps     sign-off of rtm_top/t5
-Partition hold, shift               -62.7 ps at SS, stitch outputs        sign-off of rtm_channel/r4e
-                                    -128.7 ps
+Top hold, shift                     -90.5 ps at SS, -87.8 ps at FF        sign-off of rtm_top/t6
+Partition hold, shift               -54.8 ps at SS, stitch outputs        sign-off of rtm_channel/p2
+                                    -79.3 ps
 =================================== ===================================== ==================================

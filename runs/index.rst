@@ -286,3 +286,14 @@ route.
      - n/a
      - n/a
      - The 6:1 outline
+   * - rtm_top/t6
+     - 60a496d; ECO of the same commit
+     - routed, ECO, GDS, whole sign-off
+     - -35.9 (scan outputs), -7.6 registers
+     - see record
+     - stitch TX window setup side met
+     - -11.8 func FF, -90.5 shift
+     - 0 (global route), 0 DRC
+     - 33,661 synthesized, 43,850 placed
+     - see record
+     - The 6:1 outline
