@@ -132,17 +132,10 @@ to = ["scan_out"]
 modes = ["func"]
 reason = "scan_out shows the last register of a receive chain, read only in shift mode, where every tree runs on scan_clk"
 
-# A partition's chain 3 starts on receive-tree registers, so in functional
-# mode the top's scan_in ports, budgeted against core_clk, meet rx_fwd_clk
-# at those partition pins. One of the top's own chains ends on a fabric-tree
-# register, whose scan_out port is budgeted against core_clk.
-[[crossing]]
-scheme = "other"
-from = ["scan_in"]
-to = ["g_channel[*].u_channel.scan_in"]
-modes = ["func"]
-reason = "scan_in feeds the first register of a partition's receive chain, read only in shift mode, where every tree runs on scan_clk"
-
+# In functional mode the constraints hold scan_in by case analysis, so no
+# path leaves the scan_in ports there and they need no entry. One of the
+# top's own chains ends on a fabric-tree register, whose scan_out port is
+# budgeted against core_clk.
 [[crossing]]
 scheme = "other"
 from = ["u_ahb_regs.access_word"]

@@ -188,22 +188,47 @@ if { $gap > $tolerance } {
 # scan_mode net, which selects every clock mux, at 2.76 ns of slew at SS
 # (sign-off of run t3). Each gets a port buffer under its pin here, and
 # the scan_mode net is repaired below with its case analysis lifted.
-foreach port {scan_en scan_mode} {
+# The functional constraints hold scan_in the same way, so the 16 scan_in
+# ports that feed a partition's chain met its pin with no buffer, and the
+# nets behind them went unrepaired (86 pins over the slew limit, up to
+# 1.47 ns, in the sign-off of run t6). A scan_in port that the scan stitch
+# did not buffer gets one here too.
+set test_ports {scan_en scan_mode}
+foreach bterm [$block getBTerms] {
+  if { [string match {scan_in\[*\]} [$bterm getName]] } {
+    set buffered 0
+    foreach iterm [[$bterm getNet] getITerms] {
+      if { [string match scan_in_buffer_* [[$iterm getInst] getName]] } {
+        set buffered 1
+      }
+    }
+    if { !$buffered } {
+      lappend test_ports [$bterm getName]
+    }
+  }
+}
+puts "clock: port buffers for [join $test_ports {, }]"
+foreach port $test_ports {
   set bterm [$block findBTerm $port]
   if { $bterm == "NULL" } {
     utl::error FLW 9316 "clock: port $port not found"
   }
+  set stem [string map {[ _ ] {}} $port]
   set box [$bterm getBBox]
   insert_buffer -buffer_cell $::env(RTM_PORT_BUFFER_CELL) -net [[$bterm getNet] getName] \
-    -buffer_name ${port}_port_buffer -net_name ${port}_buffered \
+    -buffer_name ${stem}_port_buffer -net_name ${stem}_buffered \
     -location [list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
       [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
 }
 
 source $::env(RTM_FLOW)/common/clock.tcl
 
+# Repair sees no net under case analysis, so scan_mode and scan_in are
+# lifted while it runs.
 unset_case_analysis [get_ports scan_mode]
+unset_case_analysis [get_ports {scan_in[*]}]
 repair_design_helper
 set_case_analysis 0 [get_ports scan_mode]
+set_case_analysis 0 [get_ports {scan_in[*]}]
 detailed_placement
 source $::env(RTM_FLOW)/common/connect_supply.tcl
