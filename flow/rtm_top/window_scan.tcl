@@ -73,7 +73,14 @@ if { $::env(RTM_WINDOW_SWAPS) != "" } {
 set ::clock_tree_built 1
 read_sdc $::env(RTM_ROOT)/sdc/rtm_top/func.sdc
 source $::env(LAYER_PARASITICS_FILE)
+# The timer uses extracted parasitics only once they are written out and
+# read back. Without that it timed every wire as ideal: on the partition of
+# the release run, one path read +5.8 ps of window slack where sign-off read
+# -10.0 ps, and with the SPEF read back the two agree.
+define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(RTM_WINDOW_TABLE).spef
+read_spef $::env(RTM_WINDOW_TABLE).spef
 set_propagated_clock [all_clocks]
 if { abs([sta::time_sta_ui 1e-12] - 1.0) > 1e-6 } {
   utl::error FLW 9526 "window scan: the time unit is not ps"
