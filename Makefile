@@ -66,12 +66,14 @@ finish-%:
 	$(call orfs,$*,$(RUN)) finish
 
 # ECO on the routed partition: time the stitch TX window one corner a
-# session for each pair of forwarded-clock branch cells, repair shift-mode
+# session (all three, as sign-off does) for each pair of forwarded-clock
+# branch cells and each port buffer flavour, repair shift-mode
 # hold with the shift constraints, then swap in the best pair and route the
 # nets of both ECOs again. ORFS's do- targets then fill, report and write
 # the GDS again without rebuilding any earlier stage. The routed database is
 # kept as 5_route_pre_eco.odb, and the ECO always starts from it.
 ECO_SOURCE ?= 5_route_pre_eco
+export RTM_ECO_CORNERS := slow typical fast
 RTM_SHIFT_HOLD_MARGIN ?= 15
 
 # The shift-mode step: "leg" feeds the receive clock mux's scan input from
@@ -84,7 +86,7 @@ RTM_SCAN_LEG_CELLS ?= BUFx2_ASAP7_75t_R BUFx4f_ASAP7_75t_R BUFx6f_ASAP7_75t_R
 .PHONY: eco-rtm_channel
 eco-rtm_channel:
 	cd $(call results,rtm_channel,$(RUN)) && { test -f 5_route_pre_eco.odb || cp 5_route.odb 5_route_pre_eco.odb; }
-	for corner in slow fast; do \
+	for corner in $(RTM_ECO_CORNERS); do \
 	  $(call orfs,rtm_channel,$(RUN)) CORNERS=$$corner RTM_ECO_SOURCE=$(ECO_SOURCE) \
 	    RUN_SCRIPT=$(CURDIR)/flow/rtm_channel/window_scan.tcl RUN_LOG_NAME_STEM=window_scan_$$corner run || exit 1; \
 	done

@@ -72,7 +72,11 @@ export RTM_UNGATED_TOLERANCE = 10
 
 # ECO candidates for the forwarded-clock branch
 export RTM_ECO_LEAF_CELLS = BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL
-export RTM_ECO_DELAY_CELLS = HB1xp67_ASAP7_75t_SL HB2xp67_ASAP7_75t_SL HB3xp67_ASAP7_75t_SL HB4xp67_ASAP7_75t_SL
+# The delay cells come in three flavours, for steps of a few picoseconds
+# between the sizes (about 10 ps a size at SS).
+export RTM_ECO_DELAY_CELLS = $(foreach size,1 2 3 4,$(foreach vt,SL L R,HB$(size)xp67_ASAP7_75t_$(vt)))
+# slower flavours for the stitch TX port buffers, which are built in SLVT
+export RTM_ECO_PORT_VTS = L R
 
 # routing
 export PRE_GLOBAL_ROUTE_TCL = $(RTM_FLOW)/common/connect_supply.tcl

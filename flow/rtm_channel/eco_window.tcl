@@ -1,9 +1,12 @@
 # Stitch TX window ECO
 
-# Takes the pair of forwarded-clock branch cells that leaves the most slack
-# at both corners (window_scan.tcl), swaps them in on the routed database
-# after the shift-mode ECO (eco_scan_leg.tcl, or eco_shift_hold.tcl), legalizes the
-# neighbours and routes the nets of both ECOs' cells again.
+# Takes the pair of forwarded-clock branch cells, and for each stitch TX pin
+# the flavours of its launch register and port buffer, that leave the most slack at every corner
+# (window_scan.tcl), swaps them in on the routed database after the
+# shift-mode ECO (eco_scan_leg.tcl, or eco_shift_hold.tcl), legalizes the
+# neighbours and routes the nets of both ECOs' cells again. A cell's
+# flavour moves its pin by a few picoseconds without new wire, which
+# narrows the spread of the 136 pins that the pair alone cannot.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_route_hold.odb 5_route.sdc
 set block [ord::get_db_block]
@@ -33,34 +36,90 @@ foreach name [split [string trim [read $stream]] "\n"] {
 }
 close $stream
 
-# pick the pair
-set best ""
-set best_slack -1e9
-set scores {}
-foreach corner {slow fast} {
+# pick the pair and the port buffers' flavours
+# For each pair, each pin takes the flavours of its launch register and port
+# buffer (as built or of RTM_ECO_PORT_VTS) that leave it the most slack on both sides at every
+# corner; the pair with the best worst pin wins.
+set pairs {}
+set deltas {}
+foreach corner $::env(RTM_ECO_CORNERS) {
   set stream [open $::env(RESULTS_DIR)/window_$corner.txt]
   foreach line [split [string trim [read $stream]] "\n"] {
-    if { [llength $line] != 4 } {
-      utl::error FLW 9403 "eco window: unreadable line '$line' in window_$corner.txt"
+    switch -- [lindex $line 0] {
+      pair {
+        if { [llength $line] != 6 } {
+          utl::error FLW 9403 "eco window: unreadable line '$line' in window_$corner.txt"
+        }
+        lassign $line - leaf_copy delay pin setup hold
+        dict set pairs "$leaf_copy $delay" $pin $corner [list $setup $hold]
+      }
+      vt {
+        if { [llength $line] != 5 } {
+          utl::error FLW 9403 "eco window: unreadable line '$line' in window_$corner.txt"
+        }
+        lassign $line - flavour pin dsetup dhold
+        dict set deltas $flavour $pin $corner [list $dsetup $dhold]
+      }
+      default {
+        utl::error FLW 9403 "eco window: unreadable line '$line' in window_$corner.txt"
+      }
     }
-    lassign $line leaf_copy delay setup hold
-    set key "$leaf_copy $delay"
-    set worst [expr {min($setup, $hold)}]
-    if { [dict exists $scores $key] } {
-      set worst [expr {min($worst, [dict get $scores $key])}]
-    }
-    dict set scores $key $worst
   }
   close $stream
 }
-dict for {key worst} $scores {
+set pair_count [expr {[llength $::env(RTM_ECO_LEAF_CELLS)] * [llength $::env(RTM_ECO_DELAY_CELLS)]}]
+if { [dict size $pairs] != $pair_count } {
+  utl::error FLW 9410 "eco window: [dict size $pairs] pairs in the tables, expected $pair_count"
+}
+set best ""
+set best_slack -1e9
+dict for {key pins} $pairs {
+  if { [dict size $pins] != 136 } {
+    utl::error FLW 9410 "eco window: pair $key has [dict size $pins] pins in the tables, expected 136"
+  }
+  set worst 1e9
+  set choice {}
+  dict for {pin corners} $pins {
+    if { [dict size $corners] != [llength $::env(RTM_ECO_CORNERS)] } {
+      utl::error FLW 9410 "eco window: pin $pin of pair $key is not timed at every corner"
+    }
+    set pin_best -1e9
+    set pin_flavour ""
+    foreach flavour [concat {{}} [dict keys $deltas]] {
+      set slack 1e9
+      foreach corner $::env(RTM_ECO_CORNERS) {
+        lassign [dict get $corners $corner] setup hold
+        if { $flavour != "" } {
+          if { ![dict exists $deltas $flavour $pin $corner] } {
+            utl::error FLW 9410 "eco window: no $flavour flavour change for $pin at the $corner corner"
+          }
+          lassign [dict get $deltas $flavour $pin $corner] dsetup dhold
+          set setup [expr {$setup + $dsetup}]
+          set hold [expr {$hold + $dhold}]
+        }
+        set slack [expr {min($slack, $setup, $hold)}]
+      }
+      # a slower flavour must gain at least 0.5 ps to be taken
+      if { $slack > $pin_best + ($flavour == "" ? 0 : 0.5) } {
+        set pin_best $slack
+        set pin_flavour $flavour
+      }
+    }
+    if { $pin_flavour != "" } {
+      dict set choice $pin $pin_flavour
+    }
+    set worst [expr {min($worst, $pin_best)}]
+  }
+  puts [format "eco window: pair %s, worst pin %.1f ps with %d pins slower" $key $worst [dict size $choice]]
   if { $worst > $best_slack } {
     set best $key
     set best_slack $worst
+    set best_choice $choice
   }
 }
 lassign $best leaf_copy delay
-puts [format "eco window: %s and %s, worst window slack %.1f ps at either corner" $leaf_copy $delay $best_slack]
+puts [format "eco window: %s and %s with %d pins slower, worst window slack %.1f ps at any corner" \
+  $leaf_copy $delay [dict size $best_choice] $best_slack]
 
 # swap the cells and note every cell the legalizer moves
 set origins {}
@@ -77,6 +136,48 @@ foreach {name master} [list tx_fwd_delay_0 $leaf_copy tx_fwd_delay_1 $delay] {
     lappend changed $inst
   }
 }
+# The launch registers and port buffers keep their footprint and pins, so
+# their wires stay.
+proc swap_flavour { inst flavour } {
+  if { $flavour == "-" } {
+    return 0
+  }
+  regsub {_75t_[A-Z]+$} [[$inst getMaster] getName] "_75t_$flavour" other
+  set master [[ord::get_db] findMaster $other]
+  if { $master == "NULL" } {
+    utl::error FLW 9413 "eco window: no cell $other"
+  }
+  set held [$inst isDoNotTouch]
+  $inst setDoNotTouch 0
+  $inst swapMaster $master
+  $inst setDoNotTouch $held
+  return 1
+}
+set port_swaps 0
+dict for {pin flavour} $best_choice {
+  set bterm [$block findBTerm $pin]
+  set buffer ""
+  foreach iterm [[$bterm getNet] getITerms] {
+    if { [$iterm isOutputSignal] } {
+      set buffer [$iterm getInst]
+    }
+  }
+  set register ""
+  if { $buffer != "" } {
+    foreach iterm [[[$buffer findITerm A] getNet] getITerms] {
+      if { [$iterm isOutputSignal] } {
+        set register [$iterm getInst]
+      }
+    }
+  }
+  if { $register == "" } {
+    utl::error FLW 9412 "eco window: port $pin has no port buffer and launch register"
+  }
+  lassign [split $flavour .] register_vt buffer_vt
+  incr port_swaps [swap_flavour $register $register_vt]
+  incr port_swaps [swap_flavour $buffer $buffer_vt]
+}
+puts "eco window: $port_swaps launch registers and port buffers swapped to a slower flavour, on [dict size $best_choice] pins"
 if { [llength $changed] == 0 && [llength $hold_cells] == 0 && [llength $hold_nets] == 0 } {
   puts "eco window: the routed cells are already the best pair, and no hold cells were added"
   orfs_write_db $::env(RESULTS_DIR)/5_route.odb
