@@ -69,7 +69,8 @@ finish-%:
 # session (all three, as sign-off does) for each pair of forwarded-clock
 # branch cells and each port buffer flavour, repair shift-mode
 # hold with the shift constraints, then swap in the best pair and route the
-# nets of both ECOs again. ORFS's do- targets then fill, report and write
+# nets of both ECOs again, and give the drivers of nets that routing left
+# near the slew limit a faster flavour. ORFS's do- targets then fill, report and write
 # the GDS again without rebuilding any earlier stage. The routed database is
 # kept as 5_route_pre_eco.odb, and the ECO always starts from it.
 ECO_SOURCE ?= 5_route_pre_eco
@@ -102,6 +103,8 @@ eco-rtm_channel:
 	esac
 	$(call orfs,rtm_channel,$(RUN)) \
 	  RUN_SCRIPT=$(CURDIR)/flow/rtm_channel/eco_window.tcl RUN_LOG_NAME_STEM=eco_window run
+	$(call orfs,rtm_channel,$(RUN)) CORNERS=slow \
+	  RUN_SCRIPT=$(CURDIR)/flow/rtm_channel/eco_slew.tcl RUN_LOG_NAME_STEM=eco_slew run
 	$(call orfs,rtm_channel,$(RUN)) do-finish do-gds
 
 # ECO on the routed top: route the nets of the router's leftover violations

@@ -77,6 +77,8 @@ export RTM_ECO_LEAF_CELLS = BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL
 export RTM_ECO_DELAY_CELLS = $(foreach size,1 2 3 4,$(foreach vt,SL L R,HB$(size)xp67_ASAP7_75t_$(vt)))
 # slower flavours for the stitch TX port buffers, which are built in SLVT
 export RTM_ECO_PORT_VTS = L R
+# the slew ECO's target at SS, ps, against the kit's limit of 320
+export RTM_SLEW_TARGET = 300
 
 # routing
 export PRE_GLOBAL_ROUTE_TCL = $(RTM_FLOW)/common/connect_supply.tcl
