@@ -2,8 +2,9 @@
 
 # Routing adds wire that the flow's repair saw only as an estimate: run p2
 # left 6 scan enable pins of the launch registers at 323.6 ps of slew at SS
-# against the kit's 320 ps. Here the routed database is timed with extracted
-# parasitics, and the driver of each net with a pin over RTM_SLEW_TARGET ps
+# against the kit's 320 ps. Here the routed database is timed with its
+# extracted parasitics (read from a SPEF, since extracting in this session
+# would drop the wires' patches from the database that it writes), and the driver of each net with a pin over RTM_SLEW_TARGET ps
 # takes the next faster threshold flavour (R to L to SL). The flavours share
 # a footprint and pins, so no wire changes. Pins still over the kit's limit
 # are listed; sign-off judges them.
@@ -12,12 +13,8 @@ source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/5_route.odb
 set ::clock_tree_built 1
 read_sdc $::env(RTM_ROOT)/sdc/rtm_channel/func.sdc
-source $::env(LAYER_PARASITICS_FILE)
-# The timer uses extracted parasitics only once they are read back.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(RESULTS_DIR)/eco_slew.spef
-read_spef $::env(RESULTS_DIR)/eco_slew.spef
+# the parasitics that flow/common/extract.tcl wrote for this database
+read_spef $::env(RESULTS_DIR)/5_route.spef
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 

@@ -3,9 +3,10 @@
 # Nets with violations left by detailed routing lose their non-default rule
 # and are routed again. The trunk's rule of run t3, double width on every
 # layer, gave M5 shapes that are not rectangles where its wires turn at a
-# via (Rect Only).
+# via (Rect Only). The step starts from the routed database as the router
+# left it (5_route_pre_eco.odb), so that the whole ECO can be run again.
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_route.odb 5_route.sdc
+load_design 5_route_pre_eco.odb 5_route.sdc
 set block [ord::get_db_block]
 
 # collect the nets of the router's violations
