@@ -172,7 +172,22 @@ spine of their own below the gate:
   and the same port buffer as the data.
 
 The ECO stage picks the leaf copy and the delay stage again on the routed
-database (make eco-rtm_channel). On run r2 it chose BUFx16f and HB2xp67.
+database (make eco-rtm_channel), and then narrows the spread of the 136
+wires pin by pin: the launch register and the port buffer of each pin
+keep SLVT or take LVT or RVT, the flavour that leaves that pin the most
+slack on both sides at SS, TT and FF. A flavour keeps its cell's
+footprint and pins, so no wire changes. The scan times the routed
+database with its extracted parasitics read back into the timer, one
+corner a session (flow/rtm_channel/window_scan.tcl). Until the release
+run it extracted them without reading them back, so it timed ideal wires:
+on run p2 it read +4.2 ps for the pair that it chose (BUFx16f and
+HB2xp67), where sign-off read -10.0 ps. On the release run the scan reads
+sign-off's figure on the same path to 0.1 ps; it chose BUFx16f and
+HB3xp67 and slower flavours on 87 pins, and sign-off reads the window
+met at TT and FF and missed by 1.6 ps at SS (runs/release.rst). A
+flavour moves a pin by 3 to 9 ps at SS, while the earliest pins have only
+about 6 ps between the two sides of the window there, which is what is
+left of the miss.
 
 The inverter that synthesis puts after each register's QN is moved ahead
 of its D input, which takes one gate off every launch arc. Where a launch

@@ -4,7 +4,8 @@
 # so a session that extracts must not write the database: an ECO step reads
 # the SPEF that this session writes, with the database as routing left it.
 # Writing the partition's database after extracting in the same session
-# left 8,355 Min_Area and 2,748 Corner_Spacing violations at sign-off.
+# left 9,148 Min_Area and 2,748 Corner_Spacing violations at sign-off, and
+# the top's repair ECO that did the same diverged in detailed routing.
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/$::env(RTM_EXTRACT_SOURCE).odb

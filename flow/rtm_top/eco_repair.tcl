@@ -63,9 +63,9 @@ set_case_analysis 0 [get_ports {scan_in[*]}]
 repair_timing -setup -setup_margin $::env(RTM_ECO_SETUP_MARGIN) -verbose
 repair_timing -hold -hold_margin $::env(RTM_ECO_HOLD_MARGIN) -verbose
 # Only new and resized cells move: every other placed cell is locked while
-# the legalizer runs. With all cells free, legalizing run signoff's 402
-# hold buffers moved 1,374 cells, and detailed routing of their 2,076 nets
-# grew to 840,000 violations in its first pass.
+# the legalizer runs. With all cells free, legalizing the release run's 402
+# hold buffers moved 1,374 cells, whose 2,076 nets were then routed again;
+# with them locked, 446 cells and 905 nets.
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
