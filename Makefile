@@ -110,22 +110,30 @@ eco-rtm_channel:
 	$(call orfs,rtm_channel,$(RUN)) do-finish do-gds
 
 # ECO on the routed top: route the nets of the router's leftover violations
-# again without their non-default rule; repair slew, setup and hold with
-# extracted parasitics and route the changed nets again (eco_repair.tcl); choose the threshold flavours of
+# again without their non-default rule; optionally repair slew, setup and
+# hold with extracted parasitics and route the changed nets again
+# (eco_repair.tcl); choose the threshold flavours of
 # the stitch port buffers that put the stitch TX window in range, timed one
 # corner a session, and swap them (same footprint, no new wire); then fill,
 # report and write the GDS again. The routed database is kept as
 # 5_route_pre_eco.odb.
+# The repair step (RTM_TOP_ECO_REPAIR=1) is not yet part of the ECO: on the
+# release run its detailed routing went from 929 violations after the
+# first pass and 109 after the second to 13,796 after the third, and it
+# was stopped (runs/release.rst).
+RTM_TOP_ECO_REPAIR ?= 0
 RTM_ECO_SETUP_MARGIN ?= 5
 RTM_ECO_HOLD_MARGIN ?= 5
 .PHONY: eco-rtm_top
 eco-rtm_top:
 	cd $(call results,rtm_top,$(RUN)) && { test -f 5_route_pre_eco.odb || cp 5_route.odb 5_route_pre_eco.odb; }
 	$(call orfs,rtm_top,$(RUN)) RUN_SCRIPT=$(CURDIR)/flow/rtm_top/eco_route.tcl RUN_LOG_NAME_STEM=eco_route run
-	$(call orfs,rtm_top,$(RUN)) RTM_EXTRACT_SOURCE=5_route \
-	  RUN_SCRIPT=$(CURDIR)/flow/common/extract.tcl RUN_LOG_NAME_STEM=eco_repair_extract run
-	$(call orfs,rtm_top,$(RUN)) RTM_ECO_SETUP_MARGIN=$(RTM_ECO_SETUP_MARGIN) RTM_ECO_HOLD_MARGIN=$(RTM_ECO_HOLD_MARGIN) \
-	  RUN_SCRIPT=$(CURDIR)/flow/rtm_top/eco_repair.tcl RUN_LOG_NAME_STEM=eco_repair run
+	if [ "$(RTM_TOP_ECO_REPAIR)" = 1 ]; then \
+	  $(call orfs,rtm_top,$(RUN)) RTM_EXTRACT_SOURCE=5_route \
+	    RUN_SCRIPT=$(CURDIR)/flow/common/extract.tcl RUN_LOG_NAME_STEM=eco_repair_extract run && \
+	  $(call orfs,rtm_top,$(RUN)) RTM_ECO_SETUP_MARGIN=$(RTM_ECO_SETUP_MARGIN) RTM_ECO_HOLD_MARGIN=$(RTM_ECO_HOLD_MARGIN) \
+	    RUN_SCRIPT=$(CURDIR)/flow/rtm_top/eco_repair.tcl RUN_LOG_NAME_STEM=eco_repair run; \
+	fi
 	$(PYTHON_EXE) scripts/eco_window_top.py --orfs "$(call orfs,rtm_top,$(RUN))" \
 	  --script $(CURDIR)/flow/rtm_top/window_scan.tcl --work $(call results,rtm_top,$(RUN))/window \
 	  --out $(call results,rtm_top,$(RUN))/window_chosen.txt

@@ -165,18 +165,18 @@ for `make model`.
 | Command | What it does |
 |---|---|
 | `bash .ci/run` | The CI test: reference model self-test, `signoff run --only lock,design,bench,coverage,mutants` at both levels, the partition through global placement with its placement and floorplan checks, views of that partition, synthesis of the top, and `signoff run --early` at both levels |
-| `make synth-rtm_channel floorplan-rtm_channel place-rtm_channel cts-rtm_channel route-rtm_channel RUN=p2` | The partition through routing into `build/rtm_channel/p2` |
-| `make eco-rtm_channel RUN=p2` | The partition's ECO on its routed database: the receive tree's scan leg and the stitch TX window's branch cells, then fill, final reports and GDS |
-| `make views-rtm_channel RUN=p2 ABSTRACT_SOURCE=6_final` | The partition's LEF and Liberty views, one corner a session |
-| `make synth-rtm_top floorplan-rtm_top place-rtm_top cts-rtm_top route-rtm_top RUN=t6 CHANNEL_RUN=p2` | The top with that partition's views (the top's clock step is flow/rtm_top/cts.tcl) |
-| `make eco-rtm_top RUN=t6 CHANNEL_RUN=p2` | The top's ECO: routing of any leftover violation, the stitch port buffers' flavours for the TX window, then fill, final reports and GDS |
-| `make signoff-rtm_channel RUN=p2`, `make signoff-rtm_top RUN=t6 CHANNEL_RUN=p2` | The sign-off runs, into `build/signoff/LEVEL` |
+| `make signoff SIGNOFF_RUN=signoff` | Every level from a clean build folder to GDS, both sign-off runs and the own checks, into `build/LEVEL/signoff` and `build/signoff/LEVEL` |
+| `make synth-rtm_channel floorplan-rtm_channel place-rtm_channel cts-rtm_channel route-rtm_channel RUN=signoff NUM_CORES=8` | The partition through routing, one stage at a time, as `make signoff` runs it |
+| `make eco-rtm_channel RUN=signoff` | The partition's ECO on its routed database: the receive tree's scan leg, the stitch TX window (branch cells, and each pin's launch register and port buffer flavour, timed at SS, TT and FF), the slew step, then fill, final reports and GDS |
+| `make views-rtm_channel RUN=signoff ABSTRACT_SOURCE=6_final` | The partition's LEF and Liberty views, one corner a session |
+| `make synth-rtm_top floorplan-rtm_top place-rtm_top cts-rtm_top route-rtm_top RUN=signoff CHANNEL_RUN=signoff NUM_CORES=8` | The top with that partition's views (the top's clock step is flow/rtm_top/cts.tcl) |
+| `make eco-rtm_top RUN=signoff CHANNEL_RUN=signoff` | The top's ECO: routing of any leftover violation, slew, setup and hold repair with extracted parasitics, the stitch port buffers' flavours for the TX window, then fill, final reports and GDS |
+| `make signoff-rtm_channel RUN=signoff`, `make signoff-rtm_top RUN=signoff CHANNEL_RUN=signoff` | The sign-off runs, into `build/signoff/LEVEL` |
 | `make check-LEVEL`, `make report-LEVEL` | The floorplan and scan check, and placed timing at SS |
 | `make measure RUN=.. CHANNEL_RUN=..`, `make measure-trunk` | Clock trees (every core_clk register), flat timing, SLVT share, pin mating and the trunk's stages from the final databases |
 | `make sim-scan-LEVEL`, `make sim-reset`, `make sim-wake` | Scan shift, four-state reset and wake stagger on the final netlists |
 | `make bench-depth4` | The receive latency at DESKEW_DEPTH 4 and 2 |
 | `make handoff RUN=.. CHANNEL_RUN=..` | The hand-off views into `build/handoff/RUN` |
-| `make signoff SIGNOFF_RUN=name` | Every level from a clean checkout to GDS, both sign-off runs and the own checks |
 | `make picture-LEVEL RUN=.. PICTURE_STAGE=..` | The layout pictures |
 | `make model` | The Murphi models and the reference model's self-test |
 
