@@ -217,7 +217,7 @@ You make the views from a routed top and its partition run:
 
 .. code-block:: sh
 
-   make handoff RUN=t6 CHANNEL_RUN=p2 NUM_CORES=3
+   make handoff RUN=signoff CHANNEL_RUN=signoff NUM_CORES=3
 
 The views go to ``build/handoff/<run>`` (``HANDOFF_DIR``). The abstract
 checks and the OpenSTA sessions of the comparison are stopped after
@@ -345,12 +345,14 @@ outputs therefore cannot be judged through the view. Time it with the
 netlist and SPEF, or allow for the earliest figures of the comparison
 table (``reports/liberty_compare.txt``).
 
-The comparison was first run with ``make handoff RUN=t5 CHANNEL_RUN=r4e``
-and run again on the release databases with ``make handoff RUN=t6
-CHANNEL_RUN=p2``, which passed; its table is
-``build/handoff/t6/reports/liberty_compare.txt``. On run p2 the partition's
-stitch TX arcs are 155.8 to 161.2 ps at SS, and the views match flat timing
-within 0.4 ps on them.
+The comparison was first run with ``make handoff RUN=t5 CHANNEL_RUN=r4e``,
+then with ``make handoff RUN=t6 CHANNEL_RUN=p2``, which passed, and on the
+release runs with ``make handoff RUN=signoff CHANNEL_RUN=signoff``
+(which passed); its table is
+``build/handoff/signoff/reports/liberty_compare.txt``. On the release run
+the partition's stitch TX arcs of the compared pins are 159.6 to 160.8 ps
+at SS (161.2 ps flat for tx_fwd_clk; run p2 had 155.8 to 161.2 ps), and
+the views match flat timing within 0.4 ps on them.
 
 What the block does not check
 -----------------------------
@@ -374,31 +376,32 @@ What the block does not check
 Figures of the release runs
 ---------------------------
 
-These figures are those of the routed top of run t6 with the partition of
-run p2, on the 6:1 outline.
+These figures are those of the release runs: the routed top of
+build/rtm_top/signoff with the partition of build/rtm_channel/signoff, on
+the 6:1 outline (runs/release.rst).
 
 =================================== ===================================== ==================================
 Figure                              Value                                 Run
 =================================== ===================================== ==================================
-Die                                 654.648 x 109.08 um                   rtm_top/t6
-Partition                           152.184 x 53.46 um, 2.016 um from     rtm_channel/p2, rtm_top/t6
-                                    the outer edge, 11.976 um channels
-core_clk pin                        x = 327.324 um on the north edge, M5  rtm_top/t6
-Supply pins                         121 M7 shapes for each of VDD and VSS sign-off of rtm_top/t6
-core_clk insertion at SS            up to 489.6 ps to the top's           ``make measure-clocks``, t6 and
-                                    registers, 383.5 to 395.3 ps to the   p2, and sign-off of t6
-                                    partitions', mean of port registers
-                                    368 ps
-Regional gates at SS                partitions 220.7 to 231.8 ps, flit    ``make measure-clocks``
-                                    paths 56.6 ps
-Static drop over the M7 pins        top 1.09% VDD and 1.84% VSS,          sign-off of rtm_top/t6 and
-                                    partition 0.45% VDD and 0.51% VSS     rtm_channel/p2
-Power in the workload window        238.3 mW a block, about 5.7 W for 24 copies                                 sign-off of rtm_top/t6
-Stitch TX window, top               setup side met at SS, TT and FF, hold sign-off of rtm_top/t6
-                                    side -0.28 ps on 5 pins at SS
-Top slack, functional               setup -7.6 ps at SS, hold -11.8 ps    sign-off of rtm_top/t6
+Die                                 654.648 x 109.08 um                   rtm_top/signoff
+Partition                           152.184 x 53.46 um, 2.016 um from     rtm_channel/signoff,
+                                    the outer edge, 11.976 um channels    rtm_top/signoff
+core_clk pin                        x = 327.324 um on the north edge, M5  rtm_top/signoff
+Supply pins                         121 M7 shapes for each of VDD and VSS sign-off of rtm_top/signoff
+core_clk insertion at SS            up to 461.0 ps to the top's           ``make measure-clocks``
+                                    registers, 392.2 to 412.1 ps to the
+                                    partitions'
+Regional gates at SS                partitions 229.3 to 247.3 ps, flit    ``make measure-clocks``
+                                    paths 57.3 ps
+Static drop over the M7 pins        top VDD 1.36%, VSS 1.90%,             sign-off of both levels
+                                    partition 0.51%
+Power in the workload window        238.0 mW a block                      sign-off of rtm_top/signoff
+Stitch TX window, top               met on both sides at SS, TT and FF    sign-off of rtm_top/signoff
+Stitch TX window, partition         setup side -1.6 ps at SS, met at TT   sign-off of rtm_channel/signoff
+                                    and FF
+Top slack, functional               setup -37.3 ps at SS, hold -25.1 ps   sign-off of rtm_top/signoff
                                     at FF
-Top hold, shift                     -90.5 ps at SS, -87.8 ps at FF        sign-off of rtm_top/t6
-Partition hold, shift               -54.8 ps at SS, stitch outputs        sign-off of rtm_channel/p2
-                                    -79.3 ps
+Top hold, shift                     -158.7 ps at SS, -75.7 ps at FF       sign-off of rtm_top/signoff
+Partition hold, shift               -54.8 ps at SS, stitch outputs        sign-off of rtm_channel/signoff
+                                    -75.8 ps
 =================================== ===================================== ==================================

@@ -620,9 +620,10 @@ partition 30,623 to 34,360 cells, so depth 2 is also the smallest.
 
 The partition synthesizes to 30,554 cells at depth 2 (build/rtm_channel/r4e,
 commit 51aeb25) and the top to 32,832 (build/rtm_top/t5, commit cc1c8ff), and
-to 33,661 with the renumbered flag (build/rtm_top/t6). Placed and routed on
-the 6:1 outline, the partition holds 29,319 standard cells and the top
-43,850 (runs p2 and t6), so the block holds about 161,000. The first plan's estimate of about 22,000 cells for the partition,
+to 33,661 with the renumbered flag (build/rtm_top/t6, and the release run
+build/rtm_top/signoff). Placed and routed on the 6:1 outline, the partition
+holds 29,319 standard cells and the top 42,851 (the release runs; 43,850 in
+t6), so the block holds about 160,000. The first plan's estimate of about 22,000 cells for the partition,
 16,000 for the top and 104,000 for the block undercounted the per-wire PRBS
 error counters, the 9:1 shift and unshift muxes, the 136-input popcounts and
 the FIFO read mux. Those cells are logic the design needs, not padding.

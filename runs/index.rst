@@ -297,3 +297,25 @@ route.
      - 33,661 synthesized, 43,850 placed
      - see record
      - The 6:1 outline
+   * - rtm_channel/signoff
+     - e1c98fc; ECO of 6cf39d3
+     - release run: routed, ECO, GDS, whole sign-off
+     - -1.6 (stitch TX window, SS)
+     - see record
+     - registers met
+     - +20.6 registers, +0.4 window, -75.8 shift
+     - 0 DRC
+     - 30,554 synthesized, 29,319 placed
+     - 4,124
+     - The release runs
+   * - rtm_top/signoff
+     - 99e3034; ECO of ad1f1aa
+     - release run: routed, ECO, GDS, whole sign-off
+     - -51.2 (scan outputs), -37.3 registers
+     - see record
+     - stitch TX window met
+     - -25.1 func FF, -158.7 shift
+     - 0 (global route), 0 DRC
+     - 33,661 synthesized, 42,851 placed
+     - see record
+     - The release runs

@@ -97,3 +97,44 @@ settings, which may be the cause; that was not tried. It stays in the
 Makefile behind RTM_TOP_ECO_REPAIR=1 and is off, so the release run's top
 ECO is the routing step and the window step only, run again from the
 router's database (5_route_pre_eco.odb).
+
+Top sign-off and own checks
+---------------------------
+
+The release run's top ECO (commit ad1f1aa: the routing step, which found
+no violation to mend, and the window step) swapped 29 stitch port
+buffers' flavours; by the window scan's own timing, now with real wires,
+the worst side at SS or FF was +0.10 ps. The top's first whole sign-off
+found the landing registers' port skew over at TT and FF, which had no
+rows, and gave SIGNOFF FAIL before its DRC ended; with those rows added
+(commit dca7451) the second whole run (``signoff run signoff/rtm_top.toml
+-D run=signoff -D channel_run=signoff --record``) gave SIGNOFF OPEN (23 checks pass; ir, slack, clocks, electrical and constrained open, and levels open because the partition is).
+
+Own checks on the release run's final databases (``make ... RUN=signoff
+CHANNEL_RUN=signoff``):
+
+============================= ===============================================
+Check                         Result
+============================= ===============================================
+check-rtm_channel             pass (52.0% of logic cells placed)
+check-rtm_top                 pass
+measure-clocks-rtm_channel    pass: insertion 179.3 / 131.6 ps, skew 64.9 /
+                              55.1 ps, rx_fwd_clk 213.3 ps and 10.8 ps (SS / FF)
+measure-clocks                fail: block skew 133.7 ps SS, 120.2 ps FF
+                              (t6: 171.4, 122.6); gates 229.3 to 247.3 ps
+                              SS; top insertion 461.0 ps; gated 90.7%
+measure-timing                fail: flat func setup -45.9 ps SS, hold -25.1
+                              ps FF; shift hold -118.7 ps SS, -91.5 ps FF
+measure-trunk                 pass: leg repeaters at 147.4 and 152.4 ps SS,
+                              104.9 and 109.7 ps FF
+measure-slvt                  pass: 8.8% of the block's 160,127 cells
+measure-pins                  pass
+sim-scan-rtm_channel          pass, 4 chains
+sim-scan-rtm_top              pass, 20 chains
+sim-reset                     pass
+sim-wake                      pass, 10 sleeps and 10 wakes
+bench-depth4                  pass: worst RX latency 14 cycles at depth 4,
+                              12 at depth 2, against 16
+make handoff                  pass: 18 views, the partition's stitch TX
+                              arcs within 0.4 ps of flat timing
+============================= ===============================================

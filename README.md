@@ -12,20 +12,24 @@ ASAP7 kit and timed at SS (0.63 V, 100 C), TT and FF.
 
 ![Routed rtm_top on the 6:1 outline: four partitions (blue) on the outer edge, the 16 SRAMs (orange) above them, registers green, logic grey, clock cells red](doc/images/rtm_top_6_final.png)
 
-The picture is the routed top of run `build/rtm_top/t6` with the partitions
-of run `build/rtm_channel/p2` (commit 60a496d), drawn by `make
-picture-rtm_top RUN=t6 CHANNEL_RUN=p2 PICTURE_STAGE=6_final`.
+The picture is the routed top of the release run `build/rtm_top/signoff`
+with the partitions of `build/rtm_channel/signoff` (commit ad1f1aa for the
+ECO), drawn by `make picture-rtm_top RUN=signoff CHANNEL_RUN=signoff
+PICTURE_STAGE=6_final`.
 
 ## Targets and results
 
-The block is **not signed off**. Both levels have been built to GDS on the
-6:1 outline and run whole through `signoff`: the partition (run p2) is
-SIGNOFF OPEN with its slack and one electrical item open, and the top (run
-t6) is SIGNOFF FAIL in its recorded whole run: besides the misses listed, three rows were added only after that run began (the partitions' scan_in pins in shift mode, the scan_in port buffers and crossing), and three shift-mode rows had nothing left under them. Every miss stands in `signoff/pending` with its figure,
-and the runs are recorded in `runs/signoff.csv` and `runs/outline.rst`.
-Figures name the run and the commit of the sources that made them; the
-runs of this release were built stage by stage with the make targets
-below, not by one `make signoff`.
+The block is **not signed off**. Both levels were built again to GDS from
+an empty build folder with the steps of `make signoff`, one by one, into
+the run folders `build/rtm_channel/signoff` and `build/rtm_top/signoff`
+(the release runs, `runs/release.rst`), and run whole through `signoff`:
+the partition is SIGNOFF OPEN with only its slack open (26 checks pass),
+and the top is SIGNOFF OPEN (23 checks pass; ir, slack, clocks, electrical and constrained open, and levels open because the partition is). Every miss stands in `signoff/pending`
+with its figure, and the sign-off figures are recorded in
+`runs/signoff.csv`. The partition's stages through routing are those of
+commit e1c98fc and its ECO that of 6cf39d3; the top's stages through
+routing are those of 99e3034 and its ECO that of ad1f1aa (no later commit
+changes a file that those steps read).
 
 | Target | Limit | Measured | Run | Commit |
 |---|---|---|---|---|
@@ -36,37 +40,38 @@ below, not by one `make signoff`.
 | One-sided core reset in mid-traffic | no stale, lost or extra flit | pass in both directions, both model counterexamples reproduced | bench, `+test=core_reset`, `+test=partner_reset` | c135ea7 |
 | Coverage, lines / branches | 90% / 90% | partition 96.6% / 98.3%, top 98.0% / 97.0% | `signoff --only coverage` | c135ea7 |
 | Mutants caught, all / control | 26 of 30 / 14 of 20 | partition 30 of 30 / 19 of 20, top 29 of 30 / 18 of 20 | `signoff --only mutants` | c135ea7 |
-| Partition die area | at most 8,700 um2 | 8,135.8 um2 (152.184 x 53.460 um) | rtm_channel/p2, sign-off | 9f8a138 |
-| Top die area, aspect | at most 72,500 um2, 6:1 | 71,408.0 um2 (654.648 x 109.080 um), 6.0:1 | rtm_top/t6, sign-off | 60a496d |
-| Partition utilization after placement | 52% within 2 points | 52.0% of logic cells (53.96% of all cells after routing) | rtm_channel/p2, `make check-rtm_channel` | 9f8a138 |
-| Channels between partitions | at most 12 um | 11.976 um | rtm_top/t6, floorplan check | 60a496d |
-| Design size | corrected at RTL freeze | partition 30,554 cells synthesized, 29,319 placed; top 33,661 synthesized, 43,850 placed standard cells; block 161,126 placed | p2, t6 | 60a496d |
-| Partition routing | no overflow, no DRC | 0 violations; `routing`, `drc`, `lvs` pass | rtm_channel/p2, sign-off | 9f8a138 |
-| Top routing | no overflow, no DRC | global route overflow 0, detailed routing 0 violations; routing, drc and lvs pass | rtm_top/t6, sign-off | 60a496d |
-| Partition register slack, func | no negative slack | setup +16.1 ps SS, hold +7.1 ps | rtm_channel/p2, sign-off | 9f8a138 |
-| Stitch TX window, partition | within 20 ps | setup side -10.0 ps SS, -5.9 TT, -4.0 FF; hold side +7.1 ps | rtm_channel/p2, sign-off | 9f8a138 |
-| Partition hold, shift | no negative slack | stitch RX inputs -54.8 ps, stitch outputs -79.3 ps SS: one capture across the stitch, -126 ps | rtm_channel/p2, sign-off | 9f8a138 |
-| Top slack, func | no negative slack | setup -7.6 ps at SS (20 endpoints, partition 3 into training), hold -11.8 ps at FF (CRC stage into the TX queue SRAMs, 43); scan outputs -35.9 ps in functional mode | rtm_top/t6, sign-off | 60a496d |
-| Top hold, shift | no negative slack | -90.5 ps at SS (scan_en into the fabric scan enables, 42 endpoints; -156.9 ps in t5), -87.8 ps at FF (fabric tree into the core trees) | rtm_top/t6, sign-off | 60a496d |
-| Stitch TX window, top | within 25 ps | setup side met at SS, TT and FF after the port buffer ECO (104 buffers); hold side -0.28 ps on 5 pins at SS | rtm_top/t6, sign-off | 60a496d |
-| core_clk insertion, partition | at most 595 ps | 179.3 ps SS, 131.6 ps FF from its pin | rtm_channel/p2, `make measure-clocks-rtm_channel` | 9f8a138 |
-| core_clk skew in a partition, every register | at most 80 ps | 65.2 ps SS, 55.5 ps FF (1,125 registers, the 136 launch registers counted) | as above | 9f8a138 |
-| core_clk skew across the block | at most 100 ps | 171.4 ps SS, 122.6 ps FF over all 10,387 registers (t5 with r4e: 188.8 ps, 133.7 ps) | p2 + t6, `make measure-clocks` | 60a496d |
-| Gate arrival, six regional gates | within 250 ps | partitions 220.7 to 231.8 ps SS, 167.5 to 178.0 ps FF; flit-path gates 56.6 ps (t5: 249.7 to 261.4 ps) | p2 + t6, `make measure-clocks` | 60a496d |
-| core_clk insertion, block | at most 595 ps | 489.6 ps top registers, 383.5 to 395.3 ps partition registers, SS | as above | 60a496d |
-| Gated share | at least 90% | 90.7% (9,424 of 10,387) | as above | 60a496d |
-| rx_fwd_clk insertion and capture skew | 350 ps, 80 ps | 213.3 ps, 10.8 ps SS | rtm_channel/p2, `make measure-clocks-rtm_channel` | 9f8a138 |
-| Static IR drop, partition | 1.5% | 0.45% VDD, 0.51% VSS | rtm_channel/p2, sign-off | ed772b3 |
-| Static IR drop, top | 1.5% | VDD 1.09%, VSS 1.84%, fed over the M7 pins (t5: 2.01%, 1.54%) | rtm_top/t6, sign-off | 60a496d |
-| Power, workload window | none | partition 15.5 mW; block 238.3 mW with each partition copy at its own run's power (t5: 250.5 mW) | p2, t6, sign-off | 60a496d |
-| Scan shift through the partition's 4 chains | pass | pass | rtm_channel/p2, `make sim-scan-rtm_channel` | 9f8a138 |
-| Own checks on the top's final netlist | pass | pin mating, SLVT 9.0% of the block, scan shift of 20 chains, four-state reset, wake stagger (6 cycles) and the floorplan check pass; flat timing fails (func setup -38.4 ps SS, hold -11.8 ps FF, shift hold -115.8 ps SS); block skew fails | p2 + t6 | 60a496d |
-| Sign-off | SIGNOFF PASS at both levels | partition OPEN (slack, electrical), 25 checks pass; top FAIL (22 checks pass; crossings, ir, slack, electrical and constrained fail, clocks and levels open) | p2, t6 | 60a496d |
+| Partition die area | at most 8,700 um2 | 8,135.8 um2 (152.184 x 53.460 um) | rtm_channel/signoff, sign-off | 6cf39d3 |
+| Top die area, aspect | at most 72,500 um2, 6:1 | 71,408.0 um2 (654.648 x 109.080 um), 6.0:1 | rtm_top/signoff, sign-off | ad1f1aa |
+| Partition utilization after placement | 52% within 2 points | 52.0% of logic cells | rtm_channel/signoff, `make check-rtm_channel` | e1c98fc |
+| Channels between partitions | at most 12 um | 11.976 um | rtm_top/signoff, floorplan check | 99e3034 |
+| Design size | corrected at RTL freeze | partition 30,554 cells synthesized, 29,319 placed; top 33,661 synthesized, 42,851 placed standard cells | release runs | ad1f1aa |
+| Partition routing | no overflow, no DRC | 0 violations; routing, drc and lvs pass | rtm_channel/signoff, sign-off | 6cf39d3 |
+| Top routing | no overflow, no DRC | global route overflow 0, detailed routing 0 violations; routing, drc and lvs pass | rtm_top/signoff, sign-off | ad1f1aa |
+| Partition slack, func | no negative slack | register paths met at SS, TT and FF (hold +20.6 ps at SS); only the TX window misses (below) | rtm_channel/signoff, sign-off | 6cf39d3 |
+| Stitch TX window, partition | within 20 ps | setup side -1.6 ps at SS on 23 pins (-10.0 ps on 132 in p2), met at TT and FF; hold side +0.4 ps | rtm_channel/signoff, sign-off | 6cf39d3 |
+| Partition hold, shift | no negative slack | stitch RX inputs -54.8 ps, stitch outputs -75.8 ps at SS: one capture across the stitch, -131 ps | rtm_channel/signoff, sign-off | 6cf39d3 |
+| Top slack, func | no negative slack | setup -37.3 ps at SS (99 endpoints, partition 3 into training), hold -25.1 ps at FF (CRC stage into the TX queue SRAMs, 230); scan outputs -51.2 ps in functional mode | rtm_top/signoff, sign-off | ad1f1aa |
+| Top hold, shift | no negative slack | -158.7 ps at SS, -75.7 ps at FF, the worst from scan_en into the fabric registers' scan enables | rtm_top/signoff, sign-off | ad1f1aa |
+| Stitch TX window, top | within 25 ps | met on both sides at SS, TT and FF after the port buffer ECO (29 swaps) | rtm_top/signoff, sign-off | ad1f1aa |
+| core_clk insertion, partition | at most 595 ps | 179.3 ps SS, 131.6 ps FF from its pin | rtm_channel/signoff, `make measure-clocks-rtm_channel` | 6cf39d3 |
+| core_clk skew in a partition, every register | at most 80 ps | 64.9 ps SS, 55.1 ps FF (1,125 registers, the 136 launch registers counted); 65.0 to 65.1 ps for each copy at the top | as above, and `make measure-clocks` | 6cf39d3 |
+| core_clk skew across the block | at most 100 ps | 133.7 ps SS, 120.2 ps FF over all 10,387 registers (t6: 171.4, 122.6) | release runs, `make measure-clocks` | ad1f1aa |
+| Gate arrival, six regional gates | within 250 ps | partitions 229.3 to 247.3 ps SS, 174.8 to 192.2 ps FF; flit-path gates 57.3 ps SS | as above | ad1f1aa |
+| core_clk insertion, block | at most 595 ps | 461.0 ps top registers, 392.2 to 412.1 ps partition registers, SS | as above | ad1f1aa |
+| Gated share | at least 90% | 90.7% (9,424 of 10,387) | as above | ad1f1aa |
+| rx_fwd_clk insertion and capture skew | 350 ps, 80 ps | 213.3 ps, 10.8 ps SS | rtm_channel/signoff, `make measure-clocks-rtm_channel` | 6cf39d3 |
+| Static IR drop, partition | 1.5% | 0.51% (the larger of VDD and VSS) | rtm_channel/signoff, sign-off | 6cf39d3 |
+| Static IR drop, top | 1.5% | VDD 1.36%, VSS 1.90%, fed over the M7 pins | rtm_top/signoff, sign-off | ad1f1aa |
+| Power, workload window | none | partition 15.5 mW; block 238.0 mW with each partition copy at its own run's power | release runs, sign-off | ad1f1aa |
+| Scan shift through the partition's 4 chains | pass | pass | rtm_channel/signoff, `make sim-scan-rtm_channel` | 6cf39d3 |
+| Own checks on the top's final netlist | pass | pin mating, SLVT 8.8% of the block, scan shift of 20 chains, four-state reset, wake stagger (the six gates one per cycle, within 8) and the floorplan check pass; flat timing fails (func setup -45.9 ps SS, hold -25.1 ps FF, shift hold -118.7 ps SS); block skew fails | release runs | ad1f1aa |
+| Sign-off | SIGNOFF PASS at both levels | partition OPEN (slack), 26 checks pass; top OPEN (23 checks pass; ir, slack, clocks, electrical and constrained open, levels open with the partition) | release runs | ad1f1aa |
 
 ![Routed rtm_channel on the 6:1 outline: launch registers and port buffers in rows along the south-west edge, registers green, logic grey, clock cells red](doc/images/rtm_channel_6_final.png)
 
-The picture is the routed partition of run `build/rtm_channel/p2`, drawn by
-`make picture-rtm_channel RUN=p2 PICTURE_STAGE=6_final`.
+The picture is the routed partition of the release run
+`build/rtm_channel/signoff`, drawn by `make picture-rtm_channel RUN=signoff
+PICTURE_STAGE=6_final`.
 
 ## What is closed and what is open
 
@@ -82,11 +87,16 @@ Closed:
   passes at both levels.
 - The 6:1 outline at both levels, held by the floorplan check in CI (aspect
   ratio, utilization after placement over logic cells, channels).
+- The release runs rebuild every result from the committed files on an
+  empty build folder; the partition's first sign-off there matched run p2
+  to the last recorded figure.
 - The partition's clock: gate beside the core_clk pin, launch spine on a
-  root buffer of its own, skew 65.2 ps over every core_clk register
-  (152.2 ps on the first floorplan when the launch registers are counted).
-- The partition's IR drop, routing, DRC, LVS, crossings, equivalence,
-  gate-level simulation, coverage and mutants at sign-off.
+  root buffer of its own, skew 64.9 ps over every core_clk register.
+- The partition's electrical check (the slew step of its ECO), IR drop,
+  routing, DRC, LVS, crossings, equivalence, gate-level simulation,
+  coverage and mutants at sign-off; its stitch TX window at TT and FF.
+- The top's scan_in ports: each has a port buffer, and the crossing check
+  passes; the top's stitch TX window on both sides at every corner.
 - The top's die area and aspect ratio, and the status snapshot's paths,
   bounded with their reason in the constraints.
 - Hand-off views (`make handoff`) with an abstract read-back check, one-corner
@@ -95,46 +105,39 @@ Closed:
 
 Open (each stands in `signoff/pending` or the run records):
 
-- Block core_clk skew: 171.4 ps at SS and 122.6 ps at FF against 100, over
-  every core_clk register (runs t6 and p2). The partitions' launch spines
-  are clocked from about 340 ps after the port, and the flit-path trees,
-  which span the 655 um strip from gates at mid-strip, end at 490 ps. Three
-  clock steps were tried on run t6, and the gate limit of 250 ps keeps the
-  partitions from being clocked later (`runs/outline.rst`).
-- The partition's stitch TX window at its sign-off: -10.0 ps on the setup
-  side, +7.1 ps on the hold side (run p2). The 136 wires and the forwarded
-  clock spread about 3 ps wider than the window, and the ECO's own
-  single-corner timing reads the chosen branch 14 ps more favourably than
-  sign-off, so its choice is off centre.
-- Shift mode: the capture across the stitch misses by about 126 ps (the
-  partition's stitch RX inputs -54.8 ps and outputs -79.3 ps, derived in
+- The partition's stitch TX window at SS: -1.6 ps on 23 pins. The window
+  ECO used to time ideal wires (its extraction was never read back into the
+  timer) and read run p2's choice 14 ps more favourably than sign-off; it
+  now times real wires and tunes each pin's launch register and port buffer
+  flavour, but a flavour moves a pin in steps of 3 to 9 ps at SS.
+- Block core_clk skew: 133.7 ps at SS and 120.2 ps at FF against 100, over
+  every core_clk register. The partitions' launch spines are clocked from
+  about 347 ps after the port, while the top's own registers span 335 to
+  461 ps (`runs/outline.rst`, `runs/release.rst`).
+- Shift mode: the capture across the stitch misses by about 131 ps (the
+  partition's stitch RX inputs -54.8 ps and outputs -75.8 ps, derived in
   the specification's section on the stitch ports in shift mode); the RX
   input delay that closes it is not built. At the top, scan_en into the
-  fabric scan enables misses by 90.5 ps and the fabric tree into the core
-  trees by 87.8 ps at FF. The flow's shift-mode hold repair was tried and
-  refused by its own check, since it made functional setup 52 ps worse.
-- Top functional slack (run t6): setup -7.6 ps at SS on 20 endpoints, hold
-  -11.8 ps at FF into the TX queue SRAMs, the scan outputs -35.9 ps in
-  functional mode, and 0.28 ps on the hold side of the top's TX window.
-  Flat timing of both netlists: setup -38.4 ps, hold -11.8 ps, shift hold
-  -115.8 ps.
-- The scan_in case analysis of functional mode also stopped the flow's
-  port buffering of scan_in: 16 ports without a buffer, 86 pins over the
-  slew limit (up to 1.47 ns on scan inputs), and the crossing check no
-  longer matches scan_in. The clock hook must buffer scan_in as it does
-  scan_en and scan_mode.
-- The top's static drop on VSS: 1.84% against 1.5% with M7 straps at 5.4 um
-  (VDD now meets it).
-- Clock slew at TT on 22 clock pins of the fabric tree (up to 120 ps
-  against 60), port skew of the landing registers (50.3 ps against 47.1),
-  and 6 scan enable pins of the partition's launch registers at 323.6 ps
-  of slew against 320.
+  fabric scan enables misses by 158.7 ps at SS.
+- Top functional slack: setup -37.3 ps at SS on 99 endpoints, hold
+  -25.1 ps at FF on 230, the scan outputs -51.2 ps in functional mode, and
+  9 pins over the slew limit at SS (the scan_in port buffers' long nets).
+  The flow's repair at global routing reads them met with estimated wires.
+  A repair ECO with extracted parasitics reached +5.0 ps of hold and left
+  one setup endpoint by its own timing, but its detailed routing diverged
+  (109 violations after the second pass, 13,796 after the third), so it is
+  off (`RTM_TOP_ECO_REPAIR`). Flat timing of both netlists: setup -45.9 ps,
+  hold -25.1 ps, shift hold -118.7 ps.
+- The top's static drop on VSS: 1.90% against 1.5% at a flit-path clock buffer, fed over the M7 pins with straps at 5.4 um (VDD 1.36% meets it).
+- Clock slew at TT on clock pins of the fabric tree and port skew of the
+  landing registers, where their rows stand open in `signoff/pending`.
 - The top's shift mode through the partition's timing view: the command
   takes one view of a macro per corner and none per mode (rows starting
   with 'tool:'); flat timing in shift mode stands in and fails as above.
-- `make signoff` has not been run end to end from a clean checkout. CI took
-  1,961 s in its last dry run (with a routing run beside it), against an
-  aim of about 20 minutes.
+- `make signoff` has not been run as one command from a clean checkout;
+  the release runs ran its steps one by one. CI took 1,451 s in its last
+  dry run (commit f2b9bf2, with the top's ECO running beside it), against
+  an aim of about 20 minutes.
 - Found by the testbench and not changed: after every partition reset the
   partition launches one framed IDLE flit, because its TX mode register
   resets to data mode, while the interface page has the wires low; and the
@@ -144,14 +147,12 @@ Open (each stands in `signoff/pending` or the run records):
 
 ## Release 1.0
 
-Release 1.0 is the commit that carries this section. Its figures are those of the table
-above: the partition of run `build/rtm_channel/p2` and the top of run
-`build/rtm_top/t6`, each built stage by stage with the make targets of this
-README (synthesis through routing, the ECO stages, the views) from commits
-9f8a138 (partition) and 60a496d (top), and signed off with `signoff run`. No single `make signoff` from a clean checkout has been
-run to the end, so the README's figures are not yet those of one such run.
-Every item in `signoff/pending` stays open in this release, with its best
-figure and its cause written in its row.
+Release 1.0 is the commit that carries this section. Its figures are those
+of the table above: the release runs `build/rtm_channel/signoff` and
+`build/rtm_top/signoff`, built from an empty build folder with the make
+targets of this README and signed off with `signoff run --record`. Every
+item in `signoff/pending` stays open in this release, with its best figure
+and its cause written in its row.
 
 ## Using it
 
