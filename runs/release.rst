@@ -14,7 +14,9 @@ Partition
 ---------
 
 Synthesis through routing took 27 minutes, routing 21 of them (commit
-e1c98fc; no later commit changes a file that these stages read). The
+e1c98fc; later commits change the files that these stages read only in
+the ECO's variables of flow/rtm_channel/config.mk and the Makefile's ECO
+targets, which these stages do not use). The
 first ECO, views and whole sign-off reproduced run p2 to the last figure:
 the same 18 figures in the record, SIGNOFF OPEN with the stitch TX window
 at -10.0 ps on its setup side and the 6 scan enable pins at 323.6 ps of

@@ -28,8 +28,10 @@ and the top is SIGNOFF OPEN (23 checks pass; ir, slack, clocks, electrical and c
 with its figure, and the sign-off figures are recorded in
 `runs/signoff.csv`. The partition's stages through routing are those of
 commit e1c98fc and its ECO that of 6cf39d3; the top's stages through
-routing are those of 99e3034 and its ECO that of ad1f1aa (no later commit
-changes a file that those steps read).
+routing are those of 99e3034 and its ECO that of ad1f1aa. Later commits
+change what those stages read only in the ECO's settings and targets
+(the ECO variables of flow/rtm_channel/config.mk and the Makefile's ECO
+targets), which the stages before the ECO do not use.
 
 | Target | Limit | Measured | Run | Commit |
 |---|---|---|---|---|
