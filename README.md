@@ -137,9 +137,9 @@ Open (each stands in `signoff/pending` or the run records):
   takes one view of a macro per corner and none per mode (rows starting
   with 'tool:'); flat timing in shift mode stands in and fails as above.
 - `make signoff` has not been run as one command from a clean checkout;
-  the release runs ran its steps one by one. CI took 1,451 s in its last
-  dry run (commit f2b9bf2, with the top's ECO running beside it), against
-  an aim of about 20 minutes.
+  the release runs ran its steps one by one. CI took 1,272 s in its last
+  dry run on a clean clone (commit d1bd013, 8 steps passed, nothing else
+  running), against an aim of about 20 minutes.
 - Found by the testbench and not changed: after every partition reset the
   partition launches one framed IDLE flit, because its TX mode register
   resets to data mode, while the interface page has the wires low; and the
