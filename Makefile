@@ -110,29 +110,46 @@ eco-rtm_channel:
 	$(call orfs,rtm_channel,$(RUN)) do-finish do-gds
 
 # ECO on the routed top: route the nets of the router's leftover violations
-# again without their non-default rule; optionally repair slew, setup and
-# hold with extracted parasitics and route the changed nets again
-# (eco_repair.tcl); choose the threshold flavours of
-# the stitch port buffers that put the stitch TX window in range, timed one
-# corner a session, and swap them (same footprint, no new wire); then fill,
-# report and write the GDS again. The routed database is kept as
-# 5_route_pre_eco.odb.
-# The repair step (RTM_TOP_ECO_REPAIR=1) is not yet part of the ECO: on the
-# release run its detailed routing went from 929 violations after the
-# first pass and 109 after the second to 13,796 after the third, and it
-# was stopped (runs/release.rst).
-RTM_TOP_ECO_REPAIR ?= 0
+# again without their non-default rule; with RTM_TOP_ECO_REPAIR=1, repair
+# shift-mode hold with the shift constraints (eco_shift_hold.tcl), then
+# slew, setup and hold with the functional ones (eco_repair.tcl), both
+# with extracted parasitics, and route the changed nets again, trying the
+# routing again from a new session while it stops on a blocked pin; choose
+# the threshold flavours of the stitch port buffers that put the stitch TX
+# window in range, timed one corner a session, and swap them (same
+# footprint, no new wire); then fill, report and write the GDS again. The
+# routed database is kept as 5_route_pre_eco.odb.
+RTM_TOP_ECO_REPAIR ?= 1
 RTM_ECO_SETUP_MARGIN ?= 5
 RTM_ECO_HOLD_MARGIN ?= 5
+# The shift-mode hold margin: 15 ps took 453 cells on the release run's
+# routed top, and the functional repair then left only the scan outputs
+# short; 35 ps took 1,893 cells, and functional setup stayed at -72.3 ps
+# into training, where the held shift-mode cells sat on its paths.
+RTM_TOP_SHIFT_HOLD_MARGIN ?= 15
+# delay cells that the top's shift-mode hold ECO may use
+RTM_ECO_HOLD_CELLS ?= */HB*xp67_ASAP7_75t_*
+RTM_ECO_NEIGHBOUR_UM ?= 0.3
+RTM_CLOCK_SPLIT_UM ?= 60
+RTM_ECO_TRIES ?= 4
 .PHONY: eco-rtm_top
 eco-rtm_top:
 	cd $(call results,rtm_top,$(RUN)) && { test -f 5_route_pre_eco.odb || cp 5_route.odb 5_route_pre_eco.odb; }
 	$(call orfs,rtm_top,$(RUN)) RUN_SCRIPT=$(CURDIR)/flow/rtm_top/eco_route.tcl RUN_LOG_NAME_STEM=eco_route run
 	if [ "$(RTM_TOP_ECO_REPAIR)" = 1 ]; then \
+	  rm -f $(call results,rtm_top,$(RUN))/eco_repair_blocked.txt $(call results,rtm_top,$(RUN))/eco_shift_hold_cells.txt && \
+	  cp sdc/rtm_top/shift.sdc $(call results,rtm_top,$(RUN))/shift.sdc && \
 	  $(call orfs,rtm_top,$(RUN)) RTM_EXTRACT_SOURCE=5_route \
 	    RUN_SCRIPT=$(CURDIR)/flow/common/extract.tcl RUN_LOG_NAME_STEM=eco_repair_extract run && \
-	  $(call orfs,rtm_top,$(RUN)) RTM_ECO_SETUP_MARGIN=$(RTM_ECO_SETUP_MARGIN) RTM_ECO_HOLD_MARGIN=$(RTM_ECO_HOLD_MARGIN) \
-	    RUN_SCRIPT=$(CURDIR)/flow/rtm_top/eco_repair.tcl RUN_LOG_NAME_STEM=eco_repair run; \
+	  $(call orfs,rtm_top,$(RUN)) RTM_SHIFT_HOLD_MARGIN=$(RTM_TOP_SHIFT_HOLD_MARGIN) RTM_ECO_HOLD_CELLS='$(RTM_ECO_HOLD_CELLS)' \
+	    RUN_SCRIPT=$(CURDIR)/flow/rtm_top/eco_shift_hold.tcl RUN_LOG_NAME_STEM=eco_shift_hold run && \
+	  for attempt in $$(seq $(RTM_ECO_TRIES)); do \
+	    rm -f $(call results,rtm_top,$(RUN))/eco_repair_retry; \
+	    if $(call orfs,rtm_top,$(RUN)) RTM_ECO_SETUP_MARGIN=$(RTM_ECO_SETUP_MARGIN) RTM_ECO_HOLD_MARGIN=$(RTM_ECO_HOLD_MARGIN) \
+	      RTM_ECO_SHIFT_CELLS=$(call results,rtm_top,$(RUN))/eco_shift_hold_cells.txt RTM_ECO_NEIGHBOUR_UM=$(RTM_ECO_NEIGHBOUR_UM) \
+	      RTM_CLOCK_SPLIT_UM=$(RTM_CLOCK_SPLIT_UM) RUN_SCRIPT=$(CURDIR)/flow/rtm_top/eco_repair.tcl RUN_LOG_NAME_STEM=eco_repair_$$attempt run; then break; fi; \
+	    if [ ! -f $(call results,rtm_top,$(RUN))/eco_repair_retry ] || [ $$attempt = $(RTM_ECO_TRIES) ]; then exit 1; fi; \
+	  done; \
 	fi
 	$(PYTHON_EXE) scripts/eco_window_top.py --orfs "$(call orfs,rtm_top,$(RUN))" \
 	  --script $(CURDIR)/flow/rtm_top/window_scan.tcl --work $(call results,rtm_top,$(RUN))/window \

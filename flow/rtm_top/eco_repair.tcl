@@ -12,9 +12,57 @@
 # legalized, the wires of their nets are routed again, and the database is
 # filled and written back. The stitch TX port buffers and the forwarded
 # clocks are left to the window ECO that follows.
+#
+# Clock leaves that run over more than RTM_CLOCK_SPLIT_UM are first cut
+# into runs, each behind a copy of the leaf's buffer (clock_split.tcl).
+#
+# The cells of the shift-mode hold ECO (eco_shift_hold.tcl, listed in
+# eco_shift_hold_cells.txt) are kept as they are here and routed with this
+# step's. Routing: the nets of every cell that abuts a changed cell are
+# routed again too, since a new neighbour can take a pin's access point
+# (DRT-1231 on the release run). If detailed routing still stops on a pin
+# without access (DRT-1231) or a broken net (DRT-0206), the cell or net is
+# added to eco_repair_blocked.txt, the step stops without writing, and the
+# make target runs it again from the same database: on the release run, a
+# second detailed_route in the same session went from 109 to 13,796
+# violations.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_route.odb 5_route.sdc
 set block [ord::get_db_block]
+# the flow's dont-use list, as the flow's repair steps have it
+set_dont_use $::env(DONT_USE_CELLS)
+
+# cells of the shift-mode hold ECO, and cells and nets that an earlier try
+# of this step found blocked in detailed routing
+proc rtm_read_list { path } {
+  set names {}
+  if { [file exists $path] } {
+    set stream [open $path]
+    foreach line [split [read $stream] "\n"] {
+      if { [string trim $line] != "" && ![string match "#*" $line] } {
+        lappend names {*}$line
+      }
+    }
+    close $stream
+  }
+  return $names
+}
+set shift_cells {}
+if { $::env(RTM_ECO_SHIFT_CELLS) != "" } {
+  if { ![file exists $::env(RTM_ECO_SHIFT_CELLS)] } {
+    utl::error FLW 9511 "eco repair: no list of the shift-mode ECO's cells at $::env(RTM_ECO_SHIFT_CELLS)"
+  }
+  foreach name [rtm_read_list $::env(RTM_ECO_SHIFT_CELLS)] {
+    set inst [$block findInst $name]
+    if { $inst == "NULL" } {
+      utl::error FLW 9512 "eco repair: no cell $name of the shift-mode ECO"
+    }
+    lappend shift_cells $inst
+  }
+}
+set blocked_file $::env(RESULTS_DIR)/eco_repair_blocked.txt
+set blocked [rtm_read_list $blocked_file]
+puts "eco repair: [llength $shift_cells] cells of the shift-mode ECO, [expr {[llength $blocked] / 2}] blocked cells or nets from earlier tries"
 
 proc rtm_slacks { } {
   set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
@@ -46,6 +94,17 @@ foreach bterm [$block getBTerms] {
   }
 }
 
+# the shift-mode ECO's cells are held through the slew and setup repair,
+# which could otherwise take them out as buffers on a setup path, and freed
+# for hold repair, which fails on a driver whose loads are all held (RSZ-3009)
+set shift_held {}
+foreach inst $shift_cells {
+  if { ![$inst isDoNotTouch] } {
+    $inst setDoNotTouch 1
+    lappend shift_held $inst
+  }
+}
+
 set origins {}
 set masters {}
 foreach inst [$block getInsts] {
@@ -55,12 +114,17 @@ foreach inst [$block getInsts] {
 
 remove_fillers
 global_route -start_incremental
+source $::env(RTM_FLOW)/rtm_top/clock_split.tcl
+set split_nets [rtm_split_clock_leaves $::env(RTM_CLOCK_SPLIT_UM)]
 unset_case_analysis [get_ports scan_mode]
 unset_case_analysis [get_ports {scan_in[*]}]
 repair_design -verbose
 set_case_analysis 0 [get_ports scan_mode]
 set_case_analysis 0 [get_ports {scan_in[*]}]
 repair_timing -setup -setup_margin $::env(RTM_ECO_SETUP_MARGIN) -verbose
+foreach inst $shift_held {
+  $inst setDoNotTouch 0
+}
 repair_timing -hold -hold_margin $::env(RTM_ECO_HOLD_MARGIN) -verbose
 # Only new and resized cells move: every other placed cell is locked while
 # the legalizer runs. With all cells free, legalizing the release run's 402
@@ -84,16 +148,66 @@ foreach inst $held {
   $inst setDoNotTouch 0
 }
 
-# nets of new, changed and moved cells
-set nets {}
-set changed 0
+# new, changed and moved cells, the shift-mode ECO's cells, and the
+# blocked cells of earlier tries
+set changed {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if { [dict exists $origins $name] && [dict get $origins $name] == [$inst getOrigin] \
     && [dict get $masters $name] == [[$inst getMaster] getName] } {
     continue
   }
-  incr changed
+  dict set changed $name $inst
+}
+set own [dict size $changed]
+foreach inst $shift_cells {
+  dict set changed [$inst getName] $inst
+}
+set blocked_nets {}
+foreach {kind name} $blocked {
+  if { $kind == "cell" } {
+    set inst [$block findInst $name]
+    if { $inst != "NULL" } {
+      dict set changed $name $inst
+    }
+  } else {
+    set net [$block findNet $name]
+    if { $net != "NULL" } {
+      lappend blocked_nets $net
+    }
+  }
+}
+
+# cells that abut a changed cell in its row, within RTM_ECO_NEIGHBOUR_UM
+set gap [expr {round($::env(RTM_ECO_NEIGHBOUR_UM) * [$block getDbUnitsPerMicron])}]
+set rows {}
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] isBlock] || [$inst getPlacementStatus] == "NONE" } {
+    continue
+  }
+  set box [$inst getBBox]
+  dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] $inst]
+}
+set neighbours {}
+dict for {name inst} $changed {
+  set box [$inst getBBox]
+  if { ![dict exists $rows [$box yMin]] } {
+    continue
+  }
+  set low [expr {[$box xMin] - $gap}]
+  set high [expr {[$box xMax] + $gap}]
+  foreach entry [dict get $rows [$box yMin]] {
+    lassign $entry xmin xmax other
+    if { $xmax >= $low && $xmin <= $high && ![dict exists $changed [$other getName]] } {
+      dict set neighbours [$other getName] $other
+    }
+  }
+}
+
+# their signal nets; a clock net is routed again only where a changed cell
+# is on it, not for a neighbour
+set nets {}
+dict for {name inst} $changed {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if { $net != "NULL" && ![$net isSpecial] } {
@@ -101,49 +215,78 @@ foreach inst [$block getInsts] {
     }
   }
 }
+dict for {name inst} $neighbours {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if { $net != "NULL" && ![$net isSpecial] && [$net getSigType] != "CLOCK" } {
+      dict set nets [$net getName] $net
+    }
+  }
+}
+foreach net [concat $blocked_nets $split_nets] {
+  dict set nets [$net getName] $net
+}
 dict for {name net} $nets {
   if { [$net getWire] != "NULL" } {
     odb::dbWire_destroy [$net getWire]
   }
 }
-global_route -end_incremental
-puts "eco repair: $changed cells new, moved or resized, [dict size $nets] nets routed again"
-
-# route, and retry around pins that lose their access points (DRT-1231) or
-# nets whose connectivity breaks (DRT-0206), as the partition's ECO does
-set route_log $::env(REPORTS_DIR)/eco_repair_route.log
-for { set attempt 1 } { 1 } { incr attempt } {
-  utl::teeFileBegin $route_log
-  set failed [catch { detailed_route -output_drc $::env(REPORTS_DIR)/eco_repair_drc.rpt -verbose 1 } message]
-  utl::teeFileEnd
-  if { !$failed } {
-    break
+# the shift-mode ECO's cells were placed in another session: connect
+# their pins again, so that incremental global routing sees their nets
+foreach inst $shift_cells {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if { $net != "NULL" && ![$net isSpecial] } {
+      $iterm disconnect
+      $iterm connect $net
+    }
   }
+}
+global_route -end_incremental
+# A net without guides would be left open by detailed routing: global
+# routing of the whole block then gives every net guides, and detailed
+# routing keeps the complete wires (the partition's window ECO does the same).
+set unguided 0
+dict for {name net} $nets {
+  if { [llength [$net getGuides]] == 0 } {
+    incr unguided
+  }
+}
+if { $unguided > 0 } {
+  puts "eco repair: $unguided nets without guides, global routing again"
+  global_route
+}
+puts "eco repair: $own cells new, moved or resized here, [llength $shift_cells] by the shift-mode ECO, [dict size $neighbours] neighbours, [dict size $nets] nets routed again"
+
+# route; on a pin without access point (DRT-1231) or a broken net
+# (DRT-0206), list it and stop, so that the make target tries again from a
+# new session
+set route_log $::env(REPORTS_DIR)/eco_repair_route.log
+utl::teeFileBegin $route_log
+set failed [catch { detailed_route -output_drc $::env(REPORTS_DIR)/eco_repair_drc.rpt -verbose 1 } message]
+utl::teeFileEnd
+if { $failed } {
   set stream [open $route_log]
   set messages [read $stream]
   close $stream
-  set broken {}
-  if { $attempt < 4 && [regexp {Pin (\S+)/\S+ does not have access point} $messages -> blocked] } {
-    set inst [$block findInst $blocked]
-    if { $inst == "NULL" } {
-      error "eco repair: no cell $blocked after DRT-1231"
-    }
-    foreach iterm [$inst getITerms] {
-      lappend broken [$iterm getNet]
-    }
-  } elseif { $attempt < 4 && [regexp {checkConnectivity break, net (\S+)} $messages -> blocked] } {
-    lappend broken [$block findNet $blocked]
-  } else {
+  set found {}
+  foreach {-> name} [regexp -all -inline {Pin (\S+)/\S+ does not have access point} $messages] {
+    lappend found cell $name
+  }
+  foreach {-> name} [regexp -all -inline {checkConnectivity break, net (\S+)} $messages] {
+    lappend found net $name
+  }
+  if { [llength $found] == 0 } {
     error $message
   }
-  global_route -start_incremental
-  foreach net $broken {
-    if { $net != "NULL" && ![$net isSpecial] && [$net getWire] != "NULL" } {
-      odb::dbWire_destroy [$net getWire]
-    }
+  set stream [open $blocked_file a]
+  foreach {kind name} $found {
+    puts $stream [list $kind $name]
   }
-  global_route -end_incremental
-  puts "eco repair: routing again around $blocked (attempt [expr {$attempt + 1}])"
+  close $stream
+  set stream [open $::env(RESULTS_DIR)/eco_repair_retry w]
+  close $stream
+  utl::error FLW 9513 "eco repair: detailed routing blocked at $found; listed for the next try"
 }
 filler_placement $::env(FILL_CELLS)
 source $::env(RTM_FLOW)/common/connect_supply.tcl

@@ -1,0 +1,125 @@
+# Split long clock leaves of the routed top
+#
+# The tree builder clusters registers by their number, and a few of the
+# top's leaf nets run along the strip: on the release run the leaf that
+# clocks the CRC stage's payload registers spanned 190 um (x 30 to 219 um)
+# with 26 registers, and its far registers read 124.7 ps of clock slew at
+# TT against 60. A leaf whose registers spread over more than
+# RTM_CLOCK_SPLIT_UM in x or y is cut into runs of about that length along
+# its longer side; the run nearest the leaf's buffer keeps it, and each
+# other run gets a copy of that buffer, fed from the same parent net and
+# placed at the run's centre. Each register then stays at the same tree
+# depth, behind a buffer of the same size, so its insertion changes only by
+# the shorter wire. A dummy load of the tree builder goes with its run. The legalizer places the copies with the repair's
+# cells, and the changed nets are routed with them.
+#
+# rtm_split_clock_leaves returns the nets whose wires must be routed again.
+proc rtm_split_clock_leaves { limit_um } {
+  set block [ord::get_db_block]
+  set limit [ord::microns_to_dbu $limit_um]
+  set changed_nets {}
+  set copies 0
+  foreach net [$block getNets] {
+    if { [$net getSigType] != "CLOCK" || [$net isSpecial] } {
+      continue
+    }
+    set driver NULL
+    set loads {}
+    set leaf 1
+    foreach iterm [$net getITerms] {
+      # a register's clock pin is no signal pin to odb: go by direction
+      if { [$iterm getIoType] == "OUTPUT" } {
+        set driver $iterm
+      } elseif { [$iterm getIoType] == "INPUT" } {
+        # flip-flops, and the tree builder's dummy loads (clkload*), only:
+        # a leaf with a clock gate, a latch or a macro on it is left as built
+        set master [[$iterm getInst] getMaster]
+        set register [expr {[regexp {^(SDF|DFF)} [$master getName]] && [[$iterm getMTerm] getName] == "CLK"}]
+        if { !$register && ![string match clkload* [[$iterm getInst] getName]] } {
+          set leaf 0
+          break
+        }
+        lappend loads $iterm
+      }
+    }
+    if { !$leaf || $driver == "NULL" || [llength $loads] < 2 || [llength [$net getBTerms]] > 0 } {
+      continue
+    }
+    set buffer [$driver getInst]
+    if { ![string match BUF* [[$buffer getMaster] getName]] } {
+      continue
+    }
+    set parent [[$buffer findITerm A] getNet]
+    if { $parent == "NULL" } {
+      continue
+    }
+    set points {}
+    foreach iterm $loads {
+      lassign [$iterm getAvgXY] ok x y
+      lappend points [list $x $y $iterm]
+    }
+    set xs [lmap point $points { lindex $point 0 }]
+    set ys [lmap point $points { lindex $point 1 }]
+    set x_span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set y_span [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if { $x_span <= $limit && $y_span <= $limit } {
+      continue
+    }
+    # runs along the longer side
+    set axis [expr {$x_span >= $y_span ? 0 : 1}]
+    set span [expr {max($x_span, $y_span)}]
+    set count [expr {int(ceil(double($span) / $limit))}]
+    set low [tcl::mathfunc::min {*}[expr {$axis == 0 ? $xs : $ys}]]
+    set step [expr {double($span) / $count}]
+    set runs {}
+    foreach point [lsort -integer -index $axis $points] {
+      set index [expr {min($count - 1, int(([lindex $point $axis] - $low) / $step))}]
+      dict lappend runs $index $point
+    }
+    # the run nearest the buffer keeps it
+    lassign [$buffer getLocation] bx by
+    set buffer_pos [expr {$axis == 0 ? $bx : $by}]
+    set keep -1
+    set best {}
+    dict for {index run} $runs {
+      set centre [expr {([lindex [lindex $run 0] $axis] + [lindex [lindex $run end] $axis]) / 2.0}]
+      set distance [expr {abs($centre - $buffer_pos)}]
+      if { $best == {} || $distance < $best } {
+        set best $distance
+        set keep $index
+      }
+    }
+    dict for {index run} $runs {
+      if { $index == $keep } {
+        continue
+      }
+      incr copies
+      set name "[$buffer getName]_split$index"
+      set copy [odb::dbInst_create $block [$buffer getMaster] $name]
+      set copy_net [odb::dbNet_create $block "${name}_net"]
+      $copy_net setSigType CLOCK
+      [$copy findITerm A] connect $parent
+      [$copy findITerm Y] connect $copy_net
+      set sx 0
+      set sy 0
+      foreach point $run {
+        [lindex $point 2] disconnect
+        [lindex $point 2] connect $copy_net
+        incr sx [lindex $point 0]
+        incr sy [lindex $point 1]
+      }
+      set cx [expr {$sx / [llength $run]}]
+      set cy [expr {$sy / [llength $run]}]
+      $copy setOrient R0
+      $copy setLocation [expr {$cx - [[$copy getMaster] getWidth] / 2}] $cy
+      $copy setPlacementStatus PLACED
+      dict set changed_nets [$copy_net getName] $copy_net
+      puts [format "clock split: %s, %d of %d registers to %s at (%.1f, %.1f) um" [$net getName] \
+        [llength $run] [llength $loads] $name [ord::dbu_to_microns $cx] [ord::dbu_to_microns $cy]]
+    }
+    dict set changed_nets [$net getName] $net
+    dict set changed_nets [$parent getName] $parent
+  }
+  puts "clock split: $copies buffer copies"
+  return [dict values $changed_nets]
+}

@@ -1,0 +1,165 @@
+# Shift-mode hold ECO on the routed top
+
+# The flow times the functional mode only. In shift mode the scan clock
+# runs every tree of the top, and the ports are budgeted from its mean
+# register arrival, while the fabric registers are clocked about 250 ps
+# after that mean at SS. The release run's sign-off read shift-mode hold
+# misses of up to 158.7 ps at SS: scan_en into the fabric registers' scan
+# enables (12 endpoints), the AHB inputs into the fabric registers (257,
+# -102.8 ps), and shift and capture paths between registers (58 at SS, 289
+# at FF, where the CRC stage into the TX queue SRAMs and the framer into
+# the partitions lead). A shift-mode hold repair at the tree stage (make
+# shift-hold-rtm_top) cost functional setup 52 ps on run t6, since its
+# estimated wires were far from the routed ones.
+#
+# This step repairs hold once on the routed database with the shift
+# constraints and the extracted parasitics of every corner loaded, with
+# the platform's delay cells (HB*xp67, barred by the platform's dont-use
+# list) free for it. Only new and resized cells move: every other placed
+# cell is locked while the legalizer runs. The database is written with the
+# new cells placed and the old wires kept, and the new, moved and resized
+# cells are listed (eco_shift_hold_cells.txt); the functional repair that
+# follows (eco_repair.tcl) routes their nets with its own and checks that
+# functional timing holds.
+source $::env(SCRIPTS_DIR)/load.tcl
+# the port budgets are measured from the propagated clock arrivals
+set ::clock_tree_built 1
+load_design 5_route.odb shift.sdc
+set block [ord::get_db_block]
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(RESULTS_DIR)/5_route.spef
+}
+set_propagated_clock [all_clocks]
+# read the constraints again, so that the budgets' mean register arrival
+# counts the extracted wires, as sign-off's does
+read_sdc $::env(RESULTS_DIR)/shift.sdc
+
+proc rtm_worst_min { } {
+  set value [sta::time_sta_ui [sta::worst_slack_cmd min]]
+  if { ![string is double -strict $value] } {
+    utl::error FLW 9601 "eco shift hold: no worst hold slack"
+  }
+  return $value
+}
+
+# the shift-mode hold misses by startpoint class, for the record
+proc rtm_hold_classes { title } {
+  set classes {}
+  foreach path [find_timing_paths -path_delay min -group_path_count 1000000 \
+    -endpoint_path_count 1 -slack_max 0.0] {
+    set start [get_full_name [get_property $path startpoint]]
+    if { [get_ports -quiet $start] == "" } {
+      set class registers
+    } elseif { [string match ahb_* $start] } {
+      set class "AHB ports"
+    } elseif { [regexp {^([a-z_]+)} $start -> stem] } {
+      set class "port $stem"
+    }
+    set slack [get_property $path slack]
+    if { ![string is double -strict $slack] } {
+      utl::error FLW 9602 "eco shift hold: no hold slack from $start"
+    }
+    if { ![dict exists $classes $class] } {
+      dict set classes $class [list 0 0.0]
+    }
+    lassign [dict get $classes $class] count worst
+    dict set classes $class [list [expr {$count + 1}] [expr {min($worst, $slack)}]]
+  }
+  puts "eco shift hold: shift-mode hold misses $title"
+  if { [dict size $classes] == 0 } {
+    puts "  none"
+  }
+  dict for {class figures} $classes {
+    lassign $figures count worst
+    puts [format "  %-20s %5d endpoints, worst %.1f ps" $class $count $worst]
+  }
+}
+
+set before [rtm_worst_min]
+rtm_hold_classes before
+
+set origins {}
+set masters {}
+foreach inst [$block getInsts] {
+  dict set origins [$inst getName] [$inst getOrigin]
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+
+# keep the stitch TX port buffers and the forwarded clocks' cells for the
+# window ECO
+set held {}
+foreach bterm [$block getBTerms] {
+  if { ![string match stitch_tx* [$bterm getName]] && ![string match tx_fwd_clk* [$bterm getName]] } {
+    continue
+  }
+  foreach iterm [[$bterm getNet] getITerms] {
+    set inst [$iterm getInst]
+    if { ![$inst isDoNotTouch] } {
+      $inst setDoNotTouch 1
+      lappend held $inst
+    }
+  }
+}
+# and their nets, so that hold repair buffers none of them
+set held_nets {}
+foreach inst $held {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if { $net != "NULL" && ![$net isSpecial] && ![$net isDoNotTouch] } {
+      $net setDoNotTouch 1
+      lappend held_nets $net
+    }
+  }
+}
+
+set delay_cells [get_lib_cells $::env(RTM_ECO_HOLD_CELLS)]
+if { [llength $delay_cells] == 0 } {
+  utl::error FLW 9603 "eco shift hold: no cells match $::env(RTM_ECO_HOLD_CELLS)"
+}
+unset_dont_use $delay_cells
+remove_fillers
+repair_timing -hold -hold_margin $::env(RTM_SHIFT_HOLD_MARGIN) -verbose
+# The database keeps the dont-use marks: bar the delay cells again, or the
+# functional repair that follows buffers long wires with them (run r1 of
+# this step: an HB1xp67 drove a 170 um net at 0.78 ns of slew).
+set_dont_use $delay_cells
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if { [$inst getPlacementStatus] == "PLACED" && [dict exists $masters $name] \
+    && [dict get $masters $name] == [[$inst getMaster] getName] } {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+foreach inst $held {
+  $inst setDoNotTouch 0
+}
+foreach net $held_nets {
+  $net setDoNotTouch 0
+}
+set after [rtm_worst_min]
+rtm_hold_classes after
+
+set changed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if { [dict exists $origins $name] && [dict get $origins $name] == [$inst getOrigin] \
+    && [dict get $masters $name] == [[$inst getMaster] getName] } {
+    continue
+  }
+  lappend changed $name
+}
+set stream [open $::env(RESULTS_DIR)/eco_shift_hold_cells.txt w]
+puts $stream "# written by flow/rtm_top/eco_shift_hold.tcl: cells new, moved or resized"
+foreach name $changed {
+  puts $stream $name
+}
+close $stream
+puts [format "eco shift hold: shift-mode worst hold %.1f ps before, %.1f ps after (wires of new nets not extracted), %d cells new, moved or resized" \
+  $before $after [llength $changed]]
+orfs_write_db $::env(RESULTS_DIR)/5_route.odb
