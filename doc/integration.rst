@@ -139,13 +139,17 @@ flit_out_credit, core_rst_n
 flit_out_data, flit_out_valid,      func   outputs at most 425 ps, at least 0 ps   core_clk
 flit_in_credit
 ahb_* inputs and outputs            func   at most 800 ps, at least 0 ps           fabric_clk
-scan_in, scan_out                   func   at most 100 ps, at least 0 ps           core_clk
+scan_in                             func   at most 100 ps, at least 0 ps           core_clk
+scan_out                            func   at most 20 ps, at least 0 ps            core_clk
 every port                          shift  at most 4 ns, at least 0 ps             scan_clk
 =================================== ====== ======================================= ===========
 
 In functional mode scan_mode and scan_en must be held at 0. The scan
 inputs carry no data then, and their short budget only keeps the wires to
-the far partitions' scan pins timed. The hand-off constraints of both
+the far partitions' scan pins timed. Nothing may read scan_out in
+functional mode, so it has only 20 ps outside the block there, for the
+chip's wire to its scan pads: the wires from the east partitions' scan_out
+pins to the west edge take the rest of the cycle. The hand-off constraints of both
 modes state these budgets for the block's own netlist.
 
 Reset

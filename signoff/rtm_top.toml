@@ -41,12 +41,14 @@ driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4
 
 # Scan ports carry no functional data. A short outside budget keeps them
-# timed and leaves the wires to the far partitions' scan pins their time.
+# timed and leaves the wires to the far partitions' scan pins their time;
+# nothing reads scan_out in functional mode, so it has only 20 ps outside
+# there, for the chip's wire to its scan pads.
 [[timing.port]]
 name = ["scan_in*", "scan_out*"]
 modes = ["func"]
 input_ns = [0.0, 0.1]
-output_ns = [0.0, 0.1]
+output_ns = [0.0, 0.02]
 
 # Core reset, with the router ports' budget
 [[timing.port]]

@@ -89,10 +89,15 @@ set_output_delay {*}$fabric_outside -min 0 $ahb_outputs
 
 # Scan ports carry no functional data. They keep a short outside budget, so
 # that the wires from the west edge to the far partitions' scan pins, which
-# take half a period inside the partitions, still fit the cycle.
+# take half a period inside the partitions, still fit the cycle. Nothing
+# reads scan_out in functional mode (each shows the last register of a
+# chain), so it gets only 20 ps outside there, for the chip's wire to its
+# scan pads: the wires from the east partitions' scan_out pins to the west
+# edge take the rest of the cycle, and they stay timed. The requirements'
+# 4 ns scan budgets bind in shift mode.
 set_input_delay {*}$core_outside -max 100 [get_ports {scan_in[*]}]
 set_input_delay {*}$core_outside -min 0 [get_ports {scan_in[*]}]
-set_output_delay {*}$core_outside -max 100 [get_ports {scan_out[*]}]
+set_output_delay {*}$core_outside -max 20 [get_ports {scan_out[*]}]
 set_output_delay {*}$core_outside -min 0 [get_ports {scan_out[*]}]
 
 # Crossings
