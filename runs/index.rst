@@ -319,3 +319,36 @@ route.
      - 33,661 synthesized, 42,851 placed
      - see record
      - The release runs
+   * - rtm_top/r1
+     - ECO of the scripts of eb4ee71 before its clock-leaf step and dont-use fix
+     - repair ECO trial on a copy of the release run, timing sign-off only
+     - -165.4 (a delay cell on a 170 um net)
+     - see record
+     - stitch TX window met by the ECO's timing
+     - func FF met, -18.8 shift SS
+     - 0 DRC after the ECO's routing
+     - see record
+     - see record
+     - The top's repair ECO
+   * - rtm_top/r2, kept as rtm_top/signoff
+     - 99e3034; ECO of eb4ee71
+     - repair ECO with shift-mode hold and clock-leaf steps, GDS, whole sign-off
+     - -10.2
+     - see record
+     - stitch TX window met by the ECO's timing
+     - -21.7 func FF, -33.0 shift TT
+     - 0 DRC after the ECO's routing
+     - see record
+     - see record
+     - The top's repair ECO
+   * - rtm_channel/s1
+     - trial SDC, not committed
+     - shift-mode stitch budgets from the launch spine, ECO stopped
+     - n/a
+     - n/a
+     - n/a
+     - -179.7 shift SS (RX inputs, new budget)
+     - n/a
+     - n/a
+     - n/a
+     - The top's repair ECO

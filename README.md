@@ -12,8 +12,8 @@ ASAP7 kit and timed at SS (0.63 V, 100 C), TT and FF.
 
 ![Routed rtm_top on the 6:1 outline: four partitions (blue) on the outer edge, the 16 SRAMs (orange) above them, registers green, logic grey, clock cells red](doc/images/rtm_top_6_final.png)
 
-The picture is the routed top of the release run `build/rtm_top/signoff`
-with the partitions of `build/rtm_channel/signoff` (commit ad1f1aa for the
+The picture is the routed top of the release run with the partitions of
+`build/rtm_channel/signoff`, before the repair ECO (commit ad1f1aa for the
 ECO), drawn by `make picture-rtm_top RUN=signoff CHANNEL_RUN=signoff
 PICTURE_STAGE=6_final`.
 
@@ -24,11 +24,14 @@ an empty build folder with the steps of `make signoff`, one by one, into
 the run folders `build/rtm_channel/signoff` and `build/rtm_top/signoff`
 (the release runs, `runs/release.rst`), and run whole through `signoff`:
 the partition is SIGNOFF OPEN with only its slack open (26 checks pass),
-and the top is SIGNOFF OPEN (23 checks pass; ir, slack, clocks, electrical and constrained open, and levels open because the partition is). Every miss stands in `signoff/pending`
+and the top is SIGNOFF OPEN (23 checks pass; ir, slack, clocks, electrical and constrained open, and levels open because the partition is). The top's figures below are those of its
+second sign-off with the repair ECO (commit eb4ee71, `runs/top-repair.rst`),
+which replaced the release run's ECO in `build/rtm_top/signoff`; the
+release run's own top figures stand in `runs/release.rst`. Every miss stands in `signoff/pending`
 with its figure, and the sign-off figures are recorded in
 `runs/signoff.csv`. The partition's stages through routing are those of
 commit e1c98fc and its ECO that of 6cf39d3; the top's stages through
-routing are those of 99e3034 and its ECO that of ad1f1aa. Later commits
+routing are those of 99e3034 and its ECO that of eb4ee71. Later commits
 change what those stages read only in the ECO's settings and targets
 (the ECO variables of flow/rtm_channel/config.mk and the Makefile's ECO
 targets), which the stages before the ECO do not use.
@@ -52,8 +55,8 @@ targets), which the stages before the ECO do not use.
 | Partition slack, func | no negative slack | register paths met at SS, TT and FF (hold +20.6 ps at SS); only the TX window misses (below) | rtm_channel/signoff, sign-off | 6cf39d3 |
 | Stitch TX window, partition | within 20 ps | setup side -1.6 ps at SS on 23 pins (-10.0 ps on 132 in p2), met at TT and FF; hold side +0.4 ps | rtm_channel/signoff, sign-off | 6cf39d3 |
 | Partition hold, shift | no negative slack | stitch RX inputs -54.8 ps, stitch outputs -75.8 ps at SS: one capture across the stitch, -131 ps | rtm_channel/signoff, sign-off | 6cf39d3 |
-| Top slack, func | no negative slack | setup -37.3 ps at SS (99 endpoints, partition 3 into training), hold -25.1 ps at FF (CRC stage into the TX queue SRAMs, 230); scan outputs -51.2 ps in functional mode | rtm_top/signoff, sign-off | ad1f1aa |
-| Top hold, shift | no negative slack | -158.7 ps at SS, -75.7 ps at FF, the worst from scan_en into the fabric registers' scan enables | rtm_top/signoff, sign-off | ad1f1aa |
+| Top slack, func | no negative slack | setup -10.2 ps at SS (21 endpoints; release run -37.3 on 99), hold -21.7 ps at FF (18, shift paths between landing registers) and -2.8 ps at TT (1); scan outputs met with 20 ps outside | rtm_top/signoff, sign-off with the repair ECO | eb4ee71 |
+| Top hold, shift | no negative slack | -26.9 ps at SS, -33.0 ps at TT, -29.2 ps at FF, the worst from ahb_haddr[3] into the fabric registers (release run: -158.7 ps at SS, scan_en) | rtm_top/signoff, sign-off with the repair ECO | eb4ee71 |
 | Stitch TX window, top | within 25 ps | met on both sides at SS, TT and FF after the port buffer ECO (29 swaps) | rtm_top/signoff, sign-off | ad1f1aa |
 | core_clk insertion, partition | at most 595 ps | 179.3 ps SS, 131.6 ps FF from its pin | rtm_channel/signoff, `make measure-clocks-rtm_channel` | 6cf39d3 |
 | core_clk skew in a partition, every register | at most 80 ps | 64.9 ps SS, 55.1 ps FF (1,125 registers, the 136 launch registers counted); 65.0 to 65.1 ps for each copy at the top | as above, and `make measure-clocks` | 6cf39d3 |
@@ -63,11 +66,11 @@ targets), which the stages before the ECO do not use.
 | Gated share | at least 90% | 90.7% (9,424 of 10,387) | as above | ad1f1aa |
 | rx_fwd_clk insertion and capture skew | 350 ps, 80 ps | 213.3 ps, 10.8 ps SS | rtm_channel/signoff, `make measure-clocks-rtm_channel` | 6cf39d3 |
 | Static IR drop, partition | 1.5% | 0.51% (the larger of VDD and VSS) | rtm_channel/signoff, sign-off | 6cf39d3 |
-| Static IR drop, top | 1.5% | VDD 1.36%, VSS 1.90%, fed over the M7 pins | rtm_top/signoff, sign-off | ad1f1aa |
-| Power, workload window | none | partition 15.5 mW; block 238.0 mW with each partition copy at its own run's power | release runs, sign-off | ad1f1aa |
+| Static IR drop, top | 1.5% | VSS 1.96% (release run 1.90%), VDD within 1.5%, fed over the M7 pins | rtm_top/signoff, sign-off with the repair ECO | eb4ee71 |
+| Power, workload window | none | partition 15.5 mW; block 239.0 mW with each partition copy at its own run's power | release runs, top sign-off with the repair ECO | eb4ee71 |
 | Scan shift through the partition's 4 chains | pass | pass | rtm_channel/signoff, `make sim-scan-rtm_channel` | 6cf39d3 |
-| Own checks on the top's final netlist | pass | pin mating, SLVT 8.8% of the block, scan shift of 20 chains, four-state reset, wake stagger (the six gates one per cycle, within 8) and the floorplan check pass; flat timing fails (func setup -45.9 ps SS, hold -25.1 ps FF, shift hold -118.7 ps SS); block skew fails | release runs | ad1f1aa |
-| Sign-off | SIGNOFF PASS at both levels | partition OPEN (slack), 26 checks pass; top OPEN (23 checks pass; ir, slack, clocks, electrical and constrained open, levels open with the partition) | release runs | ad1f1aa |
+| Own checks on the top's final netlist | pass | with the repair ECO: pin mating, SLVT share, scan shift of 20 chains, four-state reset and the floorplan check pass; flat timing fails (func setup -10.2 ps SS, hold -21.6 ps FF, shift hold -119.6 ps SS, -91.9 ps FF); block skew fails (143.5 ps FF); the wake stagger simulation could not run: Verilator stopped with an internal error (V3TSP.cpp:355, "No unmarked edges found in tour") on this netlist, where it passed on the release run's | top with the repair ECO | eb4ee71 |
+| Sign-off | SIGNOFF PASS at both levels | partition OPEN (slack), 26 checks pass; top OPEN (23 checks pass; ir, slack, clocks, electrical and constrained open, levels open with the partition) | partition release run; top with the repair ECO | eb4ee71 |
 
 ![Routed rtm_channel on the 6:1 outline: launch registers and port buffers in rows along the south-west edge, registers green, logic grey, clock cells red](doc/images/rtm_channel_6_final.png)
 
@@ -119,27 +122,27 @@ Open (each stands in `signoff/pending` or the run records):
 - Shift mode: the capture across the stitch misses by about 131 ps (the
   partition's stitch RX inputs -54.8 ps and outputs -75.8 ps, derived in
   the specification's section on the stitch ports in shift mode); the RX
-  input delay that closes it is not built. At the top, scan_en into the
-  fabric scan enables misses by 158.7 ps at SS.
-- Top functional slack: setup -37.3 ps at SS on 99 endpoints, hold
-  -25.1 ps at FF on 230, the scan outputs -51.2 ps in functional mode, and
-  9 pins over the slew limit at SS (the scan_in port buffers' long nets).
-  The flow's repair at global routing reads them met with estimated wires.
-  A repair ECO with extracted parasitics reached +5.0 ps of hold and left
-  one setup endpoint by its own timing, but its detailed routing diverged
-  (109 violations after the second pass, 13,796 after the third), so it is
-  off (`RTM_TOP_ECO_REPAIR`). Flat timing of both netlists: setup -45.9 ps,
-  hold -25.1 ps, shift hold -118.7 ps.
-- The top's static drop on VSS: 1.90% against 1.5% at a flit-path clock buffer, fed over the M7 pins with straps at 5.4 um (VDD 1.36% meets it).
-- Clock slew at TT on clock pins of the fabric tree and port skew of the
-  landing registers, where their rows stand open in `signoff/pending`.
+  input delay that closes it is not built. A trial of budgets counted from
+  the launch spine failed sign-off's sdc check and left the RX paths
+  without arrival in the flow's timer (`runs/top-repair.rst`).
+- Top functional slack with the repair ECO (now on, `runs/top-repair.rst`):
+  setup -10.2 ps at SS on 21 endpoints, hold -21.7 ps at FF on 18 and
+  -2.8 ps at TT on 1 (shift paths between registers whose clocks the
+  clock-leaf step moved apart), and 9 pins over the slew limit at SS, the
+  worst at the inputs of that step's buffer copies (373.9 ps). Shift-mode
+  hold -33.0 ps (TT). Flat timing of both netlists: setup -10.2 ps, hold
+  -21.6 ps, shift hold -119.6 ps at SS.
+- The top's static drop on VSS: 1.96% against 1.5% (1.90% in the release run) at a flit-path clock buffer, fed over the M7 pins with straps at 5.4 um (VDD 1.36% meets it).
+- Clock slew at TT (88.5 ps on 11 pins, from 124.7 ps on 42) and port
+  skew of the landing registers (61.3 ps at FF), where their rows stand
+  open in `signoff/pending`.
 - The top's shift mode through the partition's timing view: the command
   takes one view of a macro per corner and none per mode (rows starting
   with 'tool:'); flat timing in shift mode stands in and fails as above.
 - `make signoff` has not been run as one command from a clean checkout;
-  the release runs ran its steps one by one. CI took 1,272 s in its last
-  dry run on a clean clone (commit d1bd013, 8 steps passed, nothing else
-  running), against an aim of about 20 minutes.
+  the release runs ran its steps one by one. CI took 1,847 s in its last
+  dry run on a clean clone (commit ade041d, 8 steps passed, with the top's
+  sign-off and own checks running beside it), against an aim of about 20 minutes.
 - Found by the testbench and not changed: after every partition reset the
   partition launches one framed IDLE flit, because its TX mode register
   resets to data mode, while the interface page has the wires low; and the
