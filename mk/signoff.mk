@@ -25,9 +25,11 @@ SIGNOFF_STEPS := clean-rtm_channel clean-rtm_top \
 signoff_make = $(MAKE) --no-print-directory RUN=$(SIGNOFF_RUN) CHANNEL_RUN=$(SIGNOFF_RUN) \
   NUM_CORES=$(SIGNOFF_FLOW_CORES) ABSTRACT_SOURCE=6_final
 
-# Stop at the first step that fails. The own checks all run, and the last
-# line gives both verdicts and the own checks that failed. SIGNOFF OPEN
-# exits 0, so the verdicts are read back from the reports.
+# Stop at the first flow step that fails. A sign-off run that ends in
+# SIGNOFF FAIL exits non-zero but has written its report, so the steps go
+# on and the own checks all run (the first make signoff, run m1, stopped
+# there and ran none). The last line gives both verdicts and the own checks
+# that failed; the verdicts are read back from the reports.
 signoff_verdict = $(PYTHON_EXE) -c 'import json, sys; print(json.load(open(sys.argv[1]))["verdict"])' \
   $(BUILD)/signoff/$(1)/report.json 2>/dev/null || echo MISSING
 
@@ -36,7 +38,10 @@ signoff:
 	$(if $(SIGNOFF_RUN),,$(error SIGNOFF_RUN must name a run folder))
 	+@for step in $(SIGNOFF_STEPS); do \
 	  echo "signoff: step $$step"; \
-	  $(signoff_make) $$step || { echo "make signoff: FAIL at step $$step"; exit 1; }; \
+	  $(signoff_make) $$step || case $$step in \
+	    signoff-*) echo "signoff: $$step did not pass; its verdict is read from its report" ;; \
+	    *) echo "make signoff: FAIL at step $$step"; exit 1 ;; \
+	  esac; \
 	done; \
 	failed=""; \
 	for script in $(SIGNOFF_SCRIPTS); do \
@@ -46,7 +51,7 @@ signoff:
 	channel=$$($(call signoff_verdict,rtm_channel)); \
 	top=$$($(call signoff_verdict,rtm_top)); \
 	verdicts="rtm_channel $$channel, rtm_top $$top"; \
-	if [ -n "$$failed" ]; then \
+	if [ -n "$$failed" ] || [ "$$channel" != PASS -a "$$channel" != OPEN ] || [ "$$top" != PASS -a "$$top" != OPEN ]; then \
 	  echo "make signoff: FAIL ($$verdicts; own checks failed:$$failed)"; \
 	  exit 1; \
 	elif [ "$$channel $$top" = "PASS PASS" ]; then \
