@@ -352,3 +352,36 @@ route.
      - n/a
      - n/a
      - The top's repair ECO
+   * - rtm_top/r3
+     - 2 working-tree changes on b9162e5, not committed
+     - repair ECO of r1 with the clock-leaf copies beside their buffers
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - The first make signoff (killed by the kernel's out-of-memory killer in detailed routing, at 21 GB beside run m1)
+   * - rtm_top/r4
+     - 2 working-tree changes on b9162e5, not committed
+     - as r3, with a shift-mode hold margin of 22 ps; sign-off timing only
+     - -52.7
+     - see record
+     - stitch TX window met by the ECO's timing
+     - -10.1 func FF, -33.6 shift TT
+     - 0 DRC after the ECO's routing
+     - see record
+     - see record
+     - The first make signoff
+   * - rtm_channel/signoff and rtm_top/signoff of m1
+     - b9162e5, make signoff on a clean clone
+     - both levels from an empty build folder to GDS, whole sign-off, own checks afterwards
+     - -25.7 (top)
+     - see record
+     - -1.6 TX window (partition)
+     - -5.4 func FF, -35.3 shift FF (top)
+     - 2 M6 spacing markers at the top
+     - see record
+     - see record
+     - The first make signoff

@@ -12,29 +12,29 @@ ASAP7 kit and timed at SS (0.63 V, 100 C), TT and FF.
 
 ![Routed rtm_top on the 6:1 outline: four partitions (blue) on the outer edge, the 16 SRAMs (orange) above them, registers green, logic grey, clock cells red](doc/images/rtm_top_6_final.png)
 
-The picture is the routed top of the release run with the partitions of
-`build/rtm_channel/signoff`, before the repair ECO (commit ad1f1aa for the
-ECO), drawn by `make picture-rtm_top RUN=signoff CHANNEL_RUN=signoff
-PICTURE_STAGE=6_final`.
+The picture is the routed top of run m1, the first `make signoff` on a
+clean clone of commit b9162e5, with the repair ECO, drawn by `make
+picture-rtm_top RUN=signoff CHANNEL_RUN=signoff PICTURE_STAGE=6_final` in
+that clone.
 
 ## Targets and results
 
-The block is **not signed off**. Both levels were built again to GDS from
-an empty build folder with the steps of `make signoff`, one by one, into
-the run folders `build/rtm_channel/signoff` and `build/rtm_top/signoff`
-(the release runs, `runs/release.rst`), and run whole through `signoff`:
-the partition is SIGNOFF OPEN with only its slack open (26 checks pass),
-and the top is SIGNOFF OPEN (23 checks pass; ir, slack, clocks, electrical and constrained open, and levels open because the partition is). The top's figures below are those of its
-second sign-off with the repair ECO (commit eb4ee71, `runs/top-repair.rst`),
-which replaced the release run's ECO in `build/rtm_top/signoff`; the
-release run's own top figures stand in `runs/release.rst`. Every miss stands in `signoff/pending`
-with its figure, and the sign-off figures are recorded in
-`runs/signoff.csv`. The partition's stages through routing are those of
-commit e1c98fc and its ECO that of 6cf39d3; the top's stages through
-routing are those of 99e3034 and its ECO that of eb4ee71. Later commits
-change what those stages read only in the ECO's settings and targets
-(the ECO variables of flow/rtm_channel/config.mk and the Makefile's ECO
-targets), which the stages before the ECO do not use.
+The block is **not signed off**. `make signoff SIGNOFF_RUN=signoff` ran
+as one command on a clean clone of commit b9162e5, with an empty build
+folder and an empty HOME (run m1, `runs/make-signoff-m1.rst`, 2 h 43 min).
+It rebuilt both levels to GDS, ECOs included, and ran `signoff` on each.
+The partition is SIGNOFF OPEN with only its slack open (26 checks pass),
+the same figures as the release run (`runs/release.rst`). The top is
+SIGNOFF FAIL, with 22 checks passing:
+- routing fails on 2 M6 spacing markers at the core_clk trunk;
+- slack and clocks fail because five pending rows had nothing left under them;
+- ir, electrical, constrained and levels are open.
+make signoff stopped there, before the own checks; they were run
+afterwards on the same folders, and make signoff now goes on past a
+sign-off run that fails. `make handoff` then ran to the end on that run.
+The pending rows were updated to run m1 after it. The top's figures below are run m1's unless a row names
+another run. The partition's stages through routing are unchanged since
+commit e1c98fc and its ECO since 6cf39d3.
 
 | Target | Limit | Measured | Run | Commit |
 |---|---|---|---|---|
@@ -46,31 +46,31 @@ targets), which the stages before the ECO do not use.
 | Coverage, lines / branches | 90% / 90% | partition 96.6% / 98.3%, top 98.0% / 97.0% | `signoff --only coverage` | c135ea7 |
 | Mutants caught, all / control | 26 of 30 / 14 of 20 | partition 30 of 30 / 19 of 20, top 29 of 30 / 18 of 20 | `signoff --only mutants` | c135ea7 |
 | Partition die area | at most 8,700 um2 | 8,135.8 um2 (152.184 x 53.460 um) | rtm_channel/signoff, sign-off | 6cf39d3 |
-| Top die area, aspect | at most 72,500 um2, 6:1 | 71,408.0 um2 (654.648 x 109.080 um), 6.0:1 | rtm_top/signoff, sign-off | ad1f1aa |
+| Top die area, aspect | at most 72,500 um2, 6:1 | 71,409 um2 (654.648 x 109.080 um), 6.0:1 | m1, sign-off | b9162e5 |
 | Partition utilization after placement | 52% within 2 points | 52.0% of logic cells | rtm_channel/signoff, `make check-rtm_channel` | e1c98fc |
 | Channels between partitions | at most 12 um | 11.976 um | rtm_top/signoff, floorplan check | 99e3034 |
 | Design size | corrected at RTL freeze | partition 30,554 cells synthesized, 29,319 placed; top 33,661 synthesized, 42,851 placed standard cells | release runs | ad1f1aa |
 | Partition routing | no overflow, no DRC | 0 violations; routing, drc and lvs pass | rtm_channel/signoff, sign-off | 6cf39d3 |
-| Top routing | no overflow, no DRC | global route overflow 0, detailed routing 0 violations; routing, drc and lvs pass | rtm_top/signoff, sign-off | ad1f1aa |
+| Top routing | no overflow, no DRC | global route overflow 0, detailed routing 0 violations after the ECO; sign-off's routing check fails on 2 M6 spacing markers between the core_clk trunk's east leg and net9248; drc and lvs pass | m1, sign-off | b9162e5 |
 | Partition slack, func | no negative slack | register paths met at SS, TT and FF (hold +20.6 ps at SS); only the TX window misses (below) | rtm_channel/signoff, sign-off | 6cf39d3 |
 | Stitch TX window, partition | within 20 ps | setup side -1.6 ps at SS on 23 pins (-10.0 ps on 132 in p2), met at TT and FF; hold side +0.4 ps | rtm_channel/signoff, sign-off | 6cf39d3 |
 | Partition hold, shift | no negative slack | stitch RX inputs -54.8 ps, stitch outputs -75.8 ps at SS: one capture across the stitch, -131 ps | rtm_channel/signoff, sign-off | 6cf39d3 |
-| Top slack, func | no negative slack | setup -10.2 ps at SS (21 endpoints; release run -37.3 on 99), hold -21.7 ps at FF (18, shift paths between landing registers) and -2.8 ps at TT (1); scan outputs met with 20 ps outside | rtm_top/signoff, sign-off with the repair ECO | eb4ee71 |
-| Top hold, shift | no negative slack | -26.9 ps at SS, -33.0 ps at TT, -29.2 ps at FF, the worst from ahb_haddr[3] into the fabric registers (release run: -158.7 ps at SS, scan_en) | rtm_top/signoff, sign-off with the repair ECO | eb4ee71 |
+| Top slack, func | no negative slack | setup -25.7 ps at SS (1 endpoint, partition 3's rx_slice_data[9] into the RX check; r2: -10.2 on 21), hold -5.4 ps at FF (2, shift paths between TX queue bypass registers), met at TT; scan outputs met with 20 ps outside | m1, sign-off | b9162e5 |
+| Top hold, shift | no negative slack | -6.2 ps at SS (6 endpoints, ahb_hwdata[23] into the fabric registers), met at TT, -35.3 ps at FF (56, the settings message into the mask copy) | m1, sign-off | b9162e5 |
 | Stitch TX window, top | within 25 ps | met on both sides at SS, TT and FF after the port buffer ECO (29 swaps) | rtm_top/signoff, sign-off | ad1f1aa |
 | core_clk insertion, partition | at most 595 ps | 179.3 ps SS, 131.6 ps FF from its pin | rtm_channel/signoff, `make measure-clocks-rtm_channel` | 6cf39d3 |
 | core_clk skew in a partition, every register | at most 80 ps | 64.9 ps SS, 55.1 ps FF (1,125 registers, the 136 launch registers counted); 65.0 to 65.1 ps for each copy at the top | as above, and `make measure-clocks` | 6cf39d3 |
-| core_clk skew across the block | at most 100 ps | 133.7 ps SS, 120.2 ps FF over all 10,387 registers (t6: 171.4, 122.6) | release runs, `make measure-clocks` | ad1f1aa |
-| Gate arrival, six regional gates | within 250 ps | partitions 229.3 to 247.3 ps SS, 174.8 to 192.2 ps FF; flit-path gates 57.3 ps SS | as above | ad1f1aa |
-| core_clk insertion, block | at most 595 ps | 461.0 ps top registers, 392.2 to 412.1 ps partition registers, SS | as above | ad1f1aa |
+| core_clk skew across the block | at most 100 ps | 167.3 ps SS, 127.5 ps FF over all 10,387 registers (release run before the repair ECO: 133.7, 120.2) | m1, `make measure-clocks` | b9162e5 |
+| Gate arrival, six regional gates | within 250 ps | partitions 221.5 to 238.3 ps SS, 167.4 to 183.7 ps FF; flit-path gates 57.6 ps SS | as above | b9162e5 |
+| core_clk insertion, block | at most 595 ps | 486.6 ps top registers, 384.2 to 402.4 ps partition registers, SS | as above | b9162e5 |
 | Gated share | at least 90% | 90.7% (9,424 of 10,387) | as above | ad1f1aa |
 | rx_fwd_clk insertion and capture skew | 350 ps, 80 ps | 213.3 ps, 10.8 ps SS | rtm_channel/signoff, `make measure-clocks-rtm_channel` | 6cf39d3 |
 | Static IR drop, partition | 1.5% | 0.51% (the larger of VDD and VSS) | rtm_channel/signoff, sign-off | 6cf39d3 |
-| Static IR drop, top | 1.5% | VSS 1.96% (release run 1.90%), VDD within 1.5%, fed over the M7 pins | rtm_top/signoff, sign-off with the repair ECO | eb4ee71 |
-| Power, workload window | none | partition 15.5 mW; block 239.0 mW with each partition copy at its own run's power | release runs, top sign-off with the repair ECO | eb4ee71 |
+| Static IR drop, top | 1.5% | VSS 1.513% (r2: 1.96%), VDD within 1.5%, fed over the M7 pins | m1, sign-off | b9162e5 |
+| Power, workload window | none | partition 15.5 mW; block 238.7 mW with each partition copy at its own run's power | m1, sign-off | b9162e5 |
 | Scan shift through the partition's 4 chains | pass | pass | rtm_channel/signoff, `make sim-scan-rtm_channel` | 6cf39d3 |
-| Own checks on the top's final netlist | pass | with the repair ECO: pin mating, SLVT share, scan shift of 20 chains, four-state reset and the floorplan check pass; flat timing fails (func setup -10.2 ps SS, hold -21.6 ps FF, shift hold -119.6 ps SS, -91.9 ps FF); block skew fails (143.5 ps FF); the wake stagger simulation could not run: Verilator stopped with an internal error (V3TSP.cpp:355, "No unmarked edges found in tour") on this netlist, where it passed on the release run's | top with the repair ECO | eb4ee71 |
-| Sign-off | SIGNOFF PASS at both levels | partition OPEN (slack), 26 checks pass; top OPEN (23 checks pass; ir, slack, clocks, electrical and constrained open, levels open with the partition) | partition release run; top with the repair ECO | eb4ee71 |
+| Own checks on the top's final netlist | pass | pin mating, SLVT share, scan shift of 20 chains, four-state reset and the floorplan checks pass; flat timing fails (func setup -34.0 ps SS, hold -5.4 ps FF, shift hold -107.9 ps SS, -88.1 ps FF); block skew fails (167.3 ps SS); wake stagger passes (Verilator, 437 s; it had stopped with an internal error, V3TSP.cpp:355, on run r2's netlist) | m1, each own check afterwards | b9162e5 |
+| Sign-off | SIGNOFF PASS at both levels | partition OPEN (slack), 26 checks pass; top FAIL (22 checks pass; routing, slack and clocks fail, ir, electrical, constrained and levels open) | m1, `make signoff` | b9162e5 |
 
 ![Routed rtm_channel on the 6:1 outline: launch registers and port buffers in rows along the south-west edge, registers green, logic grey, clock cells red](doc/images/rtm_channel_6_final.png)
 
@@ -115,34 +115,40 @@ Open (each stands in `signoff/pending` or the run records):
   timer) and read run p2's choice 14 ps more favourably than sign-off; it
   now times real wires and tunes each pin's launch register and port buffer
   flavour, but a flavour moves a pin in steps of 3 to 9 ps at SS.
-- Block core_clk skew: 133.7 ps at SS and 120.2 ps at FF against 100, over
-  every core_clk register. The partitions' launch spines are clocked from
-  about 347 ps after the port, while the top's own registers span 335 to
-  461 ps (`runs/outline.rst`, `runs/release.rst`).
+- Block core_clk skew: 167.3 ps at SS and 127.5 ps at FF against 100, over
+  every core_clk register (run m1). The partitions' launch spines are
+  clocked from about 320 ps after the port, while the top's own registers
+  span 332 to 487 ps (`runs/outline.rst`, `runs/release.rst`,
+  `runs/make-signoff-m1.rst`).
 - Shift mode: the capture across the stitch misses by about 131 ps (the
   partition's stitch RX inputs -54.8 ps and outputs -75.8 ps, derived in
   the specification's section on the stitch ports in shift mode); the RX
   input delay that closes it is not built. A trial of budgets counted from
   the launch spine failed sign-off's sdc check and left the RX paths
   without arrival in the flow's timer (`runs/top-repair.rst`).
-- Top functional slack with the repair ECO (now on, `runs/top-repair.rst`):
-  setup -10.2 ps at SS on 21 endpoints, hold -21.7 ps at FF on 18 and
-  -2.8 ps at TT on 1 (shift paths between registers whose clocks the
-  clock-leaf step moved apart), and 9 pins over the slew limit at SS, the
-  worst at the inputs of that step's buffer copies (373.9 ps). Shift-mode
-  hold -33.0 ps (TT). Flat timing of both netlists: setup -10.2 ps, hold
-  -21.6 ps, shift hold -119.6 ps at SS.
-- The top's static drop on VSS: 1.96% against 1.5% (1.90% in the release run) at a flit-path clock buffer, fed over the M7 pins with straps at 5.4 um (VDD 1.36% meets it).
-- Clock slew at TT (88.5 ps on 11 pins, from 124.7 ps on 42) and port
-  skew of the landing registers (61.3 ps at FF), where their rows stand
-  open in `signoff/pending`.
+- The top's routing (run m1): 2 M6 spacing markers between the core_clk
+  trunk's east leg and a signal net, which the ECO's detailed routing
+  reported clean; the cause was not looked into.
+- Top slack with the repair ECO (run m1): setup -25.7 ps at SS on 1
+  endpoint, hold -5.4 ps at FF on 2, shift-mode hold -6.2 ps at SS and
+  -35.3 ps at FF, 1 pin over the slew limit at SS (326.4 ps). The shift-mode
+  hold step chooses the ports' reference register over two corners, and
+  sign-off chooses it over three, so it reads the AHB inputs up to 27 ps
+  more favourably than sign-off (`runs/make-signoff-m1.rst`). Flat timing
+  of both netlists: setup -34.0 ps, hold -5.4 ps, shift hold -107.9 ps at SS.
+- The top's static drop on VSS: 1.513% against 1.5% at a flit-path clock
+  buffer, fed over the M7 pins with straps at 5.4 um (VDD meets it).
+- Clock slew at TT: 84.9 ps on 9 pins against 60. The landing registers'
+  port skew now meets its bar at every corner.
 - The top's shift mode through the partition's timing view: the command
   takes one view of a macro per corner and none per mode (rows starting
   with 'tool:'); flat timing in shift mode stands in and fails as above.
-- `make signoff` has not been run as one command from a clean checkout;
-  the release runs ran its steps one by one. CI took 1,847 s in its last
-  dry run on a clean clone (commit ade041d, 8 steps passed, with the top's
-  sign-off and own checks running beside it), against an aim of about 20 minutes.
+- `make signoff` ran as one command (run m1) and stopped at the top's
+  SIGNOFF FAIL before the own checks; it now runs them in any case, and
+  has not been run again since that change. CI took 1,847 s in its
+  last dry run on a clean clone (commit ade041d, 8 steps passed, with the
+  top's sign-off and own checks running beside it), against an aim of
+  about 20 minutes.
 - Found by the testbench and not changed: after every partition reset the
   partition launches one framed IDLE flit, because its TX mode register
   resets to data mode, while the interface page has the wires low; and the
@@ -153,11 +159,12 @@ Open (each stands in `signoff/pending` or the run records):
 ## Release 1.0
 
 Release 1.0 is the commit that carries this section. Its figures are those
-of the table above: the release runs `build/rtm_channel/signoff` and
-`build/rtm_top/signoff`, built from an empty build folder with the make
-targets of this README and signed off with `signoff run --record`. Every
-item in `signoff/pending` stays open in this release, with its best figure
-and its cause written in its row.
+of the table above: run m1, `make signoff SIGNOFF_RUN=signoff` on a clean
+clone of commit b9162e5 with an empty build folder and an empty HOME,
+followed by `make handoff RUN=signoff`, which ran to the end. The block is
+not signed off: the partition is SIGNOFF OPEN and the top SIGNOFF FAIL.
+Every item in `signoff/pending` stays open in this release, with its best
+figure and its cause written in its row.
 
 ## Using it
 
