@@ -385,3 +385,14 @@ route.
      - see record
      - see record
      - The first make signoff
+   * - rtm_top/r5
+     - 2 working-tree changes on b9162e5, not committed
+     - repair ECO of m1's routed top, typical corner in the shift-mode step, copies beside their buffers
+     - n/a
+     - n/a
+     - n/a
+     - shift-mode step as in m1 (-113.9 to +3.4 ps by its own timing, 444 cells)
+     - n/a
+     - n/a
+     - n/a
+     - The first make signoff (not finished when recorded)

@@ -107,17 +107,25 @@ Why the shift-mode hold step and sign-off disagree
 ---------------------------------------------------
 
 The shift constraints time the ports from the register whose clock arrival
-is nearest the mean at every loaded corner (``at_mean_arrival``). The ECO's
-shift-mode session loads the slow and fast corners, and sign-off loads SS,
-TT and FF. They choose different registers. On run r4 (the r2 ECO with
-the clock-leaf copies beside their buffers and a 22 ps shift margin), one
-session timed the path from ahb_haddr[3] into u_ahb_regs.access_word[1]
-on the final database. With the slow corner alone the reference arrived at
-723.7 ps and the slack was -2.2 ps. With the slow and fast corners, 706.6 ps
-and -19.3 ps. Sign-off chose u_landing.land_data[84] at 696.2 ps and read
--29.6 ps. The fix is to load the typical corner in that step as well. Run r5, the
-ECO of this run's routed top with that change and the copies of r3, was
-started and is not recorded here; neither change is committed.
+is nearest the mean at every loaded corner (``at_mean_arrival``). Sign-off
+times each corner in a session of its own. The ECO's shift-mode session
+loads the slow and fast corners together. On run r4 (the r2 ECO with the
+clock-leaf copies beside their buffers and a 22 ps shift margin), the path
+from ahb_haddr[3] into u_ahb_regs.access_word[1] was timed on the final
+database with the flow's extraction:
+
+- slow corner alone: reference at 723.7 ps, slack -2.2 ps;
+- slow and fast corners: reference at 706.6 ps, slack -19.3 ps;
+- sign-off at SS: u_landing.land_data[84] at 696.2 ps, slack -29.6 ps.
+
+Loading the corners as sign-off does is therefore not enough by itself.
+Run r5 repeated run m1's ECO with the typical corner loaded in the
+shift-mode step as well. The step's figures were the same as m1's, to the
+cell (-113.9 to +3.4 ps, 444 cells), so that change was not kept. The
+remaining 27 ps between a slow-only session and sign-off's SS session was
+not explained. The sessions differ in their parasitics (the flow's
+extraction against sign-off's own), and the flow reads the constraints
+twice. Neither was tried alone.
 
 Runs r3 and r4: clock-leaf copies beside their buffers
 ------------------------------------------------------
@@ -146,5 +154,5 @@ threads) finished and was timed by ``signoff run --only timing``:
   452 s, where Verilator had stopped with an internal error on r2's.
 
 The wider margin put delay cells on functional paths, so r4 was not kept.
-The copy placement is not committed; run r5 tries it together with the
-three-corner shift-mode step.
+The copy placement is not committed. Run r5 also places the copies so, and
+was still routing when this record was written.

@@ -132,9 +132,10 @@ Open (each stands in `signoff/pending` or the run records):
 - Top slack with the repair ECO (run m1): setup -25.7 ps at SS on 1
   endpoint, hold -5.4 ps at FF on 2, shift-mode hold -6.2 ps at SS and
   -35.3 ps at FF, 1 pin over the slew limit at SS (326.4 ps). The shift-mode
-  hold step chooses the ports' reference register over two corners, and
-  sign-off chooses it over three, so it reads the AHB inputs up to 27 ps
-  more favourably than sign-off (`runs/make-signoff-m1.rst`). Flat timing
+  hold step times the AHB inputs from another reference register than
+  sign-off and reads them up to 27 ps more favourably; loading the typical
+  corner in it changed nothing, and the cause is not found
+  (`runs/make-signoff-m1.rst`). Flat timing
   of both netlists: setup -34.0 ps, hold -5.4 ps, shift hold -107.9 ps at SS.
 - The top's static drop on VSS: 1.513% against 1.5% at a flit-path clock
   buffer, fed over the M7 pins with straps at 5.4 um (VDD meets it).
