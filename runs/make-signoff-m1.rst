@@ -92,6 +92,7 @@ Each own check was run on the run m1 folders:
 
 - check-rtm_channel, check-rtm_top, measure-slvt, measure-pins,
   sim-scan-rtm_channel, sim-scan-rtm_top and sim-reset pass.
+- bench-depth4 passes (the receive latency at DESKEW_DEPTH 4 and 2).
 - sim-wake passes: the six regional gates open one per cycle at most, in
   order, within 8 cycles (10 sleeps and 10 wakes; Verilator build 247 s,
   simulation 188 s).
