@@ -146,10 +146,9 @@ Open (each stands in `signoff/pending` or the run records):
   with 'tool:'); flat timing in shift mode stands in and fails as above.
 - `make signoff` ran as one command (run m1) and stopped at the top's
   SIGNOFF FAIL before the own checks; it now runs them in any case, and
-  has not been run again since that change. CI took 1,847 s in its
-  last dry run on a clean clone (commit ade041d, 8 steps passed, with the
-  top's sign-off and own checks running beside it), against an aim of
-  about 20 minutes.
+  has not been run again since that change. CI took 1,147 s in its
+  last dry run on a clean clone (commit a6b49ab, 8 steps passed, with a
+  top ECO run beside it), within the aim of about 20 minutes.
 - Found by the testbench and not changed: after every partition reset the
   partition launches one framed IDLE flit, because its TX mode register
   resets to data mode, while the interface page has the wires low; and the
