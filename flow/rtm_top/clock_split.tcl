@@ -8,13 +8,9 @@
 # RTM_CLOCK_SPLIT_UM in x or y is cut into runs of about that length along
 # its longer side; the run nearest the leaf's buffer keeps it, and each
 # other run gets a copy of that buffer, fed from the same parent net and
-# placed beside the buffer. Each register then stays at the same tree
-# depth, behind a buffer of the same size, and each buffer drives half the
-# wire and half the pins, so its insertion changes only by the lighter load.
-# The copies stand beside the buffer, not at their run's centre: in run r2,
-# copies at the centres drew the parent nets across the strip, their
-# inputs read up to 401 ps of slew at SS, and the moved leaves put hold
-# misses on the shift paths between the landing registers. A dummy load of the tree builder goes with its run. The legalizer places the copies with the repair's
+# placed at the run's centre. Each register then stays at the same tree
+# depth, behind a buffer of the same size, so its insertion changes only by
+# the shorter wire. A dummy load of the tree builder goes with its run. The legalizer places the copies with the repair's
 # cells, and the changed nets are routed with them.
 #
 # rtm_split_clock_leaves returns the nets whose wires must be routed again.
@@ -114,15 +110,12 @@ proc rtm_split_clock_leaves { limit_um } {
       }
       set cx [expr {$sx / [llength $run]}]
       set cy [expr {$sy / [llength $run]}]
-      # beside the buffer, on the side of the run; the legalizer finds the site
-      set width [[$copy getMaster] getWidth]
-      set side [expr {($axis == 0 ? $cx : $cy) >= $buffer_pos ? 1 : -1}]
       $copy setOrient R0
-      $copy setLocation [expr {$bx + $side * $width}] $by
+      $copy setLocation [expr {$cx - [[$copy getMaster] getWidth] / 2}] $cy
       $copy setPlacementStatus PLACED
       dict set changed_nets [$copy_net getName] $copy_net
-      puts [format "clock split: %s, %d of %d registers (centre %.1f, %.1f um) to %s beside %s" [$net getName] \
-        [llength $run] [llength $loads] [ord::dbu_to_microns $cx] [ord::dbu_to_microns $cy] $name [$buffer getName]]
+      puts [format "clock split: %s, %d of %d registers to %s at (%.1f, %.1f) um" [$net getName] \
+        [llength $run] [llength $loads] $name [ord::dbu_to_microns $cx] [ord::dbu_to_microns $cy]]
     }
     dict set changed_nets [$net getName] $net
     dict set changed_nets [$parent getName] $parent
