@@ -109,16 +109,20 @@ eco-rtm_channel:
 	  RUN_SCRIPT=$(CURDIR)/flow/rtm_channel/eco_slew.tcl RUN_LOG_NAME_STEM=eco_slew run
 	$(call orfs,rtm_channel,$(RUN)) do-finish do-gds
 
-# ECO on the routed top: route the nets of the router's leftover violations
-# again without their non-default rule; with RTM_TOP_ECO_REPAIR=1, repair
+# ECO on the routed top: raise the trunk rule's M6 and M7 spacing to the
+# LEF's wide-wire spacing and route again the nets that stand too close to
+# the trunk, and the nets of the router's leftover violations without their
+# non-default rule; with RTM_TOP_ECO_REPAIR=1, repair
 # shift-mode hold with the shift constraints (eco_shift_hold.tcl), then
 # slew, setup and hold with the functional ones (eco_repair.tcl), both
-# with extracted parasitics, and route the changed nets again, trying the
+# with extracted parasitics, in RTM_ECO_ROUNDS rounds of the functional
+# repair, and route the changed nets again, trying the
 # routing again from a new session while it stops on a blocked pin; choose
 # the threshold flavours of the stitch port buffers that put the stitch TX
 # window in range, timed one corner a session, and swap them (same
-# footprint, no new wire); then fill, report and write the GDS again. The
-# routed database is kept as 5_route_pre_eco.odb.
+# footprint, no new wire); route again any signal net that the repair's
+# routing left too close to the trunk; then fill, report and write the GDS
+# again. The routed database is kept as 5_route_pre_eco.odb.
 RTM_TOP_ECO_REPAIR ?= 1
 RTM_ECO_SETUP_MARGIN ?= 5
 RTM_ECO_HOLD_MARGIN ?= 5
@@ -132,23 +136,37 @@ RTM_ECO_HOLD_CELLS ?= */HB*xp67_ASAP7_75t_*
 RTM_ECO_NEIGHBOUR_UM ?= 0.3
 RTM_CLOCK_SPLIT_UM ?= 60
 RTM_ECO_TRIES ?= 4
+# Rounds of repair, each of them extraction, the shift-mode hold repair and
+# the functional repair. The functional repair times the routed database's
+# parasitics and cannot see the routed wires of the nets that its own new
+# cells make, and its clock-leaf step (clock_split.tcl) moves leaf clocks
+# after the shift-mode hold repair has timed them. Run m1, with one round,
+# then missed functional setup by 25.7 ps and hold by 5.4 ps, and
+# shift-mode hold by 35.3 ps at FF between registers whose leaves differ,
+# all on paths that the repairs had met. The second round extracts the
+# repaired database again and repairs what is left in both modes.
+RTM_ECO_ROUNDS ?= 2
 .PHONY: eco-rtm_top
 eco-rtm_top:
 	cd $(call results,rtm_top,$(RUN)) && { test -f 5_route_pre_eco.odb || cp 5_route.odb 5_route_pre_eco.odb; }
-	$(call orfs,rtm_top,$(RUN)) RUN_SCRIPT=$(CURDIR)/flow/rtm_top/eco_route.tcl RUN_LOG_NAME_STEM=eco_route run
+	$(call orfs,rtm_top,$(RUN)) RTM_ECO_ROUTE_SOURCE=5_route_pre_eco RTM_ECO_ROUTE_REPORT=5_route_drc.rpt \
+	  RUN_SCRIPT=$(CURDIR)/flow/rtm_top/eco_route.tcl RUN_LOG_NAME_STEM=eco_route run
 	if [ "$(RTM_TOP_ECO_REPAIR)" = 1 ]; then \
-	  rm -f $(call results,rtm_top,$(RUN))/eco_repair_blocked.txt $(call results,rtm_top,$(RUN))/eco_shift_hold_cells.txt && \
-	  cp sdc/rtm_top/shift.sdc $(call results,rtm_top,$(RUN))/shift.sdc && \
-	  $(call orfs,rtm_top,$(RUN)) RTM_EXTRACT_SOURCE=5_route \
-	    RUN_SCRIPT=$(CURDIR)/flow/common/extract.tcl RUN_LOG_NAME_STEM=eco_repair_extract run && \
-	  $(call orfs,rtm_top,$(RUN)) RTM_SHIFT_HOLD_MARGIN=$(RTM_TOP_SHIFT_HOLD_MARGIN) RTM_ECO_HOLD_CELLS='$(RTM_ECO_HOLD_CELLS)' \
-	    RUN_SCRIPT=$(CURDIR)/flow/rtm_top/eco_shift_hold.tcl RUN_LOG_NAME_STEM=eco_shift_hold run && \
-	  for attempt in $$(seq $(RTM_ECO_TRIES)); do \
-	    rm -f $(call results,rtm_top,$(RUN))/eco_repair_retry; \
-	    if $(call orfs,rtm_top,$(RUN)) RTM_ECO_SETUP_MARGIN=$(RTM_ECO_SETUP_MARGIN) RTM_ECO_HOLD_MARGIN=$(RTM_ECO_HOLD_MARGIN) \
-	      RTM_ECO_SHIFT_CELLS=$(call results,rtm_top,$(RUN))/eco_shift_hold_cells.txt RTM_ECO_NEIGHBOUR_UM=$(RTM_ECO_NEIGHBOUR_UM) \
-	      RTM_CLOCK_SPLIT_UM=$(RTM_CLOCK_SPLIT_UM) RUN_SCRIPT=$(CURDIR)/flow/rtm_top/eco_repair.tcl RUN_LOG_NAME_STEM=eco_repair_$$attempt run; then break; fi; \
-	    if [ ! -f $(call results,rtm_top,$(RUN))/eco_repair_retry ] || [ $$attempt = $(RTM_ECO_TRIES) ]; then exit 1; fi; \
+	  cp sdc/rtm_top/shift.sdc $(call results,rtm_top,$(RUN))/shift.sdc || exit 1; \
+	  for round in $$(seq $(RTM_ECO_ROUNDS)); do \
+	    rm -f $(call results,rtm_top,$(RUN))/eco_repair_blocked.txt $(call results,rtm_top,$(RUN))/eco_shift_hold_cells.txt; \
+	    $(call orfs,rtm_top,$(RUN)) RTM_EXTRACT_SOURCE=5_route \
+	      RUN_SCRIPT=$(CURDIR)/flow/common/extract.tcl RUN_LOG_NAME_STEM=eco_repair_extract_$$round run || exit 1; \
+	    $(call orfs,rtm_top,$(RUN)) RTM_SHIFT_HOLD_MARGIN=$(RTM_TOP_SHIFT_HOLD_MARGIN) RTM_ECO_HOLD_CELLS='$(RTM_ECO_HOLD_CELLS)' \
+	      RUN_SCRIPT=$(CURDIR)/flow/rtm_top/eco_shift_hold.tcl RUN_LOG_NAME_STEM=eco_shift_hold_$$round run || exit 1; \
+	    for attempt in $$(seq $(RTM_ECO_TRIES)); do \
+	      rm -f $(call results,rtm_top,$(RUN))/eco_repair_retry; \
+	      if $(call orfs,rtm_top,$(RUN)) RTM_ECO_SETUP_MARGIN=$(RTM_ECO_SETUP_MARGIN) RTM_ECO_HOLD_MARGIN=$(RTM_ECO_HOLD_MARGIN) \
+	        RTM_ECO_SHIFT_CELLS=$(call results,rtm_top,$(RUN))/eco_shift_hold_cells.txt RTM_ECO_NEIGHBOUR_UM=$(RTM_ECO_NEIGHBOUR_UM) \
+	        RTM_CLOCK_SPLIT_UM=$(RTM_CLOCK_SPLIT_UM) RUN_SCRIPT=$(CURDIR)/flow/rtm_top/eco_repair.tcl \
+	        RUN_LOG_NAME_STEM=eco_repair_$${round}_$$attempt run; then break; fi; \
+	      if [ ! -f $(call results,rtm_top,$(RUN))/eco_repair_retry ] || [ $$attempt = $(RTM_ECO_TRIES) ]; then exit 1; fi; \
+	    done; \
 	  done; \
 	fi
 	$(PYTHON_EXE) scripts/eco_window_top.py --orfs "$(call orfs,rtm_top,$(RUN))" \
@@ -156,6 +174,10 @@ eco-rtm_top:
 	  --out $(call results,rtm_top,$(RUN))/window_chosen.txt
 	$(call orfs,rtm_top,$(RUN)) RTM_WINDOW_CHOSEN=$(call results,rtm_top,$(RUN))/window_chosen.txt \
 	  RUN_SCRIPT=$(CURDIR)/flow/rtm_top/eco_window.tcl RUN_LOG_NAME_STEM=eco_window run
+	if [ "$(RTM_TOP_ECO_REPAIR)" = 1 ]; then \
+	  $(call orfs,rtm_top,$(RUN)) RTM_ECO_ROUTE_SOURCE=5_route RTM_ECO_ROUTE_REPORT=eco_repair_drc.rpt \
+	    RUN_SCRIPT=$(CURDIR)/flow/rtm_top/eco_route.tcl RUN_LOG_NAME_STEM=eco_route_last run; \
+	fi
 	$(call orfs,rtm_top,$(RUN)) do-finish do-gds
 
 # Shift-mode hold repair of the top after the clock step: functional

@@ -1,0 +1,98 @@
+# Clearance of signal wires from the clock trunk's wide wires
+
+# Procedures for eco_route.tcl. The trunk's M6 and M7 wires are three times
+# the minimum width (trunk.tcl), and the LEF's spacing table asks 0.072 um
+# beside any wire wider than 0.033 um.
+
+# the M6 and M7 rectangles of a net's wire: {layer xmin ymin xmax ymax}
+proc rtm_wire_rects { net layers } {
+  set rects {}
+  set wire [$net getWire]
+  if { $wire == "NULL" } {
+    return $rects
+  }
+  set paths [odb::new_dbWirePathItr]
+  set path [odb::new_dbWirePath]
+  set piece [odb::new_dbWirePathShape]
+  $paths begin $wire
+  while { [$paths getNextPath $path] } {
+    while { [$paths getNextShape $piece] } {
+      set shape [odb::dbWirePathShape_shape_get $piece]
+      if { [$shape isVia] } {
+        # the via's outline stands for its metal on each of its two layers
+        set via [$shape getTechVia]
+        if { $via == "NULL" } {
+          set via [[$shape getVia] getTechVia]
+        }
+        set box [$shape getBox]
+        foreach layer [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]] {
+          if { $layer in $layers } {
+            lappend rects [list $layer [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+          }
+        }
+      } else {
+        set layer [[$shape getTechLayer] getName]
+        if { $layer in $layers } {
+          lappend rects [list $layer [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+        }
+      }
+    }
+  }
+  odb::delete_dbWirePathItr $paths
+  odb::delete_dbWirePath $path
+  odb::delete_dbWirePathShape $piece
+  return $rects
+}
+
+# the signal nets whose M6 or M7 metal stands closer than spacing (dbu) to
+# a wide M6 or M7 wire of the nets named in trunk_names
+proc rtm_nets_near_wide { block trunk_names spacing } {
+  set wide {}
+  foreach name $trunk_names {
+    foreach rect [rtm_wire_rects [$block findNet $name] {M6 M7}] {
+      lassign $rect layer x0 y0 x1 y1
+      if { min($x1 - $x0, $y1 - $y0) > [ord::microns_to_dbu 0.033] } {
+        lappend wide $rect
+      }
+    }
+  }
+  if { [llength $wide] == 0 } {
+    return {}
+  }
+  # nets whose pins lie within reach of a wide wire
+  set reach [ord::microns_to_dbu 50.0]
+  set found {}
+  foreach net [$block getNets] {
+    if { [$net isSpecial] || [$net getWire] == "NULL" || [$net getName] in $trunk_names } {
+      continue
+    }
+    set box [$net getTermBBox]
+    set close 0
+    foreach rect $wide {
+      lassign $rect layer x0 y0 x1 y1
+      if { [$box xMin] <= $x1 + $reach && [$box xMax] >= $x0 - $reach \
+        && [$box yMin] <= $y1 + $reach && [$box yMax] >= $y0 - $reach } {
+        set close 1
+        break
+      }
+    }
+    if { !$close } {
+      continue
+    }
+    foreach rect [rtm_wire_rects $net {M6 M7}] {
+      lassign $rect layer a0 b0 a1 b1
+      foreach other $wide {
+        lassign $other other_layer x0 y0 x1 y1
+        if { $layer != $other_layer } {
+          continue
+        }
+        set dx [expr {max(0, $x0 - $a1, $a0 - $x1)}]
+        set dy [expr {max(0, $y0 - $b1, $b0 - $y1)}]
+        if { $dx * $dx + $dy * $dy < $spacing * $spacing } {
+          dict set found [$net getName] [list $layer $dx $dy $a0 $b0]
+        }
+      }
+    }
+  }
+  return $found
+}
