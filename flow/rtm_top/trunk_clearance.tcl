@@ -44,8 +44,8 @@ proc rtm_wire_rects { net layers } {
   return $rects
 }
 
-# the signal nets whose M6 or M7 metal stands closer than spacing (dbu) to
-# a wide M6 or M7 wire of the nets named in trunk_names
+# the signal nets whose M6 or M7 metal runs beside a wide M6 or M7 wire of
+# the nets named in trunk_names, closer than spacing (dbu)
 proc rtm_nets_near_wide { block trunk_names spacing } {
   set wide {}
   foreach name $trunk_names {
@@ -88,7 +88,11 @@ proc rtm_nets_near_wide { block trunk_names spacing } {
         }
         set dx [expr {max(0, $x0 - $a1, $a0 - $x1)}]
         set dy [expr {max(0, $y0 - $b1, $b0 - $y1)}]
-        if { $dx * $dx + $dy * $dy < $spacing * $spacing } {
+        # side by side, with a common run in x or in y; two shapes that
+        # meet only corner to corner are left to the corner spacing rule,
+        # which the router holds (run e1's first pass routed two such nets
+        # again and they came back the same)
+        if { ($dx == 0 && $dy < $spacing) || ($dy == 0 && $dx < $spacing) } {
           dict set found [$net getName] [list $layer $dx $dy $a0 $b0]
         }
       }
