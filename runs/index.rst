@@ -395,4 +395,15 @@ route.
      - n/a
      - n/a
      - n/a
-     - The first make signoff (not finished when recorded)
+     - The first make signoff (stopped with the session, before its sign-off; the machine, and the folder with it, was replaced)
+   * - rtm_channel/signoff and rtm_top/signoff of m2
+     - 3fe0cd6, make signoff on a clean clone
+     - both levels from an empty build folder to GDS, whole sign-off, own checks
+     - -25.7 (top)
+     - see record
+     - -1.6 TX window (partition)
+     - -5.4 func FF, -35.3 shift FF (top)
+     - 2 M6 spacing markers at the top
+     - see record
+     - see record
+     - The second make signoff (run m2) and the trunk clearance

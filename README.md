@@ -15,26 +15,30 @@ ASAP7 kit and timed at SS (0.63 V, 100 C), TT and FF.
 The picture is the routed top of run m1, the first `make signoff` on a
 clean clone of commit b9162e5, with the repair ECO, drawn by `make
 picture-rtm_top RUN=signoff CHANNEL_RUN=signoff PICTURE_STAGE=6_final` in
-that clone.
+that clone. Run m2 reproduced that layout's figures exactly.
 
 ## Targets and results
 
 The block is **not signed off**. `make signoff SIGNOFF_RUN=signoff` ran
-as one command on a clean clone of commit b9162e5, with an empty build
-folder and an empty HOME (run m1, `runs/make-signoff-m1.rst`, 2 h 43 min).
-It rebuilt both levels to GDS, ECOs included, and ran `signoff` on each.
-The partition is SIGNOFF OPEN with only its slack open (26 checks pass),
-the same figures as the release run (`runs/release.rst`). The top is
-SIGNOFF FAIL, with 22 checks passing:
-- routing fails on 2 M6 spacing markers at the core_clk trunk;
-- slack and clocks fail because five pending rows had nothing left under them;
-- ir, electrical, constrained and levels are open.
-make signoff stopped there, before the own checks; they were run
-afterwards on the same folders, and make signoff now goes on past a
-sign-off run that fails. `make handoff` then ran to the end on that run.
-The pending rows were updated to run m1 after it. The top's figures below are run m1's unless a row names
-another run. The partition's stages through routing are unchanged since
-commit e1c98fc and its ECO since 6cf39d3.
+as one command on a clean clone of commit 3fe0cd6, with an empty build
+folder and an empty HOME, on a new machine (run m2,
+`runs/make-signoff-m2.rst`, 3 h 04 min). It rebuilt both levels to GDS,
+ECOs included, ran `signoff` on each and then the 11 own checks. Its last
+line is `make signoff: FAIL (rtm_channel OPEN, rtm_top OPEN; own checks
+failed: measure-clocks measure-timing)`:
+- the partition is SIGNOFF OPEN with only its slack open (26 checks pass),
+  the same figures as the release run (`runs/release.rst`);
+- the top is SIGNOFF OPEN: every failure stands under a pending row
+  (routing, slack, clocks, electrical, ir, the shift mode's tool rows, and
+  levels through the partition);
+- 9 of the 11 own checks pass; block skew and flat timing fail.
+
+Every figure of m2 equals run m1's (b9162e5, `runs/make-signoff-m1.rst`),
+whose flow files it shares. The top's figures below are m1's and m2's
+unless a row names another run. The partition's stages through routing are
+unchanged since commit e1c98fc and its ECO since 6cf39d3. Later commits
+change the top's ECO (below, "Open"), and run e1 tried it on m2's routed
+top.
 
 | Target | Limit | Measured | Run | Commit |
 |---|---|---|---|---|
@@ -46,31 +50,31 @@ commit e1c98fc and its ECO since 6cf39d3.
 | Coverage, lines / branches | 90% / 90% | partition 96.6% / 98.3%, top 98.0% / 97.0% | `signoff --only coverage` | c135ea7 |
 | Mutants caught, all / control | 26 of 30 / 14 of 20 | partition 30 of 30 / 19 of 20, top 29 of 30 / 18 of 20 | `signoff --only mutants` | c135ea7 |
 | Partition die area | at most 8,700 um2 | 8,135.8 um2 (152.184 x 53.460 um) | rtm_channel/signoff, sign-off | 6cf39d3 |
-| Top die area, aspect | at most 72,500 um2, 6:1 | 71,409 um2 (654.648 x 109.080 um), 6.0:1 | m1, sign-off | b9162e5 |
+| Top die area, aspect | at most 72,500 um2, 6:1 | 71,409 um2 (654.648 x 109.080 um), 6.0:1 | m1 and m2, sign-off | b9162e5, 3fe0cd6 |
 | Partition utilization after placement | 52% within 2 points | 52.0% of logic cells | rtm_channel/signoff, `make check-rtm_channel` | e1c98fc |
 | Channels between partitions | at most 12 um | 11.976 um | rtm_top/signoff, floorplan check | 99e3034 |
 | Design size | corrected at RTL freeze | partition 30,554 cells synthesized, 29,319 placed; top 33,661 synthesized, 42,851 placed standard cells | release runs | ad1f1aa |
 | Partition routing | no overflow, no DRC | 0 violations; routing, drc and lvs pass | rtm_channel/signoff, sign-off | 6cf39d3 |
-| Top routing | no overflow, no DRC | global route overflow 0, detailed routing 0 violations after the ECO; sign-off's routing check fails on 2 M6 spacing markers between the core_clk trunk's east leg and net9248; drc and lvs pass | m1, sign-off | b9162e5 |
+| Top routing | no overflow, no DRC | global route overflow 0, detailed routing 0 violations after the ECO; sign-off's routing check fails on 2 M6 spacing markers between the core_clk trunk's east leg and net9248; drc and lvs pass | m1 and m2, sign-off | b9162e5, 3fe0cd6 |
 | Partition slack, func | no negative slack | register paths met at SS, TT and FF (hold +20.6 ps at SS); only the TX window misses (below) | rtm_channel/signoff, sign-off | 6cf39d3 |
 | Stitch TX window, partition | within 20 ps | setup side -1.6 ps at SS on 23 pins (-10.0 ps on 132 in p2), met at TT and FF; hold side +0.4 ps | rtm_channel/signoff, sign-off | 6cf39d3 |
 | Partition hold, shift | no negative slack | stitch RX inputs -54.8 ps, stitch outputs -75.8 ps at SS: one capture across the stitch, -131 ps | rtm_channel/signoff, sign-off | 6cf39d3 |
-| Top slack, func | no negative slack | setup -25.7 ps at SS (1 endpoint, partition 3's rx_slice_data[9] into the RX check; r2: -10.2 on 21), hold -5.4 ps at FF (2, shift paths between TX queue bypass registers), met at TT; scan outputs met with 20 ps outside | m1, sign-off | b9162e5 |
-| Top hold, shift | no negative slack | -6.2 ps at SS (6 endpoints, ahb_hwdata[23] into the fabric registers), met at TT, -35.3 ps at FF (56, the settings message into the mask copy) | m1, sign-off | b9162e5 |
+| Top slack, func | no negative slack | setup -25.7 ps at SS (1 endpoint, partition 3's rx_slice_data[9] into the RX check; r2: -10.2 on 21), hold -5.4 ps at FF (2, shift paths between TX queue bypass registers), met at TT; scan outputs met with 20 ps outside | m1 and m2, sign-off | b9162e5, 3fe0cd6 |
+| Top hold, shift | no negative slack | -6.2 ps at SS (6 endpoints, ahb_hwdata[23] into the fabric registers), met at TT, -35.3 ps at FF (56, the settings message into the mask copy) | m1 and m2, sign-off | b9162e5, 3fe0cd6 |
 | Stitch TX window, top | within 25 ps | met on both sides at SS, TT and FF after the port buffer ECO (29 swaps) | rtm_top/signoff, sign-off | ad1f1aa |
 | core_clk insertion, partition | at most 595 ps | 179.3 ps SS, 131.6 ps FF from its pin | rtm_channel/signoff, `make measure-clocks-rtm_channel` | 6cf39d3 |
 | core_clk skew in a partition, every register | at most 80 ps | 64.9 ps SS, 55.1 ps FF (1,125 registers, the 136 launch registers counted); 65.0 to 65.1 ps for each copy at the top | as above, and `make measure-clocks` | 6cf39d3 |
-| core_clk skew across the block | at most 100 ps | 167.3 ps SS, 127.5 ps FF over all 10,387 registers (release run before the repair ECO: 133.7, 120.2) | m1, `make measure-clocks` | b9162e5 |
+| core_clk skew across the block | at most 100 ps | 167.3 ps SS, 127.5 ps FF over all 10,387 registers (release run before the repair ECO: 133.7, 120.2) | m1 and m2, `make measure-clocks` | b9162e5, 3fe0cd6 |
 | Gate arrival, six regional gates | within 250 ps | partitions 221.5 to 238.3 ps SS, 167.4 to 183.7 ps FF; flit-path gates 57.6 ps SS | as above | b9162e5 |
 | core_clk insertion, block | at most 595 ps | 486.6 ps top registers, 384.2 to 402.4 ps partition registers, SS | as above | b9162e5 |
 | Gated share | at least 90% | 90.7% (9,424 of 10,387) | as above | ad1f1aa |
 | rx_fwd_clk insertion and capture skew | 350 ps, 80 ps | 213.3 ps, 10.8 ps SS | rtm_channel/signoff, `make measure-clocks-rtm_channel` | 6cf39d3 |
 | Static IR drop, partition | 1.5% | 0.51% (the larger of VDD and VSS) | rtm_channel/signoff, sign-off | 6cf39d3 |
-| Static IR drop, top | 1.5% | VSS 1.513% (r2: 1.96%), VDD within 1.5%, fed over the M7 pins | m1, sign-off | b9162e5 |
-| Power, workload window | none | partition 15.5 mW; block 238.7 mW with each partition copy at its own run's power | m1, sign-off | b9162e5 |
+| Static IR drop, top | 1.5% | VSS 1.513% (r2: 1.96%), VDD within 1.5%, fed over the M7 pins | m1 and m2, sign-off | b9162e5, 3fe0cd6 |
+| Power, workload window | none | partition 15.5 mW; block 238.7 mW with each partition copy at its own run's power | m1 and m2, sign-off | b9162e5, 3fe0cd6 |
 | Scan shift through the partition's 4 chains | pass | pass | rtm_channel/signoff, `make sim-scan-rtm_channel` | 6cf39d3 |
-| Own checks on the top's final netlist | pass | pin mating, SLVT share, scan shift of 20 chains, four-state reset and the floorplan checks pass; flat timing fails (func setup -34.0 ps SS, hold -5.4 ps FF, shift hold -107.9 ps SS, -88.1 ps FF); block skew fails (167.3 ps SS); wake stagger passes (Verilator, 437 s; it had stopped with an internal error, V3TSP.cpp:355, on run r2's netlist) | m1, each own check afterwards | b9162e5 |
-| Sign-off | SIGNOFF PASS at both levels | partition OPEN (slack), 26 checks pass; top FAIL (22 checks pass; routing, slack and clocks fail, ir, electrical, constrained and levels open) | m1, `make signoff` | b9162e5 |
+| Own checks on the top's final netlist | pass | pin mating, SLVT share, scan shift of 20 chains, four-state reset, the floorplan checks and the DESKEW_DEPTH 4 bench pass; flat timing fails (func setup -34.0 ps SS, hold -5.4 ps FF, shift hold -107.9 ps SS, -88.1 ps FF); block skew fails (167.3 ps SS); wake stagger passes (Verilator build 212 s, simulation 160 s) | m2, `make signoff` | 3fe0cd6 |
+| Sign-off | SIGNOFF PASS at both levels | partition OPEN (slack), 26 checks pass; top OPEN, 22 checks pass (routing, slack, clocks, electrical, ir, constrained and levels open); make signoff FAIL on two own checks | m2, `make signoff` | 3fe0cd6 |
 
 ![Routed rtm_channel on the 6:1 outline: launch registers and port buffers in rows along the south-west edge, registers green, logic grey, clock cells red](doc/images/rtm_channel_6_final.png)
 
@@ -126,29 +130,37 @@ Open (each stands in `signoff/pending` or the run records):
   input delay that closes it is not built. A trial of budgets counted from
   the launch spine failed sign-off's sdc check and left the RX paths
   without arrival in the flow's timer (`runs/top-repair.rst`).
-- The top's routing (run m1): 2 M6 spacing markers between the core_clk
-  trunk's east leg and a signal net, which the ECO's detailed routing
-  reported clean; the cause was not looked into.
-- Top slack with the repair ECO (run m1): setup -25.7 ps at SS on 1
+- The top's routing (runs m1 and m2): 2 M6 spacing markers between the
+  core_clk trunk's east leg and net9248. The trunk's rule gives its M6 and
+  M7 wires 0.096 um width and 0.064 um spacing, while the LEF asks 0.072 um
+  beside a wire wider than 0.033 um, and the ECO's routing held net9248 to
+  the rule's spacing. The routing ECO now raises the rule's spacing and
+  routes again the nets found beside the trunk by their shapes (run e1,
+  below).
+- Top slack with the repair ECO (runs m1 and m2): setup -25.7 ps at SS on 1
   endpoint, hold -5.4 ps at FF on 2, shift-mode hold -6.2 ps at SS and
-  -35.3 ps at FF, 1 pin over the slew limit at SS (326.4 ps). The shift-mode
-  hold step times the AHB inputs from another reference register than
-  sign-off and reads them up to 27 ps more favourably; loading the typical
-  corner in it changed nothing, and the cause is not found
-  (`runs/make-signoff-m1.rst`). Flat timing
-  of both netlists: setup -34.0 ps, hold -5.4 ps, shift hold -107.9 ps at SS.
+  -35.3 ps at FF, 1 pin over the slew limit at SS (326.4 ps). The cause of
+  the shift-mode gap is found: in shift mode scan_mode holds the regional
+  clock gates open, and the kit's ICG models then pass no rising edge in
+  OpenSTA, so the flow's shift-mode step left the registers behind the six
+  gates untimed, while sign-off times them (a probe on m2's database read
+  -5.6 ps and -35.3 ps). The step now reads copies of the models without
+  that condition; this has not been run in an ECO yet. The ECO now also
+  repairs in two rounds (run e1). Flat timing of both netlists: setup
+  -34.0 ps, hold -5.4 ps, shift hold -107.9 ps at SS
+  (`runs/make-signoff-m2.rst`).
 - The top's static drop on VSS: 1.513% against 1.5% at a flit-path clock
   buffer, fed over the M7 pins with straps at 5.4 um (VDD meets it).
-- Clock slew at TT: 84.9 ps on 9 pins against 60. The landing registers'
-  port skew now meets its bar at every corner.
+- Clock slew at TT: 84.9 ps on 9 pins against 60. The worst pin's clock
+  net runs 117 um between two buffers that a repair put on it for length,
+  and the clock-leaf step splits only leaves whose loads are all registers.
+  The landing registers' port skew meets its bar at every corner.
 - The top's shift mode through the partition's timing view: the command
   takes one view of a macro per corner and none per mode (rows starting
   with 'tool:'); flat timing in shift mode stands in and fails as above.
-- `make signoff` ran as one command (run m1) and stopped at the top's
-  SIGNOFF FAIL before the own checks; it now runs them in any case, and
-  has not been run again since that change. CI took 1,147 s in its
-  last dry run on a clean clone (commit a6b49ab, 8 steps passed, with a
-  top ECO run beside it), within the aim of about 20 minutes.
+- CI took 1,168 s in its last dry run on a clean clone (commit dc6bcc3,
+  8 steps passed, with a top ECO run beside it), within the aim of about
+  20 minutes.
 - Found by the testbench and not changed: after every partition reset the
   partition launches one framed IDLE flit, because its TX mode register
   resets to data mode, while the interface page has the wires low; and the
@@ -159,12 +171,15 @@ Open (each stands in `signoff/pending` or the run records):
 ## Release 1.0
 
 Release 1.0 is the commit that carries this section. Its figures are those
-of the table above: run m1, `make signoff SIGNOFF_RUN=signoff` on a clean
-clone of commit b9162e5 with an empty build folder and an empty HOME,
-followed by `make handoff RUN=signoff`, which ran to the end. The block is
-not signed off: the partition is SIGNOFF OPEN and the top SIGNOFF FAIL.
-Every item in `signoff/pending` stays open in this release, with its best
-figure and its cause written in its row.
+of the table above: run m2, `make signoff SIGNOFF_RUN=signoff` on a clean
+clone of commit 3fe0cd6 with an empty build folder and an empty HOME, with
+the same figures as run m1, after which `make handoff RUN=signoff` ran to
+the end (18 views and 3 reports in its manifest). The block is not signed
+off: both levels are SIGNOFF OPEN and two own checks fail. Every item in
+`signoff/pending` stays open in this release, with its best figure and its
+cause written in its row. The ECO changes after 3fe0cd6 (the trunk
+clearance, two repair rounds and the shift-mode step's clock-gate models)
+have been run only on run e1, or not at all, as the run records say.
 
 ## Using it
 
@@ -183,7 +198,7 @@ for `make model`.
 | `make eco-rtm_channel RUN=signoff` | The partition's ECO on its routed database: the receive tree's scan leg, the stitch TX window (branch cells, and each pin's launch register and port buffer flavour, timed at SS, TT and FF), the slew step, then fill, final reports and GDS |
 | `make views-rtm_channel RUN=signoff ABSTRACT_SOURCE=6_final` | The partition's LEF and Liberty views, one corner a session |
 | `make synth-rtm_top floorplan-rtm_top place-rtm_top cts-rtm_top route-rtm_top RUN=signoff CHANNEL_RUN=signoff NUM_CORES=8` | The top with that partition's views (the top's clock step is flow/rtm_top/cts.tcl) |
-| `make eco-rtm_top RUN=signoff CHANNEL_RUN=signoff` | The top's ECO: routing of any leftover violation, slew, setup and hold repair with extracted parasitics, the stitch port buffers' flavours for the TX window, then fill, final reports and GDS |
+| `make eco-rtm_top RUN=signoff CHANNEL_RUN=signoff` | The top's ECO: routing of any leftover violation and of signal nets beside the trunk's wide wires, two rounds of extraction, shift-mode hold repair and slew, setup and hold repair, the stitch port buffers' flavours for the TX window, the trunk clearance again, then fill, final reports and GDS |
 | `make signoff-rtm_channel RUN=signoff`, `make signoff-rtm_top RUN=signoff CHANNEL_RUN=signoff` | The sign-off runs, into `build/signoff/LEVEL` |
 | `make check-LEVEL`, `make report-LEVEL` | The floorplan and scan check, and placed timing at SS |
 | `make measure RUN=.. CHANNEL_RUN=..`, `make measure-trunk` | Clock trees (every core_clk register), flat timing, SLVT share, pin mating and the trunk's stages from the final databases |
