@@ -407,3 +407,14 @@ route.
      - see record
      - see record
      - The second make signoff (run m2) and the trunk clearance
+   * - rtm_top/e1
+     - dc6bcc3 (last routing pass 3bae746), on m2's routed top and partition
+     - top ECO with the trunk clearance and two repair rounds, whole sign-off of the top
+     - +0.3
+     - 0
+     - +0.3
+     - met func at every corner; shift -36.8 at FF (28 endpoints)
+     - 3 M6 spacing markers at the trunk
+     - 44,052 placed
+     - 6,085
+     - The second make signoff (run m2) and the trunk clearance

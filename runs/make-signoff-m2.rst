@@ -100,7 +100,49 @@ round times the repaired database again with its extracted wires.
 
 The first try of e1 was killed by the kernel's out-of-memory killer in the
 first routing pass (23 GB), beside m2's sign-off and flat timing; it was
-started again at 6 threads.
+started again at 6 threads (21:13 to 23:26), then
+``make signoff-rtm_top RUN=e1 CHANNEL_RUN=signoff`` ran (23:27 to 23:55).
+The first routing pass ran with commit dc6bcc3's shape search, which also
+counted shapes that meet the trunk only corner to corner, and routed two
+such nets again (they came back the same). The last pass ran with commit
+3bae746's, which counts only shapes beside the trunk. The shift-mode step's
+clock-gate models (2abb391) were not in e1.
+
+The ECO's own log:
+
+- round 1: shift-mode hold -113.7 to +3.0 ps by the step's timing (426
+  cells); functional repair from setup -29.7 and hold -24.1 ps to +8.5 and
+  +5.0 ps, 15 clock-leaf copies, 710 cells, 4,023 nets routed again;
+- round 2, on the extracted result of round 1: shift-mode hold -7.1 to
+  -4.9 ps (57 cells); functional repair from setup -26.4 and hold -2.8 ps
+  to +7.2 and +5.1 ps, no leaf split, 32 cells, 359 nets routed again;
+- window step: 31 port buffers swapped;
+- last routing pass: force_mask[6] and net9248 routed again; after it the
+  search found force_mask[6] and scan_in_9_buffered11099 beside the trunk.
+
+Sign-off of e1 (``SIGNOFF FAIL rtm_top: 23 passed; failed: slack; open:
+routing, ir, clocks, electrical, constrained, levels``):
+
+- functional setup and hold met at every corner: setup +0.3 ps at SS, +4.7
+  ps at TT and FF; hold +0.1 ps at SS, +7.4 ps at TT, +5.0 ps at FF (m2:
+  setup -25.7 ps at SS, hold -5.4 ps at FF);
+- shift-mode hold met at SS (+10.4 ps) and TT (+13.3 ps); at FF 28
+  endpoints miss by up to 36.8 ps (m2: 56 by up to 35.3 ps), the worst the
+  same path behind the RX path's regional gate, which the step did not time
+  (above);
+- slack fails only because three pending rows (functional setup at SS,
+  functional hold at FF, shift-mode hold at SS) had nothing left under
+  them; they were removed after the run;
+- routing: 3 M6 spacing markers, net9248 beside the east leg at 416.22 um
+  and force_mask[6] beside the west leg at 142.98 um, both at y 55.39 um.
+  Raising the rule's spacing in the database did not keep the ECO's router
+  away from the trunk, and the shape search missed net9248 after its second
+  routing (it found scan_in_9_buffered11099, which sign-off did not mark),
+  so it does not see the shapes as sign-off's checker does; the cause was
+  not found;
+- unchanged from m2: 1 slew pin at 326.4 ps at SS, clock slew 84.8 ps at
+  TT on 9 pins, VSS drop 1.513%, the tool rows of the shift mode, levels
+  open through the partition; drc and lvs pass; power 238.65 mW.
 
 Cause of the shift-mode hold gap
 --------------------------------

@@ -56,11 +56,14 @@ top.
 | Design size | corrected at RTL freeze | partition 30,554 cells synthesized, 29,319 placed; top 33,661 synthesized, 42,851 placed standard cells | release runs | ad1f1aa |
 | Partition routing | no overflow, no DRC | 0 violations; routing, drc and lvs pass | rtm_channel/signoff, sign-off | 6cf39d3 |
 | Top routing | no overflow, no DRC | global route overflow 0, detailed routing 0 violations after the ECO; sign-off's routing check fails on 2 M6 spacing markers between the core_clk trunk's east leg and net9248; drc and lvs pass | m1 and m2, sign-off | b9162e5, 3fe0cd6 |
+| Top routing, with the trunk clearance | no DRC | 3 M6 spacing markers (net9248 and force_mask[6] two tracks from the trunk); drc and lvs pass | e1, sign-off | dc6bcc3 |
 | Partition slack, func | no negative slack | register paths met at SS, TT and FF (hold +20.6 ps at SS); only the TX window misses (below) | rtm_channel/signoff, sign-off | 6cf39d3 |
 | Stitch TX window, partition | within 20 ps | setup side -1.6 ps at SS on 23 pins (-10.0 ps on 132 in p2), met at TT and FF; hold side +0.4 ps | rtm_channel/signoff, sign-off | 6cf39d3 |
 | Partition hold, shift | no negative slack | stitch RX inputs -54.8 ps, stitch outputs -75.8 ps at SS: one capture across the stitch, -131 ps | rtm_channel/signoff, sign-off | 6cf39d3 |
 | Top slack, func | no negative slack | setup -25.7 ps at SS (1 endpoint, partition 3's rx_slice_data[9] into the RX check; r2: -10.2 on 21), hold -5.4 ps at FF (2, shift paths between TX queue bypass registers), met at TT; scan outputs met with 20 ps outside | m1 and m2, sign-off | b9162e5, 3fe0cd6 |
+| Top slack, func, with the two-round ECO | no negative slack | met at SS, TT and FF: setup +0.3 ps at SS, hold +0.1 ps at SS and +5.0 ps at FF | e1 (ECO on m2's routed top), sign-off | dc6bcc3 |
 | Top hold, shift | no negative slack | -6.2 ps at SS (6 endpoints, ahb_hwdata[23] into the fabric registers), met at TT, -35.3 ps at FF (56, the settings message into the mask copy) | m1 and m2, sign-off | b9162e5, 3fe0cd6 |
+| Top hold, shift, with the two-round ECO | no negative slack | met at SS (+10.4 ps) and TT; -36.8 ps at FF (28 endpoints, behind the RX path's regional gate, which the ECO's step did not time) | e1, sign-off | dc6bcc3 |
 | Stitch TX window, top | within 25 ps | met on both sides at SS, TT and FF after the port buffer ECO (29 swaps) | rtm_top/signoff, sign-off | ad1f1aa |
 | core_clk insertion, partition | at most 595 ps | 179.3 ps SS, 131.6 ps FF from its pin | rtm_channel/signoff, `make measure-clocks-rtm_channel` | 6cf39d3 |
 | core_clk skew in a partition, every register | at most 80 ps | 64.9 ps SS, 55.1 ps FF (1,125 registers, the 136 launch registers counted); 65.0 to 65.1 ps for each copy at the top | as above, and `make measure-clocks` | 6cf39d3 |
@@ -135,8 +138,9 @@ Open (each stands in `signoff/pending` or the run records):
   M7 wires 0.096 um width and 0.064 um spacing, while the LEF asks 0.072 um
   beside a wire wider than 0.033 um, and the ECO's routing held net9248 to
   the rule's spacing. The routing ECO now raises the rule's spacing and
-  routes again the nets found beside the trunk by their shapes (run e1,
-  below).
+  routes again the nets found beside the trunk by their shapes. In run e1
+  the router still put net9248 and force_mask[6] two tracks from the trunk
+  (3 markers), and the search missed net9248 after its second routing.
 - Top slack with the repair ECO (runs m1 and m2): setup -25.7 ps at SS on 1
   endpoint, hold -5.4 ps at FF on 2, shift-mode hold -6.2 ps at SS and
   -35.3 ps at FF, 1 pin over the slew limit at SS (326.4 ps). The cause of
@@ -145,8 +149,10 @@ Open (each stands in `signoff/pending` or the run records):
   OpenSTA, so the flow's shift-mode step left the registers behind the six
   gates untimed, while sign-off times them (a probe on m2's database read
   -5.6 ps and -35.3 ps). The step now reads copies of the models without
-  that condition; this has not been run in an ECO yet. The ECO now also
-  repairs in two rounds (run e1). Flat timing of both netlists: setup
+  that condition; this has not been run in an ECO yet. With two repair
+  rounds (run e1) the top meets functional timing at every corner and
+  shift-mode hold at SS and TT, and misses it at FF by 36.8 ps on 28
+  endpoints, all behind the gates. Flat timing of both netlists: setup
   -34.0 ps, hold -5.4 ps, shift hold -107.9 ps at SS
   (`runs/make-signoff-m2.rst`).
 - The top's static drop on VSS: 1.513% against 1.5% at a flit-path clock
@@ -179,7 +185,10 @@ off: both levels are SIGNOFF OPEN and two own checks fail. Every item in
 `signoff/pending` stays open in this release, with its best figure and its
 cause written in its row. The ECO changes after 3fe0cd6 (the trunk
 clearance, two repair rounds and the shift-mode step's clock-gate models)
-have been run only on run e1, or not at all, as the run records say.
+have been run only on run e1, or not at all, as the run records say. The
+pending rows follow run e1, which met the three slack items that m2 missed
+(functional setup at SS, functional hold at FF, shift-mode hold at SS), so
+their rows are gone.
 
 ## Using it
 
