@@ -395,7 +395,7 @@ route.
      - n/a
      - n/a
      - n/a
-     - The first make signoff (stopped with the session, before its sign-off; the machine, and the folder with it, was replaced)
+     - The first make signoff (stopped before its sign-off; the machine, and the folder with it, was replaced)
    * - rtm_channel/signoff and rtm_top/signoff of m2
      - 3fe0cd6, make signoff on a clean clone
      - both levels from an empty build folder to GDS, whole sign-off, own checks
