@@ -19,9 +19,13 @@
 # um away: the router's own check passed it, and sign-off's checker, which
 # holds such nets to the LEF's spacing, found two M6 spacing markers. The
 # rule's spacing on M6 and M7 is raised to the table's here, and stored in
-# the database, so that the ECO's later routing holds it; the signal nets
-# whose M6 or M7 metal stands closer than that to a wide trunk wire are
-# found by their shapes and routed again, and the trunk keeps its wires.
+# the database; the signal nets whose M6 or M7 metal stands closer than
+# that to a wide trunk wire are found by their shapes and routed again, and
+# the trunk keeps its wires. In run e1 the raised spacing did not keep the
+# router off the track two pitches from the trunk (0.064 um from its edge):
+# both nets came back to it. While they are routed again, routing blockages
+# lie on that track beside every wide trunk wire (trunk_clearance.tcl), and
+# are taken out before the database is written.
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(RTM_FLOW)/rtm_top/trunk_clearance.tcl
 set source $::env(RTM_ECO_ROUTE_SOURCE)
@@ -99,7 +103,9 @@ foreach name [lsort -unique [concat $names [dict keys $near]]] {
 global_route -end_incremental
 puts "eco route: [llength $names] nets routed again without their rule: $names"
 puts "eco route: [dict size $near] nets routed again away from the trunk: [dict keys $near]"
+set blockages [rtm_trunk_blockages $block $trunk_names]
 detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1
+rtm_remove_blockages $blockages
 set left [rtm_nets_near_wide $block $trunk_names $wide_spacing]
 puts "eco route: after routing, [dict size $left] nets within 0.072 um of the trunk's wide wires: [dict keys $left]"
 filler_placement $::env(FILL_CELLS)
