@@ -105,6 +105,50 @@ foreach inst $shift_cells {
   }
 }
 
+# Pins still over the slew limit after repair_design, with the extracted
+# wires: the driver of each, if a buffer or inverter, is made two sizes
+# larger. repair_design plans its buffering on estimated wires, which this
+# routed database does not have; in run e1 it found one pin over the limit
+# after both rounds, scan_in_8_port_buffer11099/Y, and left it (326.4 ps at
+# SS in sign-off, against 320 ps).
+proc rtm_upsize_slew_drivers { } {
+  set sizes {BUFx2 BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f BUFx8 BUFx10 BUFx12 BUFx12f BUFx16f BUFx24}
+  set inverters {INVx1 INVx2 INVx3 INVx4 INVx5 INVx6 INVx8 INVx11 INVx13}
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set text [sta::redirect_string_end]
+  set drivers {}
+  foreach line [split $text "\n"] {
+    if { [regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name] } {
+      set net [get_nets -quiet -of_objects [get_pins $name]]
+      if { $net == "" } {
+        continue
+      }
+      foreach pin [get_pins -quiet -of_objects $net -filter "direction==output"] {
+        dict set drivers [get_full_name [get_cells -of_objects $pin]] 1
+      }
+    }
+  }
+  foreach name [dict keys $drivers] {
+    set cell [get_cells $name]
+    set master [get_property $cell ref_name]
+    if { ![regexp {^((BUF|INV)x[0-9]+f?)(_ASAP7_75t_\S+)$} $master -> size kind suffix] } {
+      puts "eco repair: slew driver $name ($master) is not a buffer or inverter, left"
+      continue
+    }
+    set family [expr {$kind == "BUF" ? $sizes : $inverters}]
+    set at [lsearch -exact $family $size]
+    set next [lindex $family [expr {min($at + 2, [llength $family] - 1)}]]
+    if { $at < 0 || $next == $size } {
+      puts "eco repair: slew driver $name ($master) has no larger size, left"
+      continue
+    }
+    replace_cell $cell ${next}$suffix
+    puts "eco repair: slew driver $name $master -> ${next}$suffix"
+  }
+  puts "eco repair: [dict size $drivers] drivers of pins over the slew limit"
+}
+
 set origins {}
 set masters {}
 foreach inst [$block getInsts] {
@@ -119,6 +163,7 @@ set split_nets [rtm_split_clock_leaves $::env(RTM_CLOCK_SPLIT_UM)]
 unset_case_analysis [get_ports scan_mode]
 unset_case_analysis [get_ports {scan_in[*]}]
 repair_design -verbose
+rtm_upsize_slew_drivers
 set_case_analysis 0 [get_ports scan_mode]
 set_case_analysis 0 [get_ports {scan_in[*]}]
 repair_timing -setup -setup_margin $::env(RTM_ECO_SETUP_MARGIN) -verbose
