@@ -10,8 +10,19 @@
 # other run gets a copy of that buffer, fed from the same parent net and
 # placed at the run's centre. Each register then stays at the same tree
 # depth, behind a buffer of the same size, so its insertion changes only by
-# the shorter wire. A dummy load of the tree builder goes with its run. The legalizer places the copies with the repair's
-# cells, and the changed nets are routed with them.
+# the shorter wire. A dummy load of the tree builder goes with its run.
+# The legalizer places the copies with the repair's cells, and the changed
+# nets are routed with them.
+#
+# A leaf may also feed a buffer that the flow's repair put on the clock
+# net, and such a buffer goes with its run like a register. In run e1 the
+# nine register clock pins over 60 ps of slew at TT (up to 84.8 ps) sat on
+# two such nets: leaf 23's buffer at x 379 um clocked registers at x 312 to
+# 335 um and a repair buffer beside itself, and that repair buffer
+# (BUFx6f) clocked three registers at x 401 to 412 um and a second repair
+# buffer 117 um away at x 497 um. On such a net the nearest run with a
+# repeater keeps the buffer and the registers' runs get the copies. Nets
+# that clock no register, the upper tree's, are left as built.
 #
 # rtm_split_clock_leaves returns the nets whose wires must be routed again.
 proc rtm_split_clock_leaves { limit_um } {
@@ -26,23 +37,27 @@ proc rtm_split_clock_leaves { limit_um } {
     set driver NULL
     set loads {}
     set leaf 1
+    set registers 0
     foreach iterm [$net getITerms] {
       # a register's clock pin is no signal pin to odb: go by direction
       if { [$iterm getIoType] == "OUTPUT" } {
         set driver $iterm
       } elseif { [$iterm getIoType] == "INPUT" } {
-        # flip-flops, and the tree builder's dummy loads (clkload*), only:
+        # flip-flops, the tree builder's dummy loads (clkload*), and
+        # buffers or inverters on a net that also clocks registers, only:
         # a leaf with a clock gate, a latch or a macro on it is left as built
         set master [[$iterm getInst] getMaster]
         set register [expr {[regexp {^(SDF|DFF)} [$master getName]] && [[$iterm getMTerm] getName] == "CLK"}]
-        if { !$register && ![string match clkload* [[$iterm getInst] getName]] } {
+        set repeater [expr {[regexp {^(BUF|INV)} [$master getName]] && [[$iterm getMTerm] getName] == "A"}]
+        if { !$register && !$repeater && ![string match clkload* [[$iterm getInst] getName]] } {
           set leaf 0
           break
         }
+        incr registers $register
         lappend loads $iterm
       }
     }
-    if { !$leaf || $driver == "NULL" || [llength $loads] < 2 || [llength [$net getBTerms]] > 0 } {
+    if { !$leaf || $registers == 0 || $driver == "NULL" || [llength $loads] < 2 || [llength [$net getBTerms]] > 0 } {
       continue
     }
     set buffer [$driver getInst]
@@ -76,17 +91,29 @@ proc rtm_split_clock_leaves { limit_um } {
       set index [expr {min($count - 1, int(([lindex $point $axis] - $low) / $step))}]
       dict lappend runs $index $point
     }
-    # the run nearest the buffer keeps it
+    # the run nearest the buffer keeps it, or, where the net feeds
+    # repeaters, the nearest run with a repeater, so that the registers get
+    # the copies and no repeater gains a stage
     lassign [$buffer getLocation] bx by
     set buffer_pos [expr {$axis == 0 ? $bx : $by}]
     set keep -1
     set best {}
+    set keep_repeater 0
     dict for {index run} $runs {
       set centre [expr {([lindex [lindex $run 0] $axis] + [lindex [lindex $run end] $axis]) / 2.0}]
       set distance [expr {abs($centre - $buffer_pos)}]
-      if { $best == {} || $distance < $best } {
+      set repeater 0
+      foreach point $run {
+        if { [regexp {^(BUF|INV)} [[[[lindex $point 2] getInst] getMaster] getName]] \
+          && ![string match clkload* [[[lindex $point 2] getInst] getName]] } {
+          set repeater 1
+        }
+      }
+      if { $best == {} || ($repeater && !$keep_repeater) \
+        || ($repeater == $keep_repeater && $distance < $best) } {
         set best $distance
         set keep $index
+        set keep_repeater $repeater
       }
     }
     dict for {index run} $runs {
@@ -114,7 +141,7 @@ proc rtm_split_clock_leaves { limit_um } {
       $copy setLocation [expr {$cx - [[$copy getMaster] getWidth] / 2}] $cy
       $copy setPlacementStatus PLACED
       dict set changed_nets [$copy_net getName] $copy_net
-      puts [format "clock split: %s, %d of %d registers to %s at (%.1f, %.1f) um" [$net getName] \
+      puts [format "clock split: %s, %d of %d loads to %s at (%.1f, %.1f) um" [$net getName] \
         [llength $run] [llength $loads] $name [ord::dbu_to_microns $cx] [ord::dbu_to_microns $cy]]
     }
     dict set changed_nets [$net getName] $net
