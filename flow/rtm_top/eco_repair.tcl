@@ -14,7 +14,9 @@
 # clocks are left to the window ECO that follows.
 #
 # Clock leaves that run over more than RTM_CLOCK_SPLIT_UM are first cut
-# into runs, each behind a copy of the leaf's buffer (clock_split.tcl).
+# into runs, each behind a copy of the leaf's buffer (clock_split.tcl), and
+# large clock buffers that share a supply rail are moved onto the M5 VSS
+# straps (clock_supply.tcl).
 #
 # The cells of the shift-mode hold ECO (eco_shift_hold.tcl, listed in
 # eco_shift_hold_cells.txt) are kept as they are here and routed with this
@@ -160,6 +162,8 @@ remove_fillers
 global_route -start_incremental
 source $::env(RTM_FLOW)/rtm_top/clock_split.tcl
 set split_nets [rtm_split_clock_leaves $::env(RTM_CLOCK_SPLIT_UM)]
+source $::env(RTM_FLOW)/rtm_top/clock_supply.tcl
+rtm_clock_buffers_to_straps
 unset_case_analysis [get_ports scan_mode]
 unset_case_analysis [get_ports {scan_in[*]}]
 repair_design -verbose
@@ -171,15 +175,16 @@ foreach inst $shift_held {
   $inst setDoNotTouch 0
 }
 repair_timing -hold -hold_margin $::env(RTM_ECO_HOLD_MARGIN) -verbose
-# Only new and resized cells move: every other placed cell is locked while
-# the legalizer runs. With all cells free, legalizing the release run's 402
+# Only new, resized and moved cells move: every other placed cell is locked
+# while the legalizer runs. With all cells free, legalizing the release run's 402
 # hold buffers moved 1,374 cells, whose 2,076 nets were then routed again;
 # with them locked, 446 cells and 905 nets.
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if { [$inst getPlacementStatus] == "PLACED" && [dict exists $masters $name] \
-    && [dict get $masters $name] == [[$inst getMaster] getName] } {
+    && [dict get $masters $name] == [[$inst getMaster] getName] \
+    && [dict get $origins $name] == [$inst getOrigin] } {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
