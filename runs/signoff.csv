@@ -21,17 +21,17 @@ rtm_top,bench_cycles,11662
 rtm_top,bench_payload_gbps,510
 rtm_top,bench_steady_end_ns,9424.6
 rtm_top,bench_steady_start_ns,5660.6
-rtm_top,cell_area_um2,6085.85
+rtm_top,cell_area_um2,6174.94
 rtm_top,core_area_um2,69763.4
 rtm_top,die_area_um2,71409
 rtm_top,excepted_endpoints,4832
 rtm_top,exceptions,11
-rtm_top,hold_slack_ns,-0.033
+rtm_top,hold_slack_ns,0.000104
 rtm_top,max_delays_ns,2.8236
 rtm_top,multicycles,-1
 rtm_top,period_ns,0.9412
-rtm_top,power_mw,239.04
-rtm_top,setup_slack_ns,-0.01016
+rtm_top,power_mw,238.756
+rtm_top,setup_slack_ns,0.000299
 rtm_top,synth_cells,33661
 rtm_top,timed_endpoints,40240
-rtm_top,wire_length_um,447655
+rtm_top,wire_length_um,446878
