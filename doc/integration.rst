@@ -352,7 +352,9 @@ table (``reports/liberty_compare.txt``).
 The comparison was first run with ``make handoff RUN=t5 CHANNEL_RUN=r4e``,
 then with ``make handoff RUN=t6 CHANNEL_RUN=p2``, which passed, and on the
 release runs with ``make handoff RUN=signoff CHANNEL_RUN=signoff``
-(which passed); its table is
+(which passed), and on run e3, the top after its ECO, with ``make handoff
+RUN=e3 CHANNEL_RUN=signoff`` (which passed, with the same partition rows);
+its table is
 ``build/handoff/signoff/reports/liberty_compare.txt``. On the release run
 the partition's stitch TX arcs of the compared pins are 159.6 to 160.8 ps
 at SS (161.2 ps flat for tx_fwd_clk; run p2 had 155.8 to 161.2 ps), and

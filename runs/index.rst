@@ -418,3 +418,25 @@ route.
      - 44,052 placed
      - 6,085
      - The second make signoff (run m2) and the trunk clearance
+   * - rtm_top/e2
+     - f200e9c, on m2's routed top and partition
+     - top ECO (gated registers in the shift-mode step, trunk blockages, slew sizing, leaf split at repair buffers), whole sign-off of the top
+     - +0.3
+     - 0
+     - +4.9
+     - met func and shift at every corner (shift +10.4 at SS)
+     - 0 routing violations
+     - 44,751 placed
+     - 6,174
+     - The top ECO on run m2's routed top (runs e2 and e3)
+   * - rtm_top/e3
+     - ee438a5, on e2's ECO result
+     - one more ECO round with the clock buffers on supply straps, whole sign-off of the top
+     - +0.3
+     - 0
+     - +3.3
+     - met func and shift at every corner (shift +11.7 at SS)
+     - 0 routing violations
+     - 44,758 placed
+     - 6,175
+     - The top ECO on run m2's routed top (runs e2 and e3)

@@ -12,10 +12,10 @@ ASAP7 kit and timed at SS (0.63 V, 100 C), TT and FF.
 
 ![Routed rtm_top on the 6:1 outline: four partitions (blue) on the outer edge, the 16 SRAMs (orange) above them, registers green, logic grey, clock cells red](doc/images/rtm_top_6_final.png)
 
-The picture is the routed top of run m1, the first `make signoff` on a
-clean clone of commit b9162e5, with the repair ECO, drawn by `make
-picture-rtm_top RUN=signoff CHANNEL_RUN=signoff PICTURE_STAGE=6_final` in
-that clone. Run m2 reproduced that layout's figures exactly.
+The picture is the routed top of run e3 (m2's routed top after the ECO of
+commits f200e9c and ee438a5, `runs/top-eco-e2-e3.rst`), drawn by `make
+picture-rtm_top RUN=e3 CHANNEL_RUN=signoff PICTURE_STAGE=6_final` in a
+clone of ee438a5.
 
 ## Targets and results
 
@@ -37,8 +37,14 @@ Every figure of m2 equals run m1's (b9162e5, `runs/make-signoff-m1.rst`),
 whose flow files it shares. The top's figures below are m1's and m2's
 unless a row names another run. The partition's stages through routing are
 unchanged since commit e1c98fc and its ECO since 6cf39d3. Later commits
-change the top's ECO (below, "Open"), and run e1 tried it on m2's routed
-top.
+change only the top's ECO, and runs e1, e2 and e3 put it on copies of m2's
+routed top with m2's partition (`runs/make-signoff-m2.rst`,
+`runs/top-eco-e2-e3.rst`): e2 is the ECO of commit f200e9c, and e3 one
+more ECO round of commit ee438a5 on e2's result, each followed by the top's
+whole sign-off. With e3 the top's routing, slack, slew and IR drop meet
+their limits and its sign-off is OPEN on the clock slew at TT, the shift
+mode's tool rows and the partition; it is not a whole `make signoff`, and
+the commit at hand has not yet been run as one.
 
 | Target | Limit | Measured | Run | Commit |
 |---|---|---|---|---|
@@ -57,27 +63,35 @@ top.
 | Partition routing | no overflow, no DRC | 0 violations; routing, drc and lvs pass | rtm_channel/signoff, sign-off | 6cf39d3 |
 | Top routing | no overflow, no DRC | global route overflow 0, detailed routing 0 violations after the ECO; sign-off's routing check fails on 2 M6 spacing markers between the core_clk trunk's east leg and net9248; drc and lvs pass | m1 and m2, sign-off | b9162e5, 3fe0cd6 |
 | Top routing, with the trunk clearance | no DRC | 3 M6 spacing markers (net9248 and force_mask[6] two tracks from the trunk); drc and lvs pass | e1, sign-off | dc6bcc3 |
+| Top routing, ECO with the ICG models and blockages | no DRC | 0 violations, 0 opens, 0 shorts; drc and lvs pass (no net came near the trunk, so the blockages were not laid) | e2 and e3, sign-off | f200e9c, ee438a5 |
 | Partition slack, func | no negative slack | register paths met at SS, TT and FF (hold +20.6 ps at SS); only the TX window misses (below) | rtm_channel/signoff, sign-off | 6cf39d3 |
 | Stitch TX window, partition | within 20 ps | setup side -1.6 ps at SS on 23 pins (-10.0 ps on 132 in p2), met at TT and FF; hold side +0.4 ps | rtm_channel/signoff, sign-off | 6cf39d3 |
 | Partition hold, shift | no negative slack | stitch RX inputs -54.8 ps, stitch outputs -75.8 ps at SS: one capture across the stitch, -131 ps | rtm_channel/signoff, sign-off | 6cf39d3 |
 | Top slack, func | no negative slack | setup -25.7 ps at SS (1 endpoint, partition 3's rx_slice_data[9] into the RX check; r2: -10.2 on 21), hold -5.4 ps at FF (2, shift paths between TX queue bypass registers), met at TT; scan outputs met with 20 ps outside | m1 and m2, sign-off | b9162e5, 3fe0cd6 |
 | Top slack, func, with the two-round ECO | no negative slack | met at SS, TT and FF: setup +0.3 ps at SS, hold +0.1 ps at SS and +5.0 ps at FF | e1 (ECO on m2's routed top), sign-off | dc6bcc3 |
+| Top slack, func, ECO of e2 and e3 | no negative slack | met at SS, TT and FF: register setup +3.3 ps at SS, the TX window's setup side +0.3 ps and hold side +0.1 ps at SS, register hold +12.3 ps at FF | e3, sign-off (e2: register setup +4.9 ps at SS, hold +13.7 ps at FF, the window the same) | ee438a5 |
 | Top hold, shift | no negative slack | -6.2 ps at SS (6 endpoints, ahb_hwdata[23] into the fabric registers), met at TT, -35.3 ps at FF (56, the settings message into the mask copy) | m1 and m2, sign-off | b9162e5, 3fe0cd6 |
 | Top hold, shift, with the two-round ECO | no negative slack | met at SS (+10.4 ps) and TT; -36.8 ps at FF (28 endpoints, behind the RX path's regional gate, which the ECO's step did not time) | e1, sign-off | dc6bcc3 |
+| Top hold, shift, ECO timing the gated registers | no negative slack | met at SS, TT and FF: +11.7 ps at SS, +14.6 ps at TT, +12.2 ps at FF (1,585 hold cells in round 1) | e3, sign-off (e2: +10.4, +13.8, +13.3 ps) | ee438a5 |
 | Stitch TX window, top | within 25 ps | met on both sides at SS, TT and FF after the port buffer ECO (29 swaps) | rtm_top/signoff, sign-off | ad1f1aa |
 | core_clk insertion, partition | at most 595 ps | 179.3 ps SS, 131.6 ps FF from its pin | rtm_channel/signoff, `make measure-clocks-rtm_channel` | 6cf39d3 |
 | core_clk skew in a partition, every register | at most 80 ps | 64.9 ps SS, 55.1 ps FF (1,125 registers, the 136 launch registers counted); 65.0 to 65.1 ps for each copy at the top | as above, and `make measure-clocks` | 6cf39d3 |
 | core_clk skew across the block | at most 100 ps | 167.3 ps SS, 127.5 ps FF over all 10,387 registers (release run before the repair ECO: 133.7, 120.2) | m1 and m2, `make measure-clocks` | b9162e5, 3fe0cd6 |
+| core_clk skew across the block, after the ECO of e2 and e3 | at most 100 ps | 140.4 ps SS, 106.3 ps FF (e2: 139.9, 107.1); the latest register is u_training.fifo_flag_seen[3] at 459.4 ps SS, on a leaf with a lock-up latch | e3, `make measure-clocks RUN=e3 CHANNEL_RUN=signoff` | ee438a5 |
 | Gate arrival, six regional gates | within 250 ps | partitions 221.5 to 238.3 ps SS, 167.4 to 183.7 ps FF; flit-path gates 57.6 ps SS | as above | b9162e5 |
 | core_clk insertion, block | at most 595 ps | 486.6 ps top registers, 384.2 to 402.4 ps partition registers, SS | as above | b9162e5 |
 | Gated share | at least 90% | 90.7% (9,424 of 10,387) | as above | ad1f1aa |
 | rx_fwd_clk insertion and capture skew | 350 ps, 80 ps | 213.3 ps, 10.8 ps SS | rtm_channel/signoff, `make measure-clocks-rtm_channel` | 6cf39d3 |
 | Static IR drop, partition | 1.5% | 0.51% (the larger of VDD and VSS) | rtm_channel/signoff, sign-off | 6cf39d3 |
 | Static IR drop, top | 1.5% | VSS 1.513% (r2: 1.96%), VDD within 1.5%, fed over the M7 pins | m1 and m2, sign-off | b9162e5, 3fe0cd6 |
-| Power, workload window | none | partition 15.5 mW; block 238.7 mW with each partition copy at its own run's power | m1 and m2, sign-off | b9162e5, 3fe0cd6 |
+| Static IR drop, top, with paired clock buffers on straps | 1.5% | VSS 0.895% (6.3 mV at an RX buffer SRAM), VDD 1.052%; e2, without the step, 1.513% | e3, sign-off | ee438a5 |
+| Clock slew at TT, top | at most 60 ps | 70.9 ps on 2 pins (scan_lockup_16_0 and u_training.fifo_flag_seen[3], on leaves with a lock-up latch); m1 and m2: 84.9 ps on 9 | e2 and e3, sign-off | f200e9c, ee438a5 |
+| Power, workload window | none | partition 15.5 mW; block 238.7 mW with each partition copy at its own run's power (e3: 238.76 mW, 44,758 placed cells) | m1 and m2, sign-off | b9162e5, 3fe0cd6 |
 | Scan shift through the partition's 4 chains | pass | pass | rtm_channel/signoff, `make sim-scan-rtm_channel` | 6cf39d3 |
 | Own checks on the top's final netlist | pass | pin mating, SLVT share, scan shift of 20 chains, four-state reset, the floorplan checks and the DESKEW_DEPTH 4 bench pass; flat timing fails (func setup -34.0 ps SS, hold -5.4 ps FF, shift hold -107.9 ps SS, -88.1 ps FF); block skew fails (167.3 ps SS); wake stagger passes (Verilator build 212 s, simulation 160 s) | m2, `make signoff` | 3fe0cd6 |
 | Sign-off | SIGNOFF PASS at both levels | partition OPEN (slack), 26 checks pass; top OPEN, 22 checks pass (routing, slack, clocks, electrical, ir, constrained and levels open); make signoff FAIL on two own checks | m2, `make signoff` | 3fe0cd6 |
+| Flat timing of both netlists, after the ECO of e2 and e3 | no negative slack | func setup -25.9 ps SS (90 endpoints, into partition 3's TX shift registers), func hold met (+1.8 ps SS, +7.7 ps FF), shift hold -107.8 ps SS, -87.9 ps FF | e3, `make measure-timing RUN=e3 CHANNEL_RUN=signoff` | ee438a5 |
+| Sign-off, top after the ECO | SIGNOFF PASS | SIGNOFF OPEN, 26 checks pass; open: clocks (clock slew at TT on 2 pins), constrained (the shift mode's tool rows), levels (the partition's OPEN) | e3, `make signoff-rtm_top RUN=e3 CHANNEL_RUN=signoff` at 939bbb2 | ee438a5 |
 
 ![Routed rtm_channel on the 6:1 outline: launch registers and port buffers in rows along the south-west edge, registers green, logic grey, clock cells red](doc/images/rtm_channel_6_final.png)
 
@@ -111,6 +125,16 @@ Closed:
   passes; the top's stitch TX window on both sides at every corner.
 - The top's die area and aspect ratio, and the status snapshot's paths,
   bounded with their reason in the constraints.
+- The top's routing, functional and shift-mode slack at SS, TT and FF,
+  slew and capacitance, and static IR drop (VSS 0.895%, VDD 1.052%), in
+  the sign-off of run e3 (`runs/top-eco-e2-e3.rst`). The shift-mode step
+  reads the ICG models without their held-open condition, so it times the
+  registers behind the six regional gates (shift-mode hold at FF -36.8 ps
+  in e1, +12.2 ps in e3); the repair sizes up the driver of any pin still
+  over the slew limit; the clock-leaf step also splits leaves that feed a
+  repair buffer; the large clock buffers that shared a row rail stand on
+  M5 VSS straps of their own. The M6 markers of m1, m2 and e1 did not come
+  back.
 - Hand-off views (`make handoff`) with an abstract read-back check, one-corner
   Liberty views compared with flat timing, and a manifest
   (`doc/integration.rst`).
@@ -122,51 +146,36 @@ Open (each stands in `signoff/pending` or the run records):
   timer) and read run p2's choice 14 ps more favourably than sign-off; it
   now times real wires and tunes each pin's launch register and port buffer
   flavour, but a flavour moves a pin in steps of 3 to 9 ps at SS.
-- Block core_clk skew: 167.3 ps at SS and 127.5 ps at FF against 100, over
-  every core_clk register (run m1). The partitions' launch spines are
-  clocked from about 320 ps after the port, while the top's own registers
-  span 332 to 487 ps (`runs/outline.rst`, `runs/release.rst`,
-  `runs/make-signoff-m1.rst`).
+- Block core_clk skew: 140.4 ps at SS and 106.3 ps at FF against 100, over
+  every core_clk register (run e3; 167.3 and 127.5 ps in m1 and m2). The
+  partitions' launch spines are clocked from about 320 ps after the port,
+  while the top's own registers span 334 to 459 ps (`runs/outline.rst`,
+  `runs/release.rst`, `runs/top-eco-e2-e3.rst`). Flat timing of both
+  netlists: functional setup -25.9 ps at SS into partition 3's TX shift
+  registers, shift-mode hold -107.8 ps at SS (run e3).
 - Shift mode: the capture across the stitch misses by about 131 ps (the
   partition's stitch RX inputs -54.8 ps and outputs -75.8 ps, derived in
   the specification's section on the stitch ports in shift mode); the RX
   input delay that closes it is not built. A trial of budgets counted from
   the launch spine failed sign-off's sdc check and left the RX paths
   without arrival in the flow's timer (`runs/top-repair.rst`).
-- The top's routing (runs m1 and m2): 2 M6 spacing markers between the
-  core_clk trunk's east leg and net9248. The trunk's rule gives its M6 and
-  M7 wires 0.096 um width and 0.064 um spacing, while the LEF asks 0.072 um
-  beside a wire wider than 0.033 um, and the ECO's routing held net9248 to
-  the rule's spacing. The routing ECO now raises the rule's spacing and
-  routes again the nets found beside the trunk by their shapes. In run e1
-  the router still put net9248 and force_mask[6] two tracks from the trunk
-  (3 markers), and the search missed net9248 after its second routing.
-- Top slack with the repair ECO (runs m1 and m2): setup -25.7 ps at SS on 1
-  endpoint, hold -5.4 ps at FF on 2, shift-mode hold -6.2 ps at SS and
-  -35.3 ps at FF, 1 pin over the slew limit at SS (326.4 ps). The cause of
-  the shift-mode gap is found: in shift mode scan_mode holds the regional
-  clock gates open, and the kit's ICG models then pass no rising edge in
-  OpenSTA, so the flow's shift-mode step left the registers behind the six
-  gates untimed, while sign-off times them (a probe on m2's database read
-  -5.6 ps and -35.3 ps). The step now reads copies of the models without
-  that condition; this has not been run in an ECO yet. With two repair
-  rounds (run e1) the top meets functional timing at every corner and
-  shift-mode hold at SS and TT, and misses it at FF by 36.8 ps on 28
-  endpoints, all behind the gates. Flat timing of both netlists: setup
-  -34.0 ps, hold -5.4 ps, shift hold -107.9 ps at SS
-  (`runs/make-signoff-m2.rst`).
-- The top's static drop on VSS: 1.513% against 1.5% at a flit-path clock
-  buffer, fed over the M7 pins with straps at 5.4 um (VDD meets it).
-- Clock slew at TT: 84.9 ps on 9 pins against 60. The worst pin's clock
-  net runs 117 um between two buffers that a repair put on it for length,
-  and the clock-leaf step splits only leaves whose loads are all registers.
+- A whole `make signoff` of the commit at hand. Run e3 is a third ECO
+  round on e2, and the ECO as committed (two rounds from the routed top,
+  the strap step in the first) has not been run from m2's routed top or
+  from a clean build. In round 1 of e2 detailed routing stopped twice on a
+  register's D pin without access point beside the 1,585 new hold cells,
+  and the third try passed; the make target allows four. The routing
+  blockages beside the trunk were not laid in e2 or e3, since no net came
+  near it.
+- Clock slew at TT: 70.9 ps on 2 pins against 60 (e2, e3), both on leaves
+  that clock a lock-up latch, which the clock-leaf step leaves as built.
   The landing registers' port skew meets its bar at every corner.
 - The top's shift mode through the partition's timing view: the command
   takes one view of a macro per corner and none per mode (rows starting
   with 'tool:'); flat timing in shift mode stands in and fails as above.
-- CI took 1,168 s in its last dry run on a clean clone (commit dc6bcc3,
-  8 steps passed, with a top ECO run beside it), within the aim of about
-  20 minutes.
+- CI took 1,511 s in its last dry run on a clean clone (commit ee438a5,
+  8 steps passed, with SIGNOFF_CORES=6 and a top ECO run beside it), above
+  the aim of about 20 minutes; the dry run of dc6bcc3 took 1,168 s.
 - Found by the testbench and not changed: after every partition reset the
   partition launches one framed IDLE flit, because its TX mode register
   resets to data mode, while the interface page has the wires low; and the
@@ -176,19 +185,21 @@ Open (each stands in `signoff/pending` or the run records):
 
 ## Release 1.0
 
-Release 1.0 is the commit that carries this section. Its figures are those
-of the table above: run m2, `make signoff SIGNOFF_RUN=signoff` on a clean
-clone of commit 3fe0cd6 with an empty build folder and an empty HOME, with
-the same figures as run m1, after which `make handoff RUN=signoff` ran to
-the end (18 views and 3 reports in its manifest). The block is not signed
-off: both levels are SIGNOFF OPEN and two own checks fail. Every item in
+Release 1.0 is the commit that carries this section. The block is not
+signed off. The partition's figures are those of run m2, `make signoff
+SIGNOFF_RUN=signoff` on a clean clone of commit 3fe0cd6 with an empty
+build folder and an empty HOME (SIGNOFF OPEN: the stitch TX window at SS
+and the capture across the stitch in shift mode). The top's figures are
+those of run e3, the ECO of commits f200e9c and ee438a5 on m2's routed
+top (`runs/top-eco-e2-e3.rst`), whose sign-off leaves open only the clock
+slew at TT on 2 pins, the shift mode's two tool rows and the level
+through the partition; block skew and flat timing, own checks, fail.
+`make handoff RUN=e3 CHANNEL_RUN=signoff` ran to the end on e3 with m2's
+partition (18 views and 3 reports in its manifest). Every item in
 `signoff/pending` stays open in this release, with its best figure and its
-cause written in its row. The ECO changes after 3fe0cd6 (the trunk
-clearance, two repair rounds and the shift-mode step's clock-gate models)
-have been run only on run e1, or not at all, as the run records say. The
-pending rows follow run e1, which met the three slack items that m2 missed
-(functional setup at SS, functional hold at FF, shift-mode hold at SS), so
-their rows are gone.
+cause written in its row. The commit at hand has not been run as one
+whole `make signoff`: run e3 is a third ECO round on run e2, where the
+committed ECO runs two.
 
 ## Using it
 
@@ -207,7 +218,7 @@ for `make model`.
 | `make eco-rtm_channel RUN=signoff` | The partition's ECO on its routed database: the receive tree's scan leg, the stitch TX window (branch cells, and each pin's launch register and port buffer flavour, timed at SS, TT and FF), the slew step, then fill, final reports and GDS |
 | `make views-rtm_channel RUN=signoff ABSTRACT_SOURCE=6_final` | The partition's LEF and Liberty views, one corner a session |
 | `make synth-rtm_top floorplan-rtm_top place-rtm_top cts-rtm_top route-rtm_top RUN=signoff CHANNEL_RUN=signoff NUM_CORES=8` | The top with that partition's views (the top's clock step is flow/rtm_top/cts.tcl) |
-| `make eco-rtm_top RUN=signoff CHANNEL_RUN=signoff` | The top's ECO: routing of any leftover violation and of signal nets beside the trunk's wide wires, two rounds of extraction, shift-mode hold repair and slew, setup and hold repair, the stitch port buffers' flavours for the TX window, the trunk clearance again, then fill, final reports and GDS |
+| `make eco-rtm_top RUN=signoff CHANNEL_RUN=signoff` | The top's ECO: routing of any leftover violation and of signal nets beside the trunk's wide wires, two rounds of extraction, shift-mode hold repair (the registers behind the regional gates included) and slew, setup and hold repair with the clock-leaf split and the paired clock buffers moved onto supply straps, the stitch port buffers' flavours for the TX window, the trunk clearance again, then fill, final reports and GDS |
 | `make signoff-rtm_channel RUN=signoff`, `make signoff-rtm_top RUN=signoff CHANNEL_RUN=signoff` | The sign-off runs, into `build/signoff/LEVEL` |
 | `make check-LEVEL`, `make report-LEVEL` | The floorplan and scan check, and placed timing at SS |
 | `make measure RUN=.. CHANNEL_RUN=..`, `make measure-trunk` | Clock trees (every core_clk register), flat timing, SLVT share, pin mating and the trunk's stages from the final databases |
