@@ -173,9 +173,10 @@ Open (each stands in `signoff/pending` or the run records):
 - The top's shift mode through the partition's timing view: the command
   takes one view of a macro per corner and none per mode (rows starting
   with 'tool:'); flat timing in shift mode stands in and fails as above.
-- CI took 1,511 s in its last dry run on a clean clone (commit ee438a5,
-  8 steps passed, with SIGNOFF_CORES=6 and a top ECO run beside it), above
-  the aim of about 20 minutes; the dry run of dc6bcc3 took 1,168 s.
+- CI took 1,169 s in its last dry run on a clean clone (commit 0d6c1d5,
+  8 steps passed, nothing else running), within the aim of about 20
+  minutes; with a top ECO run beside it and SIGNOFF_CORES=6, ee438a5 took
+  1,511 s.
 - Found by the testbench and not changed: after every partition reset the
   partition launches one framed IDLE flit, because its TX mode register
   resets to data mode, while the interface page has the wires low; and the
