@@ -150,3 +150,151 @@ proc rtm_split_clock_leaves { limit_um } {
   puts "clock split: $copies buffer copies"
   return [dict values $changed_nets]
 }
+
+# Space the repair buffers of a long clock wire evenly
+#
+# The flow's repair puts buffers (wire*, max_length*) on a clock wire that
+# is too long, and may leave them unevenly spaced. In runs e2 and e3 the two
+# register clock pins over 60 ps of slew at TT (70.9 and 65.6 ps) sat on
+# such a chain: leaf 23's buffer at x 379 um fed max_length11081 (BUFx6f,
+# x 380 um) beside itself, which drove 117 um of wire to wire11080
+# (BUFx12f, x 497 um), which drove 109 um to a lock-up latch at x 606 um and
+# a register at x 574 um. The leaf split above leaves that net alone (its
+# loads are 31 um apart, and one is a latch). Here each chain of repair
+# buffers on a clock net, where each buffer but the last feeds only the
+# next one, is laid out again: the buffers go at equal steps on the line
+# from the chain's source pin to its farthest clock pin, and each takes the
+# chain's largest size, so the same number of stages drives the shortest
+# longest wire that they can. A chain is changed only where its longest
+# wire is over limit_um and the new step is at least a tenth shorter.
+# Buffers of the tree builder (clkbuf_*), of the trunk (clk_*) and of the
+# split above (*_split*) are no repair buffers.
+#
+# rtm_space_clock_repeaters returns the nets whose wires must be routed
+# again.
+proc rtm_repair_buffer { inst } {
+  set name [$inst getName]
+  return [expr {[regexp {^BUFx} [[$inst getMaster] getName]] && ![$inst isDoNotTouch] \
+    && ![string match clkbuf_* $name] && ![string match clk_* $name] && ![string match *_split* $name]}]
+}
+
+proc rtm_net_driver { net } {
+  foreach iterm [$net getITerms] {
+    if { [$iterm getIoType] == "OUTPUT" } {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+proc rtm_space_clock_repeaters { limit_um } {
+  set block [ord::get_db_block]
+  set limit [ord::microns_to_dbu $limit_um]
+  set changed_nets {}
+  set chains 0
+  set order {BUFx2 BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f BUFx8 BUFx10 BUFx12 BUFx12f BUFx16f BUFx24}
+  foreach net [$block getNets] {
+    if { [$net getSigType] != "CLOCK" || [$net isSpecial] || [llength [$net getBTerms]] > 0 } {
+      continue
+    }
+    set driver [rtm_net_driver $net]
+    if { $driver == "NULL" || ![rtm_repair_buffer [$driver getInst]] } {
+      continue
+    }
+    # the last buffer of a chain clocks registers or latches
+    set pins {}
+    foreach iterm [$net getITerms] {
+      if { [$iterm getIoType] == "INPUT" && [[$iterm getMTerm] getName] == "CLK" } {
+        lappend pins $iterm
+      }
+    }
+    if { [llength $pins] == 0 } {
+      continue
+    }
+    # walk up while the input net has one load and a repair buffer drives it
+    set chain [list [$driver getInst]]
+    set nets [list $net]
+    while { 1 } {
+      set input [[[lindex $chain 0] findITerm A] getNet]
+      if { $input == "NULL" } {
+        break
+      }
+      set source [rtm_net_driver $input]
+      if { $source == "NULL" } {
+        break
+      }
+      set nets [linsert $nets 0 $input]
+      if { [llength [$input getITerms]] == 2 && [llength [$input getBTerms]] == 0 \
+        && [rtm_repair_buffer [$source getInst]] } {
+        set chain [linsert $chain 0 [$source getInst]]
+      } else {
+        break
+      }
+    }
+    if { $source == "NULL" } {
+      continue
+    }
+    lassign [$source getAvgXY] ok sx sy
+    # the farthest clock pin from the source ends the line
+    set far -1
+    foreach iterm $pins {
+      lassign [$iterm getAvgXY] ok x y
+      set distance [expr {abs($x - $sx) + abs($y - $sy)}]
+      if { $distance > $far } {
+        set far $distance
+        set ex $x
+        set ey $y
+      }
+    }
+    # the longest wire now: source to the first buffer, buffer to buffer,
+    # and the last buffer to its farthest clock pin
+    set longest 0
+    set px $sx
+    set py $sy
+    foreach inst $chain {
+      lassign [[$inst findITerm A] getAvgXY] ok x y
+      set longest [expr {max($longest, abs($x - $px) + abs($y - $py))}]
+      lassign [[$inst findITerm Y] getAvgXY] ok px py
+    }
+    foreach iterm $pins {
+      lassign [$iterm getAvgXY] ok x y
+      set longest [expr {max($longest, abs($x - $px) + abs($y - $py))}]
+    }
+    set count [llength $chain]
+    set step [expr {double($far) / ($count + 1)}]
+    if { $longest <= $limit || $step > 0.9 * $longest } {
+      continue
+    }
+    incr chains
+    # the chain's largest size, in the flavour of each buffer
+    set top 0
+    foreach inst $chain {
+      regexp {^(BUFx[0-9]+f?)_} [[$inst getMaster] getName] -> size
+      set top [expr {max($top, [lsearch -exact $order $size])}]
+    }
+    set k 0
+    foreach inst $chain {
+      incr k
+      set old [[$inst getMaster] getName]
+      regexp {^(BUFx[0-9]+f?)(_.*)$} $old -> size suffix
+      set target "[lindex $order $top]$suffix"
+      if { $target != $old } {
+        replace_cell [get_cells [$inst getName]] $target
+      }
+      set x [expr {round($sx + ($ex - $sx) * double($k) / ($count + 1))}]
+      set y [expr {round($sy + ($ey - $sy) * double($k) / ($count + 1))}]
+      set master [$inst getMaster]
+      $inst setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+      $inst setPlacementStatus PLACED
+      puts [format "clock repeaters: %s %s -> %s at (%.1f, %.1f) um" [$inst getName] $old $target \
+        [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+    }
+    puts [format "clock repeaters: chain of %d to %s, longest wire %.1f um, now steps of %.1f um" \
+      $count [$net getName] [ord::dbu_to_microns $longest] [ord::dbu_to_microns [expr {round($step)}]]]
+    foreach changed $nets {
+      dict set changed_nets [$changed getName] $changed
+    }
+  }
+  puts "clock repeaters: $chains chains spaced again"
+  return [dict values $changed_nets]
+}

@@ -14,7 +14,8 @@
 # clocks are left to the window ECO that follows.
 #
 # Clock leaves that run over more than RTM_CLOCK_SPLIT_UM are first cut
-# into runs, each behind a copy of the leaf's buffer (clock_split.tcl), and
+# into runs, each behind a copy of the leaf's buffer, the repair buffers of
+# long clock wires are spaced evenly (both in clock_split.tcl), and
 # large clock buffers that share a supply rail are moved onto the M5 VSS
 # straps (clock_supply.tcl).
 #
@@ -162,6 +163,7 @@ remove_fillers
 global_route -start_incremental
 source $::env(RTM_FLOW)/rtm_top/clock_split.tcl
 set split_nets [rtm_split_clock_leaves $::env(RTM_CLOCK_SPLIT_UM)]
+lappend split_nets {*}[rtm_space_clock_repeaters $::env(RTM_CLOCK_SPLIT_UM)]
 source $::env(RTM_FLOW)/rtm_top/clock_supply.tcl
 rtm_clock_buffers_to_straps
 unset_case_analysis [get_ports scan_mode]
