@@ -298,3 +298,142 @@ proc rtm_space_clock_repeaters { limit_um } {
   puts "clock repeaters: $chains chains spaced again"
   return [dict values $changed_nets]
 }
+
+# Lift the latest clock subtrees of the top one level
+#
+# The block's core_clk skew counts the partitions' registers with the
+# top's own. At SS the earliest registers of the block are the
+# partitions' launch spines (319.0 ps from the core_clk port in run e3),
+# while the tree builder balances each of the top's trees on its own: in
+# run e3, leaves of the ungated and receive-path trees clocked registers
+# up to 442.1 ps (leaf 30 of the ungated tree), beside the repair chain
+# that the step above spaces, and most of the late leaves hung under a few
+# buffers (clkbuf_2_0__f of the ungated tree, clkbuf_4_6__f and
+# clkbuf_4_8__f of the receive path), so the block read 140.4 ps of skew
+# against 100. Going down each tree from its top, the first tree buffer
+# (clkbuf_*) whose registers end later than latest_ps is fed from the net
+# above its parent buffer instead, which takes the parent's stage out of
+# the path of every register below it (25 to 33 ps at SS), as long as its
+# earliest register then stays at earliest_ps or later; otherwise its
+# children are tried. A buffer whose parent drives it alone is a repeater
+# on a long wire and is not lifted past it. Times are the session's latest
+# arrivals from the clock's edge (the slowest corner's); make
+# measure-clocks counts from the core_clk port, 1.5 ps later at SS.
+#
+# rtm_lift_late_subtrees returns the nets whose wires must be routed again.
+proc rtm_tree_buffer { inst } {
+  return [expr {[regexp {^BUFx} [[$inst getMaster] getName]] && ![$inst isDoNotTouch] \
+    && [string match clkbuf_* [$inst getName]]}]
+}
+
+proc rtm_pin_arrival { inst pin } {
+  set found [get_pins -quiet "[$inst getName]/$pin"]
+  if { [llength $found] != 1 } {
+    utl::error FLW 9521 "clock lift: no single pin [$inst getName]/$pin in the timing graph"
+  }
+  set time [get_property $found arrival_max_rise]
+  if { ![string is double -strict $time] } {
+    utl::error FLW 9522 "clock lift: no arrival at [$inst getName]/$pin ($time)"
+  }
+  return $time
+}
+
+# earliest and latest register arrival below a tree buffer: {early late}
+proc rtm_subtree_range { inst } {
+  if { [dict exists $::rtm_ranges [$inst getName]] } {
+    return [dict get $::rtm_ranges [$inst getName]]
+  }
+  set early 1e9
+  set late -1e9
+  set net [[$inst findITerm Y] getNet]
+  if { $net != "NULL" } {
+    foreach iterm [$net getITerms] {
+      if { [$iterm getIoType] != "INPUT" } {
+        continue
+      }
+      set load [$iterm getInst]
+      if { [[$iterm getMTerm] getName] == "CLK" } {
+        set time [rtm_pin_arrival $load CLK]
+        set early [expr {min($early, $time)}]
+        set late [expr {max($late, $time)}]
+      } elseif { [regexp {^BUFx} [[$load getMaster] getName]] && [[$iterm getMTerm] getName] == "A" } {
+        lassign [rtm_subtree_range $load] low high
+        set early [expr {min($early, $low)}]
+        set late [expr {max($late, $high)}]
+      }
+    }
+  }
+  dict set ::rtm_ranges [$inst getName] [list $early $late]
+  return [list $early $late]
+}
+
+proc rtm_tree_children { inst } {
+  set children {}
+  set net [[$inst findITerm Y] getNet]
+  if { $net != "NULL" } {
+    foreach iterm [$net getITerms] {
+      if { [$iterm getIoType] == "INPUT" && [rtm_tree_buffer [$iterm getInst]] \
+        && [[$iterm getMTerm] getName] == "A" } {
+        lappend children [$iterm getInst]
+      }
+    }
+  }
+  return $children
+}
+
+proc rtm_lift_visit { inst latest_ps earliest_ps } {
+  lassign [rtm_subtree_range $inst] early late
+  if { $late <= $latest_ps } {
+    return
+  }
+  set parent_net [[$inst findITerm A] getNet]
+  set parent [rtm_net_driver $parent_net]
+  if { $parent != "NULL" && [rtm_tree_buffer [$parent getInst]] \
+    && [llength [$parent_net getITerms]] > 2 && [llength [$parent_net getBTerms]] == 0 } {
+    set parent [$parent getInst]
+    set above [[$parent findITerm A] getNet]
+    set stage [expr {[rtm_pin_arrival $parent Y] - [rtm_pin_arrival $parent A]}]
+    if { $above != "NULL" && $early - $stage >= $earliest_ps } {
+      lappend ::rtm_lifts [list $inst $parent_net $above $early $late $stage]
+      return
+    }
+  }
+  set children [rtm_tree_children $inst]
+  if { [llength $children] == 0 } {
+    puts [format "clock lift: %s left, its registers at %.1f to %.1f ps" [$inst getName] $early $late]
+  }
+  foreach child $children {
+    rtm_lift_visit $child $latest_ps $earliest_ps
+  }
+}
+
+proc rtm_lift_late_subtrees { latest_ps earliest_ps } {
+  set block [ord::get_db_block]
+  set ::rtm_ranges {}
+  set ::rtm_lifts {}
+  # the tops of the trees: tree buffers that no tree buffer drives; every
+  # lift is chosen on the tree as built, and the edits follow
+  foreach inst [$block getInsts] {
+    if { ![rtm_tree_buffer $inst] } {
+      continue
+    }
+    set input [[$inst findITerm A] getNet]
+    set driver [expr {$input == "NULL" ? "NULL" : [rtm_net_driver $input]}]
+    if { $driver == "NULL" || ![rtm_tree_buffer [$driver getInst]] } {
+      rtm_lift_visit $inst $latest_ps $earliest_ps
+    }
+  }
+  set changed_nets {}
+  foreach lift $::rtm_lifts {
+    lassign $lift inst parent_net above early late stage
+    set input [$inst findITerm A]
+    $input disconnect
+    $input connect $above
+    dict set changed_nets [$parent_net getName] $parent_net
+    dict set changed_nets [$above getName] $above
+    puts [format "clock lift: %s from %s to %s, registers at %.1f to %.1f ps, less about %.1f ps" \
+      [$inst getName] [$parent_net getName] [$above getName] $early $late $stage]
+  }
+  puts "clock lift: [llength $::rtm_lifts] subtrees lifted"
+  return [dict values $changed_nets]
+}

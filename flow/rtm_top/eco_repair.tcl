@@ -15,7 +15,8 @@
 #
 # Clock leaves that run over more than RTM_CLOCK_SPLIT_UM are first cut
 # into runs, each behind a copy of the leaf's buffer, the repair buffers of
-# long clock wires are spaced evenly (both in clock_split.tcl), and
+# long clock wires are spaced evenly, the clock subtrees that end after
+# RTM_CLOCK_LATEST_PS are fed one level higher (all in clock_split.tcl), and
 # large clock buffers that share a supply rail are moved onto the M5 VSS
 # straps (clock_supply.tcl).
 #
@@ -164,6 +165,7 @@ global_route -start_incremental
 source $::env(RTM_FLOW)/rtm_top/clock_split.tcl
 set split_nets [rtm_split_clock_leaves $::env(RTM_CLOCK_SPLIT_UM)]
 lappend split_nets {*}[rtm_space_clock_repeaters $::env(RTM_CLOCK_SPLIT_UM)]
+lappend split_nets {*}[rtm_lift_late_subtrees $::env(RTM_CLOCK_LATEST_PS) $::env(RTM_CLOCK_EARLIEST_PS)]
 source $::env(RTM_FLOW)/rtm_top/clock_supply.tcl
 rtm_clock_buffers_to_straps
 unset_case_analysis [get_ports scan_mode]
