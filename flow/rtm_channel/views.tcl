@@ -65,6 +65,35 @@ proc rtm_fix_forwarded_clock { path } {
   close $stream
 }
 
+# write the data inputs' transition budget into a view
+# views.sdc sets ::rtm_input_budget; every input pin or bus but the clocks
+# gets it as max_transition, after its direction.
+proc rtm_limit_input_transition { path budget } {
+  set stream [open $path]
+  set lines [split [read $stream] "\n"]
+  close $stream
+  set name ""
+  set limited 0
+  set out {}
+  foreach line $lines {
+    lappend out $line
+    if { [regexp {^\s*(pin|bus)\("([^"\[]+)} $line -> kind name] } {
+      continue
+    }
+    if { [regexp {^(\s*)direction : input;} $line -> indent] && $name ni {core_clk rx_fwd_clk} } {
+      lappend out "${indent}max_transition : $budget;"
+      incr limited
+    }
+  }
+  if { $limited == 0 } {
+    error "views: no data input found in $path"
+  }
+  set stream [open $path w]
+  puts -nonewline $stream [join $out "\n"]
+  close $stream
+  puts "views: $limited input pins and buses of $path limited to $budget ps of transition"
+}
+
 # load the stage with the view constraints
 set stem $::env(ABSTRACT_SOURCE)
 load_design $stem.odb views.sdc
@@ -84,5 +113,9 @@ set_clock_latency -source 0 [all_clocks]
 foreach corner $::env(CORNERS) {
   write_timing_model -scene $corner $::env(RESULTS_DIR)/$::env(DESIGN_NAME)_$corner.lib
   rtm_fix_forwarded_clock $::env(RESULTS_DIR)/$::env(DESIGN_NAME)_$corner.lib
+  if { ![info exists ::rtm_input_budget] } {
+    error "views: views.sdc set no input transition budget"
+  }
+  rtm_limit_input_transition $::env(RESULTS_DIR)/$::env(DESIGN_NAME)_$corner.lib $::rtm_input_budget
 }
 write_abstract_lef -bloat_occupied_layers $::env(RESULTS_DIR)/$::env(DESIGN_NAME).lef

@@ -35,7 +35,36 @@ foreach check {setup hold} {
 puts [format "RESULT kind=%s mode=%s corner=%s setup=%s setup_tns=%s setup_count=%s hold=%s hold_tns=%s hold_count=%s" \
   $kind $mode $corner {*}[dict get $figures setup] {*}[dict get $figures hold]]
 
-# judge only the flat design
+# the partitions' input transition budget, through the views
+# Each view states its data inputs' transition budget as max_transition
+# (flow/rtm_channel/views.tcl), and its arcs hold only within it. Sign-off
+# does not judge a macro pin's transition, so the pins over it are counted
+# here, in each mode and corner. A view without the budget fails.
+if { $kind == "views" } {
+  set stream [open $view]
+  set text [read $stream]
+  close $stream
+  if { ![regexp {max_transition : [0-9.]+;} $text] } {
+    fail "the partition view $view states no input transition budget"
+  }
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators -digits 1
+  set text [sta::redirect_string_end]
+  set over {}
+  foreach line [split $text "\n"] {
+    if { [regexp {^(g_channel\S+)\s+([0-9.]+)\s+([0-9.]+)\s+(-[0-9.]+) \(VIOLATED\)} $line -> pin limit slew slack] } {
+      lappend over [list $slew $limit $pin]
+    }
+  }
+  puts "flat_timing: views $mode $corner: [llength $over] partition input pins over their transition budget"
+  if { [llength $over] > 0 } {
+    lassign [lindex [lsort -real -decreasing -index 0 $over] 0] slew limit pin
+    puts "FAIL: views $mode $corner: [llength $over] partition input pins over their transition budget, worst $slew ps against $limit ps at $pin"
+    exit 1
+  }
+}
+
+# judge the flat design
 # The view timing is printed for comparison, and signoff judges it.
 if { $kind == "flat" } {
   set failures 0

@@ -133,7 +133,7 @@ def timing(args):
                 fail(f"{label} timed out after {args.timeout} s")
                 status = 1
                 continue
-            if len(found) != 1 or code not in (0, 1) or (kind == "views" and code != 0):
+            if len(found) != 1 or code not in (0, 1):
                 fail(f"{label} ended with exit code {code} and {len(found)} result lines")
                 status = 1
                 continue
