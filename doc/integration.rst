@@ -340,6 +340,20 @@ output load alone, so the slew of core_clk and rx_fwd_clk at the partition
 pins does not reach them. Output arcs of top logic read up to 3.6 ps early
 on the router ports and up to 11.5 ps early on the AHB ports at SS.
 
+Each view of the partition states a transition budget on every data
+input: 80 ps, as the pin's max_transition. A view gives each input arc one
+value, so the slow and typical views are written at 80 ps, which gives the
+longest setup arcs, and the fast view at 0 ps, which gives the longest hold
+arcs; an arc holds only while the pin's transition stays inside the
+budget. The top's repair steps buffer every wire into a partition to it,
+and ``make measure-timing`` fails on a partition input pin over it, since
+sign-off does not judge a macro pin's transition. Before the budget, run
+e3's top reached the partitions' inputs with up to 1.5 ns at SS (580 pins
+over 80 ps). Hold at SS through the slow view can read more than flat
+timing on a pin driven faster than the budget: on the views of run m2's
+partition, core_rst_n's hold arc at SS is 2.7 ps at 80 ps and 15.0 ps at
+0 ps.
+
 A view holds one arc per output edge, the latest path. The earliest path
 can be much shorter. At SS the stitch TX data leave about 19 ps earlier
 than the view says, the router outputs 23 to 29 ps earlier, and the AHB
