@@ -139,7 +139,10 @@ RTM_CLOCK_SPLIT_UM ?= 60
 # clock's edge at SS (clock_split.tcl): the block's earliest registers are
 # the partitions' launch spines at 319.0 ps (run e3), so its latest must
 # come by 419 ps for 100 ps of skew; 415 leaves 4 ps for the ECO's
-# extraction, and no lifted register may come before 325 ps.
+# extraction, and no lifted register may come before 325 ps. Only the first
+# ECO round lifts: the step times the new wires without parasitics, and in
+# run e5 (one round) it left 4 setup endpoints at -19.1 ps that its own
+# session read as met, so a later round must extract and repair them.
 RTM_CLOCK_LATEST_PS ?= 415
 RTM_CLOCK_EARLIEST_PS ?= 325
 RTM_ECO_TRIES ?= 4
@@ -171,7 +174,7 @@ eco-rtm_top:
 	      if $(call orfs,rtm_top,$(RUN)) RTM_ECO_SETUP_MARGIN=$(RTM_ECO_SETUP_MARGIN) RTM_ECO_HOLD_MARGIN=$(RTM_ECO_HOLD_MARGIN) \
 	        RTM_ECO_SHIFT_CELLS=$(call results,rtm_top,$(RUN))/eco_shift_hold_cells.txt RTM_ECO_NEIGHBOUR_UM=$(RTM_ECO_NEIGHBOUR_UM) \
 	        RTM_CLOCK_SPLIT_UM=$(RTM_CLOCK_SPLIT_UM) RTM_CLOCK_LATEST_PS=$(RTM_CLOCK_LATEST_PS) \
-        RTM_CLOCK_EARLIEST_PS=$(RTM_CLOCK_EARLIEST_PS) RUN_SCRIPT=$(CURDIR)/flow/rtm_top/eco_repair.tcl \
+        RTM_CLOCK_EARLIEST_PS=$(RTM_CLOCK_EARLIEST_PS) RTM_ECO_ROUND=$$round RUN_SCRIPT=$(CURDIR)/flow/rtm_top/eco_repair.tcl \
 	        RUN_LOG_NAME_STEM=eco_repair_$${round}_$$attempt run; then break; fi; \
 	      if [ ! -f $(call results,rtm_top,$(RUN))/eco_repair_retry ] || [ $$attempt = $(RTM_ECO_TRIES) ]; then exit 1; fi; \
 	    done; \

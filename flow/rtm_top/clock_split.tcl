@@ -318,7 +318,11 @@ proc rtm_space_clock_repeaters { limit_um } {
 # children are tried. A buffer whose parent drives it alone is a repeater
 # on a long wire and is not lifted past it. Times are the session's latest
 # arrivals from the clock's edge (the slowest corner's); make
-# measure-clocks counts from the core_clk port, 1.5 ps later at SS.
+# measure-clocks counts from the core_clk port, 1.5 ps later at SS. Below a
+# lifted buffer the search goes on with its registers that much earlier,
+# and a child that still ends too late is lifted past it as well: in run e5
+# (which lifted only the first buffer of a branch) u_training's
+# fifo_flag_seen[3] still ended at 434.8 ps under a lifted buffer.
 #
 # rtm_lift_late_subtrees returns the nets whose wires must be routed again.
 proc rtm_tree_buffer { inst } {
@@ -381,8 +385,10 @@ proc rtm_tree_children { inst } {
   return $children
 }
 
-proc rtm_lift_visit { inst latest_ps earliest_ps } {
+proc rtm_lift_visit { inst latest_ps earliest_ps offset } {
   lassign [rtm_subtree_range $inst] early late
+  set early [expr {$early - $offset}]
+  set late [expr {$late - $offset}]
   if { $late <= $latest_ps } {
     return
   }
@@ -391,10 +397,15 @@ proc rtm_lift_visit { inst latest_ps earliest_ps } {
   if { $parent != "NULL" && [rtm_tree_buffer [$parent getInst]] \
     && [llength [$parent_net getITerms]] > 2 && [llength [$parent_net getBTerms]] == 0 } {
     set parent [$parent getInst]
-    set above [[$parent findITerm A] getNet]
     set stage [expr {[rtm_pin_arrival $parent Y] - [rtm_pin_arrival $parent A]}]
-    if { $above != "NULL" && $early - $stage >= $earliest_ps } {
-      lappend ::rtm_lifts [list $inst $parent_net $above $early $late $stage]
+    if { [[$parent findITerm A] getNet] != "NULL" && $early - $stage >= $earliest_ps } {
+      lappend ::rtm_lifts [list $inst $parent $early $late $stage]
+      # the whole subtree comes earlier by the stage; a child that still
+      # ends too late is lifted past this buffer too
+      set offset [expr {$offset + $stage}]
+      foreach child [rtm_tree_children $inst] {
+        rtm_lift_visit $child $latest_ps $earliest_ps $offset
+      }
       return
     }
   }
@@ -403,7 +414,7 @@ proc rtm_lift_visit { inst latest_ps earliest_ps } {
     puts [format "clock lift: %s left, its registers at %.1f to %.1f ps" [$inst getName] $early $late]
   }
   foreach child $children {
-    rtm_lift_visit $child $latest_ps $earliest_ps
+    rtm_lift_visit $child $latest_ps $earliest_ps $offset
   }
 }
 
@@ -420,13 +431,17 @@ proc rtm_lift_late_subtrees { latest_ps earliest_ps } {
     set input [[$inst findITerm A] getNet]
     set driver [expr {$input == "NULL" ? "NULL" : [rtm_net_driver $input]}]
     if { $driver == "NULL" || ![rtm_tree_buffer [$driver getInst]] } {
-      rtm_lift_visit $inst $latest_ps $earliest_ps
+      rtm_lift_visit $inst $latest_ps $earliest_ps 0.0
     }
   }
   set changed_nets {}
+  # top-down, so that a lifted buffer's input net is already the one
+  # that its lifted child moves to
   foreach lift $::rtm_lifts {
-    lassign $lift inst parent_net above early late stage
+    lassign $lift inst parent early late stage
     set input [$inst findITerm A]
+    set parent_net [$input getNet]
+    set above [[$parent findITerm A] getNet]
     $input disconnect
     $input connect $above
     dict set changed_nets [$parent_net getName] $parent_net

@@ -165,7 +165,13 @@ global_route -start_incremental
 source $::env(RTM_FLOW)/rtm_top/clock_split.tcl
 set split_nets [rtm_split_clock_leaves $::env(RTM_CLOCK_SPLIT_UM)]
 lappend split_nets {*}[rtm_space_clock_repeaters $::env(RTM_CLOCK_SPLIT_UM)]
-lappend split_nets {*}[rtm_lift_late_subtrees $::env(RTM_CLOCK_LATEST_PS) $::env(RTM_CLOCK_EARLIEST_PS)]
+# the first round only: the lifted nets have no parasitics in this session,
+# so a later round extracts them and repairs what they do
+if { $::env(RTM_ECO_ROUND) == 1 } {
+  lappend split_nets {*}[rtm_lift_late_subtrees $::env(RTM_CLOCK_LATEST_PS) $::env(RTM_CLOCK_EARLIEST_PS)]
+} else {
+  puts "clock lift: round $::env(RTM_ECO_ROUND), left to the first round"
+}
 source $::env(RTM_FLOW)/rtm_top/clock_supply.tcl
 rtm_clock_buffers_to_straps
 unset_case_analysis [get_ports scan_mode]
