@@ -440,3 +440,25 @@ route.
      - 44,758 placed
      - 6,175
      - The top ECO on run m2's routed top (runs e2 and e3)
+   * - m3, m4 and m5 (both levels)
+     - 51d88c6, a5d2cfb and 01c9521, make signoff on clean clones
+     - stopped in the partition's stages after 21, 46 and 20 minutes, each for a later commit
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - Run e5: the clock-chain step and the clock lift, and the partitions' input transitions
+   * - rtm_top/e5
+     - bd0e862, on e3's ECO result
+     - one ECO round with the clock-chain step and the clock lift; clock figures and sign-off of slack, clocks and electrical
+     - -19.1 (4 endpoints, after the lift)
+     - -29.8
+     - -19.1
+     - met (worst +0.1)
+     - 0 routing violations
+     - see record
+     - see record
+     - Run e5: the clock-chain step and the clock lift, and the partitions' input transitions
