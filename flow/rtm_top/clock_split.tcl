@@ -175,7 +175,7 @@ proc rtm_split_clock_leaves { limit_um } {
 proc rtm_repair_buffer { inst } {
   set name [$inst getName]
   return [expr {[regexp {^BUFx} [[$inst getMaster] getName]] && ![$inst isDoNotTouch] \
-    && ![string match clkbuf_* $name] && ![string match clk_* $name] && ![string match *_split* $name]}]
+    && [$inst getPlacementStatus] == "PLACED" && ![string match clkbuf_* $name] && ![string match clk_* $name] && ![string match *_split* $name]}]
 }
 
 proc rtm_net_driver { net } {

@@ -68,6 +68,11 @@ proc rtm_clock_buffers_to_straps { } {
       set taken {}
       foreach cell $group {
         lassign $cell x inst
+        # the trunk's buffers are FIRM and held as built (run m6 stopped on
+        # clk_trunk_west, which shared a rail with a leaf buffer)
+        if { [$inst getPlacementStatus] != "PLACED" || [$inst isDoNotTouch] } {
+          continue
+        }
         # the nearest strap across this rail that no buffer of the group has
         set best {}
         foreach strap $straps {
