@@ -462,3 +462,14 @@ route.
      - see record
      - see record
      - Run e5: the clock-chain step and the clock lift, and the partitions' input transitions
+   * - rtm_channel/signoff and rtm_top/signoff of m6
+     - 19bc9fd (levels), f615dd5 (ECO and sign-off), make signoff on a clean clone, resumed at the top's ECO
+     - both levels to GDS with the clock lift and the partitions' input budget; sign-off of both levels and the own checks
+     - -25.3 (top, 10 endpoints)
+     - -175.7
+     - -25.3
+     - -0.1 func and shift FF (top)
+     - 0 routing violations
+     - see record
+     - 6,352.8 (top cells)
+     - Run m6: make signoff with the clock lift and the partitions' input budget
