@@ -19,7 +19,23 @@ clone of ee438a5.
 
 ## Targets and results
 
-The block is **not signed off**. `make signoff SIGNOFF_RUN=signoff` ran
+The block is **not signed off**. The latest run is m6
+(`runs/make-signoff-m6.rst`): `make signoff` on a clean clone of commit
+19bc9fd, stopped in the top's first ECO round by ODB-0359 (a trunk buffer
+that the supply-strap step tried to move), then resumed in the same clone
+at commit f615dd5 from the top's routed database through the ECO, both
+sign-off runs and the own checks. The partition is SIGNOFF OPEN as in m2.
+The top is SIGNOFF FAIL: setup -25.3 ps at SS on 10 endpoints
+(flit_out_credit into u_clock_ctrl.u_credits) and hold -0.1 ps at FF,
+a pending row of clock slew at TT that nothing fails under any more, and
+the record check; routing, electrical, DRC, LVS and IR drop pass. Block
+core_clk skew is 113.4 ps at SS and 88.4 ps at FF (met). Flat timing and
+the views now agree on functional setup within 2 ps, after the views got
+an input transition budget (`runs/top-eco-e5.rst`). The rows below are
+from earlier runs unless they name m6 or e5. The release section below
+still rests on m2's partition and e3's top, whose top sign-off was OPEN.
+
+Before m6: `make signoff SIGNOFF_RUN=signoff` ran
 as one command on a clean clone of commit 3fe0cd6, with an empty build
 folder and an empty HOME, on a new machine (run m2,
 `runs/make-signoff-m2.rst`, 3 h 04 min). It rebuilt both levels to GDS,
@@ -91,6 +107,10 @@ the commit at hand has not yet been run as one.
 | Own checks on the top's final netlist | pass | pin mating, SLVT share, scan shift of 20 chains, four-state reset, the floorplan checks and the DESKEW_DEPTH 4 bench pass; flat timing fails (func setup -34.0 ps SS, hold -5.4 ps FF, shift hold -107.9 ps SS, -88.1 ps FF); block skew fails (167.3 ps SS); wake stagger passes (Verilator build 212 s, simulation 160 s) | m2, `make signoff` | 3fe0cd6 |
 | Sign-off | SIGNOFF PASS at both levels | partition OPEN (slack), 26 checks pass; top OPEN, 22 checks pass (routing, slack, clocks, electrical, ir, constrained and levels open); make signoff FAIL on two own checks | m2, `make signoff` | 3fe0cd6 |
 | Flat timing of both netlists, after the ECO of e2 and e3 | no negative slack | func setup -25.9 ps SS (90 endpoints, into partition 3's TX shift registers), func hold met (+1.8 ps SS, +7.7 ps FF), shift hold -107.8 ps SS, -87.9 ps FF | e3, `make measure-timing RUN=e3 CHANNEL_RUN=signoff` | ee438a5 |
+| core_clk skew across the block, with the clock lift | at most 100 ps | 113.4 ps SS, 88.4 ps FF (met); e5: 115.8 ps SS, 95.1 ps FF | m6 and e5, `make measure-clocks` | f615dd5, bd0e862 |
+| Clock slew at TT, top, with the clock-chain step | at most 60 ps | met: 59.9 ps worst in e5; no pin over in m6 | e5 and m6, sign-off | bd0e862, f615dd5 |
+| Top slack, func, m6 | no negative slack | setup -25.3 ps at SS (10 endpoints, flit_out_credit into u_clock_ctrl.u_credits), hold -0.1 ps at FF (1); flat timing -24.3 ps setup SS, -0.1 ps hold FF, shift hold -120.4 ps SS | m6, sign-off and `make measure-timing` | f615dd5 |
+| Partition input transitions at the top | within the views' 80 ps budget | 0 pins over in m6; 580 pins over 80 ps, up to 1,504.6 ps, in e3 before the budget | m6 and e3, `make measure-timing` | f615dd5 |
 | Sign-off, top after the ECO | SIGNOFF PASS | SIGNOFF OPEN, 26 checks pass; open: clocks (clock slew at TT on 2 pins), constrained (the shift mode's tool rows), levels (the partition's OPEN) | e3, `make signoff-rtm_top RUN=e3 CHANNEL_RUN=signoff` at 939bbb2 | ee438a5 |
 
 ![Routed rtm_channel on the 6:1 outline: launch registers and port buffers in rows along the south-west edge, registers green, logic grey, clock cells red](doc/images/rtm_channel_6_final.png)
@@ -141,6 +161,12 @@ Closed:
 
 Open (each stands in `signoff/pending` or the run records):
 
+- Run m6's top: setup -25.3 ps at SS from the port flit_out_credit after
+  the clock lift, hold -0.1 ps at FF, block skew 113.4 ps at SS; the ECO's
+  round-2 session read +5.1 ps setup. A third ECO round, or a lift window
+  derived from the run's own spines, has not been tried. make signoff stopped once on
+  ODB-0359 (fixed in f615dd5) and was resumed, not rerun whole.
+
 - The partition's stitch TX window at SS: -1.6 ps on 23 pins. The window
   ECO used to time ideal wires (its extraction was never read back into the
   timer) and read run p2's choice 14 ps more favourably than sign-off; it
@@ -187,7 +213,9 @@ Open (each stands in `signoff/pending` or the run records):
 ## Release 1.0
 
 Release 1.0 is the commit that carries this section. The block is not
-signed off. The partition's figures are those of run m2, `make signoff
+signed off. Run m6 (above) is newer but its top sign-off is FAIL, so the
+release figures below stay those of m2's partition and e3's top; `make
+handoff` was not run on m6. The partition's figures are those of run m2, `make signoff
 SIGNOFF_RUN=signoff` on a clean clone of commit 3fe0cd6 with an empty
 build folder and an empty HOME (SIGNOFF OPEN: the stitch TX window at SS
 and the capture across the stitch in shift mode). The top's figures are
