@@ -154,8 +154,11 @@ RTM_ECO_TRIES ?= 4
 # then missed functional setup by 25.7 ps and hold by 5.4 ps, and
 # shift-mode hold by 35.3 ps at FF between registers whose leaves differ,
 # all on paths that the repairs had met. The second round extracts the
-# repaired database again and repairs what is left in both modes.
-RTM_ECO_ROUNDS ?= 2
+# repaired database again and repairs what is left in both modes. In run
+# m6 the second round read hold at +11.6 ps in its own session and
+# sign-off then read -0.1 ps at FF on a path between two leaves that the
+# first round had lifted, so a third round extracts and repairs once more.
+RTM_ECO_ROUNDS ?= 3
 .PHONY: eco-rtm_top
 eco-rtm_top:
 	cd $(call results,rtm_top,$(RUN)) && { test -f 5_route_pre_eco.odb || cp 5_route.odb 5_route_pre_eco.odb; }

@@ -31,7 +31,18 @@
 # second detailed_route in the same session went from 109 to 13,796
 # violations.
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_route.odb 5_route.sdc
+# The constraints are read before the tree counts (the ports' budgets then
+# count from the clock edge) and again once the extracted parasitics are
+# loaded, with the tree built, so that the budgets count from the mean
+# register arrival of this database, as sign-off's do. 5_route.sdc holds
+# the reference registers that the clock step chose on estimated wires:
+# on run m6's final database, the ECO's session read flit_out_credit into
+# u_clock_ctrl.u_credits at -5.4 ps through them and sign-off at -25.3 ps;
+# with the budgets measured again, the session read -25.9 ps. An input
+# delay with a reference register can't be replaced (see the sign-off
+# command's sdc.tcl), so the first read takes the flow's own constraints.
+file copy -force $::env(RTM_SDC_FILE) $::env(RESULTS_DIR)/eco_repair.sdc
+load_design 5_route.odb eco_repair.sdc
 set block [ord::get_db_block]
 # the flow's dont-use list, as the flow's repair steps have it
 set_dont_use $::env(DONT_USE_CELLS)
@@ -77,10 +88,18 @@ proc rtm_slacks { } {
 # the parasitics that flow/common/extract.tcl wrote for this database, for
 # each corner (extracting here would drop the wires' patches from the
 # database that this step writes)
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $::env(RESULTS_DIR)/5_route.spef
+proc rtm_read_parasitics { } {
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $::env(RESULTS_DIR)/5_route.spef
+  }
+  set_propagated_clock [all_clocks]
 }
-set_propagated_clock [all_clocks]
+rtm_read_parasitics
+set ::clock_tree_built 1
+read_sdc $::env(RESULTS_DIR)/eco_repair.sdc
+# the constraints set port loads, which count only once the parasitics are
+# read again
+rtm_read_parasitics
 puts "eco repair: before, [rtm_slacks]"
 
 # keep the window ECO's cells as they are
