@@ -96,4 +96,5 @@ if { $gated_mean - $ungated_mean > $::env(RTM_UNGATED_TOLERANCE) } {
   utl::error FLW 9302 "clock: ungated registers still [format %.1f [expr {$gated_mean - $ungated_mean}]] ps ahead after $added delay cells"
 }
 
+source $::env(RTM_LEVEL_DIR)/rx_delay.tcl
 source $::env(RTM_FLOW)/common/clock.tcl
