@@ -473,3 +473,25 @@ route.
      - see record
      - 6,352.8 (top cells)
      - Run m6: make signoff with the clock lift and the partitions' input budget
+   * - rtm_top/m6b
+     - 7b43934
+     - one more ECO round (3) on m6's final top, with the ports' budgets measured again from the extracted tree; sign-off of slack, clocks, electrical and routing
+     - +0.3 (TX window)
+     - 0
+     - +7.7
+     - +13.6 func FF, +0.7 shift FF
+     - 0 routing violations
+     - see record
+     - see record
+     - Run m6b: port budgets from the extracted tree in the top's ECO
+   * - rtm_channel/px
+     - eb22fee with the RX delay line on (3 stages)
+     - partition to GDS, ECO and views; sign-off of slack, clocks, electrical and routing
+     - -2.9 (TX window, 39 pins; -0.6 at TT)
+     - -48.1 (TX window)
+     - met
+     - -52.3 shift SS (15 endpoints, no RX register among them)
+     - 0 routing violations
+     - 136 x 3 delay cells added
+     - see record
+     - Run px: a delay line on the partition's stitch RX inputs
