@@ -324,12 +324,14 @@ proc rtm_space_clock_repeaters { limit_um } {
 # (which lifted only the first buffer of a branch) u_training's
 # fifo_flag_seen[3] still ended at 434.8 ps under a lifted buffer.
 #
-# The stage that a lift saves runs from the parent's input to the lifted
-# buffer's input, the parent's output wire included. Counted as the
-# parent's cell delay alone, it read 23.3 ps for the leaves of the ungated
-# tree under clkbuf_2_0__f in run m7, whose output wire is long: leaves 0
-# and 11 were to keep their registers at about 385 to 394 ps and came to
-# 313.5 to 322.6 ps, below the partitions' spines.
+# The stage is counted as the parent's cell delay, which leaves out the
+# parent's output wire. Under clkbuf_2_0__f of the ungated tree that wire
+# is long: in run m7 the lift counted 23.3 ps for leaves 0 and 11, which
+# were to keep their registers at about 385 to 394 ps and came to 313.5 to
+# 322.6 ps at SS, below the partitions' spines. Counted from the parent's
+# input to the lifted buffer's input instead, the search on m6's routed
+# top rejects every leaf under that buffer and leaves nine of them at 420
+# to 451 ps, so the cell-delay count stays until that wire is rebuffered.
 #
 # rtm_lift_late_subtrees returns the nets whose wires must be routed again.
 proc rtm_tree_buffer { inst } {
@@ -404,7 +406,7 @@ proc rtm_lift_visit { inst latest_ps earliest_ps offset } {
   if { $parent != "NULL" && [rtm_tree_buffer [$parent getInst]] \
     && [llength [$parent_net getITerms]] > 2 && [llength [$parent_net getBTerms]] == 0 } {
     set parent [$parent getInst]
-    set stage [expr {[rtm_pin_arrival $inst A] - [rtm_pin_arrival $parent A]}]
+    set stage [expr {[rtm_pin_arrival $parent Y] - [rtm_pin_arrival $parent A]}]
     if { [[$parent findITerm A] getNet] != "NULL" && $early - $stage >= $earliest_ps } {
       lappend ::rtm_lifts [list $inst $parent $early $late $stage]
       # the whole subtree comes earlier by the stage; a child that still
