@@ -330,7 +330,7 @@ proc rtm_space_clock_repeaters { limit_um } {
 # were to keep their registers at about 385 to 394 ps and came to 313.5 to
 # 322.6 ps at SS, below the partitions' spines. Counted from the parent's
 # input to the lifted buffer's input instead, the search on m6's routed
-# top rejects every leaf under that buffer and leaves nine of them at 420
+# top rejects every leaf under that buffer and leaves nine of them at 419
 # to 451 ps, so the cell-delay count stays until that wire is rebuffered.
 #
 # rtm_lift_late_subtrees returns the nets whose wires must be routed again.
