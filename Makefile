@@ -137,18 +137,19 @@ RTM_ECO_NEIGHBOUR_UM ?= 0.3
 RTM_CLOCK_SPLIT_UM ?= 60
 # The window that the top's clock subtrees are lifted into, in ps from the
 # clock's edge at SS (clock_split.tcl): the block's earliest registers are
-# the partitions' launch spines, at 319.0 ps in run e3 and 314.8 ps in run
-# m6, so the top's latest must come by about 415 ps for 100 ps of skew,
-# and no lifted register may come before 325 ps. A lift can save less
-# than the stage that it skips (the net above then drives one more buffer
-# over a longer wire), and the later rounds move arrivals too: in run m6
-# the lift of the receive path's clkbuf_1_0_0 was to leave its registers
-# by 422.9 ps, and they ended at 428.2 ps. 405 leaves about 10 ps for
-# that and for the spines' spread between runs. Only the first
+# the partitions' launch spines at 319.0 ps (run e3), so its latest must
+# come by 419 ps for 100 ps of skew; 415 leaves 4 ps for the ECO's
+# extraction, and no lifted register may come before 325 ps. Only the first
 # ECO round lifts: the step times the new wires without parasitics, and in
 # run e5 (one round) it left 4 setup endpoints at -19.1 ps that its own
 # session read as met, so a later round must extract and repair them.
-RTM_CLOCK_LATEST_PS ?= 405
+# Run m7 (make signoff of eb22fee) tried a window ending at 405 ps with the
+# lift ahead of the leaf split: 20 subtrees lifted instead of 14, and block
+# skew at SS went from m6's 113.4 to 120.3 ps (312.4 to 432.7 ps) and at FF
+# from 88.4 to 102.4 ps, with functional setup at -58.8 ps into
+# u_training.fifo_error[3] (runs/make-signoff-m7.rst), so m6's window and
+# order stand.
+RTM_CLOCK_LATEST_PS ?= 415
 RTM_CLOCK_EARLIEST_PS ?= 325
 RTM_ECO_TRIES ?= 4
 # Rounds of repair, each of them extraction, the shift-mode hold repair and

@@ -182,23 +182,15 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 source $::env(RTM_FLOW)/rtm_top/clock_split.tcl
-# The lift comes first, in the first round only: the lifted nets have no
-# parasitics in this session, so a later round extracts them and repairs
-# what they do. It reads the registers' arrivals on extracted wires only
-# ahead of the leaf split, whose new runs have none: in run m6 the split
-# came first: the copies that it made of leaves 35 and 36 of the ungated
-# tree stayed on their parent net while the lift moved the original
-# leaves (8 registers at 420 to 424 ps at SS in sign-off's parasitics),
-# and leaves 12 and 29 and their copies, measured after the split, were
-# not lifted (24 registers at 417 to 426 ps).
-set split_nets {}
+set split_nets [rtm_split_clock_leaves $::env(RTM_CLOCK_SPLIT_UM)]
+lappend split_nets {*}[rtm_space_clock_repeaters $::env(RTM_CLOCK_SPLIT_UM)]
+# the first round only: the lifted nets have no parasitics in this session,
+# so a later round extracts them and repairs what they do
 if { $::env(RTM_ECO_ROUND) == 1 } {
   lappend split_nets {*}[rtm_lift_late_subtrees $::env(RTM_CLOCK_LATEST_PS) $::env(RTM_CLOCK_EARLIEST_PS)]
 } else {
   puts "clock lift: round $::env(RTM_ECO_ROUND), left to the first round"
 }
-lappend split_nets {*}[rtm_split_clock_leaves $::env(RTM_CLOCK_SPLIT_UM)]
-lappend split_nets {*}[rtm_space_clock_repeaters $::env(RTM_CLOCK_SPLIT_UM)]
 source $::env(RTM_FLOW)/rtm_top/clock_supply.tcl
 rtm_clock_buffers_to_straps
 unset_case_analysis [get_ports scan_mode]
