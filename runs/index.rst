@@ -495,3 +495,14 @@ route.
      - 136 x 3 delay cells added
      - see record
      - Run px: a delay line on the partition's stitch RX inputs
+   * - rtm_channel/signoff and rtm_top/signoff of m7
+     - eb22fee, make signoff on a clean clone, stopped at the landing in the partition's sign-off
+     - both levels to GDS with the ports' budgets measured in each of three ECO rounds and a lift window of 405 ps; the top's sign-off with --only slack, clocks, electrical and routing; make measure-clocks
+     - -58.8 (top, 7 endpoints into u_training.fifo_error[3])
+     - -133.1
+     - -58.8
+     - met at every corner in both modes (top)
+     - 0 routing violations
+     - see record
+     - see record
+     - Run m7: make signoff with the ports' budgets from the extracted tree

@@ -19,8 +19,30 @@ clone of ee438a5.
 
 ## Targets and results
 
-The block is **not signed off**. The latest run is m6
-(`runs/make-signoff-m6.rst`): `make signoff` on a clean clone of commit
+The block is **not signed off**. After m6, three changes to the top's ECO
+and one to the partition's flow were judged on copies of m6's databases
+(figures in the table name their runs):
+- The ECO measures the ports' budgets again from the extracted tree in
+  every round and repairs in three rounds (7b43934). One more round on
+  m6's top with it (run m6b, `runs/top-eco-m6b.rst`) met every timing item
+  of the top's sign-off at SS, TT and FF in both modes; its clocks check
+  then failed on the port skew at FF (48.2 ps against 47.1).
+- The clock lift runs ahead of the leaf split and into a window ending at
+  405 ps (eb22fee), for m6's block skew of 113.4 ps at SS.
+- A delay line on the partition's stitch RX inputs (e47cc77, off in make
+  signoff): in run px it took every RX capture register out of the
+  shift-mode hold misses, and moved the TX window to a miss at TT
+  (`runs/partition-rx-delay-px.rst`).
+
+Run m7, `make signoff` of eb22fee (the budgets, three rounds and the new
+lift window) on a clean clone, rebuilt both levels and ran the ECO in
+three rounds; it was stopped at the landing in the partition's sign-off,
+so it has no verdict line. Its top, signed off with `--only`, met every
+hold item and the flit_out_credit paths, but missed setup by 58.8 ps at
+SS into u_training.fifo_error[3] and the slew limit on 2 pins, and block
+skew went to 120.3 ps at SS and 102.4 ps at FF; commit ba06c6e goes back to
+m6's lift window (`runs/make-signoff-m7.rst`). The latest whole make
+signoff is m6 (`runs/make-signoff-m6.rst`): `make signoff` on a clean clone of commit
 19bc9fd, stopped in the top's first ECO round by ODB-0359 (a trunk buffer
 that the supply-strap step tried to move), then resumed in the same clone
 at commit f615dd5 from the top's routed database through the ECO, both
@@ -111,6 +133,9 @@ the commit at hand has not yet been run as one.
 | Clock slew at TT, top, with the clock-chain step | at most 60 ps | met: 59.9 ps worst in e5; no pin over in m6 | e5 and m6, sign-off | bd0e862, f615dd5 |
 | Top slack, func, m6 | no negative slack | setup -25.3 ps at SS (10 endpoints, flit_out_credit into u_clock_ctrl.u_credits), hold -0.1 ps at FF (1); flat timing -24.3 ps setup SS, -0.1 ps hold FF, shift hold -120.4 ps SS | m6, sign-off and `make measure-timing` | f615dd5 |
 | Partition input transitions at the top | within the views' 80 ps budget | 0 pins over in m6; 580 pins over 80 ps, up to 1,504.6 ps, in e3 before the budget | m6 and e3, `make measure-timing` | f615dd5 |
+| Top slack, m6 with a third ECO round and the budgets measured again | no negative slack | met at SS, TT and FF in both modes: setup +7.7 ps at SS, TX window +0.3 ps, hold +13.6 ps at FF, shift-mode hold +0.7 ps at FF; port skew at FF 48.2 ps against 47.1 (clocks check) | m6b, `signoff run --only slack,clocks,electrical,routing` | 7b43934 |
+| Top slack and clocks, m7 | no negative slack; skew 100 ps | setup -58.8 ps at SS (7 endpoints into u_training.fifo_error[3]), hold met at every corner in both modes, 2 pins over the slew limit at SS; block skew 120.3 ps SS, 102.4 ps FF | m7, `signoff run --only` and `make measure-clocks` | eb22fee |
+| Partition shift-mode hold with the RX delay line | no negative slack | the 136 RX capture registers met at SS, TT and FF; 15 other endpoints at -52.3 ps SS; TX window -2.9 ps SS, -0.6 ps TT | px, `signoff run --only` | e47cc77 (line on) |
 | Sign-off, top after the ECO | SIGNOFF PASS | SIGNOFF OPEN, 26 checks pass; open: clocks (clock slew at TT on 2 pins), constrained (the shift mode's tool rows), levels (the partition's OPEN) | e3, `make signoff-rtm_top RUN=e3 CHANNEL_RUN=signoff` at 939bbb2 | ee438a5 |
 
 ![Routed rtm_channel on the 6:1 outline: launch registers and port buffers in rows along the south-west edge, registers green, logic grey, clock cells red](doc/images/rtm_channel_6_final.png)
@@ -162,10 +187,25 @@ Closed:
 Open (each stands in `signoff/pending` or the run records):
 
 - Run m6's top: setup -25.3 ps at SS from the port flit_out_credit after
-  the clock lift, hold -0.1 ps at FF, block skew 113.4 ps at SS; the ECO's
-  round-2 session read +5.1 ps setup. A third ECO round, or a lift window
-  derived from the run's own spines, has not been tried. make signoff stopped once on
-  ODB-0359 (fixed in f615dd5) and was resumed, not rerun whole.
+  the clock lift, hold -0.1 ps at FF, block skew 113.4 ps at SS. The
+  ECO had timed the ports against the clock step's reference registers;
+  with the budgets measured again, one more round met every timing item
+  (m6b), and make signoff now repairs in three rounds so. make signoff
+  stopped once on ODB-0359 (fixed in f615dd5) and was resumed, not rerun
+  whole.
+- Run m7 (a tighter lift window, lift before the split) made block skew
+  worse (120.3 ps SS, 102.4 ps FF) and missed setup into
+  u_training.fifo_error[3] by 58.8 ps; it was reverted (ba06c6e), and the
+  commit at hand, m6's lift with the budgets and three rounds, has not
+  been run as a whole make signoff. The lift counts a parent's cell delay
+  as the stage it saves and leaves out its output wire (up to about 70 ps
+  under clkbuf_2_0__f of the ungated tree), which the late leaves there
+  need rebuffered rather than lifted.
+- The partition's RX delay line (off): run px closed the RX capture in
+  shift mode and left the TX window at -0.6 ps at TT and 3 pins at
+  320.7 ps of slew; 15 to 20 other shift-mode hold endpoints in the
+  partition (FIFO pointer synchronizers, scan_in[3], scan_en) have no
+  repair step.
 
 - The partition's stitch TX window at SS: -1.6 ps on 23 pins. The window
   ECO used to time ideal wires (its extraction was never read back into the
@@ -213,9 +253,10 @@ Open (each stands in `signoff/pending` or the run records):
 ## Release 1.0
 
 Release 1.0 is the commit that carries this section. The block is not
-signed off. Run m6 (above) is newer but its top sign-off is FAIL, so the
+signed off. Runs m6 and m7 (above) are newer, but m6's top sign-off is
+FAIL and m7 was stopped before its verdict with a worse block skew, so the
 release figures below stay those of m2's partition and e3's top; `make
-handoff` was not run on m6. The partition's figures are those of run m2, `make signoff
+handoff` was not run on m6 or m7. The partition's figures are those of run m2, `make signoff
 SIGNOFF_RUN=signoff` on a clean clone of commit 3fe0cd6 with an empty
 build folder and an empty HOME (SIGNOFF OPEN: the stitch TX window at SS
 and the capture across the stitch in shift mode). The top's figures are
