@@ -74,6 +74,10 @@ Top (``--only``):
   "nothing fails under the pending row");
 - electrical: 2 pins over the slew limit at SS, _54169_/B and _54176_/B
   at 347.4 ps against 320;
+- clocks: port skew at SS 52.0 ps against 47.06 (5% of the period):
+  the landing registers (u_landing.land_data[183] at 295.1 ps) come
+  before the mean of 347.1 ps, 41 of 977 port registers over; clock slew
+  at TT passes;
 - routing: pass.
 
 make measure-clocks (flat, both netlists):

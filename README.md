@@ -134,7 +134,7 @@ the commit at hand has not yet been run as one.
 | Top slack, func, m6 | no negative slack | setup -25.3 ps at SS (10 endpoints, flit_out_credit into u_clock_ctrl.u_credits), hold -0.1 ps at FF (1); flat timing -24.3 ps setup SS, -0.1 ps hold FF, shift hold -120.4 ps SS | m6, sign-off and `make measure-timing` | f615dd5 |
 | Partition input transitions at the top | within the views' 80 ps budget | 0 pins over in m6; 580 pins over 80 ps, up to 1,504.6 ps, in e3 before the budget | m6 and e3, `make measure-timing` | f615dd5 |
 | Top slack, m6 with a third ECO round and the budgets measured again | no negative slack | met at SS, TT and FF in both modes: setup +7.7 ps at SS, TX window +0.3 ps, hold +13.6 ps at FF, shift-mode hold +0.7 ps at FF; port skew at FF 48.2 ps against 47.1 (clocks check) | m6b, `signoff run --only slack,clocks,electrical,routing` | 7b43934 |
-| Top slack and clocks, m7 | no negative slack; skew 100 ps | setup -58.8 ps at SS (7 endpoints into u_training.fifo_error[3]), hold met at every corner in both modes, 2 pins over the slew limit at SS; block skew 120.3 ps SS, 102.4 ps FF | m7, `signoff run --only` and `make measure-clocks` | eb22fee |
+| Top slack and clocks, m7 | no negative slack; skew 100 ps | setup -58.8 ps at SS (7 endpoints into u_training.fifo_error[3]), hold met at every corner in both modes, 2 pins over the slew limit at SS, port skew at SS 52.0 ps against 47.1 (landing registers early); block skew 120.3 ps SS, 102.4 ps FF | m7, `signoff run --only` and `make measure-clocks` | eb22fee |
 | Partition shift-mode hold with the RX delay line | no negative slack | the 136 RX capture registers met at SS, TT and FF; 15 other endpoints at -52.3 ps SS; TX window -2.9 ps SS, -0.6 ps TT | px, `signoff run --only` | e47cc77 (line on) |
 | Sign-off, top after the ECO | SIGNOFF PASS | SIGNOFF OPEN, 26 checks pass; open: clocks (clock slew at TT on 2 pins), constrained (the shift mode's tool rows), levels (the partition's OPEN) | e3, `make signoff-rtm_top RUN=e3 CHANNEL_RUN=signoff` at 939bbb2 | ee438a5 |
 
