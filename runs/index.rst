@@ -496,7 +496,7 @@ route.
      - see record
      - Run px: a delay line on the partition's stitch RX inputs
    * - rtm_channel/signoff and rtm_top/signoff of m7
-     - eb22fee, make signoff on a clean clone, stopped at the landing in the partition's sign-off
+     - eb22fee, make signoff on a clean clone (partition sign-off OPEN as in m2), stopped at the landing in the top's sign-off
      - both levels to GDS with the ports' budgets measured in each of three ECO rounds and a lift window of 405 ps; the top's sign-off with --only slack, clocks, electrical and routing; make measure-clocks
      - -58.8 (top, 7 endpoints into u_training.fifo_error[3])
      - -133.1

@@ -60,9 +60,11 @@ Sign-off and own checks
 The ECO ended at 18:29. To land within the session, the top's sign-off
 was run beside make signoff with ``--only slack,clocks,electrical,routing``
 (at eb22fee, into a folder of its own), together with ``make
-measure-clocks RUN=signoff CHANNEL_RUN=signoff``; make signoff itself was
-then in the partition's sign-off and was stopped at the landing, so m7
-has no verdict line and no make handoff.
+measure-clocks RUN=signoff CHANNEL_RUN=signoff``. make signoff itself
+ran the partition's sign-off, SIGNOFF OPEN with 26 checks passed and only
+slack open (as in m2 and m6), and was stopped at the landing in the top's
+sign-off (its DRC), so m7 has no top verdict, no verdict line and no make
+handoff.
 
 Top (``--only``):
 

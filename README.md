@@ -36,8 +36,8 @@ and one to the partition's flow were judged on copies of m6's databases
 
 Run m7, `make signoff` of eb22fee (the budgets, three rounds and the new
 lift window) on a clean clone, rebuilt both levels and ran the ECO in
-three rounds; it was stopped at the landing in the partition's sign-off,
-so it has no verdict line. Its top, signed off with `--only`, met every
+three rounds; the partition's sign-off was OPEN as in m2, and the run was
+stopped at the landing in the top's sign-off, so it has no verdict line. Its top, signed off with `--only`, met every
 hold item and the flit_out_credit paths, but missed setup by 58.8 ps at
 SS into u_training.fifo_error[3] and the slew limit on 2 pins, and block
 skew went to 120.3 ps at SS and 102.4 ps at FF; commit ba06c6e goes back to
