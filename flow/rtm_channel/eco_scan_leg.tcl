@@ -22,6 +22,10 @@
 # Only register endpoints count: the stitch TX outputs' hold in shift mode
 # does not depend on the receive tree's leg.
 source $::env(SCRIPTS_DIR)/load.tcl
+# the registers behind the clock gate keep their clock with the gate held
+# open by scan_mode, as sign-off times them (open_gate_libs.tcl)
+source $::env(RTM_FLOW)/common/open_gate_libs.tcl
+rtm_open_gate_corners
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/$::env(RTM_ECO_SOURCE).odb
 source $::env(LAYER_PARASITICS_FILE)

@@ -35,36 +35,8 @@ set ::clock_tree_built 1
 # -5.6 ps with the kit's models and -35.3 ps with the condition removed,
 # which is sign-off's figure at FF. The step reads run-time copies of the
 # sequential libraries without that condition.
-proc rtm_open_gate_libs { names } {
-  set folder $::env(OBJECTS_DIR)/lib_open_gates
-  file mkdir $folder
-  set files {}
-  set patched 0
-  foreach path $::env($names) {
-    if { [string match *SEQ* [file tail $path]] && [file extension $path] == ".lib" } {
-      set stream [open $path]
-      set text [read $stream]
-      close $stream
-      set count [regsub -all {(combinational_fall;\s*)when : "\(ENA\) \+ \(!ENA \* SE\)";} $text {\1} text]
-      if { $count == 0 } {
-        utl::error FLW 9603 "eco shift hold: no held-open condition on an ICG arc in $path"
-      }
-      set path $folder/[file tail $path]
-      set stream [open $path w]
-      puts -nonewline $stream $text
-      close $stream
-      incr patched
-    }
-    lappend files $path
-  }
-  if { $patched == 0 } {
-    utl::error FLW 9604 "eco shift hold: no sequential library in $names"
-  }
-  set ::env($names) $files
-}
-foreach corner $::env(CORNERS) {
-  rtm_open_gate_libs "[string toupper $corner]_LIB_FILES"
-}
+source $::env(RTM_FLOW)/common/open_gate_libs.tcl
+rtm_open_gate_corners
 load_design 5_route.odb shift.sdc
 set block [ord::get_db_block]
 foreach corner $::env(CORNERS) {
