@@ -717,20 +717,56 @@ then needs
 
 where t\ :sub:`out` runs from the TX register's clock-to-output to the pin
 and t\ :sub:`in` from the RX pin to the capture register's input, both at
-their minimum. The partition's shift constraints time each port against the
-scan clock's mean register arrival M, with no outside delay, so the output
-check reads L + t\ :sub:`cq` + t\ :sub:`out` - M - 8 ps and the input check
-M + t\ :sub:`in` - R - t\ :sub:`hold` - 8 ps. The two add up to the real
-path's slack less 8 ps, so a miss on either side is not a miss of the path,
-and the path misses by the sum of both sides' slacks plus 8 ps.
+their minimum. Each copy's core_clk pin is the reference, so the budget
+that the partition's shift constraints give both sides is one time T after
+the pin's edge: each stitch TX output must reach its pin no earlier than T,
+checked as L + t\ :sub:`cq` + t\ :sub:`out` - T - 8 ps (an output delay
+of -T), and each stitch RX input is timed as arriving at T, checked as
+T + t\ :sub:`in` - R - t\ :sub:`hold` - 8 ps (an input delay of T). The
+partner is this block, so a copy that meets both checks meets the capture
+across the stitch with the uncertainty counted twice. The budget is one
+figure for every corner, so T must lie at or above the latest RX
+requirement plus 8 ps and at or below the earliest TX arrival less 8 ps at
+each corner. Every other port stays timed from the scan clock's mean
+register arrival, with no outside delay.
 
-On run r4e the output side read -128.7 ps and the input side -62.7 ps at
-SS, so the path misses by about 183 ps: the launch spine is clocked about
-120 ps after the pin and the receive tree about 230 ps after it in shift
-mode. In functional mode the RX inputs have about 320 ps of hold margin
-against rx_fwd_clk, so the path is to be closed by delay on the RX input
-side, between the pin and the capture registers, where the functional
-window has room. That delay is not built yet.
+In shift mode the registers behind the partition's clock gate are clocked
+through the gate held open by scan_mode. OpenSTA passes no rising edge
+through the kit's ICG model in that state, so every session of the flow
+that times shift mode reads copies of the sequential libraries without the
+held-open condition, as sign-off times them (flow/common/open_gate_libs.tcl).
+
+Figures in ps after the pin, each corner timed in a session of its own
+with extracted parasitics and a budget of 0 (the partitions of make
+signoff run m8, commit c084ae9, after the scan leg and before the window
+ECO, and of run pz, its placement with the RX delay line, routed and
+through the whole ECO):
+
+============================ ========= ========= =========
+Figure                       SS        TT        FF
+============================ ========= ========= =========
+m8: earliest TX arrival      150.7     115.2     96.7
+m8: latest RX requirement    243.5     185.2     155.0
+m8: capture across stitch    -100.8    -78.0     -66.3
+pz: earliest TX arrival      156.0     117.9     97.7
+pz: latest RX requirement    36.8      44.3      50.3
+pz: capture across stitch    +111.1    +65.6     +39.4
+============================ ========= ========= =========
+
+The RX requirement is later than the TX arrival at every corner: the
+receive tree runs later than the launch spine. The capture is closed on the
+RX side, where the functional window has room: in functional mode the RX
+inputs of run m8's partition have 406.7 ps of setup slack and 110.9 ps of
+hold slack at SS against rx_fwd_clk. A delay line of three HB4xp67 cells
+(RVT) between each RX port buffer and its capture register
+(flow/rtm_channel/rx_delay.tcl) takes the latest requirement about 207 ps
+earlier at SS and 105 ps at FF in shift mode; in functional mode run pz's
+RX inputs keep 62.7 ps of setup slack at SS (218.0 ps at FF) and have
+345.9 ps of hold slack at SS. Two cells, about 35 ps less at FF by
+these figures (an estimate, not run), would leave no room for T at FF.
+With it, T may lie from 58.3 to 89.7 ps (both bounds at FF). T is 75 ps,
+which leaves each RX input at least 30.2, 22.7 and 16.7 ps and each TX
+output at least 73.0, 34.9 and 14.7 ps at SS, TT and FF on run pz.
 
 Memories
 --------

@@ -74,6 +74,27 @@ name = ["tx_fwd_clk"]
 modes = ["func"]
 load_ff = 4
 
+# In shift mode the stitch ports count from the core_clk pin: a TX wire of
+# this copy is captured by an RX register of the turned copy on the same
+# scan_clk edge, and the partner is this block, so the TX outputs promise
+# the earliest arrival that the RX inputs assume (75 ps after the pin,
+# derived in the specification, Stitch ports in shift mode).
+[[timing.port]]
+name = ["stitch_rx_data*"]
+modes = ["shift"]
+input_ns = [0.075, 4.0]
+against = "pin"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = ["stitch_tx_data*"]
+modes = ["shift"]
+output_ns = [-0.075, 4.0]
+against = "pin"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
 [[timing.port]]
 name = ["*"]
 modes = ["shift"]

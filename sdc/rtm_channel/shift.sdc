@@ -30,12 +30,30 @@ set_timing_derate -late 1.05
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 4 [all_outputs]
 
-# Every port against scan_clk
+# Every port but the stitch ports against scan_clk's mean register arrival
 # rx_fwd_clk carries no clock in this mode and only feeds the mux.
 set scan_outside [at_mean_arrival scan_clk]
-set data_inputs [get_ports {stitch_rx_data[*] core_rst_n gate_enable tx_slice_data[*] cfg_* fifo_run fifo_stop_arm fifo_rd_en scan_en scan_in[*]}]
+set data_inputs [get_ports {core_rst_n gate_enable tx_slice_data[*] cfg_* fifo_run fifo_stop_arm fifo_rd_en scan_en scan_in[*]}]
 set_input_delay {*}$scan_outside -max 4000 $data_inputs
 set_input_delay {*}$scan_outside -min 0 $data_inputs
-set data_outputs [get_ports {stitch_tx_data[*] rx_slice_data[*] fifo_level[*] fifo_overflow fifo_underflow sts_* wake_request scan_out[*]}]
+set data_outputs [get_ports {rx_slice_data[*] fifo_level[*] fifo_overflow fifo_underflow sts_* wake_request scan_out[*]}]
 set_output_delay {*}$scan_outside -max 4000 $data_outputs
 set_output_delay {*}$scan_outside -min 0 $data_outputs
+
+# Stitch ports against the core_clk pin
+# In this mode one scan_clk edge launches a stitch TX register of this copy
+# and captures a stitch RX register of the turned copy, whose core_clk pin
+# takes the edge at the same time within the hold uncertainty. The partner
+# is this block, so one budget at the pins serves both sides: each TX wire
+# reaches its pin no earlier than stitch_shift_hold after the pin's edge
+# (the output's hold check), and each RX input is timed as arriving then
+# (the input's hold check). Both checks together time the whole capture
+# across the stitch (Bombazine-RTM specification, Stitch ports in shift
+# mode, which derives the figure).
+set stitch_shift_hold 75
+set stitch_rx [get_ports {stitch_rx_data[*]}]
+set_input_delay -clock scan_clk -max 4000 $stitch_rx
+set_input_delay -clock scan_clk -min $stitch_shift_hold $stitch_rx
+set stitch_tx [get_ports {stitch_tx_data[*]}]
+set_output_delay -clock scan_clk -max 4000 $stitch_tx
+set_output_delay -clock scan_clk -min [expr {-$stitch_shift_hold}] $stitch_tx
