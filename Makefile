@@ -68,7 +68,8 @@ finish-%:
 # ECO on the routed partition: time the stitch TX window one corner a
 # session (all three, as sign-off does) for each pair of forwarded-clock
 # branch cells and each port buffer flavour, repair shift-mode
-# hold with the shift constraints, then swap in the best pair and route the
+# hold with the shift constraints, size up the buffers that drive a pin
+# near the slew limit, then swap in the best pair and route the
 # nets of both ECOs again, and give the drivers of nets that routing left
 # near the slew limit a faster flavour. ORFS's do- targets then fill, report and write
 # the GDS again without rebuilding any earlier stage. The routed database is
@@ -77,12 +78,17 @@ ECO_SOURCE ?= 5_route_pre_eco
 export RTM_ECO_CORNERS := slow typical fast
 RTM_SHIFT_HOLD_MARGIN ?= 15
 
-# The shift-mode step: "leg" feeds the receive clock mux's scan input from
-# the core_clk net (eco_scan_leg.tcl), "repair" repairs shift-mode hold
-# with buffers (eco_shift_hold.tcl), "none" skips the step. Repair is not
-# used: in run r4 its 236 new and moved cells left 38 violations, 7 of them
-# shorts, beside the clock roots after 64 routing iterations.
-RTM_SHIFT_HOLD_ECO ?= leg
+# The shift-mode steps, in the order named: "leg" feeds the receive clock
+# mux's scan input from the core_clk net (eco_scan_leg.tcl), "repair"
+# repairs shift-mode hold with buffers (eco_shift_hold.tcl), "none" skips
+# both. A step starts from the one before it. In run r4, repair alone (the
+# stitch ports budgeted from the mean register arrival, no leg, no RX delay
+# line, neighbours free to move) left 38 violations, 7 of them shorts,
+# beside the clock roots after 64 routing iterations with its 236 new and
+# moved cells; in run pz, after the leg and with the line and the stitch
+# ports budgeted at the pins, it took 13 delay cells and moved no other
+# cell (runs/partition-shift-pz.rst).
+RTM_SHIFT_HOLD_ECO ?= leg repair
 RTM_SCAN_LEG_CELLS ?= BUFx2_ASAP7_75t_R BUFx4f_ASAP7_75t_R BUFx6f_ASAP7_75t_R
 .PHONY: eco-rtm_channel
 eco-rtm_channel:
@@ -92,15 +98,22 @@ eco-rtm_channel:
 	    RUN_SCRIPT=$(CURDIR)/flow/rtm_channel/window_scan.tcl RUN_LOG_NAME_STEM=window_scan_$$corner run || exit 1; \
 	done
 	cp sdc/rtm_channel/shift.sdc $(call results,rtm_channel,$(RUN))/shift.sdc
-	case "$(RTM_SHIFT_HOLD_ECO)" in \
-	  leg) $(call orfs,rtm_channel,$(RUN)) RTM_ECO_SOURCE=$(ECO_SOURCE) RTM_SCAN_LEG_CELLS="$(RTM_SCAN_LEG_CELLS)" \
-	    RUN_SCRIPT=$(CURDIR)/flow/rtm_channel/eco_scan_leg.tcl RUN_LOG_NAME_STEM=eco_scan_leg run || exit 1 ;; \
-	  repair) $(call orfs,rtm_channel,$(RUN)) RTM_ECO_SOURCE=$(ECO_SOURCE) RTM_SHIFT_HOLD_MARGIN=$(RTM_SHIFT_HOLD_MARGIN) \
-	    RUN_SCRIPT=$(CURDIR)/flow/rtm_channel/eco_shift_hold.tcl RUN_LOG_NAME_STEM=eco_shift_hold run || exit 1 ;; \
-	  none) cp $(call results,rtm_channel,$(RUN))/$(ECO_SOURCE).odb $(call results,rtm_channel,$(RUN))/5_route_hold.odb && \
-	    : > $(call results,rtm_channel,$(RUN))/eco_shift_hold_cells.txt ;; \
-	  *) echo "RTM_SHIFT_HOLD_ECO must be leg, repair or none"; exit 1 ;; \
-	esac
+	source=$(ECO_SOURCE); \
+	for step in $(RTM_SHIFT_HOLD_ECO); do \
+	  case "$$step" in \
+	    leg) $(call orfs,rtm_channel,$(RUN)) RTM_ECO_SOURCE=$$source RTM_SCAN_LEG_CELLS="$(RTM_SCAN_LEG_CELLS)" \
+	      RUN_SCRIPT=$(CURDIR)/flow/rtm_channel/eco_scan_leg.tcl RUN_LOG_NAME_STEM=eco_scan_leg run || exit 1 ;; \
+	    repair) $(call orfs,rtm_channel,$(RUN)) RTM_ECO_SOURCE=$$source RTM_SHIFT_HOLD_MARGIN=$(RTM_SHIFT_HOLD_MARGIN) \
+	      RTM_ECO_HOLD_CELLS='$(RTM_ECO_HOLD_CELLS)' \
+	      RUN_SCRIPT=$(CURDIR)/flow/rtm_channel/eco_shift_hold.tcl RUN_LOG_NAME_STEM=eco_shift_hold run || exit 1 ;; \
+	    none) cp $(call results,rtm_channel,$(RUN))/$(ECO_SOURCE).odb $(call results,rtm_channel,$(RUN))/5_route_hold.odb && \
+	      : > $(call results,rtm_channel,$(RUN))/eco_shift_hold_cells.txt ;; \
+	    *) echo "RTM_SHIFT_HOLD_ECO takes leg, repair or none"; exit 1 ;; \
+	  esac; \
+	  source=5_route_hold; \
+	done
+	$(call orfs,rtm_channel,$(RUN)) CORNERS=slow \
+	  RUN_SCRIPT=$(CURDIR)/flow/rtm_channel/eco_drive.tcl RUN_LOG_NAME_STEM=eco_drive run
 	$(call orfs,rtm_channel,$(RUN)) \
 	  RUN_SCRIPT=$(CURDIR)/flow/rtm_channel/eco_window.tcl RUN_LOG_NAME_STEM=eco_window run
 	$(call orfs,rtm_channel,$(RUN)) RTM_EXTRACT_SOURCE=5_route \

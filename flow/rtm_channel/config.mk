@@ -69,17 +69,15 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(RTM_LEVEL_DIR)/clock.tcl
 export RTM_UNGATED_DELAY_CELL = BUFx2_ASAP7_75t_R
 export RTM_UNGATED_TOLERANCE = 10
-# The stitch RX delay line (rx_delay.tcl): three HB4xp67 in RVT give about
-# 320 ps at SS and 105 ps at FF, for a capture across the stitch in shift
-# mode that missed hold by 120.4 ps at SS and 91.9 ps at FF (run m6), out
-# of the RX inputs' functional setup margin of about 380 ps at SS. It is
-# off (0 stages) in make signoff: in run px, with 3 stages, the RX capture
-# registers met shift-mode hold at every corner, but the stitch TX window
-# missed at TT (-0.6 ps on 8 pins, met without the line) and by -2.9 ps
-# at SS (39 pins, against -1.6 on 23), and 3 scan-enable pins came to
-# 320.7 ps of slew against 320 (runs/partition-rx-delay-px.rst).
+# The stitch RX delay line (rx_delay.tcl): three HB4xp67 in RVT, about
+# 207 ps at SS and 105 ps at FF, for a capture across the stitch in shift
+# mode that missed hold by 100.8 ps at SS and 66.3 ps at FF on run m8's
+# partition, out of the RX inputs' functional setup margin of about 380 ps
+# at SS (Bombazine-RTM specification, Stitch ports in shift mode). Run pz
+# took the capture to +111.1 ps at SS and +39.4 ps at FF with it
+# (runs/partition-shift-pz.rst).
 export RTM_RX_DELAY_CELL = HB4xp67_ASAP7_75t_R
-export RTM_RX_DELAY_STAGES ?= 0
+export RTM_RX_DELAY_STAGES ?= 3
 
 # ECO candidates for the forwarded-clock branch
 export RTM_ECO_LEAF_CELLS = BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL

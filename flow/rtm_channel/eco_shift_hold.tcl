@@ -8,46 +8,120 @@
 # repaired here on the routed database with the shift constraints. The new
 # buffers are legalized and listed; the window ECO that follows routes their
 # nets together with its own.
+#
+# The step runs after the scan leg (eco_scan_leg.tcl) when both are named
+# in RTM_SHIFT_HOLD_ECO: it then starts from the leg's database and adds its
+# cells to the leg's list. The constraints are read as sign-off reads them,
+# with the tree built, so that the port budgets count from the scan clock's
+# mean register arrival or from the pin, as each port's budget says.
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design $::env(RTM_ECO_SOURCE).odb shift.sdc
+# the registers behind the clock gate keep their clock with the gate held
+# open by scan_mode, as sign-off times them (open_gate_libs.tcl)
+source $::env(RTM_FLOW)/common/open_gate_libs.tcl
+rtm_open_gate_corners
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(RESULTS_DIR)/$::env(RTM_ECO_SOURCE).odb
+source $::env(LAYER_PARASITICS_FILE)
+set ::clock_tree_built 1
+read_sdc $::env(RESULTS_DIR)/shift.sdc
+set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
 proc worst_hold { } {
   return [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd min]]]
 }
 
-# Wire delays follow the placement estimate, as in the flow's own repair
-# steps; the margin covers the difference from the routed wires.
+# cells that an earlier shift-mode step listed
+set listed {}
+if { $::env(RTM_ECO_SOURCE) == "5_route_hold" } {
+  set stream [open $::env(RESULTS_DIR)/eco_shift_hold_cells.txt]
+  foreach name [split [string trim [read $stream]] "\n"] {
+    if { $name != "" } {
+      lappend listed $name
+    }
+  }
+  close $stream
+}
+
+# Wires: the extraction of the window scans (the routed database before the
+# ECO) at the slow and fast corners, over the placement estimate, which
+# then serves only the scan leg's new net.
 estimate_parasitics -placement
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(RESULTS_DIR)/window_$corner.spef
+}
 set before [worst_hold]
 set names_before {}
 set origins {}
+set masters {}
 foreach inst [$block getInsts] {
   dict set names_before [$inst getName] 1
   dict set origins [$inst getName] [$inst getOrigin]
+  dict set masters [$inst getName] [[$inst getMaster] getName]
 }
 
-repair_timing -hold -hold_margin $::env(RTM_SHIFT_HOLD_MARGIN) -verbose
+# keep the stitch TX wires and the forwarded clock for the window ECO
+set held {}
+foreach bterm [$block getBTerms] {
+  if { ![string match stitch_tx* [$bterm getName]] && [$bterm getName] != "tx_fwd_clk" } {
+    continue
+  }
+  foreach iterm [[$bterm getNet] getITerms] {
+    set inst [$iterm getInst]
+    if { ![$inst isDoNotTouch] } {
+      $inst setDoNotTouch 1
+      lappend held $inst
+    }
+  }
+}
+
+# The platform's delay cells (HB*xp67, barred by its dont-use list) take
+# a hold miss with one cell where buffers take several. Only new and
+# resized cells move: every other placed cell is locked while the
+# legalizer runs, since moved neighbours beside the clock roots left
+# shorts in run r4.
+set delay_cells [get_lib_cells $::env(RTM_ECO_HOLD_CELLS)]
+if { [llength $delay_cells] == 0 } {
+  utl::error FLW 9412 "eco shift hold: no cells match $::env(RTM_ECO_HOLD_CELLS)"
+}
+unset_dont_use $delay_cells
 remove_fillers
+repair_timing -hold -hold_margin $::env(RTM_SHIFT_HOLD_MARGIN) -verbose
+set_dont_use $delay_cells
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if { [$inst getPlacementStatus] == "PLACED" && [dict exists $masters $name] \
+    && [dict get $masters $name] == [[$inst getMaster] getName] } {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
 detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+foreach inst $held {
+  $inst setDoNotTouch 0
+}
 set after [worst_hold]
 
-# list the new and the moved cells for the window ECO's routing step
+# list the new, moved and resized cells for the window ECO's routing step
 set changed {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if { ![dict exists $names_before $name] } {
-    lappend changed $name
-  } elseif { [dict get $origins $name] != [$inst getOrigin] } {
-    lappend changed $name
+  if { [dict exists $origins $name] && [dict get $origins $name] == [$inst getOrigin] \
+    && [dict get $masters $name] == [[$inst getMaster] getName] } {
+    continue
   }
+  lappend changed $name
 }
 set stream [open $::env(RESULTS_DIR)/eco_shift_hold_cells.txt w]
-foreach name $changed {
+foreach name [lsort -unique [concat $listed $changed]] {
   puts $stream $name
 }
 close $stream
-puts "eco shift hold: worst shift-mode hold $before ps before, $after ps after (placement estimate), [llength $changed] cells new or moved"
+puts "eco shift hold: worst shift-mode hold $before ps before, $after ps after (wires of new nets estimated), [llength $changed] cells new, moved or resized"
 if { $after < 0 } {
   utl::error FLW 9411 "eco shift hold: shift-mode hold still misses by $after ps"
 }

@@ -18,28 +18,13 @@ read_spef $::env(RESULTS_DIR)/5_route.spef
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
-# input pins over a limit (ps), as timer objects
-set input_pins {}
-foreach pin [get_pins */*] {
-  if { [get_property $pin direction] == "input" } {
-    lappend input_pins $pin
-  }
-}
-proc slew_violators { limit } {
-  set over {}
-  foreach pin $::input_pins {
-    set slew [get_property $pin slew_max]
-    if { $slew != "" && $slew > $limit } {
-      lappend over $pin
-    }
-  }
-  return $over
-}
+source $::env(RTM_LEVEL_DIR)/slew_pins.tcl
+rtm_slew_pins_init
 
 set faster {R L L SL}
 set swapped 0
 for { set round 1 } { $round <= 2 } { incr round } {
-  set pins [slew_violators $::env(RTM_SLEW_TARGET)]
+  set pins [rtm_slew_violators $::env(RTM_SLEW_TARGET)]
   puts "eco slew: round $round, [llength $pins] pins over $::env(RTM_SLEW_TARGET) ps"
   if { [llength $pins] == 0 } {
     break
@@ -65,7 +50,7 @@ for { set round 1 } { $round <= 2 } { incr round } {
   }
   sta::delays_invalid
 }
-set left [slew_violators 320]
+set left [rtm_slew_violators 320]
 puts "eco slew: $swapped drivers swapped, [llength $left] pins over 320 ps"
 foreach pin $left {
   puts "eco slew: [get_full_name $pin] still at [get_property $pin slew_max] ps"
