@@ -59,6 +59,11 @@ export LAYER_PARASITICS_FILE = $(RTM_FLOW)/common/setup.tcl
 export PRE_CTS_TCL = $(RTM_LEVEL_DIR)/spine.tcl
 export RTM_SPINE_ROOT_CELL = BUFx24_ASAP7_75t_SL
 export RTM_SPINE_LEAF_CELL = BUFx16f_ASAP7_75t_SL
+# Eight leaves of 17 launch registers: with four leaves of 34, run m8's
+# window tables at SS had each leaf's pins 6 to 8 ps apart, earliest near
+# the leaf buffer and latest at the far end of its net, against a window of
+# 4.5 to 6.9 ps that each pin leaves between its two sides.
+export RTM_SPINE_LEAVES ?= 8
 export RTM_FWD_DELAY_CELLS = BUFx24_ASAP7_75t_SL HB2xp67_ASAP7_75t_SL
 export RTM_TREE_BUFFERS = BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL
 # Clusters of up to 40 registers within 40 um take one level off the gated

@@ -37,9 +37,13 @@ foreach name [split [string trim [read $stream]] "\n"] {
 close $stream
 
 # pick the pair and the port buffers' flavours
-# For each pair, each pin takes the flavours of its launch register and port
-# buffer (as built or of RTM_ECO_PORT_VTS) that leave it the most slack on both sides at every
-# corner; the pair with the best worst pin wins.
+# For each pair, each spine leaf takes the flavour (as built or of
+# RTM_ECO_PORT_VTS) that leaves its worst pin the most slack, and each pin
+# the flavours of its launch register and port buffer that leave it the
+# most slack on both sides at every corner; the pair with the best worst
+# pin wins. A leaf's flavour moves its pins together in a step of its own,
+# so that the pins' steps of 3 to 9 ps at SS fall nearer the window's
+# middle.
 set pairs {}
 set deltas {}
 foreach corner $::env(RTM_ECO_CORNERS) {
@@ -60,6 +64,14 @@ foreach corner $::env(RTM_ECO_CORNERS) {
         lassign $line - flavour pin dsetup dhold
         dict set deltas $flavour $pin $corner [list $dsetup $dhold]
       }
+      leaf {
+        if { [llength $line] != 6 } {
+          utl::error FLW 9403 "eco window: unreadable line '$line' in window_$corner.txt"
+        }
+        lassign $line - flavour leaf pin dsetup dhold
+        dict set leaf_deltas $flavour $pin $corner [list $dsetup $dhold]
+        dict set pin_leaf $pin $leaf
+      }
       default {
         utl::error FLW 9403 "eco window: unreadable line '$line' in window_$corner.txt"
       }
@@ -71,55 +83,98 @@ set pair_count [expr {[llength $::env(RTM_ECO_LEAF_CELLS)] * [llength $::env(RTM
 if { [dict size $pairs] != $pair_count } {
   utl::error FLW 9410 "eco window: [dict size $pairs] pairs in the tables, expected $pair_count"
 }
+if { ![info exists leaf_deltas] } {
+  utl::error FLW 9410 "eco window: no leaf lines in the tables"
+}
+set leaf_names [lsort -unique [dict values $pin_leaf]]
+
+# the best slack of one pin at every corner, over its own flavours, with
+# its leaf in flavour leaf_flavour ({} as built)
+proc pin_best { corners pin leaf_flavour } {
+  set pin_best -1e9
+  set pin_flavour ""
+  foreach flavour [concat {{}} [dict keys $::deltas]] {
+    set slack 1e9
+    foreach corner $::env(RTM_ECO_CORNERS) {
+      lassign [dict get $corners $corner] setup hold
+      foreach {table key} [list $::deltas $flavour $::leaf_deltas $leaf_flavour] {
+        if { $key == "" } {
+          continue
+        }
+        if { ![dict exists $table $key $pin $corner] } {
+          utl::error FLW 9410 "eco window: no $key flavour change for $pin at the $corner corner"
+        }
+        lassign [dict get $table $key $pin $corner] dsetup dhold
+        set setup [expr {$setup + $dsetup}]
+        set hold [expr {$hold + $dhold}]
+      }
+      set slack [expr {min($slack, $setup, $hold)}]
+    }
+    # a slower flavour must gain at least 0.5 ps to be taken
+    if { $slack > $pin_best + ($flavour == "" ? 0 : 0.5) } {
+      set pin_best $slack
+      set pin_flavour $flavour
+    }
+  }
+  return [list $pin_best $pin_flavour]
+}
+
 set best ""
 set best_slack -1e9
 dict for {key pins} $pairs {
   if { [dict size $pins] != 136 } {
     utl::error FLW 9410 "eco window: pair $key has [dict size $pins] pins in the tables, expected 136"
   }
-  set worst 1e9
-  set choice {}
   dict for {pin corners} $pins {
     if { [dict size $corners] != [llength $::env(RTM_ECO_CORNERS)] } {
       utl::error FLW 9410 "eco window: pin $pin of pair $key is not timed at every corner"
     }
-    set pin_best -1e9
-    set pin_flavour ""
-    foreach flavour [concat {{}} [dict keys $deltas]] {
-      set slack 1e9
-      foreach corner $::env(RTM_ECO_CORNERS) {
-        lassign [dict get $corners $corner] setup hold
-        if { $flavour != "" } {
-          if { ![dict exists $deltas $flavour $pin $corner] } {
-            utl::error FLW 9410 "eco window: no $flavour flavour change for $pin at the $corner corner"
-          }
-          lassign [dict get $deltas $flavour $pin $corner] dsetup dhold
-          set setup [expr {$setup + $dsetup}]
-          set hold [expr {$hold + $dhold}]
-        }
-        set slack [expr {min($slack, $setup, $hold)}]
-      }
-      # a slower flavour must gain at least 0.5 ps to be taken
-      if { $slack > $pin_best + ($flavour == "" ? 0 : 0.5) } {
-        set pin_best $slack
-        set pin_flavour $flavour
-      }
-    }
-    if { $pin_flavour != "" } {
-      dict set choice $pin $pin_flavour
-    }
-    set worst [expr {min($worst, $pin_best)}]
   }
-  puts [format "eco window: pair %s, worst pin %.1f ps with %d pins slower" $key $worst [dict size $choice]]
+  # each leaf takes the flavour that leaves its worst pin the most slack,
+  # each pin its own flavours on top
+  set worst 1e9
+  set choice {}
+  set leaf_choice {}
+  foreach leaf $leaf_names {
+    set leaf_best -1e9
+    foreach leaf_flavour [concat {{}} [dict keys $leaf_deltas]] {
+      set leaf_worst 1e9
+      set leaf_pins {}
+      dict for {pin corners} $pins {
+        if { [dict get $pin_leaf $pin] != $leaf } {
+          continue
+        }
+        lassign [pin_best $corners $pin $leaf_flavour] slack flavour
+        set leaf_worst [expr {min($leaf_worst, $slack)}]
+        if { $flavour != "" } {
+          dict set leaf_pins $pin $flavour
+        }
+      }
+      # a slower leaf flavour must gain at least 0.5 ps to be taken
+      if { $leaf_worst > $leaf_best + ($leaf_flavour == "" ? 0 : 0.5) } {
+        set leaf_best $leaf_worst
+        set leaf_best_flavour $leaf_flavour
+        set leaf_best_pins $leaf_pins
+      }
+    }
+    if { $leaf_best_flavour != "" } {
+      dict set leaf_choice $leaf $leaf_best_flavour
+    }
+    set choice [dict merge $choice $leaf_best_pins]
+    set worst [expr {min($worst, $leaf_best)}]
+  }
+  puts [format "eco window: pair %s, worst pin %.1f ps with %d pins and %d leaves slower" \
+    $key $worst [dict size $choice] [dict size $leaf_choice]]
   if { $worst > $best_slack } {
     set best $key
     set best_slack $worst
     set best_choice $choice
+    set best_leaf_choice $leaf_choice
   }
 }
 lassign $best leaf_copy delay
-puts [format "eco window: %s and %s with %d pins slower, worst window slack %.1f ps at any corner" \
-  $leaf_copy $delay [dict size $best_choice] $best_slack]
+puts [format "eco window: %s and %s with %d pins and %d leaves slower, worst window slack %.1f ps at any corner" \
+  $leaf_copy $delay [dict size $best_choice] [dict size $best_leaf_choice] $best_slack]
 
 # swap the cells and note every cell the legalizer moves
 set origins {}
@@ -178,6 +233,15 @@ dict for {pin flavour} $best_choice {
   incr port_swaps [swap_flavour $buffer $buffer_vt]
 }
 puts "eco window: $port_swaps launch registers and port buffers swapped to a slower flavour, on [dict size $best_choice] pins"
+# the leaves keep their footprint and pins as well
+dict for {name flavour} $best_leaf_choice {
+  set inst [$block findInst $name]
+  if { $inst == "NULL" } {
+    utl::error FLW 9414 "eco window: spine leaf $name not found"
+  }
+  swap_flavour $inst $flavour
+  puts "eco window: $name to [[$inst getMaster] getName]"
+}
 if { [llength $changed] == 0 && [llength $hold_cells] == 0 && [llength $hold_nets] == 0 } {
   puts "eco window: the routed cells are already the best pair, and no hold cells were added"
   orfs_write_db $::env(RESULTS_DIR)/5_route.odb

@@ -101,17 +101,23 @@ $fwd_inverter swapMaster [rtm_master CKINVDCx5p33_ASAP7_75t_SL]
 
 # build the spine
 # A root buffer in the middle of the TX pins takes the wire from the gate,
-# so the four leaves and the forwarded-clock branch share one stage and
-# one wire. Leaf k serves wires 34k to 34k+33 from the middle of its group.
+# so the leaves and the forwarded-clock branch share one stage and one
+# wire. With n leaves (RTM_SPINE_LEAVES), leaf k serves the 136 / n wires
+# from 136k / n on, from the middle of its group.
+set leaf_count $::env(RTM_SPINE_LEAVES)
+if { $leaf_count < 1 || 136 % $leaf_count != 0 } {
+  utl::error FLW 9208 "spine: RTM_SPINE_LEAVES ($leaf_count) does not divide the 136 wires"
+}
+set leaf_width [expr {136 / $leaf_count}]
 set spine_net [rtm_new_net tx_spine_root]
 set spine_root [rtm_new_buffer tx_spine_root $::env(RTM_SPINE_ROOT_CELL) $gated_net $spine_net]
 rtm_put $spine_root 10 $clock_x 0
 set leaves {}
-for { set leaf_index 0 } { $leaf_index < 4 } { incr leaf_index } {
+for { set leaf_index 0 } { $leaf_index < $leaf_count } { incr leaf_index } {
   set leaf_net [rtm_new_net tx_spine_leaf_$leaf_index]
   set leaf [rtm_new_buffer tx_spine_leaf_$leaf_index $::env(RTM_SPINE_LEAF_CELL) $spine_net $leaf_net]
-  set first [expr {34 * $leaf_index}]
-  set leaf_x [expr {([rtm_pin_x "stitch_tx_data\[$first\]"] + [rtm_pin_x "stitch_tx_data\[[expr {$first + 33}]\]"]) / 2.0}]
+  set first [expr {$leaf_width * $leaf_index}]
+  set leaf_x [expr {([rtm_pin_x "stitch_tx_data\[$first\]"] + [rtm_pin_x "stitch_tx_data\[[expr {$first + $leaf_width - 1}]\]"]) / 2.0}]
   rtm_put $leaf 8 $leaf_x 0
   lappend leaves $leaf_net
 }
@@ -148,7 +154,7 @@ foreach entry $launch {
   set slot [expr {$wire < 68 ? $wire : $wire + 1}]
   set x [rtm_pin_x "stitch_tx_data\[$wire\]"]
   [$flop findITerm CLK] disconnect
-  [$flop findITerm CLK] connect [lindex $leaves [expr {$wire / 34}]]
+  [$flop findITerm CLK] connect [lindex $leaves [expr {$wire / $leaf_width}]]
   rtm_put $port_buffer [expr {$slot % 2}] $x
   rtm_put $flop [expr {2 + $slot % 5}] $x
 
@@ -220,4 +226,4 @@ set ::env(CTS_ARGS) [list -sink_clustering_enable -repair_clock_nets \
   -buf_list $::env(RTM_TREE_BUFFERS) -root_buf [lindex $::env(RTM_TREE_BUFFERS) end] \
   -sink_clustering_size $::env(RTM_CLUSTER_SIZE) -sink_clustering_max_diameter $::env(RTM_CLUSTER_DIAMETER) \
   -clk_nets [list [$ungated_net getName] [$gated_net getName] [$rx_net getName]]]
-puts "spine: 136 launch registers on 4 leaves, tree nets [lindex $::env(CTS_ARGS) end]"
+puts "spine: 136 launch registers on $leaf_count leaves, tree nets [lindex $::env(CTS_ARGS) end]"

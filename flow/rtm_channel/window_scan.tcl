@@ -11,6 +11,8 @@
 #                                    port buffer flavour B, each a slower
 #                                    threshold flavour or "-" as built (same
 #                                    footprint, no new wire)
+#   leaf F LEAF PIN DSETUP DHOLD     the change of each pin's slack when its
+#                                    spine leaf LEAF takes the slower flavour F
 # Slacks are in ps. The two cells are on their pin's data path only, so one
 # timing with every pin's cells in the same flavours gives each pin's change.
 source $::env(SCRIPTS_DIR)/load.tcl
@@ -54,6 +56,15 @@ proc pin_slacks { ports } {
     dict set slacks [get_full_name $port] [list [pin_slack $port max] [pin_slack $port min]]
   }
   return $slacks
+}
+
+proc rtm_driver_inst { net } {
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      return [$iterm getInst]
+    }
+  }
+  return NULL
 }
 
 proc port_driver { block name } {
@@ -150,6 +161,39 @@ dict for {pin entry} $drivers {
   lassign $entry register register_master buffer buffer_master
   replace_cell [get_cells [$register getName]] $register_master
   replace_cell [get_cells [$buffer getName]] $buffer_master
+}
+
+# each spine leaf's slower flavours, timed with the last pair and the pins'
+# cells as built: every leaf takes the flavour at once, and each pin's
+# change is its own leaf's
+set leaves {}
+dict for {pin entry} $drivers {
+  lassign $entry register
+  set leaf [rtm_driver_inst [[$register findITerm CLK] getNet]]
+  if { $leaf == "NULL" || ![string match tx_spine_leaf_* [$leaf getName]] } {
+    utl::error FLW 9414 "window scan: the launch register of $pin is not on a spine leaf"
+  }
+  dict set leaves [$leaf getName] $leaf
+  dict set pin_leaf $pin [$leaf getName]
+}
+dict for {name leaf} $leaves {
+  $leaf setDoNotTouch 0
+  dict set leaf_masters $name [[$leaf getMaster] getName]
+}
+foreach leaf_vt $::env(RTM_ECO_PORT_VTS) {
+  dict for {name leaf} $leaves {
+    replace_cell [get_cells $name] [flavour_of [dict get $leaf_masters $name] $leaf_vt]
+  }
+  sta::delays_invalid
+  dict for {pin pair} [pin_slacks $ports] {
+    lassign $pair setup hold
+    lassign [dict get $base $pin] setup0 hold0
+    puts $table [format "leaf %s %s %s %.2f %.2f" $leaf_vt [dict get $pin_leaf $pin] $pin \
+      [expr {$setup - $setup0}] [expr {$hold - $hold0}]]
+  }
+}
+dict for {name leaf} $leaves {
+  replace_cell [get_cells $name] [dict get $leaf_masters $name]
 }
 close $table
 puts "window scan: $corner corner, [llength $::env(RTM_ECO_LEAF_CELLS)] x [llength $::env(RTM_ECO_DELAY_CELLS)] pairs and port buffer flavours $::env(RTM_ECO_PORT_VTS) timed"
