@@ -163,8 +163,8 @@ spine of their own below the gate:
 
 * a root buffer (BUFx24) in the middle of the TX pins, which carries the
   clock from the gate at the inner edge,
-* four leaf buffers (BUFx16f) in the row above the registers, each serving
-  34 wires from the middle of its group,
+* eight leaf buffers (BUFx16f) in the row above the registers, each
+  serving 17 wires from the middle of its group (RTM_SPINE_LEAVES),
 * 136 launch registers (SDFHx4 in SLVT) in five rows under their pins, and
   a port buffer (BUFx6f) for each wire in the two rows at the edge,
 * the forwarded-clock branch: a copy of the leaf stage (BUFx24), a delay
@@ -188,6 +188,18 @@ met at TT and FF and missed by 1.6 ps at SS (runs/release.rst). A
 flavour moves a pin by 3 to 9 ps at SS, while the earliest pins have only
 about 6 ps between the two sides of the window there, which is what is
 left of the miss.
+
+With four leaves of 34 wires, run m8's window tables at SS put the pins of
+one leaf 6 to 8 ps apart: earliest next to the leaf buffer and latest at
+the far end of its net. With eight leaves of 17 (run pw) they lie within
+2 to 3 ps, and each pin has 5.5 to 7.6 ps between the two sides of its
+window at SS instead of 4.5 to 6.9; the leaves nearest the root then put
+their pins up to 6 ps earlier than the outer ones. The scan therefore
+also times each leaf in the slower flavours, and the ECO gives each leaf
+the flavour that leaves its worst pin the most slack before it chooses
+the pins' flavours. On run pw2 it slowed leaves 3, 4 and 5 to LVT, and
+sign-off read the window met at every corner, by +1.1 ps on the setup
+side and +0.6 ps on the hold side at SS (runs/partition-window-pw.rst).
 
 The inverter that synthesis puts after each register's QN is moved ahead
 of its D input, which takes one gate off every launch arc. Where a launch

@@ -506,3 +506,47 @@ route.
      - see record
      - see record
      - Run m7: make signoff with the ports' budgets from the extracted tree
+   * - rtm_channel/pz
+     - c084ae9 with the working tree of 9061cb7 and e869fdc (budget 65 ps, repair margin 10 ps)
+     - m8's placement; tree and routing with the RX delay line; the ECO with the scan leg and the shift-mode repair; sign-off with --only
+     - -1.3 (TX window hold side, SS)
+     - see record
+     - -1.3
+     - -0.8 (shift mode, FF)
+     - 0 routing violations
+     - see record
+     - see record
+     - Run pz: the partition's stitch ports budgeted at the pins in shift mode
+   * - rtm_channel/pw
+     - e869fdc with eight spine leaves (728898c without the leaf flavours)
+     - m8's placement; tree and routing with eight leaves and the line; the ECO with the drive step; sign-off with --only
+     - -0.5 (TX window hold side, SS)
+     - see record
+     - -0.5
+     - met in both modes
+     - 0 routing violations
+     - see record
+     - see record
+     - Runs pw and pw2: eight spine leaves, a drive step and leaf flavours
+   * - rtm_channel/pw2
+     - 728898c
+     - pw's routed database; the ECO with a flavour for each spine leaf; the whole sign-off
+     - +1.1 (TX window setup side, SS)
+     - 0
+     - +1.1
+     - +0.6 (TX window hold side, SS)
+     - 0 routing violations
+     - see record
+     - cell area 4,180
+     - Runs pw and pw2: eight spine leaves, a drive step and leaf flavours
+   * - rtm_channel/signoff and rtm_top/signoff of m8
+     - c084ae9, make signoff on a clean clone, stopped in the top's first ECO round
+     - both levels through routing and the partition's ECO; the top's first ECO session, which read as m6's and m7's
+     - see record
+     - see record
+     - see record
+     - see record
+     - see record
+     - see record
+     - see record
+     - Run m8: make signoff of c084ae9, stopped in the top's first ECO round

@@ -19,7 +19,32 @@ clone of ee438a5.
 
 ## Targets and results
 
-The block is **not signed off**. After m6, three changes to the top's ECO
+The block is **not signed off**. The partition's flow now closes its
+shift mode (runs pz, pw and pw2 on run m8's placement, `signoff run
+--only slack,clocks,electrical,routing,sdc,constrained` unless a row says
+more; `runs/partition-shift-pz.rst`, `runs/partition-window-pw.rst`):
+- The stitch ports are budgeted at the core_clk pin in shift mode (75 ps
+  for both sides, derived in the specification's section on the stitch
+  ports in shift mode), so that each side times the whole capture across
+  the stitch; the RX delay line is on (3 HB4xp67), and the capture went
+  from -100.8 ps at SS and -66.3 ps at FF to +111.1 and +39.4 ps.
+- The partition's shift-mode sessions time the registers behind its clock
+  gate, and a shift-mode hold repair follows the scan leg, with the
+  extracted wires, delay cells and every other cell locked (13 cells in pz,
+  114 in pw). Every shift-mode hold and output hold item is met in pw.
+- A drive step sizes up buffers near the slew limit before the window
+  ECO's routing; pw passes the electrical check.
+- Eight spine leaves (pins of one leaf within 2 to 3 ps at SS, against 6
+  to 8 with four) and a flavour for each leaf in the window ECO. The TX
+  window at SS: -1.1 ps (pz), -0.5 ps (pw), met, +1.1 ps on the setup side and +0.6 ps on the hold side (pw2).
+
+Run m8, `make signoff` of c084ae9 on a clean clone, was stopped in the
+top's first ECO round, whose first session read as m6's and m7's; it has
+no verdict (`runs/make-signoff-m8.rst`). The partition flow of this commit
+has not been run as a whole `make signoff`, and no top has been built on
+it.
+
+After m6, three changes to the top's ECO
 and one to the partition's flow were judged on copies of m6's databases
 (figures in the table name their runs):
 - The ECO measures the ports' budgets again from the extracted tree in
@@ -136,6 +161,12 @@ the commit at hand has not yet been run as one.
 | Top slack, m6 with a third ECO round and the budgets measured again | no negative slack | met at SS, TT and FF in both modes: setup +7.7 ps at SS, TX window +0.3 ps, hold +13.6 ps at FF, shift-mode hold +0.7 ps at FF; port skew at FF 48.2 ps against 47.1 (clocks check) | m6b, `signoff run --only slack,clocks,electrical,routing` | 7b43934 |
 | Top slack and clocks, m7 | no negative slack; skew 100 ps | setup -58.8 ps at SS (7 endpoints into u_training.fifo_error[3]), hold met at every corner in both modes, 2 pins over the slew limit at SS, port skew at SS 52.0 ps against 47.1 (landing registers early); block skew 120.3 ps SS, 102.4 ps FF | m7, `signoff run --only` and `make measure-clocks` | eb22fee |
 | Partition shift-mode hold with the RX delay line | no negative slack | the 136 RX capture registers met at SS, TT and FF; 15 other endpoints at -52.3 ps SS; TX window -2.9 ps SS, -0.6 ps TT | px, `signoff run --only` | e47cc77 (line on) |
+| Partition hold and output hold, shift, with the pin budgets, the line and the repair | no negative slack | met at SS and TT; -0.8 ps at FF on 2 endpoints (u_fifo.rd_gray[2] into its synchronizer) | pz, `signoff run --only` | 9061cb7, e869fdc (pz ran a margin of 10 ps and a 65 ps budget) |
+| Partition hold and output hold, shift, margin 15 ps | no negative slack | met at SS, TT and FF | pw, `signoff run --only` | e869fdc, 8 leaves |
+| Capture across the stitch, shift | no negative slack | +111.1 ps SS, +65.6 ps TT, +39.4 ps FF (m8's partition: -100.8, -78.0, -66.3) | pz, the specification's probe | 9061cb7 |
+| Partition slew at SS, with the drive step | at most 320 ps | pass (pz without the step: 3 pins at 320.6 ps) | pw, `signoff run --only` | e869fdc |
+| Stitch TX window, partition, 8 leaves | within 20 ps | setup side -0.03 ps on 1 pin, hold side -0.5 ps on 4 pins at SS, met at TT and FF (pz, 4 leaves: -1.1 and -1.3 ps) | pw, `signoff run --only` | e869fdc, 8 leaves |
+| Stitch TX window, partition, 8 leaves with leaf flavours | within 20 ps | met: setup side +1.1 ps SS, +3.8 TT, +5.2 FF; hold side +0.6 ps SS, +5.1 TT, +7.0 FF | pw2, `signoff run` (whole) | 728898c |
 | Sign-off, top after the ECO | SIGNOFF PASS | SIGNOFF OPEN, 26 checks pass; open: clocks (clock slew at TT on 2 pins), constrained (the shift mode's tool rows), levels (the partition's OPEN) | e3, `make signoff-rtm_top RUN=e3 CHANNEL_RUN=signoff` at 939bbb2 | ee438a5 |
 
 ![Routed rtm_channel on the 6:1 outline: launch registers and port buffers in rows along the south-west edge, registers green, logic grey, clock cells red](doc/images/rtm_channel_6_final.png)
@@ -201,17 +232,13 @@ Open (each stands in `signoff/pending` or the run records):
   as the stage it saves and leaves out its output wire (up to about 70 ps
   under clkbuf_2_0__f of the ungated tree), which the late leaves there
   need rebuffered rather than lifted.
-- The partition's RX delay line (off): run px closed the RX capture in
-  shift mode and left the TX window at -0.6 ps at TT and 3 pins at
-  320.7 ps of slew; 15 to 20 other shift-mode hold endpoints in the
-  partition (FIFO pointer synchronizers, scan_in[3], scan_en) have no
-  repair step.
-
-- The partition's stitch TX window at SS: -1.6 ps on 23 pins. The window
-  ECO used to time ideal wires (its extraction was never read back into the
-  timer) and read run p2's choice 14 ps more favourably than sign-off; it
-  now times real wires and tunes each pin's launch register and port buffer
-  flavour, but a flavour moves a pin in steps of 3 to 9 ps at SS.
+- The partition's flow of this commit has been run only as pz, pw and pw2
+  on run m8's placement with `signoff run --only`, not in a whole make
+  signoff; the top has not been built on it.
+- The partition's stitch TX window at SS: met in pw2 by +0.6 ps. Each pin has only
+  5.5 to 7.6 ps between the two sides of its window at SS, and the ECO
+  moves pins in flavour steps of 3 to 9 ps (a leaf's flavour moves 17 pins
+  together).
 - Block core_clk skew: 140.4 ps at SS and 106.3 ps at FF against 100, over
   every core_clk register (run e3; 167.3 and 127.5 ps in m1 and m2). The
   partitions' launch spines are clocked from about 320 ps after the port,
@@ -219,12 +246,6 @@ Open (each stands in `signoff/pending` or the run records):
   `runs/release.rst`, `runs/top-eco-e2-e3.rst`). Flat timing of both
   netlists: functional setup -25.9 ps at SS into partition 3's TX shift
   registers, shift-mode hold -107.8 ps at SS (run e3).
-- Shift mode: the capture across the stitch misses by about 131 ps (the
-  partition's stitch RX inputs -54.8 ps and outputs -75.8 ps, derived in
-  the specification's section on the stitch ports in shift mode); the RX
-  input delay that closes it is not built. A trial of budgets counted from
-  the launch spine failed sign-off's sdc check and left the RX paths
-  without arrival in the flow's timer (`runs/top-repair.rst`).
 - A whole `make signoff` of the commit at hand. Run e3 is a third ECO
   round on e2, and the ECO as committed (two rounds from the routed top,
   the strap step in the first) has not been run from m2's routed top or
@@ -253,7 +274,9 @@ Open (each stands in `signoff/pending` or the run records):
 ## Release 1.0
 
 Release 1.0 is the commit that carries this section. The block is not
-signed off. Runs m6 and m7 (above) are newer, but m6's top sign-off is
+signed off. The partition's flow has changed since (runs pz, pw and pw2
+above, one partition sign-off of pw2 on a copy of m8's placement), and no
+make signoff or make handoff has been run on it. Runs m6 and m7 (above) are newer, but m6's top sign-off is
 FAIL and m7 was stopped before its verdict with a worse block skew, so the
 release figures below stay those of m2's partition and e3's top; `make
 handoff` was not run on m6 or m7. The partition's figures are those of run m2, `make signoff
@@ -285,7 +308,7 @@ for `make model`.
 | `bash .ci/run` | The CI test: reference model self-test, `signoff run --only lock,design,bench,coverage,mutants` at both levels, the partition through global placement with its placement and floorplan checks, views of that partition, synthesis of the top, and `signoff run --early` at both levels |
 | `make signoff SIGNOFF_RUN=signoff` | Every level from a clean build folder to GDS, both sign-off runs and the own checks, into `build/LEVEL/signoff` and `build/signoff/LEVEL` |
 | `make synth-rtm_channel floorplan-rtm_channel place-rtm_channel cts-rtm_channel route-rtm_channel RUN=signoff NUM_CORES=8` | The partition through routing, one stage at a time, as `make signoff` runs it |
-| `make eco-rtm_channel RUN=signoff` | The partition's ECO on its routed database: the receive tree's scan leg, the stitch TX window (branch cells, and each pin's launch register and port buffer flavour, timed at SS, TT and FF), the slew step, then fill, final reports and GDS |
+| `make eco-rtm_channel RUN=signoff` | The partition's ECO on its routed database: the receive tree's scan leg, shift-mode hold repair with delay cells, the drive step, the stitch TX window (branch cells, each spine leaf's flavour, and each pin's launch register and port buffer flavour, timed at SS, TT and FF), the slew step, then fill, final reports and GDS |
 | `make views-rtm_channel RUN=signoff ABSTRACT_SOURCE=6_final` | The partition's LEF and Liberty views, one corner a session |
 | `make synth-rtm_top floorplan-rtm_top place-rtm_top cts-rtm_top route-rtm_top RUN=signoff CHANNEL_RUN=signoff NUM_CORES=8` | The top with that partition's views (the top's clock step is flow/rtm_top/cts.tcl) |
 | `make eco-rtm_top RUN=signoff CHANNEL_RUN=signoff` | The top's ECO: routing of any leftover violation and of signal nets beside the trunk's wide wires, two rounds of extraction, shift-mode hold repair (the registers behind the regional gates included) and slew, setup and hold repair with the clock-leaf split and the paired clock buffers moved onto supply straps, the stitch port buffers' flavours for the TX window, the trunk clearance again, then fill, final reports and GDS |
