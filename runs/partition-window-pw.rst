@@ -90,3 +90,23 @@ electrical                       3 pins over 320 ps         pass                
 clocks, routing, sdc,            pass                       pass                       pass, and every other check of the whole run
 constrained
 ================================ ========================== ========================== ==========================
+
+Sign-off with the row removed, ``signoff run signoff/rtm_channel.toml -D
+run=pw2 --record`` (NUM_CORES 6), in pw2's clone::
+
+   SIGNOFF PASS rtm_channel: 26 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults, record
+
+The lock is N/A there because the clone has no locked limits beside it;
+its limits files equal the project's. ``make measure-clocks-rtm_channel``
+read core_clk skew of 61.8 ps at SS and 54.0 ps at FF over the 1,125
+registers (the 136 launch registers counted), insertion 178.6 ps at SS,
+and ``make sim-scan-rtm_channel`` shifted the 4 chains as traced.
+
+Decision
+--------
+
+Eight leaves, the drive step and the leaf flavours stay (728898c), with
+runs/signoff.csv renewed from pw2. pw routed at NUM_CORES 4; make signoff
+routes at the NUM_CORES it is given, and the router's result depends on
+the thread count, so a make signoff at another count may not reproduce
+pw2's +0.6 ps. No top has been built on this partition.

@@ -3,20 +3,20 @@ rtm_channel,bench_cycles,11662
 rtm_channel,bench_payload_gbps,510
 rtm_channel,bench_steady_end_ns,9424.6
 rtm_channel,bench_steady_start_ns,5660.6
-rtm_channel,cell_area_um2,4124.36
+rtm_channel,cell_area_um2,4180.03
 rtm_channel,core_area_um2,7695.62
 rtm_channel,die_area_um2,8135.76
 rtm_channel,excepted_endpoints,1300
 rtm_channel,exceptions,11
-rtm_channel,hold_slack_ns,-0.075779
+rtm_channel,hold_slack_ns,0.0006
 rtm_channel,max_delays_ns,2.8236
 rtm_channel,multicycles,-1
 rtm_channel,period_ns,0.9412
-rtm_channel,power_mw,15.5087
-rtm_channel,setup_slack_ns,-0.001649
+rtm_channel,power_mw,15.6826
+rtm_channel,setup_slack_ns,0.001062
 rtm_channel,synth_cells,30554
 rtm_channel,timed_endpoints,25163
-rtm_channel,wire_length_um,147507
+rtm_channel,wire_length_um,148762
 rtm_top,bench_cycles,11662
 rtm_top,bench_payload_gbps,510
 rtm_top,bench_steady_end_ns,9424.6

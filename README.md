@@ -19,8 +19,12 @@ clone of ee438a5.
 
 ## Targets and results
 
-The block is **not signed off**. The partition's flow now closes its
-shift mode (runs pz, pw and pw2 on run m8's placement, `signoff run
+The block is **not signed off**. The partition is SIGNOFF PASS on run
+pw2 (`signoff run signoff/rtm_channel.toml -D run=pw2 --record`, 26
+checks passed, the lock N/A in the run's clone), the first partition to
+pass; it is commit 728898c's partition flow from the clock tree on, on
+a copy of run m8's placement, not a `make signoff`. The partition's flow
+now closes its shift mode (runs pz, pw and pw2 on run m8's placement, `signoff run
 --only slack,clocks,electrical,routing,sdc,constrained` unless a row says
 more; `runs/partition-shift-pz.rst`, `runs/partition-window-pw.rst`):
 - The stitch ports are budgeted at the core_clk pin in shift mode (75 ps
@@ -167,13 +171,14 @@ the commit at hand has not yet been run as one.
 | Partition slew at SS, with the drive step | at most 320 ps | pass (pz without the step: 3 pins at 320.6 ps) | pw, `signoff run --only` | e869fdc |
 | Stitch TX window, partition, 8 leaves | within 20 ps | setup side -0.03 ps on 1 pin, hold side -0.5 ps on 4 pins at SS, met at TT and FF (pz, 4 leaves: -1.1 and -1.3 ps) | pw, `signoff run --only` | e869fdc, 8 leaves |
 | Stitch TX window, partition, 8 leaves with leaf flavours | within 20 ps | met: setup side +1.1 ps SS, +3.8 TT, +5.2 FF; hold side +0.6 ps SS, +5.1 TT, +7.0 FF | pw2, `signoff run` (whole) | 728898c |
+| Sign-off, partition | SIGNOFF PASS | SIGNOFF PASS, 26 checks pass; skew in the partition 61.8 ps SS, 54.0 ps FF; scan shift through its 4 chains passes; the record (runs/signoff.csv) renewed by this run | pw2, `signoff run --record`, `make measure-clocks-rtm_channel`, `make sim-scan-rtm_channel` | 728898c |
 | Sign-off, top after the ECO | SIGNOFF PASS | SIGNOFF OPEN, 26 checks pass; open: clocks (clock slew at TT on 2 pins), constrained (the shift mode's tool rows), levels (the partition's OPEN) | e3, `make signoff-rtm_top RUN=e3 CHANNEL_RUN=signoff` at 939bbb2 | ee438a5 |
 
 ![Routed rtm_channel on the 6:1 outline: launch registers and port buffers in rows along the south-west edge, registers green, logic grey, clock cells red](doc/images/rtm_channel_6_final.png)
 
-The picture is the routed partition of the release run
-`build/rtm_channel/signoff`, drawn by `make picture-rtm_channel RUN=signoff
-PICTURE_STAGE=6_final`.
+The picture is the routed partition of run pw2 (commit 728898c's flow on
+run m8's placement, `runs/partition-window-pw.rst`), drawn by `make
+picture-rtm_channel RUN=pw2 PICTURE_STAGE=6_final` in its clone.
 
 ## What is closed and what is open
 
