@@ -206,7 +206,13 @@ core_clk pins, so one clock runs every tree, and every clock gate is
 forced on. For capture you take scan_en to 0 and keep scan_mode at 1. The
 stitch ports are timed in shift mode against scan_clk like every other
 port, so a capture across the stitch line needs both copies of a pair on
-one scan_clk.
+one scan_clk. Inside each partition the stitch ports carry a budget of
+their own in shift mode, 75 ps after the partition's core_clk pin on both
+sides (Bombazine-RTM specification, Stitch ports in shift mode): the TX
+wires leave no earlier and the RX inputs are timed as arriving then, which
+times that capture when both copies' partitions take scan_clk within the
+8 ps hold uncertainty. The partition's flow of commit 728898c meets it
+(run pw2); the block-level figures in this guide are from earlier runs.
 
 The table comes from ``make sim-scan-rtm_top RUN=t5 CHANNEL_RUN=r4e``
 (commit 75fb89a), which shifted random bits through all 20 chains of the
