@@ -2,6 +2,11 @@
 
 SIGNOFF_RUN ?= signoff
 SIGNOFF_FLOW_CORES ?= 8
+# The partition's clock tree, routing and ECO run at 4 threads: detailed
+# routing's result depends on the thread count, and the partition's TX
+# window closed by 0.6 ps in run pw2, whose tree, routing and ECO ran at 4.
+SIGNOFF_CHANNEL_CORES ?= 4
+SIGNOFF_CHANNEL_PINNED := cts-rtm_channel route-rtm_channel eco-rtm_channel
 
 # Own checks
 # The project's checks of what signoff does not measure, run after both
@@ -23,7 +28,7 @@ SIGNOFF_STEPS := clean-rtm_channel clean-rtm_top \
   signoff-rtm_channel signoff-rtm_top
 
 signoff_make = $(MAKE) --no-print-directory RUN=$(SIGNOFF_RUN) CHANNEL_RUN=$(SIGNOFF_RUN) \
-  NUM_CORES=$(SIGNOFF_FLOW_CORES) ABSTRACT_SOURCE=6_final
+  ABSTRACT_SOURCE=6_final
 
 # Stop at the first flow step that fails. A sign-off run that ends in
 # SIGNOFF FAIL exits non-zero but has written its report, so the steps go
@@ -38,7 +43,11 @@ signoff:
 	$(if $(SIGNOFF_RUN),,$(error SIGNOFF_RUN must name a run folder))
 	+@for step in $(SIGNOFF_STEPS); do \
 	  echo "signoff: step $$step"; \
-	  $(signoff_make) $$step || case $$step in \
+	  case " $(SIGNOFF_CHANNEL_PINNED) " in \
+	    *" $$step "*) cores=$(SIGNOFF_CHANNEL_CORES) ;; \
+	    *) cores=$(SIGNOFF_FLOW_CORES) ;; \
+	  esac; \
+	  $(signoff_make) NUM_CORES=$$cores $$step || case $$step in \
 	    signoff-*) echo "signoff: $$step did not pass; its verdict is read from its report" ;; \
 	    *) echo "make signoff: FAIL at step $$step"; exit 1 ;; \
 	  esac; \
@@ -46,7 +55,7 @@ signoff:
 	failed=""; \
 	for script in $(SIGNOFF_SCRIPTS); do \
 	  echo "signoff: own check $$script"; \
-	  $(signoff_make) $$script || failed="$$failed $$script"; \
+	  $(signoff_make) NUM_CORES=$(SIGNOFF_FLOW_CORES) $$script || failed="$$failed $$script"; \
 	done; \
 	channel=$$($(call signoff_verdict,rtm_channel)); \
 	top=$$($(call signoff_verdict,rtm_top)); \
