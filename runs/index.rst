@@ -6,7 +6,8 @@ corner with 5% derate and the locked uncertainty. Placement runs have ideal
 clocks, so the stitch TX window is listed apart: it compares each data wire with
 its forwarded clock, which has no latency before the tree (see First placement
 of both levels). Overflow is global placement's unless a row says global
-route.
+route. Run history tells the runs from m1 on, newest first, with what each
+found.
 
 .. list-table::
    :header-rows: 1
