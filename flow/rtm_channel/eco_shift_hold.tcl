@@ -51,29 +51,16 @@ foreach corner $::env(CORNERS) {
   read_spef -corner $corner $::env(RESULTS_DIR)/window_$corner.spef
 }
 set before [worst_hold]
-set names_before {}
 set origins {}
 set masters {}
 foreach inst [$block getInsts] {
-  dict set names_before [$inst getName] 1
   dict set origins [$inst getName] [$inst getOrigin]
   dict set masters [$inst getName] [[$inst getMaster] getName]
 }
 
 # keep the stitch TX wires and the forwarded clock for the window ECO
-set held {}
-foreach bterm [$block getBTerms] {
-  if { ![string match stitch_tx* [$bterm getName]] && [$bterm getName] != "tx_fwd_clk" } {
-    continue
-  }
-  foreach iterm [[$bterm getNet] getITerms] {
-    set inst [$iterm getInst]
-    if { ![$inst isDoNotTouch] } {
-      $inst setDoNotTouch 1
-      lappend held $inst
-    }
-  }
-}
+source $::env(RTM_FLOW)/common/eco_place.tcl
+set held [rtm_hold_port_cells {stitch_tx* tx_fwd_clk}]
 
 # The platform's delay cells (HB*xp67, barred by its dont-use list) take
 # a hold miss with one cell where buffers take several. Only new and
@@ -88,34 +75,12 @@ unset_dont_use $delay_cells
 remove_fillers
 repair_timing -hold -hold_margin $::env(RTM_SHIFT_HOLD_MARGIN) -verbose
 set_dont_use $delay_cells
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if { [$inst getPlacementStatus] == "PLACED" && [dict exists $masters $name] \
-    && [dict get $masters $name] == [[$inst getMaster] getName] } {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-foreach inst $held {
-  $inst setDoNotTouch 0
-}
+rtm_legalize_changed $masters
+rtm_release $held
 set after [worst_hold]
 
 # list the new, moved and resized cells for the window ECO's routing step
-set changed {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if { [dict exists $origins $name] && [dict get $origins $name] == [$inst getOrigin] \
-    && [dict get $masters $name] == [[$inst getMaster] getName] } {
-    continue
-  }
-  lappend changed $name
-}
+set changed [rtm_changed_cells $origins $masters]
 set stream [open $::env(RESULTS_DIR)/eco_shift_hold_cells.txt w]
 foreach name [lsort -unique [concat $listed $changed]] {
   puts $stream $name

@@ -100,19 +100,8 @@ foreach inst [$block getInsts] {
 
 # keep the stitch TX port buffers and the forwarded clocks' cells for the
 # window ECO
-set held {}
-foreach bterm [$block getBTerms] {
-  if { ![string match stitch_tx* [$bterm getName]] && ![string match tx_fwd_clk* [$bterm getName]] } {
-    continue
-  }
-  foreach iterm [[$bterm getNet] getITerms] {
-    set inst [$iterm getInst]
-    if { ![$inst isDoNotTouch] } {
-      $inst setDoNotTouch 1
-      lappend held $inst
-    }
-  }
-}
+source $::env(RTM_FLOW)/common/eco_place.tcl
+set held [rtm_hold_port_cells {stitch_tx* tx_fwd_clk*}]
 # and their nets, so that hold repair buffers none of them
 set held_nets {}
 foreach inst $held {
@@ -136,37 +125,13 @@ repair_timing -hold -hold_margin $::env(RTM_SHIFT_HOLD_MARGIN) -verbose
 # functional repair that follows buffers long wires with them (run r1 of
 # this step: an HB1xp67 drove a 170 um net at 0.78 ns of slew).
 set_dont_use $delay_cells
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if { [$inst getPlacementStatus] == "PLACED" && [dict exists $masters $name] \
-    && [dict get $masters $name] == [[$inst getMaster] getName] } {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-foreach inst $held {
-  $inst setDoNotTouch 0
-}
-foreach net $held_nets {
-  $net setDoNotTouch 0
-}
+rtm_legalize_changed $masters
+rtm_release $held
+rtm_release $held_nets
 set after [rtm_worst_min]
 rtm_hold_classes after
 
-set changed {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if { [dict exists $origins $name] && [dict get $origins $name] == [$inst getOrigin] \
-    && [dict get $masters $name] == [[$inst getMaster] getName] } {
-    continue
-  }
-  lappend changed $name
-}
+set changed [rtm_changed_cells $origins $masters]
 set stream [open $::env(RESULTS_DIR)/eco_shift_hold_cells.txt w]
 puts $stream "# written by flow/rtm_top/eco_shift_hold.tcl: cells new, moved or resized"
 foreach name $changed {
