@@ -551,3 +551,14 @@ found.
      - see record
      - see record
      - Run m8: make signoff of c084ae9, stopped in the top's first ECO round
+   * - rtm_channel/signoff of m9
+     - 9c7b4a9, make signoff on a clean clone, stopped at the top's synthesis
+     - the partition from synthesis through its ECO and views; its sign-off step and own checks
+     - +1.1 (TX window setup side, SS)
+     - 0
+     - +1.1
+     - +0.6 (TX window hold side, SS)
+     - 0 routing violations
+     - see record
+     - cell area 4,180
+     - Run m9: make signoff of 9c7b4a9, the partition signed off

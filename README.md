@@ -19,13 +19,14 @@ clone of ee438a5.
 
 ## Targets and results
 
-The block is **not signed off**. The partition is SIGNOFF PASS on run pw2
-(26 checks, the lock N/A in the run's clone), which is commit 728898c's
-partition flow from the clock tree on, run on a copy of run m8's placement
-and not a `make signoff`. The latest whole `make signoff` with a verdict is
-run m6, with the partition SIGNOFF OPEN on its slack and the top SIGNOFF
-FAIL. Runs m7 (eb22fee) and m8 (c084ae9) were stopped before their
-verdicts, and no top has been built on the partition flow at hand. The
+The block is **not signed off**. The partition is SIGNOFF PASS in run m9,
+a `make signoff` of commit 9c7b4a9 on a clean clone (27 checks, the lock
+N/A in the run's clone), which was stopped when it reached the top's
+synthesis (`runs/make-signoff-m9.rst`). Its partition is byte for byte
+that of run pw2, which passed first. The latest whole `make signoff` with
+a verdict is run m6, with the partition SIGNOFF OPEN on its slack and the
+top SIGNOFF FAIL. Runs m7 (eb22fee) and m8 (c084ae9) were stopped before
+their verdicts. The
 table gives the newest figure for each target, and the
 [run history](runs/history.rst) keeps the earlier ones.
 
@@ -46,7 +47,7 @@ table gives the newest figure for each target, and the
 | Partition routing | no overflow, no DRC | 0 violations; routing, drc and lvs pass | rtm_channel/signoff, sign-off | 6cf39d3 |
 | Top routing | no overflow, no DRC | routing, DRC and LVS pass in m6 (e3: 0 violations, 0 opens, 0 shorts) | m6 and e3, sign-off | f615dd5, ee438a5 |
 | Partition slack, func | no negative slack | register paths met at SS, TT and FF (hold +20.6 ps at SS) | rtm_channel/signoff, sign-off | 6cf39d3 |
-| Stitch TX window, partition | within 20 ps | met: setup side +1.1 ps SS, +3.8 TT, +5.2 FF; hold side +0.6 ps SS, +5.1 TT, +7.0 FF | pw2, `signoff run` (whole) | 728898c |
+| Stitch TX window, partition | within 20 ps | met: setup side +1.1 ps SS, +3.8 TT, +5.2 FF; hold side +0.6 ps SS, +5.1 TT, +7.0 FF | m9 and pw2, sign-off | 9c7b4a9, 728898c |
 | Partition hold and output hold, shift | no negative slack | met at SS, TT and FF with a repair margin of 15 ps | pw, `signoff run --only` | e869fdc, 8 leaves |
 | Capture across the stitch, shift | no negative slack | +111.1 ps SS, +65.6 ps TT, +39.4 ps FF (m8's partition: -100.8, -78.0, -66.3) | pz, the specification's probe | 9061cb7 |
 | Partition slew at SS, with the drive step | at most 320 ps | pass (pz without the step: 3 pins at 320.6 ps) | pw, `signoff run --only` | e869fdc |
@@ -54,7 +55,7 @@ table gives the newest figure for each target, and the
 | Stitch TX window, top | within 25 ps | met at SS, TT and FF, +0.3 ps (e3: setup side +0.3 ps, hold side +0.1 ps at SS) | m6b, `signoff run --only` | 7b43934 |
 | Port skew of the landing registers | 47.1 ps | 48.2 ps at FF, clocks check (m7: 52.0 ps at SS, the landing registers early) | m6b, `signoff run --only` | 7b43934 |
 | core_clk insertion, partition | at most 595 ps | 179.3 ps SS, 131.6 ps FF from its pin | rtm_channel/signoff, `make measure-clocks-rtm_channel` | 6cf39d3 |
-| core_clk skew in a partition, every register | at most 80 ps | 61.8 ps SS, 54.0 ps FF | pw2, `make measure-clocks-rtm_channel` | 728898c |
+| core_clk skew in a partition, every register | at most 80 ps | 61.8 ps SS, 54.0 ps FF | m9 and pw2, `make measure-clocks-rtm_channel` | 9c7b4a9, 728898c |
 | core_clk skew across the block | at most 100 ps | 113.4 ps SS, 88.4 ps FF (m7, with a lift window since reverted: 120.3 ps SS, 102.4 ps FF) | m6, `make measure-clocks` | f615dd5 |
 | Gate arrival, six regional gates | within 250 ps | partitions 221.5 to 238.3 ps SS, 167.4 to 183.7 ps FF; flit-path gates 57.6 ps SS | m1, `make measure-clocks` | b9162e5 |
 | core_clk insertion, block | at most 595 ps | 486.6 ps top registers, 384.2 to 402.4 ps partition registers, SS | m1, `make measure-clocks` | b9162e5 |
@@ -64,11 +65,11 @@ table gives the newest figure for each target, and the
 | Static IR drop, top | 1.5% | VSS 0.895% (6.3 mV at an RX buffer SRAM), VDD 1.052%, with paired clock buffers on straps; passes in m6 | e3 and m6, sign-off | ee438a5, f615dd5 |
 | Clock slew at TT, top | at most 60 ps | met: 59.9 ps worst in e5, no pin over in m6 | e5 and m6, sign-off | bd0e862, f615dd5 |
 | Power, workload window | none | partition 15.5 mW; block 238.7 mW with each partition copy at its own run's power | m1 and m2, sign-off | b9162e5, 3fe0cd6 |
-| Scan shift through the partition's 4 chains | pass | pass | pw2, `make sim-scan-rtm_channel` | 728898c |
+| Scan shift through the partition's 4 chains | pass | pass | m9 and pw2, `make sim-scan-rtm_channel` | 9c7b4a9, 728898c |
 | Own checks on the top's final netlist | pass | pin mating, SLVT share, scan shift of 20 chains, four-state reset, the floorplan checks, the DESKEW_DEPTH 4 bench and wake stagger pass (Verilator build 212 s, simulation 160 s); flat timing and block skew fail (their own rows) | m2, `make signoff` | 3fe0cd6 |
 | Flat timing of both netlists | no negative slack | func setup -24.3 ps SS, func hold -0.1 ps FF, shift hold -120.4 ps SS | m6, `make measure-timing` | f615dd5 |
 | Partition input transitions at the top | within the views' 80 ps budget | 0 pins over (e3, before the budget: 580 pins, up to 1,504.6 ps) | m6, `make measure-timing` | f615dd5 |
-| Sign-off, partition | SIGNOFF PASS | SIGNOFF PASS, 26 checks pass; the record (runs/signoff.csv) renewed by this run | pw2, `signoff run --record` | 728898c |
+| Sign-off, partition | SIGNOFF PASS | SIGNOFF PASS, 27 checks pass, the record check against runs/signoff.csv (written by pw2) among them | m9, `make signoff` through the partition's views, then `make signoff-rtm_channel` | 9c7b4a9 |
 | Sign-off, top | SIGNOFF PASS | SIGNOFF FAIL on slack, the pending row of clock slew at TT (under which nothing fails any more) and the record check; routing, electrical, DRC, LVS and IR drop pass | m6, `make signoff` | f615dd5 |
 
 ![Routed rtm_channel on the 6:1 outline: launch registers and port buffers in rows along the south-west edge, registers green, logic grey, clock cells red](doc/images/rtm_channel_6_final.png)
