@@ -164,6 +164,9 @@ RTM_CLOCK_SPLIT_UM ?= 60
 # order stand.
 RTM_CLOCK_LATEST_PS ?= 415
 RTM_CLOCK_EARLIEST_PS ?= 325
+# Upper clock nets whose wire delay to a load exceeds this many ps at SS
+# are split before the lift (clock_split.tcl).
+RTM_CLOCK_UPPER_PS ?= 50
 RTM_ECO_TRIES ?= 4
 # Rounds of repair, each of them extraction, the shift-mode hold repair and
 # the functional repair. The functional repair times the routed database's
@@ -195,7 +198,7 @@ eco-rtm_top:
 	      rm -f $(call results,rtm_top,$(RUN))/eco_repair_retry; \
 	      if $(call orfs,rtm_top,$(RUN)) RTM_ECO_SETUP_MARGIN=$(RTM_ECO_SETUP_MARGIN) RTM_ECO_HOLD_MARGIN=$(RTM_ECO_HOLD_MARGIN) \
 	        RTM_ECO_SHIFT_CELLS=$(call results,rtm_top,$(RUN))/eco_shift_hold_cells.txt RTM_ECO_NEIGHBOUR_UM=$(RTM_ECO_NEIGHBOUR_UM) \
-	        RTM_CLOCK_SPLIT_UM=$(RTM_CLOCK_SPLIT_UM) RTM_CLOCK_LATEST_PS=$(RTM_CLOCK_LATEST_PS) \
+	        RTM_CLOCK_SPLIT_UM=$(RTM_CLOCK_SPLIT_UM) RTM_CLOCK_UPPER_PS=$(RTM_CLOCK_UPPER_PS) RTM_CLOCK_LATEST_PS=$(RTM_CLOCK_LATEST_PS) \
         RTM_CLOCK_EARLIEST_PS=$(RTM_CLOCK_EARLIEST_PS) RTM_ECO_ROUND=$$round RUN_SCRIPT=$(CURDIR)/flow/rtm_top/eco_repair.tcl \
 	        RUN_LOG_NAME_STEM=eco_repair_$${round}_$$attempt run; then break; fi; \
 	      if [ ! -f $(call results,rtm_top,$(RUN))/eco_repair_retry ] || [ $$attempt = $(RTM_ECO_TRIES) ]; then exit 1; fi; \

@@ -105,6 +105,20 @@ the strip cost 90 ps at SS. On the root buffer the gates are clocked at
 RTM_FLIT_GATE_DELAY_CELLS can put delay cells ahead of each gate; it is
 empty.
 
+After routing, the top's ECO edits the trees in its first round, timed
+on the extracted wires at SS (flow/rtm_top/clock_split.tcl). A leaf whose
+registers spread over more than 60 um is cut into runs, each behind a copy
+of its buffer. An upper net, whose buffer drives only tree buffers, is cut
+the same way where its wire to a load takes more than 50 ps, and the kept
+buffer moves to its own run's centre. The tree builder had hung 13 or 14
+BUFx24 leaf buffers of the ungated tap on one such net over about 130 um,
+and their registers came last in the block (112 to 120 ps of wire on run
+m8's top, 82 ps on run t9's). Last, a subtree whose registers still end
+after 415 ps at SS is fed from the net above its parent, as long as none
+of them then comes before 325 ps, because the block's earliest registers
+are the partitions' launch spines and the top's earliest flit-path
+registers.
+
 The top's clock step is its own script (flow/rtm_top/cts.tcl), because
 with the flow's cell bar set before the tree builder ran, the builder
 found 12 of the fabric tree's 795 registers and left the rest on the mux

@@ -562,3 +562,25 @@ found.
      - see record
      - cell area 4,180
      - Run m9: make signoff of 9c7b4a9, the partition signed off
+   * - rtm_top/t9
+     - 49e012c, on a copy of pw2's partition (m9's views)
+     - synthesis through routing; the first ECO round stopped in detailed routing
+     - see record
+     - see record
+     - see record
+     - see record
+     - 0 routing violations before the ECO
+     - see record
+     - see record
+     - Runs t9 and t9u: the top on m9's partition, and the upper clock split
+   * - rtm_top/t9u
+     - the next commit's ECO on t9's routed top
+     - the ECO with the upper clock split
+     - see record
+     - see record
+     - see record
+     - see record
+     - 0 routing violations after the first round
+     - see record
+     - see record
+     - Runs t9 and t9u: the top on m9's partition, and the upper clock split

@@ -299,6 +299,148 @@ proc rtm_space_clock_repeaters { limit_um } {
   return [dict values $changed_nets]
 }
 
+# Split upper clock nets that end in a long loaded wire
+#
+# The tree builder clusters leaf buffers by their number too, and one
+# upper net of the top can carry many BUFx24 inputs at the end of a long
+# wire. On run m8's routed top, clkbuf_2_0__f of the ungated tree drove
+# 13 leaf buffers over up to 132 um, and its farthest loads saw 112 to
+# 120 ps of wire delay at SS, so their registers ended at 437 to 478 ps,
+# the block's latest. An upper net (a tree buffer that drives only tree
+# buffers) whose wire delay to a load exceeds limit_ps is cut into runs of
+# about limit_um along its longer side, as the leaf split does: each run
+# gets a copy of the net's buffer, fed from the same parent net and placed
+# at the run's centre, and the run nearest the buffer keeps it, moved to
+# that run's centre. The long wire then moves up to the parent net, where
+# it carries one buffer input. On placement estimates of m8's top the
+# split took clkbuf_2_0__f's registers from 405 to 476 ps to 374 to
+# 391 ps. In run t9u it cut two nets, the lift then took 3 subtrees
+# instead of 14, and the top's registers ended at 411.8 ps at SS instead of
+# 441.9 ps before the ECO. The loads keep their depth, so only wire delay
+# changes.
+#
+# rtm_split_upper_clock_nets returns the nets whose wires must be routed
+# again.
+proc rtm_split_upper_clock_nets { limit_ps limit_um } {
+  set block [ord::get_db_block]
+  set limit [ord::microns_to_dbu $limit_um]
+  set changed_nets {}
+  set copies 0
+
+  # choose every net on the tree as built, then edit
+  set candidates {}
+  foreach net [$block getNets] {
+    if { [$net getSigType] != "CLOCK" || [$net isSpecial] || [llength [$net getBTerms]] > 0 } {
+      continue
+    }
+    set driver [rtm_net_driver $net]
+    if { $driver == "NULL" || ![rtm_tree_buffer [$driver getInst]] } {
+      continue
+    }
+    set loads {}
+    set upper 1
+    foreach iterm [$net getITerms] {
+      if { [$iterm getIoType] != "INPUT" } {
+        continue
+      }
+      if { ![rtm_tree_buffer [$iterm getInst]] || [[$iterm getMTerm] getName] != "A" } {
+        set upper 0
+        break
+      }
+      lappend loads $iterm
+    }
+    if { !$upper || [llength $loads] < 2 } {
+      continue
+    }
+    set buffer [$driver getInst]
+    set parent [[$buffer findITerm A] getNet]
+    if { $parent == "NULL" } {
+      continue
+    }
+    set source [rtm_pin_arrival $buffer Y]
+    set worst 0.0
+    foreach iterm $loads {
+      set worst [expr {max($worst, [rtm_pin_arrival [$iterm getInst] A] - $source)}]
+    }
+    if { $worst > $limit_ps } {
+      lappend candidates [list $net $buffer $parent $loads $worst]
+    }
+  }
+
+  foreach candidate $candidates {
+    lassign $candidate net buffer parent loads worst
+    set points {}
+    foreach iterm $loads {
+      lassign [$iterm getAvgXY] ok x y
+      lappend points [list $x $y $iterm]
+    }
+    set xs [lmap point $points { lindex $point 0 }]
+    set ys [lmap point $points { lindex $point 1 }]
+    set x_span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set y_span [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set axis [expr {$x_span >= $y_span ? 0 : 1}]
+    set span [expr {max($x_span, $y_span)}]
+    set count [expr {max(2, int(ceil(double($span) / $limit)))}]
+    set low [tcl::mathfunc::min {*}[expr {$axis == 0 ? $xs : $ys}]]
+    set step [expr {double($span) / $count + 1}]
+    set runs {}
+    foreach point [lsort -integer -index $axis $points] {
+      set index [expr {min($count - 1, int(([lindex $point $axis] - $low) / $step))}]
+      dict lappend runs $index $point
+    }
+
+    # the run nearest the buffer keeps it
+    lassign [$buffer getLocation] bx by
+    set buffer_pos [expr {$axis == 0 ? $bx : $by}]
+    set keep -1
+    set best {}
+    dict for {index run} $runs {
+      set centre [expr {([lindex [lindex $run 0] $axis] + [lindex [lindex $run end] $axis]) / 2.0}]
+      set distance [expr {abs($centre - $buffer_pos)}]
+      if { $best == {} || $distance < $best } {
+        set best $distance
+        set keep $index
+      }
+    }
+
+    dict for {index run} $runs {
+      set sx 0
+      set sy 0
+      foreach point $run {
+        incr sx [lindex $point 0]
+        incr sy [lindex $point 1]
+      }
+      set cx [expr {$sx / [llength $run]}]
+      set cy [expr {$sy / [llength $run]}]
+      if { $index == $keep } {
+        set target $buffer
+      } else {
+        incr copies
+        set target [odb::dbInst_create $block [$buffer getMaster] "[$buffer getName]_upper$index"]
+        set copy_net [odb::dbNet_create $block "[$target getName]_net"]
+        $copy_net setSigType CLOCK
+        [$target findITerm A] connect $parent
+        [$target findITerm Y] connect $copy_net
+        foreach point $run {
+          [lindex $point 2] disconnect
+          [lindex $point 2] connect $copy_net
+        }
+        $target setOrient R0
+        dict set changed_nets [$copy_net getName] $copy_net
+      }
+      $target setLocation [expr {$cx - [[$target getMaster] getWidth] / 2}] $cy
+      $target setPlacementStatus PLACED
+      puts [format "clock upper split: %s (%.1f ps to its farthest load), %d of %d loads on %s at (%.1f, %.1f) um" \
+        [$net getName] $worst [llength $run] [llength $loads] [$target getName] \
+        [ord::dbu_to_microns $cx] [ord::dbu_to_microns $cy]]
+    }
+    dict set changed_nets [$net getName] $net
+    dict set changed_nets [$parent getName] $parent
+  }
+  puts "clock upper split: [llength $candidates] nets, $copies buffer copies"
+  return [dict values $changed_nets]
+}
+
 # Lift the latest clock subtrees of the top one level
 #
 # The block's core_clk skew counts the partitions' registers with the

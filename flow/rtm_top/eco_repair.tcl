@@ -187,6 +187,7 @@ lappend split_nets {*}[rtm_space_clock_repeaters $::env(RTM_CLOCK_SPLIT_UM)]
 # the first round only: the lifted nets have no parasitics in this session,
 # so a later round extracts them and repairs what they do
 if { $::env(RTM_ECO_ROUND) == 1 } {
+  lappend split_nets {*}[rtm_split_upper_clock_nets $::env(RTM_CLOCK_UPPER_PS) $::env(RTM_CLOCK_SPLIT_UM)]
   lappend split_nets {*}[rtm_lift_late_subtrees $::env(RTM_CLOCK_LATEST_PS) $::env(RTM_CLOCK_EARLIEST_PS)]
 } else {
   puts "clock lift: round $::env(RTM_ECO_ROUND), left to the first round"
