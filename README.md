@@ -114,21 +114,28 @@ Open (each stands in `signoff/pending` or the run records):
   at FF, and `make signoff` now repairs in three rounds.
 - Block core_clk skew: 113.4 ps at SS against 100 in run m6. The
   partitions' launch spines start at 314.8 ps and the top's registers end
-  at 428.2 ps (u_training.g_rx[3].u_decoder.ones[6]). The clock lift leaves
-  out a parent's output wire (up to about 70 ps under clkbuf_2_0__f), so
-  the late leaves there need rebuffering rather than lifting. Run m7's
-  tighter lift window made skew worse and was reverted (ba06c6e).
+  at 428.2 ps (u_training.g_rx[3].u_decoder.ones[6]). The latest registers
+  hung on one upper net of the ungated tap that carried 13 leaf buffers
+  over a long wire. The ECO now cuts such nets into runs ahead of the lift
+  (ee1296a). In run t9u, on a top built on m9's partition, a probe after
+  the first ECO round put the top's registers at 329.4 to 411.8 ps at SS
+  (441.9 ps latest before the ECO), which with the partition's own spread
+  comes to about 90.6 ps at SS and 98.9 ps at FF across the block
+  (`runs/top-clock-t9u.rst`). `make measure-clocks` has not yet measured
+  such a top.
 - Flat timing in run m6: setup -24.3 ps at SS (39 endpoints), hold -0.1 ps
   at FF, and shift-mode hold -120.4 ps at SS and -91.9 ps at FF on the
   capture across the stitch. The partition flow of pz, pw and pw2 brings
-  that capture to +111.1 ps at SS, but no top has been built on it.
+  that capture to +111.1 ps at SS. Runs t9 and t9u built a top on that
+  partition, and neither reached flat timing.
 - The top's shift mode through the partition's view (the 'tool:' rows). A
   macro takes one Liberty view per corner and none per mode, so the four
   rx_fwd_clk pins have no clock and the scan_in[2] and scan_in[3] pins (8
   pins) nothing to check against. Three tries with signoff 1.6d all read
   the functional view. Flat timing in shift mode stands in.
 - A whole `make signoff` of the commit at hand. Run m6 was resumed after
-  ODB-0359 (fixed in f615dd5), and m7 and m8 have no verdict.
+  ODB-0359 (fixed in f615dd5), m7 and m8 have no verdict, and m9 was
+  stopped at the top's synthesis once its partition had signed off.
 - Found by the testbench and not changed: after every partition reset the
   partition launches one framed IDLE flit, because its TX mode register
   resets to data mode while the interface page has the wires low. The RTL
