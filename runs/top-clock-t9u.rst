@@ -55,6 +55,7 @@ Top registers                   SS (ps)              FF (ps)
 ==============================  ===================  ===================
 t9, routed, before the ECO      334.0 to 441.9       222.0 to 328.1
 t9u, after the first round      329.4 to 411.8       217.3 to 291.4
+t9u, after the second round     329.6 to 411.9       217.5 to 291.6
 ==============================  ===================  ===================
 
 The partitions' pins get the clock at 227.1 to 241.4 ps at SS and 171.9
@@ -74,5 +75,17 @@ Failed or unchecked
   top ECOs must not run at once.
 - The two ran at different thread counts (8 and 6), so their routing is
   not comparable net for net.
-- The figures after t9u's later rounds, its sign-off and ``make
-  measure-clocks`` are in the next section when they were read.
+- t9u's second round read ``eco repair: before, setup -41.5 ps, hold
+  9.8 ps`` and ``after repair (placed), setup 5.3 ps, hold 9.8 ps``, and
+  its routing took 4 iterations to 0 violations (the first round's took
+  17). Its run was stopped at 06:20, once the third round's extraction had
+  been written, because a third round (35 to 60 minutes of routing on
+  this machine) and sign-off could not end within the session. The probe
+  of the table read that extraction.
+- t9u has no sign-off. Its top was not taken through the third round, so
+  the setup and hold that the extraction of the second round's routing
+  shows are unknown. The steps after the rounds were started on the
+  second round's database at 06:22: the window step swapped 103 port
+  buffers, and the last routing step was still in its first detailed
+  routing iteration at the end of the session, so no final database and
+  no ``make measure-clocks`` exist.
