@@ -3,10 +3,30 @@ Run history
 
 Bombazine-RTM came to its present figures through the runs below, newest
 first, from the first ``make signoff`` (run m1) to the partition's first
-SIGNOFF PASS (run pw2). Each section says what the run was and what it
+SIGNOFF PASS (run pw2) and the first make signoff that built one (run m9). Each section says what the run was and what it
 found, and keeps the figures that newer runs have replaced in the README's
 table. The logs and reports are in each run's own record, and Runs lists
 every run with its commit.
+
+Runs t9 and t9u
+---------------
+
+Run t9 built the top from synthesis through routing on run m9's
+partition views, and run t9u took t9's routed top through two ECO rounds
+with the upper clock split, which cuts an upper tree net with a long
+loaded wire into runs ahead of the lift. The lift then took 3 subtrees
+instead of 14, and a probe read the top's registers at 329.6 to 411.9 ps
+at SS after the second round (441.9 ps latest before the ECO). Neither
+run has a sign-off. The record is Runs t9 and t9u: the top on m9's
+partition, and the upper clock split.
+
+Run m9
+------
+
+Run m9 was a ``make signoff`` of commit 9c7b4a9 on a clean clone. Its
+partition repeated pw2 byte for byte and signed off (SIGNOFF PASS, 27
+checks), and the run was stopped at the top's synthesis. The record is
+Run m9: make signoff of 9c7b4a9, the partition signed off.
 
 Run pw2
 -------
