@@ -149,7 +149,7 @@ training: the link retrains and keeps its sequence state.
 Retraining
 ~~~~~~~~~~
 
-The link leaves the active state for training when:
+The link leaves the active state or the ALIGN phase for training when:
 
 * four rewinds happen without progress;
 * 32 flits in a row arrive with a bad CRC;
@@ -227,8 +227,10 @@ In the markers, start, gap and lane map steps every wire carries one bit
 bit 136n + w of the sequence in cycle n of the step.
 
 TX channel c carries in its lane map step the mask of RX channel 3 - c, with
-valid set once all four RX channels have a mask, and have_yours set once a
-valid lane map has been decoded on all four RX channels.
+valid set once all four RX channels have a mask, and have_yours set while the
+last lane map frame decoded on each of the four RX channels had valid set. A
+partner that restarts its training sends frames without valid, which clears
+have_yours.
 
 Receive side
 ~~~~~~~~~~~~
@@ -319,7 +321,9 @@ IDLE_CYCLES quiescent cycles in the active state a side sends SLEEP_REQ.
 Step                       Rule
 ========================== =================================================================
 Request                    A sends SLEEP_REQ in every control flit until it receives
-                           SLEEP_ACK, or gives up on a flit from its router.
+                           SLEEP_ACK. It withdraws the request on a CTRL.wake write
+                           and whenever it stops being quiescent, for example on a
+                           flit from its router or a cleared CTRL.sleep_enable.
 Agree                      B, if quiescent, arms its FIFO SLEEP_DONE detectors and
                            answers SLEEP_ACK in every control flit. Otherwise it ignores
                            the request.
@@ -333,10 +337,15 @@ Gate                       A side gates channel c once it has read SLEEP_DONE on
                            channel c and its own flush has left; then both flit paths.
 ========================== =================================================================
 
-When both sides ask at once, each answers the other's SLEEP_REQ with
-SLEEP_ACK, and both then continue as requesters. A channel is gated 18 control
-flits after its own SLEEP_DONE (16 IDLE flits and the two partition stages),
-and both flit paths one cycle after the last channel.
+When both sides ask at once, each side that is quiescent answers the other's
+SLEEP_REQ with SLEEP_ACK and sends SLEEP_ACK, never SLEEP_REQ, in its control
+flits from then on. Each side then takes the other's SLEEP_ACK as a requester
+does. A SLEEP_REQ that arrives after the partner's SLEEP_ACK takes the link
+through training.
+
+A channel is gated 18 control flits after its own SLEEP_DONE (16 IDLE flits
+and the two partition stages), and both flit paths one cycle after the last
+channel.
 
 Once armed, a FIFO's write side stops after writing a slice with the
 SLEEP_DONE marker, so both pointers are equal when the partner's forwarded
