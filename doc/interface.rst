@@ -642,7 +642,8 @@ Requests that meet
        settings write waits until the core side takes the first.
    * - Register access during an AHB reset
      - Not taken. ahb_hreadyout is high and nothing is written.
-   * - A flit or a CTRL.wake write while the side asks for sleep
+   * - A flit, a CTRL.wake write or a cleared CTRL.sleep_enable while the
+       side asks for sleep
      - The side withdraws its request and stays awake. A partner that has
        already answered waits, and idle entry goes on only if the side asks
        again and takes the partner's SLEEP_ACK. Otherwise the partner's limit
@@ -654,12 +655,15 @@ Requests that meet
      - Ignored. Activity counts as a wake request only after 64 cycles
        asleep.
    * - SLEEP_REQ from both sides at once
-     - Each side, if quiescent, answers the other's request with SLEEP_ACK,
-       and both then continue as requesters.
+     - Each side, if quiescent, answers the other's request with SLEEP_ACK
+       and sends SLEEP_ACK, never SLEEP_REQ, in its control flits from then
+       on. Each then takes the other's SLEEP_ACK as a requester does. A
+       SLEEP_REQ that arrives after the partner's SLEEP_ACK takes the link
+       through training.
    * - SLEEP_REQ from the partner while this side is not quiescent
-     - Ignored. The partner keeps asking until it receives SLEEP_ACK or gives
-       up, and this side answers once it is quiescent while the requests
-       still arrive.
+     - Ignored. The partner keeps asking until it receives SLEEP_ACK or
+       withdraws the request, and this side answers once it is quiescent while
+       the requests still arrive.
    * - CTRL.retrain during training or the ALIGN phase
      - Training starts again from its beginning, with the 8-cycle channel
        reset, and REWINDS[31:16] counts it. No link-down interrupt is raised,
@@ -668,6 +672,10 @@ Requests that meet
        wake
      - Held until the wake has ended, and then acted on. Neither is a wake cause, so set CTRL.wake in the same write
        if the side is to wake for it.
+   * - A cleared link_enable that reaches the core side in the cycle in which
+       a sleep request starts
+     - The link goes down and the request is withdrawn. STATUS can show sleep
+       entry for one snapshot before down.
    * - CTRL.retrain while the link is down
      - Ignored.
    * - CTRL.wake while the side is awake and not asking for sleep
