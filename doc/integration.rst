@@ -159,8 +159,8 @@ core_rst_n is active low. You may assert it at any time and must release
 it synchronously to core_clk, since it is timed like a router input.
 Inside, it passes a pipeline of three registers, and every register of the
 block has a synchronous reset, so core_clk must run while core_rst_n is
-low. The testbench holds it low for 12 core_clk cycles at start-up and for
-20 cycles in a reset pulse, and shorter pulses have not been run. The same
+low. Hold it low for at least 2 core_clk cycles. The testbench holds it low
+for 12 core_clk cycles at start-up and for 20 cycles in a reset pulse. The same
 reset must clear the router's end of both flit ports, because after reset
 the router holds no flit_in credit and the block holds no flit_out credit.
 The first flit_in_credit pulse comes in cycle 4, counted from the first

@@ -266,6 +266,10 @@ and an unknown, wandering phase. A frequency offset is outside the design. The
 8-entry receive FIFOs absorb the wander, and a FIFO that runs out of range
 raises its flag and takes the link through training.
 
+The four RX channels of a link must arrive less than one cycle (941.2 ps)
+apart, wander included. The partner's channels leave within its own block
+skew and cross on wires of equal length, so this holds for a mated pair.
+
 Latency
 -------
 
@@ -349,7 +353,9 @@ registers are ignored.
      - RO
      - 0x00000000
      - [15:0] flits received with a bad CRC outside training, saturating at
-       0xFFFF. A read does not clear it.
+       0xFFFF. While the link is down after having been up, the lockstep reads
+       go on, and every cycle whose slices fail the check counts, about one a
+       cycle. A read does not clear it.
    * - 0x01C
      - REWINDS
      - RO
@@ -461,9 +467,10 @@ Resets
 core_rst_n resets the core_clk domain and the partitions, and ahb_hresetn
 resets the fabric_clk registers. Both are synchronous. Each is timed like
 the other inputs of its clock (Bombazine-RTM specification, Port budgets),
-and the clock must run while the reset is held. A core reset also needs each
-rx_fwd_clk running, because the receive side of every partition follows it
-through a synchronizer on that clock. All registers use synchronous reset.
+and the clock must run while the reset is held. Hold core_rst_n low for at
+least 2 core_clk cycles. A core reset also needs each rx_fwd_clk running,
+because the receive side of every partition follows it through a
+synchronizer on that clock. All registers use synchronous reset.
 
 .. list-table::
    :header-rows: 1
@@ -500,7 +507,8 @@ through a synchronizer on that clock. All registers use synchronous reset.
      - Reset values
      - Reset values
    * - IRQ_STATUS, ahb_irq
-     - Kept, and no link-down interrupt is raised
+     - Kept, and no link-down interrupt is raised. Events not yet taken by a
+       snapshot are lost.
      - Cleared
      - Cleared
    * - CRC_ERRORS, REWINDS
@@ -509,7 +517,7 @@ through a synchronizer on that clock. All registers use synchronous reset.
      - Cleared
    * - STATUS, WAKE_LOG, MASK_DATA, COUNT_DATA
      - Link down, and the others zero, until the next training fills them
-     - Zero until the second snapshot after the reset
+     - Zero until the second snapshot answered at or after fabric edge 0
      - Zero
    * - Settings message in flight
      - Taken after the reset, possibly a second time
@@ -556,7 +564,9 @@ made in that time is lost.
 A settings write soon after the reset can still wait, because a message from
 before the reset stays in flight until the core side has taken it. The first
 snapshot answered after the reset is dropped, since its counts may have been
-added before the reset, so the status registers read zero until the second.
+added before the reset, so the status registers read zero from the first edge
+that samples ahb_hresetn low until the second snapshot answered at or after
+edge 0.
 
 The link keeps the settings applied before the reset, while CTRL,
 IDLE_CYCLES and MAP_DATA read their reset values. A later core reset would
