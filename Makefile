@@ -192,7 +192,8 @@ eco-rtm_top:
 	    rm -f $(call results,rtm_top,$(RUN))/eco_repair_blocked.txt $(call results,rtm_top,$(RUN))/eco_shift_hold_cells.txt; \
 	    $(call orfs,rtm_top,$(RUN)) RTM_EXTRACT_SOURCE=5_route \
 	      RUN_SCRIPT=$(CURDIR)/flow/common/extract.tcl RUN_LOG_NAME_STEM=eco_repair_extract_$$round run || exit 1; \
-	    $(call orfs,rtm_top,$(RUN)) RTM_SHIFT_HOLD_MARGIN=$(RTM_TOP_SHIFT_HOLD_MARGIN) RTM_ECO_HOLD_CELLS='$(RTM_ECO_HOLD_CELLS)' \
+	    $(call orfs,rtm_top,$(RUN)) RTM_CHANNEL_VIEW_PREFIX=shift_ \
+	      RTM_SHIFT_HOLD_MARGIN=$(RTM_TOP_SHIFT_HOLD_MARGIN) RTM_ECO_HOLD_CELLS='$(RTM_ECO_HOLD_CELLS)' \
 	      RUN_SCRIPT=$(CURDIR)/flow/rtm_top/eco_shift_hold.tcl RUN_LOG_NAME_STEM=eco_shift_hold_$$round run || exit 1; \
 	    for attempt in $$(seq $(RTM_ECO_TRIES)); do \
 	      rm -f $(call results,rtm_top,$(RUN))/eco_repair_retry; \
@@ -230,7 +231,7 @@ shift-hold-rtm_top:
 	cp sdc/rtm_top/shift.sdc $(call results,rtm_top,$(RUN))/shift.sdc
 	$(call orfs,rtm_top,$(RUN)) RTM_SHIFT_SOURCE=4_cts_pre_shift RTM_SHIFT_STEP=measure RTM_SHIFT_COMPARE=0 \
 	  RUN_SCRIPT=$(CURDIR)/flow/rtm_top/shift_hold.tcl RUN_LOG_NAME_STEM=shift_hold_before run
-	$(call orfs,rtm_top,$(RUN)) RTM_SHIFT_SOURCE=4_cts_pre_shift RTM_SHIFT_STEP=repair \
+	$(call orfs,rtm_top,$(RUN)) RTM_CHANNEL_VIEW_PREFIX=shift_ RTM_SHIFT_SOURCE=4_cts_pre_shift RTM_SHIFT_STEP=repair \
 	  RUN_SCRIPT=$(CURDIR)/flow/rtm_top/shift_hold.tcl RUN_LOG_NAME_STEM=shift_hold_repair run
 	$(call orfs,rtm_top,$(RUN)) RTM_SHIFT_SOURCE=4_cts RTM_SHIFT_STEP=measure RTM_SHIFT_COMPARE=1 \
 	  RUN_SCRIPT=$(CURDIR)/flow/rtm_top/shift_hold.tcl RUN_LOG_NAME_STEM=shift_hold_after run
@@ -242,10 +243,12 @@ shift-hold-rtm_top:
 ABSTRACT_SOURCE ?= 4_cts
 .PHONY: views-rtm_channel
 views-rtm_channel:
-	cp sdc/rtm_channel/views.sdc $(call results,rtm_channel,$(RUN))/views.sdc
+	cp sdc/rtm_channel/views.sdc sdc/rtm_channel/views_shift.sdc $(call results,rtm_channel,$(RUN))/
 	for corner in slow fast typical; do \
 	  $(call orfs,rtm_channel,$(RUN)) ABSTRACT_SOURCE=$(ABSTRACT_SOURCE) CORNERS=$$corner \
 	    RUN_SCRIPT=$(CURDIR)/flow/rtm_channel/views.tcl RUN_LOG_NAME_STEM=views_$$corner run || exit 1; \
+	  $(call orfs,rtm_channel,$(RUN)) ABSTRACT_SOURCE=$(ABSTRACT_SOURCE) CORNERS=$$corner RTM_VIEW_MODE=shift \
+	    RUN_SCRIPT=$(CURDIR)/flow/rtm_channel/views.tcl RUN_LOG_NAME_STEM=views_shift_$$corner run || exit 1; \
 	done
 
 # reports and checks

@@ -11,13 +11,45 @@ synth = "build/rtm_top/$run/results/asap7/rtm_top/base/1_2_yosys.v"
 odb = "build/rtm_top/$run/results/asap7/rtm_top/base/6_final.odb"
 gds = "build/rtm_top/$run/results/asap7/rtm_top/base/6_final.gds"
 
+# Corners
+# The shift mode has corners of its own (WC, TC and BC, the kit's names for
+# the same libraries as SS, TT and FF), so that the partition's [[macro]]
+# gives its shift-mode views there. In shift mode the partition's
+# rx_fwd_clk mux passes core_clk, and only those views time the receive
+# side's registers and the scan_in pins of its chains against it.
+[[corner]]
+name = "SS"
+role = "slow"
+
+[[corner]]
+name = "TT"
+role = "typical"
+
+[[corner]]
+name = "FF"
+role = "fast"
+
+[[corner]]
+name = "WC"
+role = "slow"
+
+[[corner]]
+name = "TC"
+role = "typical"
+
+[[corner]]
+name = "BC"
+role = "fast"
+
 [[mode]]
 name = "func"
 sdc = ["sdc/rtm_top/func.sdc"]
+corners = ["SS", "TT", "FF"]
 
 [[mode]]
 name = "shift"
 sdc = ["sdc/rtm_top/shift.sdc"]
+corners = ["WC", "TC", "BC"]
 
 [[macro]]
 name = "fakeregfile_128x64"
@@ -31,7 +63,7 @@ model = ["rtl/models/fakeregfile_64x64.sv"]
 name = "rtm_channel"
 lef = "build/rtm_channel/$channel_run/results/asap7/rtm_channel/base/rtm_channel.lef"
 gds = "build/rtm_channel/$channel_run/results/asap7/rtm_channel/base/6_final.gds"
-lib = { slow = "build/rtm_channel/$channel_run/results/asap7/rtm_channel/base/rtm_channel_slow.lib", typical = "build/rtm_channel/$channel_run/results/asap7/rtm_channel/base/rtm_channel_typical.lib", fast = "build/rtm_channel/$channel_run/results/asap7/rtm_channel/base/rtm_channel_fast.lib" }
+lib = { SS = "build/rtm_channel/$channel_run/results/asap7/rtm_channel/base/rtm_channel_slow.lib", TT = "build/rtm_channel/$channel_run/results/asap7/rtm_channel/base/rtm_channel_typical.lib", FF = "build/rtm_channel/$channel_run/results/asap7/rtm_channel/base/rtm_channel_fast.lib", WC = "build/rtm_channel/$channel_run/results/asap7/rtm_channel/base/rtm_channel_shift_slow.lib", TC = "build/rtm_channel/$channel_run/results/asap7/rtm_channel/base/rtm_channel_shift_typical.lib", BC = "build/rtm_channel/$channel_run/results/asap7/rtm_channel/base/rtm_channel_shift_fast.lib" }
 
 # Drivers and loads of every port
 [[timing.port]]

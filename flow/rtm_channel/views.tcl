@@ -94,9 +94,19 @@ proc rtm_limit_input_transition { path budget } {
   puts "views: $limited input pins and buses of $path limited to $budget ps of transition"
 }
 
-# load the stage with the view constraints
+# load the stage with the view constraints of one mode
 set stem $::env(ABSTRACT_SOURCE)
-load_design $stem.odb views.sdc
+set view_sdc views.sdc
+set view_prefix ""
+if { [info exists ::env(RTM_VIEW_MODE)] && $::env(RTM_VIEW_MODE) == "shift" } {
+  set view_sdc views_shift.sdc
+  set view_prefix shift_
+
+  # time the registers behind the held-open clock gates
+  source $::env(RTM_FLOW)/common/open_gate_libs.tcl
+  rtm_open_gate_corners
+}
+load_design $stem.odb $view_sdc
 
 # take parasitics from placement or routing
 if { [file exists $::env(RESULTS_DIR)/$stem.spef] } {
@@ -111,11 +121,12 @@ if { [string match "4_*" $stem] || [string match "5_*" $stem] || [string match "
 # write one corner, as the session holds only that corner's libraries
 set_clock_latency -source 0 [all_clocks]
 foreach corner $::env(CORNERS) {
-  write_timing_model -scene $corner $::env(RESULTS_DIR)/$::env(DESIGN_NAME)_$corner.lib
-  rtm_fix_forwarded_clock $::env(RESULTS_DIR)/$::env(DESIGN_NAME)_$corner.lib
+  set view $::env(RESULTS_DIR)/$::env(DESIGN_NAME)_$view_prefix$corner.lib
+  write_timing_model -scene $corner $view
+  rtm_fix_forwarded_clock $view
   if { ![info exists ::rtm_input_budget] } {
-    error "views: views.sdc set no input transition budget"
+    error "views: $view_sdc set no input transition budget"
   }
-  rtm_limit_input_transition $::env(RESULTS_DIR)/$::env(DESIGN_NAME)_$corner.lib $::rtm_input_budget
+  rtm_limit_input_transition $view $::rtm_input_budget
 }
 write_abstract_lef -bloat_occupied_layers $::env(RESULTS_DIR)/$::env(DESIGN_NAME).lef

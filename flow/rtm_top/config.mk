@@ -41,9 +41,12 @@ export ADDER_MAP_FILE =
 export SYNTH_ARGS = -noabc -noshare
 
 # timing corners, with the typical-only SRAM view in both
+# A step that times the shift mode reads the partition's shift-mode views
+# (RTM_CHANNEL_VIEW_PREFIX = shift_).
+RTM_CHANNEL_VIEW_PREFIX ?=
 export CORNERS = slow fast
-export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(RTM_CHANNEL_VIEWS)/rtm_channel_slow.lib $(SRAM_LIBS)
-export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(RTM_CHANNEL_VIEWS)/rtm_channel_fast.lib $(SRAM_LIBS)
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(RTM_CHANNEL_VIEWS)/rtm_channel_$(RTM_CHANNEL_VIEW_PREFIX)slow.lib $(SRAM_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(RTM_CHANNEL_VIEWS)/rtm_channel_$(RTM_CHANNEL_VIEW_PREFIX)fast.lib $(SRAM_LIBS)
 
 # floorplan
 # Sizes are derived in the floorplan document. The width is an odd multiple
