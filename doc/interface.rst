@@ -443,13 +443,13 @@ message wakes it as a CTRL.wake write does.
 STATUS, CRC_ERRORS, REWINDS, WAKE_LOG, MASK_DATA, COUNT_DATA and the events
 of IRQ_STATUS are loaded from snapshots of the core domain. A second
 handshake takes a snapshot and asks for the next one as soon as the last is
-answered, whenever both clocks run, so a read returns a value at most about
-15 fabric cycles old. MAP_INDEX and COUNT_INDEX travel with each snapshot
-request. MASK_DATA therefore follows a MAP_INDEX write from the second
-snapshot after it, and COUNT_DATA follows a COUNT_INDEX write from the third,
-because the partition selects the wire's count first. You should wait 24
-fabric cycles after writing either index before you read the data, as the
-testbench does.
+answered, whenever both clocks run and neither domain is held in reset, so a
+read returns a value at most about 15 fabric cycles old. MAP_INDEX and
+COUNT_INDEX travel with each snapshot request. MASK_DATA therefore follows a
+MAP_INDEX write from the second snapshot after it, and COUNT_DATA follows a
+COUNT_INDEX write from the third, because the partition selects the wire's
+count first. You should wait 24 fabric cycles after writing either index
+before you read the data, as the testbench does.
 
 CRC_ERRORS and REWINDS are counted on the fabric side from the counts that
 cross with each snapshot, so an AHB reset clears them and a core reset does
@@ -508,11 +508,12 @@ through a synchronizer on that clock. All registers use synchronous reset.
      - Cleared
      - Cleared
    * - STATUS, WAKE_LOG, MASK_DATA, COUNT_DATA
-     - Link down, and the others zero, until the next training fills them
+     - The last snapshot during the reset, then link down and the others
+       zero until the next training fills them
      - Zero until the second snapshot after the reset
      - Zero
    * - Settings message in flight
-     - Taken after the reset, possibly a second time
+     - Taken after the reset
      - Kept until the core side has taken it
      - Dropped
 
@@ -529,11 +530,12 @@ passes a pipeline of 3 registers, and then:
 * flit_in_valid may be asserted from cycle 5 on, after the first credit.
 * flit_out_valid stays low until the link is up.
 
-Register accesses are taken during a core reset. STATUS then reads either
-the last snapshot or link down. The first settings write completes without a
-wait state when no message is in flight, and the next one waits until the
-core side has left reset and taken the first. A CTRL.retrain or CTRL.wake
-that reaches the core side before the replay has ended is dropped.
+Register accesses are taken during a core reset. No snapshot is taken while
+the core domain is in reset, so STATUS reads the last snapshot from before
+it. The first settings write completes without a wait state when no message
+is in flight, and the next one waits until the core side has left reset and
+taken the first. A CTRL.retrain or CTRL.wake that reaches the core side
+before the replay has ended is dropped.
 
 After the reset the next snapshot shows the fabric side that the core domain
 has lost its settings, and the fabric side sends every setting again: the
@@ -567,10 +569,11 @@ Both resets
 ~~~~~~~~~~~
 
 Asserted together, the two resets clear everything that either clears alone.
-The settings request is cleared once the fabric side sees the core reset,
-which takes two fabric cycles, so a message in flight is dropped. The replay
-after the release sends the reset values. The first flit, credit and AHB
-transfer are allowed in the cycles given for each reset alone.
+Once the core side sees the AHB reset during its own reset, which takes two
+core cycles, it acknowledges settings messages without applying them, so a
+message in flight is dropped. The replay after the release sends the reset
+values. The first flit, credit and AHB transfer are allowed in the cycles
+given for each reset alone.
 
 Channel reset
 ~~~~~~~~~~~~~
@@ -638,8 +641,8 @@ Requests that meet
        message once the RX flit path is awake. A settings write that follows
        waits until then.
    * - Register access during a core reset
-     - Taken. STATUS reads the last snapshot or link down, and a second
-       settings write waits until the core side takes the first.
+     - Taken. STATUS reads the last snapshot from before the reset, and a
+       second settings write waits until the core side takes the first.
    * - Register access during an AHB reset
      - Not taken. ahb_hreadyout is high and nothing is written.
    * - A flit or a CTRL.wake write while the side asks for sleep

@@ -84,10 +84,10 @@ reason = "request and acknowledge toggles of the settings and status handshakes,
 
 [[crossing]]
 scheme = "reset"
-from = ["u_reset_pipe.stages[2]"]
-to = ["u_ahb_regs.u_settings.u_core_reset_sync.stage"]
+from = ["ahb_hresetn"]
+to = ["u_ahb_regs.u_ahb_reset_sync.stage"]
 modes = ["func"]
-reason = "the settings handshake follows the piped core reset through rtm_sync on fabric_clk"
+reason = "the core sides of the settings and status handshakes follow the AHB reset through rtm_sync on core_clk, to pair the toggles again while both resets are held"
 
 [[crossing]]
 scheme = "qualified"

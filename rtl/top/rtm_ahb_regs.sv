@@ -114,6 +114,9 @@ module rtm_ahb_regs
   logic snapshot_settings_lost;
   logic [3:0] snapshot_events;
 
+  // handshakes
+  logic ahb_in_reset;
+
   // settings handshake
   logic settings_busy;
   logic ahb_launch;
@@ -361,6 +364,15 @@ module rtm_ahb_regs
     end
   end
 
+  // The AHB reset is seen on core_clk so that, with both resets held, the
+  // core side pairs each handshake again from any state.
+  rtm_sync u_ahb_reset_sync (
+    .clk   (core_clk),
+    .rst_n (1'b1),
+    .d     (!ahb_hresetn),
+    .q     (ahb_in_reset)
+  );
+
   rtm_settings_cdc u_settings (
     .fabric_clk      (fabric_clk),
     .ahb_hresetn     (ahb_hresetn),
@@ -371,6 +383,7 @@ module rtm_ahb_regs
     .busy            (settings_busy),
     .core_clk        (core_clk),
     .core_rst_n      (core_rst_n),
+    .ahb_in_reset    (ahb_in_reset),
     .rx_path_clk     (rx_path_clk),
     .rx_path_open    (rx_path_open),
     .settings_valid  (settings_valid),
@@ -404,6 +417,7 @@ module rtm_ahb_regs
     .snapshot_events         (snapshot_events),
     .core_clk                (core_clk),
     .core_rst_n              (core_rst_n),
+    .ahb_in_reset            (ahb_in_reset),
     .status_state            (status_state),
     .asleep                  (asleep),
     .channel_failed          (channel_failed),

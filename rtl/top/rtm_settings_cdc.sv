@@ -16,6 +16,7 @@ module rtm_settings_cdc
   // core side
   input  logic                           core_clk,
   input  logic                           core_rst_n,
+  input  logic                           ahb_in_reset,
   input  logic                           rx_path_clk,
   input  logic                           rx_path_open,
   output logic                           settings_valid,
@@ -32,7 +33,6 @@ module rtm_settings_cdc
   logic [4:0] message_index;
   logic [31:0] message_data;
   logic ack_fabric;
-  logic core_in_reset;
 
   logic request_core;
   logic ack;
@@ -44,9 +44,9 @@ module rtm_settings_cdc
   logic [2:0] map_word;
   logic [WIRES-1:0] mask_copy [CHANNELS];
 
-  // The acknowledge and core reset synchronizers have no reset. They must
-  // keep tracking the core side through an AHB reset, so that a request in
-  // flight is still seen as busy.
+  // The acknowledge synchronizer has no reset. It must keep tracking the core
+  // side through an AHB reset, so that a request in flight is still seen as
+  // busy.
   rtm_sync u_ack_sync (
     .clk   (fabric_clk),
     .rst_n (1'b1),
@@ -54,22 +54,13 @@ module rtm_settings_cdc
     .q     (ack_fabric)
   );
 
-  rtm_sync u_core_reset_sync (
-    .clk   (fabric_clk),
-    .rst_n (1'b1),
-    .d     (!core_rst_n),
-    .q     (core_in_reset)
-  );
-
   assign busy = request != ack_fabric;
 
-  // Clear the request toggle only while both domains are in reset. An AHB
-  // reset alone keeps it, because a request in flight must stay until the
-  // core side takes it, and an idle toggle already equals the acknowledge.
+  // The request toggle has no reset, as the acknowledge keeps its value
+  // through a core reset. Resetting either side alone would leave the two out
+  // of step.
   always_ff @(posedge fabric_clk) begin
-    if (!ahb_hresetn && core_in_reset) begin
-      request <= 1'b0;
-    end else if (ahb_hresetn && launch && !busy) begin
+    if (ahb_hresetn && launch && !busy) begin
       request <= !request;
     end
   end
@@ -77,7 +68,7 @@ module rtm_settings_cdc
   // Keep the message while a request is in flight through an AHB reset,
   // because the core side samples it only after the toggle has crossed.
   always_ff @(posedge fabric_clk) begin
-    if (!ahb_hresetn && (core_in_reset || !busy)) begin
+    if (!ahb_hresetn && !busy) begin
       message_id <= SET_NONE;
       message_index <= '0;
       message_data <= '0;
@@ -89,9 +80,11 @@ module rtm_settings_cdc
   end
 
   // core side: take one message per toggle
+  // The request synchronizer does not take the core reset, because a cleared
+  // stage would look like a new request after the reset.
   rtm_sync u_request_sync (
     .clk   (core_clk),
-    .rst_n (core_rst_n),
+    .rst_n (1'b1),
     .d     (request),
     .q     (request_core)
   );
@@ -104,9 +97,14 @@ module rtm_settings_cdc
   assign map_channel = message_index[1:0];
   assign map_word = message_index[4:2];
 
+  // A core reset holds the acknowledge, so a message in flight is taken after
+  // it. With both resets held the core side acknowledges without applying,
+  // which drops the message and pairs the toggles from any start.
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
-      ack <= 1'b0;
+      if (ahb_in_reset) begin
+        ack <= request_core;
+      end
     end else if (take) begin
       ack <= request_core;
     end
@@ -148,9 +146,9 @@ module rtm_settings_cdc
     assign force_mask[c] = mask_copy[c];
   end
 
-  // After a core reset the message in flight may be taken a second time.
-  // Pulses therefore wait for settings_valid, and a replay end counts only
-  // after a replay start taken since the reset.
+  // A replay cut short by a core reset can still deliver its end afterwards.
+  // The end therefore counts only after a replay start taken since the reset,
+  // and the CTRL pulses wait for settings_valid.
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
       replay_started <= 1'b0;

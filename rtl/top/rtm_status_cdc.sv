@@ -27,6 +27,7 @@ module rtm_status_cdc
   // core side
   input  logic                           core_clk,
   input  logic                           core_rst_n,
+  input  logic                           ahb_in_reset,
   input  logic [2:0]                     status_state,
   input  logic                           asleep,
   input  logic [CHANNELS-1:0]            channel_failed,
@@ -83,18 +84,21 @@ module rtm_status_cdc
 
   assign answered = request == ack_fabric;
 
-  // Request again as soon as the core answers. The first answer after an AHB
-  // reset is dropped, because its counts may have been taken before.
+  // Request again as soon as the core answers. An AHB reset holds the toggle
+  // and the request fields, so a request in flight stays paired with its
+  // answer. That answer, the first after the reset, is dropped, because its
+  // counts may have been taken before.
   always_ff @(posedge fabric_clk) begin
     if (!ahb_hresetn) begin
-      request <= 1'b0;
       primed <= 1'b0;
-      request_map_index <= '0;
-      request_count_channel <= '0;
-      request_count_wire <= '0;
     end else if (answered) begin
-      request <= !request;
       primed <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge fabric_clk) begin
+    if (ahb_hresetn && answered) begin
+      request <= !request;
       request_map_index <= map_index;
       request_count_channel <= count_channel;
       request_count_wire <= count_wire;
@@ -104,19 +108,20 @@ module rtm_status_cdc
   assign snapshot_valid = answered && primed;
 
   // core side
+  // A core reset alone holds the acknowledge and stops the captures, so the
+  // toggles stay paired. With both resets held the core side still captures,
+  // so the handshake starts in step from any power-up state.
   rtm_sync u_request_sync (
     .clk   (core_clk),
-    .rst_n (core_rst_n),
+    .rst_n (1'b1),
     .d     (request),
     .q     (request_core)
   );
 
-  assign capture = request_core != ack;
+  assign capture = (core_rst_n || ahb_in_reset) && request_core != ack;
 
   always_ff @(posedge core_clk) begin
-    if (!core_rst_n) begin
-      ack <= 1'b0;
-    end else if (capture) begin
+    if (capture) begin
       ack <= request_core;
     end
   end
@@ -171,25 +176,12 @@ module rtm_status_cdc
 
   assign mask_word = channel_words[request_map_index[1:0]];
 
-  // Take the snapshot. The reset value reads as link down with the settings
-  // lost, which is what the fabric side should see after a core reset.
+  // Take the snapshot. The snapshot registers have no reset, because an
+  // answer in flight across a core reset must carry what was captured. The
+  // settings show as lost only once the core side has left its reset, so the
+  // replay does not start while the core side is held in reset.
   always_ff @(posedge core_clk) begin
-    if (!core_rst_n) begin
-      snapshot_state <= LINK_DOWN;
-      snapshot_asleep <= 1'b0;
-      snapshot_failed <= '0;
-      snapshot_fifo_error <= '0;
-      snapshot_crc_added <= '0;
-      snapshot_rewinds_added <= '0;
-      snapshot_retrains_added <= '0;
-      snapshot_wake_log <= '0;
-      snapshot_wake_valid <= 1'b0;
-      snapshot_mask <= '0;
-      snapshot_count <= '0;
-      snapshot_settings_lost <= 1'b1;
-      snapshot_events <= '0;
-      cfg_count_index <= '0;
-    end else if (capture) begin
+    if (capture) begin
       snapshot_state <= status_state;
       snapshot_asleep <= asleep;
       snapshot_failed <= channel_failed;
@@ -201,8 +193,15 @@ module rtm_status_cdc
       snapshot_wake_valid <= wake_log_valid;
       snapshot_mask <= mask_word;
       snapshot_count <= sts_error_count[request_count_channel];
-      snapshot_settings_lost <= !settings_valid;
+      snapshot_settings_lost <= core_rst_n && !settings_valid;
       snapshot_events <= events_pending;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      cfg_count_index <= '0;
+    end else if (capture) begin
       cfg_count_index <= request_count_wire;
     end
   end

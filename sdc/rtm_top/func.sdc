@@ -137,7 +137,8 @@ set_max_delay [expr {2 * $period}] -ignore_clock_latency -to $quasi_static
 # the snapshot request, and the core side takes the snapshot only once that
 # toggle has passed its two-stage synchronizer, so the selects are settled
 # two core periods before the snapshot registers sample. The partitions'
-# bad-wire masks and error counts change only while the link trains. Two
+# bad-wire masks and error counts change only while the link trains or a core
+# reset clears them, and a snapshot taken then is replaced by the next. Two
 # periods bound both groups of paths across the strip into the snapshot.
 set snapshot_registers [get_cells {u_ahb_regs.u_status.snapshot_mask* u_ahb_regs.u_status.snapshot_count*}]
 set snapshot_selects [get_cells {u_ahb_regs.u_status.request_map_index* u_ahb_regs.u_status.request_count_channel*}]
