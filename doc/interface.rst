@@ -569,11 +569,11 @@ Both resets
 ~~~~~~~~~~~
 
 Asserted together, the two resets clear everything that either clears alone.
-Once the core side sees the AHB reset during its own reset, which takes two
-core cycles, it acknowledges settings messages without applying them, so a
-message in flight is dropped. The replay after the release sends the reset
-values. The first flit, credit and AHB transfer are allowed in the cycles
-given for each reset alone.
+Once the core side sees the AHB reset during its own reset, which takes one
+fabric cycle and two core cycles, it acknowledges settings messages without
+applying them, so a message in flight is dropped. The replay after the
+release sends the reset values. The first flit, credit and AHB transfer are
+allowed in the cycles given for each reset alone.
 
 Channel reset
 ~~~~~~~~~~~~~

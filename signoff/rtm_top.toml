@@ -84,7 +84,7 @@ reason = "request and acknowledge toggles of the settings and status handshakes,
 
 [[crossing]]
 scheme = "reset"
-from = ["ahb_hresetn"]
+from = ["u_ahb_regs.ahb_reset_fabric"]
 to = ["u_ahb_regs.u_ahb_reset_sync.stage"]
 modes = ["func"]
 reason = "the core sides of the settings and status handshakes follow the AHB reset through rtm_sync on core_clk, to pair the toggles again while both resets are held"

@@ -115,6 +115,7 @@ module rtm_ahb_regs
   logic [3:0] snapshot_events;
 
   // handshakes
+  logic ahb_reset_fabric;
   logic ahb_in_reset;
 
   // settings handshake
@@ -365,11 +366,16 @@ module rtm_ahb_regs
   end
 
   // The AHB reset is seen on core_clk so that, with both resets held, the
-  // core side pairs each handshake again from any state.
+  // core side pairs each handshake again from any state. It is registered on
+  // fabric_clk first, so the synchronizer takes a flip-flop and no port.
+  always_ff @(posedge fabric_clk) begin
+    ahb_reset_fabric <= !ahb_hresetn;
+  end
+
   rtm_sync u_ahb_reset_sync (
     .clk   (core_clk),
     .rst_n (1'b1),
-    .d     (!ahb_hresetn),
+    .d     (ahb_reset_fabric),
     .q     (ahb_in_reset)
   );
 

@@ -138,8 +138,10 @@ set_max_delay [expr {2 * $period}] -ignore_clock_latency -to $quasi_static
 # toggle has passed its two-stage synchronizer, so the selects are settled
 # two core periods before the snapshot registers sample. The partitions'
 # bad-wire masks and error counts change only while the link trains or a core
-# reset clears them, and a snapshot taken then is replaced by the next. Two
-# periods bound both groups of paths across the strip into the snapshot.
+# reset clears them, and a snapshot taken then is replaced by the next. The
+# count that a partition selects also changes after a capture that carries a
+# new COUNT_INDEX, at least a round trip before the next capture. Two periods
+# bound both groups of paths across the strip into the snapshot.
 set snapshot_registers [get_cells {u_ahb_regs.u_status.snapshot_mask* u_ahb_regs.u_status.snapshot_count*}]
 set snapshot_selects [get_cells {u_ahb_regs.u_status.request_map_index* u_ahb_regs.u_status.request_count_channel*}]
 set_max_delay [expr {2 * $period}] -ignore_clock_latency -from $snapshot_selects -to $snapshot_registers
