@@ -45,8 +45,14 @@ PASS``. The first failed check prints ``ERROR`` with the time and the reason,
 then ``BENCH FAIL``, and ends the run. A watchdog ends a run that is still
 going after 60 us of simulated time. With three runs at a time most runs take
 1 to 2.5 s and sparing, core_reset, partner_reset and sleep_wake 2.5 to 6 s, and
-all twelve took 24 to 35 s of run time together. Keep all runs together under
-40 s, since sign-off repeats them for every mutant.
+all twelve took 24 to 35 s of run time together without the handshake steps at
+the end of core_reset and ahb_reset, which add about 12 us of simulated time,
+about 1 s, to each. Keep all runs together under 40 s, since sign-off repeats them for
+every mutant.
+
+Sign-off allows twelve runs, so the steps for the settings and status
+handshakes end the core_reset and ahb_reset runs. You can run each set alone,
+from reset, with ``+test=core_reset_settings`` or ``+test=ahb_reset_status``.
 
 Testbench
 ---------
@@ -252,6 +258,12 @@ Time limits                 The DUT ends an ALIGN phase without the partner's al
                             1024 SLEEP_ACK flits (within 16). A training follows within 8 cycles.
 FIFO range                  A FIFO overflow or underflow retrains the link once and raises the FIFO
                             error interrupt. STATUS shows no FIFO error after the new training.
+Settings replay             A settings write during a core reset takes no wait state when no message
+                            is in flight. After a core reset, training starts within the time of one
+                            settings replay, and the replayed CTRL and MAP_DATA act.
+Status after an AHB reset   STATUS reads zero until the second snapshot after an AHB reset, so at
+                            the first two fabric edges. CRC_ERRORS then counts every damaged flit
+                            once, and every event reaches IRQ_STATUS.
 =========================== ========================================================================
 
 The latency checks use only flits for which the interface page, section
@@ -372,7 +384,16 @@ core_reset           Core reset alone in mid-traffic, with the partner's router 
                      takes every ALIGN flit of the DUT's first phase as damaged
                      (link_fresh_flag). The DUT must not go active, the partner times
                      out, both sides train again, and the DUT is still fresh in the
-                     next ALIGN phase, where the partner renumbers.
+                     next ALIGN phase, where the partner renumbers. Then the settings
+                     handshake, with sleep disabled, IDLE_CYCLES 16 and a forced wire
+                     on RX channel 2: three core resets of 300 cycles, each with an
+                     IDLE_CYCLES write ten fabric cycles after the first edge that
+                     samples the reset, which must take no wait state, and 24 core
+                     resets of two cycles at random gaps, each with an IDLE_CYCLES
+                     write started at the edge that samples the release. Training
+                     must start 140 to 320 cycles after each release, the time of one
+                     settings replay. After the link-up, no SLEEP_REQ for 300 idle
+                     cycles, and the forced wire in MASK_DATA and the lane map.
 ahb_reset            Register map, with a distinct value in every MAP_DATA word of one  R10, R12     cycles (about 13300)
                      channel, and words 5 to 7 and wire 200 of COUNT_INDEX, which
                      hold nothing. AHB reset alone with the link running, a write in
@@ -381,7 +402,13 @@ ahb_reset            Register map, with a distinct value in every MAP_DATA word 
                      retrain that must use the forced wire. Link interrupts and their
                      clearing. CTRL.link_enable cleared under traffic takes the link
                      down, and set again it trains, with a retrain written during the
-                     training. No flit is lost.
+                     training. No flit is lost. Then the status handshake: 60 AHB
+                     resets of one fabric cycle at random points of the handshake,
+                     with STATUS read at the first two fabric edges after each, which
+                     must read zero. Ten AHB resets of one or two cycles, each followed
+                     by two damaged IDLE flits from the partner, after which
+                     CRC_ERRORS reads 0, 1 and 2. Two retrains, each of which raises
+                     the link down and link up interrupts.
 backpressure         Each router withholds flit_out credits for 4000 cycles with full   R2           cycles (about 13300)
                      traffic. No rewind, no retrain, link active throughout.
 partner_reset        The first training ends in an ALIGN phase without the partner's    R9           cycles (about 29300)
@@ -407,6 +434,12 @@ fifo_range           Under traffic, the forwarded clock of RX channel 2 skips ei
                      Each FIFO error retrains the link once and raises the FIFO error
                      interrupt. No flit is lost.
 ==================== ================================================================== ============ ======================
+
+core_reset and ahb_reset fail on the current RTL in their handshake steps, so
+their cycle counts are those from before the steps. The replay bounds of
+core_reset follow from the handshake: each settings message waits for the
+acknowledge of the one before, at least three fabric cycles and at most three
+core and three fabric cycles later, and a replay carries 22 settings.
 
 Bad wires below each wire
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -468,6 +501,9 @@ A side that misses the fresh side's ALIGN fields renumbers later     core_reset,
 Old flits behind a stalled router leave before any new flit arrives  core_reset, partner_reset
 Both sides ask for sleep at once                                     sleep_wake
 A FIFO out of range retrains the link and raises its interrupt       fifo_range
+A settings write during a core reset takes no wait state             core_reset
+A short core reset leaves the settings handshake paired              core_reset
+A short AHB reset leaves the status handshake paired                 ahb_reset
 Scan capture timing                                                  not covered by this bench
 ==================================================================== =========================
 

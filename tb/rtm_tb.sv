@@ -1804,6 +1804,7 @@ module rtm_tb;
     end
     wait_cycles(1000);
     drain(4000, "core_reset");
+    settings_across_core_resets();
     finish_run();
   endtask
 
@@ -1929,6 +1930,7 @@ module rtm_tb;
     set_traffic(80, 80);
     wait_cycles(600);
     drain(3000, "ahb_reset");
+    status_across_ahb_resets();
     finish_run();
   endtask
 
@@ -2053,6 +2055,285 @@ module rtm_tb;
     finish_run();
   endtask
 
+  // The exchange ends within four rounds of the start of training: up to two for the RX
+  // masks (a round already under way, then a whole one), one for the partner to answer
+  // the DUT's valid lane map, and one for the DUT's lane map step with valid and
+  // have_yours. A fifth round covers the settings replay or channel reset before the
+  // rounds, the ALIGN phase and the polling.
+  localparam int TRAINING_LIMIT = 5 * ROUND_CYCLES;
+
+  // The replay is 22 settings messages of one handshake each, about ten cycles apiece,
+  // and a snapshot of at most about 15 fabric cycles starts it and another shows its end.
+  // The limit leaves a margin of three.
+  localparam int REPLAY_LIMIT = 1000;
+
+  // forced RX wire 2.35 (MAP_DATA word 1, bit 3) and the idle count, both replayed
+  localparam int FORCED_CHANNEL = 2;
+  localparam int FORCED_WORD = 1;
+  localparam int FORCED_BIT = 3;
+  localparam logic [31:0] SHORT_IDLE_CYCLES = 32'd16;
+
+  // Wait for the partner's next link-up after a reset or a retrain, within the training limit.
+  task automatic wait_partner_link_up(int ups, longint start, string what);
+    while (u_partner.link_ups == ups) begin
+      if (cycle - start > TRAINING_LIMIT) begin
+        fail($sformatf("%s: the partner saw no link-up within %0d cycles", what, TRAINING_LIMIT));
+      end
+      wait_cycles(10);
+    end
+  endtask
+
+  // Hold the core reset for 300 cycles and write IDLE_CYCLES with its address phase ten
+  // fabric cycles after the first edge that samples the reset low. No message is in
+  // flight, so the write must take no wait state. The reset is released from its own
+  // process, because a write that waits for the core side would otherwise never end.
+  task automatic settings_write_in_core_reset(int trial);
+    int waits;
+    longint start;
+    @(posedge core_clk);
+    #0.2;
+    core_rst_n = 1'b0;
+    @(posedge core_clk);
+    fork
+      begin
+        wait_cycles(299);
+        @(negedge core_clk);
+        core_rst_n = 1'b1;
+      end
+      begin
+        repeat (9) @(posedge fabric_clk);
+        waits = u_ahb.wait_states;
+        reg_write(REG_IDLE_CYCLES, SHORT_IDLE_CYCLES);
+        waits = u_ahb.wait_states - waits;
+      end
+    join
+    if (waits != 0) begin
+      fail($sformatf("core reset %0d: the IDLE_CYCLES write 10 fabric cycles into the reset took %0d wait states, expected none with no settings message in flight",
+                     trial, waits));
+    end else begin
+      note($sformatf("core reset %0d: the settings write during the reset took no wait state", trial));
+    end
+
+    // STATUS leaves link down only once the replay has ended. A read taken 24 fabric
+    // cycles after the release no longer shows a snapshot from before it.
+    start = cycle;
+    settle_status();
+    wait_status_state(LINK_TRAIN, REPLAY_LIMIT, $sformatf("core reset %0d: replay", trial));
+    note($sformatf("core reset %0d: training %0d cycles after the release", trial, cycle - start));
+  endtask
+
+  // Each replay message waits for the acknowledge of the one before, which crosses two
+  // flip-flops of rtm_sync on fabric_clk, so messages leave at least three fabric cycles
+  // apart. The 22 settings of a replay take at least 132 ns (140 cycles), and training
+  // starts only after the replay.
+  localparam int REPLAY_MIN_CYCLES = 140;
+
+  // A replay needs the snapshot that starts it, at most about 15 fabric cycles, and then
+  // 23 messages (the 22 settings and the bus write) of at most three core and three
+  // fabric cycles each, two flip-flops and one register each way: 233 ns, 248 cycles.
+  // The limit adds a quarter for the channel reset and margin. A replay that is not taken
+  // and goes out a second time takes about twice as long.
+  localparam int REPLAY_MAX_CYCLES = 320;
+
+  // The TX wires stay low in reset and while the link is down, except for one framed
+  // IDLE flit in the first cycle after the partition reset, which leaves the reset
+  // pipeline three cycles after the release.
+  localparam int RELEASE_FLIT_CYCLES = 12;
+
+  function automatic bit dut_tx_active();
+    return (dut_tx[0] | dut_tx[1] | dut_tx[2] | dut_tx[3]) != '0;
+  endfunction
+
+  // Pulse the core reset for two cycles and start an IDLE_CYCLES write at the edge that
+  // samples the release, so that its data phase ends 3 to 5 ns later when it takes no
+  // wait state. The first training activity on the TX wires must come after the replay.
+  task automatic settings_write_after_short_reset(int trial);
+    longint start;
+    real release_ns, write_ns;
+    string what;
+    what = $sformatf("short core reset %0d", trial);
+    @(posedge core_clk);
+    #0.2;
+    core_rst_n = 1'b0;
+    wait_cycles(2);
+    @(negedge core_clk);
+    core_rst_n = 1'b1;
+    @(posedge core_clk);
+    start = cycle;
+    release_ns = $realtime;
+    fork
+      begin
+        reg_write(REG_IDLE_CYCLES, SHORT_IDLE_CYCLES);
+        write_ns = $realtime + 1.0 - release_ns;
+      end
+      begin
+        wait_cycles(RELEASE_FLIT_CYCLES);
+        do begin
+          @(negedge core_clk);
+          if (cycle - start > REPLAY_LIMIT) begin
+            fail($sformatf("%s: no training within %0d cycles of the release", what, REPLAY_LIMIT));
+          end
+        end while (!dut_tx_active());
+      end
+    join
+    if (cycle - start < REPLAY_MIN_CYCLES) begin
+      fail($sformatf("%s: training started %0d cycles after the release, before the settings replay could have ended (at least %0d cycles)",
+                     what, cycle - start, REPLAY_MIN_CYCLES));
+    end
+    if (cycle - start > REPLAY_MAX_CYCLES) begin
+      fail($sformatf("%s: training started %0d cycles after the release, later than one settings replay takes (at most %0d cycles), so the core side did not take the replay",
+                     what, cycle - start, REPLAY_MAX_CYCLES));
+    end
+    note($sformatf("%s: write's data phase ended %0.1f ns after the release, training %0d cycles after it", what,
+                   write_ns, cycle - start));
+  endtask
+
+  // After the last short reset the applied CTRL and MAP_DATA must be the register values.
+  task automatic check_replayed_settings(string what);
+    int requests;
+    requests = u_partner.sleep_requests_seen;
+    wait_cycles(300);
+    if (u_partner.sleep_requests_seen != requests) begin
+      fail($sformatf("%s: the DUT asked for sleep within 300 idle cycles of link-up though CTRL.sleep_enable is clear, so the replay lost CTRL",
+                     what));
+    end
+    expect_reg(REG_STATUS, 32'h7, LINK_ACTIVE, $sformatf("%s: STATUS with sleep disabled", what));
+    if (!u_partner.decoded_mask[FORCED_CHANNEL][32*FORCED_WORD+FORCED_BIT]) begin
+      fail($sformatf("%s: forced RX wire %0d.%0d is missing from the DUT's lane map, so the replay lost MAP_DATA", what,
+                     FORCED_CHANNEL, 32 * FORCED_WORD + FORCED_BIT));
+    end
+    reg_write(REG_MAP_INDEX, (FORCED_WORD << 2) | FORCED_CHANNEL);
+    settle_status();
+    expect_reg(REG_MASK_DATA, 32'h1 << FORCED_BIT, 32'h1 << FORCED_BIT, $sformatf("%s: MASK_DATA of the forced wire", what));
+    reg_write(REG_MAP_INDEX, 0);
+    note($sformatf("%s: CTRL and MAP_DATA applied", what));
+  endtask
+
+  // Settings handshake steps, from a link that is up and idle
+  task automatic settings_across_core_resets();
+    note("settings handshake across core resets");
+    reg_write(REG_CTRL, CTRL_LINK_ENABLE);
+    reg_write(REG_IDLE_CYCLES, SHORT_IDLE_CYCLES);
+    reg_write(REG_MAP_INDEX, (FORCED_WORD << 2) | FORCED_CHANNEL);
+    reg_write(REG_MAP_DATA, 32'h1 << FORCED_BIT);
+    reg_write(REG_MAP_INDEX, 0);
+    wait_cycles(300);
+
+    // The extra write before the second reset changes the count of messages sent, so that
+    // the first and third resets find the handshake in its two different idle states.
+    note("settings writes early in long core resets");
+    for (int trial = 1; trial <= 3; trial++) begin
+      if (trial == 2) begin
+        reg_write(REG_CTRL, CTRL_LINK_ENABLE);
+        wait_cycles(100);
+      end
+      settings_write_in_core_reset(trial);
+    end
+
+    // An extra settings write before some resets varies the handshake's idle state, and
+    // the random gaps vary the phase of the status snapshots at the reset.
+    note("settings writes right after short core resets");
+    for (int trial = 1; trial <= 24; trial++) begin
+      wait_cycles($urandom_range(60, 10));
+      if ($urandom_range(1) == 1) begin
+        reg_write(REG_CTRL, CTRL_LINK_ENABLE);
+        wait_cycles(20);
+      end
+      settings_write_after_short_reset(trial);
+    end
+    wait_link_up(TRAINING_LIMIT, "after the short core resets");
+    check_replayed_settings("after the short core resets");
+    set_traffic(60, 60);
+    wait_cycles(300);
+    drain(3000, "settings handshake");
+  endtask
+
+  task automatic test_core_reset_settings();
+    start_up(0);
+    settings_across_core_resets();
+    finish_run();
+  endtask
+
+  // Status handshake across short AHB resets
+
+  // Reset the AHB side for one fabric cycle at a random point of the status handshake and
+  // read STATUS at the first two edges after it. The first snapshot after the reset is
+  // dropped and a round trip takes at least three fabric cycles, so both reads return zero.
+  task automatic status_after_short_ahb_reset(int trial);
+    logic [31:0] first, second;
+    repeat ($urandom_range(24, 4)) @(posedge fabric_clk);
+    u_ahb.reset_assert();
+    u_ahb.reset_release_with_reads(2, REG_STATUS, first, second);
+    if (first != 0 || second != 0) begin
+      fail($sformatf("short AHB reset %0d: STATUS reads 0x%08h at fabric edge 0 and 0x%08h at edge 1, expected zero until the second snapshot after the reset",
+                     trial, first, second));
+    end
+  endtask
+
+  // Status handshake steps, from a link that is up and idle
+  task automatic status_across_ahb_resets();
+    logic [31:0] data;
+    int damaged, ups;
+    longint start;
+
+    note("60 AHB resets of one fabric cycle, STATUS read at the first two edges after each");
+    for (int trial = 1; trial <= 60; trial++) begin
+      status_after_short_ahb_reset(trial);
+    end
+    settle_status();
+    expect_reg(REG_STATUS, 32'h7, LINK_ACTIVE, "STATUS after the short AHB resets");
+
+    // After each short AHB reset CRC_ERRORS starts from zero and counts every damaged flit
+    // once. A handshake left out of step loads counts twice or loses them.
+    note("AHB resets of one or two fabric cycles, each followed by two single damaged IDLE flits from the partner");
+    for (int trial = 1; trial <= 10; trial++) begin
+      repeat ($urandom_range(24, 4)) @(posedge fabric_clk);
+      u_ahb.reset_assert();
+      u_ahb.reset_release($urandom_range(3, 2));
+      settle_status();
+      expect_reg(REG_CRC_ERRORS, 32'hFFFF, 0, $sformatf("CRC_ERRORS after AHB reset %0d", trial));
+      for (int flit = 1; flit <= 2; flit++) begin
+        damaged = u_partner.damaged_flits;
+        u_partner.damage_wire = $urandom_range(127);
+        u_partner.damage_channel = $urandom_range(3);
+        while (u_partner.damaged_flits == damaged) wait_cycles(1);
+        wait_cycles(150);
+        reg_read(REG_CRC_ERRORS, data);
+        if (data[15:0] != flit[15:0]) begin
+          fail($sformatf("AHB reset %0d: CRC_ERRORS reads %0d after %0d damaged flits since the reset", trial, data[15:0],
+                         flit));
+        end
+      end
+    end
+    note("CRC_ERRORS counted each damaged flit once after every reset");
+
+    // Every retrain takes the link down and up again, and each must reach IRQ_STATUS.
+    for (int retrain = 1; retrain <= 2; retrain++) begin
+      reg_write(REG_IRQ_STATUS, 32'hF);
+      ups = u_partner.link_ups;
+      start = cycle;
+      reg_write(REG_CTRL, CTRL_LINK_ENABLE | CTRL_RETRAIN);
+      wait_partner_link_up(ups, start, $sformatf("retrain %0d", retrain));
+      wait_link_up(TRAINING_LIMIT, $sformatf("retrain %0d", retrain));
+      settle_status();
+      reg_read(REG_IRQ_STATUS, data);
+      if (!data[IRQ_LINK_DOWN] || !data[IRQ_LINK_UP]) begin
+        fail($sformatf("retrain %0d after the AHB reset: IRQ_STATUS reads 0x%08h, expected the link down and link up interrupts",
+                       retrain, data));
+      end
+    end
+    note("every retrain raised the link down and link up interrupts");
+    set_traffic(60, 60);
+    wait_cycles(300);
+    drain(3000, "status handshake");
+  endtask
+
+  task automatic test_ahb_reset_status();
+    start_up(0);
+    status_across_ahb_resets();
+    finish_run();
+  endtask
+
   initial begin
     if (!$value$plusargs("test=%s", test_name)) begin
       test_name = "workload";
@@ -2080,6 +2361,8 @@ module rtm_tb;
       "backpressure": test_backpressure();
       "partner_reset": test_partner_reset();
       "fifo_range": test_fifo_range();
+      "core_reset_settings": test_core_reset_settings();
+      "ahb_reset_status": test_ahb_reset_status();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
   end

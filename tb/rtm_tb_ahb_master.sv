@@ -122,4 +122,20 @@ module rtm_tb_ahb_master (
     hresetn = 1'b0;
   endtask
 
+  // Release the reset with two reads back to back, whose address phases the slave
+  // samples at its first and second edges out of reset.
+  task automatic reset_release_with_reads(int cycles, logic [11:0] address, output logic [31:0] first,
+                                          output logic [31:0] second);
+    repeat (cycles) @(negedge clock);
+    hresetn = 1'b1;
+    address_phase(address, 1'b0);
+    @(negedge clock);
+    first = hrdata;
+    @(negedge clock);
+    second = hrdata;
+    hsel = 1'b0;
+    htrans = IDLE;
+    transfers += 2;
+  endtask
+
 endmodule
