@@ -540,6 +540,38 @@ which gives 13 cycles at depth 2. With ``LATENCY_LIMIT=1`` the target fails on
 both figures, and with a ``BENCH_DIR`` that holds no logs it fails on the
 missing logs.
 
+Synchronizer sources
+--------------------
+
+A synchronizer catches a glitch on its input as readily as a real change, so the
+data input of every rtm_sync must come straight from a flip-flop. A bench run
+cannot show a violation, and synthesis can hide one by recoding the logic in
+front of the synchronizer. You check the RTL as written with::
+
+    make check-sync-sources
+
+The script (scripts/check_sync_sources.py) elaborates rtm_channel and rtm_top
+with yosys from the file lists of designs/rtm_channel.json and design.json,
+using only proc, flatten and opt_clean, and follows the data input of every
+rtm_sync back through plain connections. It passes a flip-flop output or a
+constant, and a port of rtm_channel, which the rtm_top pass follows to its
+driver. Any other source fails the check and is named with its place in the
+RTL, unless the instance is one of the reset synchronizers that the script
+lists with a written reason. The check also fails when yosys is missing or
+fails, when a netlist is empty and when no rtm_sync is found. It takes about
+15 s and runs in CI as ci-sync-sources.
+
+On the current RTL the check fails on two sources:
+
+=========================================== ======================================================
+Synchronizer                                Source
+=========================================== ======================================================
+u_train_done_sync of every partition        the compare state == DONE of the 3-bit state of
+                                            u_rx_train
+u_fifo.u_run_sync of every partition        the AND of cc_fifo_run and train_fifo_run that rtm_top
+                                            drives onto the partition's fifo_run pin
+=========================================== ======================================================
+
 Coverage
 --------
 
