@@ -557,8 +557,10 @@ rtm_sync back through plain connections. It passes a flip-flop output or a
 constant, and a port of rtm_channel, which the rtm_top pass follows to its
 driver. Any other source fails the check and is named with its place in the
 RTL, unless the instance is one of the reset synchronizers that the script
-lists with a written reason. The check also fails when yosys is missing or
-fails, when a netlist is empty and when no rtm_sync is found. It takes about
+lists with a written reason. A listed instance whose input has become a
+flip-flop or a constant fails as well, so that its reason is removed. The check
+also fails when yosys is missing or fails, when a netlist is empty and when no
+rtm_sync is found. It takes about
 15 s and runs in CI as ci-sync-sources.
 
 On the current RTL the check fails on two sources:

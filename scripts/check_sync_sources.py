@@ -18,7 +18,8 @@ LEVELS = [
     ("design.json", False),
 ]
 
-# Reset synchronizers whose input is neither a flip-flop nor a constant.
+# Reset synchronizers whose input is neither a flip-flop nor a constant. An entry
+# whose instance needs it no longer fails the check, so that no stale reason stays.
 RESET_EXCEPTIONS = {
     "u_ahb_regs.u_settings.u_core_reset_sync":
         "reset synchronizer on fabric_clk for the piped core reset, which reaches it through one "
@@ -166,6 +167,8 @@ def check_level(level_file, ports_allowed, work, yosys, platform):
             log(f"  FAIL {instance}: data input of {len(bits)} bits found")
             continue
         kind, source = trace(bits[0], module, drivers)
+        if kind in ("flip-flop", "constant") and instance in RESET_EXCEPTIONS:
+            offenders.append(f"{instance}: listed as an exception but driven by {kind} {source}, so remove it")
         if kind == "flip-flop":
             log(f"  ok   {instance} <- flip-flop {source}")
         elif kind == "constant":
@@ -218,7 +221,7 @@ def main():
             offenders.append(f"listed exception {name} matches no rtm_sync instance")
 
     if offenders:
-        log(f"SYNC SOURCES FAIL: {len(offenders)} rtm_sync inputs not driven straight by a flip-flop")
+        log(f"SYNC SOURCES FAIL: {len(offenders)} findings")
         for line in offenders:
             log(f"  {line}")
         return 1
