@@ -20,11 +20,7 @@ LEVELS = [
 
 # Reset synchronizers whose input is neither a flip-flop nor a constant. An entry
 # whose instance needs it no longer fails the check, so that no stale reason stays.
-RESET_EXCEPTIONS = {
-    "u_ahb_regs.u_settings.u_core_reset_sync":
-        "reset synchronizer on fabric_clk for the piped core reset, which reaches it through one "
-        "inverter from the last register of u_reset_pipe; a gate with one input cannot glitch",
-}
+RESET_EXCEPTIONS = {}
 for channel in range(4):
     RESET_EXCEPTIONS[f"g_channel[{channel}].u_channel.u_rx_reset.u_reset_sync"] = (
         "reset synchronizer on rx_fwd_clk for the partition reset, rst_n && !channel_reset, two core_clk "
