@@ -371,7 +371,7 @@ wander               The partner's forwarded clocks wander by up to 420 ps, each
                      channel at its own rate. 300 probe flits into the DUT with the RX
                      latency checked, full traffic out, then full traffic both ways. No
                      retrain or FIFO error.
-core_reset           Core reset alone in mid-traffic, with the partner's router stalled R9           cycles (about 24100)
+core_reset           Core reset alone in mid-traffic, with the partner's router stalled R9           cycles (about 35800)
                      so that the partner holds 64 of the DUT's flits. First flit_out
                      credit in cycle 3, first flit in cycle 5, ID readable, a second
                      settings write held during the reset. The partner renumbers on the
@@ -394,7 +394,7 @@ core_reset           Core reset alone in mid-traffic, with the partner's router 
                      must start 140 to 320 cycles after each release, the time of one
                      settings replay. After the link-up, no SLEEP_REQ for 300 idle
                      cycles, and the forced wire in MASK_DATA and the lane map.
-ahb_reset            Register map, with a distinct value in every MAP_DATA word of one  R10, R12     cycles (about 13300)
+ahb_reset            Register map, with a distinct value in every MAP_DATA word of one  R10, R12     cycles (about 26200)
                      channel, and words 5 to 7 and wire 200 of COUNT_INDEX, which
                      hold nothing. AHB reset alone with the link running, a write in
                      the first cycle after it and a write during it. The core keeps
@@ -435,11 +435,10 @@ fifo_range           Under traffic, the forwarded clock of RX channel 2 skips ei
                      interrupt. No flit is lost.
 ==================== ================================================================== ============ ======================
 
-core_reset and ahb_reset fail on the current RTL in their handshake steps, so
-their cycle counts are those from before the steps. The replay bounds of
-core_reset follow from the handshake: each settings message waits for the
-acknowledge of the one before, at least three fabric cycles and at most three
-core and three fabric cycles later, and a replay carries 22 settings.
+The replay bounds of core_reset follow from the handshake: each settings
+message waits for the acknowledge of the one before, at least three fabric
+cycles and at most three core and three fabric cycles later, and a replay
+carries 22 settings.
 
 Bad wires below each wire
 ~~~~~~~~~~~~~~~~~~~~~~~~~
