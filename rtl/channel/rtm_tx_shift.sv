@@ -27,9 +27,11 @@ module rtm_tx_shift
     slice_q <= slice_data;
   end
 
+  // Reset to a broadcast of 0, so that the wires stay low in the first cycle
+  // after a reset, before mode_q has taken the configured mode.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      mode_q <= TX_MODE_DATA;
+      mode_q <= TX_MODE_BROADCAST;
       broadcast_q <= 1'b0;
     end else begin
       mode_q <= mode;

@@ -136,11 +136,9 @@ Open (each stands in `signoff/pending` or the run records):
 - A whole `make signoff` of the commit at hand. Run m6 was resumed after
   ODB-0359 (fixed in f615dd5), m7 and m8 have no verdict, and m9 was
   stopped at the top's synthesis once its partition had signed off.
-- Found by the testbench and not changed: after every partition reset the
-  partition launches one framed IDLE flit, because its TX mode register
-  resets to data mode while the interface page has the wires low. The RTL
-  leaves an ALIGN phase after 32 bad flits, which the specification lists
-  only for the active state.
+- Found by the testbench and not changed: the RTL leaves an ALIGN phase
+  after 32 bad flits, which the specification lists only for the active
+  state.
 
 ## Release 1.0
 
