@@ -296,7 +296,8 @@ is popped only while its fifo_level exceeds the pops issued to it in the last
 two cycles. Lockstep reads start in the next cycle in which every channel can
 be popped, which leaves 3 entries in the last channel while its write side
 writes every cycle. Only equality is compared, so the count may wrap.
-The side sets the aligned flag in its ALIGN flits from then on.
+The side sets the aligned flag in its ALIGN flits from then on, and clears
+it in every ALIGN flit before, also in the ALIGN phase of a wake.
 
 The side goes active once it is aligned, has received an ALIGN flit with a
 good CRC and the partner's aligned flag, and has sent at least 16 ALIGN flits
@@ -527,7 +528,7 @@ out_credit_count[7:0]       clock control    RX buffer        flit_out credits h
 flit_out_take               RX buffer        clock control    flit_out register loads a flit this cycle
 align_mode, train_mode      training         channel align    search ALIGN markers / pop each channel
                                                               whenever it holds 2 entries
-aligned                     channel align    training         lockstep reads started
+aligned                     channel align    training         lockstep reads started in this ALIGN phase
 sleep_done_seen[3:0]        channel align    clock control    SLEEP_DONE popped on RX channel c; that
                                                               channel is no longer read
 rx_flit[511:0],             channel align    RX check         lockstep flit, RX channel j in slice 3 - j

@@ -212,7 +212,10 @@ module rtm_chan_align
     end
   end
 
-  assign aligned = state == STATE_LOCK;
+  // The state stays LOCK through the active state and sleep and leaves it
+  // only after align_start, so report aligned only within the ALIGN phase
+  // and after its first cycle. Training copies the flag into every ALIGN flit.
+  assign aligned = state == STATE_LOCK && align_mode && align_mode_q;
   assign sleep_done_seen = stopped;
 
   // RX channel j carries slice 3 - j
