@@ -404,9 +404,10 @@ STATUS  Link state   Meaning
 1       training     training rounds and lane map exchange
 2       align        ALIGN phase, after training or after a wake
 3       active       data flits may be sent and accepted
-4       sleep entry  from the sleep request or answer until every region is gated
+4       sleep entry  from the sleep request or answer until every region is gated, or
+                     until training starts after a failed entry
 5       asleep       every region gated
-6       wake         regions opening one per cycle
+6       wake         regions opening one per cycle, until the ALIGN phase starts
 ======= ============ =================================================================
 
 STATUS[7:4] bit c is set when RX channel c or TX channel c, both in

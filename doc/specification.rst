@@ -391,7 +391,11 @@ and all six regions are on within 6 cycles. WAKE_LOG gives the same order as
 offsets 0 to 5 from the TX flit path. Each FIFO's write side stays off until
 its channel's core side is awake (fifo_run), so only ALIGN flits are dropped.
 The link then passes the ALIGN phase and goes active at the sequence numbers
-it held, without training.
+it held, without training. Clock control keeps data flits back (tx_hold) and
+STATUS at wake until training has entered the ALIGN phase, two edges after
+the last region is on, so only IDLE and ALIGN flits leave until the link is
+active again. After a failed idle entry it likewise holds both until training
+has started.
 
 Units and pipeline
 ------------------
@@ -549,7 +553,8 @@ wake_align                      clock control    training         pulse: all reg
                                                                   the ALIGN phase
 sleep_fail                      clock control    training         pulse: idle entry failed; retrain
 cc_ctrl_valid, cc_ctrl_code     clock control    TX framer        SLEEP_* message; wins over training's code
-tx_hold                         clock control    TX queue         send no data flit (from SLEEP_ACK on)
+tx_hold                         clock control    TX queue         send no data flit (from SLEEP_ACK on, until
+                                                                  training has left ACTIVE)
 sleep_armed                     clock control    channel align    stop reading a channel after its SLEEP_DONE
 cc_fifo_run[3:0]                clock control    top (AND)        channel awake; fifo_run = cc AND training's
 train_fifo_run[3:0]             training         top (AND)        channel out of reset (sts_rx_ready seen)

@@ -103,6 +103,7 @@ module rtm_clock_ctrl
   logic new_seen;
 
   logic armed_next;
+  logic handover_next;
   logic hold_next;
   logic wake_pending;
   logic [6:0] asleep_cycles;
@@ -272,8 +273,12 @@ module rtm_clock_ctrl
                       || phase_next == PHASE_FLUSH
                       || phase_next == PHASE_GATE
                       || phase_next == PHASE_ASLEEP;
-  assign hold_next = armed_next || phase_next == PHASE_WAKE;
   assign wake_done = phase == PHASE_WAKE && phase_next == PHASE_RUN;
+
+  // Training leaves ACTIVE one edge after wake_align or sleep_fail, so keep
+  // data flits back and STATUS unchanged until it has.
+  assign handover_next = wake_done || fail_now;
+  assign hold_next = armed_next || phase_next == PHASE_WAKE || handover_next;
 
   // phase and its registered outputs
   always_ff @(posedge clk) begin
@@ -320,7 +325,11 @@ module rtm_clock_ctrl
       status_state <= LINK_DOWN;
     end else begin
       case (phase_next)
-        PHASE_RUN: status_state <= link_state;
+        PHASE_RUN: begin
+          if (!handover_next && !wake_align && !sleep_fail) begin
+            status_state <= link_state;
+          end
+        end
         PHASE_ASLEEP: status_state <= LINK_ASLEEP;
         PHASE_WAKE: status_state <= LINK_WAKE;
         default: status_state <= LINK_SLEEP_ENTRY;
