@@ -152,10 +152,14 @@ and the figures of those runs are in the run record of the 6:1 outline.
        was seen.
      - link; sleep_wake
    * - L4
-     - Payload that looks like SLEEP_DONE stops an armed FIFO.
+     - Payload that looks like SLEEP_DONE stops an armed FIFO. A side that
+       has answered SLEEP_ACK still receives data flits when the requester
+       gives up on a flit from its router before the answer arrives.
      - medium
-     - Detection is armed only from SLEEP_ACK on, and SLEEP_DONE is sent only
-       once the partner is armed.
+     - Only a side that has received SLEEP_ACK arms its detectors, and it
+       sends SLEEP_DONE once armed. The side that answered arms none. It
+       waits for SLEEP_DONE with a good CRC, then drops fifo_run and reads
+       its FIFOs empty.
      - sleep_wake
    * - L5
      - ALIGN flits look alike, so channels can start lockstep reads on

@@ -648,7 +648,7 @@ Requests that meet
        already answered waits, and idle entry goes on only if the side asks
        again and takes the partner's SLEEP_ACK. Otherwise the partner's limit
        of 1024 cycles without progress takes the link through training.
-   * - A wake cause after the side has armed (from SLEEP_ACK on)
+   * - A wake cause from SLEEP_ACK on, sent or received
      - The cause is held, and tx_hold keeps data flits back. The side
        completes its sleep entry and wakes in the cycle after it has gated.
    * - Partner activity within 64 cycles of falling asleep

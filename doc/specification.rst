@@ -321,18 +321,25 @@ Step                       Rule
 ========================== =================================================================
 Request                    A sends SLEEP_REQ in every control flit until it receives
                            SLEEP_ACK, or gives up on a flit from its router.
-Agree                      B, if quiescent, arms its FIFO SLEEP_DONE detectors and
-                           answers SLEEP_ACK in every control flit. Otherwise it ignores
-                           the request.
-Arm                        A arms its detectors on SLEEP_ACK, waits 8 cycles for the
-                           arm to cross into rx_fwd_clk, then sends SLEEP_DONE once.
-Answer                     B sends SLEEP_DONE once after it has read A's SLEEP_DONE on
-                           all four channels, which shows that A is armed.
+Agree                      B, if quiescent, answers SLEEP_ACK in every control flit.
+                           Otherwise it ignores the request.
+Arm                        A arms its FIFO SLEEP_DONE detectors on SLEEP_ACK, waits 8
+                           cycles for the arm to cross into rx_fwd_clk, then sends
+                           SLEEP_DONE once.
+Answer                     B sends SLEEP_DONE once after it has received A's SLEEP_DONE
+                           with a good CRC, which shows that A is armed. B then drops
+                           fifo_run on all four channels and reads each FIFO empty.
 Flush                      After its SLEEP_DONE each side sends 16 IDLE flits, which
                            carry SLEEP_DONE through the partner's capture and deskew.
-Gate                       A side gates channel c once it has read SLEEP_DONE on RX
-                           channel c and its own flush has left; then both flit paths.
+Gate                       A gates channel c once it has read SLEEP_DONE on RX channel c,
+                           and B once FIFO c is empty. Each waits for its own flush to
+                           leave, and both flit paths follow the last channel.
 ========================== =================================================================
+
+B arms no detector, because A can still give up its request and send data
+flits until SLEEP_ACK reaches it, and their payload may carry the SLEEP_DONE
+marker. A can no longer give up once it has received SLEEP_ACK, and B sends
+no data flit from SLEEP_ACK on, so A's detectors see only control flits.
 
 When both sides ask at once, each answers the other's SLEEP_REQ with
 SLEEP_ACK, and both then continue as requesters. A channel is gated 18 control
@@ -347,7 +354,16 @@ fifo_run fell still restarts the write side once the arm drops at wake. Once
 armed, the read side also stops after popping a slice with the SLEEP_DONE
 marker, and it ignores further pops, without moving its pointer or flagging
 underflow, until the arm falls. The aligner's pops are registered a cycle
-ahead, so this keeps the pop already in flight from emptying the FIFO. FIFO flags are masked from SLEEP_ACK until the next alignment.
+ahead, so this keeps the pop already in flight from emptying the FIFO.
+
+B's write sides stop on fifo_run instead. B takes FIFO c as empty once its
+fifo_level reads 0 with no pop in flight, from 12 cycles after fifo_run fell.
+The run synchronizer, the last write and the pointer synchronizer back take
+up to 7 of those cycles, and the rest is margin for wander. While it reads
+the FIFOs empty, B pops a channel only while fifo_level covers the pop, and
+the flits it reads do not reach the RX check.
+
+FIFO flags are masked from SLEEP_ACK until the next alignment.
 Any other message, a CRC error or 1024 cycles without progress during idle
 entry take the link through training.
 
@@ -357,8 +373,8 @@ Wake
 A side wakes on a flit at flit_in, a write of CTRL.wake, a MAP_DATA write
 that reaches the core side while the RX flit path is gated, or a wake request
 from a channel's activity detector. A flit or a CTRL.wake write that arrives
-after the side has armed is held (tx_hold), and the side wakes in the cycle
-after it has gated. The detector in each partition is a
+after the side has armed or answered is held (tx_hold), and the side wakes in
+the cycle after it has gated. The detector in each partition is a
 toggle register on rx_fwd_clk whose ungated core_clk synchronizer reports
 activity. Clock control treats activity as a wake request once the side has
 been asleep for 64 cycles, longer than the partner's longest flush. So a
@@ -533,8 +549,9 @@ flit_out_take               RX buffer        clock control    flit_out register 
 align_mode, train_mode      training         channel align    search ALIGN markers / pop each channel
                                                               whenever it holds 2 entries
 aligned                     channel align    training         lockstep reads started in this ALIGN phase
-sleep_done_seen[3:0]        channel align    clock control    SLEEP_DONE popped on RX channel c; that
-                                                              channel is no longer read
+sleep_done_seen[3:0]        channel align    clock control    SLEEP_DONE popped on RX channel c, or FIFO
+                                                              c read empty; that channel is no longer
+                                                              read
 rx_flit[511:0],             channel align    RX check         lockstep flit, RX channel j in slice 3 - j
 rx_flit_valid
 =========================== ================ ================ ==============================================
@@ -556,7 +573,11 @@ cc_ctrl_valid, cc_ctrl_code     clock control    TX framer        SLEEP_* messag
 tx_hold                         clock control    TX queue         send no data flit (from SLEEP_ACK on, until
                                                                   training has left ACTIVE)
 sleep_armed                     clock control    channel align    stop reading a channel after its SLEEP_DONE
-cc_fifo_run[3:0]                clock control    top (AND)        channel awake; fifo_run = cc AND training's
+                                                                  (requester only)
+drain_fifos                     clock control    channel align    answerer after the partner's SLEEP_DONE:
+                                                                  read each FIFO empty
+cc_fifo_run[3:0]                clock control    top (AND)        channel awake and not drained; fifo_run =
+                                                                  cc AND training's
 train_fifo_run[3:0]             training         top (AND)        channel out of reset (sts_rx_ready seen)
 fifo_stop_arm[3:0]              clock control    partitions       arm the SLEEP_DONE stop
 gate_enable[3:0]                clock control    partitions       channel region enables, high from the

@@ -8,6 +8,7 @@ module rtm_chan_align
   input logic train_mode,
   input logic align_mode,
   input logic sleep_armed,
+  input logic drain,
   input logic [CHANNELS-1:0][3:0] fifo_level,
   input logic [CHANNELS-1:0][SLICE_BITS-1:0] rx_slice_data,
   output logic [CHANNELS-1:0] fifo_rd_en,
@@ -23,6 +24,11 @@ module rtm_chan_align
   // reaches the target by popping forward and only equality is compared,
   // which is safe across the 8-bit wrap.
   localparam logic [7:0] TARGET_LEAD = 8'd8;
+
+  // A drain waits this long after fifo_run falls before it takes an empty
+  // FIFO as final. The run synchronizer, the last write and the pointer
+  // synchronizer back take up to 7 cycles, and the rest is margin for wander.
+  localparam logic [3:0] DRAIN_WAIT = 4'd12;
 
   localparam logic [23:0] ALIGN_MARKER = {MSG_ALIGN, CTRL_MAGIC};
   localparam logic [23:0] SLEEP_DONE_MARKER = {MSG_SLEEP_DONE, CTRL_MAGIC};
@@ -43,12 +49,14 @@ module rtm_chan_align
   logic [CHANNELS-1:0] at_target;
   logic [CHANNELS-1:0] done;
   logic [CHANNELS-1:0] stopped;
+  logic [3:0] drain_count;
 
   logic align_start;
   logic [CHANNELS-1:0] can_pop;
   logic [CHANNELS-1:0] align_slice;
   logic [CHANNELS-1:0] target_hit;
   logic [CHANNELS-1:0] sleep_done_hit;
+  logic [CHANNELS-1:0] drained;
   logic [CHANNELS-1:0] halted;
   logic [CHANNELS-1:0] rd_en_next;
   logic [CHANNELS-1:0] final_issued;
@@ -79,7 +87,13 @@ module rtm_chan_align
     assign sleep_done_hit[c] = popped[c] && sleep_armed && rx_slice_data[c][23:0] == SLEEP_DONE_MARKER;
   end
 
-  assign halted = stopped | sleep_done_hit;
+  // A drained FIFO counts as a stopped one, so the channel can be gated.
+  for (genvar c = 0; c < CHANNELS; c++) begin : g_drain
+    assign drained[c] = drain && drain_count == DRAIN_WAIT && fifo_level[c] == 4'd0
+                        && !fifo_rd_en[c] && !rd_en_q[c];
+  end
+
+  assign halted = stopped | sleep_done_hit | drained;
 
   // pick the lowest channel with an ALIGN slice
   always_comb begin
@@ -120,7 +134,7 @@ module rtm_chan_align
           end
         end
         STATE_WAIT: rd_en_next = {CHANNELS{&can_pop}};
-        STATE_LOCK: rd_en_next = ~halted | can_pop;
+        STATE_LOCK: rd_en_next = drain ? can_pop & ~halted : ~halted | can_pop;
         default: begin
         end
       endcase
@@ -170,6 +184,15 @@ module rtm_chan_align
     end
   end
 
+  // wait for the FIFO write sides to stop
+  always_ff @(posedge clk) begin
+    if (!rst_n || !drain) begin
+      drain_count <= '0;
+    end else if (drain_count != DRAIN_WAIT) begin
+      drain_count <= drain_count + 4'd1;
+    end
+  end
+
   // pops and per-channel progress
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -208,7 +231,7 @@ module rtm_chan_align
       rx_flit_valid <= 1'b0;
     end else begin
       train_slice_valid <= train_mode ? fifo_rd_en : '0;
-      rx_flit_valid <= !train_mode && (state == STATE_WAIT || state == STATE_LOCK) && &(fifo_rd_en & ~halted);
+      rx_flit_valid <= !train_mode && !drain && (state == STATE_WAIT || state == STATE_LOCK) && &(fifo_rd_en & ~halted);
     end
   end
 

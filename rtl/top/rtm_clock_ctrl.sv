@@ -31,6 +31,7 @@ module rtm_clock_ctrl
   input  logic [CHANNELS-1:0] sleep_done_seen,
   input  logic                aligned,
   output logic                sleep_armed,
+  output logic                drain_fifos,
   output logic [CHANNELS-1:0] fifo_stop_arm,
   output logic                fifo_flag_mask,
 
@@ -103,6 +104,7 @@ module rtm_clock_ctrl
   logic new_seen;
 
   logic armed_next;
+  logic drain_next;
   logic handover_next;
   logic hold_next;
   logic wake_pending;
@@ -216,7 +218,7 @@ module rtm_clock_ctrl
           fail_now = 1'b1;
         end else if (msg_ack) begin
           phase_next = PHASE_ARM_WAIT;
-        end else if (&sleep_done_seen) begin
+        end else if (msg_done) begin
           phase_next = PHASE_SEND_DONE;
         end
       end
@@ -275,6 +277,16 @@ module rtm_clock_ctrl
                       || phase_next == PHASE_ASLEEP;
   assign wake_done = phase == PHASE_WAKE && phase_next == PHASE_RUN;
 
+  // The partner may still give up its request and send data after this side
+  // has answered, so an answering side never arms its SLEEP_DONE detectors.
+  // It waits for the partner's SLEEP_DONE with a good CRC, then stops its
+  // FIFO write sides and reads them empty.
+  assign drain_next = (phase == PHASE_ANSWER || drain_fifos)
+                      && (phase_next == PHASE_SEND_DONE
+                          || phase_next == PHASE_FLUSH
+                          || phase_next == PHASE_GATE
+                          || phase_next == PHASE_ASLEEP);
+
   // Training leaves ACTIVE one edge after wake_align or sleep_fail, so keep
   // data flits back and STATUS unchanged until it has.
   assign handover_next = wake_done || fail_now;
@@ -287,6 +299,7 @@ module rtm_clock_ctrl
       sleep_busy <= 1'b0;
       tx_hold <= 1'b0;
       sleep_armed <= 1'b0;
+      drain_fifos <= 1'b0;
       asleep <= 1'b0;
       sleep_fail <= 1'b0;
       wake_align <= 1'b0;
@@ -294,7 +307,8 @@ module rtm_clock_ctrl
       phase <= phase_next;
       sleep_busy <= phase_next != PHASE_RUN;
       tx_hold <= hold_next;
-      sleep_armed <= armed_next;
+      sleep_armed <= armed_next && phase_next != PHASE_ANSWER && !drain_next;
+      drain_fifos <= drain_next;
       asleep <= phase_next == PHASE_ASLEEP;
       sleep_fail <= fail_now;
       wake_align <= wake_done;
@@ -395,9 +409,10 @@ module rtm_clock_ctrl
     end
   end
 
-  // Close channel c after its SLEEP_DONE once the flush has left, then both
-  // flit paths. Regions open again one per cycle, lowest index first, which
-  // gives the wake order TX path, channels 0 to 3, RX path.
+  // Close channel c once it has shown SLEEP_DONE or been read empty and the
+  // flush has left, then both flit paths. Regions open again one per cycle,
+  // lowest index first, which gives the wake order TX path, channels 0 to 3,
+  // RX path.
   always_comb begin
     region_off = '0;
     if (phase == PHASE_GATE && phase_next == PHASE_GATE) begin
@@ -430,7 +445,7 @@ module rtm_clock_ctrl
   assign tx_path_enable = region_enable[REGION_TX];
   assign gate_enable = region_enable[CHANNELS:1];
   assign rx_path_enable = region_enable[REGION_RX];
-  assign cc_fifo_run = region_on[CHANNELS:1];
+  assign cc_fifo_run = region_on[CHANNELS:1] & ~{CHANNELS{drain_fifos}};
 
   // Log the cycle in which each gate opens, counted from the TX path. A
   // region turned on now opens in the next cycle, except the TX path on a

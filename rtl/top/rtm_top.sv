@@ -175,6 +175,7 @@ module rtm_top
   logic [7:0] cc_ctrl_code;
   logic tx_hold;
   logic sleep_armed;
+  logic drain_fifos;
   logic fifo_flag_mask;
   logic [CHANNELS-1:0] cc_fifo_run;
   logic [CHANNELS-1:0] fifo_stop_arm;
@@ -302,6 +303,7 @@ module rtm_top
     .train_mode        (train_mode),
     .align_mode        (align_mode),
     .sleep_armed       (sleep_armed),
+    .drain             (drain_fifos),
     .fifo_level        (fifo_level),
     .rx_slice_data     (rx_slice_data),
     .fifo_rd_en        (fifo_rd_en),
@@ -432,6 +434,7 @@ module rtm_top
     .sleep_done_seen  (sleep_done_seen),
     .aligned          (aligned),
     .sleep_armed      (sleep_armed),
+    .drain_fifos      (drain_fifos),
     .fifo_stop_arm    (fifo_stop_arm),
     .fifo_flag_mask   (fifo_flag_mask),
     .sleep_busy       (sleep_busy),
