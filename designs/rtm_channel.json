@@ -92,7 +92,10 @@
       "+test=ahb_reset",
       "+test=backpressure",
       "+test=partner_reset",
-      "+test=fifo_range"
+      "+test=fifo_range",
+      "+test=wake_order",
+      "+test=wake_aligned_flag",
+      "+test=sleep_given_up"
     ],
     "instance": "dut.g_channel[0].u_channel"
   },

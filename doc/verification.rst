@@ -28,7 +28,8 @@ plusargs entry (see `Runs`_)::
               "plusargs": ["+test=workload", "+test=crc_errors", "+test=sparing",
                            "+test=stuck_after_training", "+test=deskew", "+test=sleep_wake",
                            "+test=wander", "+test=core_reset", "+test=ahb_reset",
-                           "+test=backpressure", "+test=partner_reset", "+test=fifo_range"]}
+                           "+test=backpressure", "+test=partner_reset", "+test=fifo_range",
+                           "+test=wake_order", "+test=wake_aligned_flag", "+test=sleep_given_up"]}
 
 To repeat one run by hand, build with Verilator from the project's root, with
 the RTL files first (rtl/common/rtm_pkg.sv, then rtl/common, rtl/models,
@@ -45,8 +46,10 @@ PASS``. The first failed check prints ``ERROR`` with the time and the reason,
 then ``BENCH FAIL``, and ends the run. A watchdog ends a run that is still
 going after 60 us of simulated time. With three runs at a time most runs take
 1 to 2.5 s and sparing, core_reset, partner_reset and sleep_wake 2.5 to 6 s, and
-all twelve took 24 to 35 s of run time together. Keep all runs together under
-40 s, since sign-off repeats them for every mutant.
+the first twelve took 24 to 35 s of run time together. wake_order,
+wake_aligned_flag and sleep_given_up simulate 3 to 5 us each and take under
+0.5 s. Keep all runs together under 40 s, since sign-off repeats them for every
+mutant.
 
 Testbench
 ---------
@@ -193,7 +196,8 @@ Each payload carries its index and direction in bits [111:64] and a fill that
 follows from the index, so the scoreboard regenerates and compares all 480
 bits. One flit in eight copies a control marker (SLEEP_DONE, ALIGN or IDLE) into
 the low 32 bits of all four slices, and two in sixteen are all zeros or all
-ones.
+ones. A run can give chosen flits of the partner's router the SLEEP_DONE marker
+as well (``sleep_done_payload`` in tb/rtm_tb_pkg.sv).
 
 Checks
 ------
@@ -227,6 +231,20 @@ Wake order                  The DUT's tx_fwd_clk restarts one channel per cycle 
 Idle entry                  The DUT sends SLEEP_DONE once per idle entry, followed by 16 IDLE flits
                             on every channel before any forwarded clock stops, and no data flit
                             from its SLEEP_ACK or SLEEP_DONE until its clocks stop.
+Withdrawn request           When the partner gives up its request after the DUT's SLEEP_ACK, the
+                            DUT delivers the partner's flits and stays on the link. It sends no
+                            SLEEP_DONE and no flit with a bad CRC, and stops no forwarded clock,
+                            until the partner has sent its own SLEEP_DONE.
+Wake flits                  From a wake until its first ALIGN flit the DUT sends IDLE flits only.
+                            Its first data flit after the wake carries the number the partner
+                            expects.
+Wake status                 STATUS read back to back during a wake never goes back in the order
+                            asleep, wake, ALIGN, active (5, 6, 2, 3). A read may miss a state.
+Aligned flag                In the ALIGN phase of a wake no ALIGN flit of the DUT carries the
+                            aligned flag within 12 cycles of the restart of tx_fwd_clk[3], and
+                            once the flag is set it stays set until the phase ends. Channel 3's
+                            FIFO writes only from that restart, the aligner needs 9 ALIGN slices
+                            from it, and the flag then passes the flit register, T5 and T6.
 Window                      The partner's RX buffer never holds more than 64 flits. Nor does the
                             DUT's by its own reports: a receive report E - 1 and the delivery
                             report D in the next flit differ by at most 64 modulo 128, where 127
@@ -347,7 +365,9 @@ sleep_wake           Sleep from the DUT, then 100 back-to-back flits at flit_in 
                      flit_in and partner router, with traffic right after each wake.
                      Two sleeps after which the partner restarts at once. No retrain
                      and no FIFO flag. Then a request given up after the DUT agreed,
-                     with a SLEEP_DONE look-alike. Both sides ask at once, and the DUT
+                     with a SLEEP_DONE look-alike that the DUT must not act on. The
+                     partner does not ask again, so the DUT's 1024-cycle limit without
+                     progress retrains the link. Both sides ask at once, and the DUT
                      answers. The DUT asks a partner with sleep disabled for 1224
                      cycles without a retrain. A flit from its router ends the request,
                      and a bad CRC during the next one retrains the link. A partner
@@ -406,6 +426,20 @@ fifo_range           Under traffic, the forwarded clock of RX channel 2 skips ei
                      Then a sleep, a wake and eight skipped edges on RX channel 3.
                      Each FIFO error retrains the link once and raises the FIFO error
                      interrupt. No flit is lost.
+wake_order           Six sleeps without traffic, each ended by CTRL.wake or by a        none         cycles
+                     flit at flit_in. STATUS is read back to back through each wake,
+                     and the DUT's TX wires are watched until its first ALIGN flit. No
+                     retrain and no FIFO flag.
+wake_aligned_flag    Three sleeps without traffic, ended by the partner's router, by    none         cycles
+                     CTRL.wake and by the partner. The aligned flag of every ALIGN flit
+                     of the DUT is checked until the link is active. No retrain.
+sleep_given_up       The partner asks for sleep with IDLE_CYCLES at 3000 on the DUT,    none         cycles
+                     and as the DUT's SLEEP_ACK leaves, the partner's router presents
+                     four flits, the last two with the SLEEP_DONE marker in every
+                     slice. The partner gives up and sends them, and asks again 300
+                     quiescent cycles later, then in a second round at once. The DUT
+                     must wait, deliver the flits and take the second request. Both
+                     sides sleep and wake with traffic. No retrain and no FIFO flag.
 ==================== ================================================================== ============ ======================
 
 Bad wires below each wire
@@ -460,6 +494,10 @@ Long router back-pressure does not make a healthy link retrain       backpressur
 Both sides resume with consistent numbers after one side's reset     core_reset, partner_reset
 A gated side wakes when the partner restarts soon after sleeping     sleep_wake (early restart)
 Payload that looks like SLEEP_DONE does not stop a channel's FIFO    workload, sleep_wake
+An answered side waits when the requester gives up and sends data    sleep_wake, sleep_given_up
+Data flits wait for the ALIGN phase after a wake                     wake_order
+STATUS shows wake, ALIGN and active in order after a wake            wake_order
+The aligned flag of a wake's ALIGN flits is clear until aligned      wake_aligned_flag
 Channels start on the same ALIGN flit after a wake                   sleep_wake (traffic right
                                                                      after each wake)
 A lane map frame with a damaged trailer is not taken                 crc_errors
@@ -622,9 +660,6 @@ Where the specification leaves room, the bench takes the reading below.
 * A failed channel keeps the link in training, so a run starts the next training
   with a core reset. STATUS shows no failed channel from that reset until the new
   training has its masks.
-* The specification does not say when tx_hold ends after a wake, so a data
-  flit sent before the ALIGN phase is allowed. The sleeping partner drops it,
-  and it goes again after link-up.
 * A requester keeps sending SLEEP_REQ until it gets SLEEP_ACK or a flit from its
   router, so the 1024-cycle limit of idle entry starts once a side is armed.
   A CRC error counts as a fault from the request on.

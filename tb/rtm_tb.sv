@@ -1475,7 +1475,9 @@ module rtm_tb;
     expect_no_fifo_error("sleep and wake");
 
     // The partner asks for sleep, the DUT agrees, then a flit reaches the partner's router
-    // before the agreement arrives, carrying a SLEEP_DONE look-alike payload.
+    // before the agreement arrives, carrying a SLEEP_DONE look-alike payload. The DUT must
+    // not take it for SLEEP_DONE. The partner does not ask again, so the DUT's limit of
+    // 1024 cycles without progress retrains the link.
     note("sleep request given up after the DUT agreed");
     skip = (19 - u_partner_router.next_index % 16) % 16;
     if (skip > 0) begin
@@ -1486,9 +1488,10 @@ module rtm_tb;
     while (!(u_latency.tx_flit_good && !is_data(u_latency.tx_flit) && control_code(u_latency.tx_flit) == MSG_SLEEP_ACK)) begin
       @(posedge core_clk);
     end
+    received = u_router.received;
     u_partner_router.send_burst(1);
     u_partner.idle_cycles = 4000;
-    wait_cycles(200);
+    expect_answer_held(cycle, 200, 1, received, "look-alike after the DUT agreed");
     wait_link_up(12000, "after the given-up request");
     set_traffic(60, 60);
     wait_cycles(400);
@@ -2053,6 +2056,327 @@ module rtm_tb;
     finish_run();
   endtask
 
+  // wakes and withdrawn requests
+
+  // A wake opens every region within 6 cycles, and a partner asleep for more than 64
+  // cycles wakes on the first activity. The ALIGN phase then needs about 60 cycles (9
+  // ALIGN flits to the target count, up to 8 more in the deepest FIFO, 16 flits with the
+  // aligned flag, the partner's flag back through the 16-cycle RX path). STATUS trails by
+  // up to 15 fabric cycles and wait_link_up polls every 40 cycles, so 300 cycles after
+  // the cause the verdict is known.
+  localparam int WAKE_LINK_LIMIT = 300;
+
+  // sleep without traffic, then stay awake
+  task automatic sleep_quietly(string what);
+    sleep_from(1);
+    wait_asleep(3000, what);
+    hold_awake();
+  endtask
+
+  // IDLE flits only until the wake's first ALIGN, then data from the partner's E
+  localparam int WAKE_BEFORE_ALIGN = 1;
+  localparam int WAKE_BEFORE_DATA = 2;
+  int wake_data_watch = 0;
+  string wake_data_what;
+
+  always @(posedge core_clk) begin
+    logic [7:0] code;
+    logic [6:0] number;
+    if (wake_data_watch != 0 && u_latency.tx_flit_good) begin
+      code = control_code(u_latency.tx_flit);
+      number = u_latency.tx_flit[486:480];
+      if (wake_data_watch == WAKE_BEFORE_ALIGN) begin
+        if (is_data(u_latency.tx_flit)) begin
+          fail($sformatf("%s: the DUT sent data flit %0d with sequence number %0d before its first ALIGN flit of the wake (partner sleep state %0d, expecting number %0d)",
+                         wake_data_what, payload_index(u_latency.tx_flit[479:0]), number, u_partner.sleep_state,
+                         u_partner.expected_number));
+        end else if (code == MSG_ALIGN) begin
+          wake_data_watch = WAKE_BEFORE_DATA;
+        end else if (code != MSG_IDLE) begin
+          fail($sformatf("%s: the DUT sent control flit 0x%02h before its first ALIGN flit of the wake", wake_data_what,
+                         code));
+        end
+      end else if (is_data(u_latency.tx_flit)) begin
+        if (number != u_partner.expected_number) begin
+          fail($sformatf("%s: the DUT's first data flit after the wake has sequence number %0d, but the partner expects %0d",
+                         wake_data_what, number, u_partner.expected_number));
+        end
+        wake_data_watch = 0;
+      end
+    end
+  end
+
+  // wake order of STATUS link states
+  function automatic int wake_rank(logic [2:0] state);
+    case (state)
+      LINK_ASLEEP: return 0;
+      LINK_WAKE: return 1;
+      LINK_ALIGN: return 2;
+      LINK_ACTIVE: return 3;
+      default: return -1;
+    endcase
+  endfunction
+
+  // STATUS back to back through a wake
+  // A read can miss a state, but it never goes back in the wake order.
+  task automatic watch_wake_status(string what);
+    logic [31:0] status;
+    logic [2:0] last;
+    string states;
+    int rank, last_rank, active_reads;
+    longint start;
+    last = LINK_ASLEEP;
+    states = " 5";
+    last_rank = 0;
+    active_reads = 0;
+    start = cycle;
+    while (active_reads < 16) begin
+      reg_read(REG_STATUS, status);
+      if (status[2:0] != last) begin
+        states = {states, $sformatf(" %0d", status[2:0])};
+        last = status[2:0];
+      end
+      rank = wake_rank(status[2:0]);
+      if (rank < last_rank) begin
+        fail($sformatf("%s: STATUS read back to back shows link states%s, against the wake order 5, 6, 2, 3", what,
+                       states));
+      end
+      last_rank = rank;
+      active_reads = (rank == 3) ? active_reads + 1 : 0;
+      if (cycle - start > WAKE_LINK_LIMIT) begin
+        fail($sformatf("%s: STATUS shows link states%s and no active link after %0d cycles", what, states,
+                       WAKE_LINK_LIMIT));
+      end
+    end
+    note($sformatf("%s: STATUS shows link states%s", what, states));
+  endtask
+
+  task automatic test_wake_order();
+    int retrains, trainings;
+    string what;
+    start_up(1);
+    read_retrains(retrains);
+    trainings = u_partner.trainings;
+
+    for (int wake = 0; wake < 6; wake++) begin
+      if (wake % 2 == 0) begin
+        what = $sformatf("wake %0d on CTRL.wake", wake);
+      end else begin
+        what = $sformatf("wake %0d on a flit", wake);
+      end
+      note(what);
+      sleep_quietly(what);
+
+      // wake, watching wires and STATUS
+      wake_data_what = what;
+      wake_data_watch = WAKE_BEFORE_ALIGN;
+      if (wake % 2 == 0) begin
+        reg_write(REG_CTRL, CTRL_LINK_ENABLE | CTRL_SLEEP_ENABLE | CTRL_WAKE);
+      end else begin
+        u_router.send_burst(1);
+      end
+      watch_wake_status(what);
+      wait_link_up(WAKE_LINK_LIMIT, what);
+      if (wake_data_watch == WAKE_BEFORE_ALIGN) begin
+        fail($sformatf("%s: the link is active, but the DUT sent no ALIGN flit", what));
+      end
+      drain(2000, what);
+      if (wake % 2 == 1 && wake_data_watch != 0) begin
+        fail($sformatf("%s: the flit that woke the DUT was delivered, but no data flit was seen on its wires", what));
+      end
+      wake_data_watch = 0;
+    end
+
+    expect_retrains(retrains, "wakes");
+    if (u_partner.trainings != trainings) fail("wakes: the partner retrained");
+    expect_no_fifo_error("wakes");
+    finish_run();
+  endtask
+
+  // Channel 3's FIFO writes nothing before its region is on, which its forwarded clock
+  // shows, and the aligner needs 9 ALIGN slices from it (the first count and 8 more), one
+  // a cycle. The flag then passes the flit register, T5 and T6. So an ALIGN flit decoded
+  // less than 12 cycles after channel 3 restarts cannot carry the flag of this wake.
+  localparam int ALIGNED_EARLIEST = 12;
+
+  bit wake_flag_watch = 0;
+  string wake_flag_what;
+  int wake_flag_restarts;
+  longint wake_flag_woke;
+  int wake_flag_flits;
+  bit wake_flag_set;
+
+  // aligned flag through one wake
+  always @(posedge core_clk) begin
+    bit flag;
+    if (wake_flag_watch) begin
+      if (wake_flag_woke < 0) begin
+        if (u_wake.restarts[3] != wake_flag_restarts) begin
+          wake_flag_woke = u_wake.restart[3];
+        end
+      end else if (u_latency.tx_flit_good && !is_data(u_latency.tx_flit)
+                   && control_code(u_latency.tx_flit) == MSG_ALIGN) begin
+        flag = u_latency.tx_flit[32];
+        wake_flag_flits++;
+        if (flag && u_wake.cycle - wake_flag_woke < ALIGNED_EARLIEST) begin
+          fail($sformatf("%s: ALIGN flit %0d of the wake carries the aligned flag %0d cycles after tx_fwd_clk[3] restarted, before the DUT can have aligned",
+                         wake_flag_what, wake_flag_flits, u_wake.cycle - wake_flag_woke));
+        end else if (!flag && wake_flag_set) begin
+          fail($sformatf("%s: ALIGN flit %0d of the wake drops the aligned flag that an earlier one carried",
+                         wake_flag_what, wake_flag_flits));
+        end else if (flag && !wake_flag_set) begin
+          note($sformatf("%s: aligned flag from ALIGN flit %0d, %0d cycles after tx_fwd_clk[3] restarted",
+                         wake_flag_what, wake_flag_flits, u_wake.cycle - wake_flag_woke));
+        end
+        wake_flag_set |= flag;
+      end else if (u_latency.tx_flit_good && wake_flag_flits > 0) begin
+        if (!wake_flag_set) begin
+          fail($sformatf("%s: the ALIGN phase of the wake ended without the aligned flag", wake_flag_what));
+        end
+        wake_flag_watch = 0;
+      end
+    end
+  end
+
+  task automatic test_wake_aligned_flag();
+    int retrains, trainings;
+    string what;
+    start_up(1);
+    read_retrains(retrains);
+    trainings = u_partner.trainings;
+
+    for (int wake = 0; wake < 3; wake++) begin
+      case (wake)
+        0: what = "wake by the partner's router";
+        1: what = "wake on CTRL.wake";
+        default: what = "wake by the partner";
+      endcase
+      note(what);
+      sleep_quietly(what);
+
+      // wake, watching the aligned flag
+      wake_flag_what = what;
+      wake_flag_restarts = u_wake.restarts[3];
+      wake_flag_woke = -1;
+      wake_flag_flits = 0;
+      wake_flag_set = 0;
+      wake_flag_watch = 1;
+      case (wake)
+        0: u_partner_router.send_burst(1);
+        1: reg_write(REG_CTRL, CTRL_LINK_ENABLE | CTRL_SLEEP_ENABLE | CTRL_WAKE);
+        default: u_partner.wake_request = 1;
+      endcase
+      wait_link_up(WAKE_LINK_LIMIT, what);
+      wait_cycles(20);
+      if (wake_flag_watch) begin
+        fail($sformatf("%s: the link is active, but the DUT's ALIGN phase was not seen to end", what));
+      end
+      drain(2000, what);
+    end
+
+    expect_retrains(retrains, "wakes");
+    if (u_partner.trainings != trainings) fail("wakes: the partner retrained");
+    expect_no_fifo_error("wakes");
+    finish_run();
+  endtask
+
+  // answer held after a given-up request
+  // The DUT may act on SLEEP_DONE only once the partner has sent its own.
+  task automatic expect_answer_held(longint start, int cycles, int flits, int received, string what);
+    bit delivered;
+    delivered = 0;
+    while (cycle - start < cycles && !u_partner.done_sent) begin
+      @(posedge core_clk);
+      if (dut_sends(MSG_SLEEP_DONE)) begin
+        fail($sformatf("%s: the DUT sent SLEEP_DONE %0d cycles after the partner gave up its request, before the partner sent its own",
+                       what, cycle - start));
+      end
+      if (!u_latency.tx_flit_good) begin
+        fail($sformatf("%s: the DUT sent a flit with a bad CRC %0d cycles after the partner gave up its request, so it left the link",
+                       what, cycle - start));
+      end
+      if (u_partner.link != LINK_UP) begin
+        fail($sformatf("%s: the partner left the link %0d cycles after it gave up its request", what, cycle - start));
+      end
+      for (int channel = 0; channel < 4; channel++) begin
+        if (u_wake.stopped[channel]) begin
+          fail($sformatf("%s: tx_fwd_clk[%0d] stopped %0d cycles after the partner gave up its request", what, channel,
+                         cycle - start));
+        end
+      end
+      delivered = u_router.received >= received + flits;
+    end
+    if (!delivered) begin
+      fail($sformatf("%s: the DUT's router received %0d of the partner's %0d flits", what, u_router.received - received,
+                     flits));
+    end
+  endtask
+
+  // request given up on four router flits, the last two SLEEP_DONE look-alikes
+  task automatic give_up_after_answer(int again, string what);
+    int skip, first, received;
+    longint start;
+
+    // line up on plain payloads
+    skip = (16 - u_partner_router.next_index % 16) % 16;
+    if (skip > 0) begin
+      u_partner_router.send_burst(skip);
+      drain(2000, {what, ", set-up"});
+    end
+    first = u_partner_router.next_index;
+    sleep_done_payload[first+2] = 1;
+    sleep_done_payload[first+3] = 1;
+    received = u_router.received;
+
+    // give up as the answer leaves
+    u_partner.idle_cycles = 20;
+    wait_dut_sends(MSG_SLEEP_ACK, 2000, what);
+    u_partner_router.send_burst(4);
+    start = cycle;
+    u_partner.idle_cycles = again;
+    wait_cycles(8);
+    if (u_partner.sleep_state != SLEEP_NONE) begin
+      fail($sformatf("%s: the partner took the DUT's SLEEP_ACK before its router's flits (sleep state %0d)", what,
+                     u_partner.sleep_state));
+    end
+    expect_answer_held(start, again + 400, 4, received, what);
+  endtask
+
+  task automatic test_sleep_given_up();
+    int retrains, trainings;
+    string what;
+    release_resets(1);
+    reg_write(REG_IDLE_CYCLES, 3000);
+    u_partner.idle_cycles = 4000;
+    wait_link_up(12000, "start-up");
+    read_retrains(retrains);
+    trainings = u_partner.trainings;
+
+    for (int round = 0; round < 2; round++) begin
+      if (round == 0) begin
+        what = "request given up, asked again later";
+      end else begin
+        what = "request given up, asked again at once";
+      end
+      note(what);
+      give_up_after_answer((round == 0) ? 300 : 1, what);
+
+      // second request, sleep and wake
+      wait_asleep(3000, what);
+      u_partner.idle_cycles = 4000;
+      u_partner_router.send_burst(20);
+      wait_link_up(WAKE_LINK_LIMIT, what);
+      set_traffic(60, 60);
+      wait_cycles(200);
+      drain(2000, what);
+    end
+
+    expect_retrains(retrains, "given-up requests");
+    if (u_partner.trainings != trainings) fail("given-up requests: the partner retrained");
+    expect_no_fifo_error("given-up requests");
+    finish_run();
+  endtask
+
   initial begin
     if (!$value$plusargs("test=%s", test_name)) begin
       test_name = "workload";
@@ -2080,6 +2404,9 @@ module rtm_tb;
       "backpressure": test_backpressure();
       "partner_reset": test_partner_reset();
       "fifo_range": test_fifo_range();
+      "wake_order": test_wake_order();
+      "wake_aligned_flag": test_wake_aligned_flag();
+      "sleep_given_up": test_sleep_given_up();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
   end

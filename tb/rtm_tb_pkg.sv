@@ -103,6 +103,9 @@ package rtm_tb_pkg;
     return value;
   endfunction
 
+  // Indices of the partner's payloads that a run gives the SLEEP_DONE marker as well
+  bit sleep_done_payload [int];
+
   // Every eighth flit or so copies a control marker into all four slices, so that
   // decoders that skip the CRC are exercised with data that looks like a message.
   function automatic logic [479:0] make_payload(int direction, int index);
@@ -119,6 +122,9 @@ package rtm_tb_pkg;
       13: code = MSG_IDLE;
       default: code = 8'h00;
     endcase
+    if (direction == 1 && sleep_done_payload.exists(index)) begin
+      code = MSG_SLEEP_DONE;
+    end
     if (code != 8'h00) begin
       for (int slice = 0; slice < 4; slice++) begin
         payload[128*slice+:32] = {(code == MSG_ALIGN) ? index[7:0] : 8'h00, code, CTRL_MAGIC};
