@@ -410,9 +410,10 @@ STATUS  Link state   Meaning
 1       training     training rounds and lane map exchange
 2       align        ALIGN phase, after training or after a wake
 3       active       data flits may be sent and accepted
-4       sleep entry  from the sleep request or answer until every region is gated
+4       sleep entry  from the sleep request or answer until every region is gated, or
+                     until training starts after a failed entry
 5       asleep       every region gated
-6       wake         regions opening one per cycle
+6       wake         regions opening one per cycle, until the ALIGN phase starts
 ======= ============ =================================================================
 
 STATUS[7:4] bit c is set when RX channel c or TX channel c, both in
@@ -661,7 +662,7 @@ Requests that meet
        already answered waits, and idle entry goes on only if the side asks
        again and takes the partner's SLEEP_ACK. Otherwise the partner's limit
        of 1024 cycles without progress takes the link through training.
-   * - A wake cause after the side has armed (from SLEEP_ACK on)
+   * - A wake cause from SLEEP_ACK on, sent or received
      - The cause is held, and tx_hold keeps data flits back. The side
        completes its sleep entry and wakes in the cycle after it has gated.
    * - Partner activity within 64 cycles of falling asleep

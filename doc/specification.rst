@@ -298,7 +298,8 @@ is popped only while its fifo_level exceeds the pops issued to it in the last
 two cycles. Lockstep reads start in the next cycle in which every channel can
 be popped, which leaves 3 entries in the last channel while its write side
 writes every cycle. Only equality is compared, so the count may wrap.
-The side sets the aligned flag in its ALIGN flits from then on.
+The side sets the aligned flag in its ALIGN flits from then on, and clears
+it in every ALIGN flit before, also in the ALIGN phase of a wake.
 
 The side goes active once it is aligned, has received an ALIGN flit with a
 good CRC and the partner's aligned flag, and has sent at least 16 ALIGN flits
@@ -324,18 +325,25 @@ Request                    A sends SLEEP_REQ in every control flit until it rece
                            SLEEP_ACK. It withdraws the request on a CTRL.wake write
                            and whenever it stops being quiescent, for example on a
                            flit from its router or a cleared CTRL.sleep_enable.
-Agree                      B, if quiescent, arms its FIFO SLEEP_DONE detectors and
-                           answers SLEEP_ACK in every control flit. Otherwise it ignores
-                           the request.
-Arm                        A arms its detectors on SLEEP_ACK, waits 8 cycles for the
-                           arm to cross into rx_fwd_clk, then sends SLEEP_DONE once.
-Answer                     B sends SLEEP_DONE once after it has read A's SLEEP_DONE on
-                           all four channels, which shows that A is armed.
+Agree                      B, if quiescent, answers SLEEP_ACK in every control flit.
+                           Otherwise it ignores the request.
+Arm                        A arms its FIFO SLEEP_DONE detectors on SLEEP_ACK, waits 8
+                           cycles for the arm to cross into rx_fwd_clk, then sends
+                           SLEEP_DONE once.
+Answer                     B sends SLEEP_DONE once after it has received A's SLEEP_DONE
+                           with a good CRC, which shows that A is armed. B then drops
+                           fifo_run on all four channels and reads each FIFO empty.
 Flush                      After its SLEEP_DONE each side sends 16 IDLE flits, which
                            carry SLEEP_DONE through the partner's capture and deskew.
-Gate                       A side gates channel c once it has read SLEEP_DONE on RX
-                           channel c and its own flush has left; then both flit paths.
+Gate                       A gates channel c once it has read SLEEP_DONE on RX channel c,
+                           and B once FIFO c is empty. Each waits for its own flush to
+                           leave, and both flit paths follow the last channel.
 ========================== =================================================================
+
+B arms no detector, because A can still give up its request and send data
+flits until SLEEP_ACK reaches it, and their payload may carry the SLEEP_DONE
+marker. A can no longer give up once it has received SLEEP_ACK, and B sends
+no data flit from SLEEP_ACK on, so A's detectors see only control flits.
 
 When both sides ask at once, each side that is quiescent answers the other's
 SLEEP_REQ with SLEEP_ACK and sends SLEEP_ACK, never SLEEP_REQ, in its control
@@ -355,7 +363,16 @@ fifo_run fell still restarts the write side once the arm drops at wake. Once
 armed, the read side also stops after popping a slice with the SLEEP_DONE
 marker, and it ignores further pops, without moving its pointer or flagging
 underflow, until the arm falls. The aligner's pops are registered a cycle
-ahead, so this keeps the pop already in flight from emptying the FIFO. FIFO flags are masked from SLEEP_ACK until the next alignment.
+ahead, so this keeps the pop already in flight from emptying the FIFO.
+
+B's write sides stop on fifo_run instead. B takes FIFO c as empty once its
+fifo_level reads 0 with no pop in flight, from 12 cycles after fifo_run fell.
+The run synchronizer, the last write and the pointer synchronizer back take
+up to 7 of those cycles, and the rest is margin for wander. While it reads
+the FIFOs empty, B pops a channel only while fifo_level covers the pop, and
+the flits it reads do not reach the RX check.
+
+FIFO flags are masked from SLEEP_ACK until the next alignment.
 Any other message, a CRC error or 1024 cycles without progress during idle
 entry take the link through training.
 
@@ -365,8 +382,8 @@ Wake
 A side wakes on a flit at flit_in, a write of CTRL.wake, a MAP_DATA write
 that reaches the core side while the RX flit path is gated, or a wake request
 from a channel's activity detector. A flit or a CTRL.wake write that arrives
-after the side has armed is held (tx_hold), and the side wakes in the cycle
-after it has gated. The detector in each partition is a
+after the side has armed or answered is held (tx_hold), and the side wakes in
+the cycle after it has gated. The detector in each partition is a
 toggle register on rx_fwd_clk whose ungated core_clk synchronizer reports
 activity. Clock control treats activity as a wake request once the side has
 been asleep for 64 cycles, longer than the partner's longest flush. So a
@@ -399,7 +416,11 @@ and all six regions are on within 6 cycles. WAKE_LOG gives the same order as
 offsets 0 to 5 from the TX flit path. Each FIFO's write side stays off until
 its channel's core side is awake (fifo_run), so only ALIGN flits are dropped.
 The link then passes the ALIGN phase and goes active at the sequence numbers
-it held, without training.
+it held, without training. Clock control keeps data flits back (tx_hold) and
+STATUS at wake until training has entered the ALIGN phase, two edges after
+the last region is on, so only IDLE and ALIGN flits leave until the link is
+active again. After a failed idle entry it likewise holds both until training
+has started.
 
 Units and pipeline
 ------------------
@@ -536,9 +557,10 @@ out_credit_count[7:0]       clock control    RX buffer        flit_out credits h
 flit_out_take               RX buffer        clock control    flit_out register loads a flit this cycle
 align_mode, train_mode      training         channel align    search ALIGN markers / pop each channel
                                                               whenever it holds 2 entries
-aligned                     channel align    training         lockstep reads started
-sleep_done_seen[3:0]        channel align    clock control    SLEEP_DONE popped on RX channel c; that
-                                                              channel is no longer read
+aligned                     channel align    training         lockstep reads started in this ALIGN phase
+sleep_done_seen[3:0]        channel align    clock control    SLEEP_DONE popped on RX channel c, or FIFO
+                                                              c read empty; that channel is no longer
+                                                              read
 rx_flit[511:0],             channel align    RX check         lockstep flit, RX channel j in slice 3 - j
 rx_flit_valid
 =========================== ================ ================ ==============================================
@@ -557,9 +579,14 @@ wake_align                      clock control    training         pulse: all reg
                                                                   the ALIGN phase
 sleep_fail                      clock control    training         pulse: idle entry failed; retrain
 cc_ctrl_valid, cc_ctrl_code     clock control    TX framer        SLEEP_* message; wins over training's code
-tx_hold                         clock control    TX queue         send no data flit (from SLEEP_ACK on)
+tx_hold                         clock control    TX queue         send no data flit (from SLEEP_ACK on, until
+                                                                  training has left ACTIVE)
 sleep_armed                     clock control    channel align    stop reading a channel after its SLEEP_DONE
-cc_fifo_run[3:0]                clock control    top (AND)        channel awake; fifo_run = cc AND training's
+                                                                  (requester only)
+drain_fifos                     clock control    channel align    answerer after the partner's SLEEP_DONE:
+                                                                  read each FIFO empty
+cc_fifo_run[3:0]                clock control    top (AND)        channel awake and not drained; fifo_run =
+                                                                  cc AND training's
 train_fifo_run[3:0]             training         top (AND)        channel out of reset (sts_rx_ready seen)
 fifo_stop_arm[3:0]              clock control    partitions       arm the SLEEP_DONE stop
 gate_enable[3:0]                clock control    partitions       channel region enables, high from the
