@@ -1386,6 +1386,7 @@ module rtm_tb;
 
     note("sleep from the partner, then a wake started by the partner");
     traffic_then_sleep(0, "partner sleep");
+    hold_awake();
     restarts = u_wake.restart_total();
     u_partner_router.send_burst(40);
     wait_link_up(3000, "wake by the partner");
