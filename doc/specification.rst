@@ -235,7 +235,10 @@ Receive side
 
 Each partition's RX training engine works in rx_fwd_clk from the wires
 alone, so it does not depend on when the partner started its round. It is
-restarted by the channel reset.
+restarted by the channel reset. The partition keeps the receive side in reset
+until the core side has seen it there, so a channel reset that falls while
+rx_fwd_clk is stopped restarts the engine once the clock runs again. Until
+then the partition reports neither ready nor done.
 
 #. Search. The engine waits for 8 quiet cycles (at most 8 wires high at the
    capture register) followed by a cycle with at least 9 rising edges. At

@@ -163,10 +163,10 @@ reason = "sticky overflow flag, activity toggle and training done (the DONE bit 
 
 [[crossing]]
 scheme = "reset"
-from = ["core_rst_n"]
+from = ["u_rx_reset.reset_seen"]
 to = ["u_rx_reset.u_reset_sync.stage"]
 modes = ["func"]
-reason = "the receive reset follows core_rst_n through two flops on rx_fwd_clk"
+reason = "the receive reset follows reset_seen, a core_clk register that core_rst_n clears, through two flops on rx_fwd_clk"
 
 [[crossing]]
 scheme = "reset"

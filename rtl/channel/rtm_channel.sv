@@ -46,6 +46,7 @@ module rtm_channel
   logic rx_clk;
   logic rx_rst_n;
   logic rx_train_done;
+  logic train_done_synced;
 
   logic [WIRES-1:0][3:0] tx_select;
   logic [WIRES-1:0] prbs_word;
@@ -225,8 +226,12 @@ module rtm_channel
     .clk(core_clk),
     .rst_n(core_rst_n),
     .d(rx_train_done),
-    .q(sts_train_done)
+    .q(train_done_synced)
   );
+
+  // Until the receive side has been through this reset, the synchronizer
+  // may still show done from the training before.
+  assign sts_train_done = train_done_synced && sts_rx_ready;
 
   rtm_activity_detect u_activity (
     .rx_clk(rx_clk),

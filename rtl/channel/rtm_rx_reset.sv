@@ -11,13 +11,14 @@ module rtm_rx_reset (
   logic rx_running;
   logic reset_seen;
 
-  // Follow the core reset into the receive clock. These two flip-flops are
-  // the source of the receive reset, so they take none themselves and
-  // core_rst_n enters at the first stage only.
+  // Hold the receive reset until the receive domain has been seen in it, so
+  // that a reset that begins and ends while the forwarded clock is stopped
+  // still reaches it. These two flip-flops are the source of the receive
+  // reset, so they take none themselves.
   rtm_sync u_reset_sync (
     .clk(rx_clk),
     .rst_n(1'b1),
-    .d(core_rst_n),
+    .d(reset_seen),
     .q(rx_rst_n)
   );
 
