@@ -158,8 +158,8 @@ reason = "Gray pointers of the receive FIFO, one rtm_sync a bit"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_fifo.overflow_flag", "u_activity.toggle", "u_rx_train.state[3]"]
-reason = "sticky overflow flag, activity toggle and training done (the DONE bit of the one-hot state), each through rtm_sync"
+from = ["u_fifo.overflow_flag", "u_activity.toggle", "u_rx_train.train_done"]
+reason = "sticky overflow flag, activity toggle and training done flag, each a receive-domain register through rtm_sync"
 
 [[crossing]]
 scheme = "reset"

@@ -114,14 +114,13 @@ module rtm_rx_train
   assign unshift_shift = state == MASK_WALK && !bad_mask[0] && good_before < 8'(SLICE_BITS);
   assign unshift_select = (bad_count > 8'(MAX_BAD_WIRES)) ? 4'(MAX_BAD_WIRES) : bad_count[3:0];
 
-  assign train_done = state == DONE;
-
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       state <= SEARCH;
       step <= 9'd0;
       bad_mask <= '0;
       bad_count <= 8'd0;
+      train_done <= 1'b0;
     end else begin
       case (state)
 
@@ -191,6 +190,7 @@ module rtm_rx_train
           end
           if (step == 9'(WIRES - 1)) begin
             state <= DONE;
+            train_done <= 1'b1;
           end
           step <= step + 9'd1;
         end
