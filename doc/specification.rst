@@ -261,6 +261,13 @@ then the partition reports neither ready nor done.
    count and done to the core domain. More than 8 bad wires mark the channel
    failed.
 
+The engine reports a mask only from a whole round. While it walks the mask,
+it checks that the partner's lane map preamble follows the gap at its place
+(the last cycle of the gap at 0, 12 cycles at 1, then a 0, by majority). A
+partner that resets or restarts its training during the check cuts its round,
+so the preamble is missing, and the engine then searches again instead of
+reporting.
+
 A good wire that arrives earlier than the first 9 rising edges lands outside
 the deskew range and is found bad by the PRBS check, which the spares then
 cover.
@@ -285,6 +292,15 @@ within one round, since it has received the same flags.
 
 A channel with more than 8 bad wires on either side keeps the link in
 training, raises STATUS channel failed and the interrupt.
+
+An engine reports once per training, so a failed RX channel keeps the link
+in training until a new training starts, after CTRL.retrain, a core reset, or
+link_enable cleared and set again. The partner's count for a TX channel is
+taken from each valid frame, so it clears, and the exchange can end, when the
+partner trains again and sends a good lane map. A partner that resets or
+restarts its training leaves no channel failed here, since its frames without
+valid drop what was decoded from it, and an engine whose check it cut
+searches again.
 
 ALIGN phase
 ~~~~~~~~~~~

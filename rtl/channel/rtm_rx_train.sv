@@ -44,6 +44,13 @@ module rtm_rx_train
   localparam int VERIFY_STEP = FRAME - 1;
   localparam int LOCK_END = (LOCK_LAST > VERIFY_STEP) ? LOCK_LAST : VERIFY_STEP;
 
+  // The majority in mask walk step k is that of round cycle 785 + k, so the
+  // last zero of the gap shows at step 15 and the 12 ones of the lane map
+  // preamble at steps 16 to 27, followed by its zero.
+  localparam int GAP_LAST_STEP = 15;
+  localparam int PREAMBLE_ONES = 12;
+  localparam int PREAMBLE_END_STEP = GAP_LAST_STEP + PREAMBLE_ONES + 1;
+
   typedef enum logic [2:0] {
     SEARCH,
     LOCK,
@@ -67,6 +74,10 @@ module rtm_rx_train
   logic start_now;
   logic [8:0] lock_distance;
   logic [7:0] good_before;
+  logic walk_last;
+  logic preamble_miss;
+  logic round_whole;
+  logic walk_restart;
 
   // Count the deskew mux ahead of its output register, so that the
   // majority comes out one cycle after the deskewed word. All offsets are 0
@@ -96,7 +107,7 @@ module rtm_rx_train
   // lock controls for the deskew
   assign trigger = state == SEARCH && edge_seen && step == 9'(QUIET_CYCLES);
   assign lock_fail = state == LOCK && step == 9'(VERIFY_STEP) && !edge_seen;
-  assign lock_clear = trigger || lock_fail;
+  assign lock_clear = trigger || lock_fail || walk_restart;
   assign lock_enable = state == LOCK && int'(step) >= LOCK_FIRST && int'(step) <= LOCK_LAST;
   assign lock_distance = 9'(LOCK_LAST) - step;
   assign lock_offset = (lock_distance > 9'(DESKEW_DEPTH - 1)) ? OFFSET_BITS'(DESKEW_DEPTH - 1) : lock_distance[OFFSET_BITS-1:0];
@@ -114,12 +125,23 @@ module rtm_rx_train
   assign unshift_shift = state == MASK_WALK && !bad_mask[0] && good_before < 8'(SLICE_BITS);
   assign unshift_select = (bad_count > 8'(MAX_BAD_WIRES)) ? 4'(MAX_BAD_WIRES) : bad_count[3:0];
 
+  // A partner that resets or restarts its training during the check cuts
+  // its round, so the check counts zeros and markers as errors. Its lane map
+  // preamble is then missing after the checked PRBS, and the engine searches
+  // again rather than report that mask.
+  assign walk_last = state == MASK_WALK && step == 9'(WIRES - 1);
+  assign preamble_miss = state == MASK_WALK
+                         && (((step == 9'(GAP_LAST_STEP) || step == 9'(PREAMBLE_END_STEP)) && !majority_zero)
+                             || (step > 9'(GAP_LAST_STEP) && step < 9'(PREAMBLE_END_STEP) && !majority_one));
+  assign walk_restart = walk_last && !round_whole;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       state <= SEARCH;
       step <= 9'd0;
       bad_mask <= '0;
       bad_count <= 8'd0;
+      round_whole <= 1'b0;
       train_done <= 1'b0;
     end else begin
       case (state)
@@ -178,21 +200,29 @@ module rtm_rx_train
         MASK_LOAD: begin
           bad_mask <= error_flag | force_bad;
           bad_count <= 8'd0;
+          round_whole <= 1'b1;
           state <= MASK_WALK;
         end
 
         // Rotate the mask once around, wire 0 first, so that it ends in
-        // its own order.
+        // its own order. Report it only if the partner's round was whole.
         MASK_WALK: begin
           bad_mask <= {bad_mask[0], bad_mask[WIRES-1:1]};
           if (bad_mask[0]) begin
             bad_count <= bad_count + 8'd1;
           end
-          if (step == 9'(WIRES - 1)) begin
+          if (preamble_miss) begin
+            round_whole <= 1'b0;
+          end
+          if (walk_restart) begin
+            state <= SEARCH;
+            step <= 9'd0;
+          end else if (walk_last) begin
             state <= DONE;
             train_done <= 1'b1;
+          end else begin
+            step <= step + 9'd1;
           end
-          step <= step + 9'd1;
         end
 
         default: begin
