@@ -410,9 +410,12 @@ STATUS  Link state   Meaning
 ======= ============ =================================================================
 
 STATUS[7:4] bit c is set when RX channel c or TX channel c, both in
-partition c, has more than 8 bad wires. It clears when the next training
-starts. STATUS[11:8] shows the FIFO flags of the RX channels that started
-the current training, or were raised since, until the link is up again.
+partition c, has more than 8 bad wires, or when the RX training of channel c
+has not finished long after that of the first RX channel (Bombazine-RTM
+specification, Lane map exchange). It clears when the next training starts,
+or earlier in the training when a later result for the channel passes.
+STATUS[11:8] shows the FIFO flags of the RX channels that started the current
+training, or were raised since, until the link is up again.
 
 === ================ ==========================================================================
 Bit Interrupt        Raised when

@@ -82,6 +82,7 @@ module rtm_training
 
   localparam int HOLD_CYCLES = 8;
   localparam int ALIGN_SENT_MIN = 16;
+  localparam int FINISH_BITS = 11;
 
   logic [2:0] state;
   logic after_wake;
@@ -89,6 +90,8 @@ module rtm_training
   logic retrain_pending;
   logic [2:0] hold_count;
   logic round_run;
+  logic [FINISH_BITS:0] finish_count;
+  logic finish_late;
 
   // per RX channel decode results
   logic [CHANNELS-1:0] frame_busy;
@@ -331,14 +334,30 @@ module rtm_training
     );
   end
 
+  // An RX engine that has not reported 2048 cycles after the first one is
+  // held back by its own wires, since the partner is training. Counting waits
+  // for that first report, so that a partner not yet training fails no
+  // channel.
+  always_ff @(posedge clk) begin
+    if (!rst_n || start_training) begin
+      finish_count <= '0;
+    end else if (round_run && !finish_late && (|sts_train_done || finish_count != '0)) begin
+      finish_count <= finish_count + 1'b1;
+    end
+  end
+
+  assign finish_late = finish_count[FINISH_BITS];
+
   // A failed channel keeps the link in training. Channel c fails on its own
-  // RX count or on the partner's count for TX channel c.
+  // RX count, on an RX engine that is late, or on the partner's count for TX
+  // channel c.
   always_ff @(posedge clk) begin
     if (!rst_n || start_training) begin
       channel_failed <= '0;
     end else if (round_run) begin
       for (int c = 0; c < CHANNELS; c++) begin
         channel_failed[c] <= (sts_train_done[c] && sts_bad_count[c] > 8'(MAX_BAD_WIRES))
+                             || (finish_late && !sts_train_done[c])
                              || (frame_decoded[CHANNELS-1-c]
                                  && partner_bad_count[CHANNELS-1-c] > 8'(MAX_BAD_WIRES));
       end
