@@ -103,7 +103,12 @@
       "+test=ahb_reset",
       "+test=backpressure",
       "+test=partner_reset",
-      "+test=fifo_range"
+      "+test=fifo_range",
+      "+test=clock_stall",
+      "+test=sleep_retrain",
+      "+test=partner_restart",
+      "+test=failed_channel",
+      "+test=reset_wires"
     ]
   },
   "spec": "doc/specification.rst",

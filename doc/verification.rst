@@ -28,7 +28,12 @@ plusargs entry (see `Runs`_)::
               "plusargs": ["+test=workload", "+test=crc_errors", "+test=sparing",
                            "+test=stuck_after_training", "+test=deskew", "+test=sleep_wake",
                            "+test=wander", "+test=core_reset", "+test=ahb_reset",
-                           "+test=backpressure", "+test=partner_reset", "+test=fifo_range"]}
+                           "+test=backpressure", "+test=partner_reset", "+test=fifo_range",
+                           "+test=clock_stall", "+test=sleep_retrain", "+test=partner_restart",
+                           "+test=failed_channel", "+test=reset_wires"]}
+
+Sign-off's design check accepts at most twelve runs, so it fails on this list
+of seventeen. The bench check still runs every entry.
 
 To repeat one run by hand, build with Verilator from the project's root, with
 the RTL files first (rtl/common/rtm_pkg.sv, then rtl/common, rtl/models,
@@ -45,8 +50,9 @@ PASS``. The first failed check prints ``ERROR`` with the time and the reason,
 then ``BENCH FAIL``, and ends the run. A watchdog ends a run that is still
 going after 60 us of simulated time. With three runs at a time most runs take
 1 to 2.5 s and sparing, core_reset, partner_reset and sleep_wake 2.5 to 6 s, and
-all twelve took 24 to 35 s of run time together. Keep all runs together under
-40 s, since sign-off repeats them for every mutant.
+the twelve runs up to fifo_range took 24 to 35 s of run time together. Each of
+the five runs after it took at most 1.1 s on the current RTL. Keep all runs
+together under 40 s, since sign-off repeats them for every mutant.
 
 Testbench
 ---------
@@ -66,7 +72,8 @@ tb/rtm_tb_wire_faults.sv   rtm_tb_wire_faults  Stuck, inverted, delayed and echo
 tb/rtm_tb_router.sv        rtm_tb_router       Router at a pair of flit ports, with credit
                                                rules and back-pressure
 tb/rtm_tb_scoreboard.sv    rtm_tb_scoreboard   Order and content of flits in one direction
-tb/rtm_tb_round_check.sv   rtm_tb_round_check  The DUT's training rounds, cycle by cycle
+tb/rtm_tb_round_check.sv   rtm_tb_round_check  The DUT's training rounds, cycle by cycle, and
+                                               the TX wires from a reset to the first marker
 tb/rtm_tb_latency.sv       rtm_tb_latency      TX and RX latency, decoder of the DUT's TX wires
 tb/rtm_tb_wake_check.sv    rtm_tb_wake_check   Restart order of the forwarded clocks
 tb/rtm_tb_reset_check.sv   rtm_tb_reset_check  Output values after each reset
@@ -117,7 +124,8 @@ active state and never from ALIGN flits.
 A run can also make the partner misbehave in these ways:
 
 * skip edges of one forwarded clock, or give it extra edges, as a phase step of
-  whole cycles would;
+  whole cycles would, or stop it for hundreds of cycles;
+* retrain, or take a core reset, at a chosen cycle of its PRBS step;
 * leave the aligned flag out of its ALIGN flits;
 * ask for sleep as soon as the DUT's SLEEP_REQ arrives, so that both sides ask
   at once;
@@ -252,6 +260,13 @@ Time limits                 The DUT ends an ALIGN phase without the partner's al
                             1024 SLEEP_ACK flits (within 16). A training follows within 8 cycles.
 FIFO range                  A FIFO overflow or underflow retrains the link once and raises the FIFO
                             error interrupt. STATUS shows no FIFO error after the new training.
+Reset wires                 In reset_wires, the TX wires stay low from a core reset, or from a
+                            channel reset that the run announces, until the first marker. A run
+                            announces one only while the DUT sends control flits or PRBS, so the
+                            first word with every wire low marks the reset.
+Link-up time                After a stopped forwarded clock or a partner restart, the link is up
+                            within the bounds of `Assumptions`_, and a channel whose RX engine
+                            cannot finish shows as failed within its bound there.
 =========================== ========================================================================
 
 The latency checks use only flits for which the interface page, section
@@ -406,6 +421,31 @@ fifo_range           Under traffic, the forwarded clock of RX channel 2 skips ei
                      Then a sleep, a wake and eight skipped edges on RX channel 3.
                      Each FIFO error retrains the link once and raises the FIFO error
                      interrupt. No flit is lost.
+clock_stall          Under traffic, the forwarded clock of RX channel 3 stops for 200   none         cycles
+                     cycles, so that the FIFO error, the retrain and its channel reset
+                     all fall while it is stopped. Once it runs, the link must be up
+                     within the training bound, with no FIFO error in STATUS and no
+                     flit lost.
+sleep_retrain        Both sides sleep. Within 64 cycles of the partner's sleep, a       none         cycles
+                     MAP_DATA write wakes the DUT and a CTRL.retrain follows, so the
+                     channel reset falls while the partner's clocks are stopped. The
+                     partner wakes on the DUT's activity and waits out its ALIGN
+                     time-out. The link must be up within that time-out and the
+                     training bound, with the forced wire in MASK_DATA and in the lane
+                     map frames.
+partner_restart      The partner retrains 200 cycles into the PRBS step of its first    none         cycles
+                     round. After a retrain of the DUT, it takes a core reset 20 cycles
+                     into that step. Each time the link must be up within the restart
+                     bound. Then traffic, with no flit lost.
+failed_channel       Eight wires of RX channel 2 stuck at 1 and one inverted, so the    none         cycles
+                     search never sees 8 quiet cycles. After a core reset, 68 wires of
+                     RX channel 1 stuck at 0, so the start step never sees a majority
+                     of ones. Each time STATUS must show that channel alone failed with
+                     the link in training, and IRQ_STATUS and ahb_irq the channel
+                     failed interrupt.
+reset_wires          The TX wires stay low from each reset to the first marker: the     none         cycles
+                     power-up reset, a retrain from the active state, a retrain in the
+                     DUT's PRBS step and a core reset.
 ==================== ================================================================== ============ ======================
 
 Bad wires below each wire
@@ -468,6 +508,10 @@ A side that misses the fresh side's ALIGN fields renumbers later     core_reset,
 Old flits behind a stalled router leave before any new flit arrives  core_reset, partner_reset
 Both sides ask for sleep at once                                     sleep_wake
 A FIFO out of range retrains the link and raises its interrupt       fifo_range
+A channel reset while the partner's forwarded clock is stopped       clock_stall, sleep_retrain
+A partner that restarts its training during the PRBS check           partner_restart
+An RX engine that never reaches its mask step fails its channel      failed_channel
+TX wires low after every core reset and channel reset                reset_wires
 Scan capture timing                                                  not covered by this bench
 ==================================================================== =========================
 
@@ -592,8 +636,9 @@ Where the specification leaves room, the bench takes the reading below.
 
 * "Cycle k" of the RX latency is the first core edge at or after the
   rx_fwd_clk edge that captures the last slice of the flit.
-* The wires before the first marker of a training are not specified, so the
-  round checker finds a round by its start step.
+* The TX wires stay low from a core reset or a channel reset until the first
+  marker of the round, as they are during a core reset. The round checker still
+  finds a round by its start step.
 * A side may leave training in the middle of a round once it has sent a whole
   lane map step with valid and have_yours set.
 * flit_in_credit pulses in every one of cycles 4 to 131 after reset.
@@ -615,13 +660,28 @@ Where the specification leaves room, the bench takes the reading below.
 * A wire's deskew offset is the distance from its first rising edge in the lock
   frame to the frame phase Q, clamped to DESKEW_DEPTH - 1, and only that offset
   reads the wire without error.
-* A core reset ends the round check until the next start step, since the TX
-  wires right after a partition reset are not checked (see `Not covered`_).
+* A core reset ends the round check until the next start step. Only
+  reset_wires checks the TX wires right after a partition reset (see `Not
+  covered`_).
 * The specification lists 32 bad CRCs in a row as a cause to leave the active
   state. The DUT also leaves an ALIGN phase on them, and the bench accepts it.
 * A failed channel keeps the link in training, so a run starts the next training
   with a core reset. STATUS shows no failed channel from that reset until the new
   training has its masks.
+* A training brings the link up within five rounds and 256 cycles (the training
+  bound) once the partner's forwarded clocks run. An RX engine has its mask
+  within two partner rounds, one to reach a marker frame and one through the
+  PRBS step. The lane map exchange takes three rounds more, to send valid, to
+  receive have_yours and to send a whole lane map step with both flags, and the
+  ALIGN phase takes under 256 cycles.
+* A partner that restarts in the middle of a round may cost the DUT one round
+  more (the restart bound). A partner that wakes into an ALIGN phase while the
+  DUT trains waits out its ALIGN time-out first.
+* An RX channel whose engine cannot reach its mask step has more than 8 bad
+  wires. STATUS shows it failed within four rounds of the reset before the
+  training. The replay and the channel reset take under a round, a healthy
+  engine has its mask two rounds later, and one round is left for the verdict
+  and the status snapshot.
 * The specification does not say when tx_hold ends after a wake, so a data
   flit sent before the ALIGN phase is allowed. The sleeping partner drops it,
   and it goes again after link-up.
@@ -650,12 +710,11 @@ Not covered
   the quiet cycles of the search allow only a few echo wires per channel.
 * Exact error counts of RX channels 1 to 3 when half their wires are stuck. Only
   their masks are read, to keep the runs short.
-* The TX wires in the first cycle after a partition reset. The interface page
-  has them low during a core reset and while the link is down, but the DUT
-  launches one framed IDLE flit there, because the partition's TX mode register
-  resets to data mode. After the core reset of core_reset that flit, with W = 0
-  and receive report 127, reached the still active partner. A check of the
-  wires would fail every run, so the partner only takes a single good flit
-  other than ALIGN for no link-up.
+* The TX wires right after a partition reset, in every run but reset_wires.
+  The DUT launches one framed IDLE flit there, because the partition's TX mode
+  register resets to data mode, and reset_wires fails on it. After the core
+  reset of core_reset that flit, with W = 0 and receive report 127, reached the
+  still active partner, so the partner takes a single good flit other than ALIGN
+  for no link-up.
 
 A run that fails is listed in signoff/pending, one row per level, until it passes.

@@ -2053,6 +2053,258 @@ module rtm_tb;
     finish_run();
   endtask
 
+  // Link-up bound of a training. An RX engine has its mask within two partner rounds of the
+  // partner's clock running (up to one round to reach a marker frame, one through the PRBS
+  // step). The lane map exchange then takes at most three rounds more: valid goes out in the
+  // next lane map step, the partner answers with have_yours in its next one, and the side
+  // ends after a whole lane map step with both flags. The ALIGN phase needs under 256 cycles.
+  localparam int TRAIN_BOUND = 5 * ROUND_CYCLES + 256;
+
+  // A partner that restarts mid-round may leave the DUT one round to discard what it took
+  // from the old round before it trains on the new one.
+  localparam int RESTART_BOUND = TRAIN_BOUND + ROUND_CYCLES;
+
+  // The replay and the channel reset take well under a round, a healthy engine has its mask
+  // two rounds later, and one round more is left for the training unit to judge an engine
+  // that has not finished and for the status snapshot.
+  localparam int FAILED_BOUND = 4 * ROUND_CYCLES;
+
+  // rx_fwd_clk[3] stops under traffic for longer than the FIFO error, the retrain and its
+  // 8-cycle channel reset take, so the channel reset begins and ends with the clock stopped.
+  task automatic test_clock_stall();
+    logic [31:0] status;
+    int stall;
+    stall = 200;
+    start_up(0);
+    set_traffic(80, 80);
+    wait_cycles(300);
+
+    // stop rx_fwd_clk[3]
+    note($sformatf("rx_fwd_clk[3] held high for %0d cycles under traffic", stall));
+    u_partner.skip_edges[0] = stall;
+    while (u_partner.skip_edges[0] > 0) begin
+      @(posedge core_clk);
+    end
+    reg_read(REG_STATUS, status);
+    note($sformatf("rx_fwd_clk[3] runs again, STATUS 0x%08h", status));
+
+    // train again once it runs
+    wait_link_up(TRAIN_BOUND, "after the stall of rx_fwd_clk[3]");
+    settle_status();
+    expect_reg(REG_STATUS, 32'hF00, 32'h0, "STATUS FIFO errors after the stall");
+    drain(4000, "clock_stall");
+    finish_run();
+  endtask
+
+  // Both sides fall asleep, and a MAP_DATA write wakes the DUT with a retrain behind it. The
+  // retrain's channel reset falls while the partner, asleep for fewer than WAKE_ARM_CYCLES,
+  // still holds its forwarded clocks stopped. The new masks must carry the forced wire.
+  task automatic test_sleep_retrain();
+    logic [135:0] forced [4];
+    longint start;
+    int wakes;
+
+    // force wire 40 of RX channel 2 later
+    for (int channel = 0; channel < 4; channel++) begin
+      forced[channel] = '0;
+    end
+    forced[2][40] = 1'b1;
+
+    release_resets(1);
+    reg_write(REG_IDLE_CYCLES, 300);
+    u_partner.idle_cycles = 4000;
+    wait_link_up(12000, "start-up");
+
+    note("both sides idle into sleep");
+    start = cycle;
+    while (!(u_partner.sleep_state == SLEEP_ASLEEP && u_wake.all_stopped())) begin
+      if (cycle - start > 3000) fail("sleep_retrain: the two sides did not fall asleep within 3000 cycles");
+      @(posedge core_clk);
+    end
+    note($sformatf("both sides asleep, the partner for %0d cycles", u_partner.asleep_cycles));
+
+    // wake by MAP_DATA, retrain behind it
+    wakes = u_partner.wakes;
+    reg_write(REG_MAP_INDEX, (1 << 2) | 2);
+    reg_write(REG_MAP_DATA, 32'h1 << 8);
+    reg_write(REG_CTRL, CTRL_LINK_ENABLE | CTRL_RETRAIN);
+    note($sformatf("MAP_DATA and CTRL.retrain written, the partner asleep for %0d cycles", u_partner.asleep_cycles));
+    u_partner.sleep_enable = 0;
+
+    // partner wakes on activity
+    start = cycle;
+    while (u_partner.wakes == wakes) begin
+      if (cycle - start > 2000) fail("sleep_retrain: the partner did not wake on the DUT's activity");
+      @(posedge core_clk);
+    end
+    note("the partner wakes on the DUT's activity");
+
+    // The woken partner waits in its ALIGN phase for the full time-out before it trains.
+    wait_link_up(ALIGN_TIMEOUT + TRAIN_BOUND, "retrain from sleep");
+    reg_write(REG_MAP_INDEX, 0);
+    check_masks(forced, "retrain from sleep");
+    drain(2000, "sleep_retrain");
+    finish_run();
+  endtask
+
+  task automatic partner_restart_in_prbs(int offset, bit core_reset, string what);
+    longint start;
+    start = cycle;
+    while (!(u_partner.link == LINK_TRAINING && u_partner.round_position == PRBS_STEP + offset)) begin
+      if (cycle - start > 3 * ROUND_CYCLES) fail($sformatf("%s: the partner's round reached no PRBS step", what));
+      @(posedge partner_clk);
+    end
+    note($sformatf("%s, %0d cycles into the partner's PRBS step", what, offset));
+    if (core_reset) begin
+      #0.2;
+      partner_rst_n = 1'b0;
+      repeat (20) @(posedge partner_clk);
+      partner_rst_n <= 1'b1;
+    end else begin
+      u_partner.retrain_request = 1;
+    end
+    wait_link_up(RESTART_BOUND, what);
+  endtask
+
+  // The partner restarts its training while the DUT's RX engines check its PRBS step: first
+  // by a retrain 200 cycles into the step of its first round, then by a core reset 20 cycles
+  // in, after a retrain of the DUT.
+  task automatic test_partner_restart();
+    int trainings;
+    release_resets(0);
+    partner_restart_in_prbs(200, 0, "partner retrain");
+
+    // retrain both, then reset the partner
+    trainings = u_partner.trainings;
+    reg_write(REG_CTRL, CTRL_LINK_ENABLE | CTRL_RETRAIN);
+    while (u_partner.trainings == trainings) begin
+      wait_cycles(1);
+    end
+    partner_restart_in_prbs(20, 1, "partner core reset");
+
+    // traffic after the restarts
+    set_traffic(80, 80);
+    wait_cycles(500);
+    drain(3000, "partner_restart");
+    finish_run();
+  endtask
+
+  task automatic wait_channel_failed(int channel, string what);
+    logic [31:0] status, interrupts;
+    longint start;
+    start = cycle;
+    forever begin
+      reg_read(REG_STATUS, status);
+      if (status[4+channel]) break;
+      if (cycle - start > FAILED_BOUND) begin
+        reg_read(REG_IRQ_STATUS, interrupts);
+        fail($sformatf("%s: RX channel %0d not marked failed after %0d cycles (STATUS 0x%08h, IRQ_STATUS 0x%08h)", what,
+                       channel, FAILED_BOUND, status, interrupts));
+      end
+      wait_cycles(50);
+    end
+    if (status[7:4] != 4'(1 << channel) || status[2:0] != LINK_TRAIN) begin
+      fail($sformatf("%s: STATUS 0x%08h, expected training with only RX channel %0d failed", what, status, channel));
+    end
+    settle_status();
+    reg_read(REG_IRQ_STATUS, interrupts);
+    repeat (4) @(posedge fabric_clk);
+    if (!interrupts[IRQ_CHANNEL_FAILED] || ahb_irq !== 1'b1) begin
+      fail($sformatf("%s: IRQ_STATUS 0x%08h and ahb_irq %b, expected the channel failed interrupt", what, interrupts,
+                     ahb_irq));
+    end
+    note($sformatf("%s: RX channel %0d failed after %0d cycles, interrupt raised", what, channel, cycle - start));
+  endtask
+
+  // Two RX channels whose engines never reach their mask step. Nine wires of RX channel 2
+  // are high in the quiet cycles of the search (eight stuck at 1, one inverted). After a core
+  // reset, 68 wires of RX channel 1 stuck at 0 leave exactly 68 ones in the start step.
+  task automatic test_failed_channel();
+    // nine wires high on RX channel 2
+    for (int bad = 0; bad < MAX_BAD_WIRES; bad++) begin
+      u_rx_faults.stick(2, 5 + 15 * bad, 1'b1);
+    end
+    u_rx_faults.invert(2, 127);
+    release_resets(0);
+    reg_write(REG_IRQ_ENABLE, 32'h1 << IRQ_CHANNEL_FAILED);
+    note("nine wires of RX channel 2 high in the quiet cycles");
+    wait_channel_failed(2, "nine wires high");
+
+    // 68 wires low on RX channel 1
+    u_rx_faults.clear_all();
+    for (int wire_index = 0; wire_index < 2 * 68; wire_index += 2) begin
+      u_rx_faults.stick(1, wire_index, 1'b0);
+    end
+    core_reset_pulse();
+    reg_write(REG_IRQ_STATUS, 32'hF);
+    note("68 wires of RX channel 1 stuck at 0");
+    wait_channel_failed(1, "68 wires low");
+    finish_run();
+  endtask
+
+  function automatic int reset_wires_passed();
+    return rounds[0].u_round.reset_wires_passed + rounds[1].u_round.reset_wires_passed
+           + rounds[2].u_round.reset_wires_passed + rounds[3].u_round.reset_wires_passed;
+  endfunction
+
+  task automatic announce_channel_reset();
+    rounds[0].u_round.expect_channel_reset();
+    rounds[1].u_round.expect_channel_reset();
+    rounds[2].u_round.expect_channel_reset();
+    rounds[3].u_round.expect_channel_reset();
+  endtask
+
+  task automatic expect_reset_wires(int earlier, string what);
+    if (reset_wires_passed() < earlier + 4) begin
+      fail($sformatf("%s: the TX wires of only %0d channels went low and then to a marker", what,
+                     reset_wires_passed() - earlier));
+    end
+    note($sformatf("%s: TX wires low from the reset to the first marker on every channel", what));
+  endtask
+
+  // TX wires from each reset to the first marker: the power-up reset, a retrain from the
+  // active state, a retrain in the DUT's PRBS step and a core reset.
+  task automatic test_reset_wires();
+    int passed;
+    longint start;
+
+    // power-up reset
+    rounds[0].u_round.reset_wires_check = 1;
+    rounds[1].u_round.reset_wires_check = 1;
+    rounds[2].u_round.reset_wires_check = 1;
+    rounds[3].u_round.reset_wires_check = 1;
+    passed = reset_wires_passed();
+    start_up(0);
+    expect_reset_wires(passed, "power-up reset");
+
+    note("retrain from the active state");
+    wait_cycles(100);
+    passed = reset_wires_passed();
+    announce_channel_reset();
+    reg_write(REG_CTRL, CTRL_LINK_ENABLE | CTRL_RETRAIN);
+    start = cycle;
+    while (!(rounds[0].u_round.synced && rounds[0].u_round.position == PRBS_STEP + 50)) begin
+      if (cycle - start > 3 * ROUND_CYCLES) fail("reset_wires: the DUT's round reached no PRBS step");
+      @(posedge tx_fwd_clk[0]);
+    end
+    expect_reset_wires(passed, "retrain from the active state");
+
+    note("retrain in the DUT's PRBS step");
+    passed = reset_wires_passed();
+    announce_channel_reset();
+    reg_write(REG_CTRL, CTRL_LINK_ENABLE | CTRL_RETRAIN);
+    wait_link_up(12000, "retrain in the PRBS step");
+    expect_reset_wires(passed, "retrain in the PRBS step");
+
+    note("core reset");
+    wait_cycles(100);
+    passed = reset_wires_passed();
+    core_reset_pulse();
+    wait_link_up(12000, "core reset");
+    expect_reset_wires(passed, "core reset");
+    finish_run();
+  endtask
+
   initial begin
     if (!$value$plusargs("test=%s", test_name)) begin
       test_name = "workload";
@@ -2080,6 +2332,11 @@ module rtm_tb;
       "backpressure": test_backpressure();
       "partner_reset": test_partner_reset();
       "fifo_range": test_fifo_range();
+      "clock_stall": test_clock_stall();
+      "sleep_retrain": test_sleep_retrain();
+      "partner_restart": test_partner_restart();
+      "failed_channel": test_failed_channel();
+      "reset_wires": test_reset_wires();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
   end

@@ -115,4 +115,37 @@ module rtm_tb_round_check #(
     ones_run = (wires == '1) ? ones_run + 1 : 0;
   end
 
+  // Wires after a reset. From a core reset, or from a channel reset that the bench announces,
+  // the wires must stay low until the first marker. The first all-zero word marks the reset,
+  // so the bench announces a channel reset only while the DUT sends control flits or PRBS,
+  // which never put 0 on every wire.
+  bit reset_wires_check = 0;
+  bit reset_wires_armed = 0;
+  bit reset_wires_low = 0;
+  int reset_wires_passed = 0;
+
+  function automatic void expect_channel_reset();
+    reset_wires_armed = 1;
+  endfunction
+
+  always @(posedge clock) begin
+    if (reset_wires_check) begin
+      if (!core_rst_n) begin
+        reset_wires_armed = 1;
+      end
+      if (reset_wires_low) begin
+        if (wires == '1) begin
+          reset_wires_low = 0;
+          reset_wires_armed = 0;
+          reset_wires_passed++;
+        end else if (wires != '0) begin
+          fail($sformatf("reset wires: DUT TX channel %0d has %0d wires high (low word 0x%08h) before the first marker",
+                         CHANNEL, count_ones(wires), wires[31:0]));
+        end
+      end else if (reset_wires_armed && wires == '0) begin
+        reset_wires_low = 1;
+      end
+    end
+  end
+
 endmodule
