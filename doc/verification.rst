@@ -32,8 +32,9 @@ plusargs entry (see `Runs`_)::
                            "+test=clock_stall", "+test=sleep_retrain", "+test=partner_restart",
                            "+test=failed_channel", "+test=reset_wires"]}
 
-Sign-off's design check accepts at most twelve runs, so it fails on this list
-of seventeen. The bench check still runs every entry.
+Sign-off's design check accepts at most twelve runs, so with these seventeen it
+stays open on its row in signoff/pending. The bench check still runs every
+entry.
 
 To repeat one run by hand, build with Verilator from the project's root, with
 the RTL files first (rtl/common/rtm_pkg.sv, then rtl/common, rtl/models,
