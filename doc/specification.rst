@@ -292,12 +292,13 @@ within one round, since it has received the same flags.
 
 A channel with more than 8 bad wires on either side keeps the link in
 training, raises STATUS channel failed and the interrupt. An RX channel whose
-engine has reported no mask 2048 cycles after the first engine of the
-training did is failed as well. The partner is training by then, so only
-the channel's wires or a stopped forwarded clock can hold the engine back
-that long (for example 9 wires stuck at 1, which never give a quiet cycle, or
-68 wires stuck at 0, which never give a majority of ones). A mask that the
-engine reports later replaces this verdict.
+engine has reported no mask 1024 cycles after the first engine of the
+training did is failed as well. All four engines train on the same rounds of
+the partner and report within a few cycles of each other, so only the
+channel's wires or a stopped forwarded clock can hold one back that long (for
+example 9 wires stuck at 1, which never give a quiet cycle, or 68 wires stuck
+at 0, which never give a majority of ones). A mask that the engine reports
+later replaces this verdict.
 
 An engine reports once per training, so a failed RX channel keeps the link
 in training until a new training starts, after CTRL.retrain, a core reset, or

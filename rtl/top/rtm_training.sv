@@ -82,7 +82,7 @@ module rtm_training
 
   localparam int HOLD_CYCLES = 8;
   localparam int ALIGN_SENT_MIN = 16;
-  localparam int FINISH_BITS = 11;
+  localparam int FINISH_BITS = 10;
 
   logic [2:0] state;
   logic after_wake;
@@ -334,10 +334,10 @@ module rtm_training
     );
   end
 
-  // An RX engine that has not reported 2048 cycles after the first one is
-  // held back by its own wires, since the partner is training. Counting waits
-  // for that first report, so that a partner not yet training fails no
-  // channel.
+  // The four engines train on the same partner rounds, so one that has not
+  // reported 1024 cycles after the first is held back by its own wires.
+  // Counting waits for that first report, so that a partner not yet training
+  // fails no channel.
   always_ff @(posedge clk) begin
     if (!rst_n || start_training) begin
       finish_count <= '0;
