@@ -220,7 +220,10 @@ Training rounds             Each of the DUT's rounds matches the specification c
                             markers, start, the exact PRBS-31 (wire w in cycle n carries bit
                             136n + w), gap and a broadcast lane map frame. A round may only be cut
                             by a channel reset, by a core reset, or after a frame with valid and
-                            have_yours was sent.
+                            have_yours was sent. A channel reset that falls where the round is low
+                            anyway shows as a marker after 8 or more low cycles, and that marker
+                            must be the first of a new round, whose start step ends 272 cycles
+                            later.
 Lane maps                   MASK_DATA and the frame that the partner decodes equal the bad wires of
                             `Wire faults`_ plus the forced mask. After a training that fails
                             channels, MASK_DATA and the frames that the DUT sends are compared.

@@ -14,6 +14,8 @@ module rtm_tb_round_check #(
   bit synced = 0;
   int position = 0;
   int ones_run = 0;
+  int zeros_run = 0;
+  int since_restart = -1;
   logic [30:0] prbs_previous;
   int prbs_started = 0;
   int prbs_done = 0;
@@ -32,10 +34,14 @@ module rtm_tb_round_check #(
 
   // A round is cut by a channel reset, which puts zeros on every wire, by a core reset,
   // or by the end of the exchange, once a whole lane map step with valid and have_yours
-  // has been sent.
+  // has been sent. A channel reset that falls where the round has zeros anyway shows
+  // only as a marker after 8 or more zeros, which must then be the first of a new round.
   function automatic void mismatch(string what);
     if (wires == '0 || (last_valid && last_have)) begin
       synced = 0;
+    end else if (wires == '1 && zeros_run >= 8) begin
+      synced = 0;
+      since_restart = 0;
     end else begin
       fail($sformatf("round check: %s: %s", where_text(), what));
     end
@@ -59,6 +65,14 @@ module rtm_tb_round_check #(
     // before the first marker of a training are not specified.
     if (!core_rst_n) begin
       synced = 0;
+      since_restart = -1;
+    end
+    if (since_restart >= 0) begin
+      since_restart++;
+      if (since_restart > PRBS_STEP) begin
+        fail($sformatf("round check: DUT TX channel %0d: no start step ended %0d cycles after a marker that cut a round",
+                       CHANNEL, PRBS_STEP - 1));
+      end
     end
     if (synced) begin
       position++;
@@ -72,6 +86,11 @@ module rtm_tb_round_check #(
         end
       end
     end else if (ones_run == 16 && wires == '0) begin
+      if (since_restart >= 0 && since_restart != PRBS_STEP - 1) begin
+        fail($sformatf("round check: DUT TX channel %0d: a start step ended %0d cycles after a marker that cut a round",
+                       CHANNEL, since_restart));
+      end
+      since_restart = -1;
       synced = 1;
       position = PRBS_STEP - 1;
       last_valid = 0;
@@ -113,6 +132,7 @@ module rtm_tb_round_check #(
     end
 
     ones_run = (wires == '1) ? ones_run + 1 : 0;
+    zeros_run = (wires == '0) ? zeros_run + 1 : 0;
   end
 
   // Wires after a reset. From a core reset, or from a channel reset that the bench announces,
