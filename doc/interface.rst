@@ -581,10 +581,10 @@ Channel reset
 At the start of every training the training unit holds all four partitions
 in reset for 8 cycles, as core_rst_n does. The receive side of each partition
 follows through a synchronizer on rx_fwd_clk and reports back (sts_rx_ready).
-The partition holds the receive side in reset until it has reported it there,
-so a reset that ends while rx_fwd_clk is stopped still reaches it. Training
-waits for it, so a partner whose forwarded clock is stopped keeps the link in
-training, and the training goes on once the clock runs again.
+Each partition holds its receive side in reset until it has seen it there, so
+a channel reset that ends while rx_fwd_clk is stopped takes effect when the
+clock runs again. Training waits for every receive side, so a partner whose
+forwarded clock is stopped keeps the link in training until the clock runs.
 
 Requests that meet
 ------------------

@@ -305,8 +305,8 @@ in training until a new training starts, after CTRL.retrain, a core reset, or
 link_enable cleared and set again. The partner's count for a TX channel is
 taken from each valid frame, so it clears, and the exchange can end, when the
 partner trains again and sends a good lane map. A partner that resets or
-restarts its training leaves no channel failed here, since its frames without
-valid drop what was decoded from it, and an engine whose check it cut
+restarts its training leaves no channel failed on this side, since its frames
+without valid drop what was decoded from it, and an engine whose check it cut
 searches again.
 
 ALIGN phase
