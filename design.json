@@ -106,7 +106,12 @@
       "+test=fifo_range",
       "+test=wake_order",
       "+test=wake_aligned_flag",
-      "+test=sleep_given_up"
+      "+test=sleep_given_up",
+      "+test=clock_stall",
+      "+test=sleep_retrain",
+      "+test=partner_restart",
+      "+test=failed_channel",
+      "+test=reset_wires"
     ]
   },
   "spec": "doc/specification.rst",

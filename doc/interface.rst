@@ -417,9 +417,12 @@ STATUS  Link state   Meaning
 ======= ============ =================================================================
 
 STATUS[7:4] bit c is set when RX channel c or TX channel c, both in
-partition c, has more than 8 bad wires. It clears when the next training
-starts. STATUS[11:8] shows the FIFO flags of the RX channels that started
-the current training, or were raised since, until the link is up again.
+partition c, has more than 8 bad wires, or when the RX training of channel c
+has not finished long after that of the first RX channel (Bombazine-RTM
+specification, Lane map exchange). It clears when the next training starts,
+or earlier in the training when a later result for the channel passes.
+STATUS[11:8] shows the FIFO flags of the RX channels that started the current
+training, or were raised since, until the link is up again.
 
 === ================ ==========================================================================
 Bit Interrupt        Raised when
@@ -592,8 +595,10 @@ Channel reset
 At the start of every training the training unit holds all four partitions
 in reset for 8 cycles, as core_rst_n does. The receive side of each partition
 follows through a synchronizer on rx_fwd_clk and reports back (sts_rx_ready).
-Training waits for it, so a partner whose forwarded clock is stopped keeps
-the link in training.
+Each partition holds its receive side in reset until it has seen it there, so
+a channel reset that ends while rx_fwd_clk is stopped takes effect when the
+clock runs again. Training waits for every receive side, so a partner whose
+forwarded clock is stopped keeps the link in training until the clock runs.
 
 Requests that meet
 ------------------

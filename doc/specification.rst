@@ -237,7 +237,10 @@ Receive side
 
 Each partition's RX training engine works in rx_fwd_clk from the wires
 alone, so it does not depend on when the partner started its round. It is
-restarted by the channel reset.
+restarted by the channel reset. The partition keeps the receive side in reset
+until the core side has seen it there, so a channel reset that falls while
+rx_fwd_clk is stopped restarts the engine once the clock runs again. Until
+then the partition reports neither ready nor done.
 
 #. Search. The engine waits for 8 quiet cycles (at most 8 wires high at the
    capture register) followed by a cycle with at least 9 rising edges. At
@@ -259,6 +262,13 @@ restarted by the channel reset.
    loads the unshift selects, counts the bad wires and reports the mask, its
    count and done to the core domain. More than 8 bad wires mark the channel
    failed.
+
+The engine reports a mask only from a whole round. While it walks the mask,
+it checks that the partner's lane map preamble follows the gap at its place
+(the last cycle of the gap at 0, 12 cycles at 1, then a 0, by majority). A
+partner that resets or restarts its training during the check cuts its round,
+so the preamble is missing, and the engine then searches again instead of
+reporting.
 
 A good wire that arrives earlier than the first 9 rising edges lands outside
 the deskew range and is found bad by the PRBS check, which the spares then
@@ -283,7 +293,23 @@ four RX channels. The side then enters the ALIGN phase. The partner ends
 within one round, since it has received the same flags.
 
 A channel with more than 8 bad wires on either side keeps the link in
-training, raises STATUS channel failed and the interrupt.
+training, raises STATUS channel failed and the interrupt. An RX channel whose
+engine has reported no mask 1024 cycles after the first engine of the
+training did is failed as well. All four engines train on the same rounds of
+the partner and report within a few cycles of each other, so only the
+channel's wires or a stopped forwarded clock can hold one back that long (for
+example 9 wires stuck at 1, which never give a quiet cycle, or 68 wires stuck
+at 0, which never give a majority of ones). A mask that the engine reports
+later replaces this verdict.
+
+An engine reports once per training, so a failed RX channel keeps the link
+in training until a new training starts, after CTRL.retrain, a core reset, or
+link_enable cleared and set again. The partner's count for a TX channel is
+taken from each valid frame, so it clears, and the exchange can end, when the
+partner trains again and sends a good lane map. A partner that resets or
+restarts its training leaves no channel failed on this side, since its frames
+without valid drop what was decoded from it, and an engine whose check it cut
+searches again.
 
 ALIGN phase
 ~~~~~~~~~~~

@@ -29,7 +29,8 @@ plusargs entry (see `Runs`_)::
                            "+test=stuck_after_training", "+test=deskew", "+test=sleep_wake",
                            "+test=wander", "+test=core_reset", "+test=ahb_reset",
                            "+test=backpressure", "+test=partner_reset", "+test=fifo_range",
-                           "+test=wake_order", "+test=wake_aligned_flag", "+test=sleep_given_up"]}
+                           "+test=clock_stall", "+test=sleep_retrain", "+test=partner_restart",
+                           "+test=failed_channel", "+test=reset_wires"]}
 
 To repeat one run by hand, build with Verilator from the project's root, with
 the RTL files first (rtl/common/rtm_pkg.sv, then rtl/common, rtl/models,
@@ -73,7 +74,8 @@ tb/rtm_tb_wire_faults.sv   rtm_tb_wire_faults  Stuck, inverted, delayed and echo
 tb/rtm_tb_router.sv        rtm_tb_router       Router at a pair of flit ports, with credit
                                                rules and back-pressure
 tb/rtm_tb_scoreboard.sv    rtm_tb_scoreboard   Order and content of flits in one direction
-tb/rtm_tb_round_check.sv   rtm_tb_round_check  The DUT's training rounds, cycle by cycle
+tb/rtm_tb_round_check.sv   rtm_tb_round_check  The DUT's training rounds, cycle by cycle, and
+                                               the TX wires from a reset to the first marker
 tb/rtm_tb_latency.sv       rtm_tb_latency      TX and RX latency, decoder of the DUT's TX wires
 tb/rtm_tb_wake_check.sv    rtm_tb_wake_check   Restart order of the forwarded clocks
 tb/rtm_tb_reset_check.sv   rtm_tb_reset_check  Output values after each reset
@@ -124,7 +126,8 @@ active state and never from ALIGN flits.
 A run can also make the partner misbehave in these ways:
 
 * skip edges of one forwarded clock, or give it extra edges, as a phase step of
-  whole cycles would;
+  whole cycles would, or stop it for hundreds of cycles;
+* retrain, or take a core reset, at a chosen cycle of its PRBS step;
 * leave the aligned flag out of its ALIGN flits;
 * ask for sleep as soon as the DUT's SLEEP_REQ arrives, so that both sides ask
   at once;
@@ -219,7 +222,10 @@ Training rounds             Each of the DUT's rounds matches the specification c
                             markers, start, the exact PRBS-31 (wire w in cycle n carries bit
                             136n + w), gap and a broadcast lane map frame. A round may only be cut
                             by a channel reset, by a core reset, or after a frame with valid and
-                            have_yours was sent.
+                            have_yours was sent. A channel reset that falls where the round is low
+                            anyway shows as a marker after 8 or more low cycles, and that marker
+                            must be the first of a new round, whose start step ends 272 cycles
+                            later.
 Lane maps                   MASK_DATA and the frame that the partner decodes equal the bad wires of
                             `Wire faults`_ plus the forced mask. After a training that fails
                             channels, MASK_DATA and the frames that the DUT sends are compared.
@@ -280,6 +286,13 @@ Settings replay             A settings write during a core reset takes no wait s
 Status after an AHB reset   STATUS reads zero until the second snapshot after an AHB reset, so at
                             the first two fabric edges. CRC_ERRORS then counts every damaged flit
                             once, and every event reaches IRQ_STATUS.
+Reset wires                 In reset_wires, the TX wires stay low from a core reset, or from a
+                            channel reset that the run announces, until the first marker. A run
+                            announces one only while the DUT sends control flits or PRBS, so the
+                            first word with every wire low marks the reset.
+Link-up time                After a stopped forwarded clock or a partner restart, the link is up
+                            within the bounds of `Assumptions`_, and a channel whose RX engine
+                            cannot finish shows as failed within its bound there.
 =========================== ========================================================================
 
 The latency checks use only flits for which the interface page, section
@@ -465,6 +478,31 @@ sleep_given_up       The partner asks for sleep with IDLE_CYCLES at 3000 on the 
                      quiescent cycles later, then in a second round at once. The DUT
                      must wait, deliver the flits and take the second request. Both
                      sides sleep and wake with traffic. No retrain and no FIFO flag.
+clock_stall          Under traffic, the forwarded clock of RX channel 3 stops for 200   none         cycles
+                     cycles, so that the FIFO error, the retrain and its channel reset
+                     all fall while it is stopped. Once it runs, the link must be up
+                     within the training bound, with no FIFO error in STATUS and no
+                     flit lost.
+sleep_retrain        Both sides sleep. Within 64 cycles of the partner's sleep, a       none         cycles
+                     MAP_DATA write wakes the DUT and a CTRL.retrain follows, so the
+                     channel reset falls while the partner's clocks are stopped. The
+                     partner wakes on the DUT's activity and waits out its ALIGN
+                     time-out. The link must be up within that time-out and the
+                     training bound, with the forced wire in MASK_DATA and in the lane
+                     map frames.
+partner_restart      The partner retrains 200 cycles into the PRBS step of its first    none         cycles
+                     round. After a retrain of the DUT, it takes a core reset 20 cycles
+                     into that step. Each time the link must be up within the restart
+                     bound. Then traffic, with no flit lost.
+failed_channel       Eight wires of RX channel 2 stuck at 1 and one inverted, so the    none         cycles
+                     search never sees 8 quiet cycles. After a core reset, 68 wires of
+                     RX channel 1 stuck at 0, so the start step never sees a majority
+                     of ones. Each time STATUS must show that channel alone failed with
+                     the link in training, and IRQ_STATUS and ahb_irq the channel
+                     failed interrupt.
+reset_wires          The TX wires stay low from each reset to the first marker: the     none         cycles
+                     power-up reset, a retrain from the active state, a retrain in the
+                     DUT's PRBS step and a core reset.
 ==================== ================================================================== ============ ======================
 
 The replay bounds of core_reset follow from the handshake: each settings
@@ -539,6 +577,10 @@ A FIFO out of range retrains the link and raises its interrupt       fifo_range
 A settings write during a core reset takes no wait state             core_reset
 A short core reset leaves the settings handshake paired              core_reset
 A short AHB reset leaves the status handshake paired                 ahb_reset
+A channel reset while the partner's forwarded clock is stopped       clock_stall, sleep_retrain
+A partner that restarts its training during the PRBS check           partner_restart
+An RX engine that never reaches its mask step fails its channel      failed_channel
+TX wires low after every core reset and channel reset                reset_wires
 Scan capture timing                                                  not covered by this bench
 ==================================================================== =========================
 
@@ -697,8 +739,9 @@ Where the specification leaves room, the bench takes the reading below.
 
 * "Cycle k" of the RX latency is the first core edge at or after the
   rx_fwd_clk edge that captures the last slice of the flit.
-* The wires before the first marker of a training are not specified, so the
-  round checker finds a round by its start step.
+* The TX wires stay low from a core reset or a channel reset until the first
+  marker of the round, as they are during a core reset. The round checker still
+  finds a round by its start step.
 * A side may leave training in the middle of a round once it has sent a whole
   lane map step with valid and have_yours set.
 * flit_in_credit pulses in every one of cycles 4 to 131 after reset.
@@ -720,13 +763,28 @@ Where the specification leaves room, the bench takes the reading below.
 * A wire's deskew offset is the distance from its first rising edge in the lock
   frame to the frame phase Q, clamped to DESKEW_DEPTH - 1, and only that offset
   reads the wire without error.
-* A core reset ends the round check until the next start step, since the TX
-  wires right after a partition reset are not checked (see `Not covered`_).
+* A core reset ends the round check until the next start step. Only
+  reset_wires checks the TX wires right after a partition reset (see `Not
+  covered`_).
 * The specification lists 32 bad CRCs in a row as a cause to leave the active
   state. The DUT also leaves an ALIGN phase on them, and the bench accepts it.
 * A failed channel keeps the link in training, so a run starts the next training
   with a core reset. STATUS shows no failed channel from that reset until the new
   training has its masks.
+* A training brings the link up within five rounds and 256 cycles (the training
+  bound) once the partner's forwarded clocks run. An RX engine has its mask
+  within two partner rounds, one to reach a marker frame and one through the
+  PRBS step. The lane map exchange takes three rounds more, to send valid, to
+  receive have_yours and to send a whole lane map step with both flags, and the
+  ALIGN phase takes under 256 cycles.
+* A partner that restarts in the middle of a round may cost the DUT one round
+  more (the restart bound). A partner that wakes into an ALIGN phase while the
+  DUT trains waits out its ALIGN time-out first.
+* An RX channel whose engine cannot reach its mask step has more than 8 bad
+  wires. STATUS shows it failed within four rounds of the reset before the
+  training. The replay and the channel reset take under a round, a healthy
+  engine has its mask two rounds later, and one round is left for the verdict
+  and the status snapshot.
 * A requester keeps sending SLEEP_REQ until it gets SLEEP_ACK or a flit from its
   router, so the 1024-cycle limit of idle entry starts once a side is armed.
   A CRC error counts as a fault from the request on.
@@ -752,12 +810,11 @@ Not covered
   the quiet cycles of the search allow only a few echo wires per channel.
 * Exact error counts of RX channels 1 to 3 when half their wires are stuck. Only
   their masks are read, to keep the runs short.
-* The TX wires in the first cycle after a partition reset. The interface page
-  has them low during a core reset and while the link is down, but the DUT
-  launches one framed IDLE flit there, because the partition's TX mode register
-  resets to data mode. After the core reset of core_reset that flit, with W = 0
-  and receive report 127, reached the still active partner. A check of the
-  wires would fail every run, so the partner only takes a single good flit
-  other than ALIGN for no link-up.
+* The TX wires right after a partition reset, in every run but reset_wires.
+  The DUT launches one framed IDLE flit there, because the partition's TX mode
+  register resets to data mode, and reset_wires fails on it. After the core
+  reset of core_reset that flit, with W = 0 and receive report 127, reached the
+  still active partner, so the partner takes a single good flit other than ALIGN
+  for no link-up.
 
 A run that fails is listed in signoff/pending, one row per level, until it passes.

@@ -158,15 +158,15 @@ reason = "Gray pointers of the receive FIFO, one rtm_sync a bit"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_fifo.overflow_flag", "u_activity.toggle", "u_rx_train.state[3]"]
-reason = "sticky overflow flag, activity toggle and training done (the DONE bit of the one-hot state), each through rtm_sync"
+from = ["u_fifo.overflow_flag", "u_activity.toggle", "u_rx_train.train_done"]
+reason = "sticky overflow flag, activity toggle and training done flag, each a receive-domain register through rtm_sync"
 
 [[crossing]]
 scheme = "reset"
-from = ["core_rst_n"]
+from = ["u_rx_reset.reset_seen"]
 to = ["u_rx_reset.u_reset_sync.stage"]
 modes = ["func"]
-reason = "the receive reset follows core_rst_n through two flops on rx_fwd_clk"
+reason = "the receive reset follows reset_seen, a core_clk register that core_rst_n clears, through two flops on rx_fwd_clk"
 
 [[crossing]]
 scheme = "reset"
