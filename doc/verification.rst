@@ -681,11 +681,11 @@ Where the specification leaves room, the bench takes the reading below.
 * A partner that restarts in the middle of a round may cost the DUT one round
   more (the restart bound). A partner that wakes into an ALIGN phase while the
   DUT trains waits out its ALIGN time-out first.
-* An RX channel whose engine cannot reach its mask step has more than 8 bad
-  wires. STATUS shows it failed within four rounds of the reset before the
-  training. The replay and the channel reset take under a round, a healthy
-  engine has its mask two rounds later, and one round is left for the verdict
-  and the status snapshot.
+* An RX channel whose engine cannot reach its mask step is failed 2048 cycles
+  after the first engine of the training has its mask. STATUS shows it within
+  three rounds and 2048 cycles of the reset before the training. The replay and
+  the channel reset take under a round, the first engine has its mask two
+  rounds later, and the status snapshot fits in the rest of the first round.
 * The specification does not say when tx_hold ends after a wake, so a data
   flit sent before the ALIGN phase is allowed. The sleeping partner drops it,
   and it goes again after link-up.

@@ -2064,10 +2064,10 @@ module rtm_tb;
   // from the old round before it trains on the new one.
   localparam int RESTART_BOUND = TRAIN_BOUND + ROUND_CYCLES;
 
-  // The replay and the channel reset take well under a round, a healthy engine has its mask
-  // two rounds later, and one round more is left for the training unit to judge an engine
-  // that has not finished and for the status snapshot.
-  localparam int FAILED_BOUND = 4 * ROUND_CYCLES;
+  // The replay and the channel reset take well under a round, and the first healthy engine
+  // has its mask two rounds later. An engine without a mask 2048 cycles after that fails its
+  // channel, and the status snapshot fits in what is left of the first round.
+  localparam int FAILED_BOUND = 3 * ROUND_CYCLES + 2048;
 
   // rx_fwd_clk[3] stops under traffic for longer than the FIFO error, the retrain and its
   // 8-cycle channel reset take, so the channel reset begins and ends with the clock stopped.
