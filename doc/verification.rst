@@ -52,8 +52,9 @@ then ``BENCH FAIL``, and ends the run. A watchdog ends a run that is still
 going after 60 us of simulated time. With three runs at a time most runs take
 1 to 2.5 s and sparing, core_reset, partner_reset and sleep_wake 2.5 to 6 s, and
 the twelve runs up to fifo_range took 24 to 35 s of run time together. Each of
-the five runs after it took at most 1.1 s on the current RTL. Keep all runs
-together under 40 s, since sign-off repeats them for every mutant.
+the five runs after it takes about 1 s or less, whether it fails on the current
+RTL or passes with its fault repaired. Keep all runs together under 40 s, since
+sign-off repeats them for every mutant.
 
 Testbench
 ---------
