@@ -21,13 +21,6 @@ LEVELS = [
 # Reset synchronizers whose input is neither a flip-flop nor a constant. An entry
 # whose instance needs it no longer fails the check, so that no stale reason stays.
 RESET_EXCEPTIONS = {}
-for channel in range(4):
-    RESET_EXCEPTIONS[f"g_channel[{channel}].u_channel.u_rx_reset.u_reset_sync"] = (
-        "reset synchronizer on rx_fwd_clk for the partition reset, rst_n && !channel_reset, two core_clk "
-        "registers of which training clears channel_reset with rst_n; the AND can glitch high only when "
-        "the core reset asserts in the cycle in which a channel reset ends, and that releases the receive "
-        "side for at most one rx_fwd_clk cycle inside a reset that holds rst_n low for three more cycles"
-    )
 
 # Liberty views of the kit cells that the RTL instantiates, taken as empty boxes
 CELL_LIBRARIES = [

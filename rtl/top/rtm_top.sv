@@ -496,6 +496,20 @@ module rtm_top
     .sts_error_count (sts_error_count)
   );
 
+  // write-side run levels
+  // Each partition synchronizes fifo_run into rx_fwd_clk, so the level comes
+  // from one register. The AND of the clock control's and the training's
+  // levels could glitch when both change in one cycle.
+  logic [CHANNELS-1:0] channel_fifo_run;
+
+  always_ff @(posedge core_root) begin
+    if (!rst_n) begin
+      channel_fifo_run <= '0;
+    end else begin
+      channel_fifo_run <= cc_fifo_run & train_fifo_run;
+    end
+  end
+
   // channel partitions
   for (genvar c = 0; c < CHANNELS; c++) begin : g_channel
     logic channel_rst_n;
@@ -519,7 +533,7 @@ module rtm_top
       .cfg_map_start    (cfg_map_start[c]),
       .cfg_force_bad    (force_mask[c]),
       .cfg_count_index  (cfg_count_index),
-      .fifo_run         (cc_fifo_run[c] && train_fifo_run[c]),
+      .fifo_run         (channel_fifo_run[c]),
       .fifo_stop_arm    (fifo_stop_arm[c]),
       .fifo_rd_en       (fifo_rd_en[c]),
       .rx_slice_data    (rx_slice_data[c]),
