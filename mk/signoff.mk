@@ -13,7 +13,7 @@ SIGNOFF_CHANNEL_PINNED := cts-rtm_channel route-rtm_channel eco-rtm_channel
 # sign-off runs. Add each new check target of mk/*.mk to this list.
 SIGNOFF_SCRIPTS ?= check-rtm_channel check-rtm_top \
   measure-slvt measure-pins measure-clocks measure-timing \
-  sim-scan-rtm_channel sim-scan-rtm_top sim-reset sim-wake bench-depth4
+  sim-scan-rtm_channel sim-scan-rtm_top sim-reset sim-wake bench-depth4 check-sync-sources
 
 # Each level's folder SIGNOFF_RUN is deleted first. The partition is routed,
 # its ECO stage fills it and writes its GDS, and its views for the top are
