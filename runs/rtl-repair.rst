@@ -1,0 +1,123 @@
+RTL repair: reset, training, sleep and the register crossings
+=============================================================
+
+Ten faults were found by driving rtm_top through its ports against the
+specification and the interface page. Each got a bench step that fails on
+the RTL of b26037a, then a mend. The lines below are the steps' own ERROR
+lines on that RTL. After the mends, all of the bench's steps pass (the
+steps were written as runs of their own and then folded into the twelve
+runs that sign-off's design check allows, see `Folding`_).
+
+Faults and mends
+----------------
+
+===== ============================================ ============================================================
+Fault Cause                                         Mend
+===== ============================================ ============================================================
+1     A channel reset that began and ended while    The receive reset synchronizer takes reset_seen, which
+      rx_fwd_clk was stopped never reached the      holds until the receive side has been seen in reset, and
+      receive side, so the RX engine stayed in      sts_train_done is qualified with sts_rx_ready (61eb382)
+      DONE with the old masks and the link stayed
+      in training
+2     An RX engine took whatever arrived in its     The engine checks that the partner's lane map preamble
+      512 check cycles, so a partner that           follows the checked PRBS at its place, and searches again
+      restarted during this side's PRBS check       when it does not. The specification's Lane map exchange
+      failed every channel for good                 says how a training with a failed channel ends (6f21ee0)
+3     The settings handshake reset the core side's  Neither side of the handshake resets its toggle alone, the
+      acknowledge on a core reset while the fabric  core side's acknowledge holds through a core reset, and the
+      side's toggle kept its value, so the bus      replay starts from the first snapshot after the reset.
+      stalled for the whole reset, and a short      The AHB reset crosses from a fabric_clk register
+      reset put the two sides out of step           (7de4476, bfb6358)
+4     The status handshake reset the fabric side's  The request toggle and fields hold through an AHB reset,
+      toggle on an AHB reset alone, so a short      and the first answer after it is dropped (7de4476)
+      reset left two requests circulating
+5     Clock control released tx_hold and STATUS     tx_hold stays high through the edge that ends the wake,
+      took ACTIVE for two cycles at the end of a    and STATUS holds for that cycle and the next (0888372)
+      wake, so a data flit left before the ALIGN
+      phase
+6     The aligner's aligned flag held from the      aligned is true only inside the ALIGN phase, after its
+      last ALIGN phase through sleep, so the first  first cycle (bb08d21)
+      ALIGN flits of a wake carried it
+7     The answering side armed its SLEEP_DONE       The answering side arms no detector. It leaves its answer
+      detectors from its answer, while the          only on the partner's SLEEP_DONE with a good CRC, then
+      requester could still give up and send data   drops fifo_run and reads each FIFO empty (e97274a)
+      whose payload looks like SLEEP_DONE
+8     An RX engine that never reached its mask      A channel whose engine has reported no mask 1024 cycles
+      step never failed its channel                 after the first engine reported is failed (f722307,
+                                                    1f667bb)
+9     The TX mode register reset to data mode, so   mode_q resets to a broadcast of 0 (1003089)
+      one framed IDLE flit followed every
+      partition reset
+10    train_done was a compare of the 3-bit state   train_done is a receive-domain register (1b4026d). fifo_run
+      into rtm_sync, safe only because Yosys        had the same hazard at the top, an AND of two levels into
+      recodes the FSM                               the partition's synchronizer, and now comes from one
+                                                    register (b33d4c7)
+===== ============================================ ============================================================
+
+Each mend changed what the documents say in the same commit. The crossing
+waivers name the new registers: u_rx_train.train_done and
+u_rx_reset.reset_seen in the partition, channel_fifo_run and
+u_ahb_regs.ahb_reset_fabric at the top.
+
+Tests on the old RTL
+--------------------
+
+===== ==================================================================================================
+Fault First ERROR line on b26037a's RTL
+===== ==================================================================================================
+1     ``after the stall of rx_fwd_clk[3]: link not active after 5096 cycles (STATUS 0x00000801 ...)``;
+      ``retrain from sleep: link not active after 9192 cycles (STATUS 0x00000001 ...)``
+2     ``partner retrain: link not active after 6064 cycles (STATUS 0x000000f1 ...)``
+3     ``core reset 1: the IDLE_CYCLES write 10 fabric cycles into the reset took 136 wait states,
+      expected none with no settings message in flight``
+4     ``short AHB reset 3: STATUS reads 0x00000000 at fabric edge 0 and 0x00000003 at edge 1, expected
+      zero until the second snapshot after the reset``
+5     ``wake 0 on CTRL.wake: STATUS read back to back shows link states 5 3 2, against the wake order
+      5, 6, 2, 3``
+6     ``wake by the partner's router: ALIGN flit 1 of the wake carries the aligned flag 8 cycles after
+      tx_fwd_clk[3] restarted, before the DUT can have aligned``
+7     ``request given up, asked again later: the DUT sent SLEEP_DONE 23 cycles after the partner gave
+      up its request, before the partner sent its own``
+8     ``nine wires high: RX channel 2 not marked failed after 4952 cycles (STATUS 0x00000001,
+      IRQ_STATUS 0x00000000)``
+9     ``reset wires: DUT TX channel 3 has 25 wires high (low word 0x0001a5c3) before the first marker``
+10    ``SYNC SOURCES FAIL: 9 findings`` from ``make check-sync-sources`` (u_train_done_sync in the
+      partition and in each copy, and u_run_sync in each copy)
+===== ==================================================================================================
+
+The look-alike step of sleep_wake, which had accepted the retrain that fault
+7 caused, now fails on the old RTL with ``look-alike after the DUT agreed:
+the DUT sent a flit with a bad CRC 20 cycles after the partner gave up its
+request, so it left the link``.
+
+Folding
+-------
+
+Sign-off's design check takes twelve runs at most, and the steps were first
+written as eight runs of their own (20 in all, ``fail bench/runs: 20 runs
+(at most 12)``). Those of faults 3 and 4 end the core_reset and ahb_reset
+runs.
+
+Not covered and weak
+--------------------
+
+- Fault 8: with all four RX channels broken no engine reports, and nothing
+  is flagged, since all-zero wires on every channel look like a partner
+  that is not training. A forwarded clock stopped for more than 1024
+  cycles after the other channels report fails its channel until it
+  reports.
+- Fault 2: a cut start step followed by PRBS that happens to look like the
+  preamble passes the engine's check (estimated below 1e-4 a cut).
+- Fault 7: the answering side counts an empty FIFO as stopped after 12
+  cycles, a synchronizer-latency figure with margin and not a proved bound.
+- At DESKEW_DEPTH 4, sparing's inverted wire reads 247 errors where the
+  run expects 255, since the receive reset now releases about 3 cycles
+  later and the engine locks one marker later; the mask is right.
+  stuck_after_training fails at depth 4 on the old RTL as on the new.
+- From random register starts (``+verilator+rand+reset+2``),
+  stuck_after_training failed in 5 of 30 seeds on the old RTL and 10 of 30
+  on the new: the partner model's run of 32 bad flits retrains the link
+  after the first of the four expected rewinds, depending on when the wire
+  sticks. It passes with the bench's own seed.
+- The partner model still arms its detectors when it answers a request, the
+  old rule. No run has the DUT give up after the partner answered.

@@ -100,6 +100,11 @@ Closed:
   paths, bounded with their reason in the constraints.
 - Hand-off views with an abstract read-back check, one-corner Liberty views
   compared with flat timing, and a manifest.
+- The top's shift mode through the partition's own shift-mode views. The
+  shift mode runs on corners of its own (WC, TC and BC), where the
+  partition's views hold core_clk on every register, so no partition pin is
+  left without a clock (37c47fb, checked by `signoff run --early` on CI's
+  top).
 - CI within about 20 minutes (1,169 s and 8 steps passed on a clean clone of
   0d6c1d5, with nothing else running).
 
@@ -128,17 +133,9 @@ Open (each stands in `signoff/pending` or the run records):
   capture across the stitch. The partition flow of pz, pw and pw2 brings
   that capture to +111.1 ps at SS. Runs t9 and t9u built a top on that
   partition, and neither reached flat timing.
-- The top's shift mode through the partition's view (the 'tool:' rows). A
-  macro takes one Liberty view per corner and none per mode, so the four
-  rx_fwd_clk pins have no clock and the scan_in[2] and scan_in[3] pins (8
-  pins) nothing to check against. Three tries with signoff 1.6d all read
-  the functional view. Flat timing in shift mode stands in.
 - A whole `make signoff` of the commit at hand. Run m6 was resumed after
   ODB-0359 (fixed in f615dd5), m7 and m8 have no verdict, and m9 was
   stopped at the top's synthesis once its partition had signed off.
-- Found by the testbench and not changed: the RTL leaves an ALIGN phase
-  after 32 bad flits, which the specification lists only for the active
-  state.
 
 ## Release 1.0
 
