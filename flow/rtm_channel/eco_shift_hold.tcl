@@ -74,15 +74,22 @@ if { [llength $delay_cells] == 0 } {
 unset_dont_use $delay_cells
 remove_fillers
 
-# Leave the held stitch TX ports out of the repair. Their cells are the
-# window ECO's, and a port under the margin (stitch_tx_data[84] at +11.3 ps
-# in run m10) made repair_timing try a buffer on the chain tap beside the
-# port buffer, with no load to move (RSZ-3009). The ports count again in
-# the check below.
-set stitch_ports [get_ports {stitch_tx* tx_fwd_clk}]
-set_false_path -hold -to $stitch_ports
+# Leave the held stitch TX ports and cells out of the repair. They are the
+# window ECO's, and repair_timing stops with RSZ-3009 on an endpoint it may
+# not buffer: in run m10 the chain tap in front of the held launch register
+# u_tx_shift.wires[86] had no other load to move. Their hold counts again
+# in the check below.
+set held_endpoints [get_ports {stitch_tx* tx_fwd_clk}]
+foreach inst $held {
+  foreach iterm [$inst getITerms] {
+    if { [$iterm isInputSignal] } {
+      lappend held_endpoints {*}[get_pins -quiet "[$inst getName]/[[$iterm getMTerm] getName]"]
+    }
+  }
+}
+set_false_path -hold -to $held_endpoints
 repair_timing -hold -hold_margin $::env(RTM_SHIFT_HOLD_MARGIN) -verbose
-unset_path_exceptions -hold -to $stitch_ports
+unset_path_exceptions -hold -to $held_endpoints
 set_dont_use $delay_cells
 rtm_legalize_changed $masters
 rtm_release $held
