@@ -92,15 +92,7 @@
       "+test=ahb_reset",
       "+test=backpressure",
       "+test=partner_reset",
-      "+test=fifo_range",
-      "+test=wake_order",
-      "+test=wake_aligned_flag",
-      "+test=sleep_given_up",
-      "+test=clock_stall",
-      "+test=sleep_retrain",
-      "+test=partner_restart",
-      "+test=failed_channel",
-      "+test=reset_wires"
+      "+test=fifo_range"
     ],
     "instance": "dut.g_channel[0].u_channel"
   },

@@ -1228,6 +1228,7 @@ module rtm_tb;
     expect_counters(rewinds_before + REWIND_LIMIT, retrains_before + 1, "after TX wire stuck");
     wait_cycles(1500);
     drain(4000, "stuck_after_training");
+    failed_channel_steps();
     finish_run();
   endtask
 
@@ -1590,6 +1591,14 @@ module rtm_tb;
     set_traffic(60, 60);
     wait_cycles(400);
     drain(3000, "sleep_wake");
+
+    // wakes, given-up requests and a retrain from sleep
+    reg_write(REG_CTRL, CTRL_LINK_ENABLE | CTRL_SLEEP_ENABLE);
+    u_partner.sleep_enable = 1;
+    wake_order_steps();
+    wake_aligned_flag_steps();
+    sleep_given_up_steps();
+    sleep_retrain_steps();
     finish_run();
   endtask
 
@@ -1687,6 +1696,7 @@ module rtm_tb;
     end
     drain(3000, "fifo_range");
     if (missing != "") fail($sformatf("no FIFO error interrupt after %s", missing));
+    clock_stall_steps();
     finish_run();
   endtask
 
@@ -1719,9 +1729,11 @@ module rtm_tb;
   task automatic test_core_reset();
     logic [31:0] data;
     logic [135:0] mask;
-    int waits, transfers, timeouts, renumberings;
+    int waits, transfers, timeouts, renumberings, passed;
 
+    passed = reset_wires_passed();
     start_up(0);
+    expect_reset_wires(passed, "power-up reset");
     reg_write(REG_MAP_INDEX, (3 << 2) | 0);
     reg_write(REG_MAP_DATA, 32'h1 << 4);
     set_traffic(80, 80);
@@ -1809,6 +1821,7 @@ module rtm_tb;
     wait_cycles(1000);
     drain(4000, "core_reset");
     settings_across_core_resets();
+    reset_wires_steps();
     finish_run();
   endtask
 
@@ -2056,6 +2069,7 @@ module rtm_tb;
     expect_retrains(retrains + 2, "after the partner's second reset");
     wait_cycles(1500);
     drain(4000, "partner_reset");
+    partner_restart_steps();
     finish_run();
   endtask
 
@@ -2139,9 +2153,9 @@ module rtm_tb;
   // and goes out a second time takes about twice as long.
   localparam int REPLAY_MAX_CYCLES = 320;
 
-  // The TX wires stay low in reset and while the link is down, except for one framed
-  // IDLE flit in the first cycle after the partition reset, which leaves the reset
-  // pipeline three cycles after the release.
+  // The TX wires stay low in reset and while the link is down. The search for training
+  // activity starts past the three cycles that the partition reset takes through the reset
+  // pipeline after the release.
   localparam int RELEASE_FLIT_CYCLES = 12;
 
   function automatic bit dut_tx_active();
@@ -2433,10 +2447,10 @@ module rtm_tb;
     note($sformatf("%s: STATUS shows link states%s", what, states));
   endtask
 
-  task automatic test_wake_order();
+  // Six wakes, alternately on CTRL.wake and on a flit, from an active link with sleep enabled
+  task automatic wake_order_steps();
     int retrains, trainings;
     string what;
-    start_up(1);
     read_retrains(retrains);
     trainings = u_partner.trainings;
 
@@ -2472,6 +2486,11 @@ module rtm_tb;
     expect_retrains(retrains, "wakes");
     if (u_partner.trainings != trainings) fail("wakes: the partner retrained");
     expect_no_fifo_error("wakes");
+  endtask
+
+  task automatic test_wake_order();
+    start_up(1);
+    wake_order_steps();
     finish_run();
   endtask
 
@@ -2520,10 +2539,11 @@ module rtm_tb;
     end
   end
 
-  task automatic test_wake_aligned_flag();
+  // Three wakes, by the partner's router, on CTRL.wake and by the partner, from an active
+  // link with sleep enabled
+  task automatic wake_aligned_flag_steps();
     int retrains, trainings;
     string what;
-    start_up(1);
     read_retrains(retrains);
     trainings = u_partner.trainings;
 
@@ -2559,6 +2579,11 @@ module rtm_tb;
     expect_retrains(retrains, "wakes");
     if (u_partner.trainings != trainings) fail("wakes: the partner retrained");
     expect_no_fifo_error("wakes");
+  endtask
+
+  task automatic test_wake_aligned_flag();
+    start_up(1);
+    wake_aligned_flag_steps();
     finish_run();
   endtask
 
@@ -2624,13 +2649,13 @@ module rtm_tb;
     expect_answer_held(start, again + 400, 4, received, what);
   endtask
 
-  task automatic test_sleep_given_up();
+  // Two requests given up after the DUT's answer, from an active link with sleep enabled.
+  // Neither side may reach its own idle count in between.
+  task automatic sleep_given_up_steps();
     int retrains, trainings;
     string what;
-    release_resets(1);
     reg_write(REG_IDLE_CYCLES, 3000);
     u_partner.idle_cycles = 4000;
-    wait_link_up(12000, "start-up");
     read_retrains(retrains);
     trainings = u_partner.trainings;
 
@@ -2656,6 +2681,14 @@ module rtm_tb;
     expect_retrains(retrains, "given-up requests");
     if (u_partner.trainings != trainings) fail("given-up requests: the partner retrained");
     expect_no_fifo_error("given-up requests");
+  endtask
+
+  task automatic test_sleep_given_up();
+    release_resets(1);
+    reg_write(REG_IDLE_CYCLES, 3000);
+    u_partner.idle_cycles = 4000;
+    wait_link_up(12000, "start-up");
+    sleep_given_up_steps();
     finish_run();
   endtask
 
@@ -2677,11 +2710,10 @@ module rtm_tb;
 
   // rx_fwd_clk[3] stops under traffic for longer than the FIFO error, the retrain and its
   // 8-cycle channel reset take, so the channel reset begins and ends with the clock stopped.
-  task automatic test_clock_stall();
+  task automatic clock_stall_steps();
     logic [31:0] status;
     int stall;
     stall = 200;
-    start_up(0);
     set_traffic(80, 80);
     wait_cycles(300);
 
@@ -2699,13 +2731,19 @@ module rtm_tb;
     settle_status();
     expect_reg(REG_STATUS, 32'hF00, 32'h0, "STATUS FIFO errors after the stall");
     drain(4000, "clock_stall");
+  endtask
+
+  task automatic test_clock_stall();
+    start_up(0);
+    clock_stall_steps();
     finish_run();
   endtask
 
   // Both sides fall asleep, and a MAP_DATA write wakes the DUT with a retrain behind it. The
   // retrain's channel reset falls while the partner, asleep for fewer than WAKE_ARM_CYCLES,
   // still holds its forwarded clocks stopped. The new masks must carry the forced wire.
-  task automatic test_sleep_retrain();
+  // The step starts from an active link with sleep enabled, no forced wire and no traffic.
+  task automatic sleep_retrain_steps();
     logic [135:0] forced [4];
     longint start;
     int wakes;
@@ -2715,11 +2753,8 @@ module rtm_tb;
       forced[channel] = '0;
     end
     forced[2][40] = 1'b1;
-
-    release_resets(1);
     reg_write(REG_IDLE_CYCLES, 300);
     u_partner.idle_cycles = 4000;
-    wait_link_up(12000, "start-up");
 
     note("both sides idle into sleep");
     start = cycle;
@@ -2750,6 +2785,14 @@ module rtm_tb;
     reg_write(REG_MAP_INDEX, 0);
     check_masks(forced, "retrain from sleep");
     drain(2000, "sleep_retrain");
+  endtask
+
+  task automatic test_sleep_retrain();
+    release_resets(1);
+    reg_write(REG_IDLE_CYCLES, 300);
+    u_partner.idle_cycles = 4000;
+    wait_link_up(12000, "start-up");
+    sleep_retrain_steps();
     finish_run();
   endtask
 
@@ -2772,26 +2815,33 @@ module rtm_tb;
     wait_link_up(RESTART_BOUND, what);
   endtask
 
-  // The partner restarts its training while the DUT's RX engines check its PRBS step: first
-  // by a retrain 200 cycles into the step of its first round, then by a core reset 20 cycles
-  // in, after a retrain of the DUT.
-  task automatic test_partner_restart();
+  task automatic retrain_both();
     int trainings;
-    release_resets(0);
-    partner_restart_in_prbs(200, 0, "partner retrain");
-
-    // retrain both, then reset the partner
     trainings = u_partner.trainings;
     reg_write(REG_CTRL, CTRL_LINK_ENABLE | CTRL_RETRAIN);
     while (u_partner.trainings == trainings) begin
       wait_cycles(1);
     end
+  endtask
+
+  // The partner restarts its training while the DUT's RX engines check its PRBS step: by a
+  // retrain 200 cycles into the step, then by a core reset 20 cycles in. A retrain of both
+  // sides starts each training from an active link.
+  task automatic partner_restart_steps();
+    retrain_both();
+    partner_restart_in_prbs(200, 0, "partner retrain");
+    retrain_both();
     partner_restart_in_prbs(20, 1, "partner core reset");
 
     // traffic after the restarts
     set_traffic(80, 80);
     wait_cycles(500);
     drain(3000, "partner_restart");
+  endtask
+
+  task automatic test_partner_restart();
+    start_up(0);
+    partner_restart_steps();
     finish_run();
   endtask
 
@@ -2822,17 +2872,21 @@ module rtm_tb;
     note($sformatf("%s: RX channel %0d failed after %0d cycles, interrupt raised", what, channel, cycle - start));
   endtask
 
-  // Two RX channels whose engines never reach their mask step. Nine wires of RX channel 2
-  // are high in the quiet cycles of the search (eight stuck at 1, one inverted). After a core
-  // reset, 68 wires of RX channel 1 stuck at 0 leave exactly 68 ones in the start step.
-  task automatic test_failed_channel();
+  // Two RX channels whose engines never reach their mask step, each after a core reset. Nine
+  // wires of RX channel 2 are high in the quiet cycles of the search (eight stuck at 1, one
+  // inverted). Then 68 wires of RX channel 1 stuck at 0 leave exactly 68 ones in the start
+  // step. The wire faults of the run before are cleared first.
+  task automatic failed_channel_steps();
     // nine wires high on RX channel 2
+    u_rx_faults.clear_all();
+    u_tx_faults.clear_all();
     for (int bad = 0; bad < MAX_BAD_WIRES; bad++) begin
       u_rx_faults.stick(2, 5 + 15 * bad, 1'b1);
     end
     u_rx_faults.invert(2, 127);
-    release_resets(0);
+    reg_write(REG_IRQ_STATUS, 32'hF);
     reg_write(REG_IRQ_ENABLE, 32'h1 << IRQ_CHANNEL_FAILED);
+    core_reset_pulse();
     note("nine wires of RX channel 2 high in the quiet cycles");
     wait_channel_failed(2, "nine wires high");
 
@@ -2845,6 +2899,11 @@ module rtm_tb;
     reg_write(REG_IRQ_STATUS, 32'hF);
     note("68 wires of RX channel 1 stuck at 0");
     wait_channel_failed(1, "68 wires low");
+  endtask
+
+  task automatic test_failed_channel();
+    start_up(0);
+    failed_channel_steps();
     finish_run();
   endtask
 
@@ -2868,20 +2927,32 @@ module rtm_tb;
     note($sformatf("%s: TX wires low from the reset to the first marker on every channel", what));
   endtask
 
-  // TX wires from each reset to the first marker: the power-up reset, a retrain from the
-  // active state, a retrain in the DUT's PRBS step and a core reset.
-  task automatic test_reset_wires();
+  // The first status snapshot after a core reset shows the link down. A snapshot takes at
+  // most about 15 fabric cycles (32 core cycles), so 100 cycles leave room for the polling.
+  localparam int RESET_SHOWN_LIMIT = 100;
+
+  // STATUS keeps its last snapshot through a core reset, and the partner may not yet have
+  // seen the link fail, so wait for either before waiting for the link.
+  task automatic wait_reset_shown(string what);
+    logic [31:0] status;
+    longint start;
+    start = cycle;
+    forever begin
+      reg_read(REG_STATUS, status);
+      if (status[2:0] != LINK_ACTIVE || u_partner.link != LINK_UP) break;
+      if (cycle - start > RESET_SHOWN_LIMIT) begin
+        fail($sformatf("%s: STATUS 0x%08h and the partner still show the link active %0d cycles after the reset", what,
+                       status, RESET_SHOWN_LIMIT));
+      end
+      wait_cycles(10);
+    end
+  endtask
+
+  // TX wires from each reset to the first marker: a retrain from the active state, a retrain
+  // in the DUT's PRBS step and a core reset, from an active link
+  task automatic reset_wires_steps();
     int passed;
     longint start;
-
-    // power-up reset
-    rounds[0].u_round.reset_wires_check = 1;
-    rounds[1].u_round.reset_wires_check = 1;
-    rounds[2].u_round.reset_wires_check = 1;
-    rounds[3].u_round.reset_wires_check = 1;
-    passed = reset_wires_passed();
-    start_up(0);
-    expect_reset_wires(passed, "power-up reset");
 
     note("retrain from the active state");
     wait_cycles(100);
@@ -2906,8 +2977,17 @@ module rtm_tb;
     wait_cycles(100);
     passed = reset_wires_passed();
     core_reset_pulse();
+    wait_reset_shown("core reset");
     wait_link_up(12000, "core reset");
     expect_reset_wires(passed, "core reset");
+  endtask
+
+  task automatic test_reset_wires();
+    int passed;
+    passed = reset_wires_passed();
+    start_up(0);
+    expect_reset_wires(passed, "power-up reset");
+    reset_wires_steps();
     finish_run();
   endtask
 

@@ -138,8 +138,8 @@ module rtm_tb_round_check #(
   // Wires after a reset. From a core reset, or from a channel reset that the bench announces,
   // the wires must stay low until the first marker. The first all-zero word marks the reset,
   // so the bench announces a channel reset only while the DUT sends control flits or PRBS,
-  // which never put 0 on every wire.
-  bit reset_wires_check = 0;
+  // which never put 0 on every wire. The check is on in every run.
+  bit reset_wires_check = 1;
   bit reset_wires_armed = 0;
   bit reset_wires_low = 0;
   int reset_wires_passed = 0;
