@@ -28,9 +28,7 @@ plusargs entry (see `Runs`_)::
               "plusargs": ["+test=workload", "+test=crc_errors", "+test=sparing",
                            "+test=stuck_after_training", "+test=deskew", "+test=sleep_wake",
                            "+test=wander", "+test=core_reset", "+test=ahb_reset",
-                           "+test=backpressure", "+test=partner_reset", "+test=fifo_range",
-                           "+test=clock_stall", "+test=sleep_retrain", "+test=partner_restart",
-                           "+test=failed_channel", "+test=reset_wires"]}
+                           "+test=backpressure", "+test=partner_reset", "+test=fifo_range"]}
 
 To repeat one run by hand, build with Verilator from the project's root, with
 the RTL files first (rtl/common/rtm_pkg.sv, then rtl/common, rtl/models,
@@ -46,15 +44,29 @@ A run prints its progress, ``FIGURE`` lines and, as its last line, ``BENCH
 PASS``. The first failed check prints ``ERROR`` with the time and the reason,
 then ``BENCH FAIL``, and ends the run. A watchdog ends a run that is still
 going after 60 us of simulated time. With three runs at a time most runs take
-1 to 2.5 s and sparing, core_reset, partner_reset and sleep_wake 2.5 to 6 s, and
-all twelve took 24 to 35 s of run time together without the handshake steps at
-the end of core_reset and ahb_reset, which add about 12 us of simulated time,
-about 1 s, to each. Keep all runs together under 40 s, since sign-off repeats them for
-every mutant.
+1 to 2 s, and stuck_after_training, sparing, ahb_reset, sleep_wake, core_reset and
+partner_reset 2 to 4.5 s. All twelve take about 26 s of run time together. Keep
+all runs together under 40 s, since sign-off repeats them for every mutant.
 
-Sign-off allows twelve runs, so the steps for the settings and status
-handshakes end the core_reset and ahb_reset runs. You can run each set alone,
-from reset, with ``+test=core_reset_settings`` or ``+test=ahb_reset_status``.
+Sign-off allows twelve runs, so the steps for later faults end older runs, after
+their own checks and before the run's verdict. You can run each set of steps
+alone, from reset, with the plusargs below. These runs are not in the design
+entry.
+
+========================== ==================== ==============================================
+Plusarg                    End of run           Steps
+========================== ==================== ==============================================
++test=core_reset_settings  core_reset           Settings handshake across core resets
++test=reset_wires          core_reset           TX wires after two retrains and a core reset
++test=ahb_reset_status     ahb_reset            Status handshake across AHB resets
++test=wake_order           sleep_wake           Data flits and STATUS through six wakes
++test=wake_aligned_flag    sleep_wake           Aligned flag through three wakes
++test=sleep_given_up       sleep_wake           Requests given up after the DUT's answer
++test=sleep_retrain        sleep_wake           Retrain written while both sides sleep
++test=failed_channel       stuck_after_training RX engines that never reach their mask step
++test=partner_restart      partner_reset        Partner restarts in its PRBS step
++test=clock_stall          fifo_range           Forwarded clock stopped through a retrain
+========================== ==================== ==============================================
 
 Testbench
 ---------
@@ -286,10 +298,10 @@ Settings replay             A settings write during a core reset takes no wait s
 Status after an AHB reset   STATUS reads zero until the second snapshot after an AHB reset, so at
                             the first two fabric edges. CRC_ERRORS then counts every damaged flit
                             once, and every event reaches IRQ_STATUS.
-Reset wires                 In reset_wires, the TX wires stay low from a core reset, or from a
-                            channel reset that the run announces, until the first marker. A run
-                            announces one only while the DUT sends control flits or PRBS, so the
-                            first word with every wire low marks the reset.
+Reset wires                 In every run the TX wires stay low from a core reset until the first
+                            marker. In core_reset the same holds from a channel reset that the run
+                            announces. A run announces one only while the DUT sends control flits
+                            or PRBS, so the first word with every wire low marks the reset.
 Link-up time                After a stopped forwarded clock or a partner restart, the link is up
                             within the bounds of `Assumptions`_, and a channel whose RX engine
                             cannot finish shows as failed within its bound there.
@@ -339,12 +351,10 @@ cycle 6 fails partner_reset on the router's first flit.
 Runs
 ----
 
-Each run starts from reset, trains the link, and ends with a drain. Sleep is
-disabled on both sides except in sleep_wake. The figure of every run is
-``cycles``, the core cycles it simulated. The counts below were measured by
-``signoff run signoff/rtm_top.toml --only lock,design,bench,coverage,mutants``
-on commit 4cbb947, with the renumbered flag in the training unit and the bench
-changes for it applied but not yet committed.
+Each run starts from reset, trains the link, and ends with a drain, except
+stuck_after_training, which ends with a failed channel. Sleep is disabled on
+both sides except in sleep_wake. The figure of every run is ``cycles``, the core
+cycles it simulated with seed 1.
 
 ==================== ================================================================== ============ ======================
 Run                  What it checks                                                     Review items Figure
@@ -352,7 +362,7 @@ Run                  What it checks                                             
 workload             100 probe flits each way for latency, then 4000 cycles of full     none         payload_gbps (about
                      traffic both ways, then random back-pressure. No rewind, retrain,               510), cycles (about
                      CRC error or FIFO error on a clean link.                                        11700)
-crc_errors           A burst in the trailer of every lane map frame on RX channel 0     R2           cycles (about 12300)
+crc_errors           A burst in the trailer of every lane map frame on RX channel 0     R2           cycles (about 12900)
                      keeps the link in training until it stops. Then 24 single bit
                      flips on random wires in both directions. A damaged IDLE into the
                      DUT while the DUT's router stalls the partner's window, and into
@@ -372,16 +382,24 @@ sparing              Up to 8 stuck or inverted wires on every channel in both   
                      for more than 255 checked bits and 128 wires of RX channel 1
                      forced by MAP_DATA: only RX channel 1 fails, COUNT_DATA reads 255
                      on every stuck wire and 0 on good forced wires.
-stuck_after_training A wire sticks in mid-traffic on an RX channel, then on a TX        R11          cycles (about 14900)
+stuck_after_training A wire sticks in mid-traffic on an RX channel, then on a TX        R11          cycles (about 19900)
                      channel. The sender rewinds exactly four times, the link retrains,
-                     the wire is spared and traffic resumes without loss.
+                     the wire is spared and traffic resumes without loss. Then the
+                     wire faults are cleared, and two core resets are each followed by
+                     a training with one RX channel whose engine never reaches its mask
+                     step. First eight wires of RX channel 2 are stuck at 1 and one is
+                     inverted, so the search never sees 8 quiet cycles, then 68 wires
+                     of RX channel 1 are stuck at 0, so the start step never sees a
+                     majority of ones. Each time STATUS must show that channel alone
+                     failed with the link in training, and IRQ_STATUS and ahb_irq the
+                     channel failed interrupt.
 deskew               Every RX wire delayed by DESKEW_DEPTH - 1 cycles except 8          none         cycles (about 11500)
                      neighbours (7 on channels 1 and 3, which have a stuck wire), so
                      that the search sees exactly 8 edges a cycle before the rest.
                      Those wires are bad and no late wire is. Every fifth TX wire
                      delayed. Then a retrain with only 9 RX wires undelayed, which the
                      search must take.
-sleep_wake           Sleep from the DUT, then 100 back-to-back flits at flit_in while   R1, R3, R4   cycles (about 25700)
+sleep_wake           Sleep from the DUT, then 100 back-to-back flits at flit_in while   R1, R3, R4   cycles (about 39300)
                      asleep. flit_out credits returned while the DUT sleeps, and used
                      after the wake. Sleep from the partner and a wake started by the
                      partner. Four more sleeps with wakes by CTRL.wake, partner,
@@ -397,12 +415,32 @@ sleep_wake           Sleep from the DUT, then 100 back-to-back flits at flit_in 
                      that ignores SLEEP_ACK, and a bad CRC while the DUT arms, each
                      retrain the link once. A flit and a CTRL.wake write that arrive
                      after the DUT has armed are held, and the DUT gates and then
-                     wakes by itself.
+                     wakes by itself. Then, with sleep enabled on both sides, six
+                     sleeps without traffic, each ended by CTRL.wake or by a flit at
+                     flit_in. STATUS is read back to back through each wake, and the
+                     DUT's TX wires are watched until its first ALIGN flit. Three
+                     sleeps ended by the partner's router, by CTRL.wake and by the
+                     partner, with the aligned flag of every ALIGN flit of the DUT
+                     checked until the link is active. Two requests given up: with
+                     IDLE_CYCLES at 3000 on the DUT the partner asks, and as the
+                     DUT's SLEEP_ACK leaves, the partner's router presents four
+                     flits, the last two with the SLEEP_DONE marker in every slice.
+                     The partner gives up and sends them, and asks again 300
+                     quiescent cycles later, then in the second round at once. The
+                     DUT must wait, deliver the flits and take the second request.
+                     None of these steps may retrain or raise a FIFO flag. Last, both
+                     sides sleep, and within 64 cycles of the partner's sleep a
+                     MAP_DATA write wakes the DUT and a CTRL.retrain follows, so the
+                     channel reset falls while the partner's clocks are stopped. The
+                     partner wakes on the DUT's activity and waits out its ALIGN
+                     time-out. The link must be up within that time-out and the
+                     training bound, with the forced wire in MASK_DATA and in the
+                     lane map frames.
 wander               The partner's forwarded clocks wander by up to 420 ps, each        R5, R13      cycles (about 11000)
                      channel at its own rate. 300 probe flits into the DUT with the RX
                      latency checked, full traffic out, then full traffic both ways. No
                      retrain or FIFO error.
-core_reset           Core reset alone in mid-traffic, with the partner's router stalled R9           cycles (about 35800)
+core_reset           Core reset alone in mid-traffic, with the partner's router stalled R9           cycles (about 43100)
                      so that the partner holds 64 of the DUT's flits. First flit_out
                      credit in cycle 3, first flit in cycle 5, ID readable, a second
                      settings write held during the reset. The partner renumbers on the
@@ -424,8 +462,11 @@ core_reset           Core reset alone in mid-traffic, with the partner's router 
                      write started at the edge that samples the release. Training
                      must start 140 to 320 cycles after each release, the time of one
                      settings replay. After the link-up, no SLEEP_REQ for 300 idle
-                     cycles, and the forced wire in MASK_DATA and the lane map.
-ahb_reset            Register map, with a distinct value in every MAP_DATA word of one  R10, R12     cycles (about 26200)
+                     cycles, and the forced wire in MASK_DATA and the lane map. Last,
+                     the TX wires must stay low to the first marker after a retrain
+                     from the active state, a retrain in the DUT's PRBS step and a
+                     core reset. The run also counts the power-up reset.
+ahb_reset            Register map, with a distinct value in every MAP_DATA word of one  R10, R12     cycles (about 26100)
                      channel, and words 5 to 7 and wire 200 of COUNT_INDEX, which
                      hold nothing. AHB reset alone with the link running, a write in
                      the first cycle after it and a write during it. The core keeps
@@ -442,7 +483,7 @@ ahb_reset            Register map, with a distinct value in every MAP_DATA word 
                      the link down and link up interrupts.
 backpressure         Each router withholds flit_out credits for 4000 cycles with full   R2           cycles (about 13300)
                      traffic. No rewind, no retrain, link active throughout.
-partner_reset        The first training ends in an ALIGN phase without the partner's    R9           cycles (about 29300)
+partner_reset        The first training ends in an ALIGN phase without the partner's    R9           cycles (about 38700)
                      aligned flag, which the DUT must give up after 4096 cycles. Then
                      both routers stall, the partner's until the DUT's window holds
                      sequence number 127, and the partner alone resets while a burst of
@@ -458,57 +499,80 @@ partner_reset        The first training ends in an ALIGN phase without the partn
                      (link_fresh_flag). The DUT aligns but takes no fields and leaves
                      the phase after 32 bad flits in a row, the partner times out, and
                      in the next phase the DUT renumbers on the partner's fresh flag.
-                     Two retrains. No stale, lost or duplicated flit.
-fifo_range           Under traffic, the forwarded clock of RX channel 2 skips eight     none         cycles (about 14200)
+                     Two retrains. No stale, lost or duplicated flit. Then, after a
+                     retrain of both sides, the partner retrains 200 cycles into its
+                     PRBS step, and after another, it takes a core reset 20 cycles
+                     into that step. Each time the link must be up within the restart
+                     bound. Then traffic, with no flit lost.
+fifo_range           Under traffic, the forwarded clock of RX channel 2 skips eight     none         cycles (about 17700)
                      edges, and later the one of RX channel 1 gives eight extra edges.
                      Then a sleep, a wake and eight skipped edges on RX channel 3.
                      Each FIFO error retrains the link once and raises the FIFO error
-                     interrupt. No flit is lost.
-wake_order           Six sleeps without traffic, each ended by CTRL.wake or by a        none         cycles
-                     flit at flit_in. STATUS is read back to back through each wake,
-                     and the DUT's TX wires are watched until its first ALIGN flit. No
-                     retrain and no FIFO flag.
-wake_aligned_flag    Three sleeps without traffic, ended by the partner's router, by    none         cycles
-                     CTRL.wake and by the partner. The aligned flag of every ALIGN flit
-                     of the DUT is checked until the link is active. No retrain.
-sleep_given_up       The partner asks for sleep with IDLE_CYCLES at 3000 on the DUT,    none         cycles
-                     and as the DUT's SLEEP_ACK leaves, the partner's router presents
-                     four flits, the last two with the SLEEP_DONE marker in every
-                     slice. The partner gives up and sends them, and asks again 300
-                     quiescent cycles later, then in a second round at once. The DUT
-                     must wait, deliver the flits and take the second request. Both
-                     sides sleep and wake with traffic. No retrain and no FIFO flag.
-clock_stall          Under traffic, the forwarded clock of RX channel 3 stops for 200   none         cycles
-                     cycles, so that the FIFO error, the retrain and its channel reset
-                     all fall while it is stopped. Once it runs, the link must be up
-                     within the training bound, with no FIFO error in STATUS and no
-                     flit lost.
-sleep_retrain        Both sides sleep. Within 64 cycles of the partner's sleep, a       none         cycles
-                     MAP_DATA write wakes the DUT and a CTRL.retrain follows, so the
-                     channel reset falls while the partner's clocks are stopped. The
-                     partner wakes on the DUT's activity and waits out its ALIGN
-                     time-out. The link must be up within that time-out and the
-                     training bound, with the forced wire in MASK_DATA and in the lane
-                     map frames.
-partner_restart      The partner retrains 200 cycles into the PRBS step of its first    none         cycles
-                     round. After a retrain of the DUT, it takes a core reset 20 cycles
-                     into that step. Each time the link must be up within the restart
-                     bound. Then traffic, with no flit lost.
-failed_channel       Eight wires of RX channel 2 stuck at 1 and one inverted, so the    none         cycles
-                     search never sees 8 quiet cycles. After a core reset, 68 wires of
-                     RX channel 1 stuck at 0, so the start step never sees a majority
-                     of ones. Each time STATUS must show that channel alone failed with
-                     the link in training, and IRQ_STATUS and ahb_irq the channel
-                     failed interrupt.
-reset_wires          The TX wires stay low from each reset to the first marker: the     none         cycles
-                     power-up reset, a retrain from the active state, a retrain in the
-                     DUT's PRBS step and a core reset.
+                     interrupt. No flit is lost. Last, under traffic, the forwarded
+                     clock of RX channel 3 stops for 200 cycles, so that the FIFO
+                     error, the retrain and its channel reset all fall while it is
+                     stopped. Once it runs, the link must be up within the training
+                     bound, with no FIFO error in STATUS and no flit lost.
 ==================== ================================================================== ============ ======================
 
 The replay bounds of core_reset follow from the handshake: each settings
 message waits for the acknowledge of the one before, at least three fabric
 cycles and at most three core and three fabric cycles later, and a replay
 carries 22 settings.
+
+Fault patches
+~~~~~~~~~~~~~
+
+Each later step was written for one fault of the RTL, and it must still fail on
+that fault where it now runs. tb/faults holds one patch per fault, which undoes
+that fault's fix in rtl/ and nothing else. Apply it with ``patch -p1`` to a
+scratch copy of the tree, never to your working tree, then build and run the
+copy as in `Running the bench`_. Without a patch all twelve runs pass. With
+each patch, the runs below fail with the line shown, and every other run
+passes except where the table says so.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 20 55
+
+   * - Patch
+     - Fault
+     - Failing run and its ERROR line
+   * - receive_reset_clock_stopped.patch
+     - 1, a channel reset while the forwarded clock is stopped
+     - fifo_range: ``after the stall of rx_fwd_clk[3]: link not active after 5096 cycles (STATUS 0x00000801 with CTRL 0x00000001, partner link state 2)``
+
+       sleep_wake: ``retrain from sleep: link not active after 9192 cycles (STATUS 0x00000001 with CTRL 0x00000001, partner link state 2)``
+   * - partner_restart_in_prbs.patch
+     - 2, a partner restart during the PRBS check
+     - partner_reset: ``partner retrain: link not active after 6064 cycles (STATUS 0x000000f1 with CTRL 0x00000001, partner link state 2)``
+   * - handshakes_across_resets.patch
+     - 3 and 4, settings and status handshakes across resets
+     - core_reset: ``core reset 1: the IDLE_CYCLES write 10 fabric cycles into the reset took 135 wait states, expected none with no settings message in flight``
+
+       ahb_reset: ``short AHB reset 5: STATUS reads 0x00000000 at fabric edge 0 and 0x00000003 at edge 1, expected zero until the second snapshot after the reset``
+
+       fifo_range fails as well, in its clock stall step, with the link not active after 5096 cycles.
+   * - wake_order.patch
+     - 5, wake ordering
+     - sleep_wake: ``wake 1 on a flit: the DUT sent data flit 3586 with sequence number 2 before its first ALIGN flit of the wake (partner sleep state 6, expecting number 2)``
+   * - wake_aligned_flag.patch
+     - 6, the wake's aligned flag
+     - sleep_wake: ``wake by the partner's router: ALIGN flit 1 of the wake carries the aligned flag 8 cycles after tx_fwd_clk[3] restarted, before the DUT can have aligned``
+   * - sleep_done_look_alike.patch
+     - 7, a withdrawn sleep request with SLEEP_DONE look-alike data
+     - sleep_wake, in its own look-alike step, with the same check: ``look-alike after the DUT agreed: the DUT sent a flit with a bad CRC 20 cycles after the partner gave up its request, so it left the link``
+
+       That step ends the run before the given-up requests, which fail alone (``+test=sleep_given_up``) with ``request given up, asked again later: the DUT sent SLEEP_DONE 23 cycles after the partner gave up its request, before the partner sent its own``
+   * - unfinished_engine.patch
+     - 8, an RX engine that never reaches its mask step
+     - stuck_after_training: ``nine wires high: RX channel 2 not marked failed after 4952 cycles (STATUS 0x00000001, IRQ_STATUS 0x00000000)``
+   * - reset_wires.patch
+     - 9, TX wires after a partition reset
+     - Every run, core_reset among them, at the power-up reset: ``reset wires: DUT TX channel 0 has 9 wires high (low word 0x0001a5c3) before the first marker``
+
+Fault 10, a synchronizer fed from logic, cannot show in a run, so
+``make check-sync-sources`` covers it (see `Synchronizer sources`_).
 
 Bad wires below each wire
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -562,10 +626,10 @@ Long router back-pressure does not make a healthy link retrain       backpressur
 Both sides resume with consistent numbers after one side's reset     core_reset, partner_reset
 A gated side wakes when the partner restarts soon after sleeping     sleep_wake (early restart)
 Payload that looks like SLEEP_DONE does not stop a channel's FIFO    workload, sleep_wake
-An answered side waits when the requester gives up and sends data    sleep_wake, sleep_given_up
-Data flits wait for the ALIGN phase after a wake                     wake_order
-STATUS shows wake, ALIGN and active in order after a wake            wake_order
-The aligned flag of a wake's ALIGN flits is clear until aligned      wake_aligned_flag
+An answered side waits when the requester gives up and sends data    sleep_wake
+Data flits wait for the ALIGN phase after a wake                     sleep_wake
+STATUS shows wake, ALIGN and active in order after a wake            sleep_wake
+The aligned flag of a wake's ALIGN flits is clear until aligned      sleep_wake
 Channels start on the same ALIGN flit after a wake                   sleep_wake (traffic right
                                                                      after each wake)
 A lane map frame with a damaged trailer is not taken                 crc_errors
@@ -577,10 +641,10 @@ A FIFO out of range retrains the link and raises its interrupt       fifo_range
 A settings write during a core reset takes no wait state             core_reset
 A short core reset leaves the settings handshake paired              core_reset
 A short AHB reset leaves the status handshake paired                 ahb_reset
-A channel reset while the partner's forwarded clock is stopped       clock_stall, sleep_retrain
-A partner that restarts its training during the PRBS check           partner_restart
-An RX engine that never reaches its mask step fails its channel      failed_channel
-TX wires low after every core reset and channel reset                reset_wires
+A channel reset while the partner's forwarded clock is stopped       fifo_range, sleep_wake
+A partner that restarts its training during the PRBS check           partner_reset
+An RX engine that never reaches its mask step fails its channel      stuck_after_training
+TX wires low after every core reset and channel reset                every run, core_reset
 Scan capture timing                                                  not covered by this bench
 ==================================================================== =========================
 
@@ -670,7 +734,8 @@ rtm_top      98.0% (1402 of 1430)   97.0% (640 of 660)
 ============ ====================== ======================
 
 Sign-off counts coverage only when every run passes. The figures above were
-measured with all twelve runs on the tree named in `Runs`_. fifo_range reaches
+measured with the twelve runs of commit 4cbb947, before the steps of later
+faults were added to them. fifo_range reaches
 the overflow and underflow branches of rtm_cdc_fifo, which no other run
 reaches.
 
@@ -711,7 +776,7 @@ counts one as caught when a run fails or hangs. You run it with::
 
     signoff run signoff/rtm_top.toml --only lock,design,bench,coverage,mutants -j 3
 
-On the tree named in `Runs`_ the runs caught 29 of 30 and 18 of 20, after one
+On commit 4cbb947 the runs caught 29 of 30 and 18 of 20, after one
 mutant of the control draw was proved equivalent and replaced. The three
 survivors change nothing that a run can see:
 
@@ -763,9 +828,8 @@ Where the specification leaves room, the bench takes the reading below.
 * A wire's deskew offset is the distance from its first rising edge in the lock
   frame to the frame phase Q, clamped to DESKEW_DEPTH - 1, and only that offset
   reads the wire without error.
-* A core reset ends the round check until the next start step. Only
-  reset_wires checks the TX wires right after a partition reset (see `Not
-  covered`_).
+* A core reset ends the round check until the next start step. Until the
+  first marker only the reset wire check applies.
 * The specification lists 32 bad CRCs in a row as a cause to leave the active
   state. The DUT also leaves an ALIGN phase on them, and the bench accepts it.
 * A failed channel keeps the link in training, so a run starts the next training
@@ -810,11 +874,7 @@ Not covered
   the quiet cycles of the search allow only a few echo wires per channel.
 * Exact error counts of RX channels 1 to 3 when half their wires are stuck. Only
   their masks are read, to keep the runs short.
-* The TX wires right after a partition reset, in every run but reset_wires.
-  The DUT launches one framed IDLE flit there, because the partition's TX mode
-  register resets to data mode, and reset_wires fails on it. After the core
-  reset of core_reset that flit, with W = 0 and receive report 127, reached the
-  still active partner, so the partner takes a single good flit other than ALIGN
-  for no link-up.
+* The TX wires after a channel reset that no run announces. Only core_reset
+  announces its retrains to the reset wire check.
 
 A run that fails is listed in signoff/pending, one row per level, until it passes.
