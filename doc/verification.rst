@@ -373,8 +373,11 @@ sparing              Up to 8 stuck or inverted wires on every channel in both   
                      forced by MAP_DATA: only RX channel 1 fails, COUNT_DATA reads 255
                      on every stuck wire and 0 on good forced wires.
 stuck_after_training A wire sticks in mid-traffic on an RX channel, then on a TX        R11          cycles (about 14900)
-                     channel. The sender rewinds exactly four times, the link retrains,
-                     the wire is spared and traffic resumes without loss.
+                     channel, each at the level that it carries in IDLE flits. Only
+                     data flits are damaged, so neither side sees 32 bad flits in a row
+                     while the sender's window is closed. The sender rewinds exactly
+                     four times, the link retrains, the wire is spared and traffic
+                     resumes without loss.
 deskew               Every RX wire delayed by DESKEW_DEPTH - 1 cycles except 8          none         cycles (about 11500)
                      neighbours (7 on channels 1 and 3, which have a stuck wire), so
                      that the search sees exactly 8 edges a cycle before the rest.

@@ -1182,9 +1182,19 @@ module rtm_tb;
     finish_run();
   endtask
 
+  // Level that a DUT TX wire carries in every IDLE flit under the partner's lane map
+  function automatic logic idle_level(int channel, int wire_index);
+    logic [511:0] idle;
+    logic [135:0] wires;
+    idle = control_flit(MSG_IDLE, 8'd0, '0, 7'd0, 8'd0);
+    wires = lane_shift(idle[128*channel+:128], tx_lane_map[channel]);
+    return wires[wire_index];
+  endfunction
+
   task automatic test_stuck_after_training();
     logic [31:0] data;
     logic [135:0] mask;
+    logic level;
     int partner_rewinds, partner_ups, rewinds_before, retrains_before;
 
     break_bottom(1, 1);
@@ -1214,11 +1224,15 @@ module rtm_tb;
     end
     wait_cycles(1500);
 
-    note("TX wire 2.13 sticks at 1 in mid-traffic");
+    // Stick the TX wire at its level in IDLE flits, so that only data flits are damaged. A wire
+    // that also damages IDLE lets the partner count 32 bad flits in a row while the DUT's window
+    // is closed before its first rewind, and the partner then retrains before the fourth.
+    level = idle_level(2, 13);
+    note($sformatf("TX wire 2.13 sticks at %0d in mid-traffic", level));
     rewinds_before = int'(data[15:0]);
     retrains_before = int'(data[31:16]);
     partner_ups = u_partner.link_ups;
-    u_tx_faults.stick(2, 13, 1'b1);
+    u_tx_faults.stick(2, 13, level);
     while (u_partner.link_ups == partner_ups) begin
       wait_cycles(50);
       if (u_partner.trainings > 6) fail("link keeps retraining after a wire stuck");
@@ -1226,6 +1240,7 @@ module rtm_tb;
     wait_link_up(8000, "after TX wire stuck");
     settle_status();
     expect_counters(rewinds_before + REWIND_LIMIT, retrains_before + 1, "after TX wire stuck");
+    note($sformatf("after TX wire stuck: the DUT rewound %0d times and retrained once", REWIND_LIMIT));
     wait_cycles(1500);
     drain(4000, "stuck_after_training");
     finish_run();
