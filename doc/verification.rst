@@ -383,16 +383,18 @@ sparing              Up to 8 stuck or inverted wires on every channel in both   
                      forced by MAP_DATA: only RX channel 1 fails, COUNT_DATA reads 255
                      on every stuck wire and 0 on good forced wires.
 stuck_after_training A wire sticks in mid-traffic on an RX channel, then on a TX        R11          cycles (about 19900)
-                     channel. The sender rewinds exactly four times, the link retrains,
-                     the wire is spared and traffic resumes without loss. Then the
-                     wire faults are cleared, and two core resets are each followed by
-                     a training with one RX channel whose engine never reaches its mask
-                     step. First eight wires of RX channel 2 are stuck at 1 and one is
-                     inverted, so the search never sees 8 quiet cycles, then 68 wires
-                     of RX channel 1 are stuck at 0, so the start step never sees a
-                     majority of ones. Each time STATUS must show that channel alone
-                     failed with the link in training, and IRQ_STATUS and ahb_irq the
-                     channel failed interrupt.
+                     channel, each at the level that it carries in IDLE flits. Only
+                     data flits are damaged, so neither side sees 32 bad flits in a row
+                     while the sender's window is closed. The sender rewinds exactly
+                     four times, the link retrains, the wire is spared and traffic
+                     resumes without loss. Then the wire faults are cleared, and two
+                     core resets are each followed by a training with one RX channel
+                     whose engine never reaches its mask step. First eight wires of RX
+                     channel 2 are stuck at 1 and one is inverted, so the search never
+                     sees 8 quiet cycles, then 68 wires of RX channel 1 are stuck at 0,
+                     so the start step never sees a majority of ones. Each time STATUS
+                     must show that channel alone failed with the link in training,
+                     and IRQ_STATUS and ahb_irq the channel failed interrupt.
 deskew               Every RX wire delayed by DESKEW_DEPTH - 1 cycles except 8          none         cycles (about 11500)
                      neighbours (7 on channels 1 and 3, which have a stuck wire), so
                      that the search sees exactly 8 edges a cycle before the rest.
