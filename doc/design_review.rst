@@ -160,7 +160,7 @@ and the figures of those runs are in the run record of the 6:1 outline.
        sends SLEEP_DONE once armed. The side that answered arms none. It
        waits for SLEEP_DONE with a good CRC, then drops fifo_run and reads
        its FIFOs empty.
-     - sleep_given_up; sleep_wake
+     - sleep_wake
    * - L5
      - ALIGN flits look alike, so channels can start lockstep reads on
        different flits.

@@ -699,22 +699,24 @@ using only proc, flatten and opt_clean, and follows the data input of every
 rtm_sync back through plain connections. It passes a flip-flop output or a
 constant, and a port of rtm_channel, which the rtm_top pass follows to its
 driver. Any other source fails the check and is named with its place in the
-RTL, unless the instance is one of the reset synchronizers that the script
-lists with a written reason. A listed instance whose input has become a
-flip-flop or a constant fails as well, so that its reason is removed. The check
+RTL, unless the instance is listed in the script with a written reason (the list is
+empty now). A listed instance whose input has become a flip-flop or a constant
+fails as well, so that its reason is removed. The check
 also fails when yosys is missing or fails, when a netlist is empty and when no
 rtm_sync is found. It takes about
 15 s and runs in CI as ci-sync-sources.
 
-On the current RTL the check fails on two sources:
+The check failed on b26037a with nine findings, the two sources below in the
+partition and in each of its four copies. It passes on the current RTL, where
+both come from a register (u_rx_train.train_done and channel_fifo_run).
 
 =========================================== ======================================================
-Synchronizer                                Source
+Synchronizer                                Source on b26037a
 =========================================== ======================================================
 u_train_done_sync of every partition        the compare state == DONE of the 3-bit state of
                                             u_rx_train
 u_fifo.u_run_sync of every partition        the AND of cc_fifo_run and train_fifo_run that rtm_top
-                                            drives onto the partition's fifo_run pin
+                                            drove onto the partition's fifo_run pin
 =========================================== ======================================================
 
 Coverage

@@ -193,3 +193,45 @@ to_ns = "steady_end_ns"
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "lock-up latches hold a scan bit for half a cycle where a chain passes from one clock tree to another"
+
+# Faults
+# Each patch undoes one mend of the RTL, and the bench step written for that
+# fault must catch it. Fault 7's folded steps sit behind sleep_wake's older
+# look-alike step, which catches it first with the same check.
+[[fault]]
+patch = "tb/faults/receive_reset_clock_stopped.patch"
+fails = "bench:run/test=fifo_range"
+
+[[fault]]
+patch = "tb/faults/partner_restart_in_prbs.patch"
+fails = "bench:run/test=partner_reset"
+
+[[fault]]
+patch = "tb/faults/handshakes_across_resets.patch"
+fails = "bench:run/test=core_reset"
+
+[[fault]]
+patch = "tb/faults/wake_order.patch"
+fails = "bench:run/test=sleep_wake"
+
+[[fault]]
+patch = "tb/faults/wake_aligned_flag.patch"
+fails = "bench:run/test=sleep_wake"
+
+[[fault]]
+patch = "tb/faults/sleep_done_look_alike.patch"
+fails = "bench:run/test=sleep_wake"
+
+[[fault]]
+patch = "tb/faults/unfinished_engine.patch"
+fails = "bench:run/test=stuck_after_training"
+
+[[fault]]
+patch = "tb/faults/reset_wires.patch"
+fails = "bench:run/test=core_reset"
+
+[[fault]]
+name = "train_done_compare"
+patch = "tb/faults/train_done_compare.patch"
+command = "make check-sync-sources"
+says = "SYNC SOURCES FAIL"
