@@ -74,13 +74,17 @@ if { [llength $delay_cells] == 0 } {
 unset_dont_use $delay_cells
 remove_fillers
 
-# Leave the held stitch TX ports and cells out of the repair. They are the
-# window ECO's, and repair_timing stops with RSZ-3009 on an endpoint it may
-# not buffer: in run m10 the chain tap in front of the held launch register
-# u_tx_shift.wires[86] had no other load to move. Their hold counts again
-# in the check below.
+# Leave the stitch TX ports and the inputs of every held cell out of the
+# repair. The ports' cells are the window ECO's, and repair_timing stops
+# with RSZ-3009 on an endpoint that it may not buffer: in run m10 the chain
+# tap in front of u_tx_shift.wires[86], a launch register that the spine
+# step holds, had no other load to move. Their hold counts again in the
+# check below.
 set held_endpoints [get_ports {stitch_tx* tx_fwd_clk}]
-foreach inst $held {
+foreach inst [$block getInsts] {
+  if { ![$inst isDoNotTouch] } {
+    continue
+  }
   foreach iterm [$inst getITerms] {
     if { [$iterm isInputSignal] } {
       lappend held_endpoints {*}[get_pins -quiet "[$inst getName]/[[$iterm getMTerm] getName]"]
