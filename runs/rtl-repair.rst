@@ -96,7 +96,40 @@ Folding
 Sign-off's design check takes twelve runs at most, and the steps were first
 written as eight runs of their own (20 in all, ``fail bench/runs: 20 runs
 (at most 12)``). Those of faults 3 and 4 end the core_reset and ahb_reset
-runs.
+runs. The others now end an older run, each from an active link:
+
+===================== =================================================
+Host run              Steps at its end
+===================== =================================================
+core_reset            TX wires after a retrain, in the PRBS step and
+                      after a core reset (fault 9), then the settings
+                      handshake (fault 3)
+fifo_range            a 200-cycle stall of rx_fwd_clk[3] (fault 1)
+sleep_wake            wake order, the wake's aligned flag, a withdrawn
+                      request with look-alike payload, a retrain from
+                      sleep (faults 5, 6, 7 and 1)
+stuck_after_training  an RX engine that never reaches its mask step
+                      (fault 8)
+partner_reset         partner restarts in the PRBS step (fault 2)
+ahb_reset             the status handshake (fault 4)
+===================== =================================================
+
+The check that the TX wires stay low after a core reset is on in every run.
+The eight step names stay in the dispatch for runs by hand.
+
+tb/faults/ holds one patch a fault that undoes its mend, and the top's
+configuration lists each as a [[fault]] with the run that must fail (fault
+10's with ``make check-sync-sources``). ``signoff run signoff/rtm_top.toml
+--only faults`` on fe79953 read ``PASS faults 9 of 9 items passed, 294 s``.
+Fault 7 is caught by sleep_wake's older look-alike step, ahead of its own
+folded steps.
+
+stuck_after_training failed from some random starts (5 of 30 seeds, 14 of
+60 with the same seeds from all ones), because its TX wire stuck at a level
+that also damaged IDLE flits, so the partner's run of 32 bad flits could
+retrain the link before the DUT's fourth rewind. Both outcomes are allowed
+by the specification. The run now sticks each wire at its IDLE level, and it
+passes for seeds 1 to 60 from random starts and from all ones.
 
 Not covered and weak
 --------------------
@@ -114,10 +147,7 @@ Not covered and weak
   run expects 255, since the receive reset now releases about 3 cycles
   later and the engine locks one marker later; the mask is right.
   stuck_after_training fails at depth 4 on the old RTL as on the new.
-- From random register starts (``+verilator+rand+reset+2``),
-  stuck_after_training failed in 5 of 30 seeds on the old RTL and 10 of 30
-  on the new: the partner model's run of 32 bad flits retrains the link
-  after the first of the four expected rewinds, depending on when the wire
-  sticks. It passes with the bench's own seed.
+- No run has a wire stuck after training that also damages IDLE flits,
+  where either side's retrain rule may fire first.
 - The partner model still arms its detectors when it answers a request, the
   old rule. No run has the DUT give up after the partner answered.

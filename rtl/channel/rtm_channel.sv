@@ -206,6 +206,13 @@ module rtm_channel
     .data(rx_data)
   );
 
+  // The read side leaves reset only after the receive side has been through
+  // it, so that both halves start from empty pointers, also when a channel
+  // reset ended while the forwarded clock was stopped.
+  logic fifo_rd_rst_n;
+
+  assign fifo_rd_rst_n = core_rst_n && sts_rx_ready;
+
   rtm_cdc_fifo u_fifo (
     .wr_clk(rx_clk),
     .wr_rst_n(rx_rst_n),
@@ -213,7 +220,7 @@ module rtm_channel
     .run(fifo_run),
     .stop_arm(fifo_stop_arm),
     .rd_clk(gated_clk),
-    .rd_rst_n(core_rst_n),
+    .rd_rst_n(fifo_rd_rst_n),
     .rd_en(fifo_rd_en),
     .rd_data(rx_slice_data),
     .level(fifo_level),
