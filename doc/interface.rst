@@ -597,7 +597,9 @@ in reset for 8 cycles, as core_rst_n does. The receive side of each partition
 follows through a synchronizer on rx_fwd_clk and reports back (sts_rx_ready).
 Each partition holds its receive side in reset until it has seen it there, so
 a channel reset that ends while rx_fwd_clk is stopped takes effect when the
-clock runs again. Training waits for every receive side, so a partner whose
+clock runs again. The receive FIFO's read side stays in reset until then as
+well, so both halves of the FIFO start empty. Training waits for every
+receive side, so a partner whose
 forwarded clock is stopped keeps the link in training until the clock runs.
 
 Requests that meet
