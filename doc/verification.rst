@@ -438,10 +438,16 @@ sleep_wake           Sleep from the DUT, then 100 back-to-back flits at flit_in 
                      time-out. The link must be up within that time-out and the
                      training bound, with the forced wire in MASK_DATA and in the
                      lane map frames.
-wander               The partner's forwarded clocks wander by up to 420 ps, each        R5, R13      cycles (about 11000)
+wander               The partner's forwarded clocks wander by up to 420 ps, each        R5, R13      cycles (about 41900)
                      channel at its own rate. 300 probe flits into the DUT with the RX
                      latency checked, full traffic out, then full traffic both ways. No
-                     retrain or FIFO error.
+                     retrain or FIFO error. Last, eight times, traffic for a different
+                     time, a sleep of both sides and one CTRL write with retrain and
+                     wake, so that the channel reset ends while the partner's clocks
+                     are stopped, and once the partner has woken and retrained at once
+                     the link must be up within the training bound with one retrain in
+                     REWINDS and one training of the partner, no FIFO error and no flit
+                     lost.
 core_reset           Core reset alone in mid-traffic, with the partner's router stalled R9           cycles (about 43100)
                      so that the partner holds 64 of the DUT's flits. First flit_out
                      credit in cycle 3, first flit in cycle 5, ID readable, a second

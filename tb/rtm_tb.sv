@@ -1641,6 +1641,7 @@ module rtm_tb;
     expect_counters(0, 0, "wander");
     expect_no_fifo_error("wander");
     if (u_partner.retrains != 0) fail("partner retrained under wander");
+    retrains_from_sleep_steps();
     finish_run();
   endtask
 
@@ -2800,6 +2801,84 @@ module rtm_tb;
     reg_write(REG_MAP_INDEX, 0);
     check_masks(forced, "retrain from sleep");
     drain(2000, "sleep_retrain");
+  endtask
+
+  // A retrain written with a wake while both sides sleep has its channel reset end while the
+  // partner, asleep for fewer than WAKE_ARM_CYCLES, still holds its forwarded clocks stopped.
+  // Every receive FIFO must come out of that reset empty on both sides, whatever its write
+  // pointer was at the sleep, so each round runs traffic for a different time before it sleeps.
+  localparam int SLEEP_RETRAIN_ROUNDS = 8;
+
+  task automatic retrain_from_sleep(int round);
+    string what;
+    int traffic_cycles, retrains, trainings, ups, wakes;
+    longint start, low;
+
+    what = $sformatf("retrain from sleep %0d", round);
+    traffic_cycles = 100 + 53 * round;
+    note($sformatf("%s, after %0d cycles of traffic", what, traffic_cycles));
+
+    // traffic, then idle into sleep
+    set_traffic(70, 70);
+    wait_cycles(traffic_cycles);
+    drain(2000, what);
+    read_retrains(retrains);
+    trainings = u_partner.trainings;
+    ups = u_partner.link_ups;
+    wakes = u_partner.wakes;
+    sleep_from(1);
+    start = cycle;
+    while (!(u_partner.sleep_state == SLEEP_ASLEEP && u_wake.all_stopped())) begin
+      if (cycle - start > 3000) fail($sformatf("%s: the two sides did not fall asleep within 3000 cycles", what));
+      @(posedge core_clk);
+    end
+
+    // retrain and wake in one write
+    reg_write(REG_CTRL, CTRL_LINK_ENABLE | CTRL_SLEEP_ENABLE | CTRL_RETRAIN | CTRL_WAKE);
+
+    // The TX wires stay low from the channel reset until the partner's clocks run, so wires
+    // low for 8 cycles before the partner wakes show that the reset ended with them stopped.
+    start = cycle;
+    low = -1;
+    while (u_partner.wakes == wakes) begin
+      if (low < 0 && dut_tx[0] == '0 && dut_tx[1] == '0 && dut_tx[2] == '0 && dut_tx[3] == '0) low = cycle;
+      if (cycle - start > 2000) fail($sformatf("%s: the partner did not wake on the DUT's activity", what));
+      @(posedge core_clk);
+    end
+    if (low < 0 || cycle - low < 8) begin
+      fail($sformatf("%s: the DUT's channel reset did not end before the partner woke (TX wires low for %0d cycles)",
+                     what, (low < 0) ? 0 : cycle - low));
+    end
+    note($sformatf("%s: TX wires low for %0d cycles when the partner woke, %0d cycles into its sleep", what, cycle - low,
+                   u_partner.asleep_cycles));
+
+    // one training on each side
+    // The woken partner would wait out its ALIGN time-out before it trains. Ask it to retrain
+    // at once instead, to halve the round. Its clocks already run, so the DUT's FIFOs have met
+    // the hazard by then.
+    u_partner.retrain_request = 1;
+    hold_awake();
+    wait_link_up(TRAIN_BOUND, what);
+    expect_retrains(retrains + 1, what);
+    if (u_partner.trainings != trainings + 1 || u_partner.link_ups != ups + 1) begin
+      fail($sformatf("%s: the partner trained %0d times and came up %0d times, expected once each", what,
+                     u_partner.trainings - trainings, u_partner.link_ups - ups));
+    end
+    expect_no_fifo_error(what);
+
+    // traffic after the retrain
+    set_traffic(60, 60);
+    wait_cycles(300);
+    drain(2000, what);
+  endtask
+
+  // Retrains from sleep, from an active link
+  task automatic retrains_from_sleep_steps();
+    reg_write(REG_CTRL, CTRL_LINK_ENABLE | CTRL_SLEEP_ENABLE);
+    u_partner.sleep_enable = 1;
+    for (int round = 0; round < SLEEP_RETRAIN_ROUNDS; round++) begin
+      retrain_from_sleep(round);
+    end
   endtask
 
   task automatic test_sleep_retrain();
