@@ -353,7 +353,8 @@ Runs
 
 Each run starts from reset, trains the link, and ends with a drain, except
 stuck_after_training, which ends with a failed channel. Sleep is disabled on
-both sides except in sleep_wake. The figure of every run is ``cycles``, the core
+both sides except in sleep_wake, the sleep steps of fifo_range and the retrains
+from sleep that end wander. The figure of every run is ``cycles``, the core
 cycles it simulated with seed 1.
 
 ==================== ================================================================== ============ ======================

@@ -48,6 +48,11 @@ Fault Cause                                         Mend
 9     The TX mode register reset to data mode, so   mode_q resets to a broadcast of 0 (1003089)
       one framed IDLE flit followed every
       partition reset
+1     The FIFO's read side left the same reset at   The read side waits for sts_rx_ready too, so both halves
+      once, its write side only when the clock      of the FIFO start empty (3c739e8)
+      ran, so after a retrain written during sleep
+      their pointers no longer matched (fifo_level
+      up to 12 of 8, overflow in the ALIGN phase)
 10    train_done was a compare of the 3-bit state   train_done is a receive-domain register (1b4026d). fifo_run
       into rtm_sync, safe only because Yosys        had the same hazard at the top, an AND of two levels into
       recodes the FSM                               the partition's synchronizer, and now comes from one
@@ -67,6 +72,9 @@ Fault First ERROR line on b26037a's RTL
 ===== ==================================================================================================
 1     ``after the stall of rx_fwd_clk[3]: link not active after 5096 cycles (STATUS 0x00000801 ...)``;
       ``retrain from sleep: link not active after 9192 cycles (STATUS 0x00000001 ...)``
+1     ``retrain from sleep 3: link not active after 5096 cycles (STATUS 0x00000002 with CTRL
+      0x00000003, partner link state 4)``, the FIFO's read side, on 3c739e8's parent with the
+      wander step of the next commits
 2     ``partner retrain: link not active after 6064 cycles (STATUS 0x000000f1 ...)``
 3     ``core reset 1: the IDLE_CYCLES write 10 fabric cycles into the reset took 136 wait states,
       expected none with no settings message in flight``
@@ -112,15 +120,28 @@ stuck_after_training  an RX engine that never reaches its mask step
                       (fault 8)
 partner_reset         partner restarts in the PRBS step (fault 2)
 ahb_reset             the status handshake (fault 4)
+wander                eight retrains from sleep (fault 1, the FIFO's
+                      read side)
 ===================== =================================================
 
 The check that the TX wires stay low after a core reset is on in every run.
+
+The FIFO's read side was found after the folding: with the sleep steps in
+another order, sleep_wake failed on the mended RTL (STATUS 0x00000e01, FIFO
+errors on RX channels 1 to 3, ``retrain from sleep: link not active after
+9192 cycles``). Whether the fault shows depends on the write pointer left
+by the sleep, so wander now ends with eight retrains from sleep after
+traffic of different lengths. With the fault, rounds 3 and 6 fail (write
+pointers 3 and 2 at the sleep, where pointers 1 to 3 fail). The step does
+not steer the pointer, so a change in earlier steps can move the values
+and lose the catch.
 The eight step names stay in the dispatch for runs by hand.
 
 tb/faults/ holds one patch a fault that undoes its mend, and the top's
 configuration lists each as a [[fault]] with the run that must fail (fault
 10's with ``make check-sync-sources``). ``signoff run signoff/rtm_top.toml
---only faults`` on fe79953 read ``PASS faults 9 of 9 items passed, 294 s``.
+--only faults`` on fe79953 read ``PASS faults 9 of 9 items passed, 294 s``,
+before the tenth patch, that of the FIFO's read side, was added.
 Fault 7 is caught by sleep_wake's older look-alike step, ahead of its own
 folded steps.
 

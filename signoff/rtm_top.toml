@@ -231,6 +231,10 @@ patch = "tb/faults/reset_wires.patch"
 fails = "bench:run/test=core_reset"
 
 [[fault]]
+patch = "tb/faults/fifo_read_reset.patch"
+fails = "bench:run/test=wander"
+
+[[fault]]
 name = "train_done_compare"
 patch = "tb/faults/train_done_compare.patch"
 command = "make check-sync-sources"
