@@ -740,18 +740,18 @@ it with::
 ============ ====================== ======================
 Level        Lines                  Branches
 ============ ====================== ======================
-rtm_channel  96.6% (280 of 290)     98.3% (116 of 118)
-rtm_top      98.0% (1402 of 1430)   97.0% (640 of 660)
+rtm_channel  96.7%                  98.3%
+rtm_top      97.9%                  97.1%
 ============ ====================== ======================
 
-Sign-off counts coverage only when every run passes. The figures above were
-measured with the twelve runs of commit 4cbb947, before the steps of later
-faults were added to them. fifo_range reaches
+Sign-off counts coverage only when every run passes. The figures above are
+from CI on commit 0fd89ca. fifo_range reaches
 the overflow and underflow branches of rtm_cdc_fifo, which no other run
 reaches.
 
-The points below stay unreached. Each is either unreachable in simulation or
-left out to keep the runs short.
+The points below were unreached on commit 4cbb947, and the list was not read
+again against 0fd89ca. Each is either unreachable in simulation or left out to
+keep the runs short.
 
 ================================== ===============================================================
 Point                              Reason
@@ -787,8 +787,9 @@ counts one as caught when a run fails or hangs. You run it with::
 
     signoff run signoff/rtm_top.toml --only lock,design,bench,coverage,mutants -j 3
 
-On commit 4cbb947 the runs caught 29 of 30 and 18 of 20, after one
-mutant of the control draw was proved equivalent and replaced. The three
+On commit 0fd89ca (CI) the runs caught 30 of 30 and 18 of 20 at the
+partition's level and 29 of 30 and 17 of 20 at the top's, after one mutant
+of the top's control draw was proved equivalent and replaced. Three
 survivors change nothing that a run can see:
 
 .. list-table::
@@ -807,6 +808,16 @@ survivors change nothing that a run can see:
    * - rtm_train_decoder of RX channel 0, map_start reset to 1
      - map_start only clears the lane map's bad-wire count before a load, and
        every load starts with its own map_start.
+
+Three survivors of the RTL repair have no better test and no reason yet.
+They are open:
+
+* rtm_rx_train, bit 8 of step held at 0 in ``step + 9'd1`` (partition,
+  control draw)
+* rtm_deskew, ``!found[w]`` held at 1 in the logic of the offsets
+  (partition, control draw)
+* rtm_activity_detect of channel 3, core_rst_n inverted as the condition of
+  its reset (top, control draw)
 
 Assumptions
 -----------

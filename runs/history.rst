@@ -8,6 +8,17 @@ found, and keeps the figures that newer runs have replaced in the README's
 table. The logs and reports are in each run's own record, and Runs lists
 every run with its commit.
 
+Runs m10 and m11
+----------------
+
+The RTL was repaired for ten faults and an eleventh that their tests
+found (RTL repair: reset, training, sleep and the register crossings).
+Run m10 of the first ten mends stopped twice in the partition's shift-mode
+hold ECO on an endpoint that the ECO may not buffer, which the step now
+leaves out. It was dropped when the FIFO's read side was mended. Run m11
+of the eleven mends is the new layout. The record is Runs m10 and m11:
+make signoff of the repaired RTL.
+
 Runs t9 and t9u
 ---------------
 

@@ -584,3 +584,25 @@ found.
      - see record
      - see record
      - Runs t9 and t9u: the top on m9's partition, and the upper clock split
+   * - rtm_channel/signoff of m10
+     - 1fd2cc2, make signoff on a clean clone, resumed at the ECO on 05f06a9 and bc18858
+     - synthesis through routing; the shift-mode hold step stopped twice (RSZ-3009), then the run was dropped
+     - see record
+     - see record
+     - see record
+     - see record
+     - 0 global-route overflow
+     - see record
+     - see record
+     - Runs m10 and m11: make signoff of the repaired RTL
+   * - rtm_channel/signoff of m11
+     - 3c739e8, make signoff on a clean clone
+     - M11_INDEX_STAGE
+     - see record
+     - see record
+     - see record
+     - see record
+     - 0 global-route overflow
+     - 30,203 synthesized
+     - synthesis 3,754
+     - Runs m10 and m11: make signoff of the repaired RTL

@@ -19,26 +19,33 @@ clone of ee438a5.
 
 ## Targets and results
 
-The block is **not signed off**. The partition is SIGNOFF PASS in run m9,
-a `make signoff` of commit 9c7b4a9 on a clean clone (27 checks, the lock
-N/A in the run's clone), which was stopped when it reached the top's
-synthesis (`runs/make-signoff-m9.rst`). Its partition is byte for byte
-that of run pw2, which passed first. The latest whole `make signoff` with
-a verdict is run m6, with the partition SIGNOFF OPEN on its slack and the
-top SIGNOFF FAIL. Runs m7 (eb22fee) and m8 (c084ae9) were stopped before
-their verdicts. The
-table gives the newest figure for each target, and the
+The block is **not signed off**. Ten faults in reset, training, sleep and
+the register crossings, and an eleventh found while testing them, were
+mended in the RTL after the last layouts (`runs/rtl-repair.rst`). The RTL
+of 3c739e8 has not been laid out to the end: run m11, a `make signoff` of
+that commit, was stopped in the partition's ECCO_STAGE when this page was
+written (`runs/make-signoff-m10-m11.rst`). Every layout figure in the table
+(area, routing, slack, clocks, IR drop, power, own checks on netlists and
+both sign-off rows) is therefore of the RTL of b26037a or earlier, as its
+commit column shows. On that RTL the partition is SIGNOFF PASS in run m9, a
+`make signoff` of commit 9c7b4a9 on a clean clone (27 checks, the lock N/A
+in the run's clone), which was stopped when it reached the top's synthesis
+(`runs/make-signoff-m9.rst`). The latest whole `make signoff` with a
+verdict is run m6, with the partition SIGNOFF OPEN on its slack and the top
+SIGNOFF FAIL. The table gives the newest figure for each target, and the
 [run history](runs/history.rst) keeps the earlier ones.
 
 | Target | Limit | Measured | Run | Commit |
 |---|---|---|---|---|
-| Delivered payload, lower direction | at least 510.0 Gb/s | 510.0 Gb/s | bench, `+test=workload` | c135ea7 |
-| Flit port to stitch wires | at most 6 cycles | 6, asserted in every run | bench | c135ea7 |
+| Delivered payload, lower direction | at least 510.0 Gb/s | 510.0 Gb/s | bench, `+test=workload` (CI) | 0fd89ca |
+| Flit port to stitch wires | at most 6 cycles | 6, asserted in every run | bench (CI) | 0fd89ca |
 | Stitch wires to flit port | at most 16 cycles | 12 at DESKEW_DEPTH 2 (built), 14 at 4 (planned) | `make bench-depth4` | c135ea7 |
-| Wake, one region per cycle | all six within 8 cycles | 6 cycles on every wake cause, asserted | bench, `+test=sleep_wake` | c135ea7 |
-| One-sided core reset in mid-traffic | no stale, lost or extra flit | pass in both directions, both model counterexamples reproduced | bench, `+test=core_reset`, `+test=partner_reset` | c135ea7 |
-| Coverage, lines / branches | 90% / 90% | partition 96.6% / 98.3%, top 98.0% / 97.0% | `signoff --only coverage` | c135ea7 |
-| Mutants caught, all / control | 26 of 30 / 14 of 20 | partition 30 of 30 / 19 of 20, top 29 of 30 / 18 of 20 | `signoff --only mutants` | c135ea7 |
+| Wake, one region per cycle | all six within 8 cycles | 6 cycles on every wake cause, asserted | bench, `+test=sleep_wake` (CI) | 0fd89ca |
+| One-sided core reset in mid-traffic | no stale, lost or extra flit | pass in both directions, both model counterexamples reproduced | bench, `+test=core_reset`, `+test=partner_reset` (CI) | 0fd89ca |
+| Coverage, lines / branches | 90% / 90% | partition 96.7% / 98.3%, top 97.9% / 97.1% | `signoff --only coverage` (CI) | 0fd89ca |
+| Mutants caught, all / control | 26 of 30 / 14 of 20 | partition 30 of 30 / 18 of 20, top 29 of 30 / 17 of 20 | `signoff --only mutants` (CI) | 0fd89ca |
+| Each RTL mend caught by its test | every fault patch fails its run | 10 of 10 (the ten patches of tb/faults/) | `signoff --only faults` | 0fd89ca |
+| rtm_sync inputs from flip-flops | every synchronizer | pass at both levels (b26037a: 9 findings) | `make check-sync-sources` (CI) | 0fd89ca |
 | Partition die area | at most 8,700 um2 | 8,135.8 um2 (152.184 x 53.460 um) | rtm_channel/signoff, sign-off | 6cf39d3 |
 | Top die area, aspect | at most 72,500 um2, 6:1 | 71,409 um2 (654.648 x 109.080 um), 6.0:1 | m1 and m2, sign-off | b9162e5, 3fe0cd6 |
 | Partition utilization after placement | 52% within 2 points | 52.0% of logic cells | rtm_channel/signoff, `make check-rtm_channel` | e1c98fc |
@@ -89,6 +96,12 @@ Closed:
   message model's rule, and the testbench reproduces both counterexamples.
   `signoff run --only lock,design,bench,coverage,mutants` passes at both
   levels.
+- The RTL repair of `runs/rtl-repair.rst`: each fault has a bench step
+  that failed on the RTL before its mend, and a patch in tb/faults/ that
+  undoes the mend, which the top's sign-off plants and its step must catch
+  (`signoff run --only faults`). The steps are folded into the twelve runs
+  that sign-off's design check allows. `make check-sync-sources` holds every
+  rtm_sync input to a flip-flop in the RTL as written, in CI.
 - The 6:1 outline at both levels, held by the floorplan check in CI.
 - The partition, SIGNOFF PASS in run pw2 on its 26 checks, crossings,
   equivalence and gate-level simulation included. Note that the TX
@@ -105,8 +118,8 @@ Closed:
   partition's views hold core_clk on every register, so no partition pin is
   left without a clock (37c47fb, checked by `signoff run --early` on CI's
   top).
-- CI within about 20 minutes (1,169 s and 8 steps passed on a clean clone of
-  0d6c1d5, with nothing else running).
+- CI within about 24 minutes (all 9 steps passed in 1,416 s on a clean clone
+  of 0fd89ca, beside run m11).
 
 Open (each stands in `signoff/pending` or the run records):
 
@@ -133,6 +146,10 @@ Open (each stands in `signoff/pending` or the run records):
   capture across the stitch. The partition flow of pz, pw and pw2 brings
   that capture to +111.1 ps at SS. Runs t9 and t9u built a top on that
   partition, and neither reached flat timing.
+- A layout and sign-off of the repaired RTL at both levels. Run m10 (of
+  1fd2cc2) stopped twice in the partition's shift-mode hold ECO, which now
+  leaves the held stitch TX cells out of its repair, and was dropped when
+  the FIFO's read side was mended. Run m11 of 3c739e8 is the new layout.
 - A whole `make signoff` of the commit at hand. Run m6 was resumed after
   ODB-0359 (fixed in f615dd5), m7 and m8 have no verdict, and m9 was
   stopped at the top's synthesis once its partition had signed off.
@@ -161,15 +178,16 @@ for `make model`.
 
 | Command | What it does |
 |---|---|
-| `bash .ci/run` | The CI test: reference model self-test, `signoff run --only lock,design,bench,coverage,mutants` at both levels, the partition through global placement with its placement and floorplan checks, views of that partition, synthesis of the top, and `signoff run --early` at both levels |
+| `bash .ci/run` | The CI test: reference model self-test, the synchronizer source check, `signoff run --only lock,design,bench,coverage,mutants` at both levels, the partition through global placement with its placement and floorplan checks, views of that partition, synthesis of the top, and `signoff run --early` at both levels |
 | `make signoff SIGNOFF_RUN=signoff` | Every level from a clean build folder to GDS, both sign-off runs and the own checks, into `build/LEVEL/signoff` and `build/signoff/LEVEL` |
 | `make synth-rtm_channel floorplan-rtm_channel place-rtm_channel cts-rtm_channel route-rtm_channel RUN=signoff NUM_CORES=8` | The partition through routing, one stage at a time, as `make signoff` runs it |
 | `make eco-rtm_channel RUN=signoff` | The partition's ECO on its routed database: the receive tree's scan leg, shift-mode hold repair with delay cells, the drive step, the stitch TX window (branch cells, each spine leaf's flavour, and each pin's launch register and port buffer flavour, timed at SS, TT and FF), the slew step, then fill, final reports and GDS |
-| `make views-rtm_channel RUN=signoff ABSTRACT_SOURCE=6_final` | The partition's LEF and Liberty views, one corner a session |
+| `make views-rtm_channel RUN=signoff ABSTRACT_SOURCE=6_final` | The partition's LEF and Liberty views of both modes, one corner and mode a session |
 | `make synth-rtm_top floorplan-rtm_top place-rtm_top cts-rtm_top route-rtm_top RUN=signoff CHANNEL_RUN=signoff NUM_CORES=8` | The top with that partition's views (the top's clock step is flow/rtm_top/cts.tcl) |
 | `make eco-rtm_top RUN=signoff CHANNEL_RUN=signoff` | The top's ECO: routing of any leftover violation and of signal nets beside the trunk's wide wires, two rounds of extraction, shift-mode hold repair (the registers behind the regional gates included) and slew, setup and hold repair with the clock-leaf split and the paired clock buffers moved onto supply straps, the stitch port buffers' flavours for the TX window, the trunk clearance again, then fill, final reports and GDS |
 | `make signoff-rtm_channel RUN=signoff`, `make signoff-rtm_top RUN=signoff CHANNEL_RUN=signoff` | The sign-off runs, into `build/signoff/LEVEL` |
 | `make check-LEVEL`, `make report-LEVEL` | The floorplan and scan check, and placed timing at SS |
+| `make check-sync-sources` | Every rtm_sync data input comes straight from a flip-flop in the RTL as written, at both levels |
 | `make measure RUN=.. CHANNEL_RUN=..`, `make measure-trunk` | Clock trees (every core_clk register), flat timing, SLVT share, pin mating and the trunk's stages from the final databases |
 | `make sim-scan-LEVEL`, `make sim-reset`, `make sim-wake` | Scan shift, four-state reset and wake stagger on the final netlists |
 | `make bench-depth4` | The receive latency at DESKEW_DEPTH 4 and 2 |
