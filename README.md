@@ -39,7 +39,7 @@ SIGNOFF FAIL. The table gives the newest figure for each target, and the
 |---|---|---|---|---|
 | Delivered payload, lower direction | at least 510.0 Gb/s | 510.0 Gb/s | bench, `+test=workload` (CI) | 0fd89ca |
 | Flit port to stitch wires | at most 6 cycles | 6, asserted in every run | bench (CI) | 0fd89ca |
-| Stitch wires to flit port | at most 16 cycles | 12 at DESKEW_DEPTH 2 (built), 14 at 4 (planned) | `make bench-depth4` | c135ea7 |
+| Stitch wires to flit port | at most 16 cycles | 12 at DESKEW_DEPTH 2 (built), 14 at 4 (planned) | `make bench-depth4` | 0fd89ca |
 | Wake, one region per cycle | all six within 8 cycles | 6 cycles on every wake cause, asserted | bench, `+test=sleep_wake` (CI) | 0fd89ca |
 | One-sided core reset in mid-traffic | no stale, lost or extra flit | pass in both directions, both model counterexamples reproduced | bench, `+test=core_reset`, `+test=partner_reset` (CI) | 0fd89ca |
 | Coverage, lines / branches | 90% / 90% | partition 96.7% / 98.3%, top 97.9% / 97.1% | `signoff --only coverage` (CI) | 0fd89ca |
