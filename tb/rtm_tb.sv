@@ -1390,6 +1390,9 @@ module rtm_tb;
     while (u_router.received < received + u_router.owned_credits) begin
       wait_cycles(10);
     end
+    // Launch one more forwarded-clock edge on every channel before it gates, so that the
+    // receive toggles stop on the other level than in the sleeps before.
+    u_partner.gate_late = '{1, 1, 1, 1};
     sleep_from(1);
     wait_asleep(3000, "credits held");
     u_router.hold_credits = 0;

@@ -45,6 +45,7 @@ module rtm_tb_partner (
   int damage_skip = 0;
   int skip_edges [4] = '{0, 0, 0, 0};
   int extra_edges [4] = '{0, 0, 0, 0};
+  int gate_late [4] = '{0, 0, 0, 0};
   bit request_on_request = 0;
   bit ignore_sleep_ack = 0;
   bit withhold_aligned = 0;
@@ -1022,7 +1023,9 @@ module rtm_tb_partner (
       SLEEP_GATING: begin
         all_gated = 1;
         for (int channel = 0; channel < 4; channel++) begin
-          if (done_seen[channel] && !gated[channel]) begin
+          if (done_seen[channel] && !gated[channel] && gate_late[channel] > 0) begin
+            gate_late[channel]--;
+          end else if (done_seen[channel] && !gated[channel]) begin
             gated[channel] = 1;
             launch_on[channel] = 0;
             fifo_run[channel] = 0;
