@@ -823,9 +823,9 @@ With it, a later rising edge in the lock frame overwrites the offset of the
 first. At a DESKEW_DEPTH of 2 the two offsets differ only when the later edge
 falls in the last lock step, where the offset clamps to 0. The late echo wires
 of the sparing run's second training (two per channel) have exactly such an
-edge, and the masks that run checks would show them good. The mutant survived
-that run, so it most likely holds the term at 1 for one wire only, which is
-not yet identified.
+edge. If the mutant held the term for every wire, those wires would read
+without error and the run's mask check would fail. It survived that run, so it
+most likely holds the term for one wire only, which is not yet identified.
 
 Assumptions
 -----------
