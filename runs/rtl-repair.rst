@@ -172,3 +172,8 @@ Not covered and weak
   where either side's retrain rule may fire first.
 - The partner model still arms its detectors when it answers a request, the
   old rule. No run has the DUT give up after the partner answered.
+- Mutants: the repair left three new survivors. One got a better test (the
+  activity detector's history, caught by sleep_wake once the partner stops
+  a forwarded clock with its toggle at 1), one a reason shown by a probe
+  (bit 8 of rtm_rx_train's step in the start step), and rtm_deskew's
+  ``!found[w]`` held at 1 stays open without either.
