@@ -745,12 +745,12 @@ rtm_top      97.9%                  97.1%
 ============ ====================== ======================
 
 Sign-off counts coverage only when every run passes. The figures above are
-from CI on commit 0fd89ca. fifo_range reaches
+from CI on commits 0fd89ca and fda5fb6, which read the same. fifo_range reaches
 the overflow and underflow branches of rtm_cdc_fifo, which no other run
 reaches.
 
 The points below were unreached on commit 4cbb947, and the list was not read
-again against 0fd89ca. Each is either unreachable in simulation or left out to
+again against fda5fb6. Each is either unreachable in simulation or left out to
 keep the runs short.
 
 ================================== ===============================================================
@@ -787,10 +787,11 @@ counts one as caught when a run fails or hangs. You run it with::
 
     signoff run signoff/rtm_top.toml --only lock,design,bench,coverage,mutants -j 3
 
-On commit 0fd89ca (CI) the runs caught 30 of 30 and 18 of 20 at the
-partition's level and 29 of 30 and 17 of 20 at the top's, after one mutant
-of the top's control draw was proved equivalent and replaced. Four
-survivors change nothing that a run can see:
+On commit fda5fb6 (CI) the runs caught 30 of 30 and 19 of 20 at the
+partition's level and 29 of 30 and 18 of 20 at the top's. At each level one
+mutant of the control draw was proved equivalent and replaced, at the
+partition's bit 8 of rtm_rx_train's step in the start step (see the table).
+Three survivors change nothing that a run can see:
 
 .. list-table::
    :header-rows: 1
@@ -808,10 +809,11 @@ survivors change nothing that a run can see:
    * - rtm_train_decoder of RX channel 0, map_start reset to 1
      - map_start only clears the lane map's bad-wire count before a load, and
        every load starts with its own map_start.
-   * - rtm_rx_train, bit 8 of step held at 0 in ``step + 9'd1`` of the start
-       step
-     - The start step is entered with step at 0 and adds one only while step
-       differs from START_ONES (8), so the sum's input never exceeds 7.
+
+Bit 8 of rtm_rx_train's step, held at 0 in ``step + 9'd1``, survived on
+0fd89ca and was proved equivalent on fda5fb6. The start step is entered with
+step at 0 and adds one only while step differs from START_ONES (8), so the
+sum's input never exceeds 7.
 
 One survivor of the RTL repair has no better test and no reason yet. It is
 open:

@@ -597,7 +597,7 @@ found.
      - Runs m10 and m11: make signoff of the repaired RTL
    * - rtm_channel/signoff of m11
      - 3c739e8, make signoff on a clean clone
-     - M11_INDEX_STAGE
+     - synthesis through routing (0 violations); the ECO stopped in the window step, its detailed routing at 492 violations for 60 iterations
      - see record
      - see record
      - see record

@@ -43,8 +43,33 @@ Stage            Result
 Synthesis        30,203 cells, 3,753.6 um2
 Placement        54% utilization in the flow's report
 Global route     0 overflow, 198,915 um
-Detailed route   M11_ROUTE
-ECO and views    M11_ECO
+Detailed route   0 violations at 01:18 (29 minutes)
+ECO and views    the shift-mode hold step took 300 cells, the window ECO stopped routing (below)
 ================ ===========================================================
 
-M11_END
+The scan leg and the shift-mode hold step ran::
+
+   eco scan leg: kept BUFx6f_ASAP7_75t_R, worst shift-mode hold -142.0 ps before, -69.8 ps after (placement estimate)
+   eco shift hold: worst shift-mode hold -93.6 ps before, 10.5 ps after (wires of new nets estimated), 300 cells new, moved or resized
+
+Run pz's step took 13 delay cells. The window ECO chose its pair with a
+worst window slack of +0.5 ps at any corner, then rerouted the nets of both
+steps::
+
+   eco window: BUFx24_ASAP7_75t_SL and HB2xp67_ASAP7_75t_SL with 71 pins and 3 leaves slower, worst window slack 0.5 ps at any corner
+   eco window: 302 cells changed or moved, 604 nets rerouted
+   [ERROR DRT-1231] Pin u_rx_train.bad_mask\[96\]$_SDFFE_PN0P_/SI does not have access point
+   eco window: routing again around u_rx_train.bad_mask\[96\]$_SDFFE_PN0P_ (attempt 2)
+
+The second attempt destroyed the wires around that pin. Its detailed
+routing went 11,097, 1,610, 1,091 and 496 violations in the first four
+iterations, then stood at 492 from the 4th to the 64th. The run was stopped
+there, when the session's work was submitted. A count that does not move
+for 60 iterations points at cells that leave pins without access, most
+likely among the 300 new hold cells and the 302 window cells beside the
+launch registers. The routing violations were not yet read by place. The
+partition has no final database, no views and no sign-off, and the top was
+not started.
+
+Also not done on the repaired RTL: the partition's sign-off, the top, its
+three ECO rounds and both own-check sets.

@@ -175,5 +175,6 @@ Not covered and weak
 - Mutants: the repair left three new survivors. One got a better test (the
   activity detector's history, caught by sleep_wake once the partner stops
   a forwarded clock with its toggle at 1), one a reason shown by a probe
-  (bit 8 of rtm_rx_train's step in the start step), and rtm_deskew's
+  and then proved equivalent by sign-off on fda5fb6 (bit 8 of rtm_rx_train's
+  step in the start step), and rtm_deskew's
   ``!found[w]`` held at 1 stays open without either.

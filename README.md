@@ -23,8 +23,8 @@ The block is **not signed off**. Ten faults in reset, training, sleep and
 the register crossings, and an eleventh found while testing them, were
 mended in the RTL after the last layouts (`runs/rtl-repair.rst`). The RTL
 of 3c739e8 has not been laid out to the end: run m11, a `make signoff` of
-that commit, was stopped in the partition's ECCO_STAGE when this page was
-written (`runs/make-signoff-m10-m11.rst`). Every layout figure in the table
+that commit, was stopped in the partition's window ECO, whose detailed routing
+stood at 492 violations from its 4th to its 64th iteration (`runs/make-signoff-m10-m11.rst`). Every layout figure in the table
 (area, routing, slack, clocks, IR drop, power, own checks on netlists and
 both sign-off rows) is therefore of the RTL of b26037a or earlier, as its
 commit column shows. On that RTL the partition is SIGNOFF PASS in run m9, a
@@ -43,8 +43,8 @@ SIGNOFF FAIL. The table gives the newest figure for each target, and the
 | Wake, one region per cycle | all six within 8 cycles | 6 cycles on every wake cause, asserted | bench, `+test=sleep_wake` (CI) | 0fd89ca |
 | One-sided core reset in mid-traffic | no stale, lost or extra flit | pass in both directions, both model counterexamples reproduced | bench, `+test=core_reset`, `+test=partner_reset` (CI) | 0fd89ca |
 | Coverage, lines / branches | 90% / 90% | partition 96.7% / 98.3%, top 97.9% / 97.1% | `signoff --only coverage` (CI) | 0fd89ca |
-| Mutants caught, all / control | 26 of 30 / 14 of 20 | partition 30 of 30 / 18 of 20, top 29 of 30 / 17 of 20 | `signoff --only mutants` (CI) | 0fd89ca |
-| Each RTL mend caught by its test | every fault patch fails its run | 10 of 10 (the ten patches of tb/faults/) | `signoff --only faults` | 0fd89ca |
+| Mutants caught, all / control | 26 of 30 / 14 of 20 | partition 30 of 30 / 19 of 20, top 29 of 30 / 18 of 20; one survivor open (rtm_deskew) | `signoff --only mutants` (CI) | fda5fb6 |
+| Each RTL mend caught by its test | every fault patch fails its run | 10 of 10 (the ten patches of tb/faults/) | `signoff --only faults` | fda5fb6 |
 | rtm_sync inputs from flip-flops | every synchronizer | pass at both levels (b26037a: 9 findings) | `make check-sync-sources` (CI) | 0fd89ca |
 | Partition die area | at most 8,700 um2 | 8,135.8 um2 (152.184 x 53.460 um) | rtm_channel/signoff, sign-off | 6cf39d3 |
 | Top die area, aspect | at most 72,500 um2, 6:1 | 71,409 um2 (654.648 x 109.080 um), 6.0:1 | m1 and m2, sign-off | b9162e5, 3fe0cd6 |
@@ -118,8 +118,8 @@ Closed:
   partition's views hold core_clk on every register, so no partition pin is
   left without a clock (37c47fb, checked by `signoff run --early` on CI's
   top).
-- CI within about 24 minutes (all 9 steps passed in 1,416 s on a clean clone
-  of 0fd89ca, beside run m11).
+- CI within about 24 minutes (all 9 steps passed in 1,434 s on a clean clone
+  of fda5fb6, beside run m11).
 
 Open (each stands in `signoff/pending` or the run records):
 
@@ -150,6 +150,10 @@ Open (each stands in `signoff/pending` or the run records):
   1fd2cc2) stopped twice in the partition's shift-mode hold ECO, which now
   leaves the held stitch TX cells out of its repair, and was dropped when
   the FIFO's read side was mended. Run m11 of 3c739e8 is the new layout.
+  Its partition routed clean, and it was stopped in the window ECO, whose
+  detailed routing stood at 492 violations for 60 iterations after 300
+  shift-mode hold cells and 302 window cells went in
+  (`runs/make-signoff-m10-m11.rst`).
 - A whole `make signoff` of the commit at hand. Run m6 was resumed after
   ODB-0359 (fixed in f615dd5), m7 and m8 have no verdict, and m9 was
   stopped at the top's synthesis once its partition had signed off.
