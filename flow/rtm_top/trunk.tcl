@@ -169,3 +169,4 @@ set tree_nets [list [$ungated_net getName] [[[$tx_gate findITerm GCLK] getNet] g
 set ::env(CTS_ARGS) [list -sink_clustering_enable -repair_clock_nets -clk_nets $tree_nets \
   -buf_list $::env(RTM_TREE_BUFFERS) -root_buf [lindex $::env(RTM_TREE_BUFFERS) end]]
 puts "trunk: tree nets $tree_nets"
+set ::env(RTM_CTS_TREE_NETS) $tree_nets
