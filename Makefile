@@ -88,7 +88,13 @@ RTM_SHIFT_HOLD_MARGIN ?= 15
 # moved cells; in run pz, after the leg and with the line and the stitch
 # ports budgeted at the pins, it took 13 delay cells and moved no other
 # cell (runs/partition-shift-pz.rst).
-RTM_SHIFT_HOLD_ECO ?= leg repair
+# "setup" repairs functional setup with the functional constraints
+# (eco_setup.tcl) and writes each endpoint's functional slack, within which
+# "repair" then puts its delay cells (RTM_SHIFT_SETUP_KEEP ps kept).
+RTM_SHIFT_HOLD_ECO ?= leg setup repair
+RTM_CHANNEL_SETUP_MARGIN ?= 10
+RTM_SHIFT_SETUP_KEEP ?= 10
+RTM_ECO_EDGE_KEEPOUT ?= 4
 RTM_SCAN_LEG_CELLS ?= BUFx2_ASAP7_75t_R BUFx4f_ASAP7_75t_R BUFx6f_ASAP7_75t_R
 .PHONY: eco-rtm_channel
 eco-rtm_channel:
@@ -103,12 +109,14 @@ eco-rtm_channel:
 	  case "$$step" in \
 	    leg) $(call orfs,rtm_channel,$(RUN)) RTM_ECO_SOURCE=$$source RTM_SCAN_LEG_CELLS="$(RTM_SCAN_LEG_CELLS)" \
 	      RUN_SCRIPT=$(CURDIR)/flow/rtm_channel/eco_scan_leg.tcl RUN_LOG_NAME_STEM=eco_scan_leg run || exit 1 ;; \
+	    setup) $(call orfs,rtm_channel,$(RUN)) CORNERS=slow RTM_ECO_SOURCE=$$source RTM_ECO_SETUP_MARGIN=$(RTM_CHANNEL_SETUP_MARGIN) \
+	      RUN_SCRIPT=$(CURDIR)/flow/rtm_channel/eco_setup.tcl RUN_LOG_NAME_STEM=eco_setup run || exit 1 ;; \
 	    repair) $(call orfs,rtm_channel,$(RUN)) RTM_ECO_SOURCE=$$source RTM_SHIFT_HOLD_MARGIN=$(RTM_SHIFT_HOLD_MARGIN) \
-	      RTM_ECO_HOLD_CELLS='$(RTM_ECO_HOLD_CELLS)' \
+	      RTM_SHIFT_SETUP_KEEP=$(RTM_SHIFT_SETUP_KEEP) RTM_ECO_EDGE_KEEPOUT=$(RTM_ECO_EDGE_KEEPOUT) RTM_ECO_HOLD_CELLS='$(RTM_ECO_HOLD_CELLS)' \
 	      RUN_SCRIPT=$(CURDIR)/flow/rtm_channel/eco_shift_hold.tcl RUN_LOG_NAME_STEM=eco_shift_hold run || exit 1 ;; \
 	    none) cp $(call results,rtm_channel,$(RUN))/$(ECO_SOURCE).odb $(call results,rtm_channel,$(RUN))/5_route_hold.odb && \
 	      : > $(call results,rtm_channel,$(RUN))/eco_shift_hold_cells.txt ;; \
-	    *) echo "RTM_SHIFT_HOLD_ECO takes leg, repair or none"; exit 1 ;; \
+	    *) echo "RTM_SHIFT_HOLD_ECO takes leg, setup, repair or none"; exit 1 ;; \
 	  esac; \
 	  source=5_route_hold; \
 	done

@@ -147,19 +147,22 @@ scheme = "synchroniser"
 from = ["fifo_run", "fifo_stop_arm"]
 to = ["u_fifo.u_run_sync.stage", "u_fifo.u_arm_sync.stage"]
 modes = ["func"]
-reason = "write-side levels from the top, each taken into rx_fwd_clk by rtm_sync"
+gated_by = ["u_rx_reset.u_reset_sync.stage[1]"]
+reason = "write-side levels from the top, each taken into rx_fwd_clk by rtm_sync, whose stages the receive reset clears"
 
 # Synthesis merges the top Gray bit of the write pointer with the top binary
 # bit, so that register carries the name wr_bin[3].
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_fifo.rd_gray", "u_fifo.wr_gray", "u_fifo.wr_bin[3]"]
-reason = "Gray pointers of the receive FIFO, one rtm_sync a bit"
+gated_by = ["u_rx_reset.u_reset_sync.stage[1]", "u_rx_reset.rx_ready"]
+reason = "Gray pointers of the receive FIFO, one rtm_sync a bit; the write side's synchronizers are cleared by the receive reset, the read side's by the FIFO's read reset (core_rst_n and the receive side's ready flag)"
 
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_fifo.overflow_flag", "u_activity.toggle", "u_rx_train.train_done"]
-reason = "sticky overflow flag, activity toggle and training done flag, each a receive-domain register through rtm_sync"
+gated_by = ["u_rx_reset.rx_ready"]
+reason = "sticky overflow flag, activity toggle and training done flag, each a receive-domain register through rtm_sync; the overflow flag's synchronizer is cleared by the FIFO's read reset (core_rst_n and the receive side's ready flag)"
 
 [[crossing]]
 scheme = "reset"

@@ -62,38 +62,189 @@ foreach inst [$block getInsts] {
 source $::env(RTM_FLOW)/common/eco_place.tcl
 set held [rtm_hold_port_cells {stitch_tx* tx_fwd_clk}]
 
+# The functional setup slack of each endpoint at SS, from the functional
+# setup ECO (eco_setup.tcl): the delay that may go in front of it. An
+# endpoint that the file does not name has no functional setup check (a
+# scan input, or a pin that functional mode holds constant).
+set functional {}
+set stream [open $::env(RESULTS_DIR)/eco_setup_slack.txt]
+foreach line [split [string trim [read $stream]] "\n"] {
+  if { [llength $line] != 2 || ![string is double -strict [lindex $line 1]] } {
+    utl::error FLW 9415 "eco shift hold: unreadable line '$line' in eco_setup_slack.txt"
+  }
+  dict set functional [lindex $line 0] [lindex $line 1]
+}
+close $stream
+if { [dict size $functional] == 0 } {
+  utl::error FLW 9415 "eco shift hold: eco_setup_slack.txt names no endpoint"
+}
+set setup_keep $::env(RTM_SHIFT_SETUP_KEEP)
+set margin $::env(RTM_SHIFT_HOLD_MARGIN)
+
 # The platform's delay cells (HB*xp67, barred by its dont-use list) take
-# a hold miss with one cell where buffers take several. Only new and
-# resized cells move: every other placed cell is locked while the
-# legalizer runs, since moved neighbours beside the clock roots left
-# shorts in run r4.
+# a hold miss with one cell where buffers take several.
 set delay_cells [get_lib_cells $::env(RTM_ECO_HOLD_CELLS)]
 if { [llength $delay_cells] == 0 } {
   utl::error FLW 9412 "eco shift hold: no cells match $::env(RTM_ECO_HOLD_CELLS)"
 }
+set delay_names [lsort -unique [lmap cell $delay_cells {get_name $cell}]]
 unset_dont_use $delay_cells
 remove_fillers
 
-# Leave the stitch TX ports and the inputs of every held cell out of the
-# repair. The ports' cells are the window ECO's, and repair_timing stops
-# with RSZ-3009 on an endpoint that it may not buffer: in run m10 the chain
-# tap in front of u_tx_shift.wires[86], a launch register that the spine
-# step holds, had no other load to move. Their hold counts again in the
-# check below.
-set held_endpoints [get_ports {stitch_tx* tx_fwd_clk}]
+# Endpoints: register data pins and output ports, without the stitch TX
+# ports and the inputs of every held cell, which are the window ECO's and
+# the spine step's (in run m10 repair_timing stopped with RSZ-3009 in front
+# of u_tx_shift.wires[86], a launch register that the spine step holds).
+# Their hold counts again in the check below.
+set held_pins {}
 foreach inst [$block getInsts] {
-  if { ![$inst isDoNotTouch] } {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    if { [$iterm isInputSignal] } {
-      lappend held_endpoints {*}[get_pins -quiet "[$inst getName]/[[$iterm getMTerm] getName]"]
+  if { [$inst isDoNotTouch] } {
+    foreach iterm [$inst getITerms] {
+      if { [$iterm isInputSignal] } {
+        dict set held_pins "[$inst getName]/[[$iterm getMTerm] getName]" 1
+      }
     }
   }
 }
-set_false_path -hold -to $held_endpoints
-repair_timing -hold -hold_margin $::env(RTM_SHIFT_HOLD_MARGIN) -verbose
-unset_path_exceptions -hold -to $held_endpoints
+set endpoints {}
+foreach pin [all_registers -data_pins] {
+  if { ![dict exists $held_pins [get_full_name $pin]] } {
+    lappend endpoints $pin
+  }
+}
+
+proc pin_hold { pin } {
+  set slack [get_property $pin slack_min]
+  if { $slack == "" || ![string is double -strict $slack] } {
+    return 1e9
+  }
+  return $slack
+}
+proc pin_arrival { pin } {
+  set late 0.0
+  foreach property {arrival_max_rise arrival_max_fall} {
+    set value [get_property $pin $property]
+    if { $value != "" && [string is double -strict $value] } {
+      set late [expr {max($late, $value)}]
+    }
+  }
+  return $late
+}
+proc violators { endpoints margin } {
+  set found {}
+  foreach pin $endpoints {
+    set slack [pin_hold $pin]
+    if { $slack < $margin } {
+      lappend found [list $pin $slack]
+    }
+  }
+  return [lsort -real -index 1 $found]
+}
+# A delay cell goes beside its register, but no nearer the inner edge than
+# RTM_ECO_EDGE_KEEPOUT um: that edge carries about 800 signal pins, and in
+# run m11 the window ECO's routing stood at 492 violations, nearly all in
+# the band 3.5 um below it, where repair_timing had put hold buffers
+# beside the input ports.
+set eco_count 0
+set ::edge_y [expr {[[$block getDieArea] yMax] - [ord::microns_to_dbu $::env(RTM_ECO_EDGE_KEEPOUT)]}]
+proc put_delay { pin master } {
+  set name "eco_shift_hold_$::eco_count"
+  incr ::eco_count
+  set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+  lassign [$inst getLocation] x y
+  set y [expr {min($y, $::edge_y)}]
+  insert_buffer -buffer_cell $master -load_pins $pin -buffer_name $name \
+    -net_name "${name}_net" -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+  return [get_cells $name]
+}
+
+# Each delay cell's hold gain (the worst corner's) and setup cost (the
+# slow corner's late delay), measured in front of the worst register pin.
+set found [violators $endpoints $margin]
+if { [llength $found] == 0 } {
+  puts "eco shift hold: no register pin under a $margin ps hold margin"
+}
+set table {}
+if { [llength $found] > 0 } {
+  set probe [lindex $found 0 0]
+  set hold_before [pin_hold $probe]
+  set late_before [pin_arrival $probe]
+  set cell [put_delay $probe [lindex $delay_names 0]]
+  foreach master $delay_names {
+    replace_cell $cell $master
+    sta::delays_invalid
+    lappend table [list $master [expr {[pin_hold $probe] - $hold_before}] \
+      [expr {[pin_arrival $probe] - $late_before}]]
+  }
+  # remove_buffers with no instance strips every buffer
+  if { [llength $cell] != 1 } {
+    utl::error FLW 9417 "eco shift hold: the probe delay cell was not made"
+  }
+  remove_buffers $cell
+  if { [$block findInst eco_shift_hold_0] != "NULL" } {
+    utl::error FLW 9417 "eco shift hold: the probe delay cell was not removed"
+  }
+  set table [lsort -real -index 1 $table]
+  foreach row $table {
+    puts [format "eco shift hold: %s gains %.1f ps of hold for %.1f ps of setup" {*}$row]
+  }
+}
+
+# Put the least delay cell that mends each miss in front of its pin, while
+# its setup cost leaves the pin setup_keep ps of functional slack; where
+# none mends it within that, the largest that fits, and the next pass adds
+# another. A pin with no room left stays as it is and is listed.
+set spent {}
+set short {}
+for { set pass 1 } { $pass <= 4 && [llength $found] > 0 } { incr pass } {
+  set placed 0
+  foreach entry $found {
+    lassign $entry pin slack
+    set name [get_full_name $pin]
+    set room 1e9
+    if { [dict exists $functional $name] } {
+      set room [expr {[dict get $functional $name] - $setup_keep}]
+    }
+    if { [dict exists $spent $name] } {
+      set room [expr {$room - [dict get $spent $name]}]
+    }
+    set need [expr {$margin - $slack}]
+    set choice ""
+    foreach row $table {
+      lassign $row master gain cost
+      if { $cost > $room } {
+        continue
+      }
+      set choice $row
+      if { $gain >= $need } {
+        break
+      }
+    }
+    if { $choice == "" } {
+      dict set short $name [format %.1f $slack]
+      continue
+    }
+    lassign $choice master gain cost
+    put_delay $pin $master
+    dict incr spent $name 0
+    dict set spent $name [expr {[dict get $spent $name] + $cost}]
+    incr placed
+  }
+  sta::delays_invalid
+  puts "eco shift hold: pass $pass put $placed delay cells in front of [llength $found] pins under the margin"
+  if { $placed == 0 } {
+    break
+  }
+  set found [violators $endpoints $margin]
+  foreach entry $found {
+    dict unset short [get_full_name [lindex $entry 0]]
+  }
+}
+foreach entry [violators $endpoints 0] {
+  lassign $entry pin slack
+  puts [format "eco shift hold: %s still misses shift-mode hold by %.1f ps%s" [get_full_name $pin] [expr {-$slack}] \
+    [expr {[dict exists $short [get_full_name $pin]] ? ", with no functional setup slack left for a delay cell" : ""}]]
+}
 set_dont_use $delay_cells
 rtm_legalize_changed $masters
 rtm_release $held
@@ -107,7 +258,8 @@ foreach name [lsort -unique [concat $listed $changed]] {
 }
 close $stream
 puts "eco shift hold: worst shift-mode hold $before ps before, $after ps after (wires of new nets estimated), [llength $changed] cells new, moved or resized"
+# A miss that is left (listed above) goes on to sign-off, which judges it.
 if { $after < 0 } {
-  utl::error FLW 9411 "eco shift hold: shift-mode hold still misses by $after ps"
+  utl::warn FLW 9411 "eco shift hold: shift-mode hold still misses by $after ps"
 }
 orfs_write_db $::env(RESULTS_DIR)/5_route_hold.odb
