@@ -93,6 +93,8 @@ export RTM_ECO_DELAY_CELLS = $(foreach size,1 2 3 4,$(foreach vt,SL L R,HB$(size
 export RTM_ECO_PORT_VTS = L R
 # the slew ECO's target at SS, ps, against the kit's limit of 320
 export RTM_SLEW_TARGET = 300
+# the longest clock leaf that the drive ECO leaves whole, um
+export RTM_CLOCK_SPLIT_UM = 50
 
 # routing
 export PRE_GLOBAL_ROUTE_TCL = $(RTM_FLOW)/common/connect_supply.tcl

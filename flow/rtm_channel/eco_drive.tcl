@@ -84,31 +84,26 @@ dict for {name cell} $drivers {
   incr resized
 }
 
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if { [$inst getPlacementStatus] == "PLACED" && [dict get $masters $name] == [[$inst getMaster] getName] } {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-if { $resized > 0 } {
-  remove_fillers
-  detailed_placement
-}
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-set changed {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if { [dict get $origins $name] != [$inst getOrigin] || [dict get $masters $name] != [[$inst getMaster] getName] } {
-    lappend changed $name
-  }
-}
+# Long clock leaves
+# The tree builder clusters registers by number, and in run m11 leaf 20 of
+# the gated tree clocked 40 FIFO read registers over 74.7 um along the inner
+# edge, whose far pins read 65.4 ps of clock slew at TT in sign-off against
+# 60. Each leaf whose registers spread over more than RTM_CLOCK_SPLIT_UM
+# is cut into runs, each behind a copy of its buffer fed from the same
+# parent (clock_split.tcl, shared with the top's ECO).
+source $::env(RTM_FLOW)/common/clock_split.tcl
+set split_nets [rtm_split_clock_leaves $::env(RTM_CLOCK_SPLIT_UM)]
+
+source $::env(RTM_FLOW)/common/eco_place.tcl
+remove_fillers
+rtm_legalize_changed $masters
+set changed [rtm_changed_cells $origins $masters]
 set stream [open $::env(RESULTS_DIR)/eco_shift_hold_cells.txt a]
 foreach name $changed {
   puts $stream $name
+}
+foreach net $split_nets {
+  puts $stream "net:[$net getName]"
 }
 close $stream
 sta::delays_invalid

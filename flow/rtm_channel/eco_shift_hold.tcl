@@ -113,6 +113,27 @@ foreach pin [all_registers -data_pins] {
   }
 }
 
+# Output ports whose net carries nothing else take their delay cell on the
+# driver's side of the port.
+set held_ports {}
+foreach port [get_ports {stitch_tx* tx_fwd_clk}] {
+  dict set held_ports [get_full_name $port] 1
+}
+set port_endpoints {}
+foreach port [all_outputs] {
+  set name [get_full_name $port]
+  if { [dict exists $held_ports $name] } {
+    continue
+  }
+  set net [[$block findBTerm $name] getNet]
+  if { $net == "NULL" || [llength [$net getITerms]] != 1 || [llength [$net getBTerms]] != 1 } {
+    puts "eco shift hold: output $name shares its net, and takes no delay cell"
+    continue
+  }
+  lappend port_endpoints $port
+}
+lappend endpoints {*}$port_endpoints
+
 proc pin_hold { pin } {
   set slack [get_property $pin slack_min]
   if { $slack == "" || ![string is double -strict $slack] } {
@@ -150,6 +171,15 @@ set ::edge_y [expr {[[$block getDieArea] yMax] - [ord::microns_to_dbu $::env(RTM
 proc put_delay { pin master } {
   set name "eco_shift_hold_$::eco_count"
   incr ::eco_count
+  if { [sta::object_type $pin] == "Port" } {
+    set net [[[ord::get_db_block] findBTerm [get_full_name $pin]] getNet]
+    set inst [[lindex [$net getITerms] 0] getInst]
+    lassign [$inst getLocation] x y
+    set y [expr {min($y, $::edge_y)}]
+    insert_buffer -buffer_cell $master -net [$net getName] -buffer_name $name \
+      -net_name "${name}_net" -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+    return [get_cells $name]
+  }
   set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
   lassign [$inst getLocation] x y
   set y [expr {min($y, $::edge_y)}]
@@ -166,7 +196,16 @@ if { [llength $found] == 0 } {
 }
 set table {}
 if { [llength $found] > 0 } {
-  set probe [lindex $found 0 0]
+  set probe ""
+  foreach entry $found {
+    if { [sta::object_type [lindex $entry 0]] == "Pin" } {
+      set probe [lindex $entry 0]
+      break
+    }
+  }
+  if { $probe == "" } {
+    utl::error FLW 9417 "eco shift hold: no register pin under the margin to measure the delay cells on"
+  }
   set hold_before [pin_hold $probe]
   set late_before [pin_arrival $probe]
   set cell [put_delay $probe [lindex $delay_names 0]]

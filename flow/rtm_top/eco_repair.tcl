@@ -181,7 +181,7 @@ foreach inst [$block getInsts] {
 
 remove_fillers
 global_route -start_incremental
-source $::env(RTM_FLOW)/rtm_top/clock_split.tcl
+source $::env(RTM_FLOW)/common/clock_split.tcl
 set split_nets [rtm_split_clock_leaves $::env(RTM_CLOCK_SPLIT_UM)]
 lappend split_nets {*}[rtm_space_clock_repeaters $::env(RTM_CLOCK_SPLIT_UM)]
 # the first round only: the lifted nets have no parasitics in this session,

@@ -61,7 +61,8 @@ proc rtm_split_clock_leaves { limit_um } {
       continue
     }
     set buffer [$driver getInst]
-    if { ![string match BUF* [[$buffer getMaster] getName]] } {
+    # a held buffer (the partition's TX spine) keeps its loads
+    if { ![string match BUF* [[$buffer getMaster] getName]] || [$buffer isDoNotTouch] || [$net isDoNotTouch] } {
       continue
     }
     set parent [[$buffer findITerm A] getNet]
