@@ -5,13 +5,17 @@
 # trees are then paths of one clock, and the receive tree's later insertion
 # breaks their hold. The flow repairs hold with the functional constraints
 # only, where those paths are crossings without a hold check, so they are
-# repaired here on the routed database with the shift constraints. The new
-# buffers are legalized and listed; the window ECO that follows routes their
-# nets together with its own.
+# repaired here on the routed database with the shift constraints, in two
+# parts: repair_timing for the endpoints without a functional setup check
+# (scan enable and scan inputs), then a delay cell in front of each other
+# register pin or output port that misses, within the functional setup
+# slack that the functional setup step (eco_setup.tcl) wrote for it. The
+# new cells are legalized and listed; the window ECO that follows routes
+# their nets together with its own.
 #
-# The step runs after the scan leg (eco_scan_leg.tcl) when both are named
-# in RTM_SHIFT_HOLD_ECO: it then starts from the leg's database and adds its
-# cells to the leg's list. The constraints are read as sign-off reads them,
+# The step runs after the scan leg (eco_scan_leg.tcl) and the functional
+# setup step when they are named in RTM_SHIFT_HOLD_ECO: it then starts from
+# their database and adds its cells to their list. The constraints are read as sign-off reads them,
 # with the tree built, so that the port budgets count from the scan clock's
 # mean register arrival or from the pin, as each port's budget says.
 source $::env(SCRIPTS_DIR)/load.tcl
@@ -106,11 +110,17 @@ foreach inst [$block getInsts] {
     }
   }
 }
+# Pins on held nets (the spine step's scan taps) are left out as well.
 set endpoints {}
 foreach pin [all_registers -data_pins] {
-  if { ![dict exists $held_pins [get_full_name $pin]] } {
-    lappend endpoints $pin
+  if { [dict exists $held_pins [get_full_name $pin]] } {
+    continue
   }
+  set net [get_nets -quiet -of_objects $pin]
+  if { $net != "" && [[sta::sta_to_db_net $net] isDoNotTouch] } {
+    continue
+  }
+  lappend endpoints $pin
 }
 
 # Output ports whose net carries nothing else take their delay cell on the
@@ -178,15 +188,65 @@ proc put_delay { pin master } {
     set y [expr {min($y, $::edge_y)}]
     insert_buffer -buffer_cell $master -net [$net getName] -buffer_name $name \
       -net_name "${name}_net" -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
-    return [get_cells $name]
+    return [new_driver $pin $master]
   }
   set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
   lassign [$inst getLocation] x y
   set y [expr {min($y, $::edge_y)}]
   insert_buffer -buffer_cell $master -load_pins $pin -buffer_name $name \
     -net_name "${name}_net" -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
-  return [get_cells $name]
+  return [new_driver $pin $master]
 }
+# insert_buffer names the cell after -buffer_name with a number of its own:
+# the new cell is the driver of the endpoint's net, of the master asked for
+proc new_driver { pin master } {
+  if { [sta::object_type $pin] == "Port" } {
+    set iterm [[[[ord::get_db_block] findBTerm [get_full_name $pin]] getNet] getFirstOutput]
+    if { $iterm == "NULL" } {
+      utl::error FLW 9418 "eco shift hold: no driver of [get_full_name $pin] after the insertion"
+    }
+    set drivers [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+  } else {
+    set drivers [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+  }
+  if { [llength $drivers] != 1 } {
+    utl::error FLW 9418 "eco shift hold: no single driver in front of [get_full_name $pin] after the insertion"
+  }
+  set cell [get_cells -of_objects $drivers]
+  if { [get_property $cell ref_name] != $master } {
+    utl::error FLW 9418 "eco shift hold: the cell in front of [get_full_name $pin] is [get_full_name $cell], not a $master"
+  }
+  return $cell
+}
+
+# Scan paths first. The scan enable and scan inputs have no functional
+# setup check, and repair_timing mends their misses with few cells, each
+# driving only the violating pins of a net. Every endpoint with a
+# functional setup check (the file's), every held pin and output ports are
+# left out of it; in run m11 its cells on core_rst_n, fifo_run and
+# fifo_stop_arm cost up to 136.8 ps of functional setup. In run p12's first
+# trial the pass below took 1,260 cells alone, most of them on the scan
+# enable pins of receive-tree registers (up to 55 ps short).
+set excluded [get_ports {stitch_tx* tx_fwd_clk}]
+foreach name [dict keys $held_pins] {
+  lappend excluded {*}[get_pins -quiet $name]
+}
+foreach pin [all_registers -data_pins] {
+  set name [get_full_name $pin]
+  if { [dict exists $functional $name] } {
+    lappend excluded $pin
+    continue
+  }
+  set net [get_nets -quiet -of_objects $pin]
+  if { $net != "" && [[sta::sta_to_db_net $net] isDoNotTouch] } {
+    lappend excluded $pin
+  }
+}
+lappend excluded {*}[all_outputs]
+set_false_path -hold -to $excluded
+repair_timing -hold -hold_margin $margin -verbose
+unset_path_exceptions -hold -to $excluded
+puts "eco shift hold: scan paths repaired, worst shift-mode hold now [worst_hold] ps"
 
 # Each delay cell's hold gain (the worst corner's) and setup cost (the
 # slow corner's late delay), measured in front of the worst register pin.
@@ -219,8 +279,9 @@ if { [llength $found] > 0 } {
   if { [llength $cell] != 1 } {
     utl::error FLW 9417 "eco shift hold: the probe delay cell was not made"
   }
+  set probe_name [get_full_name $cell]
   remove_buffers $cell
-  if { [$block findInst eco_shift_hold_0] != "NULL" } {
+  if { [$block findInst $probe_name] != "NULL" } {
     utl::error FLW 9417 "eco shift hold: the probe delay cell was not removed"
   }
   set table [lsort -real -index 1 $table]
@@ -237,6 +298,7 @@ set spent {}
 set short {}
 for { set pass 1 } { $pass <= 4 && [llength $found] > 0 } { incr pass } {
   set placed 0
+  set samples {}
   foreach entry $found {
     lassign $entry pin slack
     set name [get_full_name $pin]
@@ -264,12 +326,25 @@ for { set pass 1 } { $pass <= 4 && [llength $found] > 0 } { incr pass } {
       continue
     }
     lassign $choice master gain cost
-    put_delay $pin $master
-    dict incr spent $name 0
+    if { [catch { put_delay $pin $master } message] } {
+      puts "eco shift hold: no delay cell in front of $name: $message"
+      dict set short $name [format %.1f $slack]
+      continue
+    }
+    if { ![dict exists $spent $name] } {
+      dict set spent $name 0.0
+    }
     dict set spent $name [expr {[dict get $spent $name] + $cost}]
     incr placed
+    if { $placed <= 3 } {
+      lappend samples [list $pin $slack $master]
+    }
   }
   sta::delays_invalid
+  foreach sample $samples {
+    lassign $sample pin slack master
+    puts [format "eco shift hold: pass %d, %s at %.1f ps, %s, now %.1f ps" $pass [get_full_name $pin] $slack $master [pin_hold $pin]]
+  }
   puts "eco shift hold: pass $pass put $placed delay cells in front of [llength $found] pins under the margin"
   if { $placed == 0 } {
     break
