@@ -122,8 +122,15 @@ eco-rtm_channel:
 	done
 	$(call orfs,rtm_channel,$(RUN)) CORNERS=slow \
 	  RUN_SCRIPT=$(CURDIR)/flow/rtm_channel/eco_drive.tcl RUN_LOG_NAME_STEM=eco_drive run
+	rm -f $(call results,rtm_channel,$(RUN))/5_route.odb $(call results,rtm_channel,$(RUN))/eco_route_retry
 	$(call orfs,rtm_channel,$(RUN)) \
 	  RUN_SCRIPT=$(CURDIR)/flow/rtm_channel/eco_window.tcl RUN_LOG_NAME_STEM=eco_window run
+	for attempt in $$(seq $(RTM_ECO_TRIES)); do \
+	  test -f $(call results,rtm_channel,$(RUN))/eco_route_retry || break; \
+	  $(call orfs,rtm_channel,$(RUN)) \
+	    RUN_SCRIPT=$(CURDIR)/flow/rtm_channel/eco_route.tcl RUN_LOG_NAME_STEM=eco_route_$$attempt run || exit 1; \
+	done
+	test -f $(call results,rtm_channel,$(RUN))/5_route.odb
 	$(call orfs,rtm_channel,$(RUN)) RTM_EXTRACT_SOURCE=5_route \
 	  RUN_SCRIPT=$(CURDIR)/flow/common/extract.tcl RUN_LOG_NAME_STEM=eco_slew_extract run
 	$(call orfs,rtm_channel,$(RUN)) CORNERS=slow \

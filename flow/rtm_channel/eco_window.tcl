@@ -291,46 +291,7 @@ if { $unguided > 0 } {
   global_route
 }
 puts "eco window: [llength [lsort -unique $changed]] cells changed or moved, [dict size $nets] nets rerouted"
-# route, and retry around pins that lose their access points
-# The router can stop with DRT-1231 on a pin of a net that the ECO did not
-# touch, next to a moved cell. The wires of every net on that cell are then
-# destroyed and routed again with the rest.
-set route_log $::env(REPORTS_DIR)/eco_route_messages.log
-for { set attempt 1 } { 1 } { incr attempt } {
-  utl::teeFileBegin $route_log
-  set failed [catch { detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1 } message]
-  utl::teeFileEnd
-  if { !$failed } {
-    break
-  }
-  set stream [open $route_log]
-  set messages [read $stream]
-  close $stream
-  # DRT-0206 breaks the connectivity of a net that the ECO did not touch:
-  # its wires are destroyed and routed again in the same way.
-  set broken {}
-  if { $attempt < 4 && [regexp {Pin (\S+)/\S+ does not have access point} $messages -> blocked] } {
-    set inst [$block findInst $blocked]
-    if { $inst == "NULL" } {
-      error "eco window: no cell $blocked after DRT-1231"
-    }
-    foreach iterm [$inst getITerms] {
-      lappend broken [$iterm getNet]
-    }
-  } elseif { $attempt < 4 && [regexp {checkConnectivity break, net (\S+)} $messages -> blocked] } {
-    lappend broken [$block findNet $blocked]
-  } else {
-    error $message
-  }
-  global_route -start_incremental
-  foreach net $broken {
-    if { $net != "NULL" && ![$net isSpecial] && [$net getWire] != "NULL" } {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-  global_route -end_incremental
-  puts "eco window: routing again around $blocked (attempt [expr {$attempt + 1}])"
-}
-filler_placement $::env(FILL_CELLS)
-source $::env(RTM_FLOW)/common/connect_supply.tcl
-orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+# route (eco_route.tcl), which writes 5_route.odb, or leaves a database and
+# a marker for a retry in a new session
+set ::rtm_eco_route_inline 1
+source $::env(RTM_LEVEL_DIR)/eco_route.tcl
