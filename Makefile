@@ -96,6 +96,19 @@ RTM_CHANNEL_SETUP_MARGIN ?= 10
 RTM_SHIFT_SETUP_KEEP ?= 10
 RTM_ECO_EDGE_KEEPOUT ?= 4
 RTM_SCAN_LEG_CELLS ?= BUFx2_ASAP7_75t_R BUFx4f_ASAP7_75t_R BUFx6f_ASAP7_75t_R
+# Detailed routing that stopped on a blocked pin or a broken net
+# (eco_route.tcl) goes on from its database in a new session, up to
+# RTM_ECO_TRIES times.
+define channel_route_retries
+for attempt in $$(seq $(RTM_ECO_TRIES)); do \
+	  test -f $(call results,rtm_channel,$(RUN))/eco_route_retry || break; \
+	  $(call orfs,rtm_channel,$(RUN)) \
+	    RUN_SCRIPT=$(CURDIR)/flow/rtm_channel/eco_route.tcl RUN_LOG_NAME_STEM=eco_route_$(1)_$$attempt run || exit 1; \
+	done; \
+	test ! -f $(call results,rtm_channel,$(RUN))/eco_route_retry
+endef
+# the touch-up's shift-mode hold margin after the ECO's routing, ps
+RTM_SHIFT_TOUCH_MARGIN ?= 3
 .PHONY: eco-rtm_channel
 eco-rtm_channel:
 	cd $(call results,rtm_channel,$(RUN)) && { test -f 5_route_pre_eco.odb || cp 5_route.odb 5_route_pre_eco.odb; }
@@ -125,16 +138,16 @@ eco-rtm_channel:
 	rm -f $(call results,rtm_channel,$(RUN))/5_route.odb $(call results,rtm_channel,$(RUN))/eco_route_retry
 	$(call orfs,rtm_channel,$(RUN)) \
 	  RUN_SCRIPT=$(CURDIR)/flow/rtm_channel/eco_window.tcl RUN_LOG_NAME_STEM=eco_window run
-	for attempt in $$(seq $(RTM_ECO_TRIES)); do \
-	  test -f $(call results,rtm_channel,$(RUN))/eco_route_retry || break; \
-	  $(call orfs,rtm_channel,$(RUN)) \
-	    RUN_SCRIPT=$(CURDIR)/flow/rtm_channel/eco_route.tcl RUN_LOG_NAME_STEM=eco_route_$$attempt run || exit 1; \
-	done
-	test -f $(call results,rtm_channel,$(RUN))/5_route.odb
+	$(call channel_route_retries,window)
 	$(call orfs,rtm_channel,$(RUN)) RTM_EXTRACT_SOURCE=5_route \
 	  RUN_SCRIPT=$(CURDIR)/flow/common/extract.tcl RUN_LOG_NAME_STEM=eco_slew_extract run
 	$(call orfs,rtm_channel,$(RUN)) CORNERS=slow \
 	  RUN_SCRIPT=$(CURDIR)/flow/rtm_channel/eco_slew.tcl RUN_LOG_NAME_STEM=eco_slew run
+	rm -f $(call results,rtm_channel,$(RUN))/eco_route_retry
+	$(call orfs,rtm_channel,$(RUN)) CORNERS="slow typical fast" RTM_SHIFT_TOUCH_MARGIN=$(RTM_SHIFT_TOUCH_MARGIN) \
+	  RTM_SHIFT_SETUP_KEEP=$(RTM_SHIFT_SETUP_KEEP) RTM_ECO_EDGE_KEEPOUT=$(RTM_ECO_EDGE_KEEPOUT) RTM_ECO_HOLD_CELLS='$(RTM_ECO_HOLD_CELLS)' \
+	  RUN_SCRIPT=$(CURDIR)/flow/rtm_channel/eco_shift_touch.tcl RUN_LOG_NAME_STEM=eco_shift_touch run
+	$(call channel_route_retries,touch)
 	$(call orfs,rtm_channel,$(RUN)) do-finish do-gds
 
 # ECO on the routed top: raise the trunk rule's M6 and M7 spacing to the
