@@ -62,3 +62,15 @@ proc rtm_changed_cells { origins masters } {
   }
   return $changed
 }
+
+# each cell's origin and master, for rtm_changed_cells and
+# rtm_legalize_changed: {origins masters}
+proc rtm_cell_snapshot { } {
+  set origins {}
+  set masters {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set origins [$inst getName] [$inst getOrigin]
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+  }
+  return [list $origins $masters]
+}

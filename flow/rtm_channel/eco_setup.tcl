@@ -42,12 +42,7 @@ if { $::env(RTM_ECO_SOURCE) == "5_route_hold" } {
   close $stream
 }
 
-set origins {}
-set masters {}
-foreach inst [$block getInsts] {
-  dict set origins [$inst getName] [$inst getOrigin]
-  dict set masters [$inst getName] [[$inst getMaster] getName]
-}
+lassign [rtm_cell_snapshot] origins masters
 set held [rtm_hold_port_cells {stitch_tx* tx_fwd_clk}]
 set before [worst_setup]
 remove_fillers

@@ -130,11 +130,7 @@ dict for {name cost} $spent {
   puts $stream [list $name [format %.2f $cost]]
 }
 close $stream
-foreach entry [violators $endpoints 0] {
-  lassign $entry pin slack
-  puts [format "eco shift hold: %s still misses shift-mode hold by %.1f ps%s" [get_full_name $pin] [expr {-$slack}] \
-    [expr {[dict exists $short [get_full_name $pin]] ? ", with no functional setup slack left for a delay cell" : ""}]]
-}
+rtm_report_misses $endpoints $short "eco shift hold"
 set_dont_use $delay_cells
 rtm_legalize_changed $masters
 rtm_release $held

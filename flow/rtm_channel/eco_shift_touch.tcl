@@ -49,12 +49,7 @@ if { [llength $found] == 0 } {
 }
 
 source $::env(RTM_FLOW)/common/eco_place.tcl
-set origins {}
-set masters {}
-foreach inst [$block getInsts] {
-  dict set origins [$inst getName] [$inst getOrigin]
-  dict set masters [$inst getName] [[$inst getMaster] getName]
-}
+lassign [rtm_cell_snapshot] origins masters
 set held [rtm_hold_port_cells {stitch_tx* tx_fwd_clk}]
 set delay_cells [get_lib_cells $::env(RTM_ECO_HOLD_CELLS)]
 if { [llength $delay_cells] == 0 } {
@@ -67,11 +62,7 @@ global_route -start_incremental
 remove_fillers
 set table [rtm_delay_table $found $delay_names]
 lassign [rtm_delay_passes $endpoints $found $functional $table $margin $setup_keep] spent short
-foreach entry [violators $endpoints 0] {
-  lassign $entry pin slack
-  puts [format "eco shift touch: %s still misses shift-mode hold by %.1f ps%s" [get_full_name $pin] [expr {-$slack}] \
-    [expr {[dict exists $short [get_full_name $pin]] ? ", with no functional setup slack left for a delay cell" : ""}]]
-}
+rtm_report_misses $endpoints $short "eco shift touch"
 set_dont_use $delay_cells
 rtm_legalize_changed $masters
 rtm_release $held

@@ -278,3 +278,12 @@ proc rtm_delay_passes { endpoints found functional table margin setup_keep } {
   }
   return [list $spent $short]
 }
+
+# list the endpoints that still miss, and why
+proc rtm_report_misses { endpoints short label } {
+  foreach entry [violators $endpoints 0] {
+    lassign $entry pin slack
+    puts [format "%s: %s still misses shift-mode hold by %.1f ps%s" $label [get_full_name $pin] [expr {-$slack}] \
+      [expr {[dict exists $short [get_full_name $pin]] ? ", with no functional setup slack left for a delay cell" : ""}]]
+  }
+}
