@@ -8,6 +8,16 @@ found, and keeps the figures that newer runs have replaced in the README's
 table. The logs and reports are in each run's own record, and Runs lists
 every run with its commit.
 
+Run p12
+-------
+
+Run p12 took m11's routed partition through a new ECO: a functional setup
+step, a shift-mode hold step that keeps to each pin's functional setup
+slack, clock leaf splits, routing retries in a new session and a
+shift-mode hold touch-up on the extracted ECO. The partition of the
+repaired RTL is SIGNOFF PASS (27 checks). The record is Run p12: the
+partition's ECO on run m11's routed database, SIGNOFF PASS.
+
 Runs m10 and m11
 ----------------
 

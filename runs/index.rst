@@ -606,3 +606,14 @@ found.
      - 30,203 synthesized
      - synthesis 3,754
      - Runs m10 and m11: make signoff of the repaired RTL
+   * - rtm_channel/signoff of p12
+     - m11's routed partition (3c739e8), ECO at 430afb7 to a865848
+     - ECO, views and sign-off: SIGNOFF PASS
+     - +0.6 (the TX window's setup side)
+     - 0
+     - see record
+     - +0.5 (the window's hold side); shift +3.3 at FF
+     - 0 router violations
+     - 29,954 placed
+     - 4,199
+     - Run p12: the partition's ECO on run m11's routed database, SIGNOFF PASS
