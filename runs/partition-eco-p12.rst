@@ -132,3 +132,23 @@ The functional setup and hold figures at SS are the TX window's two sides,
 as in pw2 and m9. The layout picture in the README is p12's routed
 partition, drawn by ``make picture-rtm_channel RUN=signoff
 PICTURE_STAGE=6_final`` in the clone.
+
+Own checks
+----------
+
+Run in the clone after the sign-off, ``make ... RUN=signoff``:
+
+=============================== ==============================================
+Target                          Result
+=============================== ==============================================
+make check-rtm_channel          pass
+make measure-clocks-rtm_channel pass: insertion 185.0 / 136.3 ps, skew 70.3 /
+                                60.6 ps (1,125 core_clk registers, 136 on the
+                                spine), rx_fwd_clk 215.3 ps and 12.0 ps at SS
+                                (SS / FF)
+make sim-scan-rtm_channel       pass, 4 chains
+=============================== ==============================================
+
+The partition's core_clk skew is 70.3 ps at SS against m9's 61.8 ps: the
+latest register is u_fifo.rd_select[5] at 185.0 ps, the earliest a spine
+register at 114.7 ps.

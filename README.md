@@ -21,19 +21,18 @@ clone of ee438a5.
 
 The block is **not signed off**. Ten faults in reset, training, sleep and
 the register crossings, and an eleventh found while testing them, were
-mended in the RTL after the last layouts (`runs/rtl-repair.rst`). The RTL
-of 3c739e8 has not been laid out to the end: run m11, a `make signoff` of
-that commit, was stopped in the partition's window ECO, whose detailed routing
-stood at 492 violations from its 4th to its 64th iteration (`runs/make-signoff-m10-m11.rst`). Every layout figure in the table
-(area, routing, slack, clocks, IR drop, power, own checks on netlists and
-both sign-off rows) is therefore of the RTL of b26037a or earlier, as its
-commit column shows. On that RTL the partition is SIGNOFF PASS in run m9, a
-`make signoff` of commit 9c7b4a9 on a clean clone (27 checks, the lock N/A
-in the run's clone), which was stopped when it reached the top's synthesis
-(`runs/make-signoff-m9.rst`). The latest whole `make signoff` with a
-verdict is run m6, with the partition SIGNOFF OPEN on its slack and the top
-SIGNOFF FAIL. The table gives the newest figure for each target, and the
-[run history](runs/history.rst) keeps the earlier ones.
+mended in the RTL (`runs/rtl-repair.rst`), and the RTL of 3c739e8 is being
+laid out again. Its partition is **SIGNOFF PASS** in run p12 (27 checks,
+the lock N/A in the run's clone): run m11's routed partition of that commit
+taken through the new partition ECO (`runs/partition-eco-p12.rst`). Its
+top is not yet signed off: the top built on p12's views in the same clone
+(run t12, with the clock step that now keeps the fabric tree whole) was in
+its ECO when this README was written, so every top figure in the table is
+still of the RTL of b26037a or earlier, as its commit column shows. The
+latest whole `make signoff` with a verdict is run m6, with the partition
+SIGNOFF OPEN on its slack and the top SIGNOFF FAIL. The table gives the
+newest figure for each target, and the [run history](runs/history.rst)
+keeps the earlier ones.
 
 | Target | Limit | Measured | Run | Commit |
 |---|---|---|---|---|
@@ -46,44 +45,45 @@ SIGNOFF FAIL. The table gives the newest figure for each target, and the
 | Mutants caught, all / control | 26 of 30 / 14 of 20 | partition 30 of 30 / 19 of 20, top 29 of 30 / 18 of 20; one survivor open (rtm_deskew) | `signoff --only mutants` (CI) | fda5fb6 |
 | Each RTL mend caught by its test | every fault patch fails its run | 10 of 10 (the ten patches of tb/faults/) | `signoff --only faults` | fda5fb6 |
 | rtm_sync inputs from flip-flops | every synchronizer | pass at both levels (b26037a: 9 findings) | `make check-sync-sources` (CI) | 0fd89ca |
-| Partition die area | at most 8,700 um2 | 8,135.8 um2 (152.184 x 53.460 um) | rtm_channel/signoff, sign-off | 6cf39d3 |
+| Partition die area | at most 8,700 um2 | 8,135.8 um2 (152.184 x 53.460 um) | p12, sign-off | 3c739e8, a865848 |
 | Top die area, aspect | at most 72,500 um2, 6:1 | 71,409 um2 (654.648 x 109.080 um), 6.0:1 | m1 and m2, sign-off | b9162e5, 3fe0cd6 |
 | Partition utilization after placement | 52% within 2 points | 52.0% of logic cells | rtm_channel/signoff, `make check-rtm_channel` | e1c98fc |
 | Channels between partitions | at most 12 um | 11.976 um | rtm_top/signoff, floorplan check | 99e3034 |
 | Design size | corrected at RTL freeze | partition 30,554 cells synthesized, 29,319 placed; top 33,661 synthesized, 42,851 placed standard cells | release runs | ad1f1aa |
-| Partition routing | no overflow, no DRC | 0 violations; routing, drc and lvs pass | rtm_channel/signoff, sign-off | 6cf39d3 |
+| Partition routing | no overflow, no DRC | 0 global-route overflow (m11), 0 router violations after the ECO; routing, DRC and LVS pass | p12, sign-off | 3c739e8, a865848 |
 | Top routing | no overflow, no DRC | routing, DRC and LVS pass in m6 (e3: 0 violations, 0 opens, 0 shorts) | m6 and e3, sign-off | f615dd5, ee438a5 |
-| Partition slack, func | no negative slack | register paths met at SS, TT and FF (hold +20.6 ps at SS) | rtm_channel/signoff, sign-off | 6cf39d3 |
-| Stitch TX window, partition | within 20 ps | met: setup side +1.1 ps SS, +3.8 TT, +5.2 FF; hold side +0.6 ps SS, +5.1 TT, +7.0 FF | m9 and pw2, sign-off | 9c7b4a9, 728898c |
-| Partition hold and output hold, shift | no negative slack | met at SS, TT and FF with a repair margin of 15 ps | pw, `signoff run --only` | e869fdc, 8 leaves |
+| Partition slack, func | no negative slack | met at SS, TT and FF: setup +0.6 ps, hold +0.5 ps at SS (both the TX window) | p12, sign-off | 3c739e8, a865848 |
+| Stitch TX window, partition | within 20 ps | met: setup side +0.6 ps SS, +3.7 TT, +5.3 FF; hold side +0.5 ps SS, +5.3 TT, +3.3 FF | p12, sign-off | 3c739e8, a865848 |
+| Partition hold and output hold, shift | no negative slack | met: +29.5 ps SS, +14.6 ps TT, +3.3 ps FF, after the ECO's touch-up on the extraction | p12, sign-off | 3c739e8, a865848 |
 | Capture across the stitch, shift | no negative slack | +111.1 ps SS, +65.6 ps TT, +39.4 ps FF (m8's partition: -100.8, -78.0, -66.3) | pz, the specification's probe | 9061cb7 |
-| Partition slew at SS, with the drive step | at most 320 ps | pass (pz without the step: 3 pins at 320.6 ps) | pw, `signoff run --only` | e869fdc |
+| Partition slew, every corner | at most 320 ps | pass (m11: 12 scan enable pins at 338.5 ps at FF behind a hold buffer of its shift-mode step) | p12, sign-off | 3c739e8, a865848 |
 | Top slack, both modes | no negative slack | m6: setup -25.3 ps at SS (10 endpoints, flit_out_credit into u_clock_ctrl.u_credits), hold -0.1 ps at FF (1). m6b, one more ECO round with the budgets measured again: met at SS, TT and FF, setup +7.7 ps at SS, hold +13.6 ps at FF, shift-mode hold +0.7 ps at FF | m6, sign-off; m6b, `signoff run --only slack,clocks,electrical,routing` | f615dd5, 7b43934 |
 | Stitch TX window, top | within 25 ps | met at SS, TT and FF, +0.3 ps (e3: setup side +0.3 ps, hold side +0.1 ps at SS) | m6b, `signoff run --only` | 7b43934 |
 | Port skew of the landing registers | 47.1 ps | 48.2 ps at FF, clocks check (m7: 52.0 ps at SS, the landing registers early) | m6b, `signoff run --only` | 7b43934 |
-| core_clk insertion, partition | at most 595 ps | 179.3 ps SS, 131.6 ps FF from its pin | rtm_channel/signoff, `make measure-clocks-rtm_channel` | 6cf39d3 |
-| core_clk skew in a partition, every register | at most 80 ps | 61.8 ps SS, 54.0 ps FF | m9 and pw2, `make measure-clocks-rtm_channel` | 9c7b4a9, 728898c |
+| core_clk insertion, partition | at most 595 ps | 185.0 ps SS, 136.3 ps FF from its pin | p12, `make measure-clocks-rtm_channel` | 3c739e8, a865848 |
+| core_clk skew in a partition, every register | at most 80 ps | 70.3 ps SS, 60.6 ps FF | p12, `make measure-clocks-rtm_channel` | 3c739e8, a865848 |
 | core_clk skew across the block | at most 100 ps | 113.4 ps SS, 88.4 ps FF (m7, with a lift window since reverted: 120.3 ps SS, 102.4 ps FF) | m6, `make measure-clocks` | f615dd5 |
 | Gate arrival, six regional gates | within 250 ps | partitions 221.5 to 238.3 ps SS, 167.4 to 183.7 ps FF; flit-path gates 57.6 ps SS | m1, `make measure-clocks` | b9162e5 |
 | core_clk insertion, block | at most 595 ps | 486.6 ps top registers, 384.2 to 402.4 ps partition registers, SS | m1, `make measure-clocks` | b9162e5 |
 | Gated share | at least 90% | 90.7% (9,424 of 10,387) | release runs, `make measure-clocks` | ad1f1aa |
-| rx_fwd_clk insertion and capture skew | 350 ps, 80 ps | 213.3 ps, 10.8 ps SS | rtm_channel/signoff, `make measure-clocks-rtm_channel` | 6cf39d3 |
-| Static IR drop, partition | 1.5% | 0.51% (the larger of VDD and VSS) | rtm_channel/signoff, sign-off | 6cf39d3 |
+| rx_fwd_clk insertion and capture skew | 350 ps, 80 ps | 215.3 ps, 12.0 ps SS | p12, `make measure-clocks-rtm_channel` | 3c739e8, a865848 |
+| Static IR drop, partition | 1.5% | 0.57% (4.0 mV) | p12, sign-off | 3c739e8, a865848 |
 | Static IR drop, top | 1.5% | VSS 0.895% (6.3 mV at an RX buffer SRAM), VDD 1.052%, with paired clock buffers on straps; passes in m6 | e3 and m6, sign-off | ee438a5, f615dd5 |
 | Clock slew at TT, top | at most 60 ps | met: 59.9 ps worst in e5, no pin over in m6 | e5 and m6, sign-off | bd0e862, f615dd5 |
-| Power, workload window | none | partition 15.5 mW; block 238.7 mW with each partition copy at its own run's power | m1 and m2, sign-off | b9162e5, 3fe0cd6 |
-| Scan shift through the partition's 4 chains | pass | pass | m9 and pw2, `make sim-scan-rtm_channel` | 9c7b4a9, 728898c |
+| Power, workload window | none | partition 15.77 mW (p12); block 238.7 mW with each partition copy at its own run's power (m2) | p12 and m2, sign-off | a865848, 3fe0cd6 |
+| Scan shift through the partition's 4 chains | pass | pass; `make check-rtm_channel` passes too | p12, `make sim-scan-rtm_channel` | 3c739e8, a865848 |
 | Own checks on the top's final netlist | pass | pin mating, SLVT share, scan shift of 20 chains, four-state reset, the floorplan checks, the DESKEW_DEPTH 4 bench and wake stagger pass (Verilator build 212 s, simulation 160 s); flat timing and block skew fail (their own rows) | m2, `make signoff` | 3fe0cd6 |
 | Flat timing of both netlists | no negative slack | func setup -24.3 ps SS, func hold -0.1 ps FF, shift hold -120.4 ps SS | m6, `make measure-timing` | f615dd5 |
 | Partition input transitions at the top | within the views' 80 ps budget | 0 pins over (e3, before the budget: 580 pins, up to 1,504.6 ps) | m6, `make measure-timing` | f615dd5 |
-| Sign-off, partition | SIGNOFF PASS | SIGNOFF PASS, 27 checks pass, the record check against runs/signoff.csv (written by pw2) among them | m9, `make signoff` through the partition's views, then `make signoff-rtm_channel` | 9c7b4a9 |
+| Sign-off, partition | SIGNOFF PASS | SIGNOFF PASS, 27 checks pass, the record check against runs/signoff.csv (written by pw2) among them | p12, `make signoff-rtm_channel` | 3c739e8, a865848 |
 | Sign-off, top | SIGNOFF PASS | SIGNOFF FAIL on slack, the pending row of clock slew at TT (under which nothing fails any more) and the record check; routing, electrical, DRC, LVS and IR drop pass | m6, `make signoff` | f615dd5 |
 
 ![Routed rtm_channel on the 6:1 outline: launch registers and port buffers in rows along the south-west edge, registers green, logic grey, clock cells red](doc/images/rtm_channel_6_final.png)
 
-The picture is the routed partition of run pw2 (commit 728898c's flow on
-run m8's placement, `runs/partition-window-pw.rst`), drawn by `make
-picture-rtm_channel RUN=pw2 PICTURE_STAGE=6_final` in its clone.
+The picture is the routed partition of run p12 (run m11's routed partition
+of 3c739e8 after the ECO of a865848, `runs/partition-eco-p12.rst`), drawn
+by `make picture-rtm_channel RUN=signoff PICTURE_STAGE=6_final` in its
+clone.
 
 ## What is closed and what is open
 
@@ -103,11 +103,16 @@ Closed:
   that sign-off's design check allows. `make check-sync-sources` holds every
   rtm_sync input to a flip-flop in the RTL as written, in CI.
 - The 6:1 outline at both levels, held by the floorplan check in CI.
-- The partition, SIGNOFF PASS in run pw2 on its 26 checks, crossings,
-  equivalence and gate-level simulation included. Note that the TX
-  window's margin is small, because each pin has only 5.5 to 7.6 ps between
-  the two sides of its window at SS and the ECO moves pins in flavour steps
-  of 3 to 9 ps (a leaf's flavour moves 17 pins together).
+- The partition of the repaired RTL, SIGNOFF PASS in run p12 on its 27
+  checks, crossings, equivalence and gate-level simulation included. Its
+  ECO now repairs functional setup first, keeps each shift-mode delay cell
+  within its pin's functional setup slack, splits clock leaves over 50 um,
+  routes again in a new session after a stop, and ends with a shift-mode
+  hold touch-up timed on the extraction of the routed ECO. Note that the TX
+  window's margin is small (+0.5 ps at SS), because each pin has only 5.5
+  to 7.6 ps between the two sides of its window at SS and the ECO moves
+  pins in flavour steps of 3 to 9 ps (a leaf's flavour moves 17 pins
+  together).
 - The top's die area, scan_in port buffers, routing, electrical check, IR
   drop, clock slew at TT and stitch TX window, and the status snapshot's
   paths, bounded with their reason in the constraints.
@@ -146,17 +151,18 @@ Open (each stands in `signoff/pending` or the run records):
   capture across the stitch. The partition flow of pz, pw and pw2 brings
   that capture to +111.1 ps at SS. Runs t9 and t9u built a top on that
   partition, and neither reached flat timing.
-- A layout and sign-off of the repaired RTL at both levels. Run m10 (of
-  1fd2cc2) stopped twice in the partition's shift-mode hold ECO, which now
-  leaves the held stitch TX cells out of its repair, and was dropped when
-  the FIFO's read side was mended. Run m11 of 3c739e8 is the new layout.
-  Its partition routed clean, and it was stopped in the window ECO, whose
-  detailed routing stood at 492 violations for 60 iterations after 300
-  shift-mode hold cells and 302 window cells went in
-  (`runs/make-signoff-m10-m11.rst`).
+- The top of the repaired RTL. Run m11's top hung 782 of the fabric
+  tree's 794 registers on clones of the fabric mux without a tree (about
+  2 ns of clock arrival): the tree builder clones a root that is neither a
+  buffer nor fixed, and the top's clock step now holds the tree roots FIRM
+  while it runs (ab442de). Run t12 built the top again on p12's partition
+  in p12's clone: the clock step found all 794 registers (309.6 to 367.1 ps
+  at SS), and routing ended with 0 violations. Its ECO was running when
+  this README was written, so no top of this RTL has a sign-off verdict.
 - A whole `make signoff` of the commit at hand. Run m6 was resumed after
-  ODB-0359 (fixed in f615dd5), m7 and m8 have no verdict, and m9 was
-  stopped at the top's synthesis once its partition had signed off.
+  ODB-0359 (fixed in f615dd5), m7 and m8 have no verdict, m9 was stopped
+  at the top's synthesis once its partition had signed off, and p12 is
+  m11's routed partition taken through an ECO that was written on it.
 
 ## Release 1.0
 
@@ -185,7 +191,7 @@ for `make model`.
 | `bash .ci/run` | The CI test: reference model self-test, the synchronizer source check, `signoff run --only lock,design,bench,coverage,mutants` at both levels, the partition through global placement with its placement and floorplan checks, views of that partition, synthesis of the top, and `signoff run --early` at both levels |
 | `make signoff SIGNOFF_RUN=signoff` | Every level from a clean build folder to GDS, both sign-off runs and the own checks, into `build/LEVEL/signoff` and `build/signoff/LEVEL` |
 | `make synth-rtm_channel floorplan-rtm_channel place-rtm_channel cts-rtm_channel route-rtm_channel RUN=signoff NUM_CORES=8` | The partition through routing, one stage at a time, as `make signoff` runs it |
-| `make eco-rtm_channel RUN=signoff` | The partition's ECO on its routed database: the receive tree's scan leg, shift-mode hold repair with delay cells, the drive step, the stitch TX window (branch cells, each spine leaf's flavour, and each pin's launch register and port buffer flavour, timed at SS, TT and FF), the slew step, then fill, final reports and GDS |
+| `make eco-rtm_channel RUN=signoff` | The partition's ECO on its routed database: the receive tree's scan leg, functional setup repair, shift-mode hold repair (repair_timing on the scan pins, delay cells within each other pin's functional setup slack), the drive step with the clock leaf split, the stitch TX window (branch cells, each spine leaf's flavour, and each pin's launch register and port buffer flavour, timed at SS, TT and FF), routing with retries in a new session, the slew step, a shift-mode hold touch-up on the extraction, then fill, final reports and GDS |
 | `make views-rtm_channel RUN=signoff ABSTRACT_SOURCE=6_final` | The partition's LEF and Liberty views of both modes, one corner and mode a session |
 | `make synth-rtm_top floorplan-rtm_top place-rtm_top cts-rtm_top route-rtm_top RUN=signoff CHANNEL_RUN=signoff NUM_CORES=8` | The top with that partition's views (the top's clock step is flow/rtm_top/cts.tcl) |
 | `make eco-rtm_top RUN=signoff CHANNEL_RUN=signoff` | The top's ECO: routing of any leftover violation and of signal nets beside the trunk's wide wires, two rounds of extraction, shift-mode hold repair (the registers behind the regional gates included) and slew, setup and hold repair with the clock-leaf split and the paired clock buffers moved onto supply straps, the stitch port buffers' flavours for the TX window, the trunk clearance again, then fill, final reports and GDS |
