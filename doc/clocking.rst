@@ -106,7 +106,7 @@ RTM_FLIT_GATE_DELAY_CELLS can put delay cells ahead of each gate; it is
 empty.
 
 After routing, the top's ECO edits the trees in its first round, timed
-on the extracted wires at SS (flow/rtm_top/clock_split.tcl). A leaf whose
+on the extracted wires at SS (flow/common/clock_split.tcl). A leaf whose
 registers spread over more than 60 um is cut into runs, each behind a copy
 of its buffer. An upper net, whose buffer drives only tree buffers, is cut
 the same way where its wire to a load takes more than 50 ps, and the kept
@@ -119,11 +119,16 @@ of them then comes before 325 ps, because the block's earliest registers
 are the partitions' launch spines and the top's earliest flit-path
 registers.
 
-The top's clock step is its own script (flow/rtm_top/cts.tcl), because
-with the flow's cell bar set before the tree builder ran, the builder
-found 12 of the fabric tree's 795 registers and left the rest on the mux
-(run t6). The script sets the bar once the trees are built, ahead of every
-repair.
+The top's clock step is its own script (flow/rtm_top/cts.tcl). The tree
+builder takes the driver of each tree net that is neither a buffer nor
+fixed for a clock gate, and clones it onto the groups of sinks that a long
+Steiner edge separates; the clones' nets get no tree. In run m11 it so
+left the fabric mux with 12 of its 794 registers, and the rest had about
+2 ns of clock arrival; lifting the flow's cell bar before the builder, the
+remedy of run t6, left the same 12. The script holds the tree nets' drivers
+FIRM while the builder runs, and it sets the flow's cell bar once the
+trees are built, ahead of every repair. In run t12 the fabric tree's 794
+registers were clocked 309.6 to 367.1 ps after the port at SS.
 
 Partition gate and tree
 -----------------------
@@ -214,6 +219,11 @@ the flavour that leaves its worst pin the most slack before it chooses
 the pins' flavours. On run pw2 it slowed leaves 3, 4 and 5 to LVT, and
 sign-off read the window met at every corner, by +1.1 ps on the setup
 side and +0.6 ps on the hold side at SS (runs/partition-window-pw.rst).
+
+The partition's ECO also cuts each clock leaf whose registers spread over
+more than 50 um into runs, with the top's procedure. Run m11's leaf 20 of
+the gated tree clocked 40 FIFO read registers over 74.7 um, whose far pins
+read 65.4 ps of clock slew at TT against 60.
 
 The inverter that synthesis puts after each register's QN is moved ahead
 of its D input, which takes one gate off every launch arc. Where a launch

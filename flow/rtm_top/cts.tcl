@@ -1,10 +1,7 @@
 # Top clock step
 
-# The stock step bars the flow's don't-use cells before it starts the tree
-# builder. The builder then found 12 of the fabric tree's 795 registers and
-# left the rest on the mux (run t6); without the bar it found all 795, and
-# the core trees came out alike. This step runs the stock sequence with the
-# bar set once the trees are built, ahead of every repair.
+# The stock sequence, with the flow's don't-use bar set once the trees are
+# built, ahead of every repair.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 3_place.odb 3_place.sdc
 
