@@ -815,19 +815,16 @@ Bit 8 of rtm_rx_train's step, held at 0 in ``step + 9'd1``, survived on
 step at 0 and adds one only while step differs from START_ONES (8), so the
 sum's input never exceeds 7.
 
-One survivor of the RTL repair has no better test and no reason yet. It is
-open:
-
-* rtm_deskew, ``!found[w]`` held at 1 in the logic of the offsets
-  (partition, control draw)
-
-With it, a later rising edge in the lock frame overwrites the offset of the
-first. At a DESKEW_DEPTH of 2 the two offsets differ only when the later edge
-falls in the last lock step, where the offset clamps to 0. The late echo wires
-of the sparing run's second training (two per channel) have exactly such an
-edge. If the mutant held the term for every wire, those wires would read
-without error and the run's mask check would fail. It survived that run, so it
-most likely holds the term for one wire only, which is not yet identified.
+The survivor of the RTL repair with ``!found[w]`` held at 1 in the offset logic
+of rtm_deskew (partition, control draw) holds the term for wire 83 only. The
+four RX channels share the partition, so it holds it on every channel. With it, a
+later rising edge in the lock frame overwrites the offset of the first. At a
+DESKEW_DEPTH of 2 the two offsets differ only when the later edge falls in the
+last lock step, where the offset clamps to 0. A late echo wire has such an edge,
+but none of the late echo wires of sparing is wire 83. The second training of
+deskew therefore gives wire 83 of every RX channel a late echo. Training must mark
+that wire bad, and with the mutant MASK_DATA of RX channel 0 reads without it, so
+deskew now catches the mutant.
 
 Assumptions
 -----------

@@ -1286,9 +1286,12 @@ module rtm_tb;
     expect_counters(0, 0, "deskew");
 
     // Exactly 9 wires of each RX channel give the first edges, so the search must take them.
-    note("retrain with only 9 RX wires undelayed and an eighth bad TX wire");
+    // Wire 83 stays late and takes an echo. Its marker edge then falls in the last lock step,
+    // after the echo, and only the echo may set its offset, which makes the wire bad.
+    note("retrain with only 9 RX wires undelayed, a late echo wire and an eighth bad TX wire");
     for (int channel = 0; channel < 4; channel++) begin
       delay_all_but(channel, 5 + channel, 16, 9);
+      u_rx_faults.add_echo(channel, 83);
     end
     break_bottom(8, 0);
     retrain_and_wait("nine undelayed wires");
