@@ -401,7 +401,7 @@ deskew               Every RX wire delayed by DESKEW_DEPTH - 1 cycles except 8  
                      that the search sees exactly 8 edges a cycle before the rest.
                      Those wires are bad and no late wire is. Every fifth TX wire
                      delayed. Then a retrain with only 9 RX wires undelayed, which the
-                     search must take.
+                     search must take, and a late echo on wire 83, which must be bad.
 sleep_wake           Sleep from the DUT, then 100 back-to-back flits at flit_in while   R1, R3, R4   cycles (about 39300)
                      asleep. flit_out credits returned while the DUT sleeps, and used
                      after the wake. Sleep from the partner and a wake started by the
