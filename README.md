@@ -123,8 +123,8 @@ Closed:
   partition's views hold core_clk on every register, so no partition pin is
   left without a clock (37c47fb, checked by `signoff run --early` on CI's
   top).
-- CI within about 24 minutes (all 9 steps passed in 1,434 s on a clean clone
-  of fda5fb6, beside run m11).
+- CI within about 23 minutes (all 9 steps passed in 1,365 s on a clean clone
+  of c6edfb0, beside run t12's ECO).
 
 Open (each stands in `signoff/pending` or the run records):
 
