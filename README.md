@@ -42,7 +42,7 @@ keeps the earlier ones.
 | Wake, one region per cycle | all six within 8 cycles | 6 cycles on every wake cause, asserted | bench, `+test=sleep_wake` (CI) | 0fd89ca |
 | One-sided core reset in mid-traffic | no stale, lost or extra flit | pass in both directions, both model counterexamples reproduced | bench, `+test=core_reset`, `+test=partner_reset` (CI) | 0fd89ca |
 | Coverage, lines / branches | 90% / 90% | partition 96.7% / 98.3%, top 97.9% / 97.1% | `signoff --only coverage` (CI) | 0fd89ca |
-| Mutants caught, all / control | 26 of 30 / 14 of 20 | partition 30 of 30 / 19 of 20, top 29 of 30 / 18 of 20; one survivor open (rtm_deskew) | `signoff --only mutants` (CI) | fda5fb6 |
+| Mutants caught, all / control | 26 of 30 / 14 of 20 | partition 30 of 30 / 20 of 20 (a73b745, with the deskew run's late echo on wire 83), top 29 of 30 / 18 of 20 (fda5fb6); every survivor has its reason | `signoff --only mutants` | a73b745, fda5fb6 |
 | Each RTL mend caught by its test | every fault patch fails its run | 10 of 10 (the ten patches of tb/faults/) | `signoff --only faults` | fda5fb6 |
 | rtm_sync inputs from flip-flops | every synchronizer | pass at both levels (b26037a: 9 findings) | `make check-sync-sources` (CI) | 0fd89ca |
 | Partition die area | at most 8,700 um2 | 8,135.8 um2 (152.184 x 53.460 um) | p12, sign-off | 3c739e8, a865848 |
