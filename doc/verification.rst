@@ -788,7 +788,9 @@ counts one as caught when a run fails or hangs. You run it with::
     signoff run signoff/rtm_top.toml --only lock,design,bench,coverage,mutants -j 3
 
 On commit fda5fb6 (CI) the runs caught 30 of 30 and 19 of 20 at the
-partition's level and 29 of 30 and 18 of 20 at the top's. At each level one
+partition's level and 29 of 30 and 18 of 20 at the top's. With the deskew
+run's late echo on wire 83 (commit a73b745) the partition's runs catch 30
+of 30 and 20 of 20. At each level one
 mutant of the control draw was proved equivalent and replaced, at the
 partition's bit 8 of rtm_rx_train's step in the start step (see the table).
 Three survivors change nothing that a run can see:
