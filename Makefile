@@ -220,8 +220,11 @@ eco-rtm_top:
 	    rm -f $(call results,rtm_top,$(RUN))/eco_repair_blocked.txt $(call results,rtm_top,$(RUN))/eco_shift_hold_cells.txt; \
 	    $(call orfs,rtm_top,$(RUN)) RTM_EXTRACT_SOURCE=5_route \
 	      RUN_SCRIPT=$(CURDIR)/flow/common/extract.tcl RUN_LOG_NAME_STEM=eco_repair_extract_$$round run || exit 1; \
+	    $(call orfs,rtm_top,$(RUN)) CORNERS=slow \
+	      RUN_SCRIPT=$(CURDIR)/flow/rtm_top/eco_func_slack.tcl RUN_LOG_NAME_STEM=eco_func_slack_$$round run || exit 1; \
 	    $(call orfs,rtm_top,$(RUN)) RTM_CHANNEL_VIEW_PREFIX=shift_ \
 	      RTM_SHIFT_HOLD_MARGIN=$(RTM_TOP_SHIFT_HOLD_MARGIN) RTM_ECO_HOLD_CELLS='$(RTM_ECO_HOLD_CELLS)' \
+	      RTM_SHIFT_SETUP_KEEP=$(RTM_SHIFT_SETUP_KEEP) RTM_ECO_EDGE_KEEPOUT=0 \
 	      RUN_SCRIPT=$(CURDIR)/flow/rtm_top/eco_shift_hold.tcl RUN_LOG_NAME_STEM=eco_shift_hold_$$round run || exit 1; \
 	    for attempt in $$(seq $(RTM_ECO_TRIES)); do \
 	      rm -f $(call results,rtm_top,$(RUN))/eco_repair_retry; \

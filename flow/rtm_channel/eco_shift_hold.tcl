@@ -72,7 +72,7 @@ set held [rtm_hold_port_cells {stitch_tx* tx_fwd_clk}]
 # scan input, or a pin that functional mode holds constant).
 file delete $::env(RESULTS_DIR)/eco_shift_hold_spent.txt
 set ::rtm_delay_prefix eco_shift_hold
-source $::env(RTM_LEVEL_DIR)/shift_delay.tcl
+source $::env(RTM_FLOW)/common/shift_delay.tcl
 set functional [rtm_functional_room]
 set setup_keep $::env(RTM_SHIFT_SETUP_KEEP)
 set margin $::env(RTM_SHIFT_HOLD_MARGIN)
@@ -99,7 +99,7 @@ set endpoints [rtm_shift_endpoints]
 # enable pins of receive-tree registers (up to 55 ps short).
 set excluded [get_ports {stitch_tx* tx_fwd_clk}]
 foreach name [dict keys $::held_pins] {
-  lappend excluded {*}[get_pins -quiet $name]
+  lappend excluded {*}[get_pins -quiet [string map {[ \\[ ] \\]} $name]]
 }
 foreach pin [all_registers -data_pins] {
   set name [get_full_name $pin]

@@ -37,7 +37,7 @@ proc worst_hold { } {
 set margin $::env(RTM_SHIFT_TOUCH_MARGIN)
 set setup_keep $::env(RTM_SHIFT_SETUP_KEEP)
 set ::rtm_delay_prefix eco_shift_touch
-source $::env(RTM_LEVEL_DIR)/shift_delay.tcl
+source $::env(RTM_FLOW)/common/shift_delay.tcl
 set functional [rtm_functional_room]
 set endpoints [rtm_shift_endpoints]
 set before [worst_hold]

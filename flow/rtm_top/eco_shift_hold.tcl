@@ -118,9 +118,39 @@ set delay_cells [get_lib_cells $::env(RTM_ECO_HOLD_CELLS)]
 if { [llength $delay_cells] == 0 } {
   utl::error FLW 9603 "eco shift hold: no cells match $::env(RTM_ECO_HOLD_CELLS)"
 }
+set delay_names [lsort -unique [lmap cell $delay_cells {get_name $cell}]]
 unset_dont_use $delay_cells
 remove_fillers
-repair_timing -hold -hold_margin $::env(RTM_SHIFT_HOLD_MARGIN) -verbose
+
+# Scan paths first: repair_timing mends the endpoints without a functional
+# setup check (eco_func_slack.tcl names those with one). Then each other
+# endpoint that misses takes delay cells in front of it, within its
+# functional setup slack less RTM_SHIFT_SETUP_KEEP ps. In run t12 this
+# step's cells on the stitch RX inputs took functional setup to -66.3 ps.
+set margin $::env(RTM_SHIFT_HOLD_MARGIN)
+set setup_keep $::env(RTM_SHIFT_SETUP_KEEP)
+set ::rtm_delay_prefix eco_shift_hold
+source $::env(RTM_FLOW)/common/shift_delay.tcl
+set functional [rtm_functional_room]
+set endpoints [rtm_shift_endpoints]
+set excluded [get_ports {stitch_tx* tx_fwd_clk*}]
+foreach name [dict keys $::held_pins] {
+  lappend excluded {*}[get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+}
+foreach pin $endpoints {
+  if { [dict exists $functional [get_full_name $pin]] } {
+    lappend excluded $pin
+  }
+}
+lappend excluded {*}[all_outputs]
+set_false_path -hold -to $excluded
+repair_timing -hold -hold_margin $margin -verbose
+unset_path_exceptions -hold -to $excluded
+puts "eco shift hold: scan paths repaired, worst shift-mode hold now [rtm_worst_min] ps"
+set found [violators $endpoints $margin]
+set table [rtm_delay_table $found $delay_names]
+lassign [rtm_delay_passes $endpoints $found $functional $table $margin $setup_keep] spent short
+rtm_report_misses $endpoints $short "eco shift hold"
 # The database keeps the dont-use marks: bar the delay cells again, or the
 # functional repair that follows buffers long wires with them (run r1 of
 # this step: an HB1xp67 drove a 170 um net at 0.78 ns of slew).

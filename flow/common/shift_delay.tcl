@@ -1,11 +1,10 @@
 # Delay cells in front of shift-mode hold misses, within each pin's
 # functional setup slack
 #
-# Shared by the shift-mode hold ECO (eco_shift_hold.tcl), which works with
-# the wires of the routed database before the ECO, and the touch-up after
-# the ECO's routing (eco_shift_touch.tcl), which works with the extraction
-# of the routed ECO. The sourcing script sets ::rtm_delay_prefix (the new
-# cells' names) and ::rtm_delay_margin.
+# Shared by the partition's shift-mode hold ECO and its touch-up after
+# routing, and by the top's shift-mode hold ECO. The sourcing script sets
+# ::rtm_delay_prefix (the new cells' names) and the environment gives
+# RTM_ECO_EDGE_KEEPOUT (0 where no edge is kept clear).
 
 # the functional setup slack of each endpoint at SS, in ps, as the
 # functional setup step (eco_setup.tcl) wrote it, less what earlier delay
@@ -52,14 +51,26 @@ proc rtm_shift_endpoints { } {
     if { [$inst isDoNotTouch] } {
       foreach iterm [$inst getITerms] {
         if { [$iterm isInputSignal] } {
-          dict set ::held_pins "[$inst getName]/[[$iterm getMTerm] getName]" 1
+          dict set ::held_pins "[string map {\\ {}} [$inst getName]]/[[$iterm getMTerm] getName]" 1
         }
       }
     }
   }
   # Pins on held nets (the spine step's scan taps) are left out as well.
+  # At the top, the input pins of the partitions and SRAMs are endpoints too.
+  set data_pins [all_registers -data_pins]
+  foreach inst [$block getInsts] {
+    if { ![[$inst getMaster] isBlock] } {
+      continue
+    }
+    foreach pin [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == input"] {
+      if { ![string match -nocase *clk* [get_property $pin lib_pin_name]] } {
+        lappend data_pins $pin
+      }
+    }
+  }
   set endpoints {}
-  foreach pin [all_registers -data_pins] {
+  foreach pin $data_pins {
     if { [dict exists $::held_pins [get_full_name $pin]] } {
       continue
     }
@@ -73,7 +84,7 @@ proc rtm_shift_endpoints { } {
   # Output ports whose net carries nothing else take their delay cell on the
   # driver's side of the port.
   set held_ports {}
-  foreach port [get_ports {stitch_tx* tx_fwd_clk}] {
+  foreach port [get_ports {stitch_tx* tx_fwd_clk*}] {
     dict set held_ports [get_full_name $port] 1
   }
   set port_endpoints {}
@@ -141,6 +152,10 @@ proc put_delay { pin master } {
   }
   set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
   lassign [$inst getLocation] x y
+  # a block's origin is far from its pins
+  if { [[$inst getMaster] isBlock] } {
+    lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+  }
   set y [expr {min($y, $::edge_y)}]
   insert_buffer -buffer_cell $master -load_pins $pin -buffer_name $name \
     -net_name "${name}_net" -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
