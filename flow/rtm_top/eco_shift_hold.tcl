@@ -146,7 +146,7 @@ lappend excluded {*}[all_outputs]
 set_false_path -hold -to $excluded
 repair_timing -hold -hold_margin $margin -verbose
 unset_path_exceptions -hold -to $excluded
-puts "eco shift hold: scan paths repaired, worst shift-mode hold now [rtm_worst_min] ps"
+puts [format "eco shift hold: scan paths repaired, worst shift-mode hold now %.1f ps" [rtm_worst_min]]
 set found [violators $endpoints $margin]
 set table [rtm_delay_table $found $delay_names]
 lassign [rtm_delay_passes $endpoints $found $functional $table $margin $setup_keep] spent short
