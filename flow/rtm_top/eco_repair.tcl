@@ -192,6 +192,19 @@ if { $::env(RTM_ECO_ROUND) == 1 } {
 } else {
   puts "clock lift: round $::env(RTM_ECO_ROUND), left to the first round"
 }
+# Cells placed FIRM (the port buffers beside their pins) are held through
+# the slew and setup repair, because the legalizer does not move them and a
+# larger size stays over its neighbours: in run t12 the setup repair sized
+# stitch RX input buffers up in place, and sign-off found 125 overlaps.
+# They are freed for hold repair with the shift-mode cells.
+set firm_held {}
+foreach inst [$block getInsts] {
+  if { [$inst getPlacementStatus] == "FIRM" && ![$inst isDoNotTouch] } {
+    $inst setDoNotTouch 1
+    lappend firm_held $inst
+  }
+}
+
 source $::env(RTM_FLOW)/rtm_top/clock_supply.tcl
 rtm_clock_buffers_to_straps
 unset_case_analysis [get_ports scan_mode]
@@ -201,7 +214,7 @@ rtm_upsize_slew_drivers
 set_case_analysis 0 [get_ports scan_mode]
 set_case_analysis 0 [get_ports {scan_in[*]}]
 repair_timing -setup -setup_margin $::env(RTM_ECO_SETUP_MARGIN) -verbose
-foreach inst $shift_held {
+foreach inst [concat $shift_held $firm_held] {
   $inst setDoNotTouch 0
 }
 repair_timing -hold -hold_margin $::env(RTM_ECO_HOLD_MARGIN) -verbose
