@@ -138,13 +138,14 @@ reason = "status snapshot, held until the fabric side loads its shadows on the s
 
 # Crossings into and out of the partitions
 # Each of these partition pins enters rx_fwd_clk through rtm_sync inside the
-# partition, which its own run verifies. The top drives core_rst_n from an
-# AND of two core_clk registers and fifo_run from one register.
+# partition, which its own run verifies. The top drives fifo_run from one
+# register. core_rst_n reaches only core_clk registers inside the partition
+# since its receive side takes the reset from a core_clk register.
 [[crossing]]
 scheme = "other"
-from = ["u_reset_pipe.stages[2]", "u_training.channel_reset", "channel_fifo_run", "u_clock_ctrl.sleep_armed"]
-to = ["g_channel[*].u_channel.core_rst_n", "g_channel[*].u_channel.fifo_run", "g_channel[*].u_channel.fifo_stop_arm"]
-reason = "reset and write-side levels, synchronized inside each partition"
+from = ["channel_fifo_run", "u_clock_ctrl.sleep_armed"]
+to = ["g_channel[*].u_channel.fifo_run", "g_channel[*].u_channel.fifo_stop_arm"]
+reason = "write-side levels, synchronized inside each partition"
 
 [[crossing]]
 scheme = "static"
