@@ -8,6 +8,16 @@ found, and keeps the figures that newer runs have replaced in the README's
 table. The logs and reports are in each run's own record, and Runs lists
 every run with its commit.
 
+Run t12
+-------
+
+Run t12 built the top of the repaired RTL on run p12's partition. The
+clock step now keeps the fabric tree whole, and routing was clean, but the
+sign-off failed: the shift-mode hold ECO's buffers on the stitch RX inputs
+took functional setup to -106.1 ps at SS, and the setup repair sized FIRM
+port buffers up over their neighbours. The record is Run t12: the top of
+the repaired RTL on run p12's partition.
+
 Run p12
 -------
 

@@ -617,3 +617,14 @@ found.
      - 29,954 placed
      - 4,199
      - Run p12: the partition's ECO on run m11's routed database, SIGNOFF PASS
+   * - rtm_top/signoff of t12
+     - 3c739e8 on p12's partition; clock step ab442de, ECO a865848, sign-off d839043
+     - clock tree, routing (0 violations), three ECO rounds and sign-off: SIGNOFF FAIL
+     - -106.1
+     - see record
+     - see record
+     - +8.0 at FF
+     - 0 router violations before the ECO
+     - 46,285 placed
+     - 6,357
+     - Run t12: the top of the repaired RTL on run p12's partition

@@ -67,3 +67,36 @@ each endpoint's functional setup slack, as the partition's does
 delay cells within each other endpoint's slack). On t12's round-2
 database it ran through and put 49 delay cells in three passes; a whole
 ECO with it has not been run.
+
+Sign-off
+--------
+
+``make signoff-rtm_top RUN=signoff CHANNEL_RUN=signoff`` in the clone
+(12 threads, 35 minutes): **SIGNOFF FAIL rtm_top: 23 passed; failed:
+crossings, placement, routing, drc, lvs, slack, record.**
+
+- slack: functional setup -106.1 ps at SS (stitch_rx1_data[98] into
+  g_channel[1]), 333 endpoints; +5.7 ps at TT and +7.5 ps at FF. Hold met
+  in both modes (+8.0 ps at FF, shift-mode +1.0 ps at BC), so the two
+  pending hold rows of run m6 are gone.
+- placement: 125 overlaps, input1610 (BUFx6f, FIRM) over hold18431 and
+  the like: the setup repair sized the stitch RX input buffers up in place.
+  routing (36 shorts on M1), lvs (178 shorts) and drc (ACTIVE, LIG, select
+  and V0 markers at y 1.2 to 1.8 um) fail at the same cells.
+- crossings: the entry for the partitions' core_rst_n, fifo_run and
+  fifo_stop_arm named core_rst_n, which is no crossing since the receive
+  side takes its reset from a core_clk register. With the entry narrowed,
+  ``signoff run --only crossings`` on this top passes.
+- record: cell area, timed endpoints and setup slack differ from the
+  earlier top that runs/signoff.csv holds.
+
+Passed among others: clocks (port skew 73.7 ps, clock slew 39.6 ps at
+TT), electrical, IR drop (1.02%), equiv, rtl, gatesim, levels (p12's
+PASS), faults (10 of 10) and mutants. Block power on the workload is
+240.5 mW. The placement, routing, LVS, DRC and setup failures have one
+cause, and the flow now prevents both halves of it; the next run is a top
+ECO from t12's routed database (5_route_pre_eco.odb).
+
+The layout picture in the README is t12's routed top, drawn by ``make
+picture-rtm_top RUN=signoff CHANNEL_RUN=signoff PICTURE_STAGE=6_final`` in
+the clone.

@@ -12,10 +12,10 @@ ASAP7 kit and timed at SS (0.63 V, 100 C), TT and FF.
 
 ![Routed rtm_top on the 6:1 outline: four partitions (blue) on the outer edge, the 16 SRAMs (orange) above them, registers green, logic grey, clock cells red](doc/images/rtm_top_6_final.png)
 
-The picture is the routed top of run e3 (m2's routed top after the ECO of
-commits f200e9c and ee438a5, `runs/top-eco-e2-e3.rst`), drawn by `make
-picture-rtm_top RUN=e3 CHANNEL_RUN=signoff PICTURE_STAGE=6_final` in a
-clone of ee438a5.
+The picture is the routed top of run t12 (the top of 3c739e8 on run p12's
+partition, `runs/top-t12.rst`), drawn by `make picture-rtm_top RUN=signoff
+CHANNEL_RUN=signoff PICTURE_STAGE=6_final` in its clone. That top is SIGNOFF
+FAIL.
 
 ## Targets and results
 
@@ -25,10 +25,12 @@ mended in the RTL (`runs/rtl-repair.rst`), and the RTL of 3c739e8 is being
 laid out again. Its partition is **SIGNOFF PASS** in run p12 (27 checks,
 the lock N/A in the run's clone): run m11's routed partition of that commit
 taken through the new partition ECO (`runs/partition-eco-p12.rst`). Its
-top is not yet signed off: the top built on p12's views in the same clone
-(run t12, with the clock step that now keeps the fabric tree whole) was in
-its ECO when this README was written, so every top figure in the table is
-still of the RTL of b26037a or earlier, as its commit column shows. The
+top, run t12, was built on p12's views in the same clone and is SIGNOFF
+FAIL (`runs/top-t12.rst`): the top's shift-mode hold ECO put hold buffers on
+the stitch RX inputs and took functional setup there to -106.1 ps at SS,
+and its setup repair sized FIRM port buffers up over their neighbours. Both
+steps have been changed since, and no top ECO has run with the change.
+Top rows of the table name the run they come from. The
 latest whole `make signoff` with a verdict is run m6, with the partition
 SIGNOFF OPEN on its slack and the top SIGNOFF FAIL. The table gives the
 newest figure for each target, and the [run history](runs/history.rst)
@@ -57,7 +59,7 @@ keeps the earlier ones.
 | Partition hold and output hold, shift | no negative slack | met: +29.5 ps SS, +14.6 ps TT, +3.3 ps FF, after the ECO's touch-up on the extraction | p12, sign-off | 3c739e8, a865848 |
 | Capture across the stitch, shift | no negative slack | +111.1 ps SS, +65.6 ps TT, +39.4 ps FF (m8's partition: -100.8, -78.0, -66.3) | pz, the specification's probe | 9061cb7 |
 | Partition slew, every corner | at most 320 ps | pass (m11: 12 scan enable pins at 338.5 ps at FF behind a hold buffer of its shift-mode step) | p12, sign-off | 3c739e8, a865848 |
-| Top slack, both modes | no negative slack | m6: setup -25.3 ps at SS (10 endpoints, flit_out_credit into u_clock_ctrl.u_credits), hold -0.1 ps at FF (1). m6b, one more ECO round with the budgets measured again: met at SS, TT and FF, setup +7.7 ps at SS, hold +13.6 ps at FF, shift-mode hold +0.7 ps at FF | m6, sign-off; m6b, `signoff run --only slack,clocks,electrical,routing` | f615dd5, 7b43934 |
+| Top slack, both modes | no negative slack | t12: setup -106.1 ps at SS (stitch RX ports into the partitions), +5.7 ps TT, +7.5 ps FF; hold +8.0 ps at FF, shift-mode hold +1.0 ps at BC. m6b on the old RTL: met at SS, TT and FF | t12, sign-off; m6b | 3c739e8, 7b43934 |
 | Stitch TX window, top | within 25 ps | met at SS, TT and FF, +0.3 ps (e3: setup side +0.3 ps, hold side +0.1 ps at SS) | m6b, `signoff run --only` | 7b43934 |
 | Port skew of the landing registers | 47.1 ps | 48.2 ps at FF, clocks check (m7: 52.0 ps at SS, the landing registers early) | m6b, `signoff run --only` | 7b43934 |
 | core_clk insertion, partition | at most 595 ps | 185.0 ps SS, 136.3 ps FF from its pin | p12, `make measure-clocks-rtm_channel` | 3c739e8, a865848 |
@@ -68,15 +70,15 @@ keeps the earlier ones.
 | Gated share | at least 90% | 90.7% (9,424 of 10,387) | release runs, `make measure-clocks` | ad1f1aa |
 | rx_fwd_clk insertion and capture skew | 350 ps, 80 ps | 215.3 ps, 12.0 ps SS | p12, `make measure-clocks-rtm_channel` | 3c739e8, a865848 |
 | Static IR drop, partition | 1.5% | 0.57% (4.0 mV) | p12, sign-off | 3c739e8, a865848 |
-| Static IR drop, top | 1.5% | VSS 0.895% (6.3 mV at an RX buffer SRAM), VDD 1.052%, with paired clock buffers on straps; passes in m6 | e3 and m6, sign-off | ee438a5, f615dd5 |
-| Clock slew at TT, top | at most 60 ps | met: 59.9 ps worst in e5, no pin over in m6 | e5 and m6, sign-off | bd0e862, f615dd5 |
-| Power, workload window | none | partition 15.77 mW (p12); block 238.7 mW with each partition copy at its own run's power (m2) | p12 and m2, sign-off | a865848, 3fe0cd6 |
+| Static IR drop, top | 1.5% | 1.02% (the larger of VDD and VSS) | t12, sign-off | 3c739e8, d839043 |
+| Clock slew at TT, top | at most 60 ps | 39.6 ps worst | t12, sign-off | 3c739e8, d839043 |
+| Power, workload window | none | partition 15.77 mW (p12); block 240.5 mW with each partition copy at its own run's power (t12) | p12 and t12, sign-off | a865848, d839043 |
 | Scan shift through the partition's 4 chains | pass | pass; `make check-rtm_channel` passes too | p12, `make sim-scan-rtm_channel` | 3c739e8, a865848 |
 | Own checks on the top's final netlist | pass | pin mating, SLVT share, scan shift of 20 chains, four-state reset, the floorplan checks, the DESKEW_DEPTH 4 bench and wake stagger pass (Verilator build 212 s, simulation 160 s); flat timing and block skew fail (their own rows) | m2, `make signoff` | 3fe0cd6 |
 | Flat timing of both netlists | no negative slack | func setup -24.3 ps SS, func hold -0.1 ps FF, shift hold -120.4 ps SS | m6, `make measure-timing` | f615dd5 |
 | Partition input transitions at the top | within the views' 80 ps budget | 0 pins over (e3, before the budget: 580 pins, up to 1,504.6 ps) | m6, `make measure-timing` | f615dd5 |
 | Sign-off, partition | SIGNOFF PASS | SIGNOFF PASS, 27 checks pass, the record check against runs/signoff.csv (written by pw2) among them | p12, `make signoff-rtm_channel` | 3c739e8, a865848 |
-| Sign-off, top | SIGNOFF PASS | SIGNOFF FAIL on slack, the pending row of clock slew at TT (under which nothing fails any more) and the record check; routing, electrical, DRC, LVS and IR drop pass | m6, `make signoff` | f615dd5 |
+| Sign-off, top | SIGNOFF PASS | SIGNOFF FAIL (t12): slack (setup -106.1 ps at SS on 333 stitch RX endpoints), placement (125 overlaps), routing and LVS shorts and DRC markers at the same cells, crossings (a stale entry, since mended) and record; 23 checks pass, levels and faults (10 of 10) among them | t12, `make signoff-rtm_top` | 3c739e8, a865848 (ECO), d839043 (sign-off) |
 
 ![Routed rtm_channel on the 6:1 outline: launch registers and port buffers in rows along the south-west edge, registers green, logic grey, clock cells red](doc/images/rtm_channel_6_final.png)
 
@@ -123,8 +125,8 @@ Closed:
   partition's views hold core_clk on every register, so no partition pin is
   left without a clock (37c47fb, checked by `signoff run --early` on CI's
   top).
-- CI within about 23 minutes (all 9 steps passed in 1,365 s on a clean clone
-  of c6edfb0, beside run t12's ECO).
+- CI within about 23 minutes (all 9 steps passed in 1,303 s on a clean clone
+  of d839043, beside run t12's sign-off).
 
 Open (each stands in `signoff/pending` or the run records):
 
@@ -155,10 +157,13 @@ Open (each stands in `signoff/pending` or the run records):
   tree's 794 registers on clones of the fabric mux without a tree (about
   2 ns of clock arrival): the tree builder clones a root that is neither a
   buffer nor fixed, and the top's clock step now holds the tree roots FIRM
-  while it runs (ab442de). Run t12 built the top again on p12's partition
-  in p12's clone: the clock step found all 794 registers (309.6 to 367.1 ps
-  at SS), and routing ended with 0 violations. Its ECO was running when
-  this README was written, so no top of this RTL has a sign-off verdict.
+  while it runs (ab442de). Run t12 built the top again on p12's partition:
+  the clock step found all 794 registers (309.6 to 367.1 ps at SS) and
+  routing ended with 0 violations, but its sign-off failed on stitch RX
+  setup (-106.1 ps at SS) and on 125 overlapping cells with their shorts
+  and DRC markers. The top's shift-mode hold ECO now keeps to each
+  endpoint's functional setup slack and the setup repair holds FIRM cells;
+  the next step is a top ECO from t12's routed database with them.
 - A whole `make signoff` of the commit at hand. Run m6 was resumed after
   ODB-0359 (fixed in f615dd5), m7 and m8 have no verdict, m9 was stopped
   at the top's synthesis once its partition had signed off, and p12 is
