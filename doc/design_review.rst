@@ -51,9 +51,11 @@ and the figures of those runs are in the run record of the 6:1 outline.
        while the partner still writes 14 to 20 entries into its 8-entry FIFOs,
        and the partner's FIFOs underflow. The link retrains and wakes at once.
      - high
-     - SLEEP_DONE ends the stream on every channel, an armed write side stops
-       after it, a side gates a channel only after reading SLEEP_DONE there,
-       and the FIFO flags are masked from SLEEP_ACK until the next alignment.
+     - SLEEP_DONE ends the stream on every channel. A requester's armed
+       write side stops after it, and the requester gates a channel only after
+       reading SLEEP_DONE there. An answering side drops fifo_run and gates a
+       channel once it has read its FIFO empty. The FIFO flags are masked from
+       SLEEP_ACK until the next alignment.
      - link_old_r3 (fails), link; sleep_wake
    * - R4
      - A partner-started wake writes the FIFO every cycle while the reader
@@ -156,10 +158,12 @@ and the figures of those runs are in the run record of the 6:1 outline.
        has answered SLEEP_ACK still receives data flits when the requester
        gives up on a flit from its router before the answer arrives.
      - medium
-     - Only a side that has received SLEEP_ACK arms its detectors, and it
-       sends SLEEP_DONE once armed. The side that answered arms none. It
-       waits for SLEEP_DONE with a good CRC, then drops fifo_run and reads
-       its FIFOs empty.
+     - Only a requester that has received SLEEP_ACK arms its detectors, and
+       it sends SLEEP_DONE once armed. A side that answered arms none. It
+       waits for SLEEP_DONE with a good CRC, or for SLEEP_ACK when both sides
+       asked, then drops fifo_run and reads its FIFOs empty. In that
+       collision an arm taken from the partner's SLEEP_ACK could reach the
+       write sides after the partner's SLEEP_DONE, which follows closely.
      - sleep_wake
    * - L5
      - ALIGN flits look alike, so channels can start lockstep reads on

@@ -678,9 +678,10 @@ Requests that meet
    * - SLEEP_REQ from both sides at once
      - Each side, if quiescent, answers the other's request with SLEEP_ACK
        and sends SLEEP_ACK, never SLEEP_REQ, in its control flits from then
-       on. Each then takes the other's SLEEP_ACK as a requester does. A
-       SLEEP_REQ that arrives after the partner's SLEEP_ACK takes the link
-       through training.
+       on. On the other's SLEEP_ACK each arms nothing, sends SLEEP_DONE
+       once, drops fifo_run and reads its FIFOs empty, then flushes and
+       gates. A SLEEP_REQ that arrives after the partner's SLEEP_ACK takes
+       the link through training.
    * - SLEEP_REQ from the partner while this side is not quiescent
      - Ignored. The partner keeps asking until it receives SLEEP_ACK or
        withdraws the request, and this side answers once it is quiescent while

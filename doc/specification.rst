@@ -294,13 +294,21 @@ within one round, since it has received the same flags.
 
 A channel with more than 8 bad wires on either side keeps the link in
 training, raises STATUS channel failed and the interrupt. An RX channel whose
-engine has reported no mask 1024 cycles after the first engine of the
-training did is failed as well. All four engines train on the same rounds of
-the partner and report within a few cycles of each other, so only the
-channel's wires or a stopped forwarded clock can hold one back that long (for
-example 9 wires stuck at 1, which never give a quiet cycle, or 68 wires stuck
-at 0, which never give a majority of ones). A mask that the engine reports
-later replaces this verdict.
+engine has reported no mask is failed as well, 1024 cycles after the first
+engine of the training reported, or 2048 cycles after the partner's rounds
+were first seen, whichever comes first. All four engines train on the same
+rounds of the partner and report within a few cycles of each other, so only
+the channel's wires or a stopped forwarded clock can hold one back that long
+(for example 9 wires stuck at 1, which never give a quiet cycle, or 68 wires
+stuck at 0, which never give a majority of ones). The rounds count as seen
+once a bit of a slice read from any RX channel's FIFO in this training is 1
+where the same bit of an earlier slice of that training was 0. The slice
+carries wires 0 to 127 before the lane map is applied. A stuck wire never
+shows this, nor does a partner that sends nothing, so a partner that does not
+train fails no channel. The 2048 cycles are two rounds of 968, so an engine
+that missed the markers of the round in which the rounds were first seen has
+had a whole round since. A mask that the engine reports later replaces this
+verdict.
 
 An engine reports once per training, so a failed RX channel keeps the link
 in training until a new training starts, after CTRL.retrain, a core reset, or
@@ -373,8 +381,15 @@ no data flit from SLEEP_ACK on, so A's detectors see only control flits.
 
 When both sides ask at once, each side that is quiescent answers the other's
 SLEEP_REQ with SLEEP_ACK and sends SLEEP_ACK, never SLEEP_REQ, in its control
-flits from then on. Each side then takes the other's SLEEP_ACK as a requester
-does. A SLEEP_REQ that arrives after the partner's SLEEP_ACK takes the link
+flits from then on. A side that has answered and then receives SLEEP_ACK arms
+nothing. It sends SLEEP_DONE once, drops fifo_run on all four channels and
+reads each FIFO empty, as an answering side does after the partner's
+SLEEP_DONE, then sends its flush and gates. The partner sends no data flit
+from its SLEEP_ACK on, so nothing is lost. An arm taken from the partner's
+SLEEP_ACK would follow it through the whole receive path and could reach the
+write sides after the partner's SLEEP_DONE, which can follow it by as few
+as 9 cycles.
+A SLEEP_REQ that arrives after the partner's SLEEP_ACK takes the link
 through training.
 
 A channel is gated 18 control flits after its own SLEEP_DONE (16 IDLE flits

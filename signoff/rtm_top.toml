@@ -236,6 +236,14 @@ patch = "tb/faults/fifo_read_reset.patch"
 fails = "bench:run/test=wander"
 
 [[fault]]
+patch = "tb/faults/sleep_collision_arm.patch"
+fails = "bench:run/test=sleep_wake"
+
+[[fault]]
+patch = "tb/faults/rounds_unseen.patch"
+fails = "bench:run/test=stuck_after_training"
+
+[[fault]]
 name = "train_done_compare"
 patch = "tb/faults/train_done_compare.patch"
 command = "make check-sync-sources"

@@ -216,9 +216,10 @@ module rtm_clock_ctrl
       PHASE_ANSWER: begin
         if (crc_error || msg_other || stalled) begin
           fail_now = 1'b1;
-        end else if (msg_ack) begin
-          phase_next = PHASE_ARM_WAIT;
-        end else if (msg_done) begin
+        end else if (msg_ack || msg_done) begin
+          // SLEEP_ACK here means that both sides asked. Arming now would
+          // reach the write sides after a SLEEP_DONE that follows the
+          // partner's SLEEP_ACK closely, so this side drains instead.
           phase_next = PHASE_SEND_DONE;
         end
       end
@@ -279,8 +280,8 @@ module rtm_clock_ctrl
 
   // The partner may still give up its request and send data after this side
   // has answered, so an answering side never arms its SLEEP_DONE detectors.
-  // It waits for the partner's SLEEP_DONE with a good CRC, then stops its
-  // FIFO write sides and reads them empty.
+  // It waits for the partner's SLEEP_DONE with a good CRC, or in a collision
+  // for its SLEEP_ACK, then stops its FIFO write sides and reads them empty.
   assign drain_next = (phase == PHASE_ANSWER || drain_fifos)
                       && (phase_next == PHASE_SEND_DONE
                           || phase_next == PHASE_FLUSH

@@ -83,6 +83,7 @@ module rtm_training
   localparam int HOLD_CYCLES = 8;
   localparam int ALIGN_SENT_MIN = 16;
   localparam int FINISH_BITS = 10;
+  localparam int ROUNDS_SEEN_BITS = 11;
 
   logic [2:0] state;
   logic after_wake;
@@ -91,6 +92,10 @@ module rtm_training
   logic [2:0] hold_count;
   logic round_run;
   logic [FINISH_BITS:0] finish_count;
+  logic [ROUNDS_SEEN_BITS:0] rounds_count;
+  logic [CHANNELS-1:0][SLICE_BITS-1:0] slice_low_seen;
+  logic [CHANNELS-1:0] slice_rising;
+  logic rounds_seen;
   logic finish_late;
 
   // per RX channel decode results
@@ -334,19 +339,51 @@ module rtm_training
     );
   end
 
+  // The partner's rounds are seen once a slice bit of this training rises
+  // on any channel. Stuck wires and a partner that sends nothing never show
+  // a rising bit.
+  for (genvar j = 0; j < CHANNELS; j++) begin : g_rounds
+    always_ff @(posedge rx_path_clk) begin
+      if (!rst_n || !round_run) begin
+        slice_low_seen[j] <= '0;
+        slice_rising[j] <= 1'b0;
+      end else if (train_slice_valid[j]) begin
+        slice_low_seen[j] <= slice_low_seen[j] | ~rx_slice_data[j];
+        slice_rising[j] <= |(slice_low_seen[j] & rx_slice_data[j]);
+      end
+    end
+  end
+
+  always_ff @(posedge rx_path_clk) begin
+    if (!rst_n || !round_run) begin
+      rounds_seen <= 1'b0;
+    end else if (|slice_rising) begin
+      rounds_seen <= 1'b1;
+    end
+  end
+
   // The four engines train on the same partner rounds, so one that has not
-  // reported 1024 cycles after the first is held back by its own wires.
-  // Counting waits for that first report, so that a partner not yet training
-  // fails no channel.
+  // reported 1024 cycles after the first is held back by its own wires. One
+  // that has not reported two rounds after the partner's rounds were first
+  // seen is held back too, also when no engine reports. Neither count starts
+  // for a partner that is not training, so it fails no channel.
   always_ff @(posedge clk) begin
     if (!rst_n || start_training) begin
       finish_count <= '0;
-    end else if (round_run && !finish_late && (|sts_train_done || finish_count != '0)) begin
+    end else if (round_run && !finish_count[FINISH_BITS] && (|sts_train_done || finish_count != '0)) begin
       finish_count <= finish_count + 1'b1;
     end
   end
 
-  assign finish_late = finish_count[FINISH_BITS];
+  always_ff @(posedge clk) begin
+    if (!rst_n || start_training) begin
+      rounds_count <= '0;
+    end else if (round_run && !rounds_count[ROUNDS_SEEN_BITS] && (rounds_seen || rounds_count != '0)) begin
+      rounds_count <= rounds_count + 1'b1;
+    end
+  end
+
+  assign finish_late = finish_count[FINISH_BITS] || rounds_count[ROUNDS_SEEN_BITS];
 
   // A failed channel keeps the link in training. Channel c fails on its own
   // RX count, on an RX engine that is late, or on the partner's count for TX
