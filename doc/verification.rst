@@ -62,8 +62,10 @@ Plusarg                    End of run           Steps
 +test=wake_order           sleep_wake           Data flits and STATUS through six wakes
 +test=wake_aligned_flag    sleep_wake           Aligned flag through three wakes
 +test=sleep_given_up       sleep_wake           Requests given up after the DUT's answer
++test=sleep_collision      sleep_wake           Both sides ask, swept over nine offsets
 +test=sleep_retrain        sleep_wake           Retrain written while both sides sleep
 +test=failed_channel       stuck_after_training RX engines that never reach their mask step
++test=all_channels_failed  stuck_after_training Every RX channel broken at once
 +test=partner_restart      partner_reset        Partner restarts in its PRBS step
 +test=clock_stall          fifo_range           Forwarded clock stopped through a retrain
 ========================== ==================== ==============================================
@@ -143,6 +145,7 @@ A run can also make the partner misbehave in these ways:
 * leave the aligned flag out of its ALIGN flits;
 * ask for sleep as soon as the DUT's SLEEP_REQ arrives, so that both sides ask
   at once;
+* ask for sleep in a cycle that the run chooses, once it is quiescent;
 * take no notice of the DUT's SLEEP_ACK;
 * damage one wire of a chosen control flit, such as the fourth SLEEP_ACK of an
   idle entry;
@@ -181,7 +184,9 @@ counts in whole cycles of the capturing forwarded clock. An echo wire carries an
 extra one in cycle 8 of every frame of the markers step, as crosstalk from a
 neighbour would. A burst drives every wire of a channel to 1 in one cycle of each
 training round. The partner tells the injector where its round is, so echoes and
-bursts never touch the PRBS or the flits.
+bursts never touch the PRBS or the flits. A run can pick the wires that it breaks at
+random among the intact wires of a channel, from a seed of its own, so that every
+run breaks the same wires.
 
 The bench keeps the partition's deskew depth as one constant, ``DESKEW_DEPTH`` in
 tb/rtm_tb_pkg.sv, set to 2. From the depth and the faults the injector derives the
@@ -305,6 +310,14 @@ Reset wires                 In every run the TX wires stay low from a core reset
 Link-up time                After a stopped forwarded clock or a partner restart, the link is up
                             within the bounds of `Assumptions`_, and a channel whose RX engine
                             cannot finish shows as failed within its bound there.
+Every channel failed        When no RX engine reaches its mask step and at least 9 wires of every
+                            RX channel carry the partner's rounds, STATUS shows all four channels
+                            failed, and IRQ_STATUS the channel failed interrupt, within the
+                            bound of `Assumptions`_. With every RX wire low no channel fails in
+                            that time.
+Sleep collision             When both sides ask for sleep, every forwarded clock stops in both
+                            directions, and the wake that follows passes the ALIGN phase to
+                            active without a training of either side.
 =========================== ========================================================================
 
 The latency checks use only flits for which the interface page, section
@@ -352,9 +365,9 @@ Runs
 ----
 
 Each run starts from reset, trains the link, and ends with a drain, except
-stuck_after_training, which ends with a failed channel. Sleep is disabled on
-both sides except in sleep_wake, the sleep steps of fifo_range and the retrains
-from sleep that end wander. The figure of every run is ``cycles``, the core
+stuck_after_training, which ends in training with every RX wire low. Sleep is
+disabled on both sides except in sleep_wake, the sleep steps of fifo_range and
+the retrains from sleep that end wander. The figure of every run is ``cycles``, the core
 cycles it simulated with seed 1.
 
 ==================== ================================================================== ============ ======================
@@ -383,7 +396,7 @@ sparing              Up to 8 stuck or inverted wires on every channel in both   
                      for more than 255 checked bits and 128 wires of RX channel 1
                      forced by MAP_DATA: only RX channel 1 fails, COUNT_DATA reads 255
                      on every stuck wire and 0 on good forced wires.
-stuck_after_training A wire sticks in mid-traffic on an RX channel, then on a TX        R11          cycles (about 19900)
+stuck_after_training A wire sticks in mid-traffic on an RX channel, then on a TX        R11          cycles (about 26400)
                      channel, each at the level that it carries in IDLE flits. Only
                      data flits are damaged, so neither side sees 32 bad flits in a row
                      while the sender's window is closed. The sender rewinds exactly
@@ -396,13 +409,20 @@ stuck_after_training A wire sticks in mid-traffic on an RX channel, then on a TX
                      so the start step never sees a majority of ones. Each time STATUS
                      must show that channel alone failed with the link in training,
                      and IRQ_STATUS and ahb_irq the channel failed interrupt.
+                     Then three more core resets, with every RX channel broken at
+                     random wires from a fixed seed: 9 and 11 wires high on
+                     channels 0 and 3 with 81 and 110 wires low on 1 and 2, then
+                     9 to 11 wires high on each. STATUS must show all four channels
+                     failed, and IRQ_STATUS the interrupt, within their bound. Last,
+                     with every RX wire low, as from a partner that sends nothing,
+                     no channel may fail in that time.
 deskew               Every RX wire delayed by DESKEW_DEPTH - 1 cycles except 8          none         cycles (about 11500)
                      neighbours (7 on channels 1 and 3, which have a stuck wire), so
                      that the search sees exactly 8 edges a cycle before the rest.
                      Those wires are bad and no late wire is. Every fifth TX wire
                      delayed. Then a retrain with only 9 RX wires undelayed, which the
                      search must take, and a late echo on wire 83, which must be bad.
-sleep_wake           Sleep from the DUT, then 100 back-to-back flits at flit_in while   R1, R3, R4   cycles (about 39300)
+sleep_wake           Sleep from the DUT, then 100 back-to-back flits at flit_in while   R1, R3, R4   cycles (about 44100)
                      asleep. flit_out credits returned while the DUT sleeps, and used
                      after the wake. Sleep from the partner and a wake started by the
                      partner. Four more sleeps with wakes by CTRL.wake, partner,
@@ -431,7 +451,14 @@ sleep_wake           Sleep from the DUT, then 100 back-to-back flits at flit_in 
                      The partner gives up and sends them, and asks again 300
                      quiescent cycles later, then in the second round at once. The
                      DUT must wait, deliver the flits and take the second request.
-                     None of these steps may retrain or raise a FIFO flag. Last, both
+                     None of these steps may retrain or raise a FIFO flag. Then
+                     nine sleeps that the partner asks for first, each one cycle
+                     earlier against the DUT's request, timed from the wake before,
+                     so that the DUT's SLEEP_REQ leaves 14 to 22 cycles after the
+                     partner started to ask. Both sides ask in the first seven, and
+                     the DUT answers first in the last two. Every forwarded clock
+                     must stop, and a flit at the partner's router wakes the link,
+                     which must reach active without a training. Last, both
                      sides sleep, and within 64 cycles of the partner's sleep a
                      MAP_DATA write wakes the DUT and a CTRL.retrain follows, so the
                      channel reset falls while the partner's clocks are stopped. The
@@ -646,6 +673,7 @@ A fresh partner's reset values in ALIGN flits free no queue entry    partner_res
 A side that misses the fresh side's ALIGN fields renumbers later     core_reset, partner_reset
 Old flits behind a stalled router leave before any new flit arrives  core_reset, partner_reset
 Both sides ask for sleep at once                                     sleep_wake
+Both sides ask as late as they can, with the partner first          sleep_wake
 A FIFO out of range retrains the link and raises its interrupt       fifo_range
 A settings write during a core reset takes no wait state             core_reset
 A short core reset leaves the settings handshake paired              core_reset
@@ -653,6 +681,7 @@ A short AHB reset leaves the status handshake paired                 ahb_reset
 A channel reset while the partner's forwarded clock is stopped       fifo_range, sleep_wake
 A partner that restarts its training during the PRBS check           partner_reset
 An RX engine that never reaches its mask step fails its channel      stuck_after_training
+Every RX channel fails at once, and no channel without rounds        stuck_after_training
 TX wires low after every core reset and channel reset                every run, core_reset
 Scan capture timing                                                  not covered by this bench
 ==================================================================== =========================
@@ -880,6 +909,18 @@ Where the specification leaves room, the bench takes the reading below.
   three rounds and 2048 cycles of the reset before the training. The replay and
   the channel reset take under a round, the first engine has its mask two
   rounds later, and the status snapshot fits in the rest of the first round.
+* When no RX engine has its mask, a channel fails 2048 cycles after the partner's
+  rounds were first seen in a slice read from a FIFO. The DUT reads its FIFOs
+  from its first marker on, so the bench counts from the later of that marker and
+  the start of the partner's training. A rising bit reaches the wires within 18
+  cycles (the start step's 16 ones, its 0 and the first PRBS word) and a FIFO
+  slice within the 16 cycles of the RX latency limit. With a status snapshot of
+  32 cycles and a register read of 8, STATUS shows the failure within 2122
+  cycles.
+* After a collision the DUT may send SLEEP_DONE as soon as it has the partner's
+  SLEEP_ACK, and may gate without reading the partner's SLEEP_DONE, so the bench
+  times neither. The partner, as a side that answered, still arms on the DUT's
+  SLEEP_ACK and sends SLEEP_DONE 8 cycles later.
 * A requester keeps sending SLEEP_REQ until it gets SLEEP_ACK or a flit from its
   router, so the 1024-cycle limit of idle entry starts once a side is armed.
   A CRC error counts as a fault from the request on.

@@ -1244,6 +1244,7 @@ module rtm_tb;
     wait_cycles(1500);
     drain(4000, "stuck_after_training");
     failed_channel_steps();
+    all_channels_failed_steps();
     finish_run();
   endtask
 
@@ -1619,6 +1620,7 @@ module rtm_tb;
     wake_order_steps();
     wake_aligned_flag_steps();
     sleep_given_up_steps();
+    sleep_collision_steps();
     sleep_retrain_steps();
     finish_run();
   endtask
@@ -2714,6 +2716,168 @@ module rtm_tb;
     finish_run();
   endtask
 
+  // sleep-request collisions
+  // The DUT's idle count starts once it is active, which its first IDLE flit after the ALIGN
+  // flits of a wake shows, and has delivered the flit that woke the link. Sample the decoder
+  // at the falling edge, after it has run.
+  longint dut_active_cycle = 0;
+  longint dut_delivery_cycle = 0;
+  longint dut_request_cycle = 0;
+  bit dut_aligning = 0;
+  bit dut_requesting = 0;
+  int rx_fwd_edges [4] = '{0, 0, 0, 0};
+
+  always @(negedge core_clk) begin
+    logic [7:0] code;
+    if (u_latency.tx_flit_good && !is_data(u_latency.tx_flit)) begin
+      code = control_code(u_latency.tx_flit);
+      if (code == MSG_ALIGN) begin
+        dut_aligning = 1;
+      end else if (code == MSG_IDLE && dut_aligning) begin
+        dut_aligning = 0;
+        dut_active_cycle = cycle;
+      end
+      if (code == MSG_SLEEP_REQ && !dut_requesting) begin
+        dut_request_cycle = cycle;
+      end
+      dut_requesting = code == MSG_SLEEP_REQ;
+    end
+    if (flit_out_valid) begin
+      dut_delivery_cycle = cycle;
+    end
+  end
+
+  function automatic longint dut_quiet_cycle();
+    return (dut_delivery_cycle > dut_active_cycle) ? dut_delivery_cycle : dut_active_cycle;
+  endfunction
+
+  for (genvar channel = 0; channel < 4; channel++) begin : rx_edges
+    always @(posedge rx_fwd_clk[channel]) begin
+      rx_fwd_edges[channel]++;
+    end
+  end
+
+  // The checks of a wake end well within COLLISION_IDLE_CYCLES, in time to place the next
+  // request. The sweep must collide with the DUT's SLEEP_REQ from LATE_FIRST to LATE_LAST
+  // cycles after the partner started to ask, where the DUT takes the partner's SLEEP_ACK latest.
+  localparam int COLLISION_IDLE_CYCLES = 240;
+  localparam int COLLISION_FIRST = 15;
+  localparam int COLLISION_LAST = 23;
+  localparam int COLLISION_LATE_FIRST = 18;
+  localparam int COLLISION_LATE_LAST = 20;
+
+  // The partner asks first, and the DUT's idle count runs out while the partner's SLEEP_REQ is
+  // still on its way, so both ask. The partner answers the DUT's SLEEP_REQ, arms on the DUT's
+  // SLEEP_ACK and sends SLEEP_DONE 8 cycles later. The first two sleeps are the DUT's alone and
+  // time its request from the end of the wake before. Then the partner's request moves one
+  // cycle earlier against the DUT's per sleep. Every sleep must gate both sides, and every wake
+  // must pass the ALIGN phase to active without a training. A flit at the partner's router
+  // wakes the link, so that the partner's ALIGN flits reach FIFOs that may still hold its flush.
+  task automatic sleep_collision_steps();
+    int retrains, trainings, partner_trainings, partner_retrains, requests, acks, lead, offset;
+    int edges [4];
+    int offsets [$];
+    longint span, target, asked, start;
+    string what, seen;
+
+    reg_write(REG_IDLE_CYCLES, COLLISION_IDLE_CYCLES);
+    u_partner.idle_cycles = 4000;
+    read_retrains(retrains);
+    trainings = u_partner.trainings;
+    span = 0;
+
+    for (int round = 0; round < COLLISION_LAST - COLLISION_FIRST + 3; round++) begin
+      lead = COLLISION_FIRST + round - 2;
+      what = (round < 2) ? $sformatf("collision timing %0d", round) : $sformatf("sleep collision %0d", round - 2);
+      note(what);
+
+      // let the partner ask lead cycles before the DUT's SLEEP_REQ is due
+      requests = u_partner.sleep_requests_seen;
+      acks = u_latency.sleep_ack_flits;
+      asked = cycle;
+      if (round >= 2) begin
+        target = dut_quiet_cycle() + span - lead;
+        if (cycle >= target) fail($sformatf("%s: the wake before ended %0d cycles too late", what, cycle - target + 1));
+        while (cycle < target) @(negedge core_clk);
+        u_partner.sleep_request = 1;
+        @(negedge core_clk);
+        if (u_partner.sleep_state != SLEEP_REQUEST) fail($sformatf("%s: the partner did not ask", what));
+        asked = cycle;
+      end
+
+      // check that both sides gated
+      wait_asleep(3000, what);
+      for (int channel = 0; channel < 4; channel++) begin
+        edges[channel] = rx_fwd_edges[channel];
+      end
+      wait_cycles(8);
+      for (int channel = 0; channel < 4; channel++) begin
+        if (rx_fwd_edges[channel] != edges[channel]) begin
+          fail($sformatf("%s: rx_fwd_clk[%0d] still runs while the partner sleeps", what, channel));
+        end
+      end
+      if (!u_wake.all_stopped()) fail($sformatf("%s: tx_fwd_clk still runs while the DUT sleeps", what));
+
+      // measure the request timing
+      if (round == 1) begin
+        span = dut_request_cycle - dut_quiet_cycle();
+        note($sformatf("%s: the DUT sends SLEEP_REQ %0d cycles after the wake", what, span));
+      end else if (round >= 2 && (dut_request_cycle < asked || u_partner.sleep_requests_seen == requests)) begin
+        note($sformatf("%s: the DUT answered before its own request, no collision", what));
+      end else if (round >= 2) begin
+        offset = int'(dut_request_cycle - asked);
+        what = $sformatf("%s (DUT SLEEP_REQ %0d cycles after the partner asked)", what, offset);
+        if (u_latency.sleep_ack_flits == acks) fail($sformatf("%s: the DUT did not answer", what));
+        offsets.push_back(offset);
+        note(what);
+      end
+
+      // wake from the partner's router
+      partner_trainings = u_partner.trainings;
+      partner_retrains = u_partner.retrains;
+      start = cycle;
+      u_partner_router.send_burst(1);
+      watch_wake_status(what);
+      wait_link_up(WAKE_LINK_LIMIT, what);
+      if (u_partner.trainings != partner_trainings || u_partner.retrains != partner_retrains) begin
+        fail($sformatf("%s: the partner trained during the wake", what));
+      end
+      if (dut_active_cycle < start) fail($sformatf("%s: no IDLE flit after the DUT's ALIGN flits", what));
+      drain(WAKE_LINK_LIMIT, what);
+    end
+
+    // check the offsets covered
+    seen = "";
+    foreach (offsets[index]) seen = {seen, $sformatf(" %0d", offsets[index])};
+    note($sformatf("sleep collisions at offsets%s", seen));
+    for (int wanted = COLLISION_LATE_FIRST; wanted <= COLLISION_LATE_LAST; wanted++) begin
+      offset = -1;
+      foreach (offsets[index]) if (offsets[index] == wanted) offset = wanted;
+      if (offset < 0) begin
+        fail($sformatf("sleep collisions: none with the DUT's SLEEP_REQ %0d cycles after the partner's (offsets%s)",
+                       wanted, seen));
+      end
+    end
+
+    // send traffic after the wakes
+    hold_awake();
+    set_traffic(60, 60);
+    wait_cycles(300);
+    drain(2000, "sleep collisions");
+    expect_retrains(retrains, "sleep collisions");
+    if (u_partner.trainings != trainings) fail("sleep collisions: the partner retrained");
+    expect_no_fifo_error("sleep collisions");
+  endtask
+
+  task automatic test_sleep_collision();
+    release_resets(1);
+    reg_write(REG_IDLE_CYCLES, 4000);
+    u_partner.idle_cycles = 4000;
+    wait_link_up(12000, "start-up");
+    sleep_collision_steps();
+    finish_run();
+  endtask
+
   // Link-up bound of a training. An RX engine has its mask within two partner rounds of the
   // partner's clock running (up to one round to reach a marker frame, one through the PRBS
   // step). The lane map exchange then takes at most three rounds more: valid goes out in the
@@ -3007,6 +3171,112 @@ module rtm_tb;
     finish_run();
   endtask
 
+  // every RX channel broken at once
+  // An RX channel whose engine has no mask fails 2048 cycles after the partner's rounds were
+  // first seen in a slice read from a FIFO. The DUT reads its FIFOs from the start of its own
+  // training, which its first marker shows, so the rounds count from the later of that and the
+  // start of the partner's training. A rising bit is on the wires within 18 cycles of either
+  // (the start step's 16 ones, its 0 and the first PRBS word), and in a slice read from the
+  // FIFO at most 16 cycles later, the RX latency limit. The failure then needs a status
+  // snapshot of at most 15 fabric cycles (32 core cycles) and a register read of under 8
+  // cycles: 18 + 16 + 2048 + 32 + 8 = 2122 cycles.
+  localparam int ALL_FAILED_BOUND = 18 + 16 + 2048 + 32 + 8;
+
+  // wires stuck high, inverted and stuck low on RX channels 0 to 3, in each step
+  localparam int BROKEN_HIGH [3][4] = '{'{8, 0, 0, 9}, '{9, 10, 11, 10}, '{0, 0, 0, 0}};
+  localparam int BROKEN_INVERTED [3][4] = '{'{1, 0, 0, 2}, '{0, 0, 0, 0}, '{0, 0, 0, 0}};
+  localparam int BROKEN_LOW [3][4] = '{'{0, 81, 110, 0}, '{0, 0, 0, 0}, '{136, 136, 136, 136}};
+
+  // Three core resets, each followed by a training with every RX channel broken so that no
+  // engine reaches its mask step, the partner training and every forwarded clock running.
+  // First nine and eleven wires high with 81 and 110 wires low, then 9 to 11 wires high on
+  // every channel, at random positions from a fixed seed. Each time at least 9 wires of each
+  // channel carry the partner's rounds, so every channel must fail. Last, every wire low, as
+  // from a partner that does not train, which must fail no channel.
+  task automatic all_channels_failed_steps();
+    logic [31:0] status, interrupts;
+    logic [135:0] carried;
+    int unsigned seed;
+    int low_wires;
+    bit rounds_carried, started;
+    longint origin, start;
+    string what;
+
+    seed = 32'd7411;
+    reg_write(REG_IRQ_ENABLE, 32'h1 << IRQ_CHANNEL_FAILED);
+    u_tx_faults.clear_all();
+    for (int step = 0; step < 3; step++) begin
+      what = (step == 0) ? "every RX channel broken, 9 and 11 wires high, 81 and 110 low"
+           : (step == 1) ? "every RX channel broken, 9 to 11 wires high" : "every RX wire low";
+
+      // break the wires
+      u_rx_faults.clear_all();
+      for (int channel = 0; channel < 4; channel++) begin
+        repeat (BROKEN_HIGH[step][channel]) u_rx_faults.stick(channel, u_rx_faults.pick_wire(channel, seed), 1'b1);
+        repeat (BROKEN_INVERTED[step][channel]) u_rx_faults.invert(channel, u_rx_faults.pick_wire(channel, seed));
+        repeat (BROKEN_LOW[step][channel]) u_rx_faults.stick(channel, u_rx_faults.pick_wire(channel, seed), 1'b0);
+      end
+
+      // check that the partner's rounds still reach every channel
+      low_wires = 0;
+      rounds_carried = 1;
+      for (int channel = 0; channel < 4; channel++) begin
+        carried = u_rx_faults.carrying(channel);
+        rounds_carried &= $countones(carried) > MAX_BAD_WIRES;
+        low_wires += $countones(carried[127:0]);
+      end
+      rounds_carried &= low_wires > 0;
+      if (step < 2 && !rounds_carried) fail($sformatf("%s: the partner's rounds do not reach every channel", what));
+
+      // wait for both sides to train
+      core_reset_pulse();
+      note(what);
+      start = cycle;
+      started = 0;
+      do begin
+        @(negedge core_clk);
+        started |= (dut_tx[0] | dut_tx[1] | dut_tx[2] | dut_tx[3]) != '0;
+        if (cycle - start > 3 * ROUND_CYCLES) fail($sformatf("%s: no training %0d cycles after the core reset", what,
+                                                             3 * ROUND_CYCLES));
+      end while (!(started && u_partner.link == LINK_TRAINING));
+      origin = cycle;
+      reg_write(REG_IRQ_STATUS, 32'hF);
+
+      // poll STATUS up to the bound
+      forever begin
+        reg_read(REG_STATUS, status);
+        if (rounds_carried && status[7:4] == 4'hF) break;
+        if (!rounds_carried && status[7:4] != 4'h0) begin
+          fail($sformatf("%s: STATUS 0x%08h shows channels failed %0d cycles after training started", what, status,
+                         cycle - origin));
+        end
+        if (cycle - origin > ALL_FAILED_BOUND) begin
+          if (!rounds_carried) break;
+          reg_read(REG_IRQ_STATUS, interrupts);
+          fail($sformatf("%s: STATUS 0x%08h shows channels failed 0x%0h %0d cycles after training started, expected 0xF (IRQ_STATUS 0x%08h)",
+                         what, status, status[7:4], cycle - origin, interrupts));
+        end
+        wait_cycles(10);
+      end
+      reg_read(REG_IRQ_STATUS, interrupts);
+      if (rounds_carried && !interrupts[IRQ_CHANNEL_FAILED]) begin
+        fail($sformatf("%s: IRQ_STATUS 0x%08h with every channel failed, expected the channel failed interrupt", what,
+                       interrupts));
+      end
+      if (!rounds_carried && interrupts[IRQ_CHANNEL_FAILED]) begin
+        fail($sformatf("%s: IRQ_STATUS 0x%08h shows the channel failed interrupt", what, interrupts));
+      end
+      if (status[2:0] == LINK_ACTIVE) fail($sformatf("%s: link active with every RX channel broken", what));
+      note($sformatf("%s: STATUS 0x%08h %0d cycles after training started", what, status, cycle - origin));
+    end
+  endtask
+
+  task automatic test_all_channels_failed();
+    start_up(0);
+    all_channels_failed_steps();
+    finish_run();
+  endtask
+
   function automatic int reset_wires_passed();
     return rounds[0].u_round.reset_wires_passed + rounds[1].u_round.reset_wires_passed
            + rounds[2].u_round.reset_wires_passed + rounds[3].u_round.reset_wires_passed;
@@ -3123,10 +3393,12 @@ module rtm_tb;
       "wake_order": test_wake_order();
       "wake_aligned_flag": test_wake_aligned_flag();
       "sleep_given_up": test_sleep_given_up();
+      "sleep_collision": test_sleep_collision();
       "clock_stall": test_clock_stall();
       "sleep_retrain": test_sleep_retrain();
       "partner_restart": test_partner_restart();
       "failed_channel": test_failed_channel();
+      "all_channels_failed": test_all_channels_failed();
       "reset_wires": test_reset_wires();
       default: fail($sformatf("unknown test %s", test_name));
     endcase

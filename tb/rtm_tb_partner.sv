@@ -47,6 +47,7 @@ module rtm_tb_partner (
   int extra_edges [4] = '{0, 0, 0, 0};
   int gate_late [4] = '{0, 0, 0, 0};
   bit request_on_request = 0;
+  bit sleep_request = 0;
   bit ignore_sleep_ack = 0;
   bit withhold_aligned = 0;
   bit damage_align_out = 0;
@@ -991,8 +992,9 @@ module rtm_tb_partner (
     case (sleep_state)
       SLEEP_NONE: begin
         idle_count = quiescent() ? idle_count + 1 : 0;
-        if (idle_count >= idle_cycles) begin
+        if (idle_count >= idle_cycles || (sleep_request && quiescent())) begin
           note("partner: quiescent, sending SLEEP_REQ");
+          sleep_request = 0;
           sleep_state = SLEEP_REQUEST;
           sleep_timer = 0;
           idle_count = 0;

@@ -114,6 +114,26 @@ module rtm_tb_wire_faults (
     return 0;
   endfunction
 
+  // wires that pass the sender's bits unchanged
+  function automatic logic [135:0] carrying(int channel);
+    return ~(stuck_low[channel] | stuck_high[channel] | inverted[channel]);
+  endfunction
+
+  // Pick a wire that carries its bits unchanged, at random from the caller's seed, so that a
+  // run breaks the same wires every time.
+  function automatic int pick_wire(int channel, inout int unsigned seed);
+    logic [135:0] free;
+    int wire_index;
+    free = carrying(channel);
+    do begin
+      seed ^= seed << 13;
+      seed ^= seed >> 17;
+      seed ^= seed << 5;
+      wire_index = int'(seed % 136);
+    end while (!free[wire_index]);
+    return wire_index;
+  endfunction
+
   // Delay of the first marker edge that at least 9 wires share. Stuck and inverted wires
   // give no marker edge of their own.
   function automatic int lock_delay(int channel);
