@@ -396,7 +396,7 @@ sparing              Up to 8 stuck or inverted wires on every channel in both   
                      for more than 255 checked bits and 128 wires of RX channel 1
                      forced by MAP_DATA: only RX channel 1 fails, COUNT_DATA reads 255
                      on every stuck wire and 0 on good forced wires.
-stuck_after_training A wire sticks in mid-traffic on an RX channel, then on a TX        R11          cycles (about 26400)
+stuck_after_training A wire sticks in mid-traffic on an RX channel, then on a TX        R11          cycles (about 26800)
                      channel, each at the level that it carries in IDLE flits. Only
                      data flits are damaged, so neither side sees 32 bad flits in a row
                      while the sender's window is closed. The sender rewinds exactly
@@ -912,11 +912,12 @@ Where the specification leaves room, the bench takes the reading below.
 * When no RX engine has its mask, a channel fails 2048 cycles after the partner's
   rounds were first seen in a slice read from a FIFO. The DUT reads its FIFOs
   from its first marker on, so the bench counts from the later of that marker and
-  the start of the partner's training. A rising bit reaches the wires within 18
-  cycles (the start step's 16 ones, its 0 and the first PRBS word) and a FIFO
-  slice within the 16 cycles of the RX latency limit. With a status snapshot of
-  32 cycles and a register read of 8, STATUS shows the failure within 2122
-  cycles.
+  the start of the partner's training. A rising bit reaches the wires within 168
+  cycles, the longest wait being from the first of the lane map step's 12 ones,
+  with valid, have_yours and the mask all 0, to the next round's first marker.
+  It reaches a FIFO slice within the 16 cycles of the RX latency limit. With a
+  status snapshot of 32 cycles and a register read of 8, STATUS shows the
+  failure within 2272 cycles.
 * After a collision the DUT may send SLEEP_DONE as soon as it has the partner's
   SLEEP_ACK, and may gate without reading the partner's SLEEP_DONE, so the bench
   times neither. The partner, as a side that answered, still arms on the DUT's

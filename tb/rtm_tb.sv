@@ -3175,12 +3175,13 @@ module rtm_tb;
   // An RX channel whose engine has no mask fails 2048 cycles after the partner's rounds were
   // first seen in a slice read from a FIFO. The DUT reads its FIFOs from the start of its own
   // training, which its first marker shows, so the rounds count from the later of that and the
-  // start of the partner's training. A rising bit is on the wires within 18 cycles of either
-  // (the start step's 16 ones, its 0 and the first PRBS word), and in a slice read from the
-  // FIFO at most 16 cycles later, the RX latency limit. The failure then needs a status
-  // snapshot of at most 15 fabric cycles (32 core cycles) and a register read of under 8
-  // cycles: 18 + 16 + 2048 + 32 + 8 = 2122 cycles.
-  localparam int ALL_FAILED_BOUND = 18 + 16 + 2048 + 32 + 8;
+  // start of the partner's training. A rising bit is on the wires within 168 cycles of either.
+  // The longest wait starts at the first of the lane map step's 12 ones, with valid, have_yours
+  // and the mask all 0, and ends at the next round's first marker. The bit is in a slice read
+  // from the FIFO at most 16 cycles later, the RX latency limit. The failure then needs a
+  // status snapshot of at most 15 fabric cycles (32 core cycles) and a register read of under
+  // 8 cycles: 168 + 16 + 2048 + 32 + 8 = 2272 cycles.
+  localparam int ALL_FAILED_BOUND = 168 + 16 + 2048 + 32 + 8;
 
   // wires stuck high, inverted and stuck low on RX channels 0 to 3, in each step
   localparam int BROKEN_HIGH [3][4] = '{'{8, 0, 0, 9}, '{9, 10, 11, 10}, '{0, 0, 0, 0}};
