@@ -603,6 +603,12 @@ passes except where the table says so.
    * - unfinished_engine.patch
      - 8, an RX engine that never reaches its mask step
      - stuck_after_training: ``nine wires high: RX channel 2 not marked failed after 4952 cycles (STATUS 0x00000001, IRQ_STATUS 0x00000000)``
+   * - sleep_collision_arm.patch
+     - Second repair, a side that answered and then takes SLEEP_ACK arms as a requester
+     - sleep_wake: ``sleep collision 5 (DUT SLEEP_REQ 19 cycles after the partner asked): STATUS shows link states 5 2 and no active link after 300 cycles``
+   * - rounds_unseen.patch
+     - Second repair, every RX channel broken at once
+     - stuck_after_training: ``every RX channel broken, 9 and 11 wires high, 81 and 110 low: STATUS 0x00000001 shows channels failed 0x0 2281 cycles after training started, expected 0xF (IRQ_STATUS 0x00000000)``
    * - reset_wires.patch
      - 9, TX wires after a partition reset
      - Every run, core_reset among them, at the power-up reset: ``reset wires: DUT TX channel 0 has 9 wires high (low word 0x0001a5c3) before the first marker``

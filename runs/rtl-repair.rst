@@ -155,9 +155,7 @@ passes for seeds 1 to 60 from random starts and from all ones.
 Not covered and weak
 --------------------
 
-- Fault 8: with all four RX channels broken no engine reports, and nothing
-  is flagged, since all-zero wires on every channel look like a partner
-  that is not training. A forwarded clock stopped for more than 1024
+- Fault 8: a forwarded clock stopped for more than 1024
   cycles after the other channels report fails its channel until it
   reports.
 - Fault 2: a cut start step followed by PRBS that happens to look like the
@@ -178,3 +176,59 @@ Not covered and weak
   and then proved equivalent by sign-off on fda5fb6 (bit 8 of rtm_rx_train's
   step in the start step), and rtm_deskew's
   ``!found[w]`` held at 1 stays open without either.
+
+Second repair: sleep collision and four broken channels
+-------------------------------------------------------
+
+Driving the repaired RTL (3c739e8) through its ports again found two more
+faults. Both mends are in rtm_top's own logic, so the partition of run p12
+stands and only the top was laid out again (run t14).
+
+========================= ================================================ ================================================
+Fault                     Cause                                            Mend (c785b7e)
+========================= ================================================ ================================================
+Sleep-request collision   A side that had answered took the partner's      A side that answered and then takes SLEEP_ACK
+                          SLEEP_ACK as a requester and armed then. The     arms nothing. It sends SLEEP_DONE, drops fifo_run
+                          arm follows that SLEEP_ACK through the whole     and reads its FIFOs empty, as an answering side
+                          receive path, about 13 cycles to clock control   does, since the partner sends no data flit from
+                          and 2 to 3 more into rx_fwd_clk, while the       its SLEEP_ACK on. Arming at the answer instead
+                          partner's SLEEP_DONE, 8 cycles after it took     would bring fault 7 back.
+                          this side's SLEEP_ACK, reached the write sides
+                          first. The FIFOs then took the partner's flush
+                          and overflowed, and the wake ended in training.
+Every RX channel broken   The late-engine count started only on the first  A second count starts once the partner's rounds
+                          engine's report. With every channel broken no    are seen, a slice bit read from any RX FIFO in
+                          engine reports, so no channel ever failed.       this training rising where an earlier slice of
+                                                                           it had a 0. After 2048 cycles (two rounds) every
+                                                                           engine without a mask fails its channel. Stuck
+                                                                           wires and a silent partner never raise it.
+========================= ================================================ ================================================
+
+The new steps fail on the RTL before the mend with these lines, and the
+patches tb/faults/sleep_collision_arm.patch and tb/faults/rounds_unseen.patch
+undo each mend alone with the same result:
+
+- sleep_wake: ``sleep collision 5 (DUT SLEEP_REQ 19 cycles after the partner
+  asked): STATUS shows link states 5 2 and no active link after 300 cycles``.
+  Of the sweep's seven collisions (the DUT's SLEEP_REQ 14 to 20 cycles after
+  the partner asked), those at 19 and 20 fail.
+- stuck_after_training: ``every RX channel broken, 9 and 11 wires high, 81
+  and 110 low: STATUS 0x00000001 shows channels failed 0x0 2281 cycles after
+  training started, expected 0xF (IRQ_STATUS 0x00000000)``.
+
+With the mend the channels fail 2078 to 2193 cycles after training started,
+inside the bench's bound of 2272. The detector adds 512 flip-flops on the RX
+path clock (a low-seen bit for each slice bit of each channel).
+
+Weak points of this repair:
+
+- At offset 18 the collision overflows the FIFOs on the old RTL but the wake
+  still goes active, so the port-level check catches 19 and 20 only. A wake
+  by CTRL.wake hid all three.
+- Wires 128 to 135 are not in the slice before the lane map is applied, so a
+  partner whose rounds reach only those wires of every channel is taken as
+  silent.
+- In a collision the partner model keeps the older rule: it arms on the
+  DUT's SLEEP_ACK and sends SLEEP_DONE 8 cycles later. The mended DUT meets
+  such a partner too, but no run has a partner that drains as the mended
+  rule says.
