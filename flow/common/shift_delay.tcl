@@ -183,6 +183,37 @@ proc new_driver { pin master } {
   return $cell
 }
 
+# Take the probe cell out by moving its loads back to its input net.
+# remove_buffers merges the two nets, and on run t14's top the global
+# router's merge stopped the step (GRT-0013) on a net it held no route for.
+proc rtm_unbuffer { cell } {
+  set inst [sta::sta_to_db_inst $cell]
+  set in_net "NULL"
+  set out_net "NULL"
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if { $net == "NULL" || [$net isSpecial] } {
+      continue
+    }
+    if { [$iterm isInputSignal] } {
+      set in_net $net
+    } elseif { [$iterm isOutputSignal] } {
+      set out_net $net
+    }
+  }
+  if { $in_net == "NULL" || $out_net == "NULL" || [llength [$out_net getBTerms]] > 0 } {
+    utl::error FLW 9419 "shift delay: cannot take [get_full_name $cell] out"
+  }
+  foreach load [$out_net getITerms] {
+    if { [$load getInst] != $inst } {
+      $load disconnect
+      $load connect $in_net
+    }
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $out_net
+}
+
 # Each delay cell's hold gain (the worst corner's) and setup cost (the
 # slow corner's late delay), measured in front of the worst register pin.
 proc rtm_delay_table { found delay_names } {
@@ -213,7 +244,7 @@ proc rtm_delay_table { found delay_names } {
       utl::error FLW 9417 "shift delay: the probe delay cell was not made"
     }
     set probe_name [get_full_name $cell]
-    remove_buffers $cell
+    rtm_unbuffer $cell
     if { [$block findInst $probe_name] != "NULL" } {
       utl::error FLW 9417 "shift delay: the probe delay cell was not removed"
     }
