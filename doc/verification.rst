@@ -825,7 +825,9 @@ counts one as caught when a run fails or hangs. You run it with::
 On commit fda5fb6 (CI) the runs caught 30 of 30 and 19 of 20 at the
 partition's level and 29 of 30 and 18 of 20 at the top's. With the deskew
 run's late echo on wire 83 (commit a73b745) the partition's runs catch 30
-of 30 and 20 of 20. At each level one
+of 30 and 20 of 20. On commit 3f3c353, with the sleep collision and the
+broken-channel detector, the top's runs catch 29 of 30 and 18 of 20 again,
+with the three survivors below. At each level one
 mutant of the control draw was proved equivalent and replaced, at the
 partition's bit 8 of rtm_rx_train's step in the start step (see the table).
 Three survivors change nothing that a run can see:

@@ -43,9 +43,9 @@ keeps the earlier ones.
 | Stitch wires to flit port | at most 16 cycles | 12 at DESKEW_DEPTH 2 (built), 14 at 4 (planned) | `make bench-depth4` | 0fd89ca |
 | Wake, one region per cycle | all six within 8 cycles | 6 cycles on every wake cause, asserted | bench, `+test=sleep_wake` (CI) | 0fd89ca |
 | One-sided core reset in mid-traffic | no stale, lost or extra flit | pass in both directions, both model counterexamples reproduced | bench, `+test=core_reset`, `+test=partner_reset` (CI) | 0fd89ca |
-| Coverage, lines / branches | 90% / 90% | partition 96.7% / 98.3%, top 97.9% / 97.1% | `signoff --only coverage` (CI) | 0fd89ca |
-| Mutants caught, all / control | 26 of 30 / 14 of 20 | partition 30 of 30 / 20 of 20 (a73b745, with the deskew run's late echo on wire 83), top 29 of 30 / 18 of 20 (fda5fb6); every survivor has its reason | `signoff --only mutants` | a73b745, fda5fb6 |
-| Each RTL mend caught by its test | every fault patch fails its run | 10 of 10 (the ten patches of tb/faults/) | `signoff --only faults` | fda5fb6 |
+| Coverage, lines / branches | 90% / 90% | partition 96.7% / 98.3% (0fd89ca), top 97.9% / 97.1% (3f3c353) | `signoff --only coverage` (CI) | 0fd89ca, 3f3c353 |
+| Mutants caught, all / control | 26 of 30 / 14 of 20 | partition 30 of 30 / 20 of 20 (a73b745, with the deskew run's late echo on wire 83), top 29 of 30 / 18 of 20 (3f3c353, the same three survivors as on fda5fb6); every survivor has its reason | `signoff --only mutants` | a73b745, 3f3c353 |
+| Each RTL mend caught by its test | every fault patch fails its run | 12 of 12 (the twelve patches of tb/faults/) | `signoff --only faults` | 3f3c353 |
 | rtm_sync inputs from flip-flops | every synchronizer | pass at both levels (b26037a: 9 findings) | `make check-sync-sources` (CI) | 0fd89ca |
 | Partition die area | at most 8,700 um2 | 8,135.8 um2 (152.184 x 53.460 um) | p12, sign-off | 3c739e8, a865848 |
 | Top die area, aspect | at most 72,500 um2, 6:1 | 71,409 um2 (654.648 x 109.080 um), 6.0:1 | m1 and m2, sign-off | b9162e5, 3fe0cd6 |
