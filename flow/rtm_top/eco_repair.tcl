@@ -192,17 +192,30 @@ if { $::env(RTM_ECO_ROUND) == 1 } {
 } else {
   puts "clock lift: round $::env(RTM_ECO_ROUND), left to the first round"
 }
-# Cells placed FIRM (the port buffers beside their pins) are held through
-# the slew and setup repair, because the legalizer does not move them and a
-# larger size stays over its neighbours: in run t12 the setup repair sized
-# stitch RX input buffers up in place, and sign-off found 125 overlaps.
-# They are freed for hold repair with the shift-mode cells.
-set firm_held {}
+# Standard cells placed FIRM (the port buffers beside their pins) keep
+# their size through the slew and setup repair, because the legalizer does
+# not move them and a larger size stays over its neighbours: in run t12 the
+# setup repair sized stitch RX input buffers up in place, and sign-off found
+# 125 overlaps. They are not made dont_touch, since repair_design stops
+# (RSZ-3006) on a net with a dont_touch load: any that the repair resizes
+# is given its size back after it.
+set firm_masters {}
 foreach inst [$block getInsts] {
-  if { [$inst getPlacementStatus] == "FIRM" && ![$inst isDoNotTouch] } {
-    $inst setDoNotTouch 1
-    lappend firm_held $inst
+  if { [$inst getPlacementStatus] == "FIRM" && ![[$inst getMaster] isBlock] } {
+    dict set firm_masters [$inst getName] [[$inst getMaster] getName]
   }
+}
+proc rtm_restore_firm { firm_masters } {
+  set block [ord::get_db_block]
+  set restored 0
+  dict for {name master} $firm_masters {
+    set inst [$block findInst $name]
+    if { $inst != "NULL" && [[$inst getMaster] getName] != $master } {
+      replace_cell [get_cells [string map {[ \\[ ] \\]} $name]] $master
+      incr restored
+    }
+  }
+  puts "eco repair: $restored FIRM port cells given their size back"
 }
 
 source $::env(RTM_FLOW)/rtm_top/clock_supply.tcl
@@ -214,7 +227,8 @@ rtm_upsize_slew_drivers
 set_case_analysis 0 [get_ports scan_mode]
 set_case_analysis 0 [get_ports {scan_in[*]}]
 repair_timing -setup -setup_margin $::env(RTM_ECO_SETUP_MARGIN) -verbose
-foreach inst [concat $shift_held $firm_held] {
+rtm_restore_firm $firm_masters
+foreach inst $shift_held {
   $inst setDoNotTouch 0
 }
 repair_timing -hold -hold_margin $::env(RTM_ECO_HOLD_MARGIN) -verbose
