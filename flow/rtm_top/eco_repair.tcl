@@ -192,30 +192,19 @@ if { $::env(RTM_ECO_ROUND) == 1 } {
 } else {
   puts "clock lift: round $::env(RTM_ECO_ROUND), left to the first round"
 }
-# Standard cells placed FIRM (the port buffers beside their pins) keep
-# their size through the slew and setup repair, because the legalizer does
-# not move them and a larger size stays over its neighbours: in run t12 the
-# setup repair sized stitch RX input buffers up in place, and sign-off found
-# 125 overlaps. They are not made dont_touch, since repair_design stops
-# (RSZ-3006) on a net with a dont_touch load: any that the repair resizes
-# is given its size back after it.
+# Standard cells placed FIRM (the port buffers beside their pins) may be
+# resized by the slew and setup repair, and each one resized is freed for
+# the legalizer and placed FIRM again after it. The legalizer moves no FIRM
+# cell: in run t12 the setup repair sized stitch RX input buffers up in
+# place, and sign-off found 125 overlaps. They are not made dont_touch
+# either, since repair_design stops (RSZ-3006) on a net with a dont_touch
+# load, and in run t14 giving them their size back left the stitch RX
+# inputs 11 ps short of setup.
 set firm_masters {}
 foreach inst [$block getInsts] {
   if { [$inst getPlacementStatus] == "FIRM" && ![[$inst getMaster] isBlock] } {
     dict set firm_masters [$inst getName] [[$inst getMaster] getName]
   }
-}
-proc rtm_restore_firm { firm_masters } {
-  set block [ord::get_db_block]
-  set restored 0
-  dict for {name master} $firm_masters {
-    set inst [$block findInst $name]
-    if { $inst != "NULL" && [[$inst getMaster] getName] != $master } {
-      replace_cell [get_cells [string map {[ \\[ ] \\]} $name]] $master
-      incr restored
-    }
-  }
-  puts "eco repair: $restored FIRM port cells given their size back"
 }
 
 source $::env(RTM_FLOW)/rtm_top/clock_supply.tcl
@@ -227,7 +216,6 @@ rtm_upsize_slew_drivers
 set_case_analysis 0 [get_ports scan_mode]
 set_case_analysis 0 [get_ports {scan_in[*]}]
 repair_timing -setup -setup_margin $::env(RTM_ECO_SETUP_MARGIN) -verbose
-rtm_restore_firm $firm_masters
 foreach inst $shift_held {
   $inst setDoNotTouch 0
 }
@@ -246,9 +234,21 @@ foreach inst [$block getInsts] {
     lappend locked $inst
   }
 }
+set firm_freed {}
+dict for {name master} $firm_masters {
+  set inst [$block findInst $name]
+  if { $inst != "NULL" && [[$inst getMaster] getName] != $master } {
+    $inst setPlacementStatus PLACED
+    lappend firm_freed $inst
+  }
+}
+puts "eco repair: [llength $firm_freed] resized FIRM port cells free to move"
 detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
+}
+foreach inst $firm_freed {
+  $inst setPlacementStatus FIRM
 }
 puts "eco repair: after repair (placed), [rtm_slacks]"
 foreach inst $held {
