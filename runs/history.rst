@@ -8,6 +8,18 @@ found, and keeps the figures that newer runs have replaced in the README's
 table. The logs and reports are in each run's own record, and Runs lists
 every run with its commit.
 
+Run t14
+-------
+
+Run t14 built the top of the second RTL repair (the sleep collision and
+four broken RX channels) on run p12's partition, which signed off again
+at that commit. Its ECO stopped twice on flow faults, a net merge in the
+shift-mode step's probe and a dont_touch partition pin in repair_design,
+both mended, and ran its three rounds with the shift-mode delay cells kept
+within functional setup slack. Its sign-off had not run when the record
+was written. The record is Run t14: the top of the second RTL repair on
+run p12's partition.
+
 Run t12
 -------
 

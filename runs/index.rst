@@ -628,3 +628,14 @@ found.
      - 46,285 placed
      - 6,357
      - Run t12: the top of the repaired RTL on run p12's partition
+   * - rtm_top/signoff of t14
+     - c785b7e on p12's partition; ECO 16a5e5f to 2e235a9
+     - synthesis to routing (0 violations) and three ECO rounds; sign-off not run
+     - +1.7 (the flow's last repair, placed)
+     - see record
+     - see record
+     - see record
+     - 0 global-route overflow
+     - see record
+     - see record
+     - Run t14: the top of the second RTL repair on run p12's partition

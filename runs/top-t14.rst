@@ -1,0 +1,79 @@
+Run t14: the top of the second RTL repair on run p12's partition
+===============================================================
+
+Run t14 is the top of the RTL with the sleep-collision and broken-channel
+mends (c785b7e), built from synthesis in its own clone on the final views
+of run p12's partition. The partition's RTL, constraints and flow inputs
+are unchanged since p12, so its routed database and views were copied
+into the clone, and ``make signoff-rtm_channel`` at c785b7e read SIGNOFF
+PASS with the same figures as p12 (27 checks; setup +0.556 ps and hold
++0.465 ps at SS, 15.77 mW).
+
+Synthesis to routing
+--------------------
+
+``make synth- floorplan- place- cts- route-rtm_top RUN=signoff
+CHANNEL_RUN=signoff ABSTRACT_SOURCE=6_final NUM_CORES=8`` ran from 09:29
+to 10:40. Global routing had no overflow (13.6% usage). The hold repair
+at global routing put 2,486 buffers (t12: 1,509), most in front of the
+training unit's slice readers, which the broken-channel detector (512
+flip-flops on rx_slice_data) joined. Detailed routing ended with 0
+violations (14,423 after the first iteration; t12 12,527).
+
+ECO
+---
+
+The first ``make eco-rtm_top`` stopped twice, and each stop was mended in
+the flow before the ECO went on:
+
+- The shift-mode step's probe delay cell, in front of
+  u_ahb_regs.u_ahb_reset_sync.stage[0], could not be removed:
+  remove_buffers merges the two nets, and the global router stopped on a
+  net it held no route for (GRT-0013 on u_ahb_regs.ahb_reset_fabric). The
+  probe is now taken out by moving its loads back to its input net
+  (16a5e5f). The ECO was run again from its start.
+- The first repair round stopped in repair_design (RSZ-3006): the ECO had
+  made every FIRM instance dont_touch, partitions included, and a buffer
+  in front of g_channel[3].u_channel/core_rst_n could not be placed. The
+  ECO now leaves macros alone and frees resized FIRM port buffers for the
+  legalizer (2e235a9; an intermediate version that gave them their size
+  back, c8ed194, left the stitch RX inputs at -11.1 ps in round 2's first
+  try). The rounds went on from round 1's repair with a scratch copy of
+  the Makefile's loop, on the database that round 1's shift-mode step had
+  written.
+
+===== ================================== ================================ ==============================
+Round Shift-mode hold step               Functional repair (placed)       Routing
+===== ================================== ================================ ==============================
+1     -107.5 ps after the scan paths,    setup -26.5 to +5.5 ps, hold     8,794 nets routed again
+      2,321 delay cells, -33.6 ps left   9.9 to 5.1 ps, 402 cells
+      on 15 pins without setup room
+      (estimate)
+2     -69.1 to +15.0 ps (estimate),      first try: setup -16.1 to        first try stopped on a pin
+      2,716 delay cells                  -11.1 ps with 12 port buffers    without access point
+                                         given their size back; second    (u_rx_check.partial_q[36]/D);
+                                         try: +3.8 ps, 12 freed           8,054 nets in the second
+3     +9.2 to +15.0 ps, 188 cells        setup -15.4 to +1.7 ps           875 nets
+===== ================================== ================================ ==============================
+
+Each round's shift-mode figure is the step's own estimate, which does not
+extract the new cells' wires. Round 2's extraction found the first
+round's estimate 35 ps optimistic, as the partition's touch-up did in p12.
+Most of the shift-mode misses are the AHB inputs into the fabric
+registers (about 2,100 endpoints in round 1), which the shift-mode port
+budgets time from the mean register arrival. Functional setup at SS, as
+the flow's own step reads it before each round, was -26.5, +5.0 and +5.0
+ps. The window step swapped 177 stitch port buffers, and the last routing
+step found one net in the router's violations and three beside the
+trunk's wide wires.
+
+Open when this was written
+--------------------------
+
+The last routing step was still clearing two to three violations in the
+router's late iterations at 14:15, and t14's sign-off had not run. The
+clone is kept for the next session, which runs ``make signoff-rtm_top
+RUN=signoff CHANNEL_RUN=signoff`` there (and, if the figures move, with
+``--record``) and then the top's own checks. ``make bench-depth4`` (RX
+latency 12 cycles at depth 2, 14 at depth 4, limit 16) and ``make
+check-sync-sources`` passed in the clone at 16a5e5f.

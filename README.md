@@ -21,16 +21,17 @@ FAIL.
 
 The block is **not signed off**. Ten faults in reset, training, sleep and
 the register crossings, and an eleventh found while testing them, were
-mended in the RTL (`runs/rtl-repair.rst`), and the RTL of 3c739e8 is being
-laid out again. Its partition is **SIGNOFF PASS** in run p12 (27 checks,
-the lock N/A in the run's clone): run m11's routed partition of that commit
-taken through the new partition ECO (`runs/partition-eco-p12.rst`). Its
-top, run t12, was built on p12's views in the same clone and is SIGNOFF
-FAIL (`runs/top-t12.rst`): the top's shift-mode hold ECO put hold buffers on
-the stitch RX inputs and took functional setup there to -106.1 ps at SS,
-and its setup repair sized FIRM port buffers up over their neighbours. Both
-steps have been changed since, and no top ECO has run with the change.
-Top rows of the table name the run they come from. The
+mended in the RTL, and a second repair mended a sleep-request collision and
+four RX channels broken at once (c785b7e, `runs/rtl-repair.rst`). The
+second repair changed only the top's logic, so the partition of run p12 (run
+m11's routed partition of 3c739e8 taken through the partition ECO,
+`runs/partition-eco-p12.rst`) stands: `make signoff-rtm_channel` on it at
+c785b7e is **SIGNOFF PASS** (27 checks, the lock N/A in the run's clone),
+with p12's figures. The top of c785b7e, run t14, was built from synthesis
+on p12's views and taken through the top ECO (`runs/top-t14.rst`). Its
+sign-off had not run when this was written. The last top with a verdict is
+run t12 on the RTL before the second repair, SIGNOFF FAIL
+(`runs/top-t12.rst`). Top rows of the table name the run they come from. The
 latest whole `make signoff` with a verdict is run m6, with the partition
 SIGNOFF OPEN on its slack and the top SIGNOFF FAIL. The table gives the
 newest figure for each target, and the [run history](runs/history.rst)
@@ -77,7 +78,7 @@ keeps the earlier ones.
 | Own checks on the top's final netlist | pass | pin mating, SLVT share, scan shift of 20 chains, four-state reset, the floorplan checks, the DESKEW_DEPTH 4 bench and wake stagger pass (Verilator build 212 s, simulation 160 s); flat timing and block skew fail (their own rows) | m2, `make signoff` | 3fe0cd6 |
 | Flat timing of both netlists | no negative slack | func setup -24.3 ps SS, func hold -0.1 ps FF, shift hold -120.4 ps SS | m6, `make measure-timing` | f615dd5 |
 | Partition input transitions at the top | within the views' 80 ps budget | 0 pins over (e3, before the budget: 580 pins, up to 1,504.6 ps) | m6, `make measure-timing` | f615dd5 |
-| Sign-off, partition | SIGNOFF PASS | SIGNOFF PASS, 27 checks pass, the record check against runs/signoff.csv (written by pw2) among them | p12, `make signoff-rtm_channel` | 3c739e8, a865848 |
+| Sign-off, partition | SIGNOFF PASS | SIGNOFF PASS, 27 checks pass, the record check against runs/signoff.csv (written by pw2) among them; again at c785b7e with the same figures | p12, `make signoff-rtm_channel` | 3c739e8, a865848, c785b7e |
 | Sign-off, top | SIGNOFF PASS | SIGNOFF FAIL (t12): slack (setup -106.1 ps at SS on 333 stitch RX endpoints), placement (125 overlaps), routing and LVS shorts and DRC markers at the same cells, crossings (a stale entry, since mended) and record; 23 checks pass, levels and faults (10 of 10) among them | t12, `make signoff-rtm_top` | 3c739e8, a865848 (ECO), d839043 (sign-off) |
 
 ![Routed rtm_channel on the 6:1 outline: launch registers and port buffers in rows along the south-west edge, registers green, logic grey, clock cells red](doc/images/rtm_channel_6_final.png)
@@ -125,8 +126,8 @@ Closed:
   partition's views hold core_clk on every register, so no partition pin is
   left without a clock (37c47fb, checked by `signoff run --early` on CI's
   top).
-- CI within about 23 minutes (all 9 steps passed in 1,303 s on a clean clone
-  of d839043, beside run t12's sign-off).
+- CI within about 27 minutes (all 9 steps passed in 1,629 s on a clean clone
+  of 3f3c353, beside run t14's ECO).
 
 Open (each stands in `signoff/pending` or the run records):
 
@@ -154,16 +155,15 @@ Open (each stands in `signoff/pending` or the run records):
   that capture to +111.1 ps at SS. Runs t9 and t9u built a top on that
   partition, and neither reached flat timing.
 - The top of the repaired RTL. Run m11's top hung 782 of the fabric
-  tree's 794 registers on clones of the fabric mux without a tree (about
-  2 ns of clock arrival): the tree builder clones a root that is neither a
-  buffer nor fixed, and the top's clock step now holds the tree roots FIRM
-  while it runs (ab442de). Run t12 built the top again on p12's partition:
-  the clock step found all 794 registers (309.6 to 367.1 ps at SS) and
-  routing ended with 0 violations, but its sign-off failed on stitch RX
-  setup (-106.1 ps at SS) and on 125 overlapping cells with their shorts
-  and DRC markers. The top's shift-mode hold ECO now keeps to each
-  endpoint's functional setup slack and the setup repair holds FIRM cells;
-  the next step is a top ECO from t12's routed database with them.
+  tree's 794 registers on clones of the fabric mux without a tree, and the
+  top's clock step now holds the tree roots FIRM while it runs (ab442de).
+  Run t12 built the top again on p12's partition and failed its sign-off
+  on stitch RX setup (-106.1 ps at SS) and on 125 overlapping cells. Run
+  t14, the top of the second repair, ran with the shift-mode step that
+  keeps each delay cell within its endpoint's functional setup slack and
+  with resized FIRM port buffers freed for the legalizer. Its ECO stopped
+  twice on flow faults that are mended (16a5e5f, 2e235a9), and its sign-off
+  is the next step (`runs/top-t14.rst`).
 - A whole `make signoff` of the commit at hand. Run m6 was resumed after
   ODB-0359 (fixed in f615dd5), m7 and m8 have no verdict, m9 was stopped
   at the top's synthesis once its partition had signed off, and p12 is
