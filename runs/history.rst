@@ -16,8 +16,10 @@ four broken RX channels) on run p12's partition, which signed off again
 at that commit. Its ECO stopped twice on flow faults, a net merge in the
 shift-mode step's probe and a dont_touch partition pin in repair_design,
 both mended, and ran its three rounds with the shift-mode delay cells kept
-within functional setup slack. Its sign-off had not run when the record
-was written. The record is Run t14: the top of the second RTL repair on
+within functional setup slack. Its sign-off failed on shift-mode slack, two
+M3 spacing violations, clock slew at one lock-up latch and the rtl check's
+register names, while functional timing passed at every corner and the
+overlaps and shorts of t12 are gone. The record is Run t14: the top of the second RTL repair on
 run p12's partition.
 
 Run t12

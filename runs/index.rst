@@ -630,8 +630,8 @@ found.
      - Run t12: the top of the repaired RTL on run p12's partition
    * - rtm_top/signoff of t14
      - c785b7e on p12's partition; ECO 16a5e5f to 2e235a9
-     - synthesis to routing (0 violations) and three ECO rounds; sign-off not run
-     - +1.7 (the flow's last repair, placed)
+     - synthesis to routing (0 violations), three ECO rounds and sign-off: SIGNOFF FAIL
+     - +9.6 (functional); shift mode -35.2 at WC
      - see record
      - see record
      - see record

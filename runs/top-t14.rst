@@ -67,13 +67,47 @@ ps. The window step swapped 177 stitch port buffers, and the last routing
 step found one net in the router's violations and three beside the
 trunk's wide wires.
 
-Open when this was written
---------------------------
+Sign-off
+--------
 
-The last routing step was still clearing two to three violations in the
-router's late iterations at 14:15, and t14's sign-off had not run. The
-clone is kept for the next session, which runs ``make signoff-rtm_top
-RUN=signoff CHANNEL_RUN=signoff`` there (and, if the figures move, with
-``--record``) and then the top's own checks. ``make bench-depth4`` (RX
-latency 12 cycles at depth 2, 14 at depth 4, limit 16) and ``make
-check-sync-sources`` passed in the clone at 16a5e5f.
+The ECO ended at 14:23. Its last routing step left 2 M3 spacing
+violations between net10535, which it had routed again without its
+non-default rule, and the obstruction of g_channel[1] at y 55.483 um; the
+router's late iterations did not clear them. ``make signoff-rtm_top
+RUN=signoff CHANNEL_RUN=signoff SIGNOFF_CORES=14`` then ran in the clone
+(at 2e235a9): **SIGNOFF FAIL rtm_top: 22 passed; failed: rtl, placement,
+routing, drc, lvs, slack, clocks; open: record.**
+
+- Passed: slack in the functional mode at SS, TT and FF (setup +9.6 ps at
+  SS, +241.4 TT, +364.9 FF; hold +52.8 ps SS, +29.9 TT, +13.0 FF),
+  crossings, equiv, gatesim (24 of 24), mutants, faults (12 of 12),
+  electrical, power (241.7 mW), IR drop (1.04%), grid, macros, levels (the
+  partition's PASS) and the rest. The clocks check's port skew item passed.
+- record is open on its pending row: cell area 6,792.3 um2 and 44,134
+  timed endpoints against the 6,174.9 and 40,240 of the earlier top in
+  runs/signoff.csv.
+- placement, lvs and drc failed only on their pending rows of run t12,
+  under which nothing fails now: no overlaps, no shorts and no deck
+  markers. Those rows are removed, as is t12's functional setup row.
+- slack: shift-mode setup -35.2 ps at WC on one endpoint (scan_en into
+  g_channel[3].u_channel/scan_en), and shift-mode hold -0.2 ps at BC on 2
+  (scan_en into u_tx_framer.tx_slice_data[21]/SE).
+- routing: the 2 M3 spacing violations above.
+- clocks: clock slew 115.6 ps at TT on 4 pins, the worst
+  scan_lockup_16_0/CLK, a scan lock-up latch. Port skew passed.
+- rtl: 136 registers and 136 partition inputs read as differing from the
+  RTL, u_ahb_regs.u_settings.mask_copy[1][0..135] and the cfg_force_bad
+  pins of g_channel[1] that they feed. The check's note lists 136 final
+  registers without a partner, named u_ahb_regs.u_settings.mask_copy[0][136]
+  and up, so the netlist names the second row of the array as bits 136 and
+  up of the first. equiv and gatesim pass. Why this synthesis names them
+  so, when t12's did not, has not been looked into.
+
+The new rows of signoff/pending name these items. The layout picture in the
+README is t14's final top, drawn by ``make picture-rtm_top RUN=signoff
+CHANNEL_RUN=signoff PICTURE_STAGE=6_final`` in the clone.
+
+Own checks: ``make bench-depth4`` (RX latency 12 cycles at depth 2 and 14
+at depth 4, limit 16) and ``make check-sync-sources`` passed in the clone.
+The top's other own checks (block skew, flat timing, pin mating, SLVT
+share, scan shift, reset and wake) have not run on t14.

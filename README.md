@@ -12,10 +12,10 @@ ASAP7 kit and timed at SS (0.63 V, 100 C), TT and FF.
 
 ![Routed rtm_top on the 6:1 outline: four partitions (blue) on the outer edge, the 16 SRAMs (orange) above them, registers green, logic grey, clock cells red](doc/images/rtm_top_6_final.png)
 
-The picture is the routed top of run t12 (the top of 3c739e8 on run p12's
-partition, `runs/top-t12.rst`), drawn by `make picture-rtm_top RUN=signoff
-CHANNEL_RUN=signoff PICTURE_STAGE=6_final` in its clone. That top is SIGNOFF
-FAIL.
+The picture is the routed top of run t14 (the top of c785b7e on run p12's
+partition, `runs/top-t14.rst`), drawn by `make picture-rtm_top RUN=signoff
+CHANNEL_RUN=signoff PICTURE_STAGE=6_final` in its clone. That top is not
+signed off.
 
 ## Targets and results
 
@@ -29,9 +29,14 @@ m11's routed partition of 3c739e8 taken through the partition ECO,
 c785b7e is **SIGNOFF PASS** (27 checks, the lock N/A in the run's clone),
 with p12's figures. The top of c785b7e, run t14, was built from synthesis
 on p12's views and taken through the top ECO (`runs/top-t14.rst`). Its
-sign-off had not run when this was written. The last top with a verdict is
-run t12 on the RTL before the second repair, SIGNOFF FAIL
-(`runs/top-t12.rst`). Top rows of the table name the run they come from. The
+sign-off fails on five checks, none of them functional timing, which now
+passes at SS, TT and FF (setup +9.6 ps at SS): shift-mode setup at WC
+(-35.2 ps, one scan_en path) and hold at BC (-0.2 ps), 2 M3 spacing
+violations at g_channel[1], clock slew at one lock-up latch (115.6 ps at
+TT), and the rtl check, which pairs no register with the second row of the
+settings' mask copy, since the netlist names it as bits 136 and up of the
+first. Faults (12 of 12) and the other 21 checks pass, and record stands on
+its pending row. Top rows of the table name the run they come from. The
 latest whole `make signoff` with a verdict is run m6, with the partition
 SIGNOFF OPEN on its slack and the top SIGNOFF FAIL. The table gives the
 newest figure for each target, and the [run history](runs/history.rst)
@@ -54,13 +59,13 @@ keeps the earlier ones.
 | Channels between partitions | at most 12 um | 11.976 um | rtm_top/signoff, floorplan check | 99e3034 |
 | Design size | corrected at RTL freeze | partition 30,554 cells synthesized, 29,319 placed; top 33,661 synthesized, 42,851 placed standard cells | release runs | ad1f1aa |
 | Partition routing | no overflow, no DRC | 0 global-route overflow (m11), 0 router violations after the ECO; routing, DRC and LVS pass | p12, sign-off | 3c739e8, a865848 |
-| Top routing | no overflow, no DRC | routing, DRC and LVS pass in m6 (e3: 0 violations, 0 opens, 0 shorts) | m6 and e3, sign-off | f615dd5, ee438a5 |
+| Top routing | no overflow, no DRC | t14: 0 global-route overflow, 2 M3 spacing violations after the ECO (net10535 at g_channel[1]); DRC and LVS pass | t14, sign-off | c785b7e, 2e235a9 |
 | Partition slack, func | no negative slack | met at SS, TT and FF: setup +0.6 ps, hold +0.5 ps at SS (both the TX window) | p12, sign-off | 3c739e8, a865848 |
 | Stitch TX window, partition | within 20 ps | met: setup side +0.6 ps SS, +3.7 TT, +5.3 FF; hold side +0.5 ps SS, +5.3 TT, +3.3 FF | p12, sign-off | 3c739e8, a865848 |
 | Partition hold and output hold, shift | no negative slack | met: +29.5 ps SS, +14.6 ps TT, +3.3 ps FF, after the ECO's touch-up on the extraction | p12, sign-off | 3c739e8, a865848 |
 | Capture across the stitch, shift | no negative slack | +111.1 ps SS, +65.6 ps TT, +39.4 ps FF (m8's partition: -100.8, -78.0, -66.3) | pz, the specification's probe | 9061cb7 |
 | Partition slew, every corner | at most 320 ps | pass (m11: 12 scan enable pins at 338.5 ps at FF behind a hold buffer of its shift-mode step) | p12, sign-off | 3c739e8, a865848 |
-| Top slack, both modes | no negative slack | t12: setup -106.1 ps at SS (stitch RX ports into the partitions), +5.7 ps TT, +7.5 ps FF; hold +8.0 ps at FF, shift-mode hold +1.0 ps at BC. m6b on the old RTL: met at SS, TT and FF | t12, sign-off; m6b | 3c739e8, 7b43934 |
+| Top slack, both modes | no negative slack | t14: functional setup +9.6 ps SS, +241.4 TT, +364.9 FF, hold +52.8 ps SS, +29.9 TT, +13.0 FF; shift-mode setup -35.2 ps at WC (1 endpoint, scan_en into g_channel[3]), shift-mode hold -0.2 ps at BC (2 endpoints). t12 on the RTL before: setup -106.1 ps at SS | t14, sign-off; t12 | c785b7e, 2e235a9 |
 | Stitch TX window, top | within 25 ps | met at SS, TT and FF, +0.3 ps (e3: setup side +0.3 ps, hold side +0.1 ps at SS) | m6b, `signoff run --only` | 7b43934 |
 | Port skew of the landing registers | 47.1 ps | 48.2 ps at FF, clocks check (m7: 52.0 ps at SS, the landing registers early) | m6b, `signoff run --only` | 7b43934 |
 | core_clk insertion, partition | at most 595 ps | 185.0 ps SS, 136.3 ps FF from its pin | p12, `make measure-clocks-rtm_channel` | 3c739e8, a865848 |
@@ -71,15 +76,15 @@ keeps the earlier ones.
 | Gated share | at least 90% | 90.7% (9,424 of 10,387) | release runs, `make measure-clocks` | ad1f1aa |
 | rx_fwd_clk insertion and capture skew | 350 ps, 80 ps | 215.3 ps, 12.0 ps SS | p12, `make measure-clocks-rtm_channel` | 3c739e8, a865848 |
 | Static IR drop, partition | 1.5% | 0.57% (4.0 mV) | p12, sign-off | 3c739e8, a865848 |
-| Static IR drop, top | 1.5% | 1.02% (the larger of VDD and VSS) | t12, sign-off | 3c739e8, d839043 |
-| Clock slew at TT, top | at most 60 ps | 39.6 ps worst | t12, sign-off | 3c739e8, d839043 |
-| Power, workload window | none | partition 15.77 mW (p12); block 240.5 mW with each partition copy at its own run's power (t12) | p12 and t12, sign-off | a865848, d839043 |
+| Static IR drop, top | 1.5% | 1.04% (7.25 mV, the larger of VDD and VSS) | t14, sign-off | c785b7e, 2e235a9 |
+| Clock slew at TT, top | at most 60 ps | 115.6 ps on 4 pins, the worst scan_lockup_16_0/CLK (t12: 39.6 ps) | t14, sign-off | c785b7e, 2e235a9 |
+| Power, workload window | none | partition 15.77 mW (p12); block 241.7 mW with each partition copy at its own run's power (t14) | p12 and t14, sign-off | a865848, 2e235a9 |
 | Scan shift through the partition's 4 chains | pass | pass; `make check-rtm_channel` passes too | p12, `make sim-scan-rtm_channel` | 3c739e8, a865848 |
 | Own checks on the top's final netlist | pass | pin mating, SLVT share, scan shift of 20 chains, four-state reset, the floorplan checks, the DESKEW_DEPTH 4 bench and wake stagger pass (Verilator build 212 s, simulation 160 s); flat timing and block skew fail (their own rows) | m2, `make signoff` | 3fe0cd6 |
 | Flat timing of both netlists | no negative slack | func setup -24.3 ps SS, func hold -0.1 ps FF, shift hold -120.4 ps SS | m6, `make measure-timing` | f615dd5 |
 | Partition input transitions at the top | within the views' 80 ps budget | 0 pins over (e3, before the budget: 580 pins, up to 1,504.6 ps) | m6, `make measure-timing` | f615dd5 |
 | Sign-off, partition | SIGNOFF PASS | SIGNOFF PASS, 27 checks pass, the record check against runs/signoff.csv (written by pw2) among them; again at c785b7e with the same figures | p12, `make signoff-rtm_channel` | 3c739e8, a865848, c785b7e |
-| Sign-off, top | SIGNOFF PASS | SIGNOFF FAIL (t12): slack (setup -106.1 ps at SS on 333 stitch RX endpoints), placement (125 overlaps), routing and LVS shorts and DRC markers at the same cells, crossings (a stale entry, since mended) and record; 23 checks pass, levels and faults (10 of 10) among them | t12, `make signoff-rtm_top` | 3c739e8, a865848 (ECO), d839043 (sign-off) |
+| Sign-off, top | SIGNOFF PASS | SIGNOFF FAIL (t14): slack (shift mode only), routing (2 spacing violations), clocks (slew at one lock-up latch), rtl (register names of one mask row), and placement, drc and lvs only on t12's pending rows with nothing under them (now removed); record open; 22 checks pass, levels and faults (12 of 12) among them | t14, `make signoff-rtm_top` | c785b7e, 2e235a9 |
 
 ![Routed rtm_channel on the 6:1 outline: launch registers and port buffers in rows along the south-west edge, registers green, logic grey, clock cells red](doc/images/rtm_channel_6_final.png)
 
@@ -154,16 +159,16 @@ Open (each stands in `signoff/pending` or the run records):
   capture across the stitch. The partition flow of pz, pw and pw2 brings
   that capture to +111.1 ps at SS. Runs t9 and t9u built a top on that
   partition, and neither reached flat timing.
-- The top of the repaired RTL. Run m11's top hung 782 of the fabric
-  tree's 794 registers on clones of the fabric mux without a tree, and the
-  top's clock step now holds the tree roots FIRM while it runs (ab442de).
-  Run t12 built the top again on p12's partition and failed its sign-off
-  on stitch RX setup (-106.1 ps at SS) and on 125 overlapping cells. Run
-  t14, the top of the second repair, ran with the shift-mode step that
-  keeps each delay cell within its endpoint's functional setup slack and
-  with resized FIRM port buffers freed for the legalizer. Its ECO stopped
-  twice on flow faults that are mended (16a5e5f, 2e235a9), and its sign-off
-  is the next step (`runs/top-t14.rst`).
+- The top of the repaired RTL. Run t12 failed its sign-off on stitch RX
+  setup (-106.1 ps at SS) and on 125 overlapping cells. Run t14, the top of
+  the second repair, ran with the shift-mode step that keeps each delay
+  cell within its endpoint's functional setup slack and with resized FIRM
+  port buffers freed for the legalizer: functional timing passes at SS, TT
+  and FF and the overlaps are gone. It still fails shift-mode setup at WC
+  (-35.2 ps, scan_en into g_channel[3]) and hold at BC (-0.2 ps), 2 M3
+  spacing violations at g_channel[1], clock slew at one lock-up latch
+  (115.6 ps at TT), and the rtl check's pairing of the mask copy's second
+  row (`runs/top-t14.rst`).
 - A whole `make signoff` of the commit at hand. Run m6 was resumed after
   ODB-0359 (fixed in f615dd5), m7 and m8 have no verdict, m9 was stopped
   at the top's synthesis once its partition had signed off, and p12 is
