@@ -295,19 +295,33 @@ within one round, since it has received the same flags.
 A channel with more than 8 bad wires on either side keeps the link in
 training, raises STATUS channel failed and the interrupt. An RX channel whose
 engine has reported no mask is failed as well, 1024 cycles after the first
-engine of the training reported, or 2048 cycles after the partner's rounds
-were first seen, whichever comes first. All four engines train on the same
-rounds of the partner and report within a few cycles of each other, so only
-the channel's wires or a stopped forwarded clock can hold one back that long
-(for example 9 wires stuck at 1, which never give a quiet cycle, or 68 wires
-stuck at 0, which never give a majority of ones). The rounds count as seen
-once a bit of a slice read from any RX channel's FIFO in this training is 1
-where the same bit of an earlier slice of that training was 0. The slice
-carries wires 0 to 127 before the lane map is applied. A stuck wire never
-shows this, nor does a partner that sends nothing, so a partner that does not
-train fails no channel. The 2048 cycles are two rounds of 968, so an engine
-that missed the markers of the round in which the rounds were first seen has
-had a whole round since. A mask that the engine reports later replaces this
+engine of the training reported, or 2048 cycles after the partner's present
+rounds were first seen, whichever comes first. All four engines train on the
+same rounds of the partner and report within a few cycles of each other, so
+only the channel's wires or a stopped forwarded clock can hold one back that
+long (for example 9 wires stuck at 1, which never give a quiet cycle, or 68
+wires stuck at 0, which never give a majority of ones).
+
+A round is seen on an RX channel when its markers step shows in the slices
+read from the FIFO. A frame edge is the first rising bit after at least 8
+slices without one, and the round is seen at the eighth edge in a row that
+comes 16 slices after the previous edge, within 4 slices because the engine
+loads its deskew offsets during the markers step. The slice carries wires 0
+to 127 before the lane map is applied, and one good wire among them is
+enough. The count starts at the first round seen in this training. It starts
+again, and a verdict that it gave is withdrawn, when a channel sees a round
+less than 896 cycles after the round it saw before, because the partner has
+then restarted or reset its training. A partner that restarts after its lane
+map preamble has passed leaves whole rounds behind, so the engines report
+from the round that it cut or from the one that follows it.
+
+Stuck wires and a partner that sends nothing show no frame edge. Flits show
+no markers step either, because ALIGN flits change their count in every
+flit and an active partner trains after 32 bad flits. A partner that does
+not train, or that restarts or resets its training, therefore fails no
+channel. The 2048 cycles are two rounds of 968 and 112 cycles more, so an
+engine that missed the markers of the round that started the count has had
+a whole round since. A mask that the engine reports later replaces this
 verdict.
 
 An engine reports once per training, so a failed RX channel keeps the link

@@ -84,6 +84,11 @@ module rtm_training
   localparam int ALIGN_SENT_MIN = 16;
   localparam int FINISH_BITS = 10;
   localparam int ROUNDS_SEEN_BITS = 11;
+  localparam int QUIET_SLICES = 8;
+  localparam int MARKER_FRAME = 16;
+  localparam int MARKER_SLACK = 4;
+  localparam int MARKER_RUN = 8;
+  localparam int RESTART_CYCLES = 896;
 
   logic [2:0] state;
   logic after_wake;
@@ -93,9 +98,15 @@ module rtm_training
   logic round_run;
   logic [FINISH_BITS:0] finish_count;
   logic [ROUNDS_SEEN_BITS:0] rounds_count;
-  logic [CHANNELS-1:0][SLICE_BITS-1:0] slice_low_seen;
-  logic [CHANNELS-1:0] slice_rising;
+  logic [CHANNELS-1:0][SLICE_BITS-1:0] slice_last;
+  logic [CHANNELS-1:0][3:0] quiet_count;
+  logic [CHANNELS-1:0][4:0] edge_distance;
+  logic [CHANNELS-1:0][3:0] marker_run;
+  logic [CHANNELS-1:0] marker_seen;
+  logic [CHANNELS-1:0][9:0] round_distance;
+  logic [CHANNELS-1:0] round_restart;
   logic rounds_seen;
+  logic rounds_restart;
   logic finish_late;
 
   // per RX channel decode results
@@ -339,17 +350,65 @@ module rtm_training
     );
   end
 
-  // The partner's rounds are seen once a slice bit of this training rises
-  // on any channel. Stuck wires and a partner that sends nothing never show
-  // a rising bit.
+  // Find the markers step of the partner's rounds on each RX channel. A frame
+  // edge is the first rising bit after 8 slices without one, and the round is
+  // seen at the eighth edge in a row that comes 16 slices after the previous
+  // one. The spacing may differ by the largest deskew offset, because the
+  // engine loads its offsets during the markers step.
   for (genvar j = 0; j < CHANNELS; j++) begin : g_rounds
+    logic rising;
+    logic frame_edge;
+    logic in_step;
+
+    assign rising = |(rx_slice_data[j] & ~slice_last[j]);
+    assign frame_edge = rising && quiet_count[j] == 4'(QUIET_SLICES);
+    assign in_step = edge_distance[j] >= 5'(MARKER_FRAME - 1 - MARKER_SLACK)
+                     && edge_distance[j] <= 5'(MARKER_FRAME - 1 + MARKER_SLACK);
+
     always_ff @(posedge rx_path_clk) begin
       if (!rst_n || !round_run) begin
-        slice_low_seen[j] <= '0;
-        slice_rising[j] <= 1'b0;
-      end else if (train_slice_valid[j]) begin
-        slice_low_seen[j] <= slice_low_seen[j] | ~rx_slice_data[j];
-        slice_rising[j] <= |(slice_low_seen[j] & rx_slice_data[j]);
+        slice_last[j] <= '1;
+        quiet_count[j] <= '0;
+        edge_distance[j] <= '1;
+        marker_run[j] <= '0;
+        marker_seen[j] <= 1'b0;
+      end else begin
+        marker_seen[j] <= 1'b0;
+        if (train_slice_valid[j]) begin
+          slice_last[j] <= rx_slice_data[j];
+          if (rising) begin
+            quiet_count[j] <= '0;
+          end else if (quiet_count[j] != 4'(QUIET_SLICES)) begin
+            quiet_count[j] <= quiet_count[j] + 4'd1;
+          end
+          if (frame_edge) begin
+            edge_distance[j] <= '0;
+            if (!in_step) begin
+              marker_run[j] <= 4'd1;
+            end else if (marker_run[j] != 4'(MARKER_RUN)) begin
+              marker_run[j] <= marker_run[j] + 4'd1;
+              marker_seen[j] <= marker_run[j] == 4'(MARKER_RUN - 1);
+            end
+          end else if (edge_distance[j] != '1) begin
+            edge_distance[j] <= edge_distance[j] + 5'd1;
+          end
+        end
+      end
+    end
+
+    // A round seen less than 896 cycles after the channel's previous one
+    // means that the partner restarted or reset its training.
+    always_ff @(posedge rx_path_clk) begin
+      if (!rst_n || !round_run) begin
+        round_distance[j] <= '1;
+        round_restart[j] <= 1'b0;
+      end else begin
+        round_restart[j] <= marker_seen[j] && round_distance[j] < 10'(RESTART_CYCLES);
+        if (marker_seen[j]) begin
+          round_distance[j] <= '0;
+        end else if (round_distance[j] != '1) begin
+          round_distance[j] <= round_distance[j] + 10'd1;
+        end
       end
     end
   end
@@ -357,16 +416,18 @@ module rtm_training
   always_ff @(posedge rx_path_clk) begin
     if (!rst_n || !round_run) begin
       rounds_seen <= 1'b0;
-    end else if (|slice_rising) begin
-      rounds_seen <= 1'b1;
+      rounds_restart <= 1'b0;
+    end else begin
+      rounds_seen <= |marker_seen;
+      rounds_restart <= |round_restart;
     end
   end
 
   // The four engines train on the same partner rounds, so one that has not
   // reported 1024 cycles after the first is held back by its own wires. One
-  // that has not reported two rounds after the partner's rounds were first
-  // seen is held back too, also when no engine reports. Neither count starts
-  // for a partner that is not training, so it fails no channel.
+  // that has not reported 2048 cycles after the partner's present rounds were
+  // first seen is held back too, also when no engine reports. A restarted
+  // round starts that count again.
   always_ff @(posedge clk) begin
     if (!rst_n || start_training) begin
       finish_count <= '0;
@@ -378,6 +439,8 @@ module rtm_training
   always_ff @(posedge clk) begin
     if (!rst_n || start_training) begin
       rounds_count <= '0;
+    end else if (round_run && rounds_restart) begin
+      rounds_count <= {{ROUNDS_SEEN_BITS{1'b0}}, 1'b1};
     end else if (round_run && !rounds_count[ROUNDS_SEEN_BITS] && (rounds_seen || rounds_count != '0)) begin
       rounds_count <= rounds_count + 1'b1;
     end
