@@ -42,7 +42,7 @@ module rtm_settings_cdc
   logic replay_started;
   logic [1:0] map_channel;
   logic [2:0] map_word;
-  logic [WIRES-1:0] mask_copy [CHANNELS];
+  logic [CHANNELS-1:0][WIRES-1:0] mask_copy;
 
   // The acknowledge synchronizer has no reset. It must keep tracking the core
   // side through an AHB reset, so that a request in flight is still seen as
