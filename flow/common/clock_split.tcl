@@ -167,7 +167,12 @@ proc rtm_split_clock_leaves { limit_um } {
 # from the chain's source pin to its farthest clock pin, and each takes the
 # chain's largest size, so the same number of stages drives the shortest
 # longest wire that they can. A chain is changed only where its longest
-# wire is over limit_um and the new step is at least a tenth shorter.
+# wire is over limit_um and the new step is at least a tenth shorter, or
+# where the new step would still be over limit_um. Such a chain gets copies
+# of its last buffer at its end until the steps are within limit_um: in run
+# t14 a lone repair buffer (wire13110, BUFx12f, x 497 um) 117 um from its
+# source drove 110 um to the same lock-up latch at x 606 um, which read
+# 115.6 ps of clock slew at TT.
 # Buffers of the tree builder (clkbuf_*), of the trunk (clk_*) and of the
 # split above (*_split*) are no repair buffers.
 #
@@ -263,10 +268,36 @@ proc rtm_space_clock_repeaters { limit_um } {
     }
     set count [llength $chain]
     set step [expr {double($far) / ($count + 1)}]
-    if { $longest <= $limit || $step > 0.9 * $longest } {
+    if { $longest <= $limit || ($step > 0.9 * $longest && $step <= $limit) } {
       continue
     }
     incr chains
+    # add repeaters at the chain's end until the steps are within the limit
+    set added 0
+    set last [lindex $chain end]
+    while { $step > $limit } {
+      set name "[$last getName]_spaced$added"
+      set repeater [odb::dbInst_create $block [$last getMaster] $name]
+      set repeater_net [odb::dbNet_create $block "${name}_net"]
+      $repeater_net setSigType CLOCK
+      foreach iterm $pins {
+        $iterm disconnect
+        $iterm connect $repeater_net
+      }
+      [$repeater findITerm A] connect $net
+      [$repeater findITerm Y] connect $repeater_net
+      $repeater setOrient R0
+      lappend chain $repeater
+      lappend nets $repeater_net
+      set net $repeater_net
+      incr added
+      incr count
+      set step [expr {double($far) / ($count + 1)}]
+    }
+    if { $added > 0 } {
+      puts [format "clock repeaters: %d repeaters added before %d clock pins %.1f um from the source" \
+        $added [llength $pins] [ord::dbu_to_microns [expr {round($far)}]]]
+    }
     # the chain's largest size, in the flavour of each buffer
     set top 0
     foreach inst $chain {
