@@ -26,6 +26,7 @@ orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DONT_USE_CELLS='$(DONT_USE_CELLS)'
 
 results = $(BUILD)/$(1)/$(2)/results/asap7/$(1)/base
+reports = $(BUILD)/$(1)/$(2)/reports/asap7/$(1)/base
 
 LEVELS := rtm_channel rtm_top
 
@@ -244,7 +245,12 @@ eco-rtm_top:
 	  RUN_SCRIPT=$(CURDIR)/flow/rtm_top/eco_window.tcl RUN_LOG_NAME_STEM=eco_window run
 	if [ "$(RTM_TOP_ECO_REPAIR)" = 1 ]; then \
 	  $(call orfs,rtm_top,$(RUN)) RTM_ECO_ROUTE_SOURCE=5_route RTM_ECO_ROUTE_REPORT=eco_repair_drc.rpt \
-	    RUN_SCRIPT=$(CURDIR)/flow/rtm_top/eco_route.tcl RUN_LOG_NAME_STEM=eco_route_last run; \
+	    RUN_SCRIPT=$(CURDIR)/flow/rtm_top/eco_route.tcl RUN_LOG_NAME_STEM=eco_route_last run || exit 1; \
+	fi
+	cd $(call reports,rtm_top,$(RUN)) && { test ! -f eco_route_drc.rpt || cp eco_route_drc.rpt eco_route_last_drc.rpt; }
+	if grep -q "net:" $(call reports,rtm_top,$(RUN))/eco_route_last_drc.rpt 2>/dev/null; then \
+	  $(call orfs,rtm_top,$(RUN)) RTM_ECO_ROUTE_SOURCE=5_route RTM_ECO_ROUTE_REPORT=eco_route_last_drc.rpt \
+	    RUN_SCRIPT=$(CURDIR)/flow/rtm_top/eco_route.tcl RUN_LOG_NAME_STEM=eco_route_again run || exit 1; \
 	fi
 	$(call orfs,rtm_top,$(RUN)) do-finish do-gds
 

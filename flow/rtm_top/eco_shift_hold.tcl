@@ -98,6 +98,10 @@ foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
 }
 
+# give the partitions' scan enables a branch of their own, in the first round
+source $::env(RTM_FLOW)/rtm_top/scan_en_branch.tcl
+set branch_cells [rtm_scan_en_branch 100 BUFx12f_ASAP7_75t_R]
+
 # keep the stitch TX port buffers and the forwarded clocks' cells for the
 # window ECO
 source $::env(RTM_FLOW)/common/eco_place.tcl
@@ -161,7 +165,7 @@ rtm_release $held_nets
 set after [rtm_worst_min]
 rtm_hold_classes after
 
-set changed [rtm_changed_cells $origins $masters]
+set changed [lsort -unique [concat [rtm_changed_cells $origins $masters] $branch_cells]]
 set stream [open $::env(RESULTS_DIR)/eco_shift_hold_cells.txt w]
 puts $stream "# written by flow/rtm_top/eco_shift_hold.tcl: cells new, moved or resized"
 foreach name $changed {
