@@ -45,7 +45,7 @@ PASS``. The first failed check prints ``ERROR`` with the time and the reason,
 then ``BENCH FAIL``, and ends the run. A watchdog ends a run that is still
 going after 60 us of simulated time. With three runs at a time most runs take
 1 to 2 s, and stuck_after_training, sparing, ahb_reset, sleep_wake, core_reset and
-partner_reset 2 to 4.5 s. All twelve take about 26 s of run time together. Keep
+partner_reset 2 to 4.5 s. All twelve take about 28 s of run time together. Keep
 all runs together under 40 s, since sign-off repeats them for every mutant.
 
 Sign-off allows twelve runs, so the steps for later faults end older runs, after
@@ -68,6 +68,9 @@ Plusarg                    End of run           Steps
 +test=all_channels_failed  stuck_after_training Every RX channel broken at once
 +test=partner_restart      partner_reset        Partner restarts in its PRBS step
 +test=clock_stall          fifo_range           Forwarded clock stopped through a retrain
++test=align_wait_reset     core_reset           Core reset, partner waiting in its ALIGN phase
++test=align_wait_retrain   sleep_wake           Retrain in sleep, partner waiting in ALIGN
++test=restart_sweep        stuck_after_training Partner restarts at two points of a round
 ========================== ==================== ==============================================
 
 Testbench
@@ -318,6 +321,10 @@ Every channel failed        When no RX engine reaches its mask step and at least
 Sleep collision             When both sides ask for sleep, every forwarded clock stops in both
                             directions, and the wake that follows passes the ALIGN phase to
                             active without a training of either side.
+Healthy channels            When the partner waits in its ALIGN phase or restarts its training
+                            while the DUT trains, STATUS shows no failed channel and IRQ_STATUS
+                            no channel failed interrupt until the link is up, and ahb_irq stays
+                            low with only that interrupt enabled.
 =========================== ========================================================================
 
 The latency checks use only flits for which the interface page, section
@@ -366,9 +373,9 @@ Runs
 
 Each run starts from reset, trains the link, and ends with a drain, except
 stuck_after_training, which ends in training with every RX wire low. Sleep is
-disabled on both sides except in sleep_wake, the sleep steps of fifo_range and
-the retrains from sleep that end wander. The figure of every run is ``cycles``, the core
-cycles it simulated with seed 1.
+disabled on both sides except in sleep_wake, the sleep steps of fifo_range, the
+retrains from sleep that end wander and the last step of core_reset. The figure
+of every run is ``cycles``, the core cycles it simulated with seed 1.
 
 ==================== ================================================================== ============ ======================
 Run                  What it checks                                                     Review items Figure
@@ -396,12 +403,17 @@ sparing              Up to 8 stuck or inverted wires on every channel in both   
                      for more than 255 checked bits and 128 wires of RX channel 1
                      forced by MAP_DATA: only RX channel 1 fails, COUNT_DATA reads 255
                      on every stuck wire and 0 on good forced wires.
-stuck_after_training A wire sticks in mid-traffic on an RX channel, then on a TX        R11          cycles (about 26800)
+stuck_after_training A wire sticks in mid-traffic on an RX channel, then on a TX        R11          cycles (about 38900)
                      channel, each at the level that it carries in IDLE flits. Only
                      data flits are damaged, so neither side sees 32 bad flits in a row
                      while the sender's window is closed. The sender rewinds exactly
                      four times, the link retrains, the wire is spared and traffic
-                     resumes without loss. Then the wire faults are cleared, and two
+                     resumes without loss. Then two retrains of both sides, in which
+                     the partner restarts its training 442 cycles into its first round
+                     by a retrain, and 600 cycles in by a core reset. STATUS must show
+                     no failed channel, and IRQ_STATUS and ahb_irq no channel failed
+                     interrupt, until the link is up within the restart bound. Then
+                     the wire faults are cleared, and two
                      core resets are each followed by a training with one RX channel
                      whose engine never reaches its mask step. First eight wires of RX
                      channel 2 are stuck at 1 and one is inverted, so the search never
@@ -422,7 +434,7 @@ deskew               Every RX wire delayed by DESKEW_DEPTH - 1 cycles except 8  
                      Those wires are bad and no late wire is. Every fifth TX wire
                      delayed. Then a retrain with only 9 RX wires undelayed, which the
                      search must take, and a late echo on wire 83, which must be bad.
-sleep_wake           Sleep from the DUT, then 100 back-to-back flits at flit_in while   R1, R3, R4   cycles (about 44100)
+sleep_wake           Sleep from the DUT, then 100 back-to-back flits at flit_in while   R1, R3, R4   cycles (about 51500)
                      asleep. flit_out credits returned while the DUT sleeps, and used
                      after the wake. Sleep from the partner and a wake started by the
                      partner. Four more sleeps with wakes by CTRL.wake, partner,
@@ -465,7 +477,11 @@ sleep_wake           Sleep from the DUT, then 100 back-to-back flits at flit_in 
                      partner wakes on the DUT's activity and waits out its ALIGN
                      time-out. The link must be up within that time-out and the
                      training bound, with the forced wire in MASK_DATA and in the
-                     lane map frames.
+                     lane map frames. Then both sides sleep again, CTRL.retrain and
+                     then CTRL.wake are written, and the partner wakes on the DUT's
+                     activity into the ALIGN phase of its wake. The DUT trains while
+                     the partner waits out its ALIGN time-out. No channel may fail,
+                     and no channel failed interrupt may rise, before the link is up.
 wander               The partner's forwarded clocks wander by up to 420 ps, each        R5, R13      cycles (about 41900)
                      channel at its own rate. 300 probe flits into the DUT with the RX
                      latency checked, full traffic out, then full traffic both ways. No
@@ -476,7 +492,7 @@ wander               The partner's forwarded clocks wander by up to 420 ps, each
                      the link must be up within the training bound with one retrain in
                      REWINDS and one training of the partner, no FIFO error and no flit
                      lost.
-core_reset           Core reset alone in mid-traffic, with the partner's router stalled R9           cycles (about 43100)
+core_reset           Core reset alone in mid-traffic, with the partner's router stalled R9           cycles (about 51300)
                      so that the partner holds 64 of the DUT's flits. First flit_out
                      credit in cycle 3, first flit in cycle 5, ID readable, a second
                      settings write held during the reset. The partner renumbers on the
@@ -498,10 +514,16 @@ core_reset           Core reset alone in mid-traffic, with the partner's router 
                      write started at the edge that samples the release. Training
                      must start 140 to 320 cycles after each release, the time of one
                      settings replay. After the link-up, no SLEEP_REQ for 300 idle
-                     cycles, and the forced wire in MASK_DATA and the lane map. Last,
+                     cycles, and the forced wire in MASK_DATA and the lane map. Then
                      the TX wires must stay low to the first marker after a retrain
                      from the active state, a retrain in the DUT's PRBS step and a
-                     core reset. The run also counts the power-up reset.
+                     core reset. The run also counts the power-up reset. Last, with
+                     sleep enabled, both sides sleep, the partner wakes by itself
+                     into the ALIGN phase of its wake, and the DUT's core reset falls
+                     16 to 24 cycles later. The DUT trains after its settings replay
+                     while the partner waits out its ALIGN time-out. No channel may
+                     fail, and no channel failed interrupt may rise, before the link
+                     is up.
 ahb_reset            Register map, with a distinct value in every MAP_DATA word of one  R10, R12     cycles (about 26100)
                      channel, and words 5 to 7 and wire 200 of COUNT_INDEX, which
                      hold nothing. AHB reset alone with the link running, a write in
@@ -917,15 +939,15 @@ Where the specification leaves room, the bench takes the reading below.
   three rounds and 2048 cycles of the reset before the training. The replay and
   the channel reset take under a round, the first engine has its mask two
   rounds later, and the status snapshot fits in the rest of the first round.
-* When no RX engine has its mask, a channel fails 2048 cycles after the partner's
-  rounds were first seen in a slice read from a FIFO. The DUT reads its FIFOs
-  from its first marker on, so the bench counts from the later of that marker and
-  the start of the partner's training. A rising bit reaches the wires within 168
-  cycles, the longest wait being from the first of the lane map step's 12 ones,
-  with valid, have_yours and the mask all 0, to the next round's first marker.
-  It reaches a FIFO slice within the 16 cycles of the RX latency limit. With a
-  status snapshot of 32 cycles and a register read of 8, STATUS shows the
-  failure within 2272 cycles.
+* When no RX engine has its mask, a channel fails 2048 cycles after the first
+  round of the partner's training was seen in the slices read from a FIFO, at
+  the round's eighth marker. The DUT reads its FIFOs from its first marker on,
+  so the bench counts from the later of that marker and the start of the
+  partner's training. A whole round of the partner starts within 968 cycles of
+  that, its eighth marker follows 112 cycles later, and the marker reaches a
+  FIFO slice within the 16 cycles of the RX latency limit. With a status
+  snapshot of 32 cycles and a register read of 8, STATUS shows the failure
+  within 3184 cycles.
 * After a collision the DUT may send SLEEP_DONE as soon as it has the partner's
   SLEEP_ACK, and may gate without reading the partner's SLEEP_DONE, so the bench
   times neither. The partner, as a side that answered, still arms on the DUT's

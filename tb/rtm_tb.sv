@@ -1243,6 +1243,7 @@ module rtm_tb;
     note($sformatf("after TX wire stuck: the DUT rewound %0d times and retrained once", REWIND_LIMIT));
     wait_cycles(1500);
     drain(4000, "stuck_after_training");
+    restart_sweep_steps();
     failed_channel_steps();
     all_channels_failed_steps();
     finish_run();
@@ -1622,6 +1623,7 @@ module rtm_tb;
     sleep_given_up_steps();
     sleep_collision_steps();
     sleep_retrain_steps();
+    align_wait_retrain_steps();
     finish_run();
   endtask
 
@@ -1846,6 +1848,7 @@ module rtm_tb;
     drain(4000, "core_reset");
     settings_across_core_resets();
     reset_wires_steps();
+    align_wait_reset_steps();
     finish_run();
   endtask
 
@@ -3172,16 +3175,16 @@ module rtm_tb;
   endtask
 
   // every RX channel broken at once
-  // An RX channel whose engine has no mask fails 2048 cycles after the partner's rounds were
-  // first seen in a slice read from a FIFO. The DUT reads its FIFOs from the start of its own
-  // training, which its first marker shows, so the rounds count from the later of that and the
-  // start of the partner's training. A rising bit is on the wires within 168 cycles of either.
-  // The longest wait starts at the first of the lane map step's 12 ones, with valid, have_yours
-  // and the mask all 0, and ends at the next round's first marker. The bit is in a slice read
-  // from the FIFO at most 16 cycles later, the RX latency limit. The failure then needs a
-  // status snapshot of at most 15 fabric cycles (32 core cycles) and a register read of under
-  // 8 cycles: 168 + 16 + 2048 + 32 + 8 = 2272 cycles.
-  localparam int ALL_FAILED_BOUND = 168 + 16 + 2048 + 32 + 8;
+  // An RX channel whose engine has no mask fails 2048 cycles after the first round of the
+  // partner's training was seen in the slices read from a FIFO, at the round's eighth marker.
+  // The DUT reads its FIFOs from the start of its own training, which its first marker shows,
+  // so the bench counts from the later of that and the start of the partner's training. A
+  // whole round of the partner starts within 968 cycles of either, its eighth marker follows
+  // 112 cycles later, and the marker is in a slice read from the FIFO at most 16 cycles after
+  // that, the RX latency limit. The failure then needs a status snapshot of at most 15 fabric
+  // cycles (32 core cycles) and a register read of under 8 cycles:
+  // 968 + 112 + 16 + 2048 + 32 + 8 = 3184 cycles.
+  localparam int ALL_FAILED_BOUND = ROUND_CYCLES + 112 + 16 + 2048 + 32 + 8;
 
   // wires stuck high, inverted and stuck low on RX channels 0 to 3, in each step
   localparam int BROKEN_HIGH [3][4] = '{'{8, 0, 0, 9}, '{9, 10, 11, 10}, '{0, 0, 0, 0}};
@@ -3275,6 +3278,202 @@ module rtm_tb;
   task automatic test_all_channels_failed();
     start_up(0);
     all_channels_failed_steps();
+    finish_run();
+  endtask
+
+  // No channel has more than 8 bad wires in the steps below, so none may fail. Only the
+  // channel failed interrupt is enabled, and ahb_irq is watched on every fabric edge.
+  bit unfailed_watch = 0;
+  string unfailed_what;
+  string unfailed_event;
+  longint unfailed_origin;
+
+  always @(posedge fabric_clk) begin
+    if (unfailed_watch && ahb_irq === 1'b1) begin
+      fail($sformatf("%s: ahb_irq rose with only the channel failed interrupt enabled, %0d cycles after %s, though no channel has more than 8 bad wires",
+                     unfailed_what, cycle - unfailed_origin, unfailed_event));
+    end
+  end
+
+  task automatic watch_unfailed(string what);
+    reg_write(REG_IRQ_ENABLE, 32'h0);
+    reg_write(REG_IRQ_STATUS, 32'hF);
+    reg_write(REG_IRQ_ENABLE, 32'h1 << IRQ_CHANNEL_FAILED);
+    repeat (4) @(posedge fabric_clk);
+    unfailed_what = what;
+    unfailed_event = "the step began";
+    unfailed_origin = cycle;
+    unfailed_watch = 1;
+  endtask
+
+  task automatic mark_unfailed_origin(string event_name);
+    unfailed_event = event_name;
+    unfailed_origin = cycle;
+  endtask
+
+  // Poll STATUS until both sides are up, with no channel failed on the way.
+  task automatic wait_link_up_unfailed(int limit, string what);
+    logic [31:0] status, interrupts;
+    longint start;
+    start = cycle;
+    forever begin
+      reg_read(REG_STATUS, status);
+      if (status[7:4] != 4'h0) begin
+        reg_read(REG_IRQ_STATUS, interrupts);
+        fail($sformatf("%s: STATUS 0x%08h shows channels failed 0x%0h %0d cycles after %s, though no channel has more than 8 bad wires (IRQ_STATUS 0x%08h)",
+                       what, status, status[7:4], cycle - unfailed_origin, unfailed_event, interrupts));
+      end
+      if (status[2:0] == LINK_ACTIVE && u_partner.link == LINK_UP && u_partner.sleep_state == SLEEP_NONE) break;
+      if (cycle - start > limit) begin
+        fail($sformatf("%s: link not active after %0d cycles (STATUS 0x%08h, partner link state %0d)", what, limit,
+                       status, u_partner.link));
+      end
+      wait_cycles(40);
+    end
+    settle_status();
+    reg_read(REG_IRQ_STATUS, interrupts);
+    if (interrupts[IRQ_CHANNEL_FAILED]) begin
+      fail($sformatf("%s: IRQ_STATUS 0x%08h shows the channel failed interrupt, though no channel has more than 8 bad wires",
+                     what, interrupts));
+    end
+    unfailed_watch = 0;
+    note($sformatf("%s: link active %0d cycles after %s, no channel failed", what, cycle - unfailed_origin,
+                   unfailed_event));
+  endtask
+
+  // Both sides sleep, and the partner wakes on its own cause into the ALIGN phase of its wake.
+  // The DUT's core reset falls 16 to 24 cycles later, so the DUT trains after its settings
+  // replay while the partner sends ALIGN flits. The partner finds no ALIGN slice in the DUT's
+  // rounds, waits out its ALIGN time-out and then trains. The link must come up without a
+  // failed channel.
+  task automatic align_wait_reset_steps();
+    int timeouts;
+    longint start;
+    string what;
+    what = "core reset while the partner waits in its ALIGN phase";
+    note(what);
+    reg_write(REG_CTRL, CTRL_LINK_ENABLE | CTRL_SLEEP_ENABLE);
+    u_partner.sleep_enable = 1;
+    sleep_quietly(what);
+    watch_unfailed(what);
+    timeouts = u_partner.align_timeouts;
+
+    // wake the partner alone
+    u_partner.wake_request = 1;
+    start = cycle;
+    while (u_partner.link != LINK_ALIGNING || u_partner.sleep_state != SLEEP_NONE) begin
+      if (cycle - start > 200) fail($sformatf("%s: the partner did not wake into its ALIGN phase", what));
+      @(posedge core_clk);
+    end
+    mark_unfailed_origin("the partner's ALIGN phase began");
+
+    // core reset in cycles 16 to 24 of the partner's ALIGN phase
+    wait_cycles(15);
+    @(posedge core_clk);
+    #0.2;
+    core_rst_n = 1'b0;
+    wait_cycles(8);
+    @(negedge core_clk);
+    core_rst_n = 1'b1;
+
+    wait_link_up_unfailed(ALIGN_TIMEOUT + TRAIN_BOUND, what);
+    if (u_partner.align_timeouts == timeouts) begin
+      fail($sformatf("%s: the partner's ALIGN phase did not time out, so the partner did not wait while the DUT trained",
+                     what));
+    end
+    reg_write(REG_CTRL, CTRL_LINK_ENABLE);
+    u_partner.sleep_enable = 0;
+    drain(2000, what);
+  endtask
+
+  task automatic test_align_wait_reset();
+    start_up(0);
+    align_wait_reset_steps();
+    finish_run();
+  endtask
+
+  // CTRL.retrain written while both sides sleep is held until the wake has ended. A CTRL.wake
+  // write then wakes the DUT, the partner wakes on its activity into the ALIGN phase of its
+  // wake, and the DUT trains while the partner waits out its ALIGN time-out.
+  task automatic align_wait_retrain_steps();
+    int timeouts, wakes;
+    longint start;
+    string what;
+    what = "retrain written in sleep while the partner waits in its ALIGN phase";
+    note(what);
+    reg_write(REG_CTRL, CTRL_LINK_ENABLE | CTRL_SLEEP_ENABLE);
+    u_partner.sleep_enable = 1;
+    sleep_quietly(what);
+    watch_unfailed(what);
+    timeouts = u_partner.align_timeouts;
+    wakes = u_partner.wakes;
+
+    // retrain, then wake
+    reg_write(REG_CTRL, CTRL_LINK_ENABLE | CTRL_SLEEP_ENABLE | CTRL_RETRAIN);
+    reg_write(REG_CTRL, CTRL_LINK_ENABLE | CTRL_SLEEP_ENABLE | CTRL_WAKE);
+    start = cycle;
+    while (u_partner.wakes == wakes) begin
+      if (cycle - start > 2000) fail($sformatf("%s: the partner did not wake on the DUT's activity", what));
+      @(posedge core_clk);
+    end
+    mark_unfailed_origin("the partner woke");
+
+    wait_link_up_unfailed(ALIGN_TIMEOUT + TRAIN_BOUND, what);
+    if (u_partner.align_timeouts == timeouts) begin
+      fail($sformatf("%s: the partner's ALIGN phase did not time out, so the partner did not wait while the DUT trained",
+                     what));
+    end
+    drain(2000, what);
+  endtask
+
+  task automatic test_align_wait_retrain();
+    start_up(1);
+    hold_awake();
+    align_wait_retrain_steps();
+    finish_run();
+  endtask
+
+  // The DUT retrains and the partner trains on its bad flits. The partner then restarts this
+  // many cycles into its first round, in its start or PRBS step, so that the DUT's engines
+  // report only from a round that starts long after the partner's first.
+  localparam int RESTART_POINTS [2] = '{442, 600};
+  localparam bit RESTART_BY_RESET [2] = '{0, 1};
+
+  task automatic restart_sweep_steps();
+    string what;
+    for (int point = 0; point < 2; point++) begin
+      if (RESTART_BY_RESET[point]) begin
+        what = $sformatf("partner core reset %0d cycles into its first round", RESTART_POINTS[point]);
+      end else begin
+        what = $sformatf("partner retrain %0d cycles into its first round", RESTART_POINTS[point]);
+      end
+      note(what);
+      watch_unfailed(what);
+      retrain_both();
+      while (!(u_partner.link == LINK_TRAINING && u_partner.round_position == RESTART_POINTS[point])) begin
+        @(posedge partner_clk);
+      end
+      mark_unfailed_origin("the partner's restart");
+
+      // restart the partner
+      if (RESTART_BY_RESET[point]) begin
+        #0.2;
+        partner_rst_n = 1'b0;
+        repeat (20) @(posedge partner_clk);
+        partner_rst_n <= 1'b1;
+      end else begin
+        u_partner.retrain_request = 1;
+      end
+      wait_link_up_unfailed(RESTART_BOUND, what);
+    end
+    set_traffic(80, 80);
+    wait_cycles(300);
+    drain(3000, "restart sweep");
+  endtask
+
+  task automatic test_restart_sweep();
+    start_up(0);
+    restart_sweep_steps();
     finish_run();
   endtask
 
@@ -3401,6 +3600,9 @@ module rtm_tb;
       "failed_channel": test_failed_channel();
       "all_channels_failed": test_all_channels_failed();
       "reset_wires": test_reset_wires();
+      "align_wait_reset": test_align_wait_reset();
+      "align_wait_retrain": test_align_wait_retrain();
+      "restart_sweep": test_restart_sweep();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
   end
