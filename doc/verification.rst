@@ -630,7 +630,14 @@ passes except where the table says so.
      - sleep_wake: ``sleep collision 5 (DUT SLEEP_REQ 19 cycles after the partner asked): STATUS shows link states 5 2 and no active link after 300 cycles``
    * - rounds_unseen.patch
      - Second repair, every RX channel broken at once
-     - stuck_after_training: ``every RX channel broken, 9 and 11 wires high, 81 and 110 low: STATUS 0x00000001 shows channels failed 0x0 2281 cycles after training started, expected 0xF (IRQ_STATUS 0x00000000)``
+     - stuck_after_training: ``every RX channel broken, 9 and 11 wires high, 81 and 110 low: STATUS 0x00000001 shows channels failed 0x0 3199 cycles after training started, expected 0xF (IRQ_STATUS 0x00000000)``
+   * - rounds_any_rise.patch
+     - Third repair, healthy channels failed while the partner waits in its ALIGN phase or restarts its training
+     - core_reset: ``core reset while the partner waits in its ALIGN phase: ahb_irq rose with only the channel failed interrupt enabled, 2329 cycles after the partner's ALIGN phase began, though no channel has more than 8 bad wires``
+
+       sleep_wake: ``retrain written in sleep while the partner waits in its ALIGN phase: ahb_irq rose with only the channel failed interrupt enabled, 2094 cycles after the partner woke, though no channel has more than 8 bad wires``
+
+       stuck_after_training: ``partner retrain 442 cycles into its first round: ahb_irq rose with only the channel failed interrupt enabled, 1603 cycles after the partner's restart, though no channel has more than 8 bad wires``
    * - reset_wires.patch
      - 9, TX wires after a partition reset
      - Every run, core_reset among them, at the power-up reset: ``reset wires: DUT TX channel 0 has 9 wires high (low word 0x0001a5c3) before the first marker``
@@ -701,7 +708,7 @@ A fresh partner's reset values in ALIGN flits free no queue entry    partner_res
 A side that misses the fresh side's ALIGN fields renumbers later     core_reset, partner_reset
 Old flits behind a stalled router leave before any new flit arrives  core_reset, partner_reset
 Both sides ask for sleep at once                                     sleep_wake
-Both sides ask as late as they can, with the partner first          sleep_wake
+Both sides ask as late as they can, with the partner first           sleep_wake
 A FIFO out of range retrains the link and raises its interrupt       fifo_range
 A settings write during a core reset takes no wait state             core_reset
 A short core reset leaves the settings handshake paired              core_reset

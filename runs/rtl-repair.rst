@@ -232,3 +232,66 @@ Weak points of this repair:
   DUT's SLEEP_ACK and sends SLEEP_DONE 8 cycles later. The mended DUT meets
   such a partner too, but no run has a partner that drains as the mended
   rule says.
+
+Third repair: healthy channels failed by the late count
+-------------------------------------------------------
+
+Driving the second repair (c785b7e) through its ports found that its late
+count failed every channel of a healthy link. The mend is in rtm_training
+alone, so p12's partition stands and the top was laid out again (run t15).
+
+========================= ================================================ ================================================
+Fault                     Cause                                            Mend (f8f8936)
+========================= ================================================ ================================================
+Every channel failed on a The count started at any rising slice bit, so    The count starts at the partner's markers step:
+healthy link              the partner's ALIGN, IDLE and data flits         on any RX channel, the eighth frame edge in a
+                          started it as its rounds did. A partner waiting  row (the first rising bit after 8 quiet slices,
+                          in the ALIGN phase of its wake for up to 4096    16 slices after the previous edge, within 4).
+                          cycles, or one that restarted its training       A channel that sees a round less than 896
+                          within the count, left the engines without a     cycles after its previous one starts the count
+                          report when the count ran out, and every         again, since the partner then restarted or
+                          channel without a mask failed, with the          reset its training. Flits never show 8 such
+                          interrupt.                                       edges: ALIGN flits change their count in every
+                                                                           flit.
+========================= ================================================ ================================================
+
+The new steps fail on the RTL before the mend, and
+tb/faults/rounds_any_rise.patch, which puts back the rising-bit rule, fails
+the same three runs:
+
+- core_reset: ``core reset while the partner waits in its ALIGN phase:
+  ahb_irq rose with only the channel failed interrupt enabled, 2329 cycles
+  after the partner's ALIGN phase began, though no channel has more than 8
+  bad wires``.
+- sleep_wake: the same with CTRL.retrain and CTRL.wake written while both
+  sides sleep, 2094 cycles after the partner woke.
+- stuck_after_training: ``partner retrain 442 cycles into its first round:
+  ahb_irq rose ... 1603 cycles after the partner's restart``. A sweep of the
+  restart point in steps of 25 cycles failed from 275 to 675 cycles into the
+  partner's first round with a retrain, and at every point from 300 to 650
+  with a partner core reset. The run keeps 442 (retrain) and 600 (core
+  reset).
+
+The count now starts up to a round later, at the eighth marker of the first
+whole round that the FIFOs show, so the bench's bound for every RX channel
+broken at once rose from 2272 to 3184 cycles (968 + 112 + 16 + 2048 + 32 +
+8). In one run of the standalone test the channels failed 2969 and 2665
+cycles after training started. The rounds_unseen and unfinished_engine
+patches were rebased onto the new logic and still fail stuck_after_training.
+Sign-off's faults check on 2680b5c read 13 of 13.
+
+The same commit range made the forced-mask copy a packed array (14dde56).
+t14's netlist had merged two channels' copies into one 272-bit word, whose
+registers the rtl check could not pair with the RTL's.
+
+Weak points of this repair:
+
+- The count rests on the FIFO's view of the markers, before the lane map.
+  A partner whose rounds reach only wires 128 to 135 is still taken as
+  silent, as before.
+- A channel's first round seen can come late in the markers step when this
+  side starts reading its FIFO during it. The next round then reads as a
+  restart and the verdict comes one round later. The bench's bound allows
+  for one such round.
+- The restart test sweeps two restart points, and the link_enable variants
+  of a partner in its ALIGN phase are not run.

@@ -244,6 +244,10 @@ patch = "tb/faults/rounds_unseen.patch"
 fails = "bench:run/test=stuck_after_training"
 
 [[fault]]
+patch = "tb/faults/rounds_any_rise.patch"
+fails = "bench:run/test=core_reset"
+
+[[fault]]
 name = "train_done_compare"
 patch = "tb/faults/train_done_compare.patch"
 command = "make check-sync-sources"
