@@ -149,7 +149,7 @@ reason = "write-side levels, synchronized inside each partition"
 
 [[crossing]]
 scheme = "static"
-from = ["u_ahb_regs.u_settings.mask_copy", "u_ahb_regs.u_status.cfg_count_index"]
+from = ["u_ahb_regs.u_settings.force_mask", "u_ahb_regs.u_status.cfg_count_index"]
 reason = "quasi-static training controls, written only while the receive side does not use them, bounded by two periods"
 
 [[crossing]]
