@@ -65,7 +65,8 @@ Plusarg                    End of run           Steps
 +test=sleep_collision      sleep_wake           Both sides ask, swept over nine offsets
 +test=sleep_retrain        sleep_wake           Retrain written while both sides sleep
 +test=failed_channel       stuck_after_training RX engines that never reach their mask step
-+test=all_channels_failed  stuck_after_training Every RX channel broken at once
++test=all_channels_failed  stuck_after_training Every RX channel broken at once, with the
+                                                partner's rounds on all, none or one
 +test=partner_restart      partner_reset        Partner restarts in its PRBS step
 +test=clock_stall          fifo_range           Forwarded clock stopped through a retrain
 +test=align_wait_reset     core_reset           Core reset, partner waiting in its ALIGN phase
@@ -313,11 +314,12 @@ Reset wires                 In every run the TX wires stay low from a core reset
 Link-up time                After a stopped forwarded clock or a partner restart, the link is up
                             within the bounds of `Assumptions`_, and a channel whose RX engine
                             cannot finish shows as failed within its bound there.
-Every channel failed        When no RX engine reaches its mask step and at least 9 wires of every
-                            RX channel carry the partner's rounds, STATUS shows all four channels
-                            failed, and IRQ_STATUS the channel failed interrupt, within the
-                            bound of `Assumptions`_. With every RX wire low no channel fails in
-                            that time.
+Every channel failed        When no RX engine reaches its mask step and at least 9 of wires 0 to
+                            127 of any RX channel carry the partner's rounds, STATUS shows all four
+                            channels failed within the bound of `Assumptions`_, also when only one
+                            channel carries them. IRQ_STATUS shows the channel failed interrupt
+                            24 fabric cycles later, since the event can follow the failed bits by
+                            one snapshot. With every RX wire low no channel fails in that time.
 Sleep collision             When both sides ask for sleep, every forwarded clock stops in both
                             directions, and the wake that follows passes the ALIGN phase to
                             active without a training of either side.
@@ -372,7 +374,7 @@ Runs
 ----
 
 Each run starts from reset, trains the link, and ends with a drain, except
-stuck_after_training, which ends in training with every RX wire low. Sleep is
+stuck_after_training, which ends in training with every RX channel failed. Sleep is
 disabled on both sides except in sleep_wake, the sleep steps of fifo_range, the
 retrains from sleep that end wander and the last step of core_reset. The figure
 of every run is ``cycles``, the core cycles it simulated with seed 1.
@@ -403,7 +405,7 @@ sparing              Up to 8 stuck or inverted wires on every channel in both   
                      for more than 255 checked bits and 128 wires of RX channel 1
                      forced by MAP_DATA: only RX channel 1 fails, COUNT_DATA reads 255
                      on every stuck wire and 0 on good forced wires.
-stuck_after_training A wire sticks in mid-traffic on an RX channel, then on a TX        R11          cycles (about 38900)
+stuck_after_training A wire sticks in mid-traffic on an RX channel, then on a TX        R11          cycles (about 51000)
                      channel, each at the level that it carries in IDLE flits. Only
                      data flits are damaged, so neither side sees 32 bad flits in a row
                      while the sender's window is closed. The sender rewinds exactly
@@ -425,9 +427,13 @@ stuck_after_training A wire sticks in mid-traffic on an RX channel, then on a TX
                      random wires from a fixed seed: 9 and 11 wires high on
                      channels 0 and 3 with 81 and 110 wires low on 1 and 2, then
                      9 to 11 wires high on each. STATUS must show all four channels
-                     failed, and IRQ_STATUS the interrupt, within their bound. Last,
+                     failed, and IRQ_STATUS the interrupt, within their bound. Then,
                      with every RX wire low, as from a partner that sends nothing,
-                     no channel may fail in that time.
+                     no channel may fail in that time. Last, four core resets in
+                     which the partner's rounds reach one RX channel each, 0 to 3
+                     in turn: 9 to 11 of its wires are stuck high and every wire
+                     of the other three is stuck low. Rounds seen on that channel
+                     alone must fail all four within the same bound.
 deskew               Every RX wire delayed by DESKEW_DEPTH - 1 cycles except 8          none         cycles (about 11500)
                      neighbours (7 on channels 1 and 3, which have a stuck wire), so
                      that the search sees exactly 8 edges a cycle before the rest.

@@ -3187,21 +3187,31 @@ module rtm_tb;
   localparam int ALL_FAILED_BOUND = ROUND_CYCLES + 112 + 16 + 2048 + 32 + 8;
 
   // wires stuck high, inverted and stuck low on RX channels 0 to 3, in each step
-  localparam int BROKEN_HIGH [3][4] = '{'{8, 0, 0, 9}, '{9, 10, 11, 10}, '{0, 0, 0, 0}};
-  localparam int BROKEN_INVERTED [3][4] = '{'{1, 0, 0, 2}, '{0, 0, 0, 0}, '{0, 0, 0, 0}};
-  localparam int BROKEN_LOW [3][4] = '{'{0, 81, 110, 0}, '{0, 0, 0, 0}, '{136, 136, 136, 136}};
+  localparam int BROKEN_STEPS = 7;
+  localparam int BROKEN_HIGH [BROKEN_STEPS][4] = '{'{8, 0, 0, 9}, '{9, 10, 11, 10}, '{0, 0, 0, 0},
+                                                   '{10, 0, 0, 0}, '{0, 11, 0, 0}, '{0, 0, 9, 0}, '{0, 0, 0, 10}};
+  localparam int BROKEN_INVERTED [BROKEN_STEPS][4] = '{'{1, 0, 0, 2}, '{0, 0, 0, 0}, '{0, 0, 0, 0},
+                                                       '{0, 0, 0, 0}, '{0, 0, 0, 0}, '{0, 0, 0, 0}, '{0, 0, 0, 0}};
+  localparam int BROKEN_LOW [BROKEN_STEPS][4] = '{'{0, 81, 110, 0}, '{0, 0, 0, 0}, '{136, 136, 136, 136},
+                                                  '{0, 136, 136, 136}, '{136, 0, 136, 136}, '{136, 136, 0, 136},
+                                                  '{136, 136, 136, 0}};
 
-  // Three core resets, each followed by a training with every RX channel broken so that no
+  // RX channels that the partner's rounds reach, in each step
+  localparam logic [3:0] ROUNDS_REACH [BROKEN_STEPS] = '{4'hF, 4'hF, 4'h0, 4'h1, 4'h2, 4'h4, 4'h8};
+
+  // Seven core resets, each followed by a training with every RX channel broken so that no
   // engine reaches its mask step, the partner training and every forwarded clock running.
   // First nine and eleven wires high with 81 and 110 wires low, then 9 to 11 wires high on
   // every channel, at random positions from a fixed seed. Each time at least 9 wires of each
-  // channel carry the partner's rounds, so every channel must fail. Last, every wire low, as
-  // from a partner that does not train, which must fail no channel.
+  // channel carry the partner's rounds, so every channel must fail. Then every wire low, as
+  // from a partner that does not train, which must fail no channel. Last, the rounds reach
+  // one channel at a time, with 9 to 11 wires of it high and every wire of the other three
+  // low. Rounds seen on that channel alone must still fail all four.
   task automatic all_channels_failed_steps();
     logic [31:0] status, interrupts;
     logic [135:0] carried;
+    logic [3:0] reached;
     int unsigned seed;
-    int low_wires;
     bit rounds_carried, started;
     longint origin, start;
     string what;
@@ -3209,9 +3219,11 @@ module rtm_tb;
     seed = 32'd7411;
     reg_write(REG_IRQ_ENABLE, 32'h1 << IRQ_CHANNEL_FAILED);
     u_tx_faults.clear_all();
-    for (int step = 0; step < 3; step++) begin
+    for (int step = 0; step < BROKEN_STEPS; step++) begin
       what = (step == 0) ? "every RX channel broken, 9 and 11 wires high, 81 and 110 low"
-           : (step == 1) ? "every RX channel broken, 9 to 11 wires high" : "every RX wire low";
+           : (step == 1) ? "every RX channel broken, 9 to 11 wires high"
+           : (step == 2) ? "every RX wire low"
+           : $sformatf("rounds on RX channel %0d only, %0d of its wires high", step - 3, BROKEN_HIGH[step][step - 3]);
 
       // break the wires
       u_rx_faults.clear_all();
@@ -3221,16 +3233,17 @@ module rtm_tb;
         repeat (BROKEN_LOW[step][channel]) u_rx_faults.stick(channel, u_rx_faults.pick_wire(channel, seed), 1'b0);
       end
 
-      // check that the partner's rounds still reach every channel
-      low_wires = 0;
-      rounds_carried = 1;
+      // check which channels the partner's rounds reach
+      // Only wires 0 to 127 are read for the markers step, so wires 128 to 135 do not count.
       for (int channel = 0; channel < 4; channel++) begin
         carried = u_rx_faults.carrying(channel);
-        rounds_carried &= $countones(carried) > MAX_BAD_WIRES;
-        low_wires += $countones(carried[127:0]);
+        reached[channel] = $countones(carried[127:0]) > MAX_BAD_WIRES;
       end
-      rounds_carried &= low_wires > 0;
-      if (step < 2 && !rounds_carried) fail($sformatf("%s: the partner's rounds do not reach every channel", what));
+      if (reached != ROUNDS_REACH[step]) begin
+        fail($sformatf("%s: the partner's rounds reach RX channels 0x%0h, expected 0x%0h", what, reached,
+                       ROUNDS_REACH[step]));
+      end
+      rounds_carried = reached != '0;
 
       // wait for both sides to train
       core_reset_pulse();
@@ -3262,6 +3275,11 @@ module rtm_tb;
         end
         wait_cycles(10);
       end
+
+      // check the interrupt
+      // Wait for the next snapshot first. The snapshot that shows the failed bits can still
+      // leave their event for the one after it.
+      settle_status();
       reg_read(REG_IRQ_STATUS, interrupts);
       if (rounds_carried && !interrupts[IRQ_CHANNEL_FAILED]) begin
         fail($sformatf("%s: IRQ_STATUS 0x%08h with every channel failed, expected the channel failed interrupt", what,
