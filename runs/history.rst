@@ -8,6 +8,21 @@ found, and keeps the figures that newer runs have replaced in the README's
 table. The logs and reports are in each run's own record, and Runs lists
 every run with its commit.
 
+Run t15
+-------
+
+Run t15 built the top of the third RTL repair (the late count for
+unfinished engines, and the forced-mask copy as a packed array) on run
+p12's partition, which signed off again at that commit. Its ECO gave the
+partitions' scan enables a repeater branch of their own and added clock
+repeaters where a repair chain was too long, and ran its three rounds with
+0 router violations. Its first sign-off failed on the crossing entry of the
+renamed mask copy and on a partition verdict missing from the clone. With
+both mended, the top signed off (SIGNOFF PASS, 29 checks), the first top to
+do so. The project's block skew measure read 126.6 ps at SS against 100.
+The record is Run t15: the top of the third RTL repair on run p12's
+partition.
+
 Run t14
 -------
 

@@ -639,3 +639,14 @@ found.
      - see record
      - see record
      - Run t14: the top of the second RTL repair on run p12's partition
+   * - rtm_top/signoff of t15
+     - 14dde56 on p12's partition; ECO 29f2ab7, sign-off 0f4a845
+     - synthesis to routing (0 violations), three ECO rounds and sign-off: SIGNOFF PASS
+     - +0.3 (the TX window's output check)
+     - 0
+     - +4.8
+     - +0.6 at SS
+     - 0 global-route overflow
+     - 51,984 placed
+     - 6,927
+     - Run t15: the top of the third RTL repair on run p12's partition

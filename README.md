@@ -12,35 +12,37 @@ ASAP7 kit and timed at SS (0.63 V, 100 C), TT and FF.
 
 ![Routed rtm_top on the 6:1 outline: four partitions (blue) on the outer edge, the 16 SRAMs (orange) above them, registers green, logic grey, clock cells red](doc/images/rtm_top_6_final.png)
 
-The picture is the routed top of run t14 (the top of c785b7e on run p12's
-partition, `runs/top-t14.rst`), drawn by `make picture-rtm_top RUN=signoff
-CHANNEL_RUN=signoff PICTURE_STAGE=6_final` in its clone. That top is not
-signed off.
+The picture is the routed top of run t15 (the top of 14dde56 on run p12's
+partition, `runs/top-t15.rst`), drawn by `make picture-rtm_top RUN=signoff
+CHANNEL_RUN=signoff PICTURE_STAGE=6_final` in its clone.
 
 ## Targets and results
 
-The block is **not signed off**. Ten faults in reset, training, sleep and
-the register crossings, and an eleventh found while testing them, were
-mended in the RTL, and a second repair mended a sleep-request collision and
-four RX channels broken at once (c785b7e, `runs/rtl-repair.rst`). The
-second repair changed only the top's logic, so the partition of run p12 (run
-m11's routed partition of 3c739e8 taken through the partition ECO,
-`runs/partition-eco-p12.rst`) stands: `make signoff-rtm_channel` on it at
-c785b7e is **SIGNOFF PASS** (27 checks, the lock N/A in the run's clone),
-with p12's figures. The top of c785b7e, run t14, was built from synthesis
-on p12's views and taken through the top ECO (`runs/top-t14.rst`). Its
-sign-off fails on five checks, none of them functional timing, which now
-passes at SS, TT and FF (setup +9.6 ps at SS): shift-mode setup at WC
-(-35.2 ps, one scan_en path) and hold at BC (-0.2 ps), 2 M3 spacing
-violations at g_channel[1], clock slew at one lock-up latch (115.6 ps at
-TT), and the rtl check, which pairs no register with the second row of the
-settings' mask copy, since the netlist names it as bits 136 and up of the
-first. Faults (12 of 12) and the other 21 checks pass, and record stands on
-its pending row. Top rows of the table name the run they come from. The
-latest whole `make signoff` with a verdict is run m6, with the partition
-SIGNOFF OPEN on its slack and the top SIGNOFF FAIL. The table gives the
-newest figure for each target, and the [run history](runs/history.rst)
-keeps the earlier ones.
+Both levels are **signed off** by the `signoff` command, each in a run of
+its own. Ten faults in reset, training, sleep and the register crossings,
+and an eleventh found while testing them, were mended in the RTL. A second
+repair mended a sleep-request collision and four RX channels broken at
+once, and a third mended the late count for unfinished engines, which had
+failed every channel of a healthy link while the partner waited in its
+ALIGN phase or restarted its training (`runs/rtl-repair.rst`). The repairs
+changed only the top's logic, so the partition of run p12 (run m11's routed
+partition of 3c739e8 taken through the partition ECO,
+`runs/partition-eco-p12.rst`) stands: `signoff run
+signoff/rtm_channel.toml` on it at 0f4a845 is **SIGNOFF PASS** (27 checks).
+The top of the third repair, run t15, was built from synthesis on p12's
+views and taken through the top ECO, which now gives the partitions' scan
+enables a branch of their own and adds clock repeaters where a chain is too
+long (`runs/top-t15.rst`). Its sign-off at 0f4a845, with `--record`, is
+**SIGNOFF PASS** (29 checks), and at 547e730, with the bench steps that
+the mutants check asked for, **SIGNOFF PASS** on all 30 checks that apply,
+13 of 13 faults and the record among them. The lock check is N/A in the
+runs' clones. The whole `make signoff`, which builds
+both levels from a clean build folder, has not run on this RTL: the latest
+with a verdict is run m6, with the partition SIGNOFF OPEN on its slack and
+the top SIGNOFF FAIL. Block skew and flat timing, the project's own
+measures, are still open (their rows). Top rows of the table name the run
+they come from. The table gives the newest figure for each target, and the
+[run history](runs/history.rst) keeps the earlier ones.
 
 | Target | Limit | Measured | Run | Commit |
 |---|---|---|---|---|
@@ -49,9 +51,9 @@ keeps the earlier ones.
 | Stitch wires to flit port | at most 16 cycles | 12 at DESKEW_DEPTH 2 (built), 14 at 4 (planned) | `make bench-depth4` | 0fd89ca |
 | Wake, one region per cycle | all six within 8 cycles | 6 cycles on every wake cause, asserted | bench, `+test=sleep_wake` (CI) | 0fd89ca |
 | One-sided core reset in mid-traffic | no stale, lost or extra flit | pass in both directions, both model counterexamples reproduced | bench, `+test=core_reset`, `+test=partner_reset` (CI) | 0fd89ca |
-| Coverage, lines / branches | 90% / 90% | partition 96.7% / 98.3% (0fd89ca), top 97.9% / 97.1% (3f3c353) | `signoff --only coverage` (CI) | 0fd89ca, 3f3c353 |
-| Mutants caught, all / control | 26 of 30 / 14 of 20 | partition 30 of 30 / 20 of 20 (a73b745, with the deskew run's late echo on wire 83), top 29 of 30 / 18 of 20 (3f3c353, the same three survivors as on fda5fb6); every survivor has its reason | `signoff --only mutants` | a73b745, 3f3c353 |
-| Each RTL mend caught by its test | every fault patch fails its run | 12 of 12 (the twelve patches of tb/faults/) | `signoff --only faults` | 3f3c353 |
+| Coverage, lines / branches | 90% / 90% | partition 96.7% / 98.3% (0fd89ca), top 97.99% / 97.15% (t15 sign-off, 547e730) | `signoff --only coverage` (CI) | 0fd89ca, 547e730 |
+| Mutants caught, all / control | 26 of 30 / 14 of 20 | partition 30 of 30 / 20 of 20 (a73b745, with the deskew run's late echo on wire 83), top 29 of 30 / 17 of 20 with one control mutant proved equivalent (t15 sign-off at 547e730, the same three survivors as t14; a fourth, in the new markers detector, got a better test); every survivor has its reason | t15, sign-off | a73b745, 547e730 |
+| Each RTL mend caught by its test | every fault patch fails its run | 13 of 13 (the thirteen patches of tb/faults/) | t15, sign-off | 547e730 |
 | rtm_sync inputs from flip-flops | every synchronizer | pass at both levels (b26037a: 9 findings) | `make check-sync-sources` (CI) | 0fd89ca |
 | Partition die area | at most 8,700 um2 | 8,135.8 um2 (152.184 x 53.460 um) | p12, sign-off | 3c739e8, a865848 |
 | Top die area, aspect | at most 72,500 um2, 6:1 | 71,409 um2 (654.648 x 109.080 um), 6.0:1 | m1 and m2, sign-off | b9162e5, 3fe0cd6 |
@@ -59,32 +61,32 @@ keeps the earlier ones.
 | Channels between partitions | at most 12 um | 11.976 um | rtm_top/signoff, floorplan check | 99e3034 |
 | Design size | corrected at RTL freeze | partition 30,554 cells synthesized, 29,319 placed; top 33,661 synthesized, 42,851 placed standard cells | release runs | ad1f1aa |
 | Partition routing | no overflow, no DRC | 0 global-route overflow (m11), 0 router violations after the ECO; routing, DRC and LVS pass | p12, sign-off | 3c739e8, a865848 |
-| Top routing | no overflow, no DRC | t14: 0 global-route overflow, 2 M3 spacing violations after the ECO (net10535 at g_channel[1]); DRC and LVS pass | t14, sign-off | c785b7e, 2e235a9 |
+| Top routing | no overflow, no DRC | t15: 0 global-route overflow (13.4% usage), 0 router violations after the ECO; routing, DRC and LVS pass | t15, sign-off | 14dde56, 29f2ab7 |
 | Partition slack, func | no negative slack | met at SS, TT and FF: setup +0.6 ps, hold +0.5 ps at SS (both the TX window) | p12, sign-off | 3c739e8, a865848 |
 | Stitch TX window, partition | within 20 ps | met: setup side +0.6 ps SS, +3.7 TT, +5.3 FF; hold side +0.5 ps SS, +5.3 TT, +3.3 FF | p12, sign-off | 3c739e8, a865848 |
 | Partition hold and output hold, shift | no negative slack | met: +29.5 ps SS, +14.6 ps TT, +3.3 ps FF, after the ECO's touch-up on the extraction | p12, sign-off | 3c739e8, a865848 |
 | Capture across the stitch, shift | no negative slack | +111.1 ps SS, +65.6 ps TT, +39.4 ps FF (m8's partition: -100.8, -78.0, -66.3) | pz, the specification's probe | 9061cb7 |
 | Partition slew, every corner | at most 320 ps | pass (m11: 12 scan enable pins at 338.5 ps at FF behind a hold buffer of its shift-mode step) | p12, sign-off | 3c739e8, a865848 |
-| Top slack, both modes | no negative slack | t14: functional setup +9.6 ps SS, +241.4 TT, +364.9 FF, hold +52.8 ps SS, +29.9 TT, +13.0 FF; shift-mode setup -35.2 ps at WC (1 endpoint, scan_en into g_channel[3]), shift-mode hold -0.2 ps at BC (2 endpoints). t12 on the RTL before: setup -106.1 ps at SS | t14, sign-off; t12 | c785b7e, 2e235a9 |
+| Top slack, both modes | no negative slack | t15: functional setup +0.3 ps SS (the stitch TX window's output check; +4.8 ps register to register), +5.7 TT, +7.5 FF; hold +0.6 ps SS, +6.3 TT, +8.0 FF; shift-mode setup +377.4 ps WC, hold +15.5 ps WC, +17.2 TC, +10.6 BC. t14 on the RTL before: shift-mode setup -35.2 ps at WC | t15, sign-off | 14dde56, 29f2ab7 |
 | Stitch TX window, top | within 25 ps | met at SS, TT and FF, +0.3 ps (e3: setup side +0.3 ps, hold side +0.1 ps at SS) | m6b, `signoff run --only` | 7b43934 |
 | Port skew of the landing registers | 47.1 ps | 48.2 ps at FF, clocks check (m7: 52.0 ps at SS, the landing registers early) | m6b, `signoff run --only` | 7b43934 |
 | core_clk insertion, partition | at most 595 ps | 185.0 ps SS, 136.3 ps FF from its pin | p12, `make measure-clocks-rtm_channel` | 3c739e8, a865848 |
 | core_clk skew in a partition, every register | at most 80 ps | 70.3 ps SS, 60.6 ps FF | p12, `make measure-clocks-rtm_channel` | 3c739e8, a865848 |
-| core_clk skew across the block | at most 100 ps | 113.4 ps SS, 88.4 ps FF (m7, with a lift window since reverted: 120.3 ps SS, 102.4 ps FF) | m6, `make measure-clocks` | f615dd5 |
-| Gate arrival, six regional gates | within 250 ps | partitions 221.5 to 238.3 ps SS, 167.4 to 183.7 ps FF; flit-path gates 57.6 ps SS | m1, `make measure-clocks` | b9162e5 |
-| core_clk insertion, block | at most 595 ps | 486.6 ps top registers, 384.2 to 402.4 ps partition registers, SS | m1, `make measure-clocks` | b9162e5 |
-| Gated share | at least 90% | 90.7% (9,424 of 10,387) | release runs, `make measure-clocks` | ad1f1aa |
+| core_clk skew across the block | at most 100 ps | 126.6 ps SS, 95.7 ps FF; the latest register is u_training.fifo_flag_seen[0] at 444.3 ps SS behind a chain of clock repeaters (m6: 113.4 ps SS, 88.4 ps FF) | t15, `make measure-clocks` | 14dde56, 29f2ab7 |
+| Gate arrival, six regional gates | within 250 ps | partitions 219.0 to 238.8 ps SS, 165.3 to 184.0 ps FF; flit-path gates 57.5 ps SS | t15, `make measure-clocks` | 14dde56, 29f2ab7 |
+| core_clk insertion, block | at most 595 ps | 444.3 ps top registers, 388.1 to 408.2 ps partition registers, SS | t15, `make measure-clocks` | 14dde56, 29f2ab7 |
+| Gated share | at least 90% | 91.0% (10,042 of 11,035) | t15, `make measure-clocks` | 14dde56, 29f2ab7 |
 | rx_fwd_clk insertion and capture skew | 350 ps, 80 ps | 215.3 ps, 12.0 ps SS | p12, `make measure-clocks-rtm_channel` | 3c739e8, a865848 |
 | Static IR drop, partition | 1.5% | 0.57% (4.0 mV) | p12, sign-off | 3c739e8, a865848 |
-| Static IR drop, top | 1.5% | 1.04% (7.25 mV, the larger of VDD and VSS) | t14, sign-off | c785b7e, 2e235a9 |
-| Clock slew at TT, top | at most 60 ps | 115.6 ps on 4 pins, the worst scan_lockup_16_0/CLK (t12: 39.6 ps) | t14, sign-off | c785b7e, 2e235a9 |
-| Power, workload window | none | partition 15.77 mW (p12); block 241.7 mW with each partition copy at its own run's power (t14) | p12 and t14, sign-off | a865848, 2e235a9 |
+| Static IR drop, top | 1.5% | 1.19% (8.35 mV, VDD) | t15, sign-off | 14dde56, 29f2ab7 |
+| Clock slew at TT, top | at most 60 ps | 45.4 ps (t14: 115.6 ps at a lock-up latch) | t15, sign-off | 14dde56, 29f2ab7 |
+| Power, workload window | none | partition 15.77 mW (p12); block 242.5 mW with each partition copy at its own run's power (t15) | p12 and t15, sign-off | a865848, 29f2ab7 |
 | Scan shift through the partition's 4 chains | pass | pass; `make check-rtm_channel` passes too | p12, `make sim-scan-rtm_channel` | 3c739e8, a865848 |
-| Own checks on the top's final netlist | pass | pin mating, SLVT share, scan shift of 20 chains, four-state reset, the floorplan checks, the DESKEW_DEPTH 4 bench and wake stagger pass (Verilator build 212 s, simulation 160 s); flat timing and block skew fail (their own rows) | m2, `make signoff` | 3fe0cd6 |
-| Flat timing of both netlists | no negative slack | func setup -24.3 ps SS, func hold -0.1 ps FF, shift hold -120.4 ps SS | m6, `make measure-timing` | f615dd5 |
-| Partition input transitions at the top | within the views' 80 ps budget | 0 pins over (e3, before the budget: 580 pins, up to 1,504.6 ps) | m6, `make measure-timing` | f615dd5 |
-| Sign-off, partition | SIGNOFF PASS | SIGNOFF PASS, 27 checks pass, the record check against runs/signoff.csv (written by pw2) among them; again at c785b7e with the same figures | p12, `make signoff-rtm_channel` | 3c739e8, a865848, c785b7e |
-| Sign-off, top | SIGNOFF PASS | SIGNOFF FAIL (t14): slack (shift mode only), routing (2 spacing violations), clocks (slew at one lock-up latch), rtl (register names of one mask row), and placement, drc and lvs only on t12's pending rows with nothing under them (now removed); record open; 22 checks pass, levels and faults (12 of 12) among them | t14, `make signoff-rtm_top` | c785b7e, 2e235a9 |
+| Own checks on the top's final netlist | pass | pin mating, SLVT share, scan shift of 20 chains, four-state reset, the floorplan checks, wake stagger (netlist build 631 s, simulation 349 s), the DESKEW_DEPTH 4 bench (14 cycles at depth 4, 12 at 2) and the synchronizer sources pass; flat timing and block skew fail (their own rows) | t15, each target in its clone | 14dde56, 29f2ab7, 547e730 |
+| Flat timing of both netlists | no negative slack | func setup -4.5 ps SS (181 endpoints, stitch RX into g_channel[0]'s capture and stitch TX outputs), shift hold -12.9 ps FF (scan_out[19]); the rest met (m6: -24.3 ps setup SS, -120.4 ps shift hold SS) | t15, `make measure-timing` | 14dde56, 29f2ab7 |
+| Partition input transitions at the top | within the views' 80 ps budget | 0 pins over in both modes and corners (e3, before the budget: 580 pins, up to 1,504.6 ps) | t15, `make measure-timing` | 14dde56, 29f2ab7 |
+| Sign-off, partition | SIGNOFF PASS | SIGNOFF PASS, 27 checks pass, the record check against runs/signoff.csv (written by pw2) among them; again at 9054c43 and, in t15's clone, at 0f4a845, with the same figures | p12, `signoff run signoff/rtm_channel.toml` | 3c739e8, a865848, 0f4a845 |
+| Sign-off, top | SIGNOFF PASS | SIGNOFF PASS (t15), 30 checks pass at 547e730, record, levels, rtl and faults (13 of 13) among them; at 0f4a845 with `--record`, 29 (record N/A); the first try at df8ed5c failed on the renamed mask copy's crossing entry and a partition verdict missing from the clone | t15, `signoff run signoff/rtm_top.toml` in its clone | 14dde56, 29f2ab7, 547e730 |
 
 ![Routed rtm_channel on the 6:1 outline: launch registers and port buffers in rows along the south-west edge, registers green, logic grey, clock cells red](doc/images/rtm_channel_6_final.png)
 
@@ -131,8 +133,13 @@ Closed:
   partition's views hold core_clk on every register, so no partition pin is
   left without a clock (37c47fb, checked by `signoff run --early` on CI's
   top).
-- CI within about 27 minutes (all 9 steps passed in 1,629 s on a clean clone
-  of 3f3c353, beside run t14's ECO).
+- The top of the repaired RTL, run t15: SIGNOFF PASS at both levels, each
+  in a run of its own in the run's clone (`runs/top-t15.rst`). Runs t12 and
+  t14 before it failed on stitch RX setup and overlaps (t12), and on
+  shift-mode slack, two spacing violations, one clock slew and the mask
+  copy's register names (t14).
+- CI within about 21 minutes (all 9 steps passed in 1,242 s on a clean clone
+  of 547e730, beside run t15's sign-off).
 
 Open (each stands in `signoff/pending` or the run records):
 
@@ -159,20 +166,12 @@ Open (each stands in `signoff/pending` or the run records):
   capture across the stitch. The partition flow of pz, pw and pw2 brings
   that capture to +111.1 ps at SS. Runs t9 and t9u built a top on that
   partition, and neither reached flat timing.
-- The top of the repaired RTL. Run t12 failed its sign-off on stitch RX
-  setup (-106.1 ps at SS) and on 125 overlapping cells. Run t14, the top of
-  the second repair, ran with the shift-mode step that keeps each delay
-  cell within its endpoint's functional setup slack and with resized FIRM
-  port buffers freed for the legalizer: functional timing passes at SS, TT
-  and FF and the overlaps are gone. It still fails shift-mode setup at WC
-  (-35.2 ps, scan_en into g_channel[3]) and hold at BC (-0.2 ps), 2 M3
-  spacing violations at g_channel[1], clock slew at one lock-up latch
-  (115.6 ps at TT), and the rtl check's pairing of the mask copy's second
-  row (`runs/top-t14.rst`).
 - A whole `make signoff` of the commit at hand. Run m6 was resumed after
   ODB-0359 (fixed in f615dd5), m7 and m8 have no verdict, m9 was stopped
   at the top's synthesis once its partition had signed off, and p12 is
-  m11's routed partition taken through an ECO that was written on it.
+  m11's routed partition taken through an ECO that was written on it. Run
+  t15 ran the top's make targets, synthesis to ECO without a stop, in its
+  clone on a copy of p12's partition.
 
 ## Release 1.0
 
