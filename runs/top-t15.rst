@@ -108,7 +108,9 @@ training started, expected 0xF``.
 
 At 547e730, which holds those steps and the renewed record, the same
 command without ``--record`` (``-j 7``) read **SIGNOFF PASS rtm_top: 30
-passed** (lock, frozen, antenna and rebuilt N/A). The mutants check read 29
+passed** (lock, frozen, antenna and rebuilt N/A), and the partition's
+sign-off at the same commit, run after it in the clone, read SIGNOFF PASS
+(27 checks) with p12's figures. The mutants check read 29
 of 30 and 17 of 20, one control mutant proved equivalent, with t14's three
 survivors (13, 90 and 94) and the new one caught. The record check passed
 against the figures written at 0f4a845.

@@ -28,7 +28,7 @@ ALIGN phase or restarted its training (`runs/rtl-repair.rst`). The repairs
 changed only the top's logic, so the partition of run p12 (run m11's routed
 partition of 3c739e8 taken through the partition ECO,
 `runs/partition-eco-p12.rst`) stands: `signoff run
-signoff/rtm_channel.toml` on it at 0f4a845 is **SIGNOFF PASS** (27 checks).
+signoff/rtm_channel.toml` on it at 547e730 is **SIGNOFF PASS** (27 checks).
 The top of the third repair, run t15, was built from synthesis on p12's
 views and taken through the top ECO, which now gives the partitions' scan
 enables a branch of their own and adds clock repeaters where a chain is too
@@ -85,7 +85,7 @@ they come from. The table gives the newest figure for each target, and the
 | Own checks on the top's final netlist | pass | pin mating, SLVT share, scan shift of 20 chains, four-state reset, the floorplan checks, wake stagger (netlist build 631 s, simulation 349 s), the DESKEW_DEPTH 4 bench (14 cycles at depth 4, 12 at 2) and the synchronizer sources pass; flat timing and block skew fail (their own rows) | t15, each target in its clone | 14dde56, 29f2ab7, 547e730 |
 | Flat timing of both netlists | no negative slack | func setup -4.5 ps SS (181 endpoints, stitch RX into g_channel[0]'s capture and stitch TX outputs), shift hold -12.9 ps FF (scan_out[19]); the rest met (m6: -24.3 ps setup SS, -120.4 ps shift hold SS) | t15, `make measure-timing` | 14dde56, 29f2ab7 |
 | Partition input transitions at the top | within the views' 80 ps budget | 0 pins over in both modes and corners (e3, before the budget: 580 pins, up to 1,504.6 ps) | t15, `make measure-timing` | 14dde56, 29f2ab7 |
-| Sign-off, partition | SIGNOFF PASS | SIGNOFF PASS, 27 checks pass, the record check against runs/signoff.csv (written by pw2) among them; again at 9054c43 and, in t15's clone, at 0f4a845, with the same figures | p12, `signoff run signoff/rtm_channel.toml` | 3c739e8, a865848, 0f4a845 |
+| Sign-off, partition | SIGNOFF PASS | SIGNOFF PASS, 27 checks pass, the record check against runs/signoff.csv (written by pw2) among them; again at 9054c43 and, in t15's clone, at 0f4a845 and 547e730, with the same figures | p12, `signoff run signoff/rtm_channel.toml` | 3c739e8, a865848, 547e730 |
 | Sign-off, top | SIGNOFF PASS | SIGNOFF PASS (t15), 30 checks pass at 547e730, record, levels, rtl and faults (13 of 13) among them; at 0f4a845 with `--record`, 29 (record N/A); the first try at df8ed5c failed on the renamed mask copy's crossing entry and a partition verdict missing from the clone | t15, `signoff run signoff/rtm_top.toml` in its clone | 14dde56, 29f2ab7, 547e730 |
 
 ![Routed rtm_channel on the 6:1 outline: launch registers and port buffers in rows along the south-west edge, registers green, logic grey, clock cells red](doc/images/rtm_channel_6_final.png)
